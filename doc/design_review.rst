@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it. A second round of cases was taken on the plan later. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 100 KB I slice fills lane 0's 2 KB FIFO, and holding ``s_axis_tready`` low for it starves lanes 1 to 3 within 0.35 ms.
+     - serious
+     - Lane packets carry at most 512 bytes of slice data, and ``s_axis_lane_room`` tells the demultiplexer which lanes can take a whole packet.
+     - bench ``lane_full``
+   * - 2
+     - Tile-start re-initialization (3 x 78 writes on a 2x2-tile 1080p slice) lifts the figure to 2003, and a wavefront copy per row to over 2030.
+     - serious
+     - Context table in 78-word banks; a tile start switches the bank base, and the next bank is initialized in the background.
+     - bench ``workload`` (tiled streams, throughput figure)
+   * - 3
+     - A 7680-wide picture needs 45 line-store words against 32 reserved, so split_cu_flag and cu_skip_flag contexts alias.
+     - serious
+     - 48 words, packed without gaps, cover 8192 samples; a wider descriptor is unsupported.
+     - bench ``limits`` (width 8192 and 8200)
+   * - 4
+     - REC0 and INIT side by side leave 49 um in the north-west arm's bottom row for 250 to 310 north-south wires.
+     - serious
+     - INIT moves beside the intake; at least 500 um stay open at the notch corner; a distribution channel runs under the notch's south edge; s_axis pins stand clear of macros.
+     - floorplan check (wires per opening against tracks), global-route overflow at placement
+   * - 5
+     - Three record memories fill 94% of a 2500 um south band, with 57% local utilization against 39% in the arm.
+     - serious
+     - First outline 2.8 x 1.6 mm with 930 um lane columns; utilization balanced by region in the floorplan work.
+     - floorplan check (utilization per region), global-route overflow
+   * - 6
+     - All-skip 16x16 CTBs need more record-port accesses than cycles, and four lanes make 1.33 records a cycle against one output beat.
+     - serious
+     - Line-store words held in flops; the output rate stays a stated limit, with multi-record packets and rings that absorb bursts.
+     - bench ``output_limit``
+   * - 7
+     - A core reset in beat 10 of a 60-beat table load makes beat 11 parse as a header; the DMA sees a packet without ``tlast``.
+     - serious
+     - After reset the intake discards beats through the first ``tlast``; output headers carry their length.
+     - bench ``core_reset``
+   * - 8
+     - Resynchronizing at a dependent segment starts from contexts and line-store entries that were never computed.
+     - serious
+     - Resume at the next independent segment; skipped dependent segments are reported unchecked and their picture is excluded from the bin-count check.
+     - bench ``violations``
+   * - 9
+     - An asynchronous clear of the Gray count can show a count that the counter never held.
+     - moderate
+     - A synchronized running flag qualifies the count.
+     - bench ``stc_reset``
+   * - 10
+     - The record memory's 6.5 ns clock-to-output leaves 1.2 ns for a 1.2 mm route and a lane mux.
+     - moderate
+     - Read data of every macro captured in flops at its pins; drains pipelined.
+     - placed timing report of macro read paths
+   * - 11
+     - 67 entry-point offsets of 32 bits per lane in flops would add 60% to the base's cell area.
+     - moderate
+     - Each substream starts a packet that carries its own offset.
+     - wavefront bench, substream-length cases
+   * - 12
+     - A lane that loses a cycle after each emulation-prevention byte and calls it a stall still reads 2000.
+     - minor
+     - A stall is defined as an empty FIFO while the decoder needs bits; the bench keeps FIFOs fed and asserts that no stall was counted.
+     - bench ``workload``, ``stalls``
+   * - 13
+     - One tie cell per BIST pin adds about 2,200 cells, and SRAM hold buffers about 1,000.
+     - minor
+     - Shared tie cells in the wrappers; tie and hold cells counted apart from logic cells.
+     - synthesis cell report
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A B slice with mvd_l1_zero_flag set codes no L1 motion vector difference for a bi-predicted PU; without the flag the lane parses abs_mvd_greater0_flag and loses the slice.
+     - serious
+     - mvd_l1_zero_flag is in the slice descriptor; the descriptor list was checked against the conditions of the slice-data syntax.
+     - bench ``limits`` (B slices with the flag), independent-encoder fixtures
+   * - 15
+     - After reset the intake discards through the first ``tlast``, so a complete table load sent first is lost and contexts start from an invalid table.
+     - serious
+     - The demultiplexer sends a null packet after each release of ``rst_core_n``; a lane that initializes from a table not loaded completely reports initialization code 4.
+     - bench ``core_reset``, ``violations``
+   * - 16
+     - The bin-count bound counts all VCL NAL bytes, but the lane sees slice data only, so eight slices with 12 header bytes make the bound 1,024 bins too low and flag a legal padded picture.
+     - serious
+     - The descriptor carries the segment's header bytes, which the lane adds to its byte count.
+     - bench ``violations`` (a picture that just meets the bound)
+   * - 17
+     - In a 720-wide all-skip picture with 64x64 CTBs, the wavefront save of 77 words cannot finish on the idle port edges of a row, and the figure reaches 3.0.
+     - serious
+     - For the wavefront revision: copy no words. A bit per word tells which bank holds its current value; the first update after a save is written to the other bank, and save and restore copy only these bits.
+     - wavefront revision (not built yet); its bench gets this case
+   * - 18
+     - A report packet cut by reset after 5 of 12 beats, joined to a 7-beat packet after the reset, shows the old header's length and passes.
+     - serious
+     - After each core reset the output first sends a reset notice of 33 beats, longer than any other packet.
+     - bench ``core_reset``
+   * - 19
+     - A clk_stc reset just before a clk_core edge can let the synchronizers capture a mix of old and cleared bits with the flag still set, and the two-sample rule accepts it.
+     - serious
+     - The count is accepted one sample late, only when the flag is set in the samples before, with and after it.
+     - bench ``stc_reset`` (zero-delay simulation cannot show the skew itself)

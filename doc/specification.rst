@@ -1,0 +1,148 @@
+Leveret-CABAC specification
+===========================
+
+Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. It has ``NUM_LANES`` lanes (4 in the delivered netlist). Each lane decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against the standard's rules, and writes a record for every CTU. The block is one flat level in IHP SG13G2, in an L-shaped outline, clocked at 115 MHz at the slow corner. The ports, packets and records are specified in the interface note (Leveret-CABAC interface). This document is the plan: units, memories, the decoding loop, clocking and reset, floorplan, and the figures that verification needs.
+
+Units
+-----
+
+=====================  =========  ==================================================================
+Module                 Instances  Function
+=====================  =========  ==================================================================
+stream_intake          1          input skid buffer, packet parsing, lane steering, configuration
+                                  registers, FIFO writes and room flags
+init_table             1          init-value memory with its arbiter: table load, lane reads,
+                                  read-back
+bit_fetch              per lane   FIFO reads, framing, emulation-prevention removal, bit window,
+                                  byte counts, trailing-data check
+arith_decoder          per lane   regular, bypass and terminate bins; range and offset; context
+                                  update
+syntax_sequencer       per lane   syntax walk of slice data, binarization, context selection,
+                                  context initialization from SliceQpY and initType, line store
+rule_checker           per lane   descriptor checks, context-initialization checks, bin-count
+                                  check, resynchronization, masks
+stats_writer           per lane   CTU records, violation words and summaries into the ring;
+                                  record-memory port arbitration
+cabac_lane             per lane   the lane's units and its three memories
+report_packetizer      1          drains the rings, read-back replies and the reset notice onto
+                                  m_axis
+stc_timebase           1          24-bit Gray counter in clk_stc and its qualified crossing into
+                                  clk_core
+=====================  =========  ==================================================================
+
+Wrappers hold every macro, clock gate and synchronizer: ``sram_2p_512x32``, ``sram_2p_256x16``, ``sram_1p_512x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Memories
+--------
+
+==================  ===============================  ==========  ===========================================
+Memory              Macro                            Instances   Use
+==================  ===============================  ==========  ===========================================
+bitstream FIFO      RM_IHPSG13_2P_512x32_c2_bm_bist  per lane    port A written by the intake, port B read by
+                                                                 bit_fetch
+context table       RM_IHPSG13_2P_256x16_c2_bm_bist  per lane    port A read by the loop, port B written by
+                                                                 the loop and by initialization
+record memory       RM_IHPSG13_1P_512x64_c2_bm_bist  per lane    464-word record ring and 48-word line store
+init-value table    RM_IHPSG13_1P_256x32_c2_bm_bist  1           four 8-bit initValues a word
+==================  ===============================  ==========  ===========================================
+
+The wrappers tie A_DLY and B_DLY high and the BIST inputs inactive through a few shared tie cells. Read data of every macro is captured in flops at its pins. The macros give undefined read data for a read and a write of the same word on one edge, so the design never relies on it.
+
+FIFO framing
+~~~~~~~~~~~~
+
+The intake writes each accepted lane packet into the lane's FIFO as a control word and its content. It reserves the control word's address, writes the content, writes the control word last, and then moves the committed write pointer, so that bit_fetch never sees a partial packet and a discarded packet leaves nothing.
+
+=======  ======================================================
+Bits     Control word field
+=======  ======================================================
+31:28    kind: 1 slice start, 2 substream start, 3 payload
+27       last (from the header)
+9:0      slice data bytes in the packet (0 to 512)
+=======  ======================================================
+
+A slice-start control word is followed by the eight descriptor words, a substream-start control word by the entry-point offset and the two tile words, and then ceil(bytes / 4) data words, the first stream byte in bits [7:0]. The largest packet takes 137 words.
+
+Context table
+~~~~~~~~~~~~~
+
+A context is 7 bits (pStateIdx in [5:0], valMps in [6]), two to a 16-bit word: context 2*w* in [6:0] and 2*w*+1 in [14:8]. The 154 contexts fill 77 words of a 78-word bank. Three banks take 234 words: the active bank, a bank initialized in the background for the next tile, and, in the wavefront revision, the save bank. A tile start switches the bank base, which is a register outside the loop.
+
+Line store
+~~~~~~~~~~
+
+The split_cu_flag and cu_skip_flag contexts need the CU depth (2 bits) and skip flag of the row above, one 3-bit entry for every 8 luma columns. The entries are packed without gaps into the top 48 words of the record memory (entry *i* at bits 3*i* to 3*i*+2 of the 3072-bit store), which covers pictures 8192 samples wide. The ring keeps the other 464 words. Inside a CTU the left and above entries, and the intra modes that the most-probable-mode derivation needs, are held in flops.
+
+The regular-bin loop
+--------------------
+
+A lane decodes one regular bin every two cycles and one bypass bin per cycle.
+
+1. At edge *k* port A of the context table samples the context word address. During the cycle the sequencer computes the two candidate next addresses (bin 0 and bin 1) and all state updates for both outcomes.
+2. At edge *k*+1 the read data are captured in flops at the macro's pins (read access 5.14 ns at the slow corner).
+3. During cycle *k*+1 the context is selected from the word, decoded (rLPS lookup, compare, bin), the next address is selected by the bin and presented to A_ADDR for edge *k*+2. The updated context is written through port B at edge *k*+2 with a bit mask on its half of the word.
+
+The decoder keeps the last written word and uses it in place of the read data when the word read at edge *k*+2 is the one written at that edge. The address compare is made in the first cycle, so only one mux stands at the head of the loop. When a bypass run ends, the next regular read is issued in its last cycle. A terminate bin costs one cycle, and the next CTU's first read is issued speculatively beside it.
+
+Slice-start initialization writes the active bank directly, two contexts a cycle, from 39 reads of the init-value table. Tile starts do not stall the loop: the next tile's bank is initialized in the background through port B's idle edges.
+
+Throughput
+~~~~~~~~~~
+
+For each lane the figure is 1000 x (decode cycles - bypass bins - terminate bins) / regular bins, summed over the segments of the workload, and the bench prints the worst lane as ``FIGURE cycles_per_regular_bin_x1000 N``. Decode cycles exclude slice-start initialization and input stalls (interface note, summary words). Every other cycle (CTU starts, element changes, line-store traffic, ring back-pressure) counts against the regular bins, so the sequencer hides them. The goal is at most 2000, which the loop's structure makes the least possible value.
+
+Lane internals
+--------------
+
+The lane's units meet at these interfaces. All signals are in clk_core, active high, and registered at the unit that drives them unless marked combinational.
+
+Bit window (bit_fetch to syntax_sequencer and arith_decoder):
+
+=================  =====  ==========================================================================
+Signal             Width  Meaning
+=================  =====  ==========================================================================
+bits_window        32     the next 32 bits of slice data, emulation-prevention bytes removed, the
+                          next bit in bit 31
+bits_avail         6      valid bits in the window (0 to 32)
+bits_end           1      the segment's data ends within the window: bits past bits_avail are past
+                          the end and read as 0
+bits_phase         3      bits already consumed from the current byte
+bits_consume       6      combinational from the decoder: bits taken this cycle (at most bits_avail,
+                          or past the end once bits_end is set)
+seg_valid          1      a slice-start control word and its descriptor are ready (desc, 256 bits:
+                          the eight descriptor words, word 0 in [31:0])
+seg_take           1      the sequencer takes the segment; the window then shows its data
+sub_valid          1      a substream-start control word is ready (sub_offset 32 bits, sub_tile 64
+                          bits: tile words 6 and 7)
+sub_take           1      the sequencer takes it after end_of_subset_one_bit and byte alignment;
+                          bit_fetch first drops what is left of the previous substream
+seg_skip           1      drop the rest of the current segment up to the next slice-start word
+trail_check        1      the sequencer has consumed the trailing bits; bit_fetch checks that every
+                          remaining byte of the segment is zero and answers trail_done, trail_error
+seg_bytes          28     slice data bytes of the segment so far, emulation-prevention bytes
+                          included
+=================  =====  ==========================================================================
+
+A new slice-start word while a segment is being decoded ends that segment as truncated (syntax code 8).
+
+Events from the sequencer (to rule_checker and stats_writer):
+
+- ``ctu_done`` with ``ctu_addr`` (raster), ``ctu_bins``, ``ctu_bits``, ``ctu_flags`` (end of segment, end of substream, PCM) and ``pic_done`` (the CTU was the picture's last).
+- Per cycle: ``count_regular``, ``count_bypass``, ``count_terminate`` (bins decoded this cycle), ``phase_init``, ``phase_decode``, ``phase_stall``.
+- ``syntax_violation`` with ``violation_code`` and ``violation_detail``; the sequencer stops at once, asks bit_fetch to skip, and reports ``seg_end``.
+- ``seg_end`` when the segment is over, and ``next_addr``, the raster address of the CTU that would follow, for the dependent-segment check.
+
+Verdict (rule_checker to sequencer): when the sequencer takes a segment, rule_checker checks the descriptor and the initialization rules and answers ``verdict_valid`` with ``verdict`` (decode, skip unchecked, skip unsupported, skip violation) before the sequencer starts initialization.
+
+Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6 bits, word 0 to 47 of the store), ``ls_wdata`` (64), ``ls_grant``; read data ``ls_rdata`` with ``ls_rvalid`` two cycles after the grant. The line store has priority over record writes, and record writes over packetizer reads.
+
+Init-value reads (sequencer to init_table, one request port per lane): ``init_req``, ``init_addr`` (8), ``init_grant``; ``init_rdata`` (32) with ``init_rvalid`` two cycles after the grant. The arbiter serves table loads first, then read-back, then lanes in turn.
+
+Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` a fixed latency after the read.
+
+Clocks, resets and test
+-----------------------
+
+clk_core clocks everything but the program-clock counter. Clock gates (sg13g2_slgcp_1 in ``clock_gate``, test enable from scan_mode or scan_en) gate every register group with a common enable, lane by lane. The only crossing is the program-clock count and its running flag: a Gray counter in clk_stc, a two-flop synchronizer per bit in clk_core, the qualification of the interface note, and a binary conversion.
+
+Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. In shift mode the reset synchronizers are bypassed (scan_mode selects the raw reset) and the clock gates are open. Every flop is a scan flop in one of eight chains; the clk_stc flops form a chain of their own, and no chain ends on a synchronizer's first stage.
