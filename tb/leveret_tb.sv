@@ -1,0 +1,1507 @@
+`timescale 1ns/1ps
+
+module leveret_tb;
+
+  localparam int LANES = 4;
+  localparam int MAX_SECTIONS = 64;
+  localparam int MAX_PRINTS = 30;
+  localparam int MAX_ERRORS = 200;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTY = 2;
+
+  localparam int RESET_MID_INPUT_PACKET = 0;
+  localparam int RESET_MID_OUTPUT_PACKET = 1;
+  localparam int RESET_MID_TRAFFIC = 2;
+  localparam int RESET_AFTER_SECTION = 3;
+
+  // CLOCKS
+  realtime core_period = 8.695;
+  realtime stc_period = 37.037;
+  realtime input_delay = 0.8;
+  logic    clk_core = 1'b0;
+  logic    clk_stc = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    input_delay = core_period / 10.0;
+    #(core_period);
+    forever begin
+      clk_core = ~clk_core;
+      #(core_period / 2.0);
+    end
+  end
+
+  // clk_stc starts at a phase that shares nothing with clk_core
+  initial begin
+    #13.1;
+    forever begin
+      clk_stc = ~clk_stc;
+      #(stc_period / 2.0);
+    end
+  end
+
+  // DUT
+  logic                 rst_core_n = 1'b1;
+  logic                 rst_stc_n = 1'b1;
+  logic [7:0]           scan_out;
+  logic [63:0]          s_axis_tdata = '0;
+  logic [7:0]           s_axis_tkeep = '0;
+  logic                 s_axis_tlast = 1'b0;
+  logic                 s_axis_tvalid = 1'b0;
+  logic                 s_axis_tready;
+  logic [LANES-1:0]     s_axis_lane_room;
+  logic [63:0]          m_axis_tdata;
+  logic                 m_axis_tlast;
+  logic                 m_axis_tvalid;
+  logic                 m_axis_tready = 1'b0;
+
+  leveret dut (
+    .clk_core         (clk_core),
+    .clk_stc          (clk_stc),
+    .rst_core_n       (rst_core_n),
+    .rst_stc_n        (rst_stc_n),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_lane_room (s_axis_lane_room),
+    .m_axis_tdata     (m_axis_tdata),
+    .m_axis_tlast     (m_axis_tlast),
+    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tready    (m_axis_tready)
+  );
+
+  // RUN SETTINGS
+  string   test_name = "workload";
+  string   case_name = "";
+  int      seed = 1;
+  int      ready_mode = READY_ALWAYS;
+  int      ready_low_percent = 0;
+  int      gap_percent = 0;
+  int      full_lane = -1;
+  int      slow_lane = -1;
+  int      slow_gap = 2000;
+  int      slow_gaps_left = 12;
+  longint  slow_ready_at = 0;
+  int      room_settle = 8;
+  int      drain_cycles = 400;
+  int      idle_limit = 100000;
+  longint  cycle_limit = 1000000;
+
+  // ERRORS
+  int      errors = 0;
+  int      mismatches = 0;
+  int      mismatches_shown [LANES];
+
+  task automatic finish_run();
+    foreach (failures_by_check[check])
+      $display("failures of check %s: %0d", check, failures_by_check[check]);
+    if (mismatches > 0)
+      $display("failures of check record words: %0d", mismatches);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, %0d of them record words that differ", errors, mismatches);
+    $finish;
+  endtask
+
+  // Each check prints its first few failures and counts the rest.
+  int      failures_by_check [string];
+
+  function automatic void fail(string message, string check = "other");
+    errors++;
+    if (!failures_by_check.exists(check))
+      failures_by_check[check] = 0;
+    failures_by_check[check]++;
+    if (failures_by_check[check] <= (check == "other" ? MAX_PRINTS : 4))
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Words after a lost or extra one all differ, so only the first few of each lane are printed.
+  function automatic void mismatch(int lane, string message);
+    errors++;
+    mismatches++;
+    mismatches_shown[lane]++;
+    if (mismatches_shown[lane] <= 4)
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic fatal(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // RANDOM NUMBERS
+  // A private xorshift generator keeps every run repeatable from +seed alone.
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // STIMULUS
+  logic [63:0] beat_data [$];
+  logic [7:0]  beat_keep [$];
+  bit          beat_last [$];
+  int          packet_first [$];
+  int          packet_beats [$];
+  int          packet_kind [];
+  int          packet_lane [];
+  bit          packet_sent [];
+  int          section_first [MAX_SECTIONS];
+  int          section_packets [MAX_SECTIONS];
+  int          sections = 0;
+
+  // EXPECTED OUTPUT
+  logic [63:0] expected_word [MAX_SECTIONS*LANES][$];
+  logic [63:0] expected_mask [MAX_SECTIONS*LANES][$];
+  logic [63:0] expected_reply [MAX_SECTIONS][$];
+  longint      expected_bins [MAX_SECTIONS*LANES][3];
+  bit          expected_bins_given [MAX_SECTIONS*LANES];
+  int          expected_sections = 0;
+
+  function automatic bit skip_line(string line);
+    if (line.len() == 0)
+      return 1;
+    return line.getc(0) == "#" || line.getc(0) == "\n" || line.getc(0) == " " || line.getc(0) == "\r";
+  endfunction
+
+  task automatic read_stimulus(string path);
+    int          fd;
+    string       line;
+    int          last;
+    int          number;
+    logic [7:0]  keep;
+    logic [63:0] data;
+    bit          open;
+    bit          ended;
+    int          line_number;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    open = 0;
+    ended = 0;
+    line_number = 0;
+    while (!ended && $fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line))
+        continue;
+      case (line.getc(0))
+        "B": begin
+          if ($sscanf(line, "B %d %h %h", last, keep, data) != 3)
+            fatal($sformatf("%s:%0d: bad beat line", path, line_number));
+          if (sections == 0)
+            fatal($sformatf("%s:%0d: beat before the first section", path, line_number));
+          if (!open) begin
+            packet_first.push_back(beat_data.size());
+            open = 1;
+          end
+          beat_data.push_back(data);
+          beat_keep.push_back(keep);
+          beat_last.push_back(last != 0);
+          if (last != 0) begin
+            packet_beats.push_back(beat_data.size() - packet_first[packet_first.size()-1]);
+            section_packets[sections-1]++;
+            open = 0;
+          end
+        end
+        "S": begin
+          if ($sscanf(line, "S %d", number) != 1 || number != sections || open || sections >= MAX_SECTIONS)
+            fatal($sformatf("%s:%0d: bad section line", path, line_number));
+          section_first[sections] = packet_first.size();
+          section_packets[sections] = 0;
+          sections++;
+        end
+        "E": ended = 1;
+        default: fatal($sformatf("%s:%0d: unknown line", path, line_number));
+      endcase
+    end
+    $fclose(fd);
+    if (!ended || open)
+      fatal($sformatf("%s: ends without E or inside a packet", path));
+    packet_kind = new[packet_first.size()];
+    packet_lane = new[packet_first.size()];
+    packet_sent = new[packet_first.size()];
+    foreach (packet_kind[p]) begin
+      packet_kind[p] = int'(beat_data[packet_first[p]][7:0]);
+      packet_lane[p] = int'(beat_data[packet_first[p]][11:8]);
+      packet_sent[p] = 0;
+    end
+  endtask
+
+  task automatic read_expected(string path);
+    int          fd;
+    string       line;
+    int          number;
+    int          lane;
+    logic [63:0] word;
+    logic [63:0] mask;
+    longint      regular;
+    longint      bypass;
+    longint      terminate;
+    bit          ended;
+    int          line_number;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    ended = 0;
+    line_number = 0;
+    while (!ended && $fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line))
+        continue;
+      if (line.getc(0) != "S" && line.getc(0) != "E" && expected_sections == 0)
+        fatal($sformatf("%s:%0d: entry before the first section", path, line_number));
+      case (line.getc(0))
+        "S": begin
+          if ($sscanf(line, "S %d", number) != 1 || number != expected_sections || number >= MAX_SECTIONS)
+            fatal($sformatf("%s:%0d: bad section line", path, line_number));
+          expected_sections++;
+        end
+        "L": begin
+          if ($sscanf(line, "L %d %h %h", lane, word, mask) != 3 || lane < 0 || lane >= LANES)
+            fatal($sformatf("%s:%0d: bad record line", path, line_number));
+          expected_word[(expected_sections-1)*LANES+lane].push_back(word);
+          expected_mask[(expected_sections-1)*LANES+lane].push_back(mask);
+        end
+        "R": begin
+          if ($sscanf(line, "R %h", word) != 1)
+            fatal($sformatf("%s:%0d: bad reply line", path, line_number));
+          expected_reply[expected_sections-1].push_back(word);
+        end
+        "F": begin
+          if ($sscanf(line, "F %d %d %d %d", lane, regular, bypass, terminate) != 4 || lane < 0 || lane >= LANES)
+            fatal($sformatf("%s:%0d: bad bin line", path, line_number));
+          expected_bins[(expected_sections-1)*LANES+lane][0] = regular;
+          expected_bins[(expected_sections-1)*LANES+lane][1] = bypass;
+          expected_bins[(expected_sections-1)*LANES+lane][2] = terminate;
+          expected_bins_given[(expected_sections-1)*LANES+lane] = 1;
+        end
+        "E": ended = 1;
+        default: fatal($sformatf("%s:%0d: unknown line", path, line_number));
+      endcase
+    end
+    $fclose(fd);
+    if (!ended)
+      fatal($sformatf("%s: ends without E", path));
+  endtask
+
+  function automatic bit is_lane_packet(int p);
+    return packet_kind[p] >= 'h10 && packet_kind[p] <= 'h12 && packet_lane[p] < LANES;
+  endfunction
+
+  function automatic int slice_bytes(int p);
+    int first_data;
+    int bytes;
+    case (packet_kind[p])
+      'h10: first_data = 5;
+      'h11: first_data = 2;
+      default: first_data = 1;
+    endcase
+    bytes = 0;
+    for (int b = first_data; b < packet_beats[p]; b++)
+      bytes += $countones(beat_keep[packet_first[p]+b]);
+    return bytes;
+  endfunction
+
+  // The intake discards a slice-start packet whose byte count is wrong or too long.
+  function automatic bit slice_start_kept(int p);
+    logic [63:0] header;
+    header = beat_data[packet_first[p]];
+    if (packet_kind[p] != 'h10 || packet_lane[p] >= LANES || packet_beats[p] < 5)
+      return 0;
+    return slice_bytes(p) == int'(header[31:16]) && slice_bytes(p) <= 512;
+  endfunction
+
+  // The lane with the most beats, or with the most packets that continue a segment.
+  function automatic int busiest_lane(bit continuations);
+    int beats [LANES];
+    int best;
+    foreach (beats[k])
+      beats[k] = 0;
+    foreach (packet_kind[p])
+      if (is_lane_packet(p) && !continuations)
+        beats[packet_lane[p]] += packet_beats[p];
+      else if (is_lane_packet(p) && packet_kind[p] != 'h10)
+        beats[packet_lane[p]]++;
+    best = 0;
+    foreach (beats[k])
+      if (beats[k] > beats[best])
+        best = k;
+    return best;
+  endfunction
+
+  // CYCLE COUNT
+  // The count is taken as zero in the cycle after the second clk_core edge that follows the rise of
+  // rst_core_n, which is where a two-flop synchronizer releases. The bench always releases rst_core_n
+  // between edges, so the edge count is exact.
+  bit          core_window = 1'b0;
+  int          edges_since_release = 0;
+  longint      cycle_count = 0;
+  longint      sampled_cycle = 0;
+  bit          sample_in_window = 1'b0;
+  longint      total_edges = 0;
+  int          core_resets = 0;
+  realtime     core_release_time = 0.0;
+
+  // PROGRAM CLOCK HISTORY
+  // Every counted clk_stc edge is kept, so the bench can tell which counts the program clock held
+  // at any time since the start of the run.
+  realtime     stc_edge_time [$];
+  int          stc_edge_count [$];
+  int          stc_edge_epoch [$];
+  realtime     epoch_release [$];
+  realtime     epoch_assert [$];
+  int          epoch_records [$];
+  int          epoch_valid_records [$];
+  int          epoch_edges = 0;
+  int          stc_asserts = 0;
+  bit          stc_open = 1'b0;
+
+  always @(posedge clk_stc) begin
+    if (rst_stc_n && stc_open) begin
+      epoch_edges++;
+      stc_edge_time.push_back($realtime);
+      stc_edge_count.push_back(epoch_edges);
+      stc_edge_epoch.push_back(epoch_release.size() - 1);
+    end
+  end
+
+  task automatic stc_assert();
+    rst_stc_n = 1'b0;
+    stc_asserts++;
+    if (stc_open)
+      epoch_assert[epoch_assert.size()-1] = $realtime;
+    stc_open = 0;
+  endtask
+
+  task automatic stc_release();
+    rst_stc_n = 1'b1;
+    epoch_release.push_back($realtime);
+    epoch_assert.push_back(1.0e18);
+    epoch_records.push_back(0);
+    epoch_valid_records.push_back(0);
+    epoch_edges = 0;
+    stc_open = 1;
+  endtask
+
+  // counted edges of one epoch up to a time
+  function automatic int stc_count_at(int epoch, realtime at);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = stc_edge_time.size() - 1;
+    if (high < 0 || stc_edge_time[0] > at)
+      return 0;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (stc_edge_time[middle] <= at)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    while (low >= 0 && stc_edge_epoch[low] > epoch)
+      low--;
+    if (low < 0 || stc_edge_epoch[low] < epoch)
+      return 0;
+    return stc_edge_count[low];
+  endfunction
+
+  // DRIVER STATE
+  int          drive_section = -1;
+  int          drive_request = -1;
+  bit          drive_request_resume = 1'b0;
+  int          drive_barrier = 0;
+  int          drive_next [LANES];
+  int          drive_packet = -1;
+  int          drive_beat = 0;
+  bit          drive_junk = 1'b0;
+  bit          drive_done = 1'b0;
+  bit          presenting = 1'b0;
+  int          drive_turn = LANES - 1;
+  int          section_accepted = 0;
+  longint      lane_ready_at [LANES];
+  logic [LANES-1:0] room_sample = '0;
+  bit          lane_enabled [LANES];
+  longint      enable_cycle = 0;
+
+  // OUTPUT STATE
+  int          out_section = 0;
+  bit          out_in_packet = 1'b0;
+  int          out_kind = 0;
+  int          out_lane = 0;
+  int          out_beats = 0;
+  int          out_seen = 0;
+  bit          out_bad_packet = 1'b0;
+  bit          out_skip = 1'b0;
+  bit          expect_notice = 1'b0;
+  int          notices = 0;
+  int          received [LANES];
+  int          replies_received = 0;
+  int          readback_words [$];
+  bit          hold_pending = 1'b0;
+  logic [63:0] hold_data = '0;
+  bit          hold_last = 1'b0;
+  longint      last_activity = 0;
+  bit          watchdog_armed = 1'b0;
+  bit          force_ready_low = 1'b0;
+  bit          ready_level = 1'b1;
+  int          ready_run = 0;
+
+  // SEGMENT STATE
+  longint      start_cycle_q [LANES][$];
+  realtime     start_time_q [LANES][$];
+  int          start_asserts_q [LANES][$];
+  int          start_address_q [LANES][$];
+  logic [63:0] summary_word [LANES][6];
+  int          summary_have [LANES];
+  longint      summary_cycle [LANES];
+  int          last_time [LANES];
+  int          last_time_asserts [LANES];
+  bit          last_time_valid [LANES];
+  int          ctu_time_q [LANES][$];
+  bit          ctu_end_q [LANES][$];
+  realtime     cycle_time [$];
+
+  // STATISTICS
+  longint      section_bins [LANES][3];
+  longint      figure_cycles [LANES];
+  longint      figure_regular [LANES];
+  longint      stall_total [LANES];
+  longint      stall_segments [LANES];
+  int          segments [LANES];
+  int          words_total [LANES];
+  int          ctu_records = 0;
+  int          valid_time_records = 0;
+  longint      full_cycles = 0;
+  longint      ready_low_cycles = 0;
+  longint      input_beats = 0;
+  longint      output_beats = 0;
+  int          full_other_accepts = 0;
+  int          full_other_reports = 0;
+
+  // BENCH STATE AT A CORE RESET
+  task automatic clear_core_state();
+    check_cut_times();
+    cycle_time.delete();
+    out_in_packet = 0;
+    out_bad_packet = 0;
+    hold_pending = 0;
+    expect_notice = 1;
+    replies_received = 0;
+    readback_words.delete();
+    enable_cycle = 0;
+    slow_ready_at = 0;
+    for (int k = 0; k < LANES; k++) begin
+      received[k] = 0;
+      mismatches_shown[k] = 0;
+      summary_have[k] = 0;
+      lane_ready_at[k] = 0;
+      lane_enabled[k] = 0;
+      start_cycle_q[k].delete();
+      start_time_q[k].delete();
+      start_asserts_q[k].delete();
+      start_address_q[k].delete();
+      for (int b = 0; b < 3; b++)
+        section_bins[k][b] = 0;
+    end
+  endtask
+
+  // PER-CYCLE BENCH
+  always @(posedge clk_core) begin
+    total_edges++;
+    sampled_cycle = cycle_count;
+    sample_in_window = core_window;
+    room_sample = s_axis_lane_room;
+    if (!rst_core_n) begin
+      edges_since_release = 0;
+    end else if (core_window) begin
+      edges_since_release++;
+      if (edges_since_release == 2) begin
+        core_window = 0;
+        cycle_count = 0;
+        cycle_time.push_back($realtime);
+      end
+    end else begin
+      cycle_count++;
+      cycle_time.push_back($realtime);
+    end
+
+    check_reset_outputs(sample_in_window, "clk_core rising edge");
+    if (!sample_in_window)
+      check_room();
+    monitor_output();
+    drive_input();
+    drive_ready();
+    watchdog();
+  end
+
+  always @(negedge clk_core) begin
+    check_reset_outputs(core_window, "clk_core falling edge");
+  end
+
+  function automatic void check_reset_outputs(bit in_window, string where);
+    if (!in_window)
+      return;
+    if (s_axis_tready !== 1'b0 || s_axis_lane_room !== '0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("core reset %0d: outputs not low at a %s (tready %b, room %b, m_axis_tvalid %b)",
+                     core_resets, where, s_axis_tready, s_axis_lane_room, m_axis_tvalid), "outputs in reset");
+  endfunction
+
+  // A disabled lane must show room once its enable state has settled.
+  function automatic void check_room();
+    if (sampled_cycle < 16 || sampled_cycle < enable_cycle + 16)
+      return;
+    for (int k = 0; k < LANES; k++)
+      if (!lane_enabled[k] && !room_sample[k])
+        fail($sformatf("lane %0d is disabled but s_axis_lane_room[%0d] is low at cycle %0d", k, k, sampled_cycle),
+             "room of a disabled lane");
+  endfunction
+
+  task automatic watchdog();
+    if (failures_by_check.exists("other") && failures_by_check["other"] >= MAX_ERRORS)
+      fatal("stopping after too many failures");
+    if (total_edges > cycle_limit)
+      fatal($sformatf("watchdog: run exceeded %0d clk_core cycles", cycle_limit));
+    if (watchdog_armed && total_edges - last_activity > idle_limit) begin
+      report_progress();
+      fatal($sformatf("watchdog: no transfer on s_axis or m_axis for %0d cycles", idle_limit));
+    end
+  endtask
+
+  function automatic void report_progress();
+    $display("section %0d: driver at packet %0d of section %0d (done %0b), replies %0d of %0d",
+             out_section, section_accepted, drive_section, drive_done, replies_received,
+             expected_reply[out_section].size());
+    for (int k = 0; k < LANES; k++)
+      $display("  lane %0d: %0d of %0d words, room %b", k, received[k],
+               expected_word[out_section*LANES+k].size(), room_sample[k]);
+  endfunction
+
+  // OUTPUT MONITOR
+  task automatic monitor_output();
+    if (sample_in_window) begin
+      out_in_packet = 0;
+      hold_pending = 0;
+      return;
+    end
+    if (hold_pending && (!m_axis_tvalid || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last))
+      fail("m_axis: tvalid dropped or data changed before the beat was taken");
+    hold_pending = m_axis_tvalid && !m_axis_tready;
+    hold_data = m_axis_tdata;
+    hold_last = m_axis_tlast;
+    if (full_lane >= 0 && !room_sample[full_lane])
+      full_cycles++;
+    if (m_axis_tvalid && m_axis_tready) begin
+      last_activity = total_edges;
+      output_beats++;
+      output_beat(m_axis_tdata, m_axis_tlast);
+    end
+  endtask
+
+  task automatic output_beat(logic [63:0] data, bit last);
+    if (!out_in_packet) begin
+      output_header(data, last);
+      return;
+    end
+    out_seen++;
+    if (out_seen > out_beats) begin
+      if (!out_bad_packet)
+        fail($sformatf("m_axis: packet 0x%02h runs past its %0d beats", out_kind, out_beats));
+      out_bad_packet = 1;
+    end else if (last && out_seen != out_beats) begin
+      fail($sformatf("m_axis: tlast after %0d of %0d beats of packet 0x%02h", out_seen, out_beats, out_kind));
+    end else if (!last && out_seen == out_beats) begin
+      fail($sformatf("m_axis: no tlast on beat %0d of packet 0x%02h", out_beats, out_kind));
+      out_bad_packet = 1;
+    end
+    if (!out_skip && out_seen <= out_beats) begin
+      case (out_kind)
+        'hA0: if (data !== '0)
+                fail($sformatf("reset notice beat %0d is %016h, not zero", out_seen, data));
+        'hA1: lane_word(out_lane, data);
+        'hA2: reply_beat(data);
+        default: ;
+      endcase
+    end
+    if (last)
+      out_in_packet = 0;
+  endtask
+
+  task automatic output_header(logic [63:0] data, bit last);
+    int kind;
+    int lane;
+    int beats;
+    kind = int'(data[7:0]);
+    lane = int'(data[11:8]);
+    beats = int'(data[23:16]);
+    out_kind = kind;
+    out_lane = lane;
+    out_beats = beats;
+    out_seen = 0;
+    out_bad_packet = 0;
+    out_skip = 0;
+    out_in_packet = !last;
+    if (data[63:24] != '0)
+      fail($sformatf("m_axis: reserved header bits set in %016h", data));
+    if (last)
+      fail($sformatf("m_axis: tlast on the header beat %016h", data));
+    if (expect_notice && kind != 'hA0)
+      fail($sformatf("m_axis: first packet after core reset %0d is %016h, not the reset notice", core_resets, data));
+    case (kind)
+      'hA0: begin
+        if (!expect_notice)
+          fail("m_axis: reset notice without a core reset");
+        if (beats != 32 || lane != 0)
+          fail($sformatf("m_axis: reset notice header %016h", data));
+        expect_notice = 0;
+        notices++;
+      end
+      'hA1: begin
+        if (beats < 1 || beats > 16 || lane >= LANES) begin
+          fail($sformatf("m_axis: lane report header %016h", data));
+          out_skip = 1;
+        end
+        if (full_lane >= 0 && lane != full_lane && !room_sample[full_lane])
+          full_other_reports++;
+      end
+      'hA2: begin
+        if (beats < 1 || beats > 16 || lane != 0)
+          fail($sformatf("m_axis: read-back reply header %016h", data));
+        if (readback_words.size() == 0)
+          fail("m_axis: read-back reply without a request");
+        else if (readback_words.pop_front() != beats)
+          fail($sformatf("m_axis: read-back reply of %0d words does not match its request", beats));
+      end
+      default: begin
+        fail($sformatf("m_axis: unknown packet type in header %016h", data));
+        out_skip = 1;
+      end
+    endcase
+  endtask
+
+  task automatic reply_beat(logic [63:0] data);
+    if (replies_received >= expected_reply[out_section].size())
+      fail($sformatf("section %0d: extra read-back beat %016h", out_section, data));
+    else if (data !== expected_reply[out_section][replies_received])
+      fail($sformatf("section %0d: read-back beat %0d is %016h, expected %016h", out_section,
+                     replies_received, data, expected_reply[out_section][replies_received]));
+    replies_received++;
+  endtask
+
+  // RECORD WORDS
+  task automatic lane_word(int lane, logic [63:0] word);
+    int index;
+    int position;
+    index = out_section * LANES + lane;
+    position = received[lane];
+    words_total[lane]++;
+    if (position >= expected_word[index].size())
+      mismatch(lane, $sformatf("section %0d lane %0d: extra word %016h after %0d", out_section, lane, word,
+                               position));
+    else if ((word & expected_mask[index][position]) !== (expected_word[index][position] & expected_mask[index][position]))
+      mismatch(lane, $sformatf("section %0d lane %0d word %0d: got %016h, expected %016h under mask %016h",
+                               out_section, lane, position, word, expected_word[index][position],
+                               expected_mask[index][position]));
+    received[lane]++;
+    case (word[63:60])
+      4'h1: begin
+        if (summary_have[lane] != 0)
+          fail($sformatf("lane %0d: CTU record inside a summary", lane));
+        summary_have[lane] = 0;
+        ctu_time(lane, word);
+      end
+      4'hC: begin
+        if (summary_have[lane] != 0)
+          fail($sformatf("lane %0d: violation word inside a summary", lane));
+        summary_have[lane] = 0;
+      end
+      4'h4: begin
+        if (summary_have[lane] != 0)
+          fail($sformatf("lane %0d: summary restarted after %0d words", lane, summary_have[lane]));
+        summary_word[lane][0] = word;
+        summary_have[lane] = 1;
+        summary_cycle[lane] = sampled_cycle;
+      end
+      4'h5, 4'h6, 4'h7, 4'h8, 4'h9: begin
+        if (summary_have[lane] != int'(word[63:60]) - 4) begin
+          fail($sformatf("lane %0d: summary word tag %0h out of order", lane, word[63:60]));
+          summary_have[lane] = 0;
+        end else begin
+          summary_word[lane][summary_have[lane]] = word;
+          summary_have[lane]++;
+          if (summary_have[lane] == 6) begin
+            check_summary(lane);
+            summary_have[lane] = 0;
+          end
+        end
+      end
+      default: fail($sformatf("lane %0d: record word %016h has an unknown tag", lane, word));
+    endcase
+  endtask
+
+  // Pair the summary with the oldest kept slice-start packet of the lane that carries its
+  // address. Older unmatched entries were packets that the lane did not treat as segments.
+  function automatic int pair_segment(int lane, int address, output longint accept_cycle);
+    while (start_address_q[lane].size() > 0) begin
+      accept_cycle = start_cycle_q[lane].pop_front();
+      void'(start_time_q[lane].pop_front());
+      void'(start_asserts_q[lane].pop_front());
+      if (start_address_q[lane].pop_front() == address)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_summary(int lane);
+    int     address;
+    int     status;
+    longint regular;
+    longint bypass;
+    longint terminate;
+    longint decode;
+    longint initialization;
+    longint stall;
+    longint start_stamp;
+    longint end_stamp;
+    longint accept_cycle;
+    string  name;
+    address = int'(summary_word[lane][0][17:0]);
+    status = int'(summary_word[lane][0][38:36]);
+    regular = longint'(summary_word[lane][1][29:0]);
+    bypass = longint'(summary_word[lane][1][59:30]);
+    terminate = longint'(summary_word[lane][2][23:0]);
+    decode = longint'(summary_word[lane][2][59:24]);
+    initialization = longint'(summary_word[lane][3][23:0]);
+    stall = longint'(summary_word[lane][3][47:24]);
+    start_stamp = longint'(summary_word[lane][4][31:0]);
+    end_stamp = longint'(summary_word[lane][5][31:0]);
+    name = $sformatf("section %0d lane %0d segment at %0d", out_section, lane, address);
+    segments[lane]++;
+    section_bins[lane][0] += regular;
+    section_bins[lane][1] += bypass;
+    section_bins[lane][2] += terminate;
+
+    if (!pair_segment(lane, address, accept_cycle)) begin
+      fail($sformatf("%s: summary without a slice-start packet", name));
+      accept_cycle = -1;
+    end
+
+    if (status > 3)
+      fail($sformatf("%s: status %0d", name, status));
+
+    if (status < 2 && start_stamp <= end_stamp && end_stamp < cycle_time.size())
+      check_times(lane, cycle_time[start_stamp], cycle_time[end_stamp] + core_period,
+                  cycle_time[end_stamp] - 32.0 * core_period, cycle_time[end_stamp] + 65.0 * core_period, name);
+    else
+      check_times(lane, core_release_time, $realtime, core_release_time, $realtime, name);
+
+    // skipped segments carry no counts and no meaningful stamps
+    if (status >= 2) begin
+      if (regular != 0 || bypass != 0 || terminate != 0 || decode != 0 || initialization != 0 || stall != 0)
+        fail($sformatf("%s: skipped segment with counts %0d %0d %0d %0d %0d %0d", name, regular, bypass,
+                       terminate, decode, initialization, stall), "skipped segment counts");
+      return;
+    end
+
+    if (((end_stamp - start_stamp + 1) & 64'hFFFF_FFFF) != initialization + decode + stall)
+      fail($sformatf("%s: end %0d - start %0d + 1 differs from init %0d + decode %0d + stall %0d", name,
+                     end_stamp, start_stamp, initialization, decode, stall), "stamp identity");
+    if (accept_cycle >= 0 && start_stamp < accept_cycle)
+      fail($sformatf("%s: start stamp %0d before its slice-start packet was taken at cycle %0d", name,
+                     start_stamp, accept_cycle), "start stamp");
+    if (end_stamp > summary_cycle[lane])
+      fail($sformatf("%s: end stamp %0d after the summary left at cycle %0d", name, end_stamp,
+                     summary_cycle[lane]), "end stamp");
+    if (decode < 2 * regular + bypass + terminate)
+      fail($sformatf("%s: decode cycles %0d below 2 x %0d regular + %0d bypass + %0d terminate", name,
+                     decode, regular, bypass, terminate), "decode bound");
+    if (test_name == "workload" && stall != 0)
+      fail($sformatf("%s: %0d input stall cycles with every FIFO fed", name, stall), "no stall");
+
+    figure_cycles[lane] += decode - bypass - terminate;
+    figure_regular[lane] += regular;
+    stall_total[lane] += stall;
+    if (stall > 0)
+      stall_segments[lane]++;
+  endtask
+
+  // CTU RECORD TIME
+  // A valid time must be a count that the program clock held while the CTU could have ended. Once
+  // the summary arrives, that is between the segment's start and end stamps, and for the CTU that
+  // ends the segment within 32 cycles before and 64 cycles after the end stamp, to cover the
+  // trailing bits. The stamps are checked against the bench's own cycle count. The core needs at least one clk_stc period after a release
+  // to qualify a count, and up to 8 clk_core cycles after an assertion to see the flag fall. The
+  // lower bound allows 16 clk_core cycles of crossing delay and 4 counts of offset from the
+  // synchronized release.
+  function automatic int time_epoch(int value, realtime earliest, realtime latest);
+    realtime window_low;
+    realtime window_high;
+    int      matched;
+    matched = -1;
+    foreach (epoch_release[e]) begin
+      window_low = epoch_release[e] + stc_period;
+      if (window_low < earliest)
+        window_low = earliest;
+      window_high = epoch_assert[e] + 8.0 * core_period;
+      if (window_high > latest)
+        window_high = latest;
+      if (window_low <= window_high && value >= stc_count_at(e, window_low - 16.0 * core_period) - 4
+          && value <= stc_count_at(e, window_high))
+        matched = e;
+    end
+    return matched;
+  endfunction
+
+  function automatic void check_times(int lane, realtime earliest, realtime latest, realtime end_earliest,
+                                      realtime end_latest, string name);
+    int matched;
+    while (ctu_time_q[lane].size() > 0) begin
+      if (ctu_end_q[lane].pop_front())
+        matched = time_epoch(ctu_time_q[lane][0], end_earliest, end_latest);
+      else
+        matched = time_epoch(ctu_time_q[lane][0], earliest, latest);
+      if (matched < 0)
+        fail($sformatf("%s: CTU record time %0d is not a count the program clock held while the segment ran",
+                       name, ctu_time_q[lane][0]), "time window");
+      else
+        epoch_valid_records[matched]++;
+      void'(ctu_time_q[lane].pop_front());
+    end
+  endfunction
+
+  task automatic ctu_time(int lane, logic [63:0] word);
+    int value;
+    int asserts_before;
+    ctu_records++;
+    if (epoch_records.size() > 0)
+      epoch_records[epoch_records.size()-1]++;
+    if (!word[35])
+      return;
+    valid_time_records++;
+    value = int'(word[59:36]);
+    ctu_time_q[lane].push_back(value);
+    ctu_end_q[lane].push_back(word[32]);
+    if (start_asserts_q[lane].size() > 0)
+      asserts_before = start_asserts_q[lane][0];
+    else
+      asserts_before = stc_asserts;
+    if (last_time_valid[lane] && value < last_time[lane] && stc_asserts == last_time_asserts[lane])
+      fail($sformatf("lane %0d: CTU record time fell from %0d to %0d without a program-clock reset", lane,
+                     last_time[lane], value), "time order");
+    last_time[lane] = value;
+    last_time_asserts[lane] = asserts_before;
+    last_time_valid[lane] = 1;
+  endtask
+
+  // Times of a segment cut by a core reset are held to the wider window from its packet to now.
+  function automatic void check_cut_times();
+    realtime earliest;
+    for (int k = 0; k < LANES; k++) begin
+      earliest = start_time_q[k].size() > 0 ? start_time_q[k][0] : core_release_time;
+      check_times(k, earliest, $realtime, earliest, $realtime, $sformatf("lane %0d before core reset %0d", k,
+                                                                           core_resets));
+    end
+  endfunction
+
+  // INPUT DRIVER
+  task automatic drive_input();
+    bit moved;
+    moved = presenting && s_axis_tready && !sample_in_window;
+    if (moved) begin
+      presenting = 0;
+      last_activity = total_edges;
+      input_beats++;
+      beat_taken();
+    end
+
+    if (drive_request >= 0) begin
+      if (drive_packet >= 0 && drive_request_resume) begin
+        drive_junk = 1;
+      end else begin
+        drive_packet = -1;
+        drive_junk = 0;
+        presenting = 0;
+      end
+      drive_section = drive_request;
+      drive_request = -1;
+      for (int p = 0; p < section_packets[drive_section]; p++)
+        packet_sent[section_first[drive_section]+p] = 0;
+      drive_barrier = section_first[drive_section];
+      for (int k = 0; k < LANES; k++)
+        drive_next[k] = section_first[drive_section];
+      drive_done = 0;
+      section_accepted = 0;
+    end
+
+    if (!presenting) begin
+      if (drive_packet < 0 && drive_section >= 0 && !drive_done)
+        choose_packet();
+      if (drive_packet >= 0 && !(gap_percent > 0 && random_range(0, 99) < gap_percent)) begin
+        s_axis_tdata <= #(input_delay) beat_data[packet_first[drive_packet]+drive_beat];
+        s_axis_tkeep <= #(input_delay) beat_keep[packet_first[drive_packet]+drive_beat];
+        s_axis_tlast <= #(input_delay) beat_last[packet_first[drive_packet]+drive_beat];
+        presenting = 1;
+      end
+    end
+    s_axis_tvalid <= #(input_delay) presenting;
+  endtask
+
+  task automatic beat_taken();
+    int p;
+    p = drive_packet;
+    if (!drive_junk && drive_beat == 0 && is_lane_packet(p) && full_lane >= 0 && packet_lane[p] != full_lane
+        && !room_sample[full_lane])
+      full_other_accepts++;
+    if (drive_beat + 1 < packet_beats[p]) begin
+      drive_beat++;
+      return;
+    end
+    drive_packet = -1;
+    if (drive_junk) begin
+      drive_junk = 0;
+      return;
+    end
+    section_accepted++;
+    packet_taken(p);
+  endtask
+
+  task automatic packet_taken(int p);
+    logic [63:0] header;
+    int          lane;
+    header = beat_data[packet_first[p]];
+    lane = packet_lane[p];
+    if (is_lane_packet(p)) begin
+      if (lane_ready_at[lane] < sampled_cycle + room_settle)
+        lane_ready_at[lane] = sampled_cycle + room_settle;
+      if (lane == slow_lane)
+        slow_ready_at = sampled_cycle + slow_gap;
+    end
+    if (slice_start_kept(p)) begin
+      start_cycle_q[lane].push_back(sampled_cycle);
+      start_time_q[lane].push_back($realtime);
+      start_asserts_q[lane].push_back(stc_asserts);
+      start_address_q[lane].push_back(int'(beat_data[packet_first[p]+3][17:0]));
+    end
+    if (packet_kind[p] == 'h02 && packet_beats[p] == 1) begin
+      for (int k = 0; k < LANES; k++)
+        lane_enabled[k] = header[32+k];
+      enable_cycle = sampled_cycle;
+    end
+    if (packet_kind[p] == 'h04 && packet_beats[p] == 1)
+      readback_words.push_back(int'(header[51:48]) + 1);
+  endtask
+
+  // The slow lane waits only before packets that continue a segment, which is where a stall shows.
+  function automatic bit lane_eligible(int lane);
+    bit slow;
+    slow = lane == slow_lane && slow_gaps_left > 0 && packet_kind[drive_next[lane]] != 'h10;
+    return drive_next[lane] < drive_barrier && room_sample[lane] && !sample_in_window
+           && sampled_cycle >= lane_ready_at[lane] && !(slow && sampled_cycle < slow_ready_at);
+  endfunction
+
+  // Configuration packets keep their place. Lane packets before the next one go round-robin over the
+  // lanes that show room, each lane in its own order.
+  task automatic choose_packet();
+    int  section_end;
+    int  lane;
+    int  pick;
+    bit  pending;
+    section_end = section_first[drive_section] + section_packets[drive_section];
+    while (drive_barrier < section_end && (packet_sent[drive_barrier] || is_lane_packet(drive_barrier)))
+      drive_barrier++;
+    pending = 0;
+    for (int k = 0; k < LANES; k++) begin
+      while (drive_next[k] < section_end && (packet_sent[drive_next[k]] || !is_lane_packet(drive_next[k])
+                                             || packet_lane[drive_next[k]] != k))
+        drive_next[k]++;
+      if (drive_next[k] < drive_barrier)
+        pending = 1;
+    end
+    pick = -1;
+    if (!pending) begin
+      if (drive_barrier < section_end)
+        pick = drive_barrier;
+      else
+        drive_done = 1;
+    end else if (full_lane >= 0 && lane_eligible(full_lane)) begin
+      pick = drive_next[full_lane];
+    end else begin
+      for (int step = 1; step <= LANES && pick < 0; step++) begin
+        lane = (drive_turn + step) % LANES;
+        if (lane_eligible(lane)) begin
+          pick = drive_next[lane];
+          drive_turn = lane;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      if (packet_lane[pick] == slow_lane && is_lane_packet(pick) && packet_kind[pick] != 'h10 && slow_gaps_left > 0)
+        slow_gaps_left--;
+      packet_sent[pick] = 1;
+      drive_packet = pick;
+      drive_beat = 0;
+    end
+  endtask
+
+  // OUTPUT READY
+  task automatic drive_ready();
+    bit level;
+    case (ready_mode)
+      READY_RANDOM: level = random_range(0, 99) >= ready_low_percent;
+      READY_BURSTY: begin
+        if (ready_run == 0) begin
+          ready_level = !ready_level;
+          if (ready_level)
+            ready_run = random_range(1, 200);
+          else if (random_range(0, 9) == 0)
+            ready_run = random_range(500, 3000);
+          else
+            ready_run = random_range(1, 40);
+        end
+        ready_run--;
+        level = ready_level;
+      end
+      default: level = 1;
+    endcase
+    if (force_ready_low)
+      level = 0;
+    if (!level)
+      ready_low_cycles++;
+    m_axis_tready <= #(input_delay) level;
+  endtask
+
+  // FLOW
+  // Negative gaps can arise only at clk_core periods far from the target.
+  task automatic pause(realtime length);
+    if (length > 0.013)
+      #(length);
+    else
+      #0.013;
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic core_assert(int next_section, bit resume);
+    rst_core_n = 1'b0;
+    core_window = 1;
+    core_resets++;
+    clear_core_state();
+    if (next_section >= 0) begin
+      out_section = next_section;
+      drive_request = next_section;
+      drive_request_resume = resume;
+    end
+  endtask
+
+  task automatic core_release();
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // Hold rst_core_n low for a whole number of clk_core periods from a point between edges.
+  task automatic core_reset(int cycles, int next_section, bit resume);
+    core_assert(next_section, resume);
+    #(cycles * core_period);
+    core_release();
+  endtask
+
+  task automatic start_section(int section);
+    @(negedge clk_core);
+    drive_request = section;
+    drive_request_resume = 0;
+    out_section = section;
+    for (int k = 0; k < LANES; k++) begin
+      received[k] = 0;
+      mismatches_shown[k] = 0;
+      for (int b = 0; b < 3; b++)
+        section_bins[k][b] = 0;
+    end
+    replies_received = 0;
+    @(negedge clk_core);
+  endtask
+
+  function automatic bit output_complete();
+    if (out_in_packet || expect_notice || replies_received < expected_reply[out_section].size())
+      return 0;
+    for (int k = 0; k < LANES; k++)
+      if (received[k] < expected_word[out_section*LANES+k].size() || summary_have[k] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit section_complete();
+    return drive_done && drive_packet < 0 && drive_request < 0 && output_complete();
+  endfunction
+
+  // Wait for the whole section, then watch a quiet stretch for extra words and compare the bins.
+  task automatic finish_section();
+    int index;
+    do
+      @(negedge clk_core);
+    while (!section_complete());
+    wait_cycles(drain_cycles);
+    @(negedge clk_core);
+    for (int k = 0; k < LANES; k++) begin
+      index = out_section * LANES + k;
+      if (!expected_bins_given[index])
+        fail($sformatf("section %0d lane %0d: no bin totals in the expected output", out_section, k));
+      else if (section_bins[k][0] != expected_bins[index][0] || section_bins[k][1] != expected_bins[index][1]
+               || section_bins[k][2] != expected_bins[index][2])
+        fail($sformatf("section %0d lane %0d: bins %0d/%0d/%0d, model %0d/%0d/%0d", out_section, k,
+                       section_bins[k][0], section_bins[k][1], section_bins[k][2], expected_bins[index][0],
+                       expected_bins[index][1], expected_bins[index][2]));
+    end
+  endtask
+
+  // The model starts every section from a core reset, so one is applied between sections.
+  task automatic run_sections();
+    for (int s = 0; s < sections; s++) begin
+      if (s == 0) begin
+        start_section(0);
+      end else begin
+        @(negedge clk_core);
+        #(core_period * 0.25);
+        core_reset(random_range(4, 20), s, 0);
+      end
+      finish_section();
+    end
+  endtask
+
+  // CORE RESET RUNS
+  // Returns once the reset of the chosen kind is applied. If the section ends before the kind's
+  // moment comes, the reset is applied after it and the kind counts as missed.
+  int reset_kind_done [4];
+  int reset_kind_missed [4];
+
+  task automatic reset_during(int section, int kind, int cycles, int next_section, int stc_order);
+    int  target;
+    bit  reached;
+    target = random_range(1, section_packets[section] > 1 ? section_packets[section] - 1 : 1);
+    reached = 0;
+    while (!reached && !section_complete()) begin
+      @(negedge clk_core);
+      case (kind)
+        RESET_MID_INPUT_PACKET: reached = section_accepted >= target && drive_packet >= 0 && drive_beat > 0
+                                          && !drive_junk;
+        RESET_MID_OUTPUT_PACKET: reached = section_accepted >= target && out_in_packet && out_seen < out_beats;
+        RESET_MID_TRAFFIC: reached = section_accepted >= target;
+        default: reached = 0;
+      endcase
+    end
+    if (kind == RESET_MID_TRAFFIC && reached)
+      wait_cycles(random_range(0, 40));
+    if (kind == RESET_AFTER_SECTION) begin
+      finish_section();
+      reached = 1;
+    end
+    if (reached)
+      reset_kind_done[kind]++;
+    else
+      reset_kind_missed[kind]++;
+    #(core_period * 0.25);
+    apply_resets(cycles, next_section, stc_order);
+  endtask
+
+  // stc_order: -1 core reset alone, 0 both together, 1 core first, 2 stc first (core nested),
+  // 3 stc first with core asserted just before the stc release.
+  task automatic apply_resets(int cycles, int next_section, int stc_order);
+    bit resume;
+    resume = random_range(0, 1) == 1;
+    case (stc_order)
+      0: begin
+        stc_assert();
+        core_assert(next_section, resume);
+        #(cycles * core_period);
+        core_release();
+        pause(2.0 * stc_period - cycles * core_period + 0.013);
+        stc_release();
+      end
+      1: begin
+        core_assert(next_section, resume);
+        #(2.0 * core_period);
+        stc_assert();
+        #(2.0 * core_period);
+        core_release();
+        pause(2.0 * stc_period - 2.0 * core_period + 0.013);
+        stc_release();
+      end
+      2: begin
+        stc_assert();
+        #(stc_period);
+        core_assert(next_section, resume);
+        #(cycles * core_period);
+        core_release();
+        pause(stc_period - cycles * core_period + 0.013);
+        stc_release();
+      end
+      3: begin
+        stc_assert();
+        pause(2.0 * stc_period - core_period);
+        core_assert(next_section, resume);
+        #(core_period + 0.013);
+        stc_release();
+        pause(cycles * core_period - core_period - 0.013);
+        core_release();
+      end
+      default: core_reset(cycles, next_section, resume);
+    endcase
+  endtask
+
+  // Sections are taken in turn, and again from the first, because each one starts from reset. The
+  // run ends with the first section whole.
+  localparam int RESET_EVENTS = 8;
+
+  task automatic run_core_resets();
+    int section;
+    int next;
+    start_section(0);
+    section = 0;
+    for (int event_number = 0; event_number < RESET_EVENTS; event_number++) begin
+      next = event_number + 1 < RESET_EVENTS ? (section + 1) % sections : 0;
+      reset_during(section, event_number % 4, event_number < 4 ? 4 : random_range(5, 60), next, -1);
+      section = next;
+    end
+    finish_section();
+    $display("core resets at their moment, by kind: %0d %0d %0d %0d; missed: %0d %0d %0d %0d", reset_kind_done[0],
+             reset_kind_done[1], reset_kind_done[2], reset_kind_done[3], reset_kind_missed[0], reset_kind_missed[1],
+             reset_kind_missed[2], reset_kind_missed[3]);
+    for (int k = 0; k < 4; k++)
+      if (reset_kind_done[k] == 0)
+        fail($sformatf("core_reset: reset kind %0d was never applied at its moment (%0d missed)", k,
+                       reset_kind_missed[k]));
+  endtask
+
+  task automatic run_both_resets();
+    int section;
+    int next;
+    start_section(0);
+    section = 0;
+    for (int event_number = 0; event_number < RESET_EVENTS; event_number++) begin
+      ready_mode = READY_RANDOM;
+      ready_low_percent = random_range(0, 60);
+      gap_percent = random_range(0, 30);
+      next = event_number + 1 < RESET_EVENTS ? (section + 1) % sections : 0;
+      reset_during(section, RESET_MID_TRAFFIC, 4, next, event_number % 4);
+      section = next;
+    end
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    finish_section();
+  endtask
+
+  // PROGRAM-CLOCK RESET RUN
+  localparam int STC_PHASES = 24;
+  localparam int STC_LONG = 8;
+  int  stc_resets_done = 0;
+  bit  traffic_done = 1'b0;
+
+  // Each reset lasts exactly two clk_stc periods. Its assertion steps through one clk_stc period in
+  // STC_PHASES steps, so it lands on every clk_core cycle of the period and at different points
+  // inside them. Long resets follow, so that segments end while the program clock is held.
+  task automatic stc_sweep();
+    while (!traffic_done && ctu_records == 0)
+      @(negedge clk_core);
+    for (int phase = 0; phase < STC_PHASES + STC_LONG && !traffic_done; phase++) begin
+      @(posedge clk_stc);
+      if (phase < STC_PHASES) begin
+        #((phase + 0.5) * stc_period / STC_PHASES);
+        stc_assert();
+        #(2.0 * stc_period + 0.013);
+      end else begin
+        #(0.3 * stc_period);
+        stc_assert();
+        #(random_range(2000, 4000) * 1.0);
+      end
+      stc_release();
+      stc_resets_done++;
+      #(random_range(200, 900) * 1.0);
+    end
+  endtask
+
+  task automatic run_stc_resets();
+    fork
+      stc_sweep();
+    join_none
+    run_sections();
+    traffic_done = 1;
+    if (stc_resets_done < STC_PHASES + STC_LONG)
+      fail($sformatf("stc_reset: only %0d of %0d program-clock resets came before the traffic ended",
+                     stc_resets_done, STC_PHASES + STC_LONG));
+    if (epoch_valid_records[epoch_valid_records.size()-1] == 0)
+      fail("stc_reset: no record with a valid time after the last program-clock reset");
+    if (epoch_records[epoch_records.size()-1] == 0)
+      fail("stc_reset: no CTU record after the last program-clock reset");
+  endtask
+
+  // MAIN
+  initial begin
+    string case_path;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    void'(random_next());
+
+    case (test_name)
+      "stalls", "core_reset", "stc_reset", "both_resets": case_name = "resets";
+      default: case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+
+    case (test_name)
+      "violations", "config", "limits": begin
+        ready_mode = READY_RANDOM;
+        ready_low_percent = 20;
+        gap_percent = 10;
+      end
+      "backpressure": begin
+        ready_mode = READY_BURSTY;
+        gap_percent = 20;
+      end
+      "core_reset": begin
+        ready_mode = READY_RANDOM;
+        ready_low_percent = 30;
+        gap_percent = 10;
+      end
+      default: ;
+    endcase
+    void'($value$plusargs("idle_limit=%d", idle_limit));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+
+    foreach (expected_bins_given[index]) begin
+      expected_bins_given[index] = 0;
+      for (int b = 0; b < 3; b++)
+        expected_bins[index][b] = 0;
+    end
+    foreach (section_packets[section]) begin
+      section_first[section] = 0;
+      section_packets[section] = 0;
+    end
+
+    case_path = {"tests/cases/", case_name};
+    void'($value$plusargs("case_dir=%s", case_path));
+    read_stimulus({case_path, "/stimulus.txt"});
+    read_expected({case_path, "/expected.txt"});
+    if (expected_sections != sections)
+      fatal($sformatf("%s: %0d stimulus sections but %0d expected sections", case_path, sections,
+                      expected_sections));
+
+    if (test_name == "lane_full") begin
+      full_lane = busiest_lane(0);
+      void'($value$plusargs("full_lane=%d", full_lane));
+    end
+    if (test_name == "stalls") begin
+      slow_lane = busiest_lane(1);
+      void'($value$plusargs("slow_lane=%d", slow_lane));
+      void'($value$plusargs("slow_gap=%d", slow_gap));
+      void'($value$plusargs("slow_gaps=%d", slow_gaps_left));
+    end
+    $display("test %s, case %s, seed %0d, %0d sections, %0d packets, clk_core %0.3f ns", test_name, case_name,
+             seed, sections, packet_first.size(), core_period);
+    if (full_lane >= 0)
+      $display("lane %0d is kept full", full_lane);
+    if (slow_lane >= 0)
+      $display("lane %0d is fed slowly", slow_lane);
+
+    for (int k = 0; k < LANES; k++) begin
+      lane_ready_at[k] = 0;
+      lane_enabled[k] = 0;
+      received[k] = 0;
+      summary_have[k] = 0;
+      last_time_valid[k] = 0;
+      figure_cycles[k] = 0;
+      figure_regular[k] = 0;
+      stall_total[k] = 0;
+      stall_segments[k] = 0;
+      segments[k] = 0;
+      words_total[k] = 0;
+      mismatches_shown[k] = 0;
+      drive_next[k] = 0;
+      for (int b = 0; b < 3; b++)
+        section_bins[k][b] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      reset_kind_done[k] = 0;
+      reset_kind_missed[k] = 0;
+    end
+
+    // power-on resets, asserted after time zero so that they are seen as edges
+    #1.0;
+    stc_assert();
+    core_assert(-1, 0);
+    #(3.0 * stc_period);
+    stc_release();
+    #(10.0 * core_period + 0.3 * core_period);
+    core_release();
+    watchdog_armed = 1;
+
+    case (test_name)
+      "core_reset": run_core_resets();
+      "both_resets": run_both_resets();
+      "stc_reset": run_stc_resets();
+      default: run_sections();
+    endcase
+
+    report();
+    finish_run();
+  end
+
+  task automatic report();
+    longint worst;
+    longint value;
+    for (int k = 0; k < LANES; k++)
+      $display("lane %0d: %0d words, %0d segments, %0d regular bins, %0d stall cycles in %0d segments", k,
+               words_total[k], segments[k], figure_regular[k], stall_total[k], stall_segments[k]);
+    $display("%0d CTU records, %0d with valid time, %0d core resets, %0d program-clock resets", ctu_records,
+             valid_time_records, core_resets, stc_asserts);
+    $display("%0d cycles, %0d input beats, %0d output beats, m_axis_tready low in %0d cycles", total_edges,
+             input_beats, output_beats, ready_low_cycles);
+
+    if (test_name == "workload") begin
+      worst = -1;
+      for (int k = 0; k < LANES; k++) begin
+        if (figure_regular[k] > 0) begin
+          value = 1000 * figure_cycles[k] / figure_regular[k];
+          if (value > worst)
+            worst = value;
+        end
+      end
+      if (worst < 0)
+        fail("workload: no lane decoded a regular bin");
+      else
+        $display("FIGURE cycles_per_regular_bin_x1000 %0d", worst);
+    end
+
+    if (test_name == "stalls" && stall_total[slow_lane] == 0)
+      fail($sformatf("stalls: lane %0d was fed slowly but counted no input stall", slow_lane));
+
+    if (test_name == "lane_full") begin
+      $display("lane %0d without room for %0d cycles; meanwhile %0d packets and %0d reports of other lanes",
+               full_lane, full_cycles, full_other_accepts, full_other_reports);
+      if (full_cycles == 0)
+        fail($sformatf("lane_full: lane %0d never ran out of room", full_lane));
+      if (full_other_accepts == 0)
+        fail($sformatf("lane_full: no packet of another lane was taken while lane %0d had no room", full_lane));
+      if (full_other_reports == 0)
+        fail($sformatf("lane_full: no report of another lane left while lane %0d had no room", full_lane));
+    end
+  endtask
+
+endmodule
