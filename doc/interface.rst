@@ -29,7 +29,7 @@ m_axis_tvalid          out  1           registered
 m_axis_tready          in   1
 =====================  ===  ==========  ===========================================================
 
-``NUM_LANES`` is 4 in the delivered netlist. Transfers follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high. ``s_axis_tready`` can be low in any cycle. The input accepts a beat of a lane or table packet at most every second cycle, because each memory behind it takes one 32-bit word a cycle.
+``NUM_LANES`` is 3 in the delivered netlist. Transfers follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high. ``s_axis_tready`` can be low in any cycle. The input accepts a beat of a lane or table packet at most every second cycle, because each memory behind it takes one 32-bit word a cycle.
 
 Input packets
 -------------

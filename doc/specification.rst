@@ -1,7 +1,7 @@
 Leveret-CABAC specification
 ===========================
 
-Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. It has ``NUM_LANES`` lanes (4 in the delivered netlist). Each lane decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against the standard's rules, and writes a record for every CTU. The block is one flat level in IHP SG13G2, in an L-shaped outline, clocked at 115 MHz at the slow corner. The ports, packets and records are specified in the interface note (Leveret-CABAC interface). This document is the plan: units, memories, the decoding loop, clocking and reset, floorplan, and the figures that verification needs.
+Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. It has ``NUM_LANES`` lanes, 3 in the delivered netlist (see Size and lane count). Each lane decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against the standard's rules, and writes a record for every CTU. The block is one flat level in IHP SG13G2, in an L-shaped outline, clocked at 115 MHz at the slow corner. The ports, packets and records are specified in the interface note (Leveret-CABAC interface). This document is the plan: units, memories, the decoding loop, clocking and reset, floorplan, and the figures that verification needs.
 
 Units
 -----
@@ -31,6 +31,11 @@ stc_timebase           1          24-bit Gray counter in clk_stc and its qualifi
 =====================  =========  ==================================================================
 
 Wrappers hold every macro, clock gate and synchronizer: ``sram_2p_512x32``, ``sram_2p_256x16``, ``sram_1p_512x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Size and lane count
+-------------------
+
+The plan estimated about 31,000 cells for four lanes. The first synthesis of the full RTL at ``NUM_LANES`` = 4 (Yosys, mapped to the slow library, flat) gave 73,663 logic cells, with 12,773 flops and 13 macros; buffers and ties (83,024 after ABC) are counted apart because the placer removes and rebuilds them. The lane's periphery alone (bit fetch, rule checker, statistics writer and its clock gates) took about 9,000 cells per lane, and the shared units about 9,000. Of the allowed values 3 to 5, three lanes come nearest the planned size, so ``NUM_LANES`` is 3: 10 macros, lane 0 in the north-west arm and lanes 1 and 2 in the south band. The function is unchanged, because every lane decodes a whole stream and the lane count only sets how many streams run at once.
 
 Memories
 --------

@@ -222,7 +222,7 @@ def expect(condition, text):
 
 
 # WORKLOAD
-# Four lanes with different parameter sets, every picture legal.
+# Three lanes with different parameter sets, every picture legal.
 
 def workload():
     case = Case("workload")
@@ -244,10 +244,11 @@ def workload():
                            {"ctus": 5, "dependent": True}, {"ctus": 10}],
                  slice_sao_luma_flag=1, slice_sao_chroma_flag=1, cu_qp_delta_enabled_flag=1,
                  diff_cu_qp_delta_depth=1, density=0.55, slice_qp_y=27)
-    lane3 = dict(pic_width_in_luma_samples=192, pic_height_in_luma_samples=128, log2_ctb_size=6,
-                 bit_depth_luma=10, bit_depth_chroma=10, tiles_enabled_flag=1, tile_columns=3,
-                 tile_rows=1, segments=[{"ctus": 2}, {"ctus": 4}], sign_data_hiding_enabled_flag=1,
-                 amp_enabled_flag=1, density=0.6, slice_qp_y=24)
+    # pictures of this set go to lanes 1 and 2, in their own packet size
+    main10_ctb64 = dict(pic_width_in_luma_samples=192, pic_height_in_luma_samples=128, log2_ctb_size=6,
+                        bit_depth_luma=10, bit_depth_chroma=10, tiles_enabled_flag=1, tile_columns=3,
+                        tile_rows=1, segments=[{"ctus": 2}, {"ctus": 4}], sign_data_hiding_enabled_flag=1,
+                        amp_enabled_flag=1, density=0.6, slice_qp_y=24, packet_bytes=128)
     plans = [
         [(lane0, SLICE_I, {}), (lane0, SLICE_P, {}), (lane0, SLICE_B, {}),
          (lane0, SLICE_B, {"vary_slices": True}), (lane0, SLICE_P, {"cabac_init_flag": 1}),
@@ -255,31 +256,30 @@ def workload():
         [(lane1, SLICE_I, {}), (lane1, SLICE_B, {"mvd_l1_zero_flag": 1}),
          (lane1, SLICE_B, {"mvd_l1_zero_flag": 1, "cabac_init_flag": 1}),
          (lane1, SLICE_P, {}), (lane1, SLICE_B, {"vary_slices": True}),
-         (lane1, SLICE_B, {}), (lane1, SLICE_P, {"density": 0.7})],
+         (lane1, SLICE_B, {}), (lane1, SLICE_P, {"density": 0.7}),
+         (main10_ctb64, SLICE_B, {"mvd_l1_zero_flag": 1}), (main10_ctb64, SLICE_I, {"density": 0.7}),
+         (main10_ctb64, SLICE_I, {"zero_pcm": True, "log2_min_pcm_cb_size": 3, "log2_max_pcm_cb_size": 5,
+                                  "pcm_bit_depth_luma": 10, "pcm_bit_depth_chroma": 9})],
         [(lane2, SLICE_I, {}), (lane2, SLICE_P, {}), (lane2, SLICE_B, {}),
          (lane2, SLICE_B, {"cabac_init_flag": 1, "cabac_zero_words": 7}),
          (lane2, SLICE_P, {"vary_slices": True}),
-         (lane2, SLICE_B, {"density": 0.75})],
-        [(lane3, SLICE_I, {}), (lane3, SLICE_B, {}), (lane3, SLICE_B, {"mvd_l1_zero_flag": 1}),
-         (lane3, SLICE_P, {}), (lane3, SLICE_I, {"density": 0.7}),
-         (lane3, SLICE_I, {"zero_pcm": True, "log2_min_pcm_cb_size": 3, "log2_max_pcm_cb_size": 5,
-                           "pcm_bit_depth_luma": 10, "pcm_bit_depth_chroma": 9}),
-         (lane3, SLICE_B, {"vary_slices": True})],
+         (lane2, SLICE_B, {"density": 0.75}), (main10_ctb64, SLICE_B, {"vary_slices": True})],
     ]
     # packets shorter than 512 bytes and of odd lengths split substreams mid-word
-    packet_bytes = (512, 301, 509, 128)
+    packet_bytes = (512, 301, 509)
     streams = []
     bi_with_zero_l1 = False
     for lane, plan in enumerate(plans):
         stream = []
         for number, (base, slice_type, changes) in enumerate(plan):
             params = dict(base, slice_type=slice_type, **changes)
+            size = params.pop("packet_bytes", packet_bytes[lane])
             if params.pop("zero_pcm", False):
                 codeds = zero_pcm_picture(params, seed=1000 * lane + number)
                 expect(emulation_prevention_bytes(codeds) > 20, "too few emulation-prevention bytes")
             else:
                 codeds = picture(params, seed=1000 * lane + number)
-            stream += packets_of(codeds, lane, packet_bytes[lane])
+            stream += packets_of(codeds, lane, size)
             if any(name == "MvdL1" for name, _, _ in elements_of(codeds)):
                 bi_with_zero_l1 = True
         streams.append(stream)
@@ -292,8 +292,8 @@ def workload():
             expect(set(statuses(result, lane)) == {lm.COMPLETE}, f"workload lane {lane}: {statuses(result, lane)}")
             checks = [check for check in bin_checks(result, lane) if check != lm.CHECK_NOT_MADE]
             expect(checks == [lm.CHECK_WITHIN] * len(plans[lane]), f"workload lane {lane}: {checks}")
-            expect(any(descriptor.dependent_slice_segment_flag for descriptor, _, _ in result.segments[lane])
-                   or lane == 3, f"workload lane {lane}: no dependent segment")
+            expect(any(descriptor.dependent_slice_segment_flag for descriptor, _, _ in result.segments[lane]),
+                   f"workload lane {lane}: no dependent segment")
     case.check(legal)
     return case
 
@@ -366,11 +366,10 @@ def stress_pictures(seed):
 def violations():
     case = Case("violations")
 
-    # SYNTAX, INITIALIZATION AND BIN COUNT, RULE MASKS ON LANE 3
+    # SYNTAX, INITIALIZATION AND BIN COUNT
     case.section()
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
-    case.add(lm.rule_mask_packet(3, 0b101))
     streams = [[] for _ in range(lm.NUM_LANES)]
 
     # lane 0: codes 1 to 3
@@ -432,15 +431,6 @@ def violations():
     over, short, meets = stress_pictures(309)
     streams[2] += packets_of(over + short + meets, 2)
     streams[2] += packets_of(clean_picture(310), 2)
-
-    # lane 3: class 0 and class 2 masked, class 1 reported
-    streams[3] += packets_of(injected(5, 400, SLICE_B), 3)
-    streams[3] += packets_of(clean_picture(401), 3)
-    base = clean_picture(402, SLICE_I)
-    streams[3] += packets_of([base[0].changed(SliceQpY=60)] + base[1:], 3)
-    over, _, meets = stress_pictures(403)
-    streams[3] += packets_of(over + meets, 3)
-    streams[3] += packets_of(clean_picture(404), 3)
     case.extend(interleave(streams))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
 
@@ -453,11 +443,12 @@ def violations():
     case.extend(interleave(streams))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 1, 1))
 
-    # MASKS THE OTHER WAY, AND A LANE THAT MISSED THE START OF ITS SEGMENTS
+    # RULE MASKS, AND LANES THAT MISSED THE START OF THEIR SEGMENTS
     case.section()
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
-    case.add(lm.rule_mask_packet(3, 0b010))
+    case.add(lm.rule_mask_packet(0, 0b101))
+    case.add(lm.rule_mask_packet(2, 0b010))
     streams = [[] for _ in range(lm.NUM_LANES)]
     base = clean_picture(600, SLICE_B)
     streams[0] += packets_of(base[2:], 0)
@@ -465,12 +456,23 @@ def violations():
     base = clean_picture(602)
     streams[1] += packets_of(base[1:], 1)
     streams[1] += packets_of(clean_picture(603), 1)
-    streams[3] += packets_of(injected(4, 604, SLICE_P, cu_qp_delta_enabled_flag=1), 3)
+
+    # lane 0: class 0 and class 2 masked, class 1 reported
+    streams[0] += packets_of(injected(5, 400, SLICE_B), 0)
+    streams[0] += packets_of(clean_picture(401), 0)
+    base = clean_picture(402, SLICE_I)
+    streams[0] += packets_of([base[0].changed(SliceQpY=60)] + base[1:], 0)
+    over, _, meets = stress_pictures(403)
+    streams[0] += packets_of(over + meets, 0)
+    streams[0] += packets_of(clean_picture(404), 0)
+
+    # lane 2: class 1 masked, classes 0 and 2 reported
+    streams[2] += packets_of(injected(4, 604, SLICE_P, cu_qp_delta_enabled_flag=1), 2)
     base = clean_picture(605, SLICE_I)
-    streams[3] += packets_of([base[0].changed(cabac_init_flag=1)] + base[1:], 3)
+    streams[2] += packets_of([base[0].changed(cabac_init_flag=1)] + base[1:], 2)
     over, _, _ = stress_pictures(606)
-    streams[3] += packets_of(over, 3)
-    streams[3] += packets_of(clean_picture(607), 3)
+    streams[2] += packets_of(over, 2)
+    streams[2] += packets_of(clean_picture(607), 2)
     case.extend(interleave(streams))
 
     def outcomes(results):
@@ -482,22 +484,23 @@ def violations():
         init = [(code, lm.CLASS_INIT) for code in (1, 1, 2, 3, 3)]
         expect(violation_codes(first, 2) == init + [(1, lm.CLASS_BIN_COUNT)] * 2,
                f"lane 2: {violation_codes(first, 2)}")
-        expect(violation_codes(first, 3) == [(1, lm.CLASS_INIT)], f"lane 3: {violation_codes(first, 3)}")
         checks = [check for check in bin_checks(first, 2) if check]
         expect(checks[-4:] == [lm.CHECK_OVER, lm.CHECK_OVER, lm.CHECK_WITHIN, lm.CHECK_WITHIN],
                f"lane 2 bin checks {checks}")
-        checks = [check for check in bin_checks(first, 3) if check]
-        expect(checks == [lm.CHECK_WITHIN, lm.CHECK_EXCLUDED, lm.CHECK_OVER, lm.CHECK_WITHIN,
-                          lm.CHECK_WITHIN], f"lane 3 bin checks {checks}")
         for lane in range(lm.NUM_LANES):
             expect(lm.UNCHECKED in statuses(first, lane) or lane == 2, f"lane {lane}: nothing skipped")
         expect(violation_codes(no_table, 0) == [(4, lm.CLASS_INIT)] * 3, f"no table: {violation_codes(no_table, 0)}")
         expect(statuses(no_table, 0) == [1, 1, 2, 1], f"no table: {statuses(no_table, 0)}")
         expect(no_table.replies == [1 << 40 | 1 << 48], "table valid after reset")
-        expect(violation_codes(masked, 3) == [(4, lm.CLASS_SYNTAX), (1, lm.CLASS_BIN_COUNT)],
-               f"masked: {violation_codes(masked, 3)}")
-        expect(statuses(masked, 0)[0] == lm.VIOLATION and violation_codes(masked, 0) == [(3, lm.CLASS_INIT)],
-               "a dependent first segment")
+        expect(violation_codes(masked, 2) == [(4, lm.CLASS_SYNTAX), (1, lm.CLASS_BIN_COUNT)],
+               f"masked: {violation_codes(masked, 2)}")
+        expect(statuses(masked, 0)[0] == lm.VIOLATION
+               and violation_codes(masked, 0) == [(3, lm.CLASS_INIT), (1, lm.CLASS_INIT)],
+               f"masked: lane 0 {violation_codes(masked, 0)}")
+        expect(lm.UNCHECKED in statuses(masked, 0), "masked: nothing skipped after a masked violation")
+        checks = [check for check in bin_checks(masked, 0) if check]
+        expect(checks[-5:] == [lm.CHECK_WITHIN, lm.CHECK_EXCLUDED, lm.CHECK_OVER, lm.CHECK_WITHIN,
+                               lm.CHECK_WITHIN], f"masked: lane 0 bin checks {checks}")
         expect(bin_checks(masked, 1)[:3] == [0, 0, lm.CHECK_EXCLUDED], f"{bin_checks(masked, 1)}")
     case.check(outcomes)
     return case
@@ -534,13 +537,14 @@ def config():
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 1, 1))
     case.extend(read_table(0, lm.INIT_TABLE_WORDS + 1))
 
-    case.add(lm.lane_enable_packet(0b0101))
+    case.add(lm.lane_enable_packet(0b010))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 1))
     streams = [packets_of(clean_picture(700 + lane, (SLICE_I, SLICE_P, SLICE_B)[lane % 3]), lane)
                for lane in range(lm.NUM_LANES)]
     case.extend(interleave(streams))
 
     case.add(lm.lane_enable_packet(0xFFFF))
+    case.add(lm.rule_mask_packet(0, 0b111))
     case.add(lm.rule_mask_packet(1, 0b101))
     case.add(lm.rule_mask_packet(2, 0b010))
     case.add(lm.rule_mask_packet(3, 0b111))
@@ -553,6 +557,7 @@ def config():
     case.add(lm.packet(lm.header(0x05)))
     case.add(lm.packet(lm.header(0x13, lane=1, length=16), [(0xFF, 0x1111), (0xFF, 0x2222), (0xFF, 0x3333)]))
     case.add(lm.packet(lm.header(0xFF, length=8), [(0xFF, 0xFFFF_FFFF_FFFF_FFFF)]))
+    case.add(bad_slice_start(3, 24, 24))
     case.add(bad_slice_start(4, 24, 24))
     case.add(bad_slice_start(15, 24, 24))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 1, 1))
@@ -570,8 +575,8 @@ def config():
     # AFTER RESET
     case.section()
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
-    case.add(lm.lane_enable_packet(0b0010))
-    case.extend(packets_of(clean_picture(730), 1))
+    case.add(lm.lane_enable_packet(0b011))
+    case.extend(interleave([packets_of(clean_picture(731), 0), packets_of(clean_picture(730), 1)]))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 2))
 
     def outcomes(results):
@@ -580,17 +585,18 @@ def config():
         expect(registers[:16] == [0] * 8 + [lm.NUM_LANES] + [0] * 7, f"reset registers {registers[:16]}")
         expect(registers[32] == 0 and registers[49] == 1, "table valid flag")
         expect(registers[50:50 + lm.INIT_TABLE_WORDS] == TABLE, "table read-back")
-        expect(registers[168] == 0b0101, "lane enable")
-        expect(registers[169:179] == [0xF, 1, 0, 0b101, 0b010, 0b111, 0, 0, lm.NUM_LANES, 0],
+        expect(registers[168] == 0b010, "lane enable")
+        expect(registers[169:179] == [ALL_LANES, 1, 0b111, 0b101, 0b010, 0, 0, 0, lm.NUM_LANES, 0],
                f"registers {registers[169:179]}")
         expect(registers[179] == 1 | 3 << 16, f"error count {registers[179] >> 16}")
-        expect([len(first.segments[lane]) for lane in range(lm.NUM_LANES)] == [11, 7, 11, 7],
+        expect([len(first.segments[lane]) for lane in range(lm.NUM_LANES)] == [7, 11, 7],
                f"segments {[len(first.segments[lane]) for lane in range(lm.NUM_LANES)]}")
-        expect(violation_codes(first, 0) == [(5, 0)] and violation_codes(first, 1) == []
-               and violation_codes(first, 2) == [(5, 0)] and violation_codes(first, 3) == [],
-               "masks")
-        expect([reply & 0xFFFFFFFF for reply in after.replies] == [0] * 8 + [lm.NUM_LANES, 0, 2, 0],
+        expect(violation_codes(first, 0) == [] and violation_codes(first, 1) == []
+               and violation_codes(first, 2) == [(5, 0)], "masks")
+        expect([reply & 0xFFFFFFFF for reply in after.replies] == [0] * 8 + [lm.NUM_LANES, 0, 0b011, 0],
                "registers after reset")
+        # the reset must also have cleared the full mask of lane 0
+        expect(violation_codes(after, 0) == [(4, 1), (4, 1), (4, 1)], "mask of lane 0 after reset")
         expect(violation_codes(after, 1) == [(4, 1), (4, 1), (4, 1)], "table not valid after reset")
     case.check(outcomes)
     return case
@@ -609,8 +615,8 @@ def lane_full():
                + packets_of(picture(dict(dense, slice_type=SLICE_B, density=0.7), 801), 0)]
     for lane in range(1, lm.NUM_LANES):
         stream = []
-        for number in range(8):
-            stream += packets_of(clean_picture(810 + 10 * lane + number, (SLICE_P, SLICE_B, SLICE_I)[number % 3],
+        for number in range(24 // (lm.NUM_LANES - 1)):
+            stream += packets_of(clean_picture(800 + 20 * lane + number, (SLICE_P, SLICE_B, SLICE_I)[number % 3],
                                                density=0.15), lane)
         streams.append(stream)
     case.extend(interleave(streams))
@@ -751,7 +757,7 @@ def limits():
     for number, params in enumerate(plan):
         streams[2] += packets_of(picture(params, 1020 + number), 2)
 
-    # lane 3: prediction limits
+    # lane 1: prediction limits
     inter = dict(pic_width_in_luma_samples=128, pic_height_in_luma_samples=64, log2_ctb_size=5,
                  density=0.6, slice_type=SLICE_B, amp_enabled_flag=1)
     plan = [
@@ -763,7 +769,7 @@ def limits():
              cu_qp_delta_enabled_flag=1, diff_cu_qp_delta_depth=2),
     ]
     for number, params in enumerate(plan):
-        streams[3] += packets_of(picture(params, 1030 + number), 3)
+        streams[1] += packets_of(picture(params, 1030 + number), 1)
     case.extend(interleave(streams))
 
     elements = elements_of(wide + tall)
@@ -771,7 +777,7 @@ def limits():
         result = results[0]
         expect(statuses(result, 0) == [0, 0, 0, 3, 0, 0, 3, 3, 0, 3] + [0] * 4 + [3, 0, 0, 0] * len(unsupported),
                f"lane 0: {statuses(result, 0)}")
-        for lane in (1, 2, 3):
+        for lane in (1, 2):
             expect(set(statuses(result, lane)) == {lm.COMPLETE}, f"lane {lane}: {statuses(result, lane)}")
         pcm_records = [word for word, _ in result.records[1] if word >> 60 == lm.TAG_CTU and word >> 34 & 1]
         expect(len(pcm_records) >= 4, "too few PCM CTUs")
@@ -788,7 +794,7 @@ def resets():
         if number < 2:
             case.extend(lm.table_load_packets(TABLE))
         case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
-        case.add(lm.lane_enable_packet(ALL_LANES if number < 2 else 0b0110))
+        case.add(lm.lane_enable_packet(ALL_LANES if number < 2 else 0b110))
         if number == 1:
             case.add(lm.rule_mask_packet(2, 0b001))
         streams = []
@@ -800,7 +806,8 @@ def resets():
                 if index == 1 and lane == 2:
                     stream += packets_of(injected(5, seed, SLICE_P), lane)
                 else:
-                    stream += packets_of(clean_picture(seed, kind, density=0.4), lane, (100, 512, 77, 250)[lane])
+                    stream += packets_of(clean_picture(seed, kind, density=0.4), lane,
+                                         (100, 512, 77, 250)[(lane + index) % 4])
             streams.append(stream)
         case.extend(interleave(streams))
         case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
@@ -828,14 +835,14 @@ def backpressure():
     streams = []
     for lane in range(lm.NUM_LANES):
         stream = []
-        for index in range(5):
+        for index in range(7):
             kind = (SLICE_P, SLICE_B, SLICE_I)[(lane + index) % 3]
             if lane == 0 and index == 2:
                 codeds = zero_pcm_picture(dict(SMALL, slice_type=kind, segments=CLEAN_LAYOUT, density=0.35,
                                                log2_min_pcm_cb_size=3, log2_max_pcm_cb_size=4), 1250)
             else:
                 codeds = clean_picture(1200 + 10 * lane + index, kind, density=0.35)
-            stream += packets_of(codeds, lane, packet_bytes[lane])
+            stream += packets_of(codeds, lane, packet_bytes[(lane + index) % 4])
         streams.append(stream)
     merged = interleave(streams)
     step = len(merged) // 4

@@ -1,7 +1,7 @@
 import dataclasses
 from dataclasses import dataclass, field
 
-NUM_LANES = 4
+NUM_LANES = 3
 REVISION = 0
 MAX_SLICE_BYTES = 512
 MAX_TABLE_BEATS = 128

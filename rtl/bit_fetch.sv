@@ -124,7 +124,6 @@ module bit_fetch (
   logic        packet_keep;
   logic        seg_open;        // the taken segment's packets are being parsed
   logic        seg_busy;        // desc must hold until the sequencer ends the segment
-  logic        drop_sub;        // the rest of the substream was released early
   logic [9:0]  pending_bytes;
   logic        pending_last;
   logic [1:0]  zero_run;
@@ -152,18 +151,19 @@ module bit_fetch (
   logic take_segment;
   logic skip_segment;
   logic take_sub_ready;
-  logic take_sub_early;
   logic start_trail;
   logic open_now;
 
   assign take_segment = seg_take && (state == ParseWait);
   assign skip_segment = seg_skip && !take_segment;
   assign take_sub_ready = sub_take && bounded && !take_segment && !skip_segment;
-  assign take_sub_early = sub_take && !bounded && !take_segment && !skip_segment;
   assign start_trail = trail_check && !take_segment && !skip_segment;
   assign open_now = seg_open && !skip_segment;
 
   // TRANSFER FROM BUFFER TO WINDOW
+  // Bytes are placed behind the valid bits before the consumed bits are
+  // shifted out. bits_consume arrives late from the decoder, so it only
+  // drives the last shift.
   logic [2:0]  section_count;
   logic [2:0]  move_count;
   logic [2:0]  remove_count;
@@ -288,7 +288,7 @@ module bit_fetch (
     run_after = run;
   end
 
-  assign push = pop_data && packet_keep && !skip_segment && !take_sub_early;
+  assign push = pop_data && packet_keep && !skip_segment;
   assign buffer_merged = buffer_shifted | (packed_bytes >> {buffer_count - remove_count, 3'b000});
 
   // BUFFER AND WINDOW UPDATE
@@ -311,7 +311,7 @@ module bit_fetch (
       trail_done <= 1'b0;
 
       // buffer
-      if (take_segment || skip_segment || take_sub_early) begin
+      if (take_segment || skip_segment) begin
         buffer <= '0;
         buffer_count <= '0;
       end else if (take_sub_ready) begin
@@ -326,8 +326,7 @@ module bit_fetch (
       if (take_segment || skip_segment || take_sub_ready || start_trail) begin
         bounded <= 1'b0;
         next_done <= 1'b0;
-      end else if (pop_control && open_now && word_kind == KindSubstream && !trail_mode
-                   && !drop_sub && !take_sub_early) begin
+      end else if (pop_control && open_now && word_kind == KindSubstream && !trail_mode) begin
         bounded <= 1'b1;
         bound_count <= buffer_count - remove_count;
       end else if (bounded) begin
@@ -344,18 +343,16 @@ module bit_fetch (
         current_done <= 1'b1;
       end else if (take_sub_ready || (start_trail && bounded)) begin
         current_done <= next_done || data_end;
-      end else if (take_sub_early) begin
-        current_done <= data_end;
       end else if (pop_control && open_now && word_kind == KindSlice) begin
         current_done <= 1'b1;
-      end else if (pop_control && open_now && word_kind == KindSubstream && !trail_mode && !drop_sub) begin
+      end else if (pop_control && open_now && word_kind == KindSubstream && !trail_mode) begin
         current_done <= 1'b1;
       end else if (data_end && !bounded) begin
         current_done <= 1'b1;
       end
 
       // window
-      if (take_segment || skip_segment || take_sub_early) begin
+      if (take_segment || skip_segment) begin
         window <= '0;
         window_count <= '0;
         phase <= '0;
@@ -399,7 +396,6 @@ module bit_fetch (
       packet_keep <= 1'b0;
       seg_open <= 1'b0;
       seg_busy <= 1'b0;
-      drop_sub <= 1'b0;
       pending_bytes <= '0;
       pending_last <= 1'b0;
       zero_run <= '0;
@@ -408,11 +404,6 @@ module bit_fetch (
     end else begin
       if (skip_segment) begin
         seg_open <= 1'b0;
-        packet_keep <= 1'b0;
-        drop_sub <= 1'b0;
-      end
-      if (take_sub_early && seg_open) begin
-        drop_sub <= 1'b1;
         packet_keep <= 1'b0;
       end
       if (take_sub_ready || skip_segment || start_trail) begin
@@ -444,13 +435,10 @@ module bit_fetch (
               if (open_now) begin
                 seg_bytes <= seg_bytes + 28'(word_bytes);
                 packet_keep <= 1'b1;
-                if (drop_sub || take_sub_early) begin
-                  drop_sub <= 1'b0;
-                end
               end
             end else if (word_kind == KindPayload && open_now) begin
               seg_bytes <= seg_bytes + 28'(word_bytes);
-              packet_keep <= !(drop_sub || take_sub_early);
+              packet_keep <= 1'b1;
             end
           end
         end
@@ -492,7 +480,6 @@ module bit_fetch (
             packet_keep <= 1'b1;
             seg_open <= 1'b1;
             seg_busy <= 1'b1;
-            drop_sub <= 1'b0;
             zero_run <= '0;
             seg_bytes <= 28'(pending_bytes);
           end

@@ -1,6 +1,6 @@
 // Four-lane HEVC CABAC conformance analyzer top level.
 module leveret #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 3
 ) (
   input  logic                 clk_core,
   input  logic                 clk_stc,

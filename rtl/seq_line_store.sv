@@ -1,4 +1,4 @@
-// Line-store cache that reads and writes the above-row entries of one CTU at a time.
+// Line-store access for the above-row entries: prefetch of the next CTU and merge of finished CTUs.
 module seq_line_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +13,8 @@ module seq_line_store (
   input  logic [23:0] bottom,
   output logic        next_ready,
   output logic [23:0] next_above,
-  output logic        idle,
+  output logic        idle,             // every finished CTU is in the memory
+  output logic        room,             // a flush can be taken
 
   // record memory port
   output logic        ls_req,
@@ -25,50 +26,8 @@ module seq_line_store (
   input  logic        ls_rvalid
 );
 
-  // SLOTS
-  // The current slot holds the words of the CTU being decoded, the next slot
-  // those of the CTU that follows. A word of both is read once and copied
-  // over when the CTU ends.
-  logic        current_valid [2];
-  logic [5:0]  current_addr [2];
-  logic [63:0] current_data [2];
-  logic [5:0]  current_shift;
-
-  logic        next_valid [2];
-  logic [5:0]  next_addr [2];
-  logic [63:0] next_data [2];
-  logic        next_shared [2];
-  logic        next_source [2];
-  logic        next_loaded [2];
-  logic [5:0]  next_shift;
-  logic        next_pending;
-
-  logic        write_valid [2];
-  logic [5:0]  write_addr [2];
-  logic [63:0] write_data [2];
-
   // GEOMETRY
-  logic [11:0] bit_start;
-  logic [11:0] bit_last;
-  logic [4:0]  entry_bits;
-
-  always_comb begin
-    case (entries_log2)
-      2'd1:    entry_bits = 5'd6;
-      2'd2:    entry_bits = 5'd12;
-      default: entry_bits = 5'd24;
-    endcase
-  end
-
-  assign bit_start = 12'(prefetch_column) * 12'd3 << entries_log2;
-  assign bit_last = bit_start + 12'(entry_bits) - 12'd1;
-
-  // MERGE OF THE CURRENT CTU
-  logic [127:0] current_window;
-  logic [127:0] merge_mask;
-  logic [127:0] merge_bits;
-  logic [127:0] merged;
-  logic [23:0]  entry_mask;
+  logic [23:0] entry_mask;
 
   always_comb begin
     case (entries_log2)
@@ -78,161 +37,314 @@ module seq_line_store (
     endcase
   end
 
-  assign current_window = {current_data[1], current_data[0]};
-  assign merge_mask = {104'd0, entry_mask} << current_shift;
-  assign merge_bits = {104'd0, bottom & entry_mask} << current_shift;
-  assign merged = merge ? ((current_window & ~merge_mask) | merge_bits) : current_window;
+  function automatic logic [11:0] start_bit(input logic [9:0] column, input logic [1:0] size_log2);
+    start_bit = (12'(column) * 12'd3) << size_log2;
+  endfunction
 
-  // ABOVE ENTRIES OF THE NEXT CTU
-  logic [63:0]  resolved [2];
-  logic [127:0] next_window;
+  // a second word is needed when the entries cross a word boundary
+  function automatic logic crosses(input logic [5:0] offset, input logic [1:0] size_log2);
+    logic [6:0] last;
+    last = {1'b0, offset} + (7'd3 << size_log2) - 7'd1;
+    crosses = last[6];
+  endfunction
+
+  // COMMANDS AND QUEUE
+  // A finished CTU waits in the queue for its merge. The prefetch goes first,
+  // except that a column still in the queue takes its entries from there.
+  logic        current_valid;
+  logic [9:0]  current_column;
+  logic        queue_valid [2];
+  logic [9:0]  queue_column [2];
+  logic [23:0] queue_bits [2];
+  logic        queue_head;
+  logic        fetch_pending;
+  logic        fetch_ready;
+  logic        fetch_generation;
+  logic [9:0]  fetch_column;
+  logic        flush_pending;
+
+  logic        queue_full;
+  logic        queue_any;
+  logic        fetch_hit;
+  logic        fetch_hit_index;
+  logic        push_index;
+
+  assign queue_full = queue_valid[0] && queue_valid[1];
+  assign queue_any = queue_valid[0] || queue_valid[1];
+  assign push_index = queue_head ^ queue_valid[queue_head];
 
   always_comb begin
+    fetch_hit = 1'b0;
+    fetch_hit_index = 1'b0;
     for (int j = 0; j < 2; j++) begin
-      if (next_shared[j]) begin
-        resolved[j] = current_data[next_source[j]];
-      end else begin
-        resolved[j] = next_data[j];
+      if (queue_valid[j] && queue_column[j] == fetch_column) begin
+        fetch_hit = 1'b1;
+        fetch_hit_index = 1'(j);
       end
     end
   end
 
-  assign next_window = {resolved[1], resolved[0]};
-  assign next_above = 24'(next_window >> next_shift) & entry_mask;
-  assign next_ready = next_pending && next_loaded[0] && next_loaded[1]
-                      && !write_valid[0] && !write_valid[1];
+  // WORD BUFFERS
+  // The merge buffer is written back only when another word needs it or at a
+  // flush, so CTUs that share a word cost no memory write each.
+  logic [63:0] merge_word;
+  logic        merge_valid;
+  logic        merge_dirty;
+  logic [5:0]  merge_addr;
+  logic [63:0] fetch_word;
+  logic        fetch_valid;
+  logic [5:0]  fetch_addr;
 
-  // PORT
-  logic       read_wait;
-  logic       read_index;
-  logic       write_pick;
-  logic       read_pick;
-  logic       any_write;
-  logic       any_read;
+  // PORT OPERATION
+  typedef enum logic [2:0] {
+    OpIdle,
+    OpFetch,          // prefetch read outstanding
+    OpRead,           // read for a merge outstanding
+    OpWriteBack
+  } op_state_t;
 
-  assign any_write = write_valid[0] || write_valid[1];
-  assign write_pick = !write_valid[0];
-  assign any_read = next_pending && ((next_valid[0] && !next_loaded[0]) || (next_valid[1] && !next_loaded[1]));
-  assign read_pick = !(next_valid[0] && !next_loaded[0]);
-  assign idle = !any_write && !ls_req && !read_wait;
+  op_state_t   op_state;
+  logic        op_word;           // second word of the entries
+  logic        op_generation;
+  logic        request_q;
+  logic        waiting;           // granted read, data not yet back
+
+  logic [11:0] fetch_start;
+  logic [11:0] merge_start;
+  logic [23:0] merge_entries;
+  logic [5:0]  fetch_target;
+  logic [5:0]  merge_target;
+
+  assign fetch_start = start_bit(fetch_column, entries_log2);
+  assign merge_start = start_bit(queue_column[queue_head], entries_log2);
+  assign merge_entries = queue_bits[queue_head] & entry_mask;
+  assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
+  assign merge_target = merge_start[11:6] + {5'd0, op_word};
+
+  // a word as it stands: the merge buffer, the prefetch buffer, or the memory
+  function automatic logic [1:0] source(input logic [5:0] word);
+    if (merge_valid && merge_addr == word) begin
+      source = 2'd1;
+    end else if (fetch_valid && fetch_addr == word) begin
+      source = 2'd2;
+    end else begin
+      source = 2'd0;
+    end
+  endfunction
+
+  logic [63:0] fetch_in;
+  logic [63:0] merge_in;
+  logic [23:0] fetch_part;
+  logic [127:0] place_mask;
+  logic [127:0] place_bits;
+  logic [63:0] merged;
+
+  always_comb begin
+    case (source(fetch_target))
+      2'd1:    fetch_in = merge_word;
+      2'd2:    fetch_in = fetch_word;
+      default: fetch_in = ls_rdata;
+    endcase
+    case (source(merge_target))
+      2'd1:    merge_in = merge_word;
+      2'd2:    merge_in = fetch_word;
+      default: merge_in = ls_rdata;
+    endcase
+  end
+
+  assign fetch_part = 24'((op_word ? {fetch_in, 64'd0} : {64'd0, fetch_in}) >> fetch_start[5:0]) & entry_mask;
+  assign place_mask = {104'd0, entry_mask} << merge_start[5:0];
+  assign place_bits = {104'd0, merge_entries} << merge_start[5:0];
+  assign merged = op_word ? ((merge_in & ~place_mask[127:64]) | place_bits[127:64])
+                          : ((merge_in & ~place_mask[63:0]) | place_bits[63:0]);
+
+  assign ls_req = request_q;
+  assign ls_wdata = merge_word;
+  assign next_ready = fetch_ready && !queue_full;
+  assign room = !queue_full;
+  assign idle = op_state == OpIdle && !queue_any && !merge_dirty && !flush_pending
+                && (!fetch_pending || fetch_ready);
+
+  logic fetch_now;
+  logic merge_now;
+
+  assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit;
+  assign merge_now = queue_valid[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ls_req <= 1'b0;
+      current_valid <= 1'b0;
+      current_column <= 10'd0;
+      for (int j = 0; j < 2; j++) begin
+        queue_valid[j] <= 1'b0;
+        queue_column[j] <= 10'd0;
+        queue_bits[j] <= 24'd0;
+      end
+      queue_head <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_ready <= 1'b0;
+      fetch_generation <= 1'b0;
+      fetch_column <= 10'd0;
+      flush_pending <= 1'b0;
+      next_above <= 24'd0;
+      merge_word <= 64'd0;
+      merge_valid <= 1'b0;
+      merge_dirty <= 1'b0;
+      merge_addr <= 6'd0;
+      fetch_word <= 64'd0;
+      fetch_valid <= 1'b0;
+      fetch_addr <= 6'd0;
+      op_state <= OpIdle;
+      op_word <= 1'b0;
+      op_generation <= 1'b0;
+      request_q <= 1'b0;
+      waiting <= 1'b0;
       ls_write <= 1'b0;
       ls_addr <= 6'd0;
-      ls_wdata <= 64'd0;
-      read_wait <= 1'b0;
-      read_index <= 1'b0;
     end else begin
-      if (ls_req) begin
-        if (ls_grant) begin
-          ls_req <= 1'b0;
-          if (!ls_write) begin
-            read_wait <= 1'b1;
-          end
+      // commands
+      if (advance || flush) begin
+        if (merge && current_valid) begin
+          queue_valid[push_index] <= 1'b1;
+          queue_column[push_index] <= current_column;
+          queue_bits[push_index] <= bottom;
         end
-      end else if (!read_wait && !advance && !flush && !prefetch) begin
-        if (any_write) begin
-          ls_req <= 1'b1;
-          ls_write <= 1'b1;
-          ls_addr <= write_addr[write_pick];
-          ls_wdata <= write_data[write_pick];
-        end else if (any_read) begin
-          ls_req <= 1'b1;
-          ls_write <= 1'b0;
-          ls_addr <= next_addr[read_pick];
-          read_index <= read_pick;
+        current_valid <= advance;
+        current_column <= fetch_column;
+        if (advance) begin
+          fetch_pending <= 1'b0;
+          fetch_ready <= 1'b0;
         end
-      end
-      if (read_wait && ls_rvalid) begin
-        read_wait <= 1'b0;
-      end
-    end
-  end
-
-  // SLOT UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 2; j++) begin
-        current_valid[j] <= 1'b0;
-        current_addr[j] <= 6'd0;
-        current_data[j] <= 64'd0;
-        next_valid[j] <= 1'b0;
-        next_addr[j] <= 6'd0;
-        next_data[j] <= 64'd0;
-        next_shared[j] <= 1'b0;
-        next_source[j] <= 1'b0;
-        next_loaded[j] <= 1'b1;
-        write_valid[j] <= 1'b0;
-        write_addr[j] <= 6'd0;
-        write_data[j] <= 64'd0;
-      end
-      current_shift <= 6'd0;
-      next_shift <= 6'd0;
-      next_pending <= 1'b0;
-    end else begin
-      // completed port requests
-      if (ls_req && ls_grant && ls_write) begin
-        write_valid[write_pick] <= 1'b0;
-      end
-      if (read_wait && ls_rvalid) begin
-        next_data[read_index] <= ls_rdata;
-        next_loaded[read_index] <= 1'b1;
-      end
-
-      if (advance) begin
-        // copy shared words, evict the rest, and move the next slot in
-        for (int j = 0; j < 2; j++) begin
-          current_valid[j] <= next_valid[j];
-          current_addr[j] <= next_addr[j];
-          if (next_shared[j]) begin
-            current_data[j] <= next_source[j] ? merged[127:64] : merged[63:0];
-          end else begin
-            current_data[j] <= next_data[j];
-          end
-          if (current_valid[j]
-              && !(next_valid[0] && next_addr[0] == current_addr[j])
-              && !(next_valid[1] && next_addr[1] == current_addr[j])) begin
-            write_valid[j] <= 1'b1;
-            write_addr[j] <= current_addr[j];
-            write_data[j] <= (j == 1) ? merged[127:64] : merged[63:0];
-          end
-          next_valid[j] <= 1'b0;
-          next_shared[j] <= 1'b0;
-          next_loaded[j] <= 1'b1;
-        end
-        current_shift <= next_shift;
-        next_pending <= 1'b0;
-      end else if (flush) begin
-        for (int j = 0; j < 2; j++) begin
-          if (current_valid[j]) begin
-            write_valid[j] <= 1'b1;
-            write_addr[j] <= current_addr[j];
-            write_data[j] <= (j == 1) ? merged[127:64] : merged[63:0];
-          end
-          current_valid[j] <= 1'b0;
+        if (flush) begin
+          flush_pending <= 1'b1;
         end
       end else if (prefetch) begin
-        next_pending <= 1'b1;
-        next_shift <= bit_start[5:0];
-        for (int j = 0; j < 2; j++) begin
-          logic [5:0] word;
-          logic       exists;
-          logic       hit0;
-          logic       hit1;
-          word = bit_start[11:6] + 6'(j);
-          exists = (j == 0) || (bit_last[11:6] != bit_start[11:6]);
-          hit0 = current_valid[0] && current_addr[0] == word;
-          hit1 = current_valid[1] && current_addr[1] == word;
-          next_valid[j] <= exists;
-          next_addr[j] <= word;
-          next_shared[j] <= exists && (hit0 || hit1);
-          next_source[j] <= hit1;
-          next_loaded[j] <= !exists || hit0 || hit1;
-          next_data[j] <= 64'd0;
-        end
+        fetch_pending <= 1'b1;
+        fetch_ready <= 1'b0;
+        fetch_column <= prefetch_column;
+        fetch_generation <= !fetch_generation;
+      end else if (fetch_pending && !fetch_ready && fetch_hit && op_state != OpFetch) begin
+        next_above <= queue_bits[fetch_hit_index] & entry_mask;
+        fetch_ready <= 1'b1;
       end
+
+      if (request_q && ls_grant) begin
+        request_q <= 1'b0;
+        waiting <= !ls_write;
+      end else if (waiting && ls_rvalid) begin
+        waiting <= 1'b0;
+      end
+
+      case (op_state)
+        OpIdle: begin
+          op_word <= 1'b0;
+          if (advance || flush || prefetch) begin
+            op_state <= OpIdle;
+          end else if (fetch_now) begin
+            op_generation <= fetch_generation;
+            op_state <= OpFetch;
+            if (source(fetch_start[11:6]) == 2'd0) begin
+              request_q <= 1'b1;
+              ls_write <= 1'b0;
+              ls_addr <= fetch_start[11:6];
+            end
+          end else if (merge_now) begin
+            if (source(merge_start[11:6]) != 2'd1 && merge_dirty) begin
+              op_state <= OpWriteBack;
+              request_q <= 1'b1;
+              ls_write <= 1'b1;
+              ls_addr <= merge_addr;
+            end else begin
+              op_state <= OpRead;
+              if (source(merge_start[11:6]) == 2'd0) begin
+                request_q <= 1'b1;
+                ls_write <= 1'b0;
+                ls_addr <= merge_start[11:6];
+              end
+            end
+          end else if (flush_pending) begin
+            if (merge_dirty) begin
+              op_state <= OpWriteBack;
+              request_q <= 1'b1;
+              ls_write <= 1'b1;
+              ls_addr <= merge_addr;
+            end else begin
+              flush_pending <= 1'b0;
+            end
+          end
+        end
+
+        // the word is used once it is in a buffer or back from the memory
+        OpFetch: begin
+          if (!request_q && (!waiting || ls_rvalid)) begin
+            if (op_generation == fetch_generation && fetch_pending) begin
+              next_above <= op_word ? (next_above | fetch_part) : fetch_part;
+              if (source(fetch_target) == 2'd0) begin
+                fetch_word <= ls_rdata;
+                fetch_valid <= 1'b1;
+                fetch_addr <= fetch_target;
+              end
+              if (!op_word && crosses(fetch_start[5:0], entries_log2)) begin
+                op_word <= 1'b1;
+                if (source(fetch_target + 6'd1) == 2'd0) begin
+                  request_q <= 1'b1;
+                  ls_write <= 1'b0;
+                  ls_addr <= fetch_target + 6'd1;
+                end
+              end else begin
+                fetch_ready <= 1'b1;
+                op_state <= OpIdle;
+              end
+            end else begin
+              op_state <= OpIdle;
+            end
+          end
+        end
+
+        OpRead: begin
+          if (!request_q && (!waiting || ls_rvalid)) begin
+            merge_word <= merged;
+            merge_valid <= 1'b1;
+            merge_dirty <= 1'b1;
+            merge_addr <= merge_target;
+            if (fetch_valid && fetch_addr == merge_target) begin
+              fetch_word <= merged;
+            end
+            if (!op_word && crosses(merge_start[5:0], entries_log2)) begin
+              // the first word goes back before the second is merged
+              op_word <= 1'b1;
+              op_state <= OpWriteBack;
+              request_q <= 1'b1;
+              ls_write <= 1'b1;
+              ls_addr <= merge_target;
+            end else begin
+              queue_valid[queue_head] <= 1'b0;
+              queue_head <= !queue_head;
+              op_state <= OpIdle;
+            end
+          end
+        end
+
+        OpWriteBack: begin
+          if (request_q && ls_grant) begin
+            merge_dirty <= 1'b0;
+            if (op_word) begin
+              op_state <= OpRead;
+              if (source(merge_target) == 2'd0) begin
+                request_q <= 1'b1;
+                ls_write <= 1'b0;
+                ls_addr <= merge_target;
+              end
+            end else begin
+              op_state <= OpIdle;
+            end
+          end
+        end
+
+        default: begin
+          op_state <= OpIdle;
+        end
+      endcase
     end
   end
 

@@ -228,7 +228,10 @@ module stats_writer (
 
   // READ RETURNS
   // Both kinds of read return two cycles after the port takes them, straight
-  // from the wrapper's capture flops.
+  // from the wrapper's capture flops. A ring read can be made in any cycle
+  // while ring_count is nonzero, since ring_count already excludes the words
+  // requested. Reads return in order, two cycles after ring_read when the
+  // port is free and later behind line-store accesses and record writes.
   logic [1:0] ls_pipe;
   logic [1:0] ring_pipe;
 

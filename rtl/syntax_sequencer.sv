@@ -143,6 +143,21 @@ module syntax_sequencer (
   localparam logic [5:0] EEndSlice = 6'd44;
   localparam logic [5:0] EEndSubset = 6'd45;
 
+  // Continuations: the step jumps to one of these, and the state built once
+  // per cycle for it is taken, so the long syntax paths exist only once.
+  localparam logic [5:0] GoCtuTree = 6'd48;
+  localparam logic [5:0] GoCtuNext = 6'd49;
+  localparam logic [5:0] GoCuEnd0 = 6'd50;
+  localparam logic [5:0] GoCuEnd1 = 6'd51;
+  localparam logic [5:0] GoTreeRoot = 6'd52;
+  localparam logic [5:0] GoTuBody0 = 6'd53;
+  localparam logic [5:0] GoTuBody1 = 6'd54;
+  localparam logic [5:0] GoResLuma = 6'd55;
+  localparam logic [5:0] GoResAfter = 6'd56;
+  localparam logic [5:0] GoSubEnd = 6'd57;
+  localparam logic [5:0] GoSubSkipped = 6'd58;
+  localparam logic [5:0] GoChild00 = 6'd60;
+
   // SPECIAL SEQUENCES AFTER A BIN
   localparam logic [2:0] SpecNone = 3'd0;
   localparam logic [2:0] SpecPcm = 3'd1;
@@ -358,9 +373,26 @@ module syntax_sequencer (
     logic        sub_clear;       // clear the coded sub-block map, set the last sub-block
     logic        sub_set;         // set the coded sub-block map at sub_x, sub_y
     logic        end_skip;        // skip flag of the CU that ends
+    logic        qp_reset;        // a quantization group starts
   } step_t;
 
   state_t cur;
+
+  // continuations of the step, built once a cycle
+  step_t base;
+  step_t k_cu_end [2];
+  step_t k_tu_next;
+  step_t k_res_after;
+  step_t k_res_luma;
+  step_t k_tu_body [2];
+  step_t k_tree_root;
+  step_t k_child [4];
+  step_t k_sub_end;
+  step_t k_split [2];
+  step_t k_ctu_tree;
+  step_t k_ctu_next;
+  logic [7:0] k_sig_next;
+  logic [7:0] k_sig_first;
 
   // NEIGHBOUR STATE
   logic [1:0] left_depth [8];
@@ -891,6 +923,11 @@ module syntax_sequencer (
     return x;
   endfunction
 
+  function automatic step_t go(input step_t x, input logic [5:0] target);
+    x.s.elem = target;
+    return x;
+  endfunction
+
   function automatic step_t violate(input step_t x, input logic [3:0] code, input logic [33:0] detail);
     x.special = SpecViolation;
     x.code = code;
@@ -1025,23 +1062,25 @@ module syntax_sequencer (
     end else if (x.s.comp != 2'd2 && cr) begin
       x = residual_start(x, 2'd2, chroma_level);
     end else begin
-      x = tu_next(x);
+      x = k_tu_next;
     end
     return x;
   endfunction
 
   // the residuals of a transform unit, after cu_qp_delta
   function automatic step_t tu_residuals(input step_t x);
-    if (x.s.cbf_luma) begin
-      x = residual_start(x, 2'd0, x.s.tu_level[1:0]);
-    end else begin
-      x.s.comp = 2'd0;
-      x = residual_after(x);
-    end
+    x = go(x, x.s.cbf_luma ? GoResLuma : GoResAfter);
     return x;
   endfunction
 
   function automatic step_t sub_end(input step_t x, input logic coded);
+    x = go(x, coded ? GoSubEnd : GoSubSkipped);
+    return x;
+  endfunction
+
+  // the first bin of the next sub-block, or the continuation after the residual,
+  // for a sub-block that was coded
+  function automatic step_t sub_next(input step_t x);
     logic [5:0] index;
     logic [5:0] place;
     logic [2:0] sx;
@@ -1049,11 +1088,9 @@ module syntax_sequencer (
     logic [3:0] width;
     logic       right;
     logic       below;
-    if (coded) begin
-      x.s.greater1_seen = x.s.greater1_found;
-    end
+    x.s.greater1_seen = x.s.greater1_found;
     if (x.s.sub == 6'd0) begin
-      x = residual_after(x);
+      x = k_res_after;
     end else begin
       index = x.s.sub - 6'd1;
       place = sub_place(x.s.res_level, x.s.scan, index);
@@ -1169,12 +1206,11 @@ module syntax_sequencer (
 
   function automatic step_t tnode_after_cr(input step_t x);
     if (x.s.tu_split) begin
-      x = tnode_deep(x, x.s.tu, x.s.tu_level - 3'd1, x.s.tu_depth + 3'd1);
+      x = go(x, GoChild00 + {4'd0, x.s.cbf_cb[x.s.tu_depth], x.s.cbf_cr[x.s.tu_depth]});
     end else if (x.s.cu_intra || x.s.tu_depth != 3'd0 || x.s.cbf_cb[x.s.tu_depth] || x.s.cbf_cr[x.s.tu_depth]) begin
       x = bin_start(x, ECbfLuma, KindRegular, (x.s.tu_depth == 3'd0) ? 8'd31 : 8'd30);
     end else begin
-      x.s.cbf_luma = 1'b1;
-      x = tu_body(x);
+      x = go(x, GoTuBody1);
     end
     return x;
   endfunction
@@ -1246,6 +1282,11 @@ module syntax_sequencer (
 
 
   function automatic step_t tu_body(input step_t x);
+    x = go(x, x.s.cbf_luma ? GoTuBody1 : GoTuBody0);
+    return x;
+  endfunction
+
+  function automatic step_t tu_body_full(input step_t x);
     logic chroma;
     if (x.s.tu_level == 3'd0) begin
       chroma = x.s.cbf_cb[x.s.tu_depth - 3'd1] || x.s.cbf_cr[x.s.tu_depth - 3'd1];
@@ -1256,10 +1297,10 @@ module syntax_sequencer (
       if (qp_delta_enabled && !x.s.qp_coded) begin
         x = bin_start(x, EQpAbs, KindRegular, 8'd38);
       end else begin
-        x = tu_residuals(x);
+        x = x.s.cbf_luma ? k_res_luma : k_res_after;
       end
     end else begin
-      x = tu_next(x);
+      x = k_tu_next;
     end
     return x;
   endfunction
@@ -1271,7 +1312,7 @@ module syntax_sequencer (
     following = {1'b0, x.s.tu} + (9'd1 << {x.s.tu_level, 1'b0});
     total = 9'd1 << {{1'b0, x.s.level} + 3'd1, 1'b0};
     if (following == total) begin
-      x = cu_end(x, x.s.cu_skip);
+      x = k_cu_end[0];
     end else begin
       if (following[1:0] != 2'd0) begin
         aligned = 3'd0;
@@ -1292,6 +1333,11 @@ module syntax_sequencer (
 
   // CODING UNIT
   function automatic step_t tree_root(input step_t x);
+    x = go(x, GoTreeRoot);
+    return x;
+  endfunction
+
+  function automatic step_t tree_root_full(input step_t x);
     x.s.cbf_cb = 5'd0;
     x.s.cbf_cr = 5'd0;
     x = tnode_enter(x, 8'd0, {1'b0, x.s.level} + 3'd1, 3'd0);
@@ -1361,6 +1407,7 @@ module syntax_sequencer (
     x.s.chroma_mode = 3'd4;
     if (qp_delta_enabled && (cx & qg_mask) == 3'd0 && (cy & qg_mask) == 3'd0) begin
       x.s.qp_coded = 1'b0;
+      x.qp_reset = 1'b1;
     end
     x.s.skip_inc = {1'b0, near[7] && near[6]} + {1'b0, near[3] && near[2]};
     if (bypass_enabled) begin
@@ -1388,6 +1435,11 @@ module syntax_sequencer (
   endfunction
 
   function automatic step_t cu_end(input step_t x, input logic skip);
+    x = go(x, skip ? GoCuEnd1 : GoCuEnd0);
+    return x;
+  endfunction
+
+  function automatic step_t cu_end_full(input step_t x, input logic skip);
     logic [2:0] entry;
     logic [7:0] near;
     entry = {skip, ctb_level - x.s.level};
@@ -1499,7 +1551,7 @@ module syntax_sequencer (
       x.s.sao_band = x.s.sao_type_chroma == 2'd1;
       x = bin_start(x, ESaoOffset, KindBypass, 8'd0);
     end else begin
-      x = ctu_tree(x, 1'b0);
+      x = go(x, GoCtuTree);
     end
     return x;
   endfunction
@@ -1540,13 +1592,119 @@ module syntax_sequencer (
       end else if (x.s.sao_up_ok) begin
         x = bin_start(x, ESaoMergeUp, KindRegular, 8'd0);
       end else begin
-        x = sao_from(x, 2'd0);
+        x.s.sao_comp = sao_luma ? 2'd0 : 2'd1;
+        x = bin_start(x, ESaoType, KindRegular, 8'd1);
       end
     end else begin
       x = ctu_tree(x, fresh);
     end
     return x;
   endfunction
+
+  // CONTINUATIONS
+  // Built once a cycle from the current state, independent of the bin value.
+
+  always_comb begin
+    base.s = cur;
+    base.special = SpecNone;
+    base.code = 4'd0;
+    base.detail = 34'd0;
+    base.cu_end = 1'b0;
+    base.cu_dc = 1'b0;
+    base.ctu_end = 1'b0;
+    base.block = 1'b0;
+    base.block_value = 5'd0;
+    base.sub_clear = 1'b0;
+    base.sub_set = 1'b0;
+    base.end_skip = 1'b0;
+    base.qp_reset = 1'b0;
+  end
+
+  always_comb begin
+    k_cu_end[0] = cu_end_full(base, 1'b0);
+    k_cu_end[1] = cu_end_full(base, 1'b1);
+  end
+
+  always_comb begin
+    k_tu_next = tu_next(base);
+  end
+
+  always_comb begin
+    step_t t;
+    t = base;
+    if (cur.elem < ESkipTransform || cur.elem > ERemaining) begin
+      t.s.comp = 2'd0;
+    end
+    k_res_after = residual_after(t);
+  end
+
+  always_comb begin
+    k_res_luma = residual_start(base, 2'd0, cur.tu_level[1:0]);
+  end
+
+  always_comb begin
+    step_t t;
+    for (int luma = 0; luma < 2; luma++) begin
+      t = base;
+      t.s.cbf_luma = luma[0];
+      k_tu_body[luma] = tu_body_full(t);
+    end
+  end
+
+  always_comb begin
+    k_tree_root = tree_root_full(base);
+  end
+
+  always_comb begin
+    step_t t;
+    for (int flags = 0; flags < 4; flags++) begin
+      t = base;
+      t.s.cbf_cb[cur.tu_depth] = flags[1];
+      t.s.cbf_cr[cur.tu_depth] = flags[0];
+      k_child[flags] = tnode_deep(t, cur.tu, cur.tu_level - 3'd1, cur.tu_depth + 3'd1);
+    end
+  end
+
+  always_comb begin
+    k_sub_end = sub_next(base);
+  end
+
+  always_comb begin
+    logic [7:0] near;
+    near = neighbours(cur, cur.node, 1'b0, 3'd0, 1'b0);
+    k_split[0] = cu_enter(base, cur.node, cur.level, near, next_node(cur.node, cur.level, cur.cols, cur.rows));
+    k_split[1] = node_enter(base, cur.node, cur.level - 2'd1, near,
+                            next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows));
+  end
+
+  always_comb begin
+    k_ctu_tree = ctu_tree(base, 1'b0);
+  end
+
+  always_comb begin
+    step_t t;
+    t = base;
+    t.ctu_end = 1'b1;
+    t.s.ctb_x = follow_x;
+    t.s.ctb_y = follow_y;
+    t.s.addr = follow_addr;
+    t.s.count = follow_count;
+    t.s.left_ok = follow_left_ok;
+    t.s.up_ok = follow_up_ok;
+    t.s.sao_left_ok = follow_sao_left;
+    t.s.sao_up_ok = follow_sao_up;
+    t.s.cols = follow_cols;
+    t.s.rows = follow_rows;
+    t.s.has_pcm = 1'b0;
+    k_ctu_next = ctu_body(t, 1'b1);
+  end
+
+  always_comb begin
+    k_sig_next = sig_context(cur.res_level, cur.comp, cur.scan, cur.sub_x, cur.sub_y, cur.prev_csbf,
+                             scan4(cur.scan, cur.pos - 4'd1));
+    k_sig_first = sig_context(cur.res_level, cur.comp, cur.scan, cur.sub_x, cur.sub_y, cur.prev_csbf,
+                              scan4(cur.scan, 4'd15));
+  end
 
   // STEP
   step_t step [2];
@@ -1556,12 +1714,15 @@ module syntax_sequencer (
       step_t x;
       state_t s;
       logic b;
+      logic go_body;
+      logic [4:0] body_x;
+      logic [4:0] body_y;
+      step_t out;
       logic finished;
       logic y;
       logic sign_coded;
       logic [1:0] kind;
       logic [4:0] sao_limit;
-      logic [7:0] near;
       logic done;
       logic [4:0] result;
       logic [19:0] weight;
@@ -1577,7 +1738,7 @@ module syntax_sequencer (
       logic [19:0] level_value;
       logic [5:0] length;
       logic [19:0] head;
-      logic [19:0] base;
+      logic [19:0] level_base;
       logic [19:0] total;
       b = value[0];
       s = cur;
@@ -1593,12 +1754,15 @@ module syntax_sequencer (
       x.sub_clear = 1'b0;
       x.sub_set = 1'b0;
       x.end_skip = 1'b0;
+      x.qp_reset = 1'b0;
+      go_body = 1'b0;
+      body_x = 5'd0;
+      body_y = 5'd0;
       finished = '0;
       y = '0;
       sign_coded = '0;
       kind = '0;
       sao_limit = '0;
-      near = '0;
       done = '0;
       result = '0;
       weight = '0;
@@ -1614,13 +1778,13 @@ module syntax_sequencer (
       level_value = '0;
       length = '0;
       head = '0;
-      base = '0;
+      level_base = '0;
       total = '0;
       case (s.elem)
         // SAO
         ESaoMergeLeft: begin
           if (b) begin
-            x = ctu_tree(x, 1'b0);
+            x = go(x, GoCtuTree);
           end else if (s.sao_up_ok) begin
             x = bin_start(x, ESaoMergeUp, KindRegular, 8'd0);
           end else begin
@@ -1629,7 +1793,7 @@ module syntax_sequencer (
         end
         ESaoMergeUp: begin
           if (b) begin
-            x = ctu_tree(x, 1'b0);
+            x = go(x, GoCtuTree);
           end else begin
             x = sao_from(x, 2'd0);
           end
@@ -1689,12 +1853,7 @@ module syntax_sequencer (
 
         // CODING QUADTREE AND CODING UNIT
         ESplitCu: begin
-          near = neighbours(s, s.node, 1'b0, 3'd0, 1'b0);
-          if (!b) begin
-            x = cu_enter(x, s.node, s.level, near, next_node(s.node, s.level, s.cols, s.rows));
-          end else begin
-            x = node_enter(x, s.node, s.level - 2'd1, near, next_node(s.node, s.level - 2'd1, s.cols, s.rows));
-          end
+          x = k_split[value];
         end
         EBypassFlag: begin
           x.s.cu_bypass = b;
@@ -1765,7 +1924,6 @@ module syntax_sequencer (
             x.special = SpecPcm;
             x.s.has_pcm = 1'b1;
             x = cu_end(x, 1'b0);
-            x.cu_dc = 1'b1;
           end else begin
             x = bin_start(x, EPrevIntra, KindRegular, 8'd14);
           end
@@ -2022,7 +2180,9 @@ module syntax_sequencer (
               x = bin_start(x, ELastYSuffix, KindBypass, 8'd0);
               x.s.suffix = {2'd0, (prefix >> 1) - 4'd1};
             end else begin
-              x = residual_body(x, {1'b0, s.last_x_prefix}, {1'b0, prefix});
+              go_body = 1'b1;
+              body_x = {1'b0, s.last_x_prefix};
+              body_y = {1'b0, prefix};
             end
           end
         end
@@ -2038,7 +2198,9 @@ module syntax_sequencer (
               x = bin_start(x, ELastYSuffix, KindBypass, 8'd0);
               x.s.suffix = {2'd0, (s.last_y_prefix >> 1) - 4'd1};
             end else begin
-              x = residual_body(x, last_value(s.last_x_prefix, bits), {1'b0, s.last_y_prefix});
+              go_body = 1'b1;
+              body_x = last_value(s.last_x_prefix, bits);
+              body_y = {1'b0, s.last_y_prefix};
             end
           end
         end
@@ -2049,14 +2211,15 @@ module syntax_sequencer (
             x.s.suffix = s.suffix - 6'd1;
             x.s.bin_count = s.bin_count + 6'd1;
           end else begin
-            x = residual_body(x, s.last_x, last_value(s.last_y_prefix, bits));
+            go_body = 1'b1;
+            body_x = s.last_x;
+            body_y = last_value(s.last_y_prefix, bits);
           end
         end
         ECodedSub: begin
           if (b) begin
             x.sub_set = 1'b1;
-            x = bin_start(x, ESig, KindRegular,
-                          sig_context(s.res_level, s.comp, s.scan, s.sub_x, s.sub_y, s.prev_csbf, scan4(s.scan, 4'd15)));
+            x = bin_start(x, ESig, KindRegular, k_sig_first);
           end else begin
             x = sub_end(x, 1'b0);
           end
@@ -2079,9 +2242,7 @@ module syntax_sequencer (
               x = greater1_start(x);
             end else begin
               x.s.pos = s.pos - 4'd1;
-              x = bin_start(x, ESig, KindRegular,
-                            sig_context(s.res_level, s.comp, s.scan, s.sub_x, s.sub_y, s.prev_csbf,
-                                        scan4(s.scan, s.pos - 4'd1)));
+              x = bin_start(x, ESig, KindRegular, k_sig_next);
             end
           end else if (sig_total != 5'd0) begin
             x = greater1_start(x);
@@ -2158,8 +2319,8 @@ module syntax_sequencer (
             end
           end
           if (finished) begin
-            base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
-            total = (level_value > 20'hffff0) ? 20'hfffff : level_value + base;
+            level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
+            total = (level_value > 20'hffff0) ? 20'hfffff : level_value + level_base;
             sign_coded = !(hidden_sign(s) && {1'b0, s.coeff} == s.sig_count - 5'd1);
             if (total > 20'd32768 || (total == 20'd32768 && sign_coded && !s.signs[s.coeff])) begin
               x = violate(x, 4'd6, s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total});
@@ -2182,19 +2343,7 @@ module syntax_sequencer (
           end else if (tiles_enabled && tile_last) begin
             x = bin_start(x, EEndSubset, KindTerminate, 8'd0);
           end else begin
-            x.ctu_end = 1'b1;
-            x.s.ctb_x = follow_x;
-            x.s.ctb_y = follow_y;
-            x.s.addr = follow_addr;
-            x.s.count = follow_count;
-            x.s.left_ok = follow_left_ok;
-            x.s.up_ok = follow_up_ok;
-            x.s.sao_left_ok = follow_sao_left;
-            x.s.sao_up_ok = follow_sao_up;
-            x.s.cols = follow_cols;
-            x.s.rows = follow_rows;
-            x.s.has_pcm = 1'b0;
-            x = ctu_body(x, 1'b1);
+            x = go(x, GoCtuNext);
           end
         end
         EEndSubset: begin
@@ -2207,7 +2356,42 @@ module syntax_sequencer (
         default: begin
         end
       endcase
-      step[value] = x;
+      if (go_body) begin
+        x = residual_body(x, body_x, body_y);
+      end
+
+      // continuation, with the fields that this bin changed on the way
+      out = x;
+      if (x.s.elem >= GoCtuTree) begin
+        case (x.s.elem)
+          GoCtuTree:    out = k_ctu_tree;
+          GoCtuNext:    out = k_ctu_next;
+          GoCuEnd0:     out = k_cu_end[0];
+          GoCuEnd1:     out = k_cu_end[1];
+          GoTreeRoot:   out = k_tree_root;
+          GoTuBody0:    out = k_tu_body[0];
+          GoTuBody1:    out = k_tu_body[1];
+          GoResLuma:    out = k_res_luma;
+          GoResAfter:   out = k_res_after;
+          GoSubEnd:     out = k_sub_end;
+          GoSubSkipped: out = k_sub_end;
+          default:      out = k_child[x.s.elem[1:0]];
+        endcase
+        out.s.qp_coded = out.qp_reset ? 1'b0 : x.s.qp_coded;
+        out.s.has_pcm = (x.s.elem == GoCtuNext) ? 1'b0 : x.s.has_pcm;
+        if (x.s.elem == GoTreeRoot) begin
+          out.s.chroma_mode = x.s.chroma_mode;
+        end
+        if (x.s.elem == GoSubSkipped) begin
+          out.s.greater1_seen = cur.greater1_seen;
+          out.s.ctx_set = out.s.ctx_set - {1'b0, cur.greater1_found} + {1'b0, cur.greater1_seen};
+        end
+        if (x.special == SpecPcm) begin
+          out.special = SpecPcm;
+          out.cu_dc = 1'b1;
+        end
+      end
+      step[value] = out;
     end
   end
 
@@ -2266,6 +2450,7 @@ module syntax_sequencer (
   logic        line_flush;
   logic        line_merge;
   logic        line_idle;
+  logic        line_room;
   logic [23:0] line_bottom;
   logic        prefetch_due;
   logic        line_late;         // the advance of a tile's first CTU waits for its words
@@ -2335,8 +2520,9 @@ module syntax_sequencer (
         next_read0 = cur.kind == KindRegular;
       end
       MPcmAlign, MEndAlign, MSubAlign: begin
+        // the CTU record of a segment or substream end is written after the alignment
         op = OpRaw;
-        op_enable = 1'b1;
+        op_enable = (mode == MPcmAlign) || (!(record_pending && !rec_ready) && (mode != MSubAlign || line_room));
         raw_count = {3'd0, align_bits};
       end
       MPcmData: begin
@@ -2486,6 +2672,7 @@ module syntax_sequencer (
     start_step.sub_clear = 1'b0;
     start_step.sub_set = 1'b0;
     start_step.end_skip = 1'b0;
+    start_step.qp_reset = 1'b0;
     start_step = ctu_body(start_step, 1'b0);
   end
 
@@ -2740,7 +2927,7 @@ module syntax_sequencer (
         end
 
         MEndAlign: begin
-          if (fire && !(record_pending && !rec_ready)) begin
+          if (fire) begin
             if (overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
@@ -2772,7 +2959,7 @@ module syntax_sequencer (
         MFinish: begin
           // write back the last CTU's entries, then close the segment
           if (count_step == 5'd0) begin
-            if (line_idle) begin
+            if (line_room) begin
               line_flush <= 1'b1;
               line_merge <= 1'b1;
               count_step <= 5'd1;
@@ -2788,7 +2975,7 @@ module syntax_sequencer (
         end
 
         MSubAlign: begin
-          if (fire && !(record_pending && !rec_ready) && line_idle) begin
+          if (fire) begin
             if (overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
@@ -2855,7 +3042,7 @@ module syntax_sequencer (
 
         MSkip: begin
           if (count_step == 5'd0) begin
-            if (line_idle) begin
+            if (line_room) begin
               line_flush <= 1'b1;
               line_merge <= 1'b0;
               count_step <= 5'd1;
@@ -2950,7 +3137,7 @@ module syntax_sequencer (
     if (taken && chosen.ctu_end) begin
       record_now = 1'b1;
     end
-    if ((mode == MEndAlign || mode == MSubAlign) && fire && !overrun && align_zero && !(record_pending && !rec_ready)) begin
+    if ((mode == MEndAlign || mode == MSubAlign) && fire && !overrun && align_zero) begin
       record_now = 1'b1;
       record_flags[0] = mode == MEndAlign;
       record_flags[1] = mode == MSubAlign;
@@ -3045,6 +3232,7 @@ module syntax_sequencer (
     .next_ready      (line_ready),
     .next_above      (line_above),
     .idle            (line_idle),
+    .room            (line_room),
     .ls_req          (ls_req),
     .ls_write        (ls_write),
     .ls_addr         (ls_addr),

@@ -2,8 +2,11 @@
 
 module leveret_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int MAX_SECTIONS = 64;
+  // Queues in an unpacked array whose size is not a power of two get mixed up by the
+  // simulator (seen in release 5.046), so every array of queues is sized to one.
+  localparam int QUEUE_LANES = 1 << $clog2(LANES);
   localparam int MAX_PRINTS = 30;
   localparam int MAX_ERRORS = 200;
 
@@ -167,8 +170,8 @@ module leveret_tb;
   int          sections = 0;
 
   // EXPECTED OUTPUT
-  logic [63:0] expected_word [MAX_SECTIONS*LANES][$];
-  logic [63:0] expected_mask [MAX_SECTIONS*LANES][$];
+  logic [63:0] expected_word [MAX_SECTIONS*QUEUE_LANES][$];
+  logic [63:0] expected_mask [MAX_SECTIONS*QUEUE_LANES][$];
   logic [63:0] expected_reply [MAX_SECTIONS][$];
   longint      expected_bins [MAX_SECTIONS*LANES][3];
   bit          expected_bins_given [MAX_SECTIONS*LANES];
@@ -464,18 +467,18 @@ module leveret_tb;
   int          ready_run = 0;
 
   // SEGMENT STATE
-  longint      start_cycle_q [LANES][$];
-  realtime     start_time_q [LANES][$];
-  int          start_asserts_q [LANES][$];
-  int          start_address_q [LANES][$];
+  longint      start_cycle_q [QUEUE_LANES][$];
+  realtime     start_time_q [QUEUE_LANES][$];
+  int          start_asserts_q [QUEUE_LANES][$];
+  int          start_address_q [QUEUE_LANES][$];
   logic [63:0] summary_word [LANES][6];
   int          summary_have [LANES];
   longint      summary_cycle [LANES];
   int          last_time [LANES];
   int          last_time_asserts [LANES];
   bit          last_time_valid [LANES];
-  int          ctu_time_q [LANES][$];
-  bit          ctu_end_q [LANES][$];
+  int          ctu_time_q [QUEUE_LANES][$];
+  bit          ctu_end_q [QUEUE_LANES][$];
   realtime     cycle_time [$];
 
   // STATISTICS
