@@ -96,6 +96,16 @@ Throughput
 
 For each lane the figure is 1000 x (decode cycles - bypass bins - terminate bins) / regular bins, summed over the segments of the workload, and the bench prints the worst lane as ``FIGURE cycles_per_regular_bin_x1000 N``. Decode cycles exclude slice-start initialization and input stalls (interface note, summary words). Every other cycle (CTU starts, element changes, line-store traffic, ring back-pressure) counts against the regular bins, so the sequencer hides them. The goal is at most 2000, which the loop's structure makes the least possible value.
 
+Wavefront revision
+------------------
+
+The wavefront revision is not built yet. Its rules are fixed here so that the base floorplan and the context-table ports leave room for them.
+
+- A slice with entropy_coding_sync_enabled_flag set is decoded. After the second CTU of each CTB row the lane saves its contexts, and at the start of the next row it restores them, as ITU-T H.265, clause 9.3.1 (General, of the CABAC parsing process for slice segment data) requires.
+- No context word is copied. Each of the 78 words of a bank has a bit that tells which of two banks (active or save) holds its current value. A save copies these bits, and the first update of a word after a save is written to the other bank, so that the saved value stays where it is. A restore copies the bits back. Save and restore therefore take one cycle each, whatever the CTB size and the number of idle port edges in a row.
+- Each substream starts its own payload packet, whose header carries the substream's entry-point offset. The lane counts the substream's bytes and reports a syntax violation when the count and the offset differ.
+- The revision adds no port and no macro, and about 8% logic, most of it at the context tables.
+
 Lane internals
 --------------
 
