@@ -275,7 +275,7 @@ module bit_fetch (
       prevention = (data == 8'h03) && (run == 2'd2);
       if (3'(j) < data_count) begin
         if (!prevention) begin
-          packed_bytes[31-8*packed_count[1:0] -: 8] = data;
+          packed_bytes = packed_bytes | ({data, 24'd0} >> {packed_count[1:0], 3'b000});
           packed_count = packed_count + 3'd1;
         end
         if (prevention || data != 8'h00) begin
