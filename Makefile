@@ -1,0 +1,190 @@
+DESIGN ?= design.json
+BUILD_DIR ?= build/leveret
+export DESIGN_JSON := $(DESIGN)
+export BUILD_DIR
+
+OPENROAD = openroad -no_init -no_splash -exit
+YOSYS = yosys -c
+RUN = flow/run.sh
+STAMP = python3 flow/stamp.py
+
+RTL := $(shell python3 flow/design.py $(DESIGN) files)
+COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
+LOGS := $(BUILD_DIR)/logs
+
+.PHONY: xcheck scan-sim synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+  clean-flow FORCE
+
+# Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
+# A stamp waits for the stage before it, so that it hashes that stage's new output.
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/1_synth.v
+
+# Synthesis reads only the settings above the floorplan's, so a layout change does not synthesize again.
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	@mkdir -p $(BUILD_DIR)
+	@sed '/^# FLOORPLAN/,$$d' flow/settings.tcl > $(BUILD_DIR)/1_synth_settings.tcl
+	@$(STAMP) $@ $(DESIGN) $(RTL) flow/synth.tcl flow/abc.script $(BUILD_DIR)/1_synth_settings.tcl flow/design.py
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	@$(RUN) $(LOGS)/1_synth.log $(YOSYS) flow/synth.tcl
+	@python3 flow/cell_count.py $@ | tee $(BUILD_DIR)/reports/1_synth_cells.txt
+
+# FLOORPLAN
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/regions.tcl $(COMMON)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	@$(RUN) $(LOGS)/2_floorplan.log $(OPENROAD) flow/floorplan.tcl
+
+# SCAN REPLACEMENT
+scan: $(BUILD_DIR)/3_scan.odb
+
+$(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON)
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
+	@$(RUN) $(LOGS)/3_scan.log $(OPENROAD) flow/scan.tcl
+
+# POWER GRID
+pdn: $(BUILD_DIR)/4_pdn.odb
+
+$(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/3_scan.odb flow/pdn.tcl $(COMMON)
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
+	@$(RUN) $(LOGS)/4_pdn.log $(OPENROAD) flow/pdn.tcl
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+place: $(BUILD_DIR)/5_place.odb check-floorplan
+
+$(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
+	@$(RUN) $(LOGS)/5_place.log $(OPENROAD) flow/place.tcl
+
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	@$(RUN) $(LOGS)/check_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
+	@cat $(BUILD_DIR)/reports/check_floorplan.txt
+
+# LEGALIZATION AND REPAIR
+repair: $(BUILD_DIR)/6_repair.odb
+
+$(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb flow/repair.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+
+$(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.stamp
+	@$(RUN) $(LOGS)/6_repair.log $(OPENROAD) flow/repair.tcl
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/7_cts.odb
+
+$(BUILD_DIR)/7_cts.stamp: $(BUILD_DIR)/6_repair.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/6_repair.odb flow/cts.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
+	@$(RUN) $(LOGS)/7_cts.log $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+route: $(BUILD_DIR)/8_route.odb
+
+$(BUILD_DIR)/8_route.stamp: $(BUILD_DIR)/7_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl $(COMMON)
+
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.stamp
+	@$(RUN) $(LOGS)/8_route.log $(OPENROAD) flow/route.tcl
+
+# ANTENNAS AND FILL
+fill: $(BUILD_DIR)/9_fill.odb
+
+$(BUILD_DIR)/9_fill.stamp: $(BUILD_DIR)/8_route.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+
+$(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
+	@$(RUN) $(LOGS)/9_fill.log $(OPENROAD) flow/finish.tcl
+
+# ECO
+# ECO=FILE names a Tcl change to apply to the filled database.
+eco: $(BUILD_DIR)/10_eco.odb
+
+$(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb flow/eco.tcl $(ECO) $(COMMON)
+
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco.stamp
+	@$(RUN) $(LOGS)/10_eco.log $(OPENROAD) flow/eco.tcl
+
+# GDS AND HAND-OFF VIEWS
+MEMORIES := $(shell python3 flow/design.py $(DESIGN) macros)
+
+gds: $(BUILD_DIR)/leveret.gds
+
+views: $(BUILD_DIR)/leveret.spef $(BUILD_DIR)/leveret_slow_1p08V_125C.lib $(BUILD_DIR)/leveret_typ_1p20V_25C.lib \
+  $(BUILD_DIR)/leveret_fast_1p32V_m40C.lib
+
+$(BUILD_DIR)/11_views.stamp: $(BUILD_DIR)/10_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/10_eco.odb flow/views.tcl flow/timing_model.tcl flow/stream.py $(COMMON)
+
+$(BUILD_DIR)/leveret.spef: $(BUILD_DIR)/11_views.stamp
+	@$(RUN) $(LOGS)/11_views.log $(OPENROAD) flow/views.tcl
+
+$(BUILD_DIR)/leveret.gds: $(BUILD_DIR)/leveret.spef
+	@$(RUN) $(LOGS)/11_gds.log $(PYTHON_EXE) flow/stream.py leveret $(BUILD_DIR)/leveret.def $@ $(MEMORIES)
+
+$(BUILD_DIR)/leveret_slow_1p08V_125C.lib: $(BUILD_DIR)/leveret.spef
+	@CORNER=slow $(RUN) $(LOGS)/11_model_slow.log $(OPENROAD) flow/timing_model.tcl
+
+$(BUILD_DIR)/leveret_typ_1p20V_25C.lib: $(BUILD_DIR)/leveret.spef
+	@CORNER=typ $(RUN) $(LOGS)/11_model_typ.log $(OPENROAD) flow/timing_model.tcl
+
+$(BUILD_DIR)/leveret_fast_1p32V_m40C.lib: $(BUILD_DIR)/leveret.spef
+	@CORNER=fast $(RUN) $(LOGS)/11_model_fast.log $(OPENROAD) flow/timing_model.tcl
+
+final: gds views
+
+# WORST PATHS BY UNIT
+PATHS_STAGE ?= 6_repair
+PATHS_REPORT ?= $(BUILD_DIR)/reports/paths_by_unit.txt
+
+paths: $(BUILD_DIR)/$(PATHS_STAGE).odb
+	@STAGE=$(PATHS_STAGE) $(RUN) $(LOGS)/paths_$(PATHS_STAGE).log $(OPENROAD) flow/paths.tcl
+	@mkdir -p $(dir $(PATHS_REPORT))
+	@python3 flow/paths_by_unit.py $(BUILD_DIR)/reports/paths_$(PATHS_STAGE).json > $(PATHS_REPORT)
+	@head -n 30 $(PATHS_REPORT)
+
+# SIGN-OFF
+signoff-early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/leveret.toml --early $(BUILD_DIR)/5_place.odb --out $(BUILD_DIR)/signoff-early
+
+# CONTINUOUS INTEGRATION
+# The signoff checks run beside synthesis. CI_CHECKS=lock,design,bench,mutants adds the mutants.
+CI_CHECKS ?= lock,design,bench
+CI_JOBS ?= 4
+
+ci:
+	@mkdir -p $(BUILD_DIR)
+	@echo "signoff --only $(CI_CHECKS) in $(BUILD_DIR)/signoff-ci.log"
+	@start=$$(date +%s); \
+	signoff run signoff/leveret.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD_DIR)/signoff-ci \
+	  > $(BUILD_DIR)/signoff-ci.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory place signoff-early; flow=$$?; \
+	wait $$checks; signoff=$$?; \
+	tail -n 15 $(BUILD_DIR)/signoff-ci.log; \
+	echo "ci: $$(( $$(date +%s) - start )) s, flow status $$flow, signoff status $$signoff"; \
+	if [ $$flow -ne 0 ] || [ $$signoff -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
+	echo "CI PASS"
+
+# OWN CHECKS
+SCAN_DB ?= $(BUILD_DIR)/9_fill.odb
+
+xcheck:
+	bash tests/xprop/run.sh $(BUILD_DIR)/xcheck
+
+scan-sim:
+	bash scripts/scan_shift.sh $(SCAN_DB) $(BUILD_DIR)/scan_sim
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

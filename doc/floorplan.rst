@@ -1,0 +1,134 @@
+Leveret-CABAC floorplan
+=======================
+
+The block is an L. A band along the south edge holds lanes 1 to ``NUM_LANES`` - 1 side by side, one column per lane, with the report packetizer and the program-clock timebase in the channel along the south edge. An arm in the north-west holds lane 0, the stream intake and the init-value table. The north-east part of the bounding box, the notch, holds no cell, wire or grid. The flow finds the memories by master and sorts them into lanes by the index in their instance names, so the outline follows the lane count. At ``NUM_LANES`` = 3 the band has two columns and the block has 10 memories.
+
+Stacking
+--------
+
+Every lane stacks its three memories the same way, from south to north. Every memory is placed in R0 (pins on its south edge) or MX (pins on its north edge), so no memory is turned or mirrored left to right.
+
+======================  ======  ==================================================================
+Row                     Orient  Faces
+======================  ======  ==================================================================
+record memory           R0      the channel below it: the statistics writer and, in the band, the
+                                packetizer along the south edge
+context table           MX      the decoder channel above it, where the arithmetic decoder and
+                                the sequencer close the regular-bin loop
+FIFO                    R0      the decoder channel below it, where bit_fetch reads port B
+init-value table (arm)  R0      the corner opening below it, beside the intake
+======================  ======  ==================================================================
+
+The first band column keeps its memories against its west side and the other columns against their east side. The openings between the columns then line up under the notch corner, where the intake's FIFO writes come down through the distribution channel. The arm's bottom row keeps at least 500 um open at the notch corner for the wires from the intake and the init-value table to the band (Design review, first round, row 4).
+
+Every memory has a 20 um halo on all sides, and the halo on its pin edge is widened to 40 um with a hard placement blockage. Rows are cut at the side halo.
+
+Pins
+----
+
+==========================================  ==============================  ========
+Pins                                        Edge                            Layer
+==========================================  ==============================  ========
+clk_core, clk_stc, resets, scan ports       west, level with the band's     Metal3
+                                            decoder channels
+m_axis                                      south, centred                  Metal4
+s_axis and s_axis_lane_room                 both inner edges of the notch,  Metal3,
+                                            from 20 um off the corner       Metal4
+VDD, VSS                                    TopMetal1 straps                TopMetal1
+==========================================  ==============================  ========
+
+Sizing
+------
+
+We size the outline so that the standard cells of the base netlist fill 50% of the L's core less the memories. The final drop may then grow by 8% and still place at about 54% in the same outline. The channel heights come from ``flow/outline.py``, which reads the synthesized netlist.
+
+Cell area
+~~~~~~~~~
+
+The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist at ``NUM_LANES`` = 3 gives 1,719,826 um2 of standard cells, 2,248 tie cells (16,315 um2) included. The placed database has 1,720,006 um2.
+
+Memories
+~~~~~~~~
+
+=====================  =====================  ==========  =========  ===========
+Memory                 Size (um)              Area (um2)  Instances  Total (um2)
+=====================  =====================  ==========  =========  ===========
+FIFO                   685.49 x 219.77        150,650     3          451,950
+context table          419.95 x 136.97        57,521      3          172,562
+record memory          784.48 x 191.34        150,102     3          450,307
+init-value table       416.64 x 118.78        49,488      1          49,488
+all                                                       10         1,124,308
+=====================  =====================  ==========  =========  ===========
+
+Core area
+~~~~~~~~~
+
+At 50% the cells need 3,439,652 um2 of free core, so the L's core is 4,563,959 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 34.4% of the flops. The band's south channel takes the statistics writers of lanes 1 and 2, the packetizer, the timebase and the reset synchronizers, 32.8% of the band's flops. The decoder channel takes the rest.
+
+Widths
+~~~~~~
+
+- Margins between die and core are 10.08 um (21 sites) in x and 11.34 um (three rows) in y.
+- A band column is 1050.24 um wide. A record memory with its side halos needs 824.48 um, and the rest leaves a 451 um opening between the two record memories and 649 um between the two FIFOs, right under the notch corner. A lane's region is then about as tall as it is wide.
+- The arm is 1400.16 um wide: the record memory with its halos (824.48 um), the corner opening of 555 um, and the margins.
+
+Heights
+~~~~~~~
+
+The memory stack is 548.08 um high, and 20.16 um separate the record memory from the context table, so every column and the arm carry 568.24 um of memories before their channels.
+
+- The band's core is (2,257,814 + 2 x 358,273) um2 / 2100.48 um = 1416.0 um high. Less the stack and the 48 um distribution channel, 799.8 um remain, which are split by the flop share into a south channel of 262.1 um and a decoder channel of 537.7 um.
+- The arm's core is (1,181,838 + 358,273 + 49,488) um2 / 1380.00 um = 1151.9 um high. Less the stack, the 45 um channel at its foot and the 25 um channel at its top, the decoder channel is 513.6 um.
+
+Result
+~~~~~~
+
+Rounding every row edge up to the row grid adds 5 um to the band and 5 um to the arm.
+
+==================================  ==========================
+Figure                              Value
+==================================  ==========================
+die                                 2120.64 x 2600.64 um
+notch                               from (1400.16, 1443.96),
+                                    720.48 x 1156.68 um
+bounding box                        5.515 mm2
+L die area                          4.682 mm2
+band core                           2100.48 x 1421.28 um
+arm core                            1380.00 x 1156.68 um
+L core                              4,581,589 um2
+free core (less memories)           3,457,281 um2
+placed cells                        1,720,006 um2
+utilization                         49.8%
+utilization with 8% more logic      53.7%
+==================================  ==========================
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` judges the placed database. It fails when any of the following holds.
+
+- The die is not an L with its north-east part removed.
+- There are not three memories for each lane and one more, the lane count being the width of ``s_axis_lane_room``, or a lane lacks one of its three memories.
+- A memory is not in R0 or MX, not fixed, outside the L's core, overlapping another, or outside its region (lane 0 in the arm, the other lanes in the band).
+- A context table's pins do not face the mean height of its decoder's flops.
+- Utilization differs from 50% by more than 2 points over the L, or by more than 4 points in the band or the arm.
+- Less than 500 um is open at the notch corner in the arm's bottom row, or less than 48 um separates the band's memories from the notch.
+- A cell lies in a memory's halo, in the notch or outside the L's core.
+- A wire or grid shape lies in the notch, a signal shape lies above Metal5, or any shape lies on TopMetal2.
+- A pin is off its edge or layer, or a supply has no pin on TopMetal1.
+- A flop is not a scan flop, a chain does not run from its scan_in to its scan_out in one clock, there are not eight chains with exactly one in clk_stc, or a scan flop is on no chain.
+
+Placement
+---------
+
+After global placement at a target density of 0.68 the regions came out as planned.
+
+======  ==========  ==========  ===========
+Region  Cells um2   Free um2    Utilization
+======  ==========  ==========  ===========
+band    1,139,973   2,268,824   50.2%
+arm     580,033     1,188,457   48.8%
+L       1,720,006   3,457,281   49.8%
+======  ==========  ==========  ===========
+
+Every opening carries far fewer placed crossings than it has tracks on Metal2 and Metal4. The busiest, between the two record memories and between the two context tables, had 532 and 535 crossings for 1880 and 4916 tracks.

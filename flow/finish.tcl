@@ -1,0 +1,31 @@
+source flow/load.tcl
+source flow/regions.tcl
+set ::clock_tree_built 1
+read_stage 8_route
+read_outline
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# ANTENNAS
+# Long nets that the detailed router rerouted can break the rule again; each round is repaired and rerouted.
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas -report_file $reports/9_antennas_$round.rpt] == 0} break
+  remove_fillers
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $reports/9_route_drc_$round.rpt -droute_end_iter $drt_iterations
+}
+check_antennas -report_file $reports/9_antennas.rpt
+global_connect
+
+# Extraction drops the router's patches, so the database is written first.
+write_stage 9_fill
+
+# REPORT
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/9_fill.spef
+read_spef $out/9_fill.spef
+source flow/report.tcl
+write_report $reports/9_finish.txt

@@ -1,0 +1,32 @@
+source flow/load.tcl
+source flow/regions.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+read_stage 7_cts
+read_outline
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Overflow is reported rather than fatal, so that the congestion map and the timing below are written anyway.
+global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+write_report $reports/8_global_route.txt
+
+# ANTENNAS
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# FILL
+# Fillers go in before detailed routing, where they route clean; the kit's decap cells stay out.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $drt_iterations -verbose 1
+check_antennas -report_file $reports/8_antennas.rpt
+
+write_stage 8_route

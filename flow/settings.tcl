@@ -1,0 +1,105 @@
+set design_name leveret
+set threads 8
+
+# KIT
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_gds $pdk/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set corners {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C typ typ_1p20V_25C typ_1p20V_25C}
+set memories {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set site CoreSite
+
+# SYNTHESIS
+set clock_period_ps 8695
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set global_nets {clk_core clk_stc rst_n stc_rst_n test_enable scan_mode scan_en}
+set sdc_files {constraints/func.sdc}
+
+# FLOORPLAN
+# Distances in um. The band holds lanes 1 to N-1 side by side in columns, the north-west arm lane 0, the
+# intake and the init-value table. The notch above the band's east end stays empty. outline.py derives the
+# channel heights from the synthesized netlist.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set column_width 1050.24
+set halo_side 20.0
+set halo_pin 40.0
+set south_channel 262.1
+set back_gap 20.16
+set decoder_channel 537.7
+set arm_decoder_channel 513.6
+set distribution_channel 48.0
+set arm_bottom_channel 45.0
+set arm_top_channel 25.0
+set arm_width 1400.16
+set corner_opening 500.0
+# Where the top level's units sit, for the wires that each opening must carry; lanes go by their index.
+set unit_places {u_intake corner u_init_table corner u_packetizer south u_stc south}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_pitch 2.88
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# PLACEMENT
+set place_density 0.68
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set scan_chains 8
+set scan_stc_chain 7
+set scan_strip 40.0
+
+# REPAIR
+set setup_margin 0.05
+set repair_options {}
+set place_options {}
+
+# FLOORPLAN CHECK
+# The base netlist is placed at 50%; the final drop is allowed 54% in the same outline.
+set utilization_target 50.0
+set utilization_tolerance 2.0
+set region_tolerance 4.0
+set corner_pin_reach 400.0
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trunk_buffer sg13g2_buf_16
+set trunk_buffer_distance 300.0
+set cluster_size 8
+set cluster_diameter 60.0
+set cts_buffer_distance 100.0
+set cts_setup_margin 0.1
+# Balancing pads early branches and gated trees with this buffer; the delay (ns) is its first estimate at the slow corner.
+set pad_buffer sg13g2_buf_4
+set pad_delay 0.1
+set hold_margin 0.05
+
+# ROUTING
+# Crowded Metal2 slows the detailed router most, so it keeps the largest share free.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set drt_iterations 64
+
+# FILL
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

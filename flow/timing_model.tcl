@@ -1,0 +1,16 @@
+# One corner a session: with several corners loaded, every view would take the slow clock-to-output.
+source flow/settings.tcl
+set out $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}]
+lassign [dict get $names $corner] cells memory_corner
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+foreach memory $memories {
+  read_liberty $pdk/sg13g2_sram/lib/${memory}_$memory_corner.lib
+}
+read_db $out/10_eco.odb
+set ::clock_tree_built 1
+foreach file $sdc_files { read_sdc $file }
+read_spef $out/$design_name.spef
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design_name}_$cells $out/${design_name}_$cells.lib

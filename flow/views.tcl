@@ -1,0 +1,18 @@
+source flow/load.tcl
+set ::clock_tree_built 1
+read_stage 10_eco
+set_propagated_clock [all_clocks]
+
+# NETLIST, DEF AND CONSTRAINTS
+write_verilog $out/$design_name.v
+write_verilog -include_pwr_gnd $out/${design_name}_power.v
+write_def $out/$design_name.def
+write_sdc $out/$design_name.sdc
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $out/$design_name.lef
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$design_name.spef
