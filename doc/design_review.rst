@@ -38,7 +38,7 @@ First round
    * - 5
      - Three record memories fill 94% of a 2500 um south band, with 57% local utilization against 39% in the arm.
      - serious
-     - First outline 2.8 x 1.6 mm with 930 um lane columns; utilization balanced by region in the floorplan work.
+     - With three lanes the band holds two record memories in 1050 um columns, leaving a 451 um opening between them; the outline is derived in the floorplan note, with the free area split between band and arm by their share of flops (50.2% and 48.8% at placement).
      - floorplan check (utilization per region), global-route overflow
    * - 6
      - All-skip 16x16 CTBs need more record-port accesses than cycles, and four lanes make 1.33 records a cycle against one output beat.

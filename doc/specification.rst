@@ -35,7 +35,9 @@ Wrappers hold every macro, clock gate and synchronizer: ``sram_2p_512x32``, ``sr
 Size and lane count
 -------------------
 
-The plan estimated about 31,000 cells for four lanes. The first synthesis of the full RTL at ``NUM_LANES`` = 4 (Yosys, mapped to the slow library, flat) gave 73,663 logic cells, with 12,773 flops and 13 macros; buffers and ties (83,024 after ABC) are counted apart because the placer removes and rebuilds them. The lane's periphery alone (bit fetch, rule checker, statistics writer and its clock gates) took about 9,000 cells per lane, and the shared units about 9,000. Of the allowed values 3 to 5, three lanes come nearest the planned size, so ``NUM_LANES`` is 3: 10 macros, lane 0 in the north-west arm and lanes 1 and 2 in the south band. The function is unchanged, because every lane decodes a whole stream and the lane count only sets how many streams run at once.
+The plan estimated about 31,000 cells for four lanes. The first synthesis at ``NUM_LANES`` = 4 (Yosys, mapped to the slow library, flat) gave 73,663 logic cells, with 12,773 flops and 13 macros; buffers and ties are counted apart because the floorplan removes them and placement rebuilds them. Of the allowed values 3 to 5, three lanes come nearest the planned size, so ``NUM_LANES`` is 3: 10 macros, lane 0 in the north-west arm and lanes 1 and 2 in the south band. The function is unchanged, because every lane decodes a whole stream and the lane count only sets how many streams run at once.
+
+The complete RTL at three lanes is larger than that first count: 124,914 logic cells and 11,502 flops, of which the syntax sequencer takes about 22,000 cells a lane. Even the smallest legal lane count is therefore about four times the planned size, and the size check of the sign-off (1.5 times the planned cells) is not met. The sequencer's area is open work; no function is cut to reach the figure.
 
 Memories
 --------
@@ -95,6 +97,11 @@ Throughput
 ~~~~~~~~~~
 
 For each lane the figure is 1000 x (decode cycles - bypass bins - terminate bins) / regular bins, summed over the segments of the workload, and the bench prints the worst lane as ``FIGURE cycles_per_regular_bin_x1000 N``. Decode cycles exclude slice-start initialization and input stalls (interface note, summary words). Every other cycle (CTU starts, element changes, line-store traffic, ring back-pressure) counts against the regular bins, so the sequencer hides them. The goal is at most 2000, which the loop's structure makes the least possible value.
+
+Floorplan
+---------
+
+The outline is an L: a band along the south edge holds lanes 1 and 2 side by side with the report packetizer along the south edge, and a north-west arm holds lane 0, the stream intake and the init-value table. The north-east part of the bounding box is left to the demultiplexer's memories and holds no cell, wire or grid. Stream input enters on the notch's two inner edges, report output leaves on the south edge, and clocks, resets and scan enter on the west edge. The floorplan note (Leveret-CABAC floorplan) derives the outline, the channels and the openings from the netlist's area and lists what the floorplan check holds the placed design to.
 
 Wavefront revision
 ------------------
