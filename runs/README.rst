@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off. Figures are at the slow corner for setup and the fast corner for hold, from the flow's own reports unless the row says signoff. Area is standard-cell area. A dash means the stage was not reached or the figure not measured. Records of runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 10 12 10 10 8 12 18
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth, 4 lanes
+     - 4-lane snapshot
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 73,663 logic cells
+     - synth-4-lanes.rst
+   * - place, 4 lanes
+     - 4-lane snapshot
+     - repair
+     - -5.416
+     - -21,746
+     - -0.577
+     - -
+     - -
+     - -
+     - place-4-lanes.rst
+   * - flow3, 3 lanes
+     - 9311bf2 and edits
+     - placement
+     - -645.3
+     - -7,913,333
+     - -0.566
+     - -
+     - -
+     - 1,720,006
+     - place-3-lanes.rst
+   * - flow3, 3 lanes
+     - 9311bf2 and edits
+     - repair
+     - -7.911
+     - -25,956
+     - -0.566
+     - -
+     - -
+     - 1,867,422
+     - place-3-lanes.rst
