@@ -152,6 +152,17 @@ def zero_pcm_picture(params, seed):
         return picture(dict(params, pcm_enabled_flag=1), seed)
 
 
+def with_substream_tails(codeds, count):
+    """Appends nonzero bytes after the byte alignment of every substream but a segment's last.
+    The lane must drop them and take the next substream as usual."""
+    tail = bytes(0x40 + (13 * index) % 0xB0 for index in range(count))
+    changed = []
+    for coded in codeds:
+        substreams = [(tile, data + tail) for tile, data in coded.substreams[:-1]] + coded.substreams[-1:]
+        changed.append(dataclasses.replace(coded, substreams=substreams))
+    return changed
+
+
 def emulation_prevention_bytes(codeds):
     return sum(coded.data.count(b"\x00\x00\x03") for coded in codeds)
 
@@ -770,13 +781,37 @@ def limits():
     ]
     for number, params in enumerate(plan):
         streams[1] += packets_of(picture(params, 1030 + number), 1)
+
+    # every lane: picture edges and substream tails
+    edges = [
+        dict(pic_width_in_luma_samples=104, pic_height_in_luma_samples=80, log2_ctb_size=6,
+             slice_type=SLICE_P, density=0.5, tiles_enabled_flag=1, tile_columns=2, tile_rows=2,
+             segments=[{"ctus": 4}]),
+        dict(pic_width_in_luma_samples=80, pic_height_in_luma_samples=104, log2_ctb_size=6,
+             slice_type=SLICE_B, density=0.5, segments=[{"ctus": 1}, {"ctus": 3, "dependent": True}]),
+        dict(pic_width_in_luma_samples=80, pic_height_in_luma_samples=104, log2_ctb_size=5,
+             slice_type=SLICE_I, density=0.6),
+        dict(pic_width_in_luma_samples=40, pic_height_in_luma_samples=24, log2_ctb_size=4,
+             log2_max_tb_size=4, slice_type=SLICE_P, density=0.6),
+    ]
+    tails = 0
+    edge_segments = [0] * lm.NUM_LANES
+    for lane in range(lm.NUM_LANES):
+        for number, params in enumerate(edges):
+            codeds = picture(params, 1050 + 10 * lane + number)
+            if number == 0:
+                codeds = with_substream_tails(codeds, 40)
+                tails += sum(len(coded.substreams) - 1 for coded in codeds)
+            streams[lane] += packets_of(codeds, lane)
+            edge_segments[lane] += len(codeds)
+    expect(tails == 3 * lm.NUM_LANES, f"limits: {tails} substream tails")
     case.extend(interleave(streams))
 
     elements = elements_of(wide + tall)
     def features(results):
         result = results[0]
-        expect(statuses(result, 0) == [0, 0, 0, 3, 0, 0, 3, 3, 0, 3] + [0] * 4 + [3, 0, 0, 0] * len(unsupported),
-               f"lane 0: {statuses(result, 0)}")
+        expect(statuses(result, 0) == [0, 0, 0, 3, 0, 0, 3, 3, 0, 3] + [0] * 4 + [3, 0, 0, 0] * len(unsupported)
+               + [0] * edge_segments[0], f"lane 0: {statuses(result, 0)}")
         for lane in (1, 2):
             expect(set(statuses(result, lane)) == {lm.COMPLETE}, f"lane {lane}: {statuses(result, lane)}")
         pcm_records = [word for word, _ in result.records[1] if word >> 60 == lm.TAG_CTU and word >> 34 & 1]

@@ -918,9 +918,34 @@ def slice_descriptor(d, tiles):
     }
 
 
-def rbsp_length(data):
-    from .cabac import remove_emulation_prevention
-    return len(remove_emulation_prevention(bytes(data)))
+def rbsp_of_substreams(substreams):
+    """The segment's RBSP and where each substream ends in it.
+
+    Emulation-prevention bytes are removed over the joined data, as the lane removes them, so a
+    zero run may carry from one substream into the next."""
+    rbsp = bytearray()
+    ends = []
+    zeros = 0
+    for _, data in substreams:
+        for value in bytes(data):
+            if zeros >= 2 and value == 3:
+                zeros = 0
+                continue
+            rbsp.append(value)
+            zeros = zeros + 1 if value == 0 else 0
+        ends.append(len(rbsp))
+    return rbsp, ends
+
+
+def decode_rbsp(descriptor, rbsp, contexts, neighbours):
+    from . import SliceWalker
+    from .cabac import ArithmeticDecoder
+
+    coder = ArithmeticDecoder(bytes(rbsp))
+    walker = SliceWalker(descriptor, coder, None, contexts,
+                         neighbours.copy() if neighbours is not None else None, False)
+    walker.run()
+    return walker.result()
 
 
 def decode(d, segment, carry, init_values):
@@ -932,29 +957,37 @@ def decode(d, segment, carry, init_values):
     contexts, neighbours = carry if carry else (None, None)
     result = decode_segment(slice_descriptor(d, tiles), payload, contexts, neighbours,
                             trace_elements=False)
-    ctus = [Ctu(address=ctu.address, bins=ctu.bins, bits=ctu.bits,
-                end_of_segment=ctu.end_of_segment, end_of_substream=ctu.end_of_substream,
-                pcm=ctu.pcm) for ctu in result.ctus]
+
+    # The lane drops what follows byte alignment in a substream, where one decoder over the
+    # joined data would read on. Such data is cut from the RBSP and the segment decoded again,
+    # until every substream ends where its data ends.
+    rbsp, expected = rbsp_of_substreams(segment.substreams)
+    expected = expected[:-1]
+    while True:
+        ends = []
+        position = 0
+        for ctu in result.ctus:
+            position += ctu.bits
+            if ctu.end_of_substream:
+                ends.append(position // 8)
+        surplus = [index for index, (end, limit) in enumerate(zip(ends, expected)) if end < limit]
+        if not surplus:
+            break
+        index = surplus[0]
+        cut = expected[index] - ends[index]
+        del rbsp[ends[index]:expected[index]]
+        expected = expected[:index] + [limit - cut for limit in expected[index:]]
+        result = decode_rbsp(slice_descriptor(d, tiles), rbsp, contexts, neighbours)
+
     violation = None
     if result.violation is not None:
         violation = (result.violation.code, result.violation.address, result.violation.detail)
-
-    # The lane drops what follows byte alignment in a substream, where one decoder over the
-    # joined data would read on. Both agree only if every substream ends where its data ends.
-    ends = []
-    position = 0
-    for ctu in result.ctus:
-        position += ctu.bits
-        if ctu.end_of_substream:
-            ends.append(position // 8)
-    expected = []
-    total = 0
-    for _, data in segment.substreams[:-1]:
-        total += rbsp_length(data)
-        expected.append(total)
     if ends != expected[:len(ends)] or (violation is None and len(ends) != len(expected)):
         raise ModelError("substream data does not end where its substream ends")
 
+    ctus = [Ctu(address=ctu.address, bins=ctu.bins, bits=ctu.bits,
+                end_of_segment=ctu.end_of_segment, end_of_substream=ctu.end_of_substream,
+                pcm=ctu.pcm) for ctu in result.ctus]
     next_address = 0
     if ctus:
         tile = tiles[min(len(ends), len(tiles) - 1)]

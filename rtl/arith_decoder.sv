@@ -343,7 +343,56 @@ module arith_decoder (
   end
 
   assign bits_consume = fire ? consume : 6'd0;
-  assign overrun = fire && bits_end && (consume > bits_avail);
+
+  // OVERRUN
+  // For a regular bin the test is made for both renormalizations ahead of the
+  // bin, so only a select follows the decode.
+  logic lps_over;
+  logic mps_over;
+  logic consume_over;
+
+  assign lps_over = {3'd0, lps_shift} > bits_avail;
+  assign mps_over = !mps_range[8] && bits_avail == 6'd0;
+  assign consume_over = (op == OpRegular) ? (regular_lps ? lps_over : mps_over) : (consume > bits_avail);
+  assign overrun = fire && bits_end && consume_over;
+
+  // NEXT SPARE
+  // range - offset - 1 after the bin, built from the old spare so that no
+  // subtraction follows the decode: the MPS path reuses the compare's
+  // difference and the LPS path shifts the old spare in.
+  logic [8:0]  spare_difference;
+  logic [14:0] spare_wide;
+  logic [8:0]  spare_regular;
+  logic [8:0]  spare_next;
+
+  assign spare_difference = spare_q - {1'b0, lps_range};
+  assign spare_wide = ({6'd0, spare_q} << lps_shift) | ({9'd0, ~bits_window[31:26]} >> (3'd6 - lps_shift));
+
+  always_comb begin
+    if (regular_lps) begin
+      spare_regular = spare_wide[8:0];
+    end else if (!mps_range[8]) begin
+      spare_regular = {spare_difference[7:0], !bits_window[31]};
+    end else begin
+      spare_regular = spare_difference;
+    end
+  end
+
+  always_comb begin
+    case (op)
+      OpRegular: spare_next = spare_regular;
+      OpBypass: spare_next = range_q - (bypass_bin ? bypass_rest[8:0] : bypass_wide[8:0]) - 9'd1;
+      OpTerminate: begin
+        if (!terminate_bin && !terminate_range[8]) begin
+          spare_next = {terminate_range[7:0], 1'b0} - {offset_q[7:0], bits_window[31]} - 9'd1;
+        end else begin
+          spare_next = terminate_range - offset_q - 9'd1;
+        end
+      end
+      OpEngine: spare_next = 9'd509 - bits_window[31:23];
+      default: spare_next = spare_q;
+    endcase
+  end
 
   // NEXT READ
   logic binary_op;
@@ -387,7 +436,7 @@ module arith_decoder (
       if (fire) begin
         range_q <= range_next;
         offset_q <= offset_next;
-        spare_q <= range_next - offset_next - 9'd1;
+        spare_q <= spare_next;
       end
       if (regular_fire) begin
         kept_q <= word_next;

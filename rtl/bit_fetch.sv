@@ -9,6 +9,7 @@ module bit_fetch (
 
   // FIFO port B
   input  logic [9:0]   fifo_commit,
+  input  logic         fifo_committing, // fifo_commit moves at the next edge
   output logic [9:0]   fifo_read_ptr,
   output logic         ram_read,
   output logic [8:0]   ram_addr,
@@ -30,6 +31,7 @@ module bit_fetch (
   output logic [31:0]  sub_offset,
   output logic [63:0]  sub_tile,
   input  logic         sub_take,
+  input  logic         sub_ended,       // record of a substream's last CTU written
   input  logic         seg_skip,
   input  logic         seg_end,
   input  logic         trail_check,
@@ -52,22 +54,28 @@ module bit_fetch (
 
   // READ ISSUE
   // A read issued in cycle t is pushed into the word queue in t+2. A read is
-  // issued only while the queue has room for it and every read in flight,
-  // counting the word that the parser takes this cycle.
+  // issued only while the queue has room for it and every read in flight.
+  // Four entries keep one read a cycle going without counting the word that
+  // the parser takes, so the macro's enables come from flops. The memory
+  // flag is registered from the pointers of the next cycle, and
+  // fifo_committing covers the edge at which the commit pointer moves, so the
+  // flag is exact in every cycle.
   logic [9:0]  read_ptr;
+  logic [9:0]  read_plus;
   logic        read_stage1;
   logic        read_stage2;
-  logic [31:0] queue_word [3];
+  logic        memory_empty;
+  logic [31:0] queue_word [4];
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic        queue_pop;
   logic [2:0]  in_flight;
 
-  assign in_flight = {1'b0, queue_count} + {2'b00, read_stage1} + {2'b00, read_stage2}
-                     - {2'b00, queue_pop};
-  assign ram_read = (fifo_commit != read_ptr) && (in_flight < 3'd3);
+  assign in_flight = queue_count + {2'b00, read_stage1} + {2'b00, read_stage2};
+  assign ram_read = !memory_empty && (in_flight < 3'd4);
   assign ram_addr = read_ptr[8:0];
+  assign read_plus = read_ptr + 10'd1;
   assign fifo_read_ptr = read_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,32 +83,36 @@ module bit_fetch (
       read_ptr <= '0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
+      memory_empty <= 1'b1;
     end else begin
       read_stage1 <= ram_read;
       read_stage2 <= read_stage1;
       if (ram_read) begin
-        read_ptr <= read_ptr + 10'd1;
+        read_ptr <= read_plus;
+        memory_empty <= fifo_commit == read_plus && !fifo_committing;
+      end else begin
+        memory_empty <= fifo_commit == read_ptr && !fifo_committing;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_word[0] <= '0;
-      queue_word[1] <= '0;
-      queue_word[2] <= '0;
+      for (int i = 0; i < 4; i++) begin
+        queue_word[i] <= '0;
+      end
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
       if (read_stage2) begin
         queue_word[queue_tail] <= ram_rdata;
-        queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+        queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
-        queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+        queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {1'b0, read_stage2} - {1'b0, queue_pop};
+      queue_count <= queue_count + {2'b00, read_stage2} - {2'b00, queue_pop};
     end
   end
 
@@ -111,7 +123,7 @@ module bit_fetch (
   logic [9:0]  word_bytes;
 
   assign word = queue_word[queue_head];
-  assign word_valid = queue_count != 2'd0;
+  assign word_valid = queue_count != 3'd0;
   assign word_kind = word[31:28];
   assign word_last = word[27];
   assign word_bytes = word[9:0];
@@ -146,6 +158,9 @@ module bit_fetch (
   logic        current_done;    // no more data will follow the buffered section
   logic        trail_mode;
   logic        trail_seen;
+  logic        dropping;        // the decoder has left the substream shown in the window
+  logic        early_take;      // sub_take came before the substream's last record
+  logic        discard;
 
   // EVENTS
   logic take_segment;
@@ -159,6 +174,7 @@ module bit_fetch (
   assign take_sub_ready = sub_take && bounded && !take_segment && !skip_segment;
   assign start_trail = trail_check && !take_segment && !skip_segment;
   assign open_now = seg_open && !skip_segment;
+  assign discard = dropping && !bounded;
 
   // TRANSFER FROM BUFFER TO WINDOW
   // Bytes are placed behind the valid bits before the consumed bits are
@@ -179,7 +195,7 @@ module bit_fetch (
 
   always_comb begin
     move_count = 3'd0;
-    if (!trail_mode && window_count <= 7'd32) begin
+    if (!trail_mode && !discard && window_count <= 7'd32) begin
       move_count = section_count;
     end
   end
@@ -194,7 +210,7 @@ module bit_fetch (
   end
 
   always_comb begin
-    if (trail_mode) begin
+    if (trail_mode || discard) begin
       remove_count = buffer_count;
     end else begin
       remove_count = move_count;
@@ -363,6 +379,9 @@ module bit_fetch (
       end else if (trail_mode) begin
         window <= {buffer, 32'd0};
         window_count <= {1'b0, buffer_count, 3'b000};
+      end else if (discard) begin
+        window <= '0;
+        window_count <= '0;
       end else begin
         window <= window_shifted;
         window_count <= window_left;
@@ -386,6 +405,28 @@ module bit_fetch (
     end
   end
 
+  // SUBSTREAM END
+  // The record of a substream's last CTU is written after its alignment bits,
+  // and the decoder reads nothing more until it takes the next substream. The
+  // rest of the substream is dropped from then on, so that the next
+  // substream-start word is reached however much data is left. sub_take can
+  // come before that record, which early_take pairs up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      early_take <= 1'b0;
+    end else if (take_segment || skip_segment) begin
+      dropping <= 1'b0;
+      early_take <= 1'b0;
+    end else if (take_sub_ready && !sub_ended) begin
+      dropping <= 1'b0;
+      early_take <= !dropping;
+    end else if (sub_ended && !take_sub_ready) begin
+      dropping <= !early_take;
+      early_take <= 1'b0;
+    end
+  end
+
   // PARSER UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,9 +443,11 @@ module bit_fetch (
       sub_valid <= 1'b0;
       seg_bytes <= '0;
     end else begin
+      if (skip_segment || discard) begin
+        packet_keep <= 1'b0;
+      end
       if (skip_segment) begin
         seg_open <= 1'b0;
-        packet_keep <= 1'b0;
       end
       if (take_sub_ready || skip_segment || start_trail) begin
         sub_valid <= 1'b0;
@@ -438,7 +481,7 @@ module bit_fetch (
               end
             end else if (word_kind == KindPayload && open_now) begin
               seg_bytes <= seg_bytes + 28'(word_bytes);
-              packet_keep <= 1'b1;
+              packet_keep <= !discard;
             end
           end
         end
@@ -515,16 +558,13 @@ module bit_fetch (
   assign sub_offset = sub_words[31:0];
   assign sub_tile = sub_words[95:32];
 
-  // OUTPUTS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_starved <= 1'b1;
-    end else begin
-      fifo_starved <= fifo_commit == read_ptr && !read_stage1 && !read_stage2 && queue_count == 2'd0
-                      && section_count == 3'd0;
-    end
-  end
+  // FIFO STATE
+  // The decoder is starved when nothing of the segment is left ahead of the
+  // window, neither in the memory nor on its way through this unit.
+  assign fifo_starved = memory_empty && !read_stage1 && !read_stage2 && queue_count == 3'd0
+                        && section_count == 3'd0;
 
+  // OUTPUTS
   assign seg_valid = state == ParseWait;
   assign bits_window = window[63:32];
   assign bits_avail = (window_count >= 7'd32) ? 6'd32 : window_count[5:0];

@@ -9,6 +9,7 @@ module cabac_lane (
   input  logic [8:0]  fifo_waddr,
   input  logic [31:0] fifo_wdata,
   input  logic [9:0]  fifo_commit,
+  input  logic        fifo_committing,
   output logic [9:0]  fifo_read_ptr,
 
   // init-value table
@@ -25,7 +26,7 @@ module cabac_lane (
   // time
   input  logic [23:0] time_value,
   input  logic        time_valid,
-  input  logic [31:0] cycle_count,
+  input  logic [31:0] prior_cycle,
 
   // record ring
   output logic [9:0]  ring_count,
@@ -52,6 +53,7 @@ module cabac_lane (
   logic [31:0]  sub_offset;
   logic [63:0]  sub_tile;
   logic         sub_take;
+  logic         sub_ended;
   logic         seg_skip;
   logic         trail_check;
   logic         trail_done;
@@ -95,36 +97,38 @@ module cabac_lane (
   );
 
   bit_fetch u_bit_fetch (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .desc_clk     (desc_clk),
-    .sub_clk      (sub_clk),
-    .desc_enable  (desc_enable),
-    .sub_enable   (sub_enable),
-    .fifo_commit  (fifo_commit),
-    .fifo_read_ptr(fifo_read_ptr),
-    .ram_read     (fifo_read),
-    .ram_addr     (fifo_raddr),
-    .ram_rdata    (fifo_rdata),
-    .bits_window  (bits_window),
-    .bits_avail   (bits_avail),
-    .bits_end     (bits_end),
-    .bits_phase   (bits_phase),
-    .bits_consume (bits_consume),
-    .fifo_starved (fifo_starved),
-    .seg_valid    (fetch_seg_valid),
-    .desc         (desc),
-    .seg_take     (seg_take),
-    .sub_valid    (sub_valid),
-    .sub_offset   (sub_offset),
-    .sub_tile     (sub_tile),
-    .sub_take     (sub_take),
-    .seg_skip     (seg_skip),
-    .seg_end      (seg_end),
-    .trail_check  (trail_check),
-    .trail_done   (trail_done),
-    .trail_error  (trail_error),
-    .seg_bytes    (seg_bytes)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_clk       (desc_clk),
+    .sub_clk        (sub_clk),
+    .desc_enable    (desc_enable),
+    .sub_enable     (sub_enable),
+    .fifo_commit    (fifo_commit),
+    .fifo_committing(fifo_committing),
+    .fifo_read_ptr  (fifo_read_ptr),
+    .ram_read       (fifo_read),
+    .ram_addr       (fifo_raddr),
+    .ram_rdata      (fifo_rdata),
+    .bits_window    (bits_window),
+    .bits_avail     (bits_avail),
+    .bits_end       (bits_end),
+    .bits_phase     (bits_phase),
+    .bits_consume   (bits_consume),
+    .fifo_starved   (fifo_starved),
+    .seg_valid      (fetch_seg_valid),
+    .desc           (desc),
+    .seg_take       (seg_take),
+    .sub_valid      (sub_valid),
+    .sub_offset     (sub_offset),
+    .sub_tile       (sub_tile),
+    .sub_take       (sub_take),
+    .sub_ended      (sub_ended),
+    .seg_skip       (seg_skip),
+    .seg_end        (seg_end),
+    .trail_check    (trail_check),
+    .trail_done     (trail_done),
+    .trail_error    (trail_error),
+    .seg_bytes      (seg_bytes)
   );
 
   // A segment is offered only once the previous summary is in the ring and
@@ -298,6 +302,37 @@ module cabac_lane (
     .overrun         (overrun)
   );
 
+  assign sub_ended = ctu_done && ctu_flags[1];
+
+  // PER-CYCLE COUNTS
+  // The bin counts and phases come late in the cycle from the decoding loop.
+  // They are registered here and added up a cycle later, which every total
+  // allows because a summary is read several cycles after seg_end.
+  logic prior_regular;
+  logic prior_bypass;
+  logic prior_terminate;
+  logic prior_init;
+  logic prior_decode;
+  logic prior_stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_regular <= 1'b0;
+      prior_bypass <= 1'b0;
+      prior_terminate <= 1'b0;
+      prior_init <= 1'b0;
+      prior_decode <= 1'b0;
+      prior_stall <= 1'b0;
+    end else begin
+      prior_regular <= count_regular;
+      prior_bypass <= count_bypass;
+      prior_terminate <= count_terminate;
+      prior_init <= phase_init;
+      prior_decode <= phase_decode;
+      prior_stall <= phase_stall;
+    end
+  end
+
   // RULE CHECKS
   logic        pic_enable;
   logic        pic_clk;
@@ -341,9 +376,9 @@ module cabac_lane (
     .ctu_done        (ctu_done),
     .ctu_addr        (ctu_addr),
     .pic_done        (pic_done),
-    .count_regular   (count_regular),
-    .count_bypass    (count_bypass),
-    .count_terminate (count_terminate),
+    .prior_regular   (prior_regular),
+    .prior_bypass    (prior_bypass),
+    .prior_terminate (prior_terminate),
     .syntax_violation(syntax_violation),
     .violation_code  (violation_code),
     .violation_detail(violation_detail),
@@ -400,7 +435,7 @@ module cabac_lane (
     .entry_clk       (entry_clk),
     .count_enable    (count_enable),
     .entry_enable    (entry_enable),
-    .cycle_count     (cycle_count),
+    .prior_cycle     (prior_cycle),
     .time_value      (time_value),
     .time_valid      (time_valid),
     .seg_take        (seg_take),
@@ -409,12 +444,12 @@ module cabac_lane (
     .ctu_bins        (ctu_bins),
     .ctu_bits        (ctu_bits),
     .ctu_flags       (ctu_flags),
-    .count_regular   (count_regular),
-    .count_bypass    (count_bypass),
-    .count_terminate (count_terminate),
-    .phase_init      (phase_init),
-    .phase_decode    (phase_decode),
-    .phase_stall     (phase_stall),
+    .prior_regular   (prior_regular),
+    .prior_bypass    (prior_bypass),
+    .prior_terminate (prior_terminate),
+    .prior_init      (prior_init),
+    .prior_decode    (prior_decode),
+    .prior_stall     (prior_stall),
     .rec_ready       (rec_ready),
     .seg_ready       (seg_ready),
     .seg_address     (desc[145:128]),

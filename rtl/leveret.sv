@@ -1,4 +1,4 @@
-// Four-lane HEVC CABAC conformance analyzer top level.
+// HEVC CABAC conformance analyzer top level with NUM_LANES decoding lanes.
 module leveret #(
   parameter int NUM_LANES = 3
 ) (
@@ -51,6 +51,7 @@ module leveret #(
   logic [NUM_LANES*9-1:0]    fifo_waddr;
   logic [NUM_LANES*32-1:0]   fifo_wdata;
   logic [NUM_LANES*10-1:0]   fifo_commit;
+  logic [NUM_LANES-1:0]      fifo_committing;
   logic [NUM_LANES*10-1:0]   fifo_read_ptr;
   logic [NUM_LANES-1:0]      init_req;
   logic [NUM_LANES*8-1:0]    init_addr;
@@ -67,7 +68,7 @@ module leveret #(
   // TIME
   logic [23:0] time_value;
   logic        time_valid;
-  logic [31:0] cycle_count;
+  logic [31:0] prior_cycle;
 
   stc_timebase u_stc (
     .clk        (clk_core),
@@ -76,7 +77,7 @@ module leveret #(
     .stc_rst_n  (stc_rst_n),
     .time_value (time_value),
     .time_valid (time_valid),
-    .cycle_count(cycle_count)
+    .prior_cycle(prior_cycle)
   );
 
   // INTAKE
@@ -87,11 +88,10 @@ module leveret #(
   logic [7:0]  readback_addr;
   logic        readback_grant;
   logic        readback_rvalid;
-  logic        reply_busy;
+  logic        reply_pending;
+  logic        reply_read;
   logic        reply_write;
-  logic [3:0]  reply_index;
   logic [31:0] reply_data;
-  logic        reply_done;
   logic [1:0]  reply_target;
   logic [7:0]  reply_first;
   logic [3:0]  reply_last;
@@ -112,6 +112,7 @@ module leveret #(
     .fifo_waddr      (fifo_waddr),
     .fifo_wdata      (fifo_wdata),
     .fifo_commit     (fifo_commit),
+    .fifo_committing (fifo_committing),
     .fifo_read_ptr   (fifo_read_ptr),
     .rule_mask       (rule_mask),
     .table_valid     (table_valid),
@@ -123,11 +124,10 @@ module leveret #(
     .readback_grant  (readback_grant),
     .readback_rdata  (init_rdata),
     .readback_rvalid (readback_rvalid),
-    .reply_busy      (reply_busy),
+    .reply_pending   (reply_pending),
+    .reply_read      (reply_read),
     .reply_write     (reply_write),
-    .reply_index     (reply_index),
     .reply_data      (reply_data),
-    .reply_done      (reply_done),
     .reply_target    (reply_target),
     .reply_first     (reply_first),
     .reply_last      (reply_last)
@@ -156,28 +156,29 @@ module leveret #(
   // LANES
   for (genvar k = 0; k < NUM_LANES; k++) begin : gen_lane
     cabac_lane u_lane (
-      .clk          (clk_core),
-      .rst_n        (rst_n),
-      .test_enable  (test_enable),
-      .fifo_write   (fifo_write[k]),
-      .fifo_waddr   (fifo_waddr[k*9+:9]),
-      .fifo_wdata   (fifo_wdata[k*32+:32]),
-      .fifo_commit  (fifo_commit[k*10+:10]),
-      .fifo_read_ptr(fifo_read_ptr[k*10+:10]),
-      .init_req     (init_req[k]),
-      .init_addr    (init_addr[k*8+:8]),
-      .init_grant   (init_grant[k]),
-      .init_rdata   (init_rdata),
-      .init_rvalid  (init_rvalid[k]),
-      .rule_mask    (rule_mask[k*3+:3]),
-      .table_valid  (table_valid),
-      .time_value   (time_value),
-      .time_valid   (time_valid),
-      .cycle_count  (cycle_count),
-      .ring_count   (ring_count[k*10+:10]),
-      .ring_read    (ring_read[k]),
-      .ring_rdata   (ring_rdata[k*64+:64]),
-      .ring_rvalid  (ring_rvalid[k])
+      .clk            (clk_core),
+      .rst_n          (rst_n),
+      .test_enable    (test_enable),
+      .fifo_write     (fifo_write[k]),
+      .fifo_waddr     (fifo_waddr[k*9+:9]),
+      .fifo_wdata     (fifo_wdata[k*32+:32]),
+      .fifo_commit    (fifo_commit[k*10+:10]),
+      .fifo_committing(fifo_committing[k]),
+      .fifo_read_ptr  (fifo_read_ptr[k*10+:10]),
+      .init_req       (init_req[k]),
+      .init_addr      (init_addr[k*8+:8]),
+      .init_grant     (init_grant[k]),
+      .init_rdata     (init_rdata),
+      .init_rvalid    (init_rvalid[k]),
+      .rule_mask      (rule_mask[k*3+:3]),
+      .table_valid    (table_valid),
+      .time_value     (time_value),
+      .time_valid     (time_valid),
+      .prior_cycle    (prior_cycle),
+      .ring_count     (ring_count[k*10+:10]),
+      .ring_read      (ring_read[k]),
+      .ring_rdata     (ring_rdata[k*64+:64]),
+      .ring_rvalid    (ring_rvalid[k])
     );
   end
 
@@ -192,11 +193,10 @@ module leveret #(
     .ring_read    (ring_read),
     .ring_rdata   (ring_rdata),
     .ring_rvalid  (ring_rvalid),
-    .reply_busy   (reply_busy),
+    .reply_pending(reply_pending),
+    .reply_read   (reply_read),
     .reply_write  (reply_write),
-    .reply_index  (reply_index),
     .reply_data   (reply_data),
-    .reply_done   (reply_done),
     .reply_target (reply_target),
     .reply_first  (reply_first),
     .reply_last   (reply_last),

@@ -9,11 +9,10 @@ module report_packetizer #(
   output logic [NUM_LANES-1:0]    ring_read,
   input  logic [NUM_LANES*64-1:0] ring_rdata,
   input  logic [NUM_LANES-1:0]    ring_rvalid,
-  output logic                    reply_busy,
+  input  logic                    reply_pending,
+  output logic                    reply_read,
   input  logic                    reply_write,
-  input  logic [3:0]              reply_index,
   input  logic [31:0]             reply_data,
-  input  logic                    reply_done,
   input  logic [1:0]              reply_target,
   input  logic [7:0]              reply_first,
   input  logic [3:0]              reply_last,
@@ -48,149 +47,67 @@ module report_packetizer #(
     end
   end
 
-  // RING RETURNS
-  // Ring data is registered here first because it crosses the die. Lanes
-  // answer with their own latencies, so each has its own return register.
-  logic [NUM_LANES-1:0] return_valid;
-  logic [63:0]          return_data [NUM_LANES];
-
-  for (genvar k = 0; k < NUM_LANES; k++) begin : gen_return
-    logic        return_clk;
-    logic [63:0] value;
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (ring_rvalid[k]),
-      .test_enable(test_enable),
-      .gclk       (return_clk)
-    );
-
-    always_ff @(posedge return_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= ring_rdata[k*64+:64];
-      end
-    end
-
-    assign return_data[k] = value;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      return_valid <= '0;
-    end else begin
-      return_valid <= ring_rvalid;
-    end
-  end
-
-  // REPLY BUFFER
-  logic [31:0] reply_word [16];
-  logic [1:0]  held_target;
-  logic [7:0]  held_first;
-  logic [3:0]  held_last;
-  logic        reply_clear;
-
-  for (genvar i = 0; i < 16; i++) begin : gen_reply_word
-    logic        word_clk;
-    logic [31:0] value;
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (reply_write && (reply_index == 4'(i))),
-      .test_enable(test_enable),
-      .gclk       (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= reply_data;
-      end
-    end
-
-    assign reply_word[i] = value;
-  end
-
-  logic descriptor_clk;
-
-  clock_gate u_descriptor_gate (
-    .clk        (clk),
-    .enable     (reply_done),
-    .test_enable(test_enable),
-    .gclk       (descriptor_clk)
-  );
-
-  always_ff @(posedge descriptor_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_target <= '0;
-      held_first <= '0;
-      held_last <= '0;
-    end else begin
-      held_target <= reply_target;
-      held_first <= reply_first;
-      held_last <= reply_last;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reply_busy <= 1'b0;
-    end else if (reply_done) begin
-      reply_busy <= 1'b1;
-    end else if (reply_clear) begin
-      reply_busy <= 1'b0;
-    end
-  end
-
   // SLOT QUEUE
-  // Every beat takes a slot in issue order. A ring read reserves its slot when
-  // it is issued and fills it on return, so the next packet can be issued while
-  // ring data is still on its way. The reads of a report take consecutive
-  // slots, and each lane returns its data in order, so a fill pointer per lane
-  // places the returns even when lanes answer with different latencies. Eight
-  // slots keep the output at one beat a cycle for a ring latency of up to four
-  // cycles.
+  // Every beat takes a slot in issue order. Headers and notice beats are
+  // written when the slot is reserved. A ring read or a reply word reserves
+  // its slot when it is requested and fills it when it returns, and each
+  // source returns in order, so a fill pointer per source places its words
+  // even when lanes answer with different latencies. Eight slots keep the
+  // output at one beat a cycle for a ring latency of up to five cycles.
+  // Ring data comes straight from the capture flops of the record memory, so
+  // the long wires from the lanes see only the slot's input gate.
   logic [SlotWidth:0]   write_slot;
   logic [SlotWidth:0]   read_slot;
   logic                 slot_free;
   logic                 reserve;
   logic                 reserve_generated;
-  logic [63:0]          generated_data;
+  logic [23:0]          generated_data;
   logic                 reserve_last;
   logic [Slots-1:0]     slot_filled;
   logic [Slots-1:0]     slot_last;
   logic [63:0]          slot_data [Slots];
   logic [SlotWidth-1:0] fill_slot [NUM_LANES];
+  logic [Slots-1:0]     head;             // one-hot copy of the read pointer
+  logic [SlotWidth-1:0] reply_slot;
+  logic [3:0]           reply_count;
+  logic [63:0]          reply_beat;
   logic                 report_start;
+  logic                 reply_start;
   logic [LaneWidth-1:0] lane_winner;
   logic                 pop;
 
   assign slot_free = (write_slot - read_slot) < (SlotWidth+1)'(Slots);
 
+  // The intake holds the request fields until the last word has been sent.
+  assign reply_beat = {14'd0, reply_target, reply_first + 8'(reply_count), 8'd0, reply_data};
+
   for (genvar s = 0; s < Slots; s++) begin : gen_slot
     logic                 slot_clk;
     logic                 take_generated;
+    logic                 take_reply;
     logic [NUM_LANES-1:0] take_return;
     logic [63:0]          slot_input;
     logic [63:0]          value;
 
     assign take_generated = reserve_generated && (write_slot[SlotWidth-1:0] == SlotWidth'(s));
+    assign take_reply = reply_write && (reply_slot == SlotWidth'(s));
 
     always_comb begin
-      slot_input = take_generated ? generated_data : '0;
+      slot_input = take_generated ? {40'd0, generated_data} : '0;
+      if (take_reply) begin
+        slot_input = slot_input | reply_beat;
+      end
       for (int k = 0; k < NUM_LANES; k++) begin
-        take_return[k] = return_valid[k] && (fill_slot[k] == SlotWidth'(s));
+        take_return[k] = ring_rvalid[k] && (fill_slot[k] == SlotWidth'(s));
         if (take_return[k]) begin
-          slot_input = slot_input | return_data[k];
+          slot_input = slot_input | ring_rdata[k*64+:64];
         end
       end
     end
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (take_generated || (take_return != '0)),
+      .enable     (take_generated || take_reply || (take_return != '0)),
       .test_enable(test_enable),
       .gclk       (slot_clk)
     );
@@ -212,10 +129,16 @@ module report_packetizer #(
       read_slot <= '0;
       slot_filled <= '0;
       slot_last <= '0;
+      reply_slot <= '0;
+      reply_count <= '0;
       for (int k = 0; k < NUM_LANES; k++) begin
         fill_slot[k] <= '0;
       end
     end else begin
+      if (pop) begin
+        slot_filled <= slot_filled & ~head;
+        read_slot <= read_slot + 1'b1;
+      end
       if (reserve) begin
         write_slot <= write_slot + 1'b1;
         slot_last[write_slot[SlotWidth-1:0]] <= reserve_last;
@@ -224,7 +147,7 @@ module report_packetizer #(
         slot_filled[write_slot[SlotWidth-1:0]] <= 1'b1;
       end
       for (int k = 0; k < NUM_LANES; k++) begin
-        if (return_valid[k]) begin
+        if (ring_rvalid[k]) begin
           slot_filled[fill_slot[k]] <= 1'b1;
           fill_slot[k] <= fill_slot[k] + 1'b1;
         end
@@ -232,48 +155,56 @@ module report_packetizer #(
       if (report_start) begin
         fill_slot[lane_winner] <= write_slot[SlotWidth-1:0] + 1'b1;
       end
-      if (pop) begin
-        slot_filled[read_slot[SlotWidth-1:0]] <= 1'b0;
-        read_slot <= read_slot + 1'b1;
+      if (reply_write) begin
+        slot_filled[reply_slot] <= 1'b1;
+        reply_slot <= reply_slot + 1'b1;
+        reply_count <= reply_count + 4'd1;
+      end
+      if (reply_start) begin
+        reply_slot <= write_slot[SlotWidth-1:0] + 1'b1;
+        reply_count <= '0;
       end
     end
   end
 
   // OUTPUT STAGE
-  // m_axis_tready reaches only the output and skid enables. The queue sees the
-  // registered skid flag instead.
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_last;
+  // m_axis_tready moves the head of the queue directly. It arrives late, so
+  // it only gates the output register enables and the read pointers. The
+  // wide data select is driven from the one-hot head.
+  logic        head_filled;
   logic [63:0] head_data;
   logic        head_last;
   logic        output_open;
 
-  assign head_data = slot_data[read_slot[SlotWidth-1:0]];
-  assign head_last = slot_last[read_slot[SlotWidth-1:0]];
-  assign pop = slot_filled[read_slot[SlotWidth-1:0]] && !skid_valid;
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int s = 0; s < Slots; s++) begin
+      if (head[s]) begin
+        head_data = head_data | slot_data[s];
+        head_last = head_last | slot_last[s];
+      end
+    end
+  end
+
+  assign head_filled = (slot_filled & head) != '0;
   assign output_open = !m_axis_tvalid || m_axis_tready;
+  assign pop = head_filled && output_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
+      head <= Slots'(1);
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
     end else begin
-      if (pop) begin
-        skid_data <= head_data;
-        skid_last <= head_last;
-      end
       if (output_open) begin
-        skid_valid <= 1'b0;
-        m_axis_tvalid <= skid_valid || pop;
-        m_axis_tdata <= skid_valid ? skid_data : head_data;
-        m_axis_tlast <= skid_valid ? skid_last : head_last;
-      end else if (pop) begin
-        skid_valid <= 1'b1;
+        m_axis_tvalid <= head_filled;
+        m_axis_tdata <= head_data;
+        m_axis_tlast <= head_last;
+      end
+      if (pop) begin
+        head <= {head[Slots-2:0], head[Slots-1]};
       end
     end
   end
@@ -288,23 +219,25 @@ module report_packetizer #(
 
   engine_state_t        state;
   logic                 notice_due;
+  logic                 reply_taken;
   logic [4:0]           beat;
   logic [4:0]           report_last;
   logic [LaneWidth-1:0] lane;
   logic [LaneWidth-1:0] turn;
-  logic [4:0]           outstanding [NUM_LANES];
-  logic [NUM_LANES-1:0] settled;
+  logic [NUM_LANES-1:0] lane_busy;
   logic [NUM_LANES-1:0] lane_ready;
   logic                 lane_any;
   logic [4:0]           winner_words;
-  logic [7:0]           reply_address;
   logic [NUM_LANES-1:0] lane_issue;
+  logic                 reply_issue;
 
-  // A lane is served again only after its reads have returned and its ring
-  // count has had two cycles to show them, so the count is never stale.
+  // A lane is busy from its header until the last read of its report has
+  // returned. Its ring count drops two cycles after each read and the data
+  // comes back three or more cycles after it, so the count is never stale
+  // when the lane is served again.
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      lane_ready[k] = (lane_count[k] != 10'd0) && (outstanding[k] == 5'd0) && settled[k];
+      lane_ready[k] = (lane_count[k] != 10'd0) && !lane_busy[k];
     end
   end
 
@@ -331,21 +264,21 @@ module report_packetizer #(
     end
   end
 
-  assign reply_address = held_first + 8'(beat);
-
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
       lane_issue[k] = (state == Report) && reserve && (lane == LaneWidth'(k));
     end
   end
 
+  assign reply_issue = (state == Reply) && reserve;
+
   always_comb begin
     reserve = 1'b0;
     reserve_generated = 1'b0;
     reserve_last = 1'b0;
     generated_data = '0;
-    reply_clear = 1'b0;
     report_start = 1'b0;
+    reply_start = 1'b0;
     if (slot_free) begin
       case (state)
         Select: begin
@@ -354,11 +287,12 @@ module report_packetizer #(
             reserve_generated = 1'b1;
             generated_data[7:0] = TypeNotice;
             generated_data[23:16] = 8'(NoticeBeats);
-          end else if (reply_busy) begin
+          end else if (reply_pending && !reply_taken) begin
             reserve = 1'b1;
             reserve_generated = 1'b1;
+            reply_start = 1'b1;
             generated_data[7:0] = TypeReply;
-            generated_data[23:16] = 8'(held_last) + 8'd1;
+            generated_data[23:16] = 8'(reply_last) + 8'd1;
           end else if (lane_any) begin
             reserve = 1'b1;
             reserve_generated = 1'b1;
@@ -375,12 +309,7 @@ module report_packetizer #(
         end
         Reply: begin
           reserve = 1'b1;
-          reserve_generated = 1'b1;
-          reserve_last = (beat[3:0] == held_last);
-          reply_clear = reserve_last;
-          generated_data[31:0] = reply_word[beat[3:0]];
-          generated_data[47:40] = reply_address;
-          generated_data[49:48] = held_target;
+          reserve_last = (beat[3:0] == reply_last);
         end
         Report: begin
           reserve = 1'b1;
@@ -397,20 +326,33 @@ module report_packetizer #(
     if (!rst_n) begin
       state <= Select;
       notice_due <= 1'b1;
+      reply_taken <= 1'b0;
       beat <= '0;
       report_last <= '0;
       lane <= '0;
       turn <= '0;
       ring_read <= '0;
-      settled <= '0;
-      for (int k = 0; k < NUM_LANES; k++) begin
-        outstanding[k] <= '0;
-      end
+      reply_read <= 1'b0;
+      lane_busy <= '0;
     end else begin
       ring_read <= lane_issue;
+      reply_read <= reply_issue;
+
+      // The intake drops reply_pending with the last word, before it can
+      // raise it again for the next request.
+      if (reply_start) begin
+        reply_taken <= 1'b1;
+      end else if (!reply_pending) begin
+        reply_taken <= 1'b0;
+      end
+
       for (int k = 0; k < NUM_LANES; k++) begin
-        outstanding[k] <= outstanding[k] + 5'(lane_issue[k]) - 5'(return_valid[k]);
-        settled[k] <= (outstanding[k] == 5'd0);
+        if (ring_rvalid[k] && slot_last[fill_slot[k]]) begin
+          lane_busy[k] <= 1'b0;
+        end
+      end
+      if (report_start) begin
+        lane_busy[lane_winner] <= 1'b1;
       end
 
       if (reserve) begin
@@ -420,7 +362,7 @@ module report_packetizer #(
             if (notice_due) begin
               notice_due <= 1'b0;
               state <= Notice;
-            end else if (reply_busy) begin
+            end else if (reply_start) begin
               state <= Reply;
             end else begin
               state <= Report;

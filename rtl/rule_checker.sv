@@ -19,9 +19,9 @@ module rule_checker (
   input  logic         ctu_done,
   input  logic [17:0]  ctu_addr,
   input  logic         pic_done,
-  input  logic         count_regular,
-  input  logic         count_bypass,
-  input  logic         count_terminate,
+  input  logic         prior_regular,   // bins of the previous cycle
+  input  logic         prior_bypass,
+  input  logic         prior_terminate,
   input  logic         syntax_violation,
   input  logic [3:0]   violation_code,
   input  logic [33:0]  violation_detail,
@@ -230,6 +230,28 @@ module rule_checker (
     end
   end
 
+  // DESCRIPTOR VERDICT
+  // The descriptor is complete at least a cycle before seg_take, so the
+  // checks are registered every cycle and read at the take.
+  logic        checked_unsupported;
+  logic        checked_init;
+  logic [3:0]  checked_code;
+  logic [33:0] checked_detail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked_unsupported <= 1'b0;
+      checked_init <= 1'b0;
+      checked_code <= '0;
+      checked_detail <= '0;
+    end else begin
+      checked_unsupported <= unsupported;
+      checked_init <= init_violation;
+      checked_code <= init_code;
+      checked_detail <= init_detail;
+    end
+  end
+
   // SEGMENT STATE
   typedef enum logic [1:0] {
     CalcIdle,
@@ -310,18 +332,18 @@ module rule_checker (
           verdict <= VerdictUnchecked;
           seg_status <= StatusUnchecked;
           pic_excluded <= 1'b1;
-        end else if (unsupported) begin
+        end else if (checked_unsupported) begin
           verdict <= VerdictUnsupported;
           seg_status <= StatusUnsupported;
           pic_excluded <= 1'b1;
           resync <= 1'b0;
-        end else if (init_violation) begin
+        end else if (checked_init) begin
           verdict <= VerdictViolation;
           seg_status <= StatusViolation;
           pic_excluded <= 1'b1;
           resync <= 1'b1;
           result_violation <= !rule_mask[1];
-          violation_fields <= {init_detail, seg_address, init_code, 2'b00, 2'd1};
+          violation_fields <= {checked_detail, seg_address, checked_code, 2'b00, 2'd1};
         end else begin
           verdict <= VerdictDecode;
           seg_status <= StatusComplete;
@@ -465,8 +487,8 @@ module rule_checker (
   // PICTURE ACCUMULATORS
   logic [1:0] bins_now;
 
-  assign bins_now = 2'(count_regular) + 2'(count_bypass) + 2'(count_terminate);
-  assign pic_enable = pic_restart || seg_end || count_regular || count_bypass || count_terminate
+  assign bins_now = 2'(prior_regular) + 2'(prior_bypass) + 2'(prior_terminate);
+  assign pic_enable = pic_restart || seg_end || prior_regular || prior_bypass || prior_terminate
                       || comparing;
 
   always_ff @(posedge pic_clk or negedge rst_n) begin

@@ -29,13 +29,64 @@ module seq_intra_mode (
   logic [5:0] left_mode [16];
   logic [5:0] above_mode [16];
 
+  // EVENT STAGE
+  // The events are registered and applied a cycle later, so the derivation
+  // starts from flops. Two blocks always end at least a cycle apart, and the
+  // residuals that read the modes start later still.
+  logic       block_valid_q;
+  logic [1:0] block_index_q;
+  logic       block_mpm_q;
+  logic [4:0] block_value_q;
+  logic [3:0] block_x_q;
+  logic [3:0] block_y_q;
+  logic [2:0] block_size_q;
+  logic       left_available_q;
+  logic       dc_valid_q;
+  logic [3:0] dc_x_q;
+  logic [3:0] dc_y_q;
+  logic [2:0] dc_size_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_valid_q <= 1'b0;
+      block_index_q <= 2'd0;
+      block_mpm_q <= 1'b0;
+      block_value_q <= 5'd0;
+      block_x_q <= 4'd0;
+      block_y_q <= 4'd0;
+      block_size_q <= 3'd0;
+      left_available_q <= 1'b0;
+      dc_valid_q <= 1'b0;
+      dc_x_q <= 4'd0;
+      dc_y_q <= 4'd0;
+      dc_size_q <= 3'd0;
+    end else begin
+      block_valid_q <= block_valid;
+      dc_valid_q <= dc_valid;
+      if (block_valid) begin
+        block_index_q <= block_index;
+        block_mpm_q <= block_mpm;
+        block_value_q <= block_value;
+        block_x_q <= block_x;
+        block_y_q <= block_y;
+        block_size_q <= block_size_log2;
+        left_available_q <= left_available;
+      end
+      if (dc_valid) begin
+        dc_x_q <= dc_x;
+        dc_y_q <= dc_y;
+        dc_size_q <= dc_size_log2;
+      end
+    end
+  end
+
   // CANDIDATES
   logic [5:0] candidate_a;
   logic [5:0] candidate_b;
   logic [5:0] list [3];
 
-  assign candidate_a = (block_x != 4'd0 || left_available) ? left_mode[block_y] : Dc;
-  assign candidate_b = (block_y != 4'd0) ? above_mode[block_x] : Dc;
+  assign candidate_a = (block_x_q != 4'd0 || left_available_q) ? left_mode[block_y_q] : Dc;
+  assign candidate_b = (block_y_q != 4'd0) ? above_mode[block_x_q] : Dc;
 
   always_comb begin
     if (candidate_a == candidate_b) begin
@@ -62,48 +113,35 @@ module seq_intra_mode (
   end
 
   // MODE
-  logic [5:0] sorted [3];
+  // rem_intra_luma_pred_mode steps over every list entry at or below it. The
+  // entries are distinct, so entry i is stepped over when value + rank(i) >= entry,
+  // which needs no sorted list.
+  logic [1:0] rank [3];
   logic [5:0] mode;
 
   always_comb begin
-    logic [5:0] low;
-    logic [5:0] middle;
-    logic [5:0] high;
-    logic [5:0] swap;
-    low = list[0];
-    middle = list[1];
-    high = list[2];
-    swap = 6'd0;
-    if (low > middle) begin
-      swap = low;
-      low = middle;
-      middle = swap;
+    for (int i = 0; i < 3; i++) begin
+      rank[i] = 2'd0;
+      for (int j = 0; j < 3; j++) begin
+        if (j != i && list[j] < list[i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+      end
     end
-    if (middle > high) begin
-      swap = middle;
-      middle = high;
-      high = swap;
-    end
-    if (low > middle) begin
-      swap = low;
-      low = middle;
-      middle = swap;
-    end
-    sorted[0] = low;
-    sorted[1] = middle;
-    sorted[2] = high;
   end
 
   always_comb begin
-    if (block_mpm) begin
-      mode = list[block_value[1:0]];
-    end else begin
-      mode = {1'b0, block_value};
-      for (int i = 0; i < 3; i++) begin
-        if (mode >= sorted[i]) begin
-          mode = mode + 6'd1;
-        end
+    logic [1:0] steps;
+    steps = 2'd0;
+    for (int i = 0; i < 3; i++) begin
+      if ({1'b0, block_value_q} + {4'd0, rank[i]} >= list[i]) begin
+        steps = steps + 2'd1;
       end
+    end
+    if (block_mpm_q) begin
+      mode = list[block_value_q[1:0]];
+    end else begin
+      mode = {1'b0, block_value_q} + {4'd0, steps};
     end
   end
 
@@ -125,19 +163,19 @@ module seq_intra_mode (
       end
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (block_valid && covered(4'(i), block_y, block_size_log2)) begin
+        if (block_valid_q && covered(4'(i), block_y_q, block_size_q)) begin
           left_mode[i] <= mode;
-        end else if (dc_valid && covered(4'(i), dc_y, dc_size_log2)) begin
+        end else if (dc_valid_q && covered(4'(i), dc_y_q, dc_size_q)) begin
           left_mode[i] <= Dc;
         end
-        if (block_valid && covered(4'(i), block_x, block_size_log2)) begin
+        if (block_valid_q && covered(4'(i), block_x_q, block_size_q)) begin
           above_mode[i] <= mode;
-        end else if (dc_valid && covered(4'(i), dc_x, dc_size_log2)) begin
+        end else if (dc_valid_q && covered(4'(i), dc_x_q, dc_size_q)) begin
           above_mode[i] <= Dc;
         end
       end
-      if (block_valid) begin
-        modes[block_index] <= mode;
+      if (block_valid_q) begin
+        modes[block_index_q] <= mode;
       end
     end
   end

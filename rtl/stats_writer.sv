@@ -8,7 +8,7 @@ module stats_writer (
   output logic        entry_enable,
 
   // time
-  input  logic [31:0] cycle_count,
+  input  logic [31:0] prior_cycle,    // cycle count of the previous cycle
   input  logic [23:0] time_value,
   input  logic        time_valid,
 
@@ -19,12 +19,12 @@ module stats_writer (
   input  logic [15:0] ctu_bins,
   input  logic [15:0] ctu_bits,
   input  logic [2:0]  ctu_flags,
-  input  logic        count_regular,
-  input  logic        count_bypass,
-  input  logic        count_terminate,
-  input  logic        phase_init,
-  input  logic        phase_decode,
-  input  logic        phase_stall,
+  input  logic        prior_regular,  // counts and phases of the previous cycle
+  input  logic        prior_bypass,
+  input  logic        prior_terminate,
+  input  logic        prior_init,
+  input  logic        prior_decode,
+  input  logic        prior_stall,
   output logic        rec_ready,
   output logic        seg_ready,
 
@@ -83,13 +83,25 @@ module stats_writer (
   logic [19:0] seg_header;
   logic [17:0] seg_first;
   logic        phase_any;
+  logic        take_prior;
 
-  assign phase_any = phase_init || phase_decode || phase_stall;
-  assign count_enable = seg_take || phase_any || ctu_done || count_regular || count_bypass
-                        || count_terminate;
-
+  // Everything here follows the sequencer one cycle late. The cycle after a
+  // take shows the phase of the take cycle, in which the sequencer can
+  // already be busy, and the cycle before a take belongs to no segment.
   // Initialization and stall cycles depend on the input timing, so they
   // saturate instead of wrapping.
+  assign phase_any = prior_init || prior_decode || prior_stall;
+  assign count_enable = seg_take || take_prior || phase_any || prior_regular || prior_bypass
+                        || prior_terminate || ctu_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_prior <= 1'b0;
+    end else begin
+      take_prior <= seg_take;
+    end
+  end
+
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       regular_bins <= '0;
@@ -105,36 +117,37 @@ module stats_writer (
       seg_header <= '0;
       seg_first <= '0;
     end else if (seg_take) begin
-      // The sequencer can show its first phase in the take cycle itself.
-      regular_bins <= 30'(count_regular);
-      bypass_bins <= 30'(count_bypass);
-      terminate_bins <= 24'(count_terminate);
-      decode_cycles <= 36'(phase_decode);
-      init_cycles <= 24'(phase_init);
-      stall_cycles <= 24'(phase_stall);
       ctu_total <= 18'(ctu_done);
-      start_stamp <= cycle_count;
-      end_stamp <= cycle_count;
-      phase_seen <= phase_any;
       seg_header <= header_bytes;
       seg_first <= seg_address;
+    end else if (take_prior) begin
+      regular_bins <= 30'(prior_regular);
+      bypass_bins <= 30'(prior_bypass);
+      terminate_bins <= 24'(prior_terminate);
+      decode_cycles <= 36'(prior_decode);
+      init_cycles <= 24'(prior_init);
+      stall_cycles <= 24'(prior_stall);
+      ctu_total <= ctu_total + 18'(ctu_done);
+      start_stamp <= prior_cycle;
+      end_stamp <= prior_cycle;
+      phase_seen <= phase_any;
     end else begin
-      regular_bins <= regular_bins + 30'(count_regular);
-      bypass_bins <= bypass_bins + 30'(count_bypass);
-      terminate_bins <= terminate_bins + 24'(count_terminate);
-      decode_cycles <= decode_cycles + 36'(phase_decode);
-      if (phase_init && init_cycles != '1) begin
+      regular_bins <= regular_bins + 30'(prior_regular);
+      bypass_bins <= bypass_bins + 30'(prior_bypass);
+      terminate_bins <= terminate_bins + 24'(prior_terminate);
+      decode_cycles <= decode_cycles + 36'(prior_decode);
+      if (prior_init && init_cycles != '1) begin
         init_cycles <= init_cycles + 24'd1;
       end
-      if (phase_stall && stall_cycles != '1) begin
+      if (prior_stall && stall_cycles != '1) begin
         stall_cycles <= stall_cycles + 24'd1;
       end
       ctu_total <= ctu_total + 18'(ctu_done);
       if (phase_any) begin
-        end_stamp <= cycle_count;
+        end_stamp <= prior_cycle;
         phase_seen <= 1'b1;
         if (!phase_seen) begin
-          start_stamp <= cycle_count;
+          start_stamp <= prior_cycle;
         end
       end
     end
@@ -176,8 +189,16 @@ module stats_writer (
   // An unchecked or unsupported segment reports zero counts, although the
   // sequencer shows initialization while it waits for the verdict.
   assign skipped = held_status[1];
-  assign total_bytes = seg_bytes + 28'(seg_header);
   assign seg_total = total_bytes;
+
+  // The byte count settles several cycles before seg_end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_bytes <= '0;
+    end else begin
+      total_bytes <= seg_bytes + 28'(seg_header);
+    end
+  end
 
   always_comb begin
     case (summary_index)

@@ -6,7 +6,7 @@ module stc_timebase (
   input  logic        stc_rst_n,
   output logic [23:0] time_value,
   output logic        time_valid,
-  output logic [31:0] cycle_count
+  output logic [31:0] prior_cycle       // cycle count of the previous cycle
 );
 
   // PROGRAM CLOCK COUNTER
@@ -106,11 +106,13 @@ module stc_timebase (
   end
 
   // CORE CYCLE COUNT
+  // The lanes stamp the phases of the previous cycle, so the register runs
+  // one count behind and starts from all ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= '0;
+      prior_cycle <= '1;
     end else begin
-      cycle_count <= cycle_count + 32'd1;
+      prior_cycle <= prior_cycle + 32'd1;
     end
   end
 

@@ -15,6 +15,7 @@ module stream_intake #(
   output logic [NUM_LANES*9-1:0]  fifo_waddr,
   output logic [NUM_LANES*32-1:0] fifo_wdata,
   output logic [NUM_LANES*10-1:0] fifo_commit,
+  output logic [NUM_LANES-1:0]    fifo_committing,
   input  logic [NUM_LANES*10-1:0] fifo_read_ptr,
   output logic [NUM_LANES*3-1:0]  rule_mask,
   output logic                    table_valid,
@@ -26,11 +27,10 @@ module stream_intake #(
   input  logic                    readback_grant,
   input  logic [31:0]             readback_rdata,
   input  logic                    readback_rvalid,
-  input  logic                    reply_busy,
+  output logic                    reply_pending,
+  input  logic                    reply_read,
   output logic                    reply_write,
-  output logic [3:0]              reply_index,
   output logic [31:0]             reply_data,
-  output logic                    reply_done,
   output logic [1:0]              reply_target,
   output logic [7:0]              reply_first,
   output logic [3:0]              reply_last
@@ -270,6 +270,19 @@ module stream_intake #(
       committing[k] = (state == Commit) && (lane == LaneWidth'(k));
     end
   end
+
+  // A lane's flag is high in the cycle before its commit pointer moves. The
+  // Commit state always follows Control, so it is registered from Control.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_committing <= '0;
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        fifo_committing[k] <= (state == Control) && (lane == LaneWidth'(k));
+      end
+    end
+  end
+
   logic          in_sync;
   logic          half;
   logic [1:0]    beat_index;
@@ -288,6 +301,8 @@ module stream_intake #(
   logic [3:0]    read_last;
   logic [3:0]    issue_index;
   logic [3:0]    receive_index;
+  logic [4:0]    requested;       // table words asked for and not yet granted
+  logic [4:0]    requested_next;
   logic          discard_after;
   logic          packet_error;
   logic [15:0]   error_count;
@@ -312,6 +327,8 @@ module stream_intake #(
   assign total_bytes = byte_count + 11'(beat_bytes);
   assign beat_overrun = (16'(total_bytes) > length);
   assign beat_short = !head_last && (head_keep != 8'hFF);
+
+  assign requested_next = requested + 5'(reply_read) - 5'(readback_grant);
 
   // Register read-back values
   logic [31:0] register_value;
@@ -348,13 +365,11 @@ module stream_intake #(
 
   logic        start_lane;
   logic        room_ok;
-  logic        reply_free;
   logic        head_taken;
   logic        head_empty;
   logic        beat_single;
 
   assign room_ok = start_room[head_lane];
-  assign reply_free = !reply_busy && !reply_done;
 
   // A lane packet is taken if it is for an enabled lane and its length is in
   // range. A header with tlast is complete only for an empty payload packet.
@@ -386,8 +401,6 @@ module stream_intake #(
                 lane_write_data = head_argument;
               end
             end
-          end else if (in_sync && (head_type == TypeReadback) && !reply_free) begin
-            pop = 1'b0;
           end
         end
       end
@@ -470,16 +483,12 @@ module stream_intake #(
       end
       readback_req <= 1'b0;
       readback_addr <= '0;
+      requested <= '0;
+      reply_pending <= 1'b0;
       reply_write <= 1'b0;
-      reply_index <= '0;
       reply_data <= '0;
-      reply_done <= 1'b0;
-      reply_target <= '0;
-      reply_first <= '0;
-      reply_last <= '0;
     end else begin
       reply_write <= 1'b0;
-      reply_done <= 1'b0;
       packet_error <= 1'b0;
       if (lane_write && (state != Control)) begin
         content_ptr <= lane_write_ptr + 10'd1;
@@ -540,8 +549,9 @@ module stream_intake #(
                   read_last <= head_argument[19:16];
                   issue_index <= '0;
                   receive_index <= '0;
+                  requested <= '0;
+                  reply_pending <= 1'b1;
                   if (head_argument[1:0] == 2'd0) begin
-                    readback_req <= 1'b1;
                     readback_addr <= head_argument[15:8];
                     state <= TableRead;
                   end else begin
@@ -631,38 +641,33 @@ module stream_intake #(
           end
         end
 
+        // The packetizer asks for each word of the reply when it has a slot
+        // for it, and the words go back in order. The state is left with the
+        // last word, so no later packet changes what the reply reads.
         RegisterRead: begin
-          reply_write <= 1'b1;
-          reply_index <= issue_index;
-          reply_data <= (read_target == 2'd1) ? register_value : 32'd0;
-          issue_index <= issue_index + 4'd1;
-          if (issue_index == read_last) begin
-            reply_done <= 1'b1;
-            reply_target <= read_target;
-            reply_first <= read_first;
-            reply_last <= read_last;
-            state <= discard_after ? Discard : Header;
+          if (reply_read) begin
+            reply_write <= 1'b1;
+            reply_data <= (read_target == 2'd1) ? register_value : 32'd0;
+            issue_index <= issue_index + 4'd1;
+            if (issue_index == read_last) begin
+              reply_pending <= 1'b0;
+              state <= discard_after ? Discard : Header;
+            end
           end
         end
 
         TableRead: begin
+          requested <= requested_next;
+          readback_req <= requested_next != 5'd0;
           if (readback_grant) begin
-            issue_index <= issue_index + 4'd1;
             readback_addr <= readback_addr + 8'd1;
-            if (issue_index == read_last) begin
-              readback_req <= 1'b0;
-            end
           end
           if (readback_rvalid) begin
             reply_write <= 1'b1;
-            reply_index <= receive_index;
             reply_data <= readback_rdata;
             receive_index <= receive_index + 4'd1;
             if (receive_index == read_last) begin
-              reply_done <= 1'b1;
-              reply_target <= read_target;
-              reply_first <= read_first;
-              reply_last <= read_last;
+              reply_pending <= 1'b0;
               state <= discard_after ? Discard : Header;
             end
           end
@@ -674,6 +679,10 @@ module stream_intake #(
       endcase
     end
   end
+
+  assign reply_target = read_target;
+  assign reply_first = read_first;
+  assign reply_last = read_last;
 
   // INTAKE ERROR COUNT
   always_ff @(posedge clk or negedge rst_n) begin

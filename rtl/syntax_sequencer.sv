@@ -252,6 +252,10 @@ module syntax_sequencer (
   logic [1:0]  min_level;          // MinCbLog2SizeY - 3
   logic [9:0]  width_ctbs;
   logic [9:0]  height_ctbs;
+  logic [15:0] width_edge;         // CTB column that the picture's right edge cuts
+  logic [15:0] height_edge;
+  logic [3:0]  width_part;         // 8x8 columns inside that CTB
+  logic [3:0]  height_part;
   logic [4:0]  sao_luma_max;
   logic [4:0]  sao_chroma_max;
   logic [2:0]  qg_log2;            // Log2MinCuQpDeltaSize
@@ -264,8 +268,26 @@ module syntax_sequencer (
                                                                : (cabac_init_flag ? 2'd1 : 2'd2);
   assign ctb_level = 2'(ctb_log2 - 3'd3);
   assign min_level = 2'(min_cb_log2 - 3'd3);
-  assign width_ctbs = 10'((({3'd0, pic_width} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
-  assign height_ctbs = 10'((({3'd0, pic_height} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
+
+  // The descriptor holds while its segment runs and is ready before the verdict,
+  // so the picture sizes in CTBs are taken from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_ctbs <= 10'd0;
+      height_ctbs <= 10'd0;
+      width_edge <= 16'd0;
+      height_edge <= 16'd0;
+      width_part <= 4'd0;
+      height_part <= 4'd0;
+    end else begin
+      width_ctbs <= 10'((({3'd0, pic_width} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
+      height_ctbs <= 10'((({3'd0, pic_height} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
+      width_edge <= pic_width >> ctb_log2;
+      height_edge <= pic_height >> ctb_log2;
+      width_part <= 4'((pic_width & ((16'd1 << ctb_log2) - 16'd1)) >> 3);
+      height_part <= 4'((pic_height & ((16'd1 << ctb_log2) - 16'd1)) >> 3);
+    end
+  end
   assign sao_luma_max = (luma_depth8 >= 3'd2) ? 5'd31 : (luma_depth8 == 3'd1) ? 5'd15 : 5'd7;
   assign sao_chroma_max = (chroma_depth8 >= 3'd2) ? 5'd31 : (chroma_depth8 == 3'd1) ? 5'd15 : 5'd7;
   assign qg_log2 = ctb_log2 - {1'b0, qp_delta_depth};
@@ -358,6 +380,7 @@ module syntax_sequencer (
     logic [15:0] signs;
     logic [3:0]  coeff;
     logic [2:0]  rice;
+    logic [19:0] level_head;      // coeff_abs_level_remaining before its suffix bits
   } state_t;
 
   typedef struct packed {
@@ -367,7 +390,6 @@ module syntax_sequencer (
     logic [33:0] detail;
     logic        cu_end;          // write depth and skip of the CU
     logic        cu_dc;           // intra modes of the CU become DC
-    logic        ctu_end;
     logic        block;           // an intra prediction block is complete
     logic [4:0]  block_value;
     logic        sub_clear;       // clear the coded sub-block map, set the last sub-block
@@ -874,6 +896,7 @@ module syntax_sequencer (
   logic [8:0] root_after;
   logic [8:0] follow_after;
   logic [8:0] arrival_after;
+  logic [8:0] split_after [2];    // node after the split flag's CU, unsplit and split
 
   function automatic logic [2:0] above_source(input logic [2:0] column);
     if (follow_same_column) begin
@@ -1611,7 +1634,6 @@ module syntax_sequencer (
     base.detail = 34'd0;
     base.cu_end = 1'b0;
     base.cu_dc = 1'b0;
-    base.ctu_end = 1'b0;
     base.block = 1'b0;
     base.block_value = 5'd0;
     base.sub_clear = 1'b0;
@@ -1672,9 +1694,8 @@ module syntax_sequencer (
   always_comb begin
     logic [7:0] near;
     near = neighbours(cur, cur.node, 1'b0, 3'd0, 1'b0);
-    k_split[0] = cu_enter(base, cur.node, cur.level, near, next_node(cur.node, cur.level, cur.cols, cur.rows));
-    k_split[1] = node_enter(base, cur.node, cur.level - 2'd1, near,
-                            next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows));
+    k_split[0] = cu_enter(base, cur.node, cur.level, near, split_after[0]);
+    k_split[1] = node_enter(base, cur.node, cur.level - 2'd1, near, split_after[1]);
   end
 
   always_comb begin
@@ -1684,7 +1705,6 @@ module syntax_sequencer (
   always_comb begin
     step_t t;
     t = base;
-    t.ctu_end = 1'b1;
     t.s.ctb_x = follow_x;
     t.s.ctb_y = follow_y;
     t.s.addr = follow_addr;
@@ -1725,7 +1745,6 @@ module syntax_sequencer (
       logic [4:0] sao_limit;
       logic done;
       logic [4:0] result;
-      logic [19:0] weight;
       logic [19:0] magnitude;
       logic [19:0] sum;
       logic [3:0] prefix;
@@ -1739,6 +1758,7 @@ module syntax_sequencer (
       logic [5:0] length;
       logic [19:0] head;
       logic [19:0] level_base;
+      logic [19:0] level_limit;
       logic [19:0] total;
       b = value[0];
       s = cur;
@@ -1748,7 +1768,6 @@ module syntax_sequencer (
       x.detail = 34'd0;
       x.cu_end = 1'b0;
       x.cu_dc = 1'b0;
-      x.ctu_end = 1'b0;
       x.block = 1'b0;
       x.block_value = 5'd0;
       x.sub_clear = 1'b0;
@@ -1765,7 +1784,6 @@ module syntax_sequencer (
       sao_limit = '0;
       done = '0;
       result = '0;
-      weight = '0;
       magnitude = '0;
       sum = '0;
       prefix = '0;
@@ -1779,6 +1797,7 @@ module syntax_sequencer (
       length = '0;
       head = '0;
       level_base = '0;
+      level_limit = '0;
       total = '0;
       case (s.elem)
         // SAO
@@ -2046,21 +2065,21 @@ module syntax_sequencer (
             if (b) begin
               x = bin_more(x, KindBypass, 8'd0);
             end else begin
+              // abs_mvd_greater1_flag + abs_mvd_minus2 is 2^(k+1) plus the k+1 suffix
+              // bits, so a marker bit is shifted in ahead of them and no adder is needed
               x.s.in_suffix = 1'b1;
               x.s.suffix = s.bin_count + 6'd1;
-              x.s.value = (s.bin_count >= 6'd17) ? 20'hfffff : 20'(((20'd1 << s.bin_count) - 20'd1) << 1);
+              x.s.value = (s.bin_count >= 6'd17) ? 20'hfffff : 20'd1;
               x.s.kind = KindBypass;
             end
           end else begin
-            weight = (s.suffix > 6'd19) ? 20'd0 : (20'd1 << (s.suffix - 6'd1));
-            if (b && s.value != 20'hfffff) begin
-              x.s.value = (s.value + weight < s.value) ? 20'hfffff : s.value + weight;
+            if (s.value != 20'hfffff) begin
+              x.s.value = {s.value[18:0], b};
             end
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               x = bin_start(x, EMvdSign, KindBypass, 8'd0);
-              x.s.value = (s.value == 20'hfffff || x.s.value > 20'hffffd) ? 20'hfffff
-                          : ((b ? (s.value + weight) : s.value) + 20'd2);
+              x.s.value = (s.value == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
             end
           end
         end
@@ -2126,18 +2145,19 @@ module syntax_sequencer (
               finished = 1'b1;
               magnitude = 20'd5;
             end else begin
+              // the magnitude is 2^k + 4 plus the k suffix bits: a marker bit goes in
+              // ahead of them and the 4 is added with the last bit
               x.s.in_suffix = 1'b1;
               x.s.suffix = s.bin_count;
-              x.s.value = (s.bin_count >= 6'd19) ? 20'hfffff : (20'd5 + (20'd1 << s.bin_count) - 20'd1);
+              x.s.value = (s.bin_count >= 6'd19) ? 20'hfffff : 20'd1;
             end
           end else begin
-            weight = (s.suffix > 6'd19) ? 20'd0 : (20'd1 << (s.suffix - 6'd1));
-            sum = (b && s.value != 20'hfffff) ? ((s.value + weight < s.value) ? 20'hfffff : s.value + weight) : s.value;
+            sum = (s.value == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
             x.s.value = sum;
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               finished = 1'b1;
-              magnitude = sum;
+              magnitude = (s.value == 20'hfffff) ? 20'hfffff : sum + 20'd4;
             end
           end
           if (finished) begin
@@ -2294,20 +2314,6 @@ module syntax_sequencer (
               end
             end else begin
               length = (s.bin_count < 6'd4) ? {3'd0, s.rice} : s.bin_count - 6'd3 + {3'd0, s.rice};
-              if (length == 6'd0) begin
-                finished = 1'b1;
-                level_value = 20'(s.bin_count);
-              end else begin
-                x.s.in_suffix = 1'b1;
-                x.s.suffix = length;
-                x.s.value = 20'd0;
-              end
-            end
-          end else begin
-            x.s.value = (s.value > 20'h7ffff) ? 20'hfffff : {s.value[18:0], b};
-            x.s.suffix = s.suffix - 6'd1;
-            if (s.suffix == 6'd1) begin
-              finished = 1'b1;
               if (s.bin_count < 6'd4) begin
                 head = 20'(s.bin_count) << s.rice;
               end else if (s.bin_count > 6'd20) begin
@@ -2315,14 +2321,38 @@ module syntax_sequencer (
               end else begin
                 head = ((20'd1 << (s.bin_count - 6'd3)) + 20'd2) << s.rice;
               end
-              level_value = (head == 20'hfffff || s.value > 20'h7ffff) ? 20'hfffff : head + x.s.value;
+              if (s.bin_count < 6'd4 && s.rice == 3'd0) begin
+                // a prefix below 4 with rice 0 ends the level, which stays far below the limit
+                level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
+                total = 20'(s.bin_count) + level_base;
+                if (total > 20'd3 && s.rice != 3'd4) begin
+                  x.s.rice = s.rice + 3'd1;
+                end
+                x.s.remaining[s.coeff] = 1'b0;
+                x = remaining_next(x);
+              end else begin
+                x.s.in_suffix = 1'b1;
+                x.s.suffix = length;
+                x.s.value = 20'd0;
+                x.s.level_head = head;
+              end
+            end
+          end else begin
+            x.s.value = (s.value > 20'h7ffff) ? 20'hfffff : {s.value[18:0], b};
+            x.s.suffix = s.suffix - 6'd1;
+            if (s.suffix == 6'd1) begin
+              finished = 1'b1;
+              level_value = (s.level_head == 20'hfffff || s.value[19]) ? 20'hfffff : s.level_head + x.s.value;
             end
           end
           if (finished) begin
             level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
             total = (level_value > 20'hffff0) ? 20'hfffff : level_value + level_base;
             sign_coded = !(hidden_sign(s) && {1'b0, s.coeff} == s.sig_count - 5'd1);
-            if (total > 20'd32768 || (total == 20'd32768 && sign_coded && !s.signs[s.coeff])) begin
+            // total above 32768 compared on the level before its base, which is the same test
+            // without the saturating add in the path
+            level_limit = 20'd32768 - level_base;
+            if (level_value > level_limit || (level_value == level_limit && sign_coded && !s.signs[s.coeff])) begin
               x = violate(x, 4'd6, s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total});
             end else begin
               if (total > (20'd3 << s.rice) && s.rice != 3'd4) begin
@@ -2420,19 +2450,25 @@ module syntax_sequencer (
   mode_t       mode;
   logic        phase_a;           // first cycle of a regular bin
   logic        first_engine;      // the engine start of the segment
+  logic        primed;            // the first bin's context read went out before the engine start
   logic        decoding;          // inside the decode span of the segment
-  logic [7:0]  cand_addr [2];
+  logic [7:0]  cand_ctx [2];      // contexts of the bin after a regular bin, for both values
   logic        cand_read [2];
   logic [4:0]  count_step;
   logic [17:0] divide_rest;
   logic [8:0]  divide_quotient;
   logic [17:0] product;
   logic [13:0] pcm_left;
+  logic [14:0] pcm_rest;          // pcm_left less the bits on offer, negative on the last cycle
+  logic        pcm_last;
   logic [1:0]  pcm_level;
   logic [6:0]  sub_timer;
   logic [3:0]  pending_code;
   logic [33:0] pending_detail;
   logic [31:0] seg_position;      // bits consumed in the segment
+  logic [6:0]  position_low;
+
+  assign position_low = {1'b0, seg_position[5:0]} + {1'b0, bits_consume};
 
   // CTU records
   logic        record_pending;
@@ -2453,13 +2489,18 @@ module syntax_sequencer (
   logic        line_room;
   logic [23:0] line_bottom;
   logic        prefetch_due;
+  logic        ctu_advance;       // the line store takes a CTU switch a cycle late
+  logic [23:0] ctu_bottom;        // bottom entries of the CTU that ended
   logic        line_late;         // the advance of a tile's first CTU waits for its words
 
   // EXECUTION
   logic        exec;              // a bin of the walk executes this cycle
   logic        taken;             // it fired without an overrun
+  logic        ctu_switch;        // it ends the CTU and the next CTU follows
+  logic        raw_overrun;       // an engine start or raw read runs past the data
   logic        hold;
   step_t       chosen;
+  step_t       start_step;        // first bin of a CTU that starts a segment or tile
   logic [2:0]  bin_op;
 
   always_comb begin
@@ -2477,8 +2518,227 @@ module syntax_sequencer (
                 || (cur.elem == EEndSubset && line_late);
 
   assign chosen = step[bin];
+
+  // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
+  // so it is decoded from the current element and not from the step.
+  assign ctu_switch = taken && cur.elem == EEndSlice && !bin && !picture_last && !(tiles_enabled && tile_last);
   assign exec = (mode == MRun) && !phase_a && fire;
   assign taken = exec && !overrun;
+
+  // PCM samples left after this cycle's read
+  assign pcm_rest = {1'b0, pcm_left} - (bits_end ? 15'd32 : {9'd0, bits_avail});
+  assign pcm_last = pcm_rest[14] || pcm_rest == 15'd0;
+
+  // Outside the bin loop the decoder consumes a fixed count, so its overrun is
+  // tested here and the bin's late overrun stays out of these paths.
+  assign raw_overrun = bits_end && ((mode == MEngine) ? (bits_avail < 6'd9) : (raw_count > bits_avail));
+
+  // READ AFTER A BYPASS OR TERMINATE BIN
+  // Bypass and terminate bins execute back to back, so the next regular bin's
+  // read is chosen from shallow copies of the element decisions instead of the
+  // full step. The continuations they can end in are registered: a bypass run
+  // starts after a regular bin or inside its element, so the fields that these
+  // contexts depend on were already settled a cycle earlier. The next CTU's
+  // first context is built live because the last CU's neighbour entries are
+  // written by the bin just before end_of_slice_segment_flag.
+  typedef struct packed {
+    logic       read;
+    logic [7:0] ctx;
+  } read_t;
+
+  function automatic read_t read_of(input step_t x);
+    read_of.read = x.special == SpecNone && x.s.kind == KindRegular;
+    read_of.ctx = x.s.ctx;
+  endfunction
+
+  function automatic read_t read_at(input logic [7:0] ctx);
+    read_at.read = 1'b1;
+    read_at.ctx = ctx;
+  endfunction
+
+  read_t read_ctu_tree;
+  read_t read_tree_root;
+  read_t read_skip_end;
+  read_t read_res_luma;
+  read_t read_res_after;
+  read_t read_sub_end;
+  read_t read_ctu_next;
+  read_t fast_read [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ctu_tree <= '0;
+      read_tree_root <= '0;
+      read_skip_end <= '0;
+      read_res_luma <= '0;
+      read_res_after <= '0;
+      read_sub_end <= '0;
+    end else begin
+      read_ctu_tree <= read_of(k_ctu_tree);
+      read_tree_root <= read_of(k_tree_root);
+      read_skip_end <= read_of(k_cu_end[1]);
+      read_res_luma <= read_of(k_res_luma);
+      read_res_after <= read_of(k_res_after);
+      read_sub_end <= read_of(k_sub_end);
+    end
+  end
+
+  assign read_ctu_next = read_of(k_ctu_next);
+
+  function automatic read_t read_sao(input logic [1:0] comp);
+    if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
+      read_sao = read_at(8'd1);
+    end else if (comp <= 2'd2 && sao_chroma && cur.sao_type_chroma != 2'd0) begin
+      read_sao = '0;
+    end else begin
+      read_sao = read_ctu_tree;
+    end
+  endfunction
+
+  function automatic read_t read_pu_end();
+    if (cur.cu_skip) begin
+      read_pu_end = read_skip_end;
+    end else if (cur.unit != pu_count(cur.part)) begin
+      read_pu_end = read_at(8'd17);
+    end else if (cur.part == 3'd0 && cur.merge) begin
+      read_pu_end = read_tree_root;
+    end else begin
+      read_pu_end = read_at(8'd16);
+    end
+  endfunction
+
+  // first bin of the residual after the last position
+  function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
+    logic [4:0] column;
+    logic [4:0] row;
+    logic [3:0] last_pos;
+    logic [5:0] sub;
+    column = (cur.scan == 2'd2) ? last_y : last_x;
+    row = (cur.scan == 2'd2) ? last_x : last_y;
+    last_pos = unscan4(cur.scan, {row[1:0], column[1:0]});
+    sub = sub_index(cur.res_level, cur.scan, column[4:2], row[4:2]);
+    if (last_pos != 4'd0) begin
+      read_body = read_at(sig_context(cur.res_level, cur.comp, cur.scan, column[4:2], row[4:2], 2'd0,
+                                      scan4(cur.scan, last_pos - 4'd1)));
+    end else begin
+      read_body = read_at(8'd125 + ((sub == 6'd0 || cur.comp != 2'd0) ? 8'd0 : 8'd8)
+                          + ((cur.comp != 2'd0) ? 8'd16 : 8'd0));
+    end
+  endfunction
+
+  always_comb begin
+    for (int value = 0; value < 2; value++) begin
+      logic        b;
+      logic [4:0]  bits;
+      logic [4:0]  sign_total;
+      logic [15:0] others;
+      logic [19:0] level_value;
+      logic [19:0] level_base;
+      logic [19:0] level_limit;
+      logic        sign_coded;
+      logic        last;
+      b = value[0];
+      last = 1'b0;
+      bits = {cur.value[3:0], b};
+      others = cur.remaining & ~(16'd1 << cur.coeff);
+      level_value = (cur.level_head == 20'hfffff || cur.value[19]) ? 20'hfffff : cur.level_head + {cur.value[18:0], b};
+      level_base = (cur.coeff >= 4'd8) ? 20'd1 : ((cur.coeff == cur.greater1_first) ? 20'd3 : 20'd2);
+      level_limit = 20'd32768 - level_base;
+      sign_coded = !(hidden_sign(cur) && {1'b0, cur.coeff} == cur.sig_count - 5'd1);
+      sign_total = cur.sig_count - {4'd0, hidden_sign(cur)};
+      fast_read[value] = '0;
+      case (cur.elem)
+        ESaoOffset: begin
+          last = !(b && cur.bin_count + 6'd1 < {1'b0, (cur.sao_comp == 2'd0) ? sao_luma_max : sao_chroma_max});
+          if (last && cur.sao_index == 2'd3 && !cur.sao_band && cur.sao_comp == 2'd2) begin
+            fast_read[value] = read_ctu_tree;
+          end
+        end
+        ESaoBand: begin
+          if (cur.bin_count == 6'd4) begin
+            fast_read[value] = read_sao(cur.sao_comp + 2'd1);
+          end
+        end
+        ESaoClass: begin
+          if (cur.bin_count != 6'd0) begin
+            fast_read[value] = read_sao(cur.sao_comp + 2'd1);
+          end
+        end
+        EPartMode: begin
+          fast_read[value] = read_at(8'd17);
+        end
+        EMpmIdx, ERemIntra: begin
+          last = (cur.elem == EMpmIdx) ? (!b || cur.bin_count == 6'd1) : (cur.bin_count == 6'd4);
+          if (last && cur.unit == pu_count(cur.part)) begin
+            fast_read[value] = read_at(8'd15);
+          end
+        end
+        EChroma: begin
+          if (cur.bin_count == 6'd2) begin
+            fast_read[value] = read_tree_root;
+          end
+        end
+        EMergeIdx: begin
+          if (!(b && cur.bin_count + 6'd1 < {3'd0, merge_candidates} - 6'd1)) begin
+            fast_read[value] = read_pu_end();
+          end
+        end
+        ERefIdx: begin
+          if (!(b && cur.bin_count + 6'd1 < {2'd0, cur.list ? ref_l1_minus1 : ref_l0_minus1})) begin
+            fast_read[value] = read_at((cur.list && mvd_l1_zero && cur.direction == 2'd2) ? 8'd26 : 8'd36);
+          end
+        end
+        EMvdSign: begin
+          if (!(cur.value > 20'd32768 || (cur.value == 20'd32768 && !b)) && !(!cur.component && cur.greater0[1])) begin
+            fast_read[value] = read_at(8'd26);
+          end
+        end
+        EQpSign: begin
+          if (!(cur.value > {14'd0, b ? qp_limit_low : qp_limit_high})) begin
+            fast_read[value] = cur.cbf_luma ? read_res_luma : read_res_after;
+          end
+        end
+        ELastXSuffix: begin
+          if (cur.suffix == 6'd1 && !(cur.last_y_prefix > 4'd3)) begin
+            fast_read[value] = read_body(last_value(cur.last_x_prefix, bits), {1'b0, cur.last_y_prefix});
+          end
+        end
+        ELastYSuffix: begin
+          if (cur.suffix == 6'd1) begin
+            fast_read[value] = read_body(cur.last_x, last_value(cur.last_y_prefix, bits));
+          end
+        end
+        ESign: begin
+          if ({1'b0, cur.coeff} + 5'd1 == sign_total && cur.remaining == 16'd0) begin
+            fast_read[value] = read_sub_end;
+          end
+        end
+        ERemaining: begin
+          if (!cur.in_suffix) begin
+            last = !b && cur.bin_count < 6'd4 && cur.rice == 3'd0;
+          end else begin
+            last = cur.suffix == 6'd1
+                   && !(level_value > level_limit || (level_value == level_limit && sign_coded && !cur.signs[cur.coeff]));
+          end
+          if (last && others == 16'd0) begin
+            fast_read[value] = read_sub_end;
+          end
+        end
+        EPcmFlag: begin
+          if (!b) begin
+            fast_read[value] = read_at(8'd14);
+          end
+        end
+        EEndSlice: begin
+          if (!b && !picture_last && !(tiles_enabled && tile_last)) begin
+            fast_read[value] = read_ctu_next;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   // DECODER INTERFACE
   logic [2:0] align_bits;
@@ -2490,8 +2750,8 @@ module syntax_sequencer (
     op = OpNone;
     op_enable = 1'b0;
     raw_count = 6'd0;
-    next_addr0 = word_of(step[0].s.ctx);
-    next_addr1 = word_of(step[1].s.ctx);
+    next_addr0 = word_of(cand_ctx[0]);
+    next_addr1 = word_of(cand_ctx[1]);
     next_read0 = 1'b0;
     next_read1 = 1'b0;
     case (mode)
@@ -2503,21 +2763,32 @@ module syntax_sequencer (
           op = bin_op;
           op_enable = !hold;
           if (cur.kind == KindRegular) begin
-            next_addr0 = cand_addr[0];
-            next_addr1 = cand_addr[1];
+            next_addr0 = word_of(cand_ctx[0]);
+            next_addr1 = word_of(cand_ctx[1]);
             next_read0 = cand_read[0];
             next_read1 = cand_read[1];
           end else begin
-            next_read0 = step[0].special == SpecNone && step[0].s.kind == KindRegular;
-            next_read1 = step[1].special == SpecNone && step[1].s.kind == KindRegular;
+            next_addr0 = word_of(fast_read[0].ctx);
+            next_addr1 = word_of(fast_read[1].ctx);
+            next_read0 = fast_read[0].read;
+            next_read1 = fast_read[1].read;
           end
         end
+      end
+      // After a substream or PCM samples the first bin's read goes out one cycle
+      // early, so the engine start hides its read cycle. The segment's first CTU
+      // keeps the read cycle, which initialization would otherwise absorb.
+      MStart: begin
+        op = OpNone;
+        op_enable = 1'b1;
+        next_addr0 = word_of(start_step.s.ctx);
+        next_read0 = !first_engine && start_step.s.kind == KindRegular;
       end
       MEngine: begin
         op = OpEngine;
         op_enable = !hold;
         next_addr0 = word_of(cur.ctx);
-        next_read0 = cur.kind == KindRegular;
+        next_read0 = cur.kind == KindRegular && !primed;
       end
       MPcmAlign, MEndAlign, MSubAlign: begin
         // the CTU record of a segment or substream end is written after the alignment
@@ -2533,6 +2804,8 @@ module syntax_sequencer (
         end else begin
           raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
         end
+        next_addr0 = word_of(cur.ctx);
+        next_read0 = cur.kind == KindRegular && pcm_last;
       end
       default: begin
       end
@@ -2553,15 +2826,13 @@ module syntax_sequencer (
   assign last_column = {1'b0, cur.ctb_x} == tile_x + tile_w - 10'd1;
   assign last_row = {1'b0, cur.ctb_y} == tile_y + tile_h - 10'd1;
 
-  function automatic logic [3:0] span_of(input logic [15:0] size, input logic [8:0] position);
-    logic [16:0] start;
-    logic [16:0] rest;
-    start = {8'd0, position} << ctb_log2;
-    rest = {1'b0, size} - start;
-    if (rest >= (17'd1 << ctb_log2)) begin
-      span_of = 4'd1 << ctb_level;
+  // 8x8 units of a CTB inside the picture: all of them except in the CTB that the edge cuts
+  function automatic logic [3:0] span_of(input logic [15:0] edge_index, input logic [3:0] part,
+                                         input logic [8:0] position);
+    if ({7'd0, position} == edge_index) begin
+      span_of = part;
     end else begin
-      span_of = rest[6:3];
+      span_of = 4'd1 << ctb_level;
     end
   endfunction
 
@@ -2583,6 +2854,8 @@ module syntax_sequencer (
       root_level <= 2'd0;
       root_after <= 9'd0;
       arrival_after <= 9'd0;
+      split_after[0] <= 9'd0;
+      split_after[1] <= 9'd0;
       tile_last <= 1'b0;
       picture_last <= 1'b0;
     end else begin
@@ -2616,13 +2889,13 @@ module syntax_sequencer (
       follow_up_ok <= {1'b0, fy} > tile_y && fc >= tile_w;
       follow_sao_left <= {1'b0, fx} > tile_x && fa > slice_address;
       follow_sao_up <= {1'b0, fy} > tile_y && fa >= slice_address + {8'd0, width_ctbs};
-      follow_cols <= span_of(pic_width, fx);
-      follow_rows <= span_of(pic_height, fy);
+      follow_cols <= span_of(width_edge, width_part, fx);
+      follow_rows <= span_of(height_edge, height_part, fy);
       follow_same_column <= fx == cur.ctb_x;
       follow_level <= descend(6'd0, ctb_level, follow_cols, follow_rows);
       follow_after <= next_node(6'd0, descend(6'd0, ctb_level, follow_cols, follow_rows), follow_cols, follow_rows);
       // the first walk step of a CTU can already need its root, so the switch loads it
-      if (taken && chosen.ctu_end) begin
+      if (ctu_switch) begin
         root_level <= follow_level;
         root_after <= follow_after;
       end else begin
@@ -2630,6 +2903,9 @@ module syntax_sequencer (
         root_after <= next_node(6'd0, descend(6'd0, ctb_level, cur.cols, cur.rows), cur.cols, cur.rows);
       end
       arrival_after <= next_node(cur.after[5:0], cur.after_level, cur.cols, cur.rows);
+      // split_cu_flag is a regular bin, so its node is a cycle old when the flag executes
+      split_after[0] <= next_node(cur.node, cur.level, cur.cols, cur.rows);
+      split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
       tile_last <= last_column && last_row;
       picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
     end
@@ -2650,14 +2926,12 @@ module syntax_sequencer (
     s.up_ok = {1'b0, y} > ty && count >= tw;
     s.sao_left_ok = {1'b0, x} > tx && addr > slice_address;
     s.sao_up_ok = {1'b0, y} > ty && addr >= slice_address + {8'd0, width_ctbs};
-    s.cols = span_of(pic_width, x);
-    s.rows = span_of(pic_height, y);
+    s.cols = span_of(width_edge, width_part, x);
+    s.rows = span_of(height_edge, height_part, y);
     s.has_pcm = 1'b0;
     s.qp_coded = 1'b0;
     return s;
   endfunction
-
-  step_t       start_step;
 
   always_comb begin
     start_step.s = cur;
@@ -2666,7 +2940,6 @@ module syntax_sequencer (
     start_step.detail = 34'd0;
     start_step.cu_end = 1'b0;
     start_step.cu_dc = 1'b0;
-    start_step.ctu_end = 1'b0;
     start_step.block = 1'b0;
     start_step.block_value = 5'd0;
     start_step.sub_clear = 1'b0;
@@ -2682,9 +2955,10 @@ module syntax_sequencer (
       mode <= MIdle;
       phase_a <= 1'b0;
       first_engine <= 1'b0;
+      primed <= 1'b0;
       decoding <= 1'b0;
-      cand_addr[0] <= 8'd0;
-      cand_addr[1] <= 8'd0;
+      cand_ctx[0] <= 8'd0;
+      cand_ctx[1] <= 8'd0;
       cand_read[0] <= 1'b0;
       cand_read[1] <= 1'b0;
       count_step <= 5'd0;
@@ -2719,6 +2993,8 @@ module syntax_sequencer (
       line_flush <= 1'b0;
       line_merge <= 1'b0;
       prefetch_due <= 1'b0;
+      ctu_advance <= 1'b0;
+      ctu_bottom <= 24'd0;
       line_late <= 1'b0;
     end else begin
       seg_take <= 1'b0;
@@ -2737,7 +3013,26 @@ module syntax_sequencer (
       end
 
       if (fire) begin
-        seg_position <= seg_position + {26'd0, bits_consume};
+        seg_position <= {position_low[6] ? seg_position[31:6] + 26'd1 : seg_position[31:6], position_low[5:0]};
+      end
+
+      // The switch reaches the line store a cycle late, so the decoded bin is
+      // not in front of its logic. The next prefetch follows it by a cycle.
+      ctu_advance <= ctu_switch;
+      if (ctu_switch) begin
+        ctu_bottom <= line_bottom;
+      end
+      if (ctu_advance) begin
+        prefetch_due <= 1'b1;
+      end
+
+      // next-bin addresses for the exec cycle
+      if ((mode == MRun && phase_a) || mode == MEngine) begin
+        // the bank offset is added in the exec cycle, where it settles before the bin
+        cand_ctx[0] <= step[0].s.ctx;
+        cand_ctx[1] <= step[1].s.ctx;
+        cand_read[0] <= step[0].special == SpecNone && step[0].s.kind == KindRegular;
+        cand_read[1] <= step[1].special == SpecNone && step[1].s.kind == KindRegular;
       end
 
       case (mode)
@@ -2829,6 +3124,7 @@ module syntax_sequencer (
 
         MStart: begin
           cur <= start_step.s;
+          primed <= next_read0;
           mode <= MEngine;
           if (tiles_enabled) begin
             init_start <= 1'b1;
@@ -2838,13 +3134,14 @@ module syntax_sequencer (
 
         MEngine: begin
           if (fire) begin
-            if (overrun) begin
+            if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
               pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
             end else begin
               mode <= MRun;
-              phase_a <= cur.kind == KindRegular;
+              phase_a <= cur.kind == KindRegular && !primed;
+              primed <= 1'b0;
               first_engine <= 1'b0;
               decoding <= 1'b1;
             end
@@ -2853,10 +3150,6 @@ module syntax_sequencer (
 
         MRun: begin
           if (phase_a) begin
-            cand_addr[0] <= word_of(step[0].s.ctx);
-            cand_addr[1] <= word_of(step[1].s.ctx);
-            cand_read[0] <= step[0].special == SpecNone && step[0].s.kind == KindRegular;
-            cand_read[1] <= step[1].special == SpecNone && step[1].s.kind == KindRegular;
             phase_a <= 1'b0;
           end else if (exec) begin
             if (overrun) begin
@@ -2886,16 +3179,13 @@ module syntax_sequencer (
                   phase_a <= chosen.s.kind == KindRegular;
                 end
               endcase
-              if (chosen.ctu_end) begin
-                prefetch_due <= 1'b1;
-              end
             end
           end
         end
 
         MPcmAlign: begin
           if (fire) begin
-            if (overrun) begin
+            if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
               pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
@@ -2913,14 +3203,15 @@ module syntax_sequencer (
 
         MPcmData: begin
           if (fire) begin
-            if (overrun) begin
+            if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
               pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
             end else begin
-              pcm_left <= pcm_left - {8'd0, raw_count};
-              if (pcm_left == {8'd0, raw_count}) begin
+              pcm_left <= pcm_last ? 14'd0 : pcm_rest[13:0];
+              if (pcm_last) begin
                 mode <= MEngine;
+                primed <= next_read0;
               end
             end
           end
@@ -2928,7 +3219,7 @@ module syntax_sequencer (
 
         MEndAlign: begin
           if (fire) begin
-            if (overrun) begin
+            if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
               pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
@@ -2976,7 +3267,7 @@ module syntax_sequencer (
 
         MSubAlign: begin
           if (fire) begin
-            if (overrun) begin
+            if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
               pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
@@ -2994,7 +3285,7 @@ module syntax_sequencer (
         end
 
         MSubWait: begin
-          if (sub_valid && !init_busy && !line_flush) begin
+          if (sub_valid && !init_busy) begin
             logic [9:0]  nx;
             logic [9:0]  ny;
             logic [17:0] na;
@@ -3026,7 +3317,7 @@ module syntax_sequencer (
           // The first CTU of a tile has no above neighbour, so its line-store
           // words arrive while it is decoded and only its merge waits for them.
           line_late <= 1'b1;
-          mode <= MStartWait;
+          mode <= MStart;
         end
 
         MViolation: begin
@@ -3073,7 +3364,7 @@ module syntax_sequencer (
                          || ((mode == MStart && !line_late || prefetch_due) && !(last_column && last_row));
   assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
   assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
-  assign line_advance = (taken && chosen.ctu_end) || above_load || (line_late && line_ready && !line_prefetch);
+  assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -3104,10 +3395,10 @@ module syntax_sequencer (
           end
         end
       end
-      if ((taken && chosen.ctu_end) || above_load) begin
+      if ((ctu_switch) || above_load) begin
         for (int j = 0; j < 8; j++) begin
           logic [2:0] entry;
-          entry = (taken && chosen.ctu_end) ? above_source(3'(j)) : line_above[3*j +: 3];
+          entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
           above_depth[j] <= entry[1:0];
           above_skip[j] <= entry[2];
         end
@@ -3128,16 +3419,22 @@ module syntax_sequencer (
   logic [15:0] bits_sum;
 
   assign bin_now = taken;
-  assign bins_sum = (bin_total == 16'hffff) ? bin_total : bin_total + {15'd0, bin_now};
-  assign bits_sum = ({1'b0, bit_total} + {11'd0, bits_consume} > 17'hffff) ? 16'hffff : bit_total + {10'd0, bits_consume};
+  assign bins_sum = (bin_now && bin_total != 16'hffff) ? bin_total + 16'd1 : bin_total;
+  // carry select, so that the late bit count meets a six-bit adder only
+  logic [6:0]  bits_low;
+  logic [9:0]  bits_high;
+
+  assign bits_low = {1'b0, bit_total[5:0]} + {1'b0, bits_consume};
+  assign bits_high = bits_low[6] ? bit_total[15:6] + 10'd1 : bit_total[15:6];
+  assign bits_sum = (bits_low[6] && bit_total[15:6] == 10'h3ff) ? 16'hffff : {bits_high, bits_low[5:0]};
 
   always_comb begin
     record_now = 1'b0;
     record_flags = 3'd0;
-    if (taken && chosen.ctu_end) begin
+    if (ctu_switch) begin
       record_now = 1'b1;
     end
-    if ((mode == MEndAlign || mode == MSubAlign) && fire && !overrun && align_zero) begin
+    if ((mode == MEndAlign || mode == MSubAlign) && fire && !raw_overrun && align_zero) begin
       record_now = 1'b1;
       record_flags[0] = mode == MEndAlign;
       record_flags[1] = mode == MSubAlign;
@@ -3227,8 +3524,8 @@ module syntax_sequencer (
     .prefetch_column (line_column),
     .advance         (line_advance),
     .flush           (line_flush),
-    .merge           (line_flush ? line_merge : (taken && chosen.ctu_end)),
-    .bottom          (line_bottom),
+    .merge           (line_flush ? line_merge : ctu_advance),
+    .bottom          (line_flush ? line_bottom : ctu_bottom),
     .next_ready      (line_ready),
     .next_above      (line_above),
     .idle            (line_idle),
