@@ -37,7 +37,7 @@ Size and lane count
 
 The plan estimated about 31,000 cells for four lanes. The first synthesis at ``NUM_LANES`` = 4 (Yosys, mapped to the slow library, flat) gave 73,663 logic cells, with 12,773 flops and 13 macros; buffers and ties are counted apart because the floorplan removes them and placement rebuilds them. Of the allowed values 3 to 5, three lanes come nearest the planned size, so ``NUM_LANES`` is 3: 10 macros, lane 0 in the north-west arm and lanes 1 and 2 in the south band. The function is unchanged, because every lane decodes a whole stream and the lane count only sets how many streams run at once.
 
-The complete RTL at three lanes is larger than that first count: 124,914 logic cells and 11,502 flops, of which the syntax sequencer takes about 22,000 cells a lane. Even the smallest legal lane count is therefore about four times the planned size, and the size check of the sign-off (1.5 times the planned cells) is not met. The sequencer's area is open work; no function is cut to reach the figure.
+The complete RTL at three lanes is larger than that first count: 124,914 logic cells and 11,502 flops, of which the syntax sequencer with its submodules takes about 29,000 cells a lane. Even the smallest legal lane count is therefore about four times the planned size, and the size check of the sign-off (1.5 times the planned cells) is not met. The sequencer's area is open work; no function is cut to reach the figure.
 
 Memories
 --------
@@ -137,7 +137,8 @@ seg_take           1      the sequencer takes the segment; the window then shows
 sub_valid          1      a substream-start control word is ready (sub_offset 32 bits, sub_tile 64
                           bits: tile words 6 and 7)
 sub_take           1      the sequencer takes it after end_of_subset_one_bit and byte alignment;
-                          bit_fetch first drops what is left of the previous substream
+                          bit_fetch drops what is left of the previous substream from the
+                          cycle in which the substream's last CTU record is written
 seg_skip           1      drop the rest of the current segment up to the next slice-start word
 trail_check        1      the sequencer has consumed the trailing bits; bit_fetch checks that every
                           remaining byte of the segment is zero and answers trail_done, trail_error
@@ -160,7 +161,7 @@ Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6
 
 Init-value reads (sequencer to init_table, one request port per lane): ``init_req``, ``init_addr`` (8), ``init_grant``; ``init_rdata`` (32) with ``init_rvalid`` two cycles after the grant. The arbiter serves table loads first, then read-back, then lanes in turn.
 
-Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` a fixed latency after the read.
+Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles.
 
 Clocks, resets and test
 -----------------------
