@@ -163,6 +163,15 @@ def with_substream_tails(codeds, count):
     return changed
 
 
+def with_empty_payloads(packets, lane):
+    """Puts a payload packet without data after the first packet, and ends the segment with
+    another one that alone carries `last`."""
+    assert len(packets) > 2
+    empty = lm.packet(lm.header(lm.PAYLOAD, lane=lane, length=0))
+    final = lm.packet(lm.header(lm.PAYLOAD, lane=lane, last=1, length=0))
+    return packets[:1] + [empty] + without_last(packets[1:]) + [final]
+
+
 def emulation_prevention_bytes(codeds):
     return sum(coded.data.count(b"\x00\x00\x03") for coded in codeds)
 
@@ -442,6 +451,21 @@ def violations():
     over, short, meets = stress_pictures(309)
     streams[2] += packets_of(over + short + meets, 2)
     streams[2] += packets_of(clean_picture(310), 2)
+
+    # every lane: the syntax codes that it has not had above
+    more_codes = ([4, 5, 6, 7, 8], [1, 2, 3], [1, 2, 3, 4, 5, 6, 7, 8])
+    for lane, codes in enumerate(more_codes[:lm.NUM_LANES]):
+        for code in codes:
+            seed = 450 + 10 * lane + code
+            slice_type = (SLICE_I, SLICE_P, SLICE_B)[(lane + code) % 3]
+            if code == 7:
+                codeds = injected(7, seed, slice_type, segment=2,
+                                  layout=[{"ctus": 4}, {"ctus": 4, "dependent": True}, {"ctus": 4}])
+            else:
+                codeds = injected(code, seed, slice_type, "trailing" if code == 2 else None,
+                                  cu_qp_delta_enabled_flag=int(code == 4))
+            streams[lane] += packets_of(codeds, lane)
+        streams[lane] += packets_of(clean_picture(490 + lane), lane)
     case.extend(interleave(streams))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
 
@@ -488,15 +512,16 @@ def violations():
 
     def outcomes(results):
         first, no_table, masked = results
-        syntax = [(code, lm.CLASS_SYNTAX) for code in (1, 2, 2, 2, 3, 3)]
+        syntax = [(code, lm.CLASS_SYNTAX) for code in (1, 2, 2, 2, 3, 3) + tuple(more_codes[0])]
         expect(violation_codes(first, 0) == syntax, f"lane 0: {violation_codes(first, 0)}")
-        syntax = [(code, lm.CLASS_SYNTAX) for code in (4, 4, 5, 5, 6, 6, 6, 7, 8, 8)]
+        syntax = [(code, lm.CLASS_SYNTAX) for code in (4, 4, 5, 5, 6, 6, 6, 7, 8, 8) + tuple(more_codes[1])]
         expect(violation_codes(first, 1) == syntax, f"lane 1: {violation_codes(first, 1)}")
         init = [(code, lm.CLASS_INIT) for code in (1, 1, 2, 3, 3)]
-        expect(violation_codes(first, 2) == init + [(1, lm.CLASS_BIN_COUNT)] * 2,
-               f"lane 2: {violation_codes(first, 2)}")
+        expect(violation_codes(first, 2) == init + [(1, lm.CLASS_BIN_COUNT)] * 2
+               + [(code, lm.CLASS_SYNTAX) for code in more_codes[2]], f"lane 2: {violation_codes(first, 2)}")
+        # the stress pictures, then the clean picture after the last syntax code
         checks = [check for check in bin_checks(first, 2) if check]
-        expect(checks[-4:] == [lm.CHECK_OVER, lm.CHECK_OVER, lm.CHECK_WITHIN, lm.CHECK_WITHIN],
+        expect(checks[-5:] == [lm.CHECK_OVER, lm.CHECK_OVER, lm.CHECK_WITHIN, lm.CHECK_WITHIN, lm.CHECK_WITHIN],
                f"lane 2 bin checks {checks}")
         for lane in range(lm.NUM_LANES):
             expect(lm.UNCHECKED in statuses(first, lane) or lane == 2, f"lane {lane}: nothing skipped")
@@ -789,10 +814,10 @@ def limits():
              segments=[{"ctus": 4}]),
         dict(pic_width_in_luma_samples=80, pic_height_in_luma_samples=104, log2_ctb_size=6,
              slice_type=SLICE_B, density=0.5, segments=[{"ctus": 1}, {"ctus": 3, "dependent": True}]),
-        dict(pic_width_in_luma_samples=80, pic_height_in_luma_samples=104, log2_ctb_size=5,
-             slice_type=SLICE_I, density=0.6),
         dict(pic_width_in_luma_samples=40, pic_height_in_luma_samples=24, log2_ctb_size=4,
              log2_max_tb_size=4, slice_type=SLICE_P, density=0.6),
+        dict(pic_width_in_luma_samples=80, pic_height_in_luma_samples=104, log2_ctb_size=5,
+             slice_type=SLICE_I, density=0.6),
     ]
     tails = 0
     edge_segments = [0] * lm.NUM_LANES
@@ -802,7 +827,11 @@ def limits():
             if number == 0:
                 codeds = with_substream_tails(codeds, 40)
                 tails += sum(len(coded.substreams) - 1 for coded in codeds)
-            streams[lane] += packets_of(codeds, lane)
+            # the lane's last segment, so that only the empty packet can end it
+            if number == len(edges) - 1:
+                streams[lane] += with_empty_payloads(packets_of(codeds, lane, 100), lane)
+            else:
+                streams[lane] += packets_of(codeds, lane)
             edge_segments[lane] += len(codeds)
     expect(tails == 3 * lm.NUM_LANES, f"limits: {tails} substream tails")
     case.extend(interleave(streams))

@@ -87,6 +87,8 @@ module leveret_tb;
   int      seed = 1;
   int      ready_mode = READY_ALWAYS;
   int      ready_low_percent = 0;
+  longint  ready_hold_from = -1;         // cycle at which m_axis_tready is held low
+  int      ready_hold_cycles = 0;
   int      gap_percent = 0;
   int      full_lane = -1;
   int      slow_lane = -1;
@@ -1084,6 +1086,8 @@ module leveret_tb;
     endcase
     if (force_ready_low)
       level = 0;
+    if (ready_hold_from >= 0 && sampled_cycle >= ready_hold_from && sampled_cycle < ready_hold_from + ready_hold_cycles)
+      level = 0;
     if (!level)
       ready_low_cycles++;
     m_axis_tready <= #(input_delay) level;
@@ -1374,6 +1378,11 @@ module leveret_tb;
         ready_low_percent = 20;
         gap_percent = 10;
       end
+      // Every ring fills while m_axis_tready is held low, so the lanes must wait for room.
+      "output_limit": begin
+        ready_hold_from = 1500;
+        ready_hold_cycles = 6000;
+      end
       "backpressure": begin
         ready_mode = READY_BURSTY;
         gap_percent = 20;
@@ -1387,6 +1396,8 @@ module leveret_tb;
     endcase
     void'($value$plusargs("idle_limit=%d", idle_limit));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    void'($value$plusargs("hold_from=%d", ready_hold_from));
+    void'($value$plusargs("hold_cycles=%d", ready_hold_cycles));
 
     foreach (expected_bins_given[index]) begin
       expected_bins_given[index] = 0;
