@@ -215,10 +215,45 @@ module arith_decoder (
   logic [2:0] lps_shift;
   logic [8:0] regular_range;
   logic [8:0] regular_offset;
-  logic [2:0] regular_shift;
   logic [6:0] context_next;
 
-  assign regular_lps = {1'b0, lps_range} > spare_q;
+  // The LPS decision is made for all 64 states from the engine flops while the
+  // context is read, so the context only selects one flag and the bin follows
+  // the word by a 64-way mux instead of a table lookup and a compare.
+  // The MPS renormalization test and the bit count of the bin are made the
+  // same way.
+  logic [63:0] lps_flags;
+  logic [63:0] short_flags;
+  logic [2:0]  shift_counts [64];
+  logic        mps_short;          // range - rLPS below 256
+  logic [2:0]  bin_shift;
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      logic [31:0] row;
+      logic [7:0]  lps;
+      logic [8:0]  rest;
+      logic [2:0]  shift;
+      row = lps_row(6'(s));
+      lps = row[8*range_q[7:6] +: 8];
+      rest = range_q - {1'b0, lps};
+      casez (lps)
+        8'b1???????: shift = 3'd1;
+        8'b01??????: shift = 3'd2;
+        8'b001?????: shift = 3'd3;
+        8'b0001????: shift = 3'd4;
+        8'b00001???: shift = 3'd5;
+        default:     shift = 3'd6;
+      endcase
+      lps_flags[s] = {1'b0, lps} > spare_q;
+      short_flags[s] = !rest[8];
+      shift_counts[s] = lps_flags[s] ? shift : {2'd0, !rest[8]};
+    end
+  end
+
+  assign regular_lps = lps_flags[state];
+  assign mps_short = short_flags[state];
+  assign bin_shift = shift_counts[state];
   assign mps_range = range_q - {1'b0, lps_range};
   assign lps_offset = offset_q - mps_range;
 
@@ -239,16 +274,13 @@ module arith_decoder (
     bits_wide = {9'd0, bits_window[31:26]};
     offset_wide = 15'd0;
     if (regular_lps) begin
-      regular_shift = lps_shift;
       regular_range = {1'b0, lps_range} << lps_shift;
       offset_wide = ({6'd0, lps_offset} << lps_shift) | (bits_wide >> (3'd6 - lps_shift));
       regular_offset = offset_wide[8:0];
-    end else if (!mps_range[8]) begin
-      regular_shift = 3'd1;
+    end else if (mps_short) begin
       regular_range = {mps_range[7:0], 1'b0};
       regular_offset = {offset_q[7:0], bits_window[31]};
     end else begin
-      regular_shift = 3'd0;
       regular_range = mps_range;
       regular_offset = offset_q;
     end
@@ -313,7 +345,7 @@ module arith_decoder (
         bin = mps ^ regular_lps;
         range_next = regular_range;
         offset_next = regular_offset;
-        consume = {3'd0, regular_shift};
+        consume = {3'd0, bin_shift};
       end
       OpBypass: begin
         bin = bypass_bin;
@@ -352,7 +384,7 @@ module arith_decoder (
   logic consume_over;
 
   assign lps_over = {3'd0, lps_shift} > bits_avail;
-  assign mps_over = !mps_range[8] && bits_avail == 6'd0;
+  assign mps_over = mps_short && bits_avail == 6'd0;
   assign consume_over = (op == OpRegular) ? (regular_lps ? lps_over : mps_over) : (consume > bits_avail);
   assign overrun = fire && bits_end && consume_over;
 
@@ -371,7 +403,7 @@ module arith_decoder (
   always_comb begin
     if (regular_lps) begin
       spare_regular = spare_wide[8:0];
-    end else if (!mps_range[8]) begin
+    end else if (mps_short) begin
       spare_regular = {spare_difference[7:0], !bits_window[31]};
     end else begin
       spare_regular = spare_difference;

@@ -32,7 +32,9 @@ module seq_intra_mode (
   // EVENT STAGE
   // The events are registered and applied a cycle later, so the derivation
   // starts from flops. Two blocks always end at least a cycle apart, and the
-  // residuals that read the modes start later still.
+  // residuals that read the modes start later still. The neighbour modes are
+  // read in the event cycle, with the block being written in that cycle
+  // forwarded, so the derivation starts from the two candidates.
   logic       block_valid_q;
   logic [1:0] block_index_q;
   logic       block_mpm_q;
@@ -40,11 +42,40 @@ module seq_intra_mode (
   logic [3:0] block_x_q;
   logic [3:0] block_y_q;
   logic [2:0] block_size_q;
-  logic       left_available_q;
   logic       dc_valid_q;
   logic [3:0] dc_x_q;
   logic [3:0] dc_y_q;
   logic [2:0] dc_size_q;
+  logic [5:0] candidate_a;
+  logic [5:0] candidate_b;
+  logic [5:0] mode;
+
+  function automatic logic covered(input logic [3:0] index, input logic [3:0] start, input logic [2:0] size_log2);
+    logic [4:0] span;
+    span = 5'd1 << size_log2;
+    covered = ({1'b0, index} >= {1'b0, start}) && ({1'b0, index} < {1'b0, start} + span);
+  endfunction
+
+  // mode at a left or above position once this cycle's writes are done
+  function automatic logic [5:0] left_now(input logic [3:0] row);
+    if (block_valid_q && covered(row, block_y_q, block_size_q)) begin
+      left_now = mode;
+    end else if (dc_valid_q && covered(row, dc_y_q, dc_size_q)) begin
+      left_now = Dc;
+    end else begin
+      left_now = left_mode[row];
+    end
+  endfunction
+
+  function automatic logic [5:0] above_now(input logic [3:0] column);
+    if (block_valid_q && covered(column, block_x_q, block_size_q)) begin
+      above_now = mode;
+    end else if (dc_valid_q && covered(column, dc_x_q, dc_size_q)) begin
+      above_now = Dc;
+    end else begin
+      above_now = above_mode[column];
+    end
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,38 +86,32 @@ module seq_intra_mode (
       block_x_q <= 4'd0;
       block_y_q <= 4'd0;
       block_size_q <= 3'd0;
-      left_available_q <= 1'b0;
       dc_valid_q <= 1'b0;
       dc_x_q <= 4'd0;
       dc_y_q <= 4'd0;
       dc_size_q <= 3'd0;
+      candidate_a <= Dc;
+      candidate_b <= Dc;
     end else begin
+      // the fields are only read with their valid flag, so they load every cycle
       block_valid_q <= block_valid;
       dc_valid_q <= dc_valid;
-      if (block_valid) begin
-        block_index_q <= block_index;
-        block_mpm_q <= block_mpm;
-        block_value_q <= block_value;
-        block_x_q <= block_x;
-        block_y_q <= block_y;
-        block_size_q <= block_size_log2;
-        left_available_q <= left_available;
-      end
-      if (dc_valid) begin
-        dc_x_q <= dc_x;
-        dc_y_q <= dc_y;
-        dc_size_q <= dc_size_log2;
-      end
+      block_index_q <= block_index;
+      block_mpm_q <= block_mpm;
+      block_value_q <= block_value;
+      block_x_q <= block_x;
+      block_y_q <= block_y;
+      block_size_q <= block_size_log2;
+      dc_x_q <= dc_x;
+      dc_y_q <= dc_y;
+      dc_size_q <= dc_size_log2;
+      candidate_a <= (block_x != 4'd0 || left_available) ? left_now(block_y) : Dc;
+      candidate_b <= (block_y != 4'd0) ? above_now(block_x) : Dc;
     end
   end
 
   // CANDIDATES
-  logic [5:0] candidate_a;
-  logic [5:0] candidate_b;
   logic [5:0] list [3];
-
-  assign candidate_a = (block_x_q != 4'd0 || left_available_q) ? left_mode[block_y_q] : Dc;
-  assign candidate_b = (block_y_q != 4'd0) ? above_mode[block_x_q] : Dc;
 
   always_comb begin
     if (candidate_a == candidate_b) begin
@@ -117,7 +142,6 @@ module seq_intra_mode (
   // entries are distinct, so entry i is stepped over when value + rank(i) >= entry,
   // which needs no sorted list.
   logic [1:0] rank [3];
-  logic [5:0] mode;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -146,11 +170,6 @@ module seq_intra_mode (
   end
 
   // ARRAYS
-  function automatic logic covered(input logic [3:0] index, input logic [3:0] start, input logic [2:0] size_log2);
-    logic [4:0] span;
-    span = 5'd1 << size_log2;
-    covered = ({1'b0, index} >= {1'b0, start}) && ({1'b0, index} < {1'b0, start} + span);
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

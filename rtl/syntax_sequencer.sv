@@ -400,6 +400,12 @@ module syntax_sequencer (
 
   state_t cur;
 
+  // SIGN HIDING
+  // Registered from the state, because sign bins always follow a
+  // coeff_abs_level_greater1_flag and the fields behind them are settled by then.
+  logic       sign_hidden;
+  logic [4:0] sign_total_q;         // sign bins of the sub-block
+
   // continuations of the step, built once a cycle
   step_t base;
   step_t k_cu_end [2];
@@ -875,7 +881,8 @@ module syntax_sequencer (
     if (prefix <= 4'd3) begin
       last_value = {1'b0, prefix};
     end else begin
-      last_value = 5'((5'd1 << ((prefix >> 1) - 4'd1)) * (5'd2 + {4'd0, prefix[0]})) + suffix;
+      // the suffix is shorter than the shift, so an OR takes the place of the add
+      last_value = 5'({3'd0, 1'b1, prefix[0]} << ((prefix >> 1) - 4'd1)) | suffix;
     end
   endfunction
 
@@ -1047,6 +1054,16 @@ module syntax_sequencer (
   function automatic logic hidden_sign(input state_t s);
     hidden_sign = hiding_enabled && !s.cu_bypass && ((s.sig_high - s.sig_low) > 4'd3);
   endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_hidden <= 1'b0;
+      sign_total_q <= 5'd0;
+    end else begin
+      sign_hidden <= hidden_sign(cur);
+      sign_total_q <= cur.sig_count - {4'd0, hidden_sign(cur)};
+    end
+  end
 
   function automatic step_t sign_start(input step_t x, input logic greater2);
     for (int k = 0; k < 16; k++) begin
@@ -1753,13 +1770,14 @@ module syntax_sequencer (
       logic [1:0] next_ctx;
       logic [3:0] g_count;
       logic [3:0] g_limit;
-      logic [4:0] sign_total;
       logic [19:0] level_value;
       logic [5:0] length;
       logic [19:0] head;
       logic [19:0] level_base;
       logic [19:0] level_limit;
       logic [19:0] total;
+      logic        over;
+      logic [33:0] over_detail;
       b = value[0];
       s = cur;
       x.s = cur;
@@ -1792,13 +1810,14 @@ module syntax_sequencer (
       next_ctx = '0;
       g_count = '0;
       g_limit = '0;
-      sign_total = '0;
       level_value = '0;
       length = '0;
       head = '0;
       level_base = '0;
       level_limit = '0;
       total = '0;
+      over = 1'b0;
+      over_detail = '0;
       case (s.elem)
         // SAO
         ESaoMergeLeft: begin
@@ -2295,8 +2314,7 @@ module syntax_sequencer (
         end
         ESign: begin
           x.s.signs[s.coeff] = b;
-          sign_total = s.sig_count - {4'd0, hidden_sign(s)};
-          if ({1'b0, s.coeff} + 5'd1 != sign_total) begin
+          if ({1'b0, s.coeff} + 5'd1 != sign_total_q) begin
             x.s.coeff = s.coeff + 4'd1;
           end else begin
             x = remaining_next(x);
@@ -2348,19 +2366,19 @@ module syntax_sequencer (
           if (finished) begin
             level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
             total = (level_value > 20'hffff0) ? 20'hfffff : level_value + level_base;
-            sign_coded = !(hidden_sign(s) && {1'b0, s.coeff} == s.sig_count - 5'd1);
+            sign_coded = !(sign_hidden && {1'b0, s.coeff} == s.sig_count - 5'd1);
             // total above 32768 compared on the level before its base, which is the same test
             // without the saturating add in the path
             level_limit = 20'd32768 - level_base;
-            if (level_value > level_limit || (level_value == level_limit && sign_coded && !s.signs[s.coeff])) begin
-              x = violate(x, 4'd6, s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total});
-            end else begin
-              if (total > (20'd3 << s.rice) && s.rice != 3'd4) begin
-                x.s.rice = s.rice + 3'd1;
-              end
-              x.s.remaining[s.coeff] = 1'b0;
-              x = remaining_next(x);
+            // The walk goes on past a level over the limit and the violation is laid
+            // over the result, so that the compare does not steer the next state.
+            over = level_value > level_limit || (level_value == level_limit && sign_coded && !s.signs[s.coeff]);
+            over_detail = s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total};
+            if (total > (20'd3 << s.rice) && s.rice != 3'd4) begin
+              x.s.rice = s.rice + 3'd1;
             end
+            x.s.remaining[s.coeff] = 1'b0;
+            x = remaining_next(x);
           end
         end
 
@@ -2421,6 +2439,16 @@ module syntax_sequencer (
           out.cu_dc = 1'b1;
         end
       end
+      if (over) begin
+        out = violate(out, 4'd6, over_detail);
+        out.cu_end = 1'b0;
+        out.cu_dc = 1'b0;
+        out.block = 1'b0;
+        out.sub_clear = 1'b0;
+        out.sub_set = 1'b0;
+        out.end_skip = 1'b0;
+        out.qp_reset = 1'b0;
+      end
       step[value] = out;
     end
   end
@@ -2465,10 +2493,13 @@ module syntax_sequencer (
   logic [6:0]  sub_timer;
   logic [3:0]  pending_code;
   logic [33:0] pending_detail;
-  logic [31:0] seg_position;      // bits consumed in the segment
-  logic [6:0]  position_low;
+  logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
+  logic [5:0]  consumed;          // bits consumed in the last cycle
+  logic [31:0] position_now;
 
-  assign position_low = {1'b0, seg_position[5:0]} + {1'b0, bits_consume};
+  // The count takes each cycle's bits a cycle late, so the late consume count
+  // only meets a flop. The exact position is rebuilt where a violation reads it.
+  assign position_now = seg_position + {26'd0, consumed};
 
   // CTU records
   logic        record_pending;
@@ -2543,17 +2574,17 @@ module syntax_sequencer (
   // written by the bin just before end_of_slice_segment_flag.
   typedef struct packed {
     logic       read;
-    logic [7:0] ctx;
+    logic [7:0] word;
   } read_t;
 
   function automatic read_t read_of(input step_t x);
     read_of.read = x.special == SpecNone && x.s.kind == KindRegular;
-    read_of.ctx = x.s.ctx;
+    read_of.word = word_of(x.s.ctx);
   endfunction
 
   function automatic read_t read_at(input logic [7:0] ctx);
     read_at.read = 1'b1;
-    read_at.ctx = ctx;
+    read_at.word = word_of(ctx);
   endfunction
 
   read_t read_ctu_tree;
@@ -2607,22 +2638,97 @@ module syntax_sequencer (
     end
   endfunction
 
-  // first bin of the residual after the last position
+  // FIRST READ OF THE RESIDUAL BODY
+  // The last position's suffix ends a bypass run, so this read follows the
+  // last suffix bin in the same cycle. The parts of the word address that
+  // depend on the component, size and scan alone are registered, and only a
+  // small add of the in-block term follows the position. The residual's
+  // fields are set at least four cycles before its last suffix bin.
+  logic [7:0] body_word_sig;       // sig_coeff_flag outside the first 4x4 and DC
+  logic       body_odd_sig;
+  logic [7:0] body_word_first;     // 4x4 blocks and DC
+  logic       body_odd_first;
+  logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      body_word_sig <= 8'd0;
+      body_odd_sig <= 1'b0;
+      body_word_first <= 8'd0;
+      body_odd_first <= 1'b0;
+      body_word_greater1 <= 8'd0;
+    end else begin
+      logic [7:0] first;
+      logic [7:0] offset;
+      first = (cur.comp == 2'd0) ? 8'd82 : 8'd109;
+      if (cur.comp == 2'd0) begin
+        offset = (cur.res_level == 2'd1) ? ((cur.scan == 2'd0) ? 8'd9 : 8'd15) : 8'd21;
+      end else begin
+        offset = (cur.res_level == 2'd1) ? 8'd9 : 8'd12;
+      end
+      body_word_sig <= word_of(first + offset);
+      body_odd_sig <= first[0] ^ offset[0];
+      body_word_first <= word_of(first);
+      body_odd_first <= first[0];
+      body_word_greater1 <= word_of((cur.comp == 2'd0) ? 8'd125 : 8'd141);
+    end
+  end
+
   function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
     logic [4:0] column;
     logic [4:0] row;
     logic [3:0] last_pos;
-    logic [5:0] sub;
+    logic [3:0] place;
+    logic       outer;
+    logic [1:0] xp;
+    logic [1:0] yp;
+    logic [3:0] term;
+    logic [7:0] word;
+    logic       odd;
     column = (cur.scan == 2'd2) ? last_y : last_x;
     row = (cur.scan == 2'd2) ? last_x : last_y;
     last_pos = unscan4(cur.scan, {row[1:0], column[1:0]});
-    sub = sub_index(cur.res_level, cur.scan, column[4:2], row[4:2]);
-    if (last_pos != 4'd0) begin
-      read_body = read_at(sig_context(cur.res_level, cur.comp, cur.scan, column[4:2], row[4:2], 2'd0,
-                                      scan4(cur.scan, last_pos - 4'd1)));
+    place = scan4(cur.scan, last_pos - 4'd1);
+    outer = column[4:2] != 3'd0 || row[4:2] != 3'd0;
+    xp = place[1:0];
+    yp = place[3:2];
+    read_body.read = 1'b1;
+    if (last_pos == 4'd0) begin
+      read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
     end else begin
-      read_body = read_at(8'd125 + ((sub == 6'd0 || cur.comp != 2'd0) ? 8'd0 : 8'd8)
-                          + ((cur.comp != 2'd0) ? 8'd16 : 8'd0));
+      // sig_context() with no coded neighbour sub-block, split into a registered
+      // word and a term of at most eight
+      if (cur.res_level == 2'd0) begin
+        case (place)
+          4'd0: term = 4'd0;
+          4'd1: term = 4'd1;
+          4'd2: term = 4'd4;
+          4'd3: term = 4'd5;
+          4'd4: term = 4'd2;
+          4'd5: term = 4'd3;
+          4'd6: term = 4'd4;
+          4'd7: term = 4'd5;
+          4'd8: term = 4'd6;
+          4'd9: term = 4'd6;
+          4'd12: term = 4'd7;
+          4'd13: term = 4'd7;
+          default: term = 4'd8;
+        endcase
+        word = body_word_first;
+        odd = body_odd_first;
+      end else if (!outer && place == 4'd0) begin
+        term = 4'd0;
+        word = body_word_first;
+        odd = body_odd_first;
+      end else begin
+        term = ({1'b0, xp} + {1'b0, yp} == 3'd0) ? 4'd2 : ({1'b0, xp} + {1'b0, yp} < 3'd3) ? 4'd1 : 4'd0;
+        if (outer && cur.comp == 2'd0) begin
+          term = term + 4'd3;
+        end
+        word = body_word_sig;
+        odd = body_odd_sig;
+      end
+      read_body.word = word + {4'd0, 4'(({1'b0, term} + {4'd0, odd}) >> 1)};
     end
   endfunction
 
@@ -2630,22 +2736,12 @@ module syntax_sequencer (
     for (int value = 0; value < 2; value++) begin
       logic        b;
       logic [4:0]  bits;
-      logic [4:0]  sign_total;
       logic [15:0] others;
-      logic [19:0] level_value;
-      logic [19:0] level_base;
-      logic [19:0] level_limit;
-      logic        sign_coded;
       logic        last;
       b = value[0];
       last = 1'b0;
       bits = {cur.value[3:0], b};
       others = cur.remaining & ~(16'd1 << cur.coeff);
-      level_value = (cur.level_head == 20'hfffff || cur.value[19]) ? 20'hfffff : cur.level_head + {cur.value[18:0], b};
-      level_base = (cur.coeff >= 4'd8) ? 20'd1 : ((cur.coeff == cur.greater1_first) ? 20'd3 : 20'd2);
-      level_limit = 20'd32768 - level_base;
-      sign_coded = !(hidden_sign(cur) && {1'b0, cur.coeff} == cur.sig_count - 5'd1);
-      sign_total = cur.sig_count - {4'd0, hidden_sign(cur)};
       fast_read[value] = '0;
       case (cur.elem)
         ESaoOffset: begin
@@ -2709,7 +2805,7 @@ module syntax_sequencer (
           end
         end
         ESign: begin
-          if ({1'b0, cur.coeff} + 5'd1 == sign_total && cur.remaining == 16'd0) begin
+          if ({1'b0, cur.coeff} + 5'd1 == sign_total_q && cur.remaining == 16'd0) begin
             fast_read[value] = read_sub_end;
           end
         end
@@ -2717,8 +2813,8 @@ module syntax_sequencer (
           if (!cur.in_suffix) begin
             last = !b && cur.bin_count < 6'd4 && cur.rice == 3'd0;
           end else begin
-            last = cur.suffix == 6'd1
-                   && !(level_value > level_limit || (level_value == level_limit && sign_coded && !cur.signs[cur.coeff]));
+            // a level over the limit ends the segment, so the read it issues is never used
+            last = cur.suffix == 6'd1;
           end
           if (last && others == 16'd0) begin
             fast_read[value] = read_sub_end;
@@ -2768,8 +2864,8 @@ module syntax_sequencer (
             next_read0 = cand_read[0];
             next_read1 = cand_read[1];
           end else begin
-            next_addr0 = word_of(fast_read[0].ctx);
-            next_addr1 = word_of(fast_read[1].ctx);
+            next_addr0 = fast_read[0].word;
+            next_addr1 = fast_read[1].word;
             next_read0 = fast_read[0].read;
             next_read1 = fast_read[1].read;
           end
@@ -2971,6 +3067,7 @@ module syntax_sequencer (
       pending_code <= 4'd0;
       pending_detail <= 34'd0;
       seg_position <= 32'd0;
+      consumed <= 6'd0;
       setup_x <= 9'd0;
       setup_y <= 9'd0;
       tile_x <= 10'd0;
@@ -3012,9 +3109,8 @@ module syntax_sequencer (
         prefetch_due <= !(last_column && last_row);
       end
 
-      if (fire) begin
-        seg_position <= {position_low[6] ? seg_position[31:6] + 26'd1 : seg_position[31:6], position_low[5:0]};
-      end
+      consumed <= bits_consume;
+      seg_position <= position_now;
 
       // The switch reaches the line store a cycle late, so the decoded bin is
       // not in front of its logic. The next prefetch follows it by a cycle.
@@ -3053,6 +3149,7 @@ module syntax_sequencer (
               divide_quotient <= 9'd0;
               product <= 18'd0;
               seg_position <= 32'd0;
+              consumed <= 6'd0;
               tile_x <= desc_tile_x;
               tile_w <= desc_tile_w;
               tile_y <= desc_tile_y;
@@ -3137,7 +3234,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else begin
               mode <= MRun;
               phase_a <= cur.kind == KindRegular && !primed;
@@ -3155,7 +3252,7 @@ module syntax_sequencer (
             if (overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else begin
               cur <= chosen.s;
               case (chosen.special)
@@ -3188,15 +3285,15 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
               pending_detail <= 34'd2;
             end else begin
               mode <= MPcmData;
-              pcm_left <= (14'd64 << {pcm_level, 1'b0}) * {10'd0, pcm_luma_depth1 + 4'd1}
-                          + (14'd32 << {pcm_level, 1'b0}) * {10'd0, pcm_chroma_depth1 + 4'd1};
+              pcm_left <= ({10'd0, 4'(pcm_luma_depth1 + 4'd1)} << (4'd6 + {1'b0, pcm_level, 1'b0}))
+                          + ({10'd0, 4'(pcm_chroma_depth1 + 4'd1)} << (4'd5 + {1'b0, pcm_level, 1'b0}));
             end
           end
         end
@@ -3206,7 +3303,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else begin
               pcm_left <= pcm_last ? 14'd0 : pcm_rest[13:0];
               if (pcm_last) begin
@@ -3222,7 +3319,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
@@ -3270,7 +3367,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
@@ -3308,7 +3405,7 @@ module syntax_sequencer (
             if (sub_timer == 7'd63) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, seg_position + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
             end
           end
         end
@@ -3418,14 +3515,20 @@ module syntax_sequencer (
   logic [15:0] bins_sum;
   logic [15:0] bits_sum;
 
-  assign bin_now = taken;
-  assign bins_sum = (bin_now && bin_total != 16'hffff) ? bin_total + 16'd1 : bin_total;
-  // carry select, so that the late bit count meets a six-bit adder only
+  logic [15:0] bins_next;
   logic [6:0]  bits_low;
   logic [9:0]  bits_high;
 
+  // The increment is built from the flops alone, so the late bin only selects.
+  assign bin_now = taken;
+  assign bins_next = (bin_total == 16'hffff) ? bin_total : bin_total + 16'd1;
+  assign bins_sum = bin_now ? bins_next : bin_total;
+
+  // The late bit count meets a six-bit adder only. Its carry toggles the bits
+  // that an increment would flip, because a select between the incremented and
+  // the plain value is folded back into an adder by synthesis.
   assign bits_low = {1'b0, bit_total[5:0]} + {1'b0, bits_consume};
-  assign bits_high = bits_low[6] ? bit_total[15:6] + 10'd1 : bit_total[15:6];
+  assign bits_high = bit_total[15:6] ^ ({10{bits_low[6]}} & (bit_total[15:6] ^ (bit_total[15:6] + 10'd1)));
   assign bits_sum = (bits_low[6] && bit_total[15:6] == 10'h3ff) ? 16'hffff : {bits_high, bits_low[5:0]};
 
   always_comb begin
