@@ -32,6 +32,7 @@ module arith_decoder (
   input  logic [15:0] init_wdata,
   output logic        fire,
   output logic        bin,
+  output logic        bin_early,        // bypass or terminate bin, ahead of the context word
   output logic        init_accept,
   output logic        overrun
 );
@@ -200,11 +201,15 @@ module arith_decoder (
   logic        mps;
   logic [31:0] lps_all;
   logic [7:0]  lps_range;
+  logic [6:0]  read_value;           // context from the read port alone
+  logic [5:0]  read_state;
 
   assign word = forward_q ? kept_q : a_rdata;
   assign context_value = ctx_half ? word[14:8] : word[6:0];
   assign state = context_value[5:0];
   assign mps = context_value[6];
+  assign read_value = ctx_half ? a_rdata[14:8] : a_rdata[6:0];
+  assign read_state = read_value[5:0];
   assign lps_all = lps_row(state);
   assign lps_range = lps_all[8*range_q[7:6] +: 8];
 
@@ -217,26 +222,53 @@ module arith_decoder (
   logic [8:0] regular_offset;
   logic [6:0] context_next;
 
-  // The LPS decision is made for all 64 states from the engine flops while the
-  // context is read, so the context only selects one flag and the bin follows
-  // the word by a 64-way mux instead of a table lookup and a compare.
-  // The MPS renormalization test and the bit count of the bin are made the
-  // same way.
+  // The LPS decision and the MPS renormalization test are made for all 64
+  // states a cycle ahead and registered, so the context word only selects a
+  // flop. A regular bin always follows a cycle in which the engine flops hold
+  // or an engine start, and the start is decided from the values it loads.
+  logic [8:0]  decide_range;
+  logic [8:0]  decide_spare;
   logic [63:0] lps_flags;
   logic [63:0] short_flags;
+  logic [63:0] lps_flags_q;
+  logic [63:0] short_flags_q;
   logic [2:0]  shift_counts [64];
   logic        mps_short;          // range - rLPS below 256
   logic [2:0]  bin_shift;
+
+  assign decide_range = (op == OpEngine) ? 9'd510 : range_q;
+  assign decide_spare = (op == OpEngine) ? 9'd509 - bits_window[31:23] : spare_q;
 
   always_comb begin
     for (int s = 0; s < 64; s++) begin
       logic [31:0] row;
       logic [7:0]  lps;
       logic [8:0]  rest;
+      row = lps_row(6'(s));
+      lps = row[8*decide_range[7:6] +: 8];
+      rest = decide_range - {1'b0, lps};
+      lps_flags[s] = {1'b0, lps} > decide_spare;
+      short_flags[s] = !rest[8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lps_flags_q <= 64'd0;
+      short_flags_q <= 64'd0;
+    end else begin
+      lps_flags_q <= lps_flags;
+      short_flags_q <= short_flags;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      logic [31:0] row;
+      logic [7:0]  lps;
       logic [2:0]  shift;
       row = lps_row(6'(s));
       lps = row[8*range_q[7:6] +: 8];
-      rest = range_q - {1'b0, lps};
       casez (lps)
         8'b1???????: shift = 3'd1;
         8'b01??????: shift = 3'd2;
@@ -245,15 +277,52 @@ module arith_decoder (
         8'b00001???: shift = 3'd5;
         default:     shift = 3'd6;
       endcase
-      lps_flags[s] = {1'b0, lps} > spare_q;
-      short_flags[s] = !rest[8];
-      shift_counts[s] = lps_flags[s] ? shift : {2'd0, !rest[8]};
+      shift_counts[s] = lps_flags_q[s] ? shift : {2'd0, short_flags_q[s]};
     end
   end
 
-  assign regular_lps = lps_flags[state];
-  assign mps_short = short_flags[state];
-  assign bin_shift = shift_counts[state];
+  // The kept word is decided the same way, so the forward select follows the
+  // decisions instead of standing in front of them.
+  logic [6:0]  kept_value;
+  logic [5:0]  kept_state;
+  logic [31:0] kept_row;
+  logic [7:0]  kept_lps;
+  logic [2:0]  kept_lps_shift;
+  logic        kept_lps_q;
+  logic        kept_short_q;
+  logic [2:0]  kept_shift_q;
+
+  assign kept_value = ctx_half ? kept_q[14:8] : kept_q[6:0];
+  assign kept_state = kept_value[5:0];
+  assign kept_row = lps_row(kept_state);
+  assign kept_lps = kept_row[8*decide_range[7:6] +: 8];
+
+  always_comb begin
+    casez (kept_lps)
+      8'b1???????: kept_lps_shift = 3'd1;
+      8'b01??????: kept_lps_shift = 3'd2;
+      8'b001?????: kept_lps_shift = 3'd3;
+      8'b0001????: kept_lps_shift = 3'd4;
+      8'b00001???: kept_lps_shift = 3'd5;
+      default:     kept_lps_shift = 3'd6;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_lps_q <= 1'b0;
+      kept_short_q <= 1'b0;
+      kept_shift_q <= 3'd0;
+    end else begin
+      kept_lps_q <= lps_flags[kept_state];
+      kept_short_q <= short_flags[kept_state];
+      kept_shift_q <= lps_flags[kept_state] ? kept_lps_shift : {2'd0, short_flags[kept_state]};
+    end
+  end
+
+  assign regular_lps = forward_q ? kept_lps_q : lps_flags_q[read_state];
+  assign mps_short = forward_q ? kept_short_q : short_flags_q[read_state];
+  assign bin_shift = forward_q ? kept_shift_q : shift_counts[read_state];
   assign mps_range = range_q - {1'b0, lps_range};
   assign lps_offset = offset_q - mps_range;
 
@@ -309,6 +378,11 @@ module arith_decoder (
 
   assign terminate_range = range_q - 9'd2;
   assign terminate_bin = offset_q >= terminate_range;
+
+  // A bypass or terminate bin depends on the engine flops and the bit window
+  // only, so the sequencer takes it from here and keeps the context word out
+  // of those steps.
+  assign bin_early = (op == OpTerminate) ? terminate_bin : bypass_bin;
 
   // BIT NEED
   // A regular bin takes at most six bits. Past the end of the data the bits
@@ -377,16 +451,9 @@ module arith_decoder (
   assign bits_consume = fire ? consume : 6'd0;
 
   // OVERRUN
-  // For a regular bin the test is made for both renormalizations ahead of the
-  // bin, so only a select follows the decode.
-  logic lps_over;
-  logic mps_over;
-  logic consume_over;
-
-  assign lps_over = {3'd0, lps_shift} > bits_avail;
-  assign mps_over = mps_short && bits_avail == 6'd0;
-  assign consume_over = (op == OpRegular) ? (regular_lps ? lps_over : mps_over) : (consume > bits_avail);
-  assign overrun = fire && bits_end && consume_over;
+  // The bit count of a regular bin comes from the registered decisions, so
+  // the test follows the context word by a select and a short compare.
+  assign overrun = fire && bits_end && (consume > bits_avail);
 
   // NEXT SPARE
   // range - offset - 1 after the bin, built from the old spare so that no

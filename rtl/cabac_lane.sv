@@ -156,6 +156,7 @@ module cabac_lane (
   logic [15:0] init_wdata;
   logic        fire;
   logic        bin;
+  logic        bin_early;
   logic        init_accept;
   logic        overrun;
 
@@ -202,6 +203,7 @@ module cabac_lane (
     .init_wdata  (init_wdata),
     .fire        (fire),
     .bin         (bin),
+    .bin_early   (bin_early),
     .init_accept (init_accept),
     .overrun     (overrun)
   );
@@ -298,6 +300,7 @@ module cabac_lane (
     .init_wdata      (init_wdata),
     .fire            (fire),
     .bin             (bin),
+    .bin_early       (bin_early),
     .init_accept     (init_accept),
     .overrun         (overrun)
   );

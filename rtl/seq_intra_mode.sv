@@ -30,11 +30,13 @@ module seq_intra_mode (
   logic [5:0] above_mode [16];
 
   // EVENT STAGE
-  // The events are registered and applied a cycle later, so the derivation
-  // starts from flops. Two blocks always end at least a cycle apart, and the
-  // residuals that read the modes start later still. The neighbour modes are
-  // read in the event cycle, with the block being written in that cycle
-  // forwarded, so the derivation starts from the two candidates.
+  // The events are registered and the mode is derived a cycle later, so the
+  // derivation starts from flops. The mode is registered again before it is
+  // written, so the arrays are loaded from flops too. Two blocks always end at
+  // least a cycle apart, and the residuals that read the modes start at least
+  // four cycles after the last block. The neighbour modes are read in the event
+  // cycle, with the two events not yet written forwarded, the newer first, so
+  // the derivation starts from the two candidates.
   logic       block_valid_q;
   logic [1:0] block_index_q;
   logic       block_mpm_q;
@@ -50,6 +52,18 @@ module seq_intra_mode (
   logic [5:0] candidate_b;
   logic [5:0] mode;
 
+  // WRITE STAGE
+  logic       write_block;
+  logic [1:0] write_index;
+  logic [5:0] write_mode;
+  logic [3:0] write_x;
+  logic [3:0] write_y;
+  logic [2:0] write_size;
+  logic       write_dc;
+  logic [3:0] write_dc_x;
+  logic [3:0] write_dc_y;
+  logic [2:0] write_dc_size;
+
   function automatic logic covered(input logic [3:0] index, input logic [3:0] start, input logic [2:0] size_log2);
     logic [4:0] span;
     span = 5'd1 << size_log2;
@@ -62,6 +76,10 @@ module seq_intra_mode (
       left_now = mode;
     end else if (dc_valid_q && covered(row, dc_y_q, dc_size_q)) begin
       left_now = Dc;
+    end else if (write_block && covered(row, write_y, write_size)) begin
+      left_now = write_mode;
+    end else if (write_dc && covered(row, write_dc_y, write_dc_size)) begin
+      left_now = Dc;
     end else begin
       left_now = left_mode[row];
     end
@@ -71,6 +89,10 @@ module seq_intra_mode (
     if (block_valid_q && covered(column, block_x_q, block_size_q)) begin
       above_now = mode;
     end else if (dc_valid_q && covered(column, dc_x_q, dc_size_q)) begin
+      above_now = Dc;
+    end else if (write_block && covered(column, write_x, write_size)) begin
+      above_now = write_mode;
+    end else if (write_dc && covered(column, write_dc_x, write_dc_size)) begin
       above_now = Dc;
     end else begin
       above_now = above_mode[column];
@@ -170,6 +192,31 @@ module seq_intra_mode (
   end
 
   // ARRAYS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_block <= 1'b0;
+      write_index <= 2'd0;
+      write_mode <= Dc;
+      write_x <= 4'd0;
+      write_y <= 4'd0;
+      write_size <= 3'd0;
+      write_dc <= 1'b0;
+      write_dc_x <= 4'd0;
+      write_dc_y <= 4'd0;
+      write_dc_size <= 3'd0;
+    end else begin
+      write_block <= block_valid_q;
+      write_index <= block_index_q;
+      write_mode <= mode;
+      write_x <= block_x_q;
+      write_y <= block_y_q;
+      write_size <= block_size_q;
+      write_dc <= dc_valid_q;
+      write_dc_x <= dc_x_q;
+      write_dc_y <= dc_y_q;
+      write_dc_size <= dc_size_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,19 +229,19 @@ module seq_intra_mode (
       end
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (block_valid_q && covered(4'(i), block_y_q, block_size_q)) begin
-          left_mode[i] <= mode;
-        end else if (dc_valid_q && covered(4'(i), dc_y_q, dc_size_q)) begin
+        if (write_block && covered(4'(i), write_y, write_size)) begin
+          left_mode[i] <= write_mode;
+        end else if (write_dc && covered(4'(i), write_dc_y, write_dc_size)) begin
           left_mode[i] <= Dc;
         end
-        if (block_valid_q && covered(4'(i), block_x_q, block_size_q)) begin
-          above_mode[i] <= mode;
-        end else if (dc_valid_q && covered(4'(i), dc_x_q, dc_size_q)) begin
+        if (write_block && covered(4'(i), write_x, write_size)) begin
+          above_mode[i] <= write_mode;
+        end else if (write_dc && covered(4'(i), write_dc_x, write_dc_size)) begin
           above_mode[i] <= Dc;
         end
       end
-      if (block_valid_q) begin
-        modes[block_index_q] <= mode;
+      if (write_block) begin
+        modes[write_index] <= write_mode;
       end
     end
   end

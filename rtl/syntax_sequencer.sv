@@ -78,6 +78,7 @@ module syntax_sequencer (
   output logic [15:0]  init_wdata,
   input  logic         fire,
   input  logic         bin,
+  input  logic         bin_early,
   input  logic         init_accept,
   input  logic         overrun
 );
@@ -2548,11 +2549,13 @@ module syntax_sequencer (
                 || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last && !line_ready)))
                 || (cur.elem == EEndSubset && line_late);
 
-  assign chosen = step[bin];
+  // Bypass and terminate steps take the early bin, so the context word and the
+  // regular decode stay out of their paths.
+  assign chosen = (cur.kind == KindRegular) ? step[bin] : step[bin_early];
 
   // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
   // so it is decoded from the current element and not from the step.
-  assign ctu_switch = taken && cur.elem == EEndSlice && !bin && !picture_last && !(tiles_enabled && tile_last);
+  assign ctu_switch = taken && cur.elem == EEndSlice && !bin_early && !picture_last && !(tiles_enabled && tile_last);
   assign exec = (mode == MRun) && !phase_a && fire;
   assign taken = exec && !overrun;
 
