@@ -87,7 +87,7 @@ A lane decodes one regular bin every two cycles and one bypass bin per cycle.
 
 1. At edge *k* port A of the context table samples the context word address. During the cycle the sequencer computes the two candidate next addresses (bin 0 and bin 1) and all state updates for both outcomes.
 2. At edge *k*+1 the read data are captured in flops at the macro's pins (read access 5.14 ns at the slow corner).
-3. During cycle *k*+1 the context is selected from the word and decoded, the next address is selected by the bin and presented to A_ADDR for edge *k*+2. The decoder has already worked out, from its range and offset registers, the LPS decision, the renormalization and the bits consumed for each of the 64 states, so the context's state only selects one of them. The updated context is written through port B at edge *k*+2 with a bit mask on its half of the word.
+3. During cycle *k*+1 the context is selected from the word and decoded, the next address is selected by the bin and presented to A_ADDR for edge *k*+2. The decoder has worked out a cycle ahead, from its range and offset registers, the LPS decision and the renormalization for each of the 64 states and registered them, also for the word kept for forwarding, so the context's state only selects a flop. Bypass and terminate bins come from a separate output (``bin_early``) that depends only on the range and offset registers and the window's first bit, so the sequencer's bypass and terminate steps do not wait for the context word. The updated context is written through port B at edge *k*+2 with a bit mask on its half of the word.
 
 The decoder keeps the last written word and uses it in place of the read data when the word read at edge *k*+2 is the one written at that edge. The address compare is made in the first cycle, so only one mux stands at the head of the loop. When a bypass run ends, the next regular read is issued in its last cycle. A terminate bin costs one cycle, and the next CTU's first read is issued speculatively beside it.
 
