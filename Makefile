@@ -1,7 +1,9 @@
 DESIGN ?= design.json
 BUILD_DIR ?= build/leveret
+THREADS ?= 8
 export DESIGN_JSON := $(DESIGN)
 export BUILD_DIR
+export THREADS
 
 OPENROAD = openroad -no_init -no_splash -exit
 YOSYS = yosys -c
@@ -12,7 +14,7 @@ RTL := $(shell python3 flow/design.py $(DESIGN) files)
 COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: xcheck scan-sim synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+.PHONY: xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
   clean-flow FORCE
 
 # Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
@@ -185,6 +187,13 @@ xcheck:
 
 scan-sim:
 	bash scripts/scan_shift.sh $(SCAN_DB) $(BUILD_DIR)/scan_sim
+
+clock-report:
+	@$(RUN) $(LOGS)/clock_report.log $(OPENROAD) scripts/clock_report.tcl
+	@cat $(BUILD_DIR)/reports/clock_report.txt
+
+top-metal2: $(BUILD_DIR)/leveret.gds
+	$(PYTHON_EXE) scripts/check_top_metal2.py $(BUILD_DIR)/leveret.gds
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -37,7 +37,7 @@ Size and lane count
 
 The plan estimated about 31,000 cells for four lanes. The first synthesis at ``NUM_LANES`` = 4 (Yosys, mapped to the slow library, flat) gave 73,663 logic cells, with 12,773 flops and 13 macros; buffers and ties are counted apart because the floorplan removes them and placement rebuilds them. Of the allowed values 3 to 5, three lanes come nearest the planned size, so ``NUM_LANES`` is 3: 10 macros, lane 0 in the north-west arm and lanes 1 and 2 in the south band. The function is unchanged, because every lane decodes a whole stream and the lane count only sets how many streams run at once.
 
-The complete RTL at three lanes is larger than that first count: 124,914 logic cells and 11,502 flops, of which the syntax sequencer with its submodules takes about 29,000 cells a lane. Even the smallest legal lane count is therefore about four times the planned size, and the size check of the sign-off (1.5 times the planned cells) is not met. The sequencer's area is open work; no function is cut to reach the figure.
+The complete RTL at three lanes is larger than that first count: 131,977 logic cells and 12,237 flops at commit 601aeaf, of which the syntax sequencer with its submodules takes about 29,000 cells a lane. Even the smallest legal lane count is therefore about four times the planned size, and the size check of the sign-off (1.5 times the planned cells) is not met. The sequencer's area is open work; no function is cut to reach the figure.
 
 Memories
 --------

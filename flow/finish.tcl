@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 for {set round 0} {$round < 3} {incr round} {
   if {[check_antennas -report_file $reports/9_antennas_$round.rpt] == 0} break
   remove_fillers
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
   filler_placement $filler_cells
   global_connect
   detailed_route -output_drc $reports/9_route_drc_$round.rpt -droute_end_iter $drt_iterations

@@ -6,10 +6,52 @@ read_stage 4_pdn
 read_outline
 puts "TIME start [clock seconds]"
 
+# DECODER REGISTERS
+# Each lane's decoder registers are set down in a block on its context table's pin side and held there through
+# global placement, so that the rest of the decoder gathers round them. Left free, the placer pulled one lane's
+# range and offset registers under the record memory towards the statistics writer, away from the regular-bin
+# loop through the table. The placer's own regions diverged (GPL-0304) at this size. Detailed placement may move
+# the registers again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $decoder_pitch pitch_x pitch_y
+set seeded {}
+foreach table [$block getInsts] {
+  if {[[$table getMaster] getName] ne "RM_IHPSG13_2P_256x16_c2_bm_bist"} continue
+  if {![regexp {^(.*lane\\?\[\d+\\?\]\.u_lane)\.} [$table getName] -> prefix]} continue
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix.u_decoder." [$inst getName]] == 0 && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend registers [$inst getName]
+    }
+  }
+  if {[llength $registers] == 0} { error "no decoder registers found for [$table getName]" }
+  set box [$table getBBox]
+  set rows [expr {int(ceil([llength $registers] / double($decoder_columns)))}]
+  set left [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $decoder_columns * $pitch_x / 2}]
+  if {[$table getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] / double($dbu) + $halo_pin}]
+  } else {
+    set bottom [expr {[$box yMin] / double($dbu) - $halo_pin - $rows * $pitch_y}]
+  }
+  set index 0
+  foreach name [lsort -dictionary $registers] {
+    set inst [$block findInst $name]
+    set x [expr {$core_left + round(($left + ($index % $decoder_columns) * $pitch_x - $core_left) / 0.48) * 0.48}]
+    set y [expr {$core_bottom + ceil(($bottom + ($index / $decoder_columns) * $pitch_y - $core_bottom) / 3.78) * 3.78}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend seeded $inst
+    incr index
+  }
+  puts "decoder of lane [lane_index $table]: [llength $registers] registers at ([format %.1f $left], [format %.1f $bottom])"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density {*}$place_options
 puts "TIME gpl [clock seconds]"
+foreach inst $seeded { $inst setPlacementStatus PLACED }
 
 # LEGALIZATION
 # Cells are legalized here already, so that chains are stitched and the floorplan judged on real positions.

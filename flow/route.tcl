@@ -12,12 +12,17 @@ foreach {layer adjustment} $layer_adjustments {
 
 # GLOBAL ROUTE
 # Overflow is reported rather than fatal, so that the congestion map and the timing below are written anyway.
-global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion -verbose
+# Every incremental route after antenna repair repeats the overflow iterations over the whole block (50 took half
+# an hour each at 150k cells and did not clear the overflow), so they are kept to 10.
+global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion \
+  -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 write_report $reports/8_global_route.txt
 
 # ANTENNAS
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Without -allow_congestion the incremental route after each round widens its set of nets around the overflow again
+# and again (over twenty minutes without an end on 1,700 nets).
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 
 # FILL
 # Fillers go in before detailed routing, where they route clean; the kit's decap cells stay out.

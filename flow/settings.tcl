@@ -1,5 +1,6 @@
 set design_name leveret
 set threads 8
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} { set threads $::env(THREADS) }
 
 # KIT
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -34,10 +35,10 @@ set core_margin_y 11.34
 set column_width 1050.24
 set halo_side 20.0
 set halo_pin 40.0
-set south_channel 262.1
+set south_channel 186.6
 set back_gap 20.16
-set decoder_channel 537.7
-set arm_decoder_channel 513.6
+set decoder_channel 645.4
+set arm_decoder_channel 621.3
 set distribution_channel 48.0
 set arm_bottom_channel 45.0
 set arm_top_channel 25.0
@@ -66,10 +67,20 @@ set max_routing_layer Metal5
 set scan_chains 8
 set scan_stc_chain 7
 set scan_strip 40.0
+# A lane's decoder registers start in this many columns, at this pitch in x and y (um): two sites apart and on
+# every other row, so that logic fits between them.
+set decoder_columns 4
+set decoder_pitch {17.76 7.56}
 
 # REPAIR
 set setup_margin 0.05
 set repair_options {}
+# Too weak for a placed net. Port buffers, fanout trees and setup repair start at sg13g2_buf_2.
+set repair_dont_use {sg13g2_buf_1}
+set rebuffer_chain_length 3
+# The Liberty limit of 2.5 ns lets a gate without a stronger size drive 600 um of wire (2.1 ns seen on a worst path).
+# Electrical repair works to half of it.
+set slew_margin 50
 set place_options {}
 
 # FLOORPLAN CHECK

@@ -26,7 +26,9 @@ select -clear
 exec python3 flow/interfaces.py $out/1_synth_top.json $design_name $reports/1_synth_interfaces.txt {*}$global_nets
 
 # ELABORATE AND FLATTEN
-synth -top $design_name -flatten -run :fine
+# Resource sharing is left out. It took 40% of the run and gave more cells and slower logic, because the shared
+# shifters gain input muxes on the sequencer's paths.
+synth -top $design_name -flatten -noshare -run :fine
 opt -fast -full
 memory_map
 opt -full
@@ -52,6 +54,15 @@ puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 abc -script flow/abc.script -liberty $slow_lib {*}$dont_use -constr $out/abc.constr -D $clock_period_ps
+
+# Buffers that ABC leaves between two named wires become plain connections. Placement builds its own trees, and the
+# size count should not see them.
+set buffer_map [open $out/buffer_map.v w]
+foreach size {1 2 4 8 16} {
+  puts $buffer_map "module sg13g2_buf_$size (input A, output X); assign X = A; endmodule"
+}
+close $buffer_map
+techmap -map $out/buffer_map.v
 
 splitnets
 opt_clean -purge
