@@ -162,8 +162,8 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/leveret.toml --early $(BUILD_DIR)/5_place.odb --out $(BUILD_DIR)/signoff-early
 
 # CONTINUOUS INTEGRATION
-# The signoff checks run beside synthesis. CI_CHECKS=lock,design,bench,mutants adds the mutants.
-CI_CHECKS ?= lock,design,bench
+# The signoff checks run beside synthesis and placement.
+CI_CHECKS ?= lock,design,bench,mutants
 CI_JOBS ?= 4
 
 ci:
