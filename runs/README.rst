@@ -57,3 +57,53 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 1,867,422
      - place-3-lanes.rst
+   * - flow3 netlist, back end
+     - 9311bf2 and edits
+     - clock tree
+     - -8.262
+     - -26,565
+     - +0.038
+     - -
+     - -
+     - -
+     - route-first.rst
+   * - flow3 netlist, back end
+     - 9311bf2 and edits
+     - global route
+     - -11.491
+     - -34,828
+     - -0.509
+     - 1,145
+     - -
+     - -
+     - route-first.rst
+   * - flow4
+     - 9d468c7 and edits
+     - placement
+     - -649.4
+     - -8,165,495
+     - -0.574
+     - -
+     - -
+     - 1,707,436
+     - place-final.rst
+   * - flow4
+     - 9d468c7 and edits
+     - repair
+     - -4.875
+     - -12,042
+     - -0.574
+     - -
+     - -
+     - 1,914,544
+     - place-final.rst
+   * - final
+     - 601aeaf
+     - placement
+     - -704.4
+     - -9,096,261
+     - -0.603
+     - -
+     - -
+     - 1,828,130
+     - place-final.rst

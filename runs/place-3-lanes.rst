@@ -5,7 +5,7 @@ The first placement at ``NUM_LANES`` = 3 ran on the RTL of commit 9311bf2 with t
 
 .. image:: place-3-lanes.png
 
-Lanes 0, 1 and 2 are blue, green and yellow, the shared units red, buffers from repair grey, and memories dark grey. The picture is drawn by ``flow/picture.py`` from the repaired database's DEF.
+Lanes 0, 1 and 2 are blue, green and yellow, the shared units red, and memories dark grey. Cells whose names carry no unit (logic that synthesis named after flattening, and repair buffers) are grey. The picture is drawn by ``flow/picture.py`` from the repaired database's DEF.
 
 =========================================  ===================  ===================
 Figure                                     After placement      After repair

@@ -2,49 +2,51 @@
 
 Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. Each of its three lanes (`NUM_LANES` = 3) decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against ITU-T H.265 (illegal syntax-element values, inconsistent context initialization, and the bin-count bound of the CABAC parsing process), and writes a record for every CTU. Slice data and configuration arrive on a 64-bit AXI4-Stream input, and records and reports leave on a 64-bit AXI4-Stream output. The block is one flat level in IHP SG13G2 at 115 MHz at the slow corner, in an L-shaped outline with 10 SRAM macros.
 
-![Placed design at three lanes](runs/place-3-lanes.png)
+![Placed design at three lanes](runs/place-final.png)
 
-The placed design at three lanes: lanes 0, 1 and 2 in blue, green and yellow, shared units in red, repair buffers in grey, memories in dark grey (runs/place-3-lanes.rst).
+The placed design at commit 601aeaf: lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening) in grey (runs/place-final.rst).
 
-The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, and the review table in `doc/design_review.rst`.
+The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The design is **not signed off**. Figures below name the run and the commit of the RTL behind them.
+The design is **not signed off**. Each figure names the run and the commit of the RTL behind it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Testbench, 11 runs against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, commit 9311bf2 |
-| Throughput, worst lane of the sustained workload | at most 2000 cycles per 1000 regular bins | 2050 | same run |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83.3%) on a working-tree snapshot | `signoff --only mutants`, after 25b5bf1 |
-| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 124,914 logic cells at 3 lanes | flow3 synthesis, 9311bf2 with edits |
-| clk_core setup, slow corner, placed | WNS no worse than -0.43 ns | -7.911 ns after repair | flow3 (runs/place-3-lanes.rst) |
-| Context-table loop, placed | positive slack | -0.804 to -1.485 ns | flow3 |
-| Hold, fast corner | met | -0.566 ns before hold repair | flow3 |
-| Utilization over the L | 50% | 49.8% at placement | flow3 |
-| Floorplan and scan check | pass | passed | flow3 `check_floorplan` |
-| Scan shift through every chain | pass | passed on the placed and repaired databases | `scripts/scan_shift.sh` |
-| Four-state reset check | no unknown control output | passed | `make xcheck`, commit 25b5bf1 |
-| Routing, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not yet run | - |
+| Testbench, 11 runs against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, 601aeaf |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2048 (lane 1, which reads a PCM picture) | same run |
+| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, 627af43 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30; control draw passed | `signoff --only mutants`, 601aeaf |
+| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 131,977 logic cells | synthesis, 601aeaf |
+| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -4.875 ns after repair (RTL 9d468c7 with edits); repair of 601aeaf not finished, -5.732 ns at the start of its setup passes | runs/place-final.rst |
+| Context-table loop, placed and repaired | positive slack | -1.436 / -0.033 / -1.653 ns (lanes 0/1/2, RTL 9d468c7 with edits) | runs/place-final.rst |
+| Hold, fast corner, before hold repair | - | -0.603 ns at placement, 601aeaf | runs/place-final.rst |
+| Utilization over the L | 50% | 49.9% at placement, 601aeaf | runs/place-final.rst |
+| Floorplan and scan check | pass | passed, 601aeaf | runs/place-final.rst |
+| `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions), 601aeaf | runs/place-final.rst |
+| Scan shift through every chain | pass | passed on the placed and repaired databases of an earlier netlist | `scripts/scan_shift.sh` |
+| Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not reached | - |
 
 ## Status
 
-Closed: the specification, interface note and review table; the reference model and its cases; the RTL of every unit at full size; the testbench, which passes; the floorplan at three lanes with its check; the own scan-shift and four-state checks; the CI entry.
+Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size; the testbench, which passes; the floorplan at three lanes with its check; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench and mutant checks of `signoff` beside the flow through placement.
 
-Open:
+Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Timing. The syntax sequencer's state update is 45 to 50 logic levels, so placed setup misses by about 7.9 ns; the RTL is being restructured. The context-table loop misses by up to 1.5 ns.
-- Size. The netlist is about four times the planned size even at the smallest legal lane count, so the sign-off's size check fails (signoff/pending).
-- Throughput is 2050 against the goal of 2000.
-- Two mutants too many survive.
-- Clock tree, routing, GDS and the full sign-off have not been run on this netlist.
+- Timing. The syntax sequencer's step logic is still too deep for 115 MHz once placed: the worst paths run from the sequencer's state through its continuation chain and back, and placement adds about 4 ns of wire and load to them. Placed setup misses the -0.43 ns target by several nanoseconds.
+- Size. The netlist is about four times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 29,000 cells a lane.
+- Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
+- One mutant too many survives in the draw over all modules; the reading of each survivor is in `signoff/pending`.
+- The clock tree, routing and GDS were tried on an earlier, slower netlist and have not completed; the full sign-off has not been run. The clock report (`make clock-report`) ran on that tree; the TopMetal2 check (`make top-metal2`) waits for a GDS.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
 
-The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module, Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
-- `make ci` is the test command, and `.ci/run` calls it: the lock, design and bench checks of `signoff`, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
-- `make place`, `make repair` and the later stages build the layout stage by stage under `build/leveret/`.
-- `make xcheck` runs the four-state reset check, and `make scan-sim` the scan shift simulation on the final database.
+- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench and mutant checks of `signoff`, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. A run from a clean clone took 865 s without the mutant check, which takes about 19 minutes beside the flow.
+- `make place`, `make repair` and the later stages build the layout stage by stage under `build/leveret/`; `THREADS` sets the thread count (default 8).
+- `make xcheck` runs the four-state reset check, `make scan-sim` the scan shift simulation, `make clock-report` the skew, insertion delay and clock-slew report, and `make top-metal2` the TopMetal2 check on the GDS.
 - `python3 -m model.selftest`, `python3 -m model.fixtures` and `python3 -m model.cases` test the models and regenerate the cases.
