@@ -14,7 +14,7 @@ RTL := $(shell python3 flow/design.py $(DESIGN) files)
 COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+.PHONY: signoff power-sources xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
   clean-flow FORCE
 
 # Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
@@ -95,7 +95,7 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
 route: $(BUILD_DIR)/8_route.odb
 
 $(BUILD_DIR)/8_route.stamp: $(BUILD_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl $(COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl flow/regions.tcl flow/report.tcl $(COMMON)
 
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.stamp
 	@$(RUN) $(LOGS)/8_route.log $(OPENROAD) flow/route.tcl
@@ -161,9 +161,31 @@ paths: $(BUILD_DIR)/$(PATHS_STAGE).odb
 signoff-early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/leveret.toml --early $(BUILD_DIR)/5_place.odb --out $(BUILD_DIR)/signoff-early
 
+# Every check of signoff, both modes and every corner, on the final database and GDS, then the project's own checks.
+# Each runs whatever the others gave, and any failure fails the target.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2
+
+signoff: final
+	@status=0; \
+	signoff run signoff/leveret.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	tail -n 60 $(BUILD_DIR)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb > $(LOGS)/own_$$check.log 2>&1; then \
+	    echo "own check $$check: PASS"; \
+	  else \
+	    echo "own check $$check: FAIL, see $(LOGS)/own_$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# IR-DROP FEED POINTS
+power-sources: $(BUILD_DIR)/4_pdn.odb
+	@$(RUN) $(LOGS)/power_sources.log $(OPENROAD) flow/power_sources.tcl
+
 # CONTINUOUS INTEGRATION
 # The signoff checks run beside synthesis and placement.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 
 ci:
@@ -180,7 +202,7 @@ ci:
 	echo "CI PASS"
 
 # OWN CHECKS
-SCAN_DB ?= $(BUILD_DIR)/9_fill.odb
+SCAN_DB ?= $(BUILD_DIR)/10_eco.odb
 
 xcheck:
 	bash tests/xprop/run.sh $(BUILD_DIR)/xcheck

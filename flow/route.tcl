@@ -12,10 +12,13 @@ foreach {layer adjustment} $layer_adjustments {
 
 # GLOBAL ROUTE
 # Overflow is reported rather than fatal, so that the congestion map and the timing below are written anyway.
-# Every incremental route after antenna repair repeats the overflow iterations over the whole block (50 took half
-# an hour each at 150k cells and did not clear the overflow), so they are kept to 10.
+# With 10 overflow iterations about twenty nets whose pins lie within a memory's width on both of its sides were
+# left straight across it (1,145 overflows), and the detailed router shorted them to the memory grid on Metal5;
+# 60 iterations took 45 minutes and left 469. Every incremental route after antenna repair repeats the overflow
+# iterations over the whole block, so those are set back to 10.
 global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion \
-  -congestion_iterations 10 -verbose
+  -congestion_iterations 60 -verbose
+grt::set_congestion_iterations 10
 estimate_parasitics -global_routing
 write_report $reports/8_global_route.txt
 

@@ -107,3 +107,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 1,828,130
      - place-final.rst
+   * - final
+     - 601aeaf
+     - repair
+     - -3.513
+     - -6,165
+     - -0.603
+     - -
+     - -
+     - 2,055,372
+     - place-final.rst

@@ -1,9 +1,11 @@
-include = "signoff/leveret.limits.toml"
+include = ["signoff/leveret.limits.toml", "signoff/power.toml"]
 design = "design.json"
+# About 150,000 cells after repair: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/leveret/1_synth.v"
-odb = "build/leveret/9_fill.odb"
+odb = "build/leveret/10_eco.odb"
 gds = "build/leveret/leveret.gds"
 
 # MODES
