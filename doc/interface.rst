@@ -234,6 +234,8 @@ Code  Violation
 
 Where the sign of +32768 is hidden by sign data hiding, code 6 does not catch it.
 
+For a coeff_abs_level_remaining prefix longer than 32 bins, code 6 gives a detail of 32. For code 2 the detail names the alignment (0 after end_of_subset_one_bit, 1 in the trailing bits, 2 for pcm_alignment_zero_bit), and for code 3 it is 0. For code 8 it is the number of bits of slice data that the lane received for the segment, counted after emulation-prevention bytes are removed and without the bytes dropped after a substream's alignment. If the data ends after a substream's alignment while the CTU record of that substream still waits for room in the ring, the bytes that follow the alignment can count as well.
+
 Context initialization (class 1), checked when the segment starts:
 
 ====  ==========================================================================================

@@ -466,6 +466,17 @@ def violations():
                                   cu_qp_delta_enabled_flag=int(code == 4))
             streams[lane] += packets_of(codeds, lane)
         streams[lane] += packets_of(clean_picture(490 + lane), lane)
+
+    # every lane: data that runs out in the second substream of a segment, after PCM samples
+    # and a dropped tail, so that the detail of code 8 spans more than 4096 bits
+    for lane, seed in enumerate((700, 721, 740)[:lm.NUM_LANES]):
+        truncated = injected(8, seed, (SLICE_I, SLICE_P, SLICE_B)[lane], ctu=7, density=0.6,
+                             pcm_enabled_flag=1, log2_min_pcm_cb_size=3, log2_max_pcm_cb_size=4)
+        record = truncated[0].record
+        expect(record.violation.detail > 4096 and any(ctu.pcm for ctu in record.ctus[:7]),
+               f"lane {lane}: truncation too short or without PCM")
+        streams[lane] += packets_of(with_substream_tails(truncated, 3), lane)
+        streams[lane] += packets_of(clean_picture(495 + lane), lane)
     case.extend(interleave(streams))
     case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 10))
 
@@ -512,17 +523,17 @@ def violations():
 
     def outcomes(results):
         first, no_table, masked = results
-        syntax = [(code, lm.CLASS_SYNTAX) for code in (1, 2, 2, 2, 3, 3) + tuple(more_codes[0])]
+        syntax = [(code, lm.CLASS_SYNTAX) for code in (1, 2, 2, 2, 3, 3) + tuple(more_codes[0]) + (8,)]
         expect(violation_codes(first, 0) == syntax, f"lane 0: {violation_codes(first, 0)}")
-        syntax = [(code, lm.CLASS_SYNTAX) for code in (4, 4, 5, 5, 6, 6, 6, 7, 8, 8) + tuple(more_codes[1])]
+        syntax = [(code, lm.CLASS_SYNTAX) for code in (4, 4, 5, 5, 6, 6, 6, 7, 8, 8) + tuple(more_codes[1]) + (8,)]
         expect(violation_codes(first, 1) == syntax, f"lane 1: {violation_codes(first, 1)}")
         init = [(code, lm.CLASS_INIT) for code in (1, 1, 2, 3, 3)]
         expect(violation_codes(first, 2) == init + [(1, lm.CLASS_BIN_COUNT)] * 2
-               + [(code, lm.CLASS_SYNTAX) for code in more_codes[2]], f"lane 2: {violation_codes(first, 2)}")
-        # the stress pictures, then the clean picture after the last syntax code
+               + [(code, lm.CLASS_SYNTAX) for code in more_codes[2] + [8]], f"lane 2: {violation_codes(first, 2)}")
+        # the stress pictures, then the clean pictures after the syntax codes and the long truncation
         checks = [check for check in bin_checks(first, 2) if check]
-        expect(checks[-5:] == [lm.CHECK_OVER, lm.CHECK_OVER, lm.CHECK_WITHIN, lm.CHECK_WITHIN, lm.CHECK_WITHIN],
-               f"lane 2 bin checks {checks}")
+        expect(checks[-6:] == [lm.CHECK_OVER, lm.CHECK_OVER, lm.CHECK_WITHIN, lm.CHECK_WITHIN, lm.CHECK_WITHIN,
+                               lm.CHECK_WITHIN], f"lane 2 bin checks {checks}")
         for lane in range(lm.NUM_LANES):
             expect(lm.UNCHECKED in statuses(first, lane) or lane == 2, f"lane {lane}: nothing skipped")
         expect(violation_codes(no_table, 0) == [(4, lm.CLASS_INIT)] * 3, f"no table: {violation_codes(no_table, 0)}")

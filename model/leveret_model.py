@@ -510,10 +510,19 @@ class Decoded:
     next_address: int = 0
 
 
-# Detail values that the interface note pins down: the offending flag, the value of
-# CuQpDeltaVal, of an MvdLX component and of a coefficient level. A long
-# coeff_abs_level_remaining prefix (code 6, detail 0) has no such value.
-DETAIL_KNOWN_SYNTAX = {1, 4, 5, 6, 7}
+# Syntax details as the interface note gives them. The slice-data model reports a long
+# coeff_abs_level_remaining prefix as code 6 with detail 0, and the offset of the first
+# byte out of place for code 3, where the lane reports the prefix length and 0.
+REMAINING_PREFIX_LIMIT = 32
+
+
+def syntax_detail(code, detail):
+    if code == 3:
+        return 0
+    if code == 6 and detail == 0:
+        return REMAINING_PREFIX_LIMIT
+    return detail
+
 
 # Violations that are found at a defined bin or bit, so the bins before them are exact.
 # For the others the note leaves open at which bin of the element the check fires.
@@ -629,8 +638,7 @@ class Lane:
         if decoded.violation:
             code, address, detail = decoded.violation
             if not rule_mask & 1 << CLASS_SYNTAX:
-                known = code in DETAIL_KNOWN_SYNTAX and not (code == 6 and detail == 0)
-                words.append(violation_record(CLASS_SYNTAX, code, address, detail, known))
+                words.append(violation_record(CLASS_SYNTAX, code, address, syntax_detail(code, detail)))
             summary.status = VIOLATION
             summary.bins_known = code in BINS_KNOWN_SYNTAX
             summary.bytes_known = False
