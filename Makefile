@@ -162,13 +162,15 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/leveret.toml --early $(BUILD_DIR)/5_place.odb --out $(BUILD_DIR)/signoff-early
 
 # Every check of signoff, both modes and every corner, on the final database and GDS, then the project's own checks.
-# Each runs whatever the others gave, and any failure fails the target.
+# Each runs whatever the others gave, and any failure fails the target. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv, against which the record check judges later runs.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2
 
 signoff: final
 	@status=0; \
-	signoff run signoff/leveret.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/leveret.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(BUILD_DIR)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb > $(LOGS)/own_$$check.log 2>&1; then \

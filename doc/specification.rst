@@ -163,9 +163,39 @@ Init-value reads (sequencer to init_table, one request port per lane): ``init_re
 
 Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles.
 
+Top-level connections (stream_intake, stc_timebase and report_packetizer with the lanes):
+
+=================  =====  ==========================================================================
+Signal             Width  Meaning
+=================  =====  ==========================================================================
+fifo_write         1      a FIFO word is written this cycle at fifo_waddr (one port per lane)
+fifo_commit        10     the FIFO's commit pointer: words below it belong to complete packets
+fifo_committing    1      fifo_commit moves at the next edge, so bit_fetch does not read the FIFO
+                          as empty in that cycle
+fifo_read_ptr      10     bit_fetch's read pointer, from which stream_intake computes the room
+prior_cycle        32     the cycle count of the previous cycle, so that a stamp taken from it
+                          equals the count in the cycle of the event
+reply_pending      1      a read-back reply waits in stream_intake
+reply_read         1      the packetizer asks for the reply's next word once it holds a free slot
+reply_write        1      the word is on reply_data (32), with reply_target (2), reply_first (8)
+                          and reply_last (4) giving the reply's target, first address and last word
+=================  =====  ==========================================================================
+
+The decoder's ``bin_early`` (bypass and terminate bins ahead of the context word) is described in the regular-bin loop section.
+
 Clocks, resets and test
 -----------------------
 
 clk_core clocks everything but the program-clock counter. Clock gates (sg13g2_slgcp_1 in ``clock_gate``, test enable from scan_mode or scan_en) gate every register group with a common enable, lane by lane. The only crossing is the program-clock count and its running flag: a Gray counter in clk_stc, a two-flop synchronizer per bit in clk_core, the qualification of the interface note, and a binary conversion.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. In shift mode the reset synchronizers are bypassed (scan_mode selects the raw reset) and the clock gates are open. Every flop is a scan flop in one of eight chains; the clk_stc flops form a chain of their own, and no chain ends on a synchronizer's first stage.
+
+Sign-off and RTL freeze
+-----------------------
+
+Leveret is hardened as one flat block with no partition inside it, so the sign-off times the whole netlist in one run with extracted parasitics. Flat timing across a hierarchy, which joins the views of separately hardened partitions, has nothing to join here and is not run.
+
+The RTL is frozen at commit 601aeaf. Every RTL change after it needs a reason from a report, a review or a failing test, and is listed here with that reason.
+
+The outline is derived from the freeze netlist in the floorplan note (Leveret-CABAC floorplan, Sizing). Its standard cells come to 1,827,916 um2 after scan replacement, and at 50% they need 3,655,831 um2 of free core. With 1,124,308 um2 of memories the L's core is about 4.79 mm2, which the row grid and the column widths turn into a die of 2120.64 x 2736.72 um with the notch from (1400.16, 1474.20) um, a bounding box of 5.804 mm2. The final drop's 8% more logic places at 53.8% in the same outline.
+
