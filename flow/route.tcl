@@ -16,8 +16,11 @@ foreach {layer adjustment} $layer_adjustments {
 # left straight across it (1,145 overflows), and the detailed router shorted them to the memory grid on Metal5;
 # 60 iterations took 45 minutes and left 469. Every incremental route after antenna repair repeats the overflow
 # iterations over the whole block, so those are set back to 10.
+# OVERFLOW_ITERATIONS and ROUTE_ITERATIONS bound a trial run; the stage's stamp does not see them.
+set overflow_iterations [expr {[info exists ::env(OVERFLOW_ITERATIONS)] ? $::env(OVERFLOW_ITERATIONS) : 60}]
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $drt_iterations}]
 global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion \
-  -congestion_iterations 60 -verbose
+  -congestion_iterations $overflow_iterations -verbose
 grt::set_congestion_iterations 10
 estimate_parasitics -global_routing
 write_report $reports/8_global_route.txt
@@ -34,7 +37,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $drt_iterations -verbose 1
+detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/8_antennas.rpt
 
 write_stage 8_route
