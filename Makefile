@@ -14,7 +14,7 @@ RTL := $(shell python3 flow/design.py $(DESIGN) files)
 COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: signoff power-sources xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+.PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
   clean-flow FORCE
 
 # Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
@@ -146,6 +146,11 @@ $(BUILD_DIR)/leveret_fast_1p32V_m40C.lib: $(BUILD_DIR)/leveret.spef
 	@CORNER=fast $(RUN) $(LOGS)/11_model_fast.log $(OPENROAD) flow/timing_model.tcl
 
 final: gds views
+
+# CONGESTION AT PLACEMENT
+congestion: $(BUILD_DIR)/6_repair.odb
+	@$(RUN) $(LOGS)/6_congestion.log $(OPENROAD) flow/congestion.tcl
+	@grep -A 10 "Final congestion report" $(LOGS)/6_congestion.log
 
 # WORST PATHS BY UNIT
 PATHS_STAGE ?= 6_repair

@@ -35,10 +35,10 @@ set core_margin_y 11.34
 set column_width 1050.24
 set halo_side 20.0
 set halo_pin 40.0
-set south_channel 186.6
+set south_channel 192.3
 set back_gap 20.16
-set decoder_channel 645.4
-set arm_decoder_channel 621.3
+set decoder_channel 683.3
+set arm_decoder_channel 656.6
 set distribution_channel 48.0
 set arm_bottom_channel 45.0
 set arm_top_channel 25.0

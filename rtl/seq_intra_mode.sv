@@ -50,6 +50,10 @@ module seq_intra_mode (
   logic [2:0] dc_size_q;
   logic [5:0] candidate_a;
   logic [5:0] candidate_b;
+  logic       forward_a;          // the candidate is the mode of the block before
+  logic       forward_b;
+  logic [5:0] left_candidate;      // candidates with the forwarded mode
+  logic [5:0] above_candidate;
   logic [5:0] mode;
 
   // WRITE STAGE
@@ -70,11 +74,12 @@ module seq_intra_mode (
     covered = ({1'b0, index} >= {1'b0, start}) && ({1'b0, index} < {1'b0, start} + span);
   endfunction
 
-  // mode at a left or above position once this cycle's writes are done
+  // Mode at a left or above position once this cycle's writes are done. A
+  // position that the block in derivation covers is flagged instead, and the
+  // derivation a cycle later takes the mode from the write stage, so that the
+  // mode does not feed the candidate flops.
   function automatic logic [5:0] left_now(input logic [3:0] row);
-    if (block_valid_q && covered(row, block_y_q, block_size_q)) begin
-      left_now = mode;
-    end else if (dc_valid_q && covered(row, dc_y_q, dc_size_q)) begin
+    if (dc_valid_q && covered(row, dc_y_q, dc_size_q)) begin
       left_now = Dc;
     end else if (write_block && covered(row, write_y, write_size)) begin
       left_now = write_mode;
@@ -86,9 +91,7 @@ module seq_intra_mode (
   endfunction
 
   function automatic logic [5:0] above_now(input logic [3:0] column);
-    if (block_valid_q && covered(column, block_x_q, block_size_q)) begin
-      above_now = mode;
-    end else if (dc_valid_q && covered(column, dc_x_q, dc_size_q)) begin
+    if (dc_valid_q && covered(column, dc_x_q, dc_size_q)) begin
       above_now = Dc;
     end else if (write_block && covered(column, write_x, write_size)) begin
       above_now = write_mode;
@@ -114,6 +117,8 @@ module seq_intra_mode (
       dc_size_q <= 3'd0;
       candidate_a <= Dc;
       candidate_b <= Dc;
+      forward_a <= 1'b0;
+      forward_b <= 1'b0;
     end else begin
       // the fields are only read with their valid flag, so they load every cycle
       block_valid_q <= block_valid;
@@ -129,29 +134,34 @@ module seq_intra_mode (
       dc_size_q <= dc_size_log2;
       candidate_a <= (block_x != 4'd0 || left_available) ? left_now(block_y) : Dc;
       candidate_b <= (block_y != 4'd0) ? above_now(block_x) : Dc;
+      forward_a <= (block_x != 4'd0 || left_available) && block_valid_q && covered(block_y, block_y_q, block_size_q);
+      forward_b <= block_y != 4'd0 && block_valid_q && covered(block_x, block_x_q, block_size_q);
     end
   end
+
+  assign left_candidate = forward_a ? write_mode : candidate_a;
+  assign above_candidate = forward_b ? write_mode : candidate_b;
 
   // CANDIDATES
   logic [5:0] list [3];
 
   always_comb begin
-    if (candidate_a == candidate_b) begin
-      if (candidate_a < 6'd2) begin
+    if (left_candidate == above_candidate) begin
+      if (left_candidate < 6'd2) begin
         list[0] = Planar;
         list[1] = Dc;
         list[2] = Vertical;
       end else begin
-        list[0] = candidate_a;
-        list[1] = 6'd2 + 6'((candidate_a + 6'd29) & 6'd31);
-        list[2] = 6'd2 + 6'((candidate_a - 6'd1) & 6'd31);
+        list[0] = left_candidate;
+        list[1] = 6'd2 + 6'((left_candidate + 6'd29) & 6'd31);
+        list[2] = 6'd2 + 6'((left_candidate - 6'd1) & 6'd31);
       end
     end else begin
-      list[0] = candidate_a;
-      list[1] = candidate_b;
-      if (candidate_a != Planar && candidate_b != Planar) begin
+      list[0] = left_candidate;
+      list[1] = above_candidate;
+      if (left_candidate != Planar && above_candidate != Planar) begin
         list[2] = Planar;
-      end else if (candidate_a != Dc && candidate_b != Dc) begin
+      end else if (left_candidate != Dc && above_candidate != Dc) begin
         list[2] = Dc;
       end else begin
         list[2] = Vertical;

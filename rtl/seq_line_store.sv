@@ -53,14 +53,17 @@ module seq_line_store (
   // except that a column still in the queue takes its entries from there.
   logic        current_valid;
   logic [9:0]  current_column;
+  logic [11:0] current_start;
   logic        queue_valid [2];
   logic [9:0]  queue_column [2];
+  logic [11:0] queue_start [2];
   logic [23:0] queue_bits [2];
   logic        queue_head;
   logic        fetch_pending;
   logic        fetch_ready;
   logic        fetch_generation;
   logic [9:0]  fetch_column;
+  logic [11:0] fetch_start_q;
   logic        flush_pending;
 
   logic        queue_full;
@@ -115,8 +118,11 @@ module seq_line_store (
   logic [5:0]  fetch_target;
   logic [5:0]  merge_target;
 
-  assign fetch_start = start_bit(fetch_column, entries_log2);
-  assign merge_start = start_bit(queue_column[queue_head], entries_log2);
+  // The bit offsets are taken with their columns, so that the product stays
+  // out of the word selects. The entry size holds while a segment runs, and the
+  // store is idle between segments.
+  assign fetch_start = fetch_start_q;
+  assign merge_start = queue_start[queue_head];
   assign merge_entries = queue_bits[queue_head] & entry_mask;
   assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
   assign merge_target = merge_start[11:6] + {5'd0, op_word};
@@ -175,9 +181,11 @@ module seq_line_store (
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_column <= 10'd0;
+      current_start <= 12'd0;
       for (int j = 0; j < 2; j++) begin
         queue_valid[j] <= 1'b0;
         queue_column[j] <= 10'd0;
+        queue_start[j] <= 12'd0;
         queue_bits[j] <= 24'd0;
       end
       queue_head <= 1'b0;
@@ -185,6 +193,7 @@ module seq_line_store (
       fetch_ready <= 1'b0;
       fetch_generation <= 1'b0;
       fetch_column <= 10'd0;
+      fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
@@ -207,10 +216,12 @@ module seq_line_store (
         if (merge && current_valid) begin
           queue_valid[push_index] <= 1'b1;
           queue_column[push_index] <= current_column;
+          queue_start[push_index] <= current_start;
           queue_bits[push_index] <= bottom;
         end
         current_valid <= advance;
         current_column <= fetch_column;
+        current_start <= fetch_start_q;
         if (advance) begin
           fetch_pending <= 1'b0;
           fetch_ready <= 1'b0;
@@ -222,6 +233,7 @@ module seq_line_store (
         fetch_pending <= 1'b1;
         fetch_ready <= 1'b0;
         fetch_column <= prefetch_column;
+        fetch_start_q <= start_bit(prefetch_column, entries_log2);
         fetch_generation <= !fetch_generation;
       end else if (fetch_pending && !fetch_ready && fetch_hit && op_state != OpFetch) begin
         next_above <= queue_bits[fetch_hit_index] & entry_mask;

@@ -271,7 +271,7 @@ module syntax_sequencer (
   assign min_level = 2'(min_cb_log2 - 3'd3);
 
   // The descriptor holds while its segment runs and is ready before the verdict,
-  // so the picture sizes in CTBs are taken from flops.
+  // so the picture sizes in CTBs and the cu_qp_delta limits are taken from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width_ctbs <= 10'd0;
@@ -280,7 +280,11 @@ module syntax_sequencer (
       height_edge <= 16'd0;
       width_part <= 4'd0;
       height_part <= 4'd0;
+      qp_limit_low <= 6'd26;
+      qp_limit_high <= 6'd25;
     end else begin
+      qp_limit_low <= 6'd26 + ({3'd0, luma_depth8} * 6'd3);
+      qp_limit_high <= 6'd25 + ({3'd0, luma_depth8} * 6'd3);
       width_ctbs <= 10'((({3'd0, pic_width} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
       height_ctbs <= 10'((({3'd0, pic_height} + (19'd1 << ctb_log2) - 19'd1) >> ctb_log2));
       width_edge <= pic_width >> ctb_log2;
@@ -292,8 +296,6 @@ module syntax_sequencer (
   assign sao_luma_max = (luma_depth8 >= 3'd2) ? 5'd31 : (luma_depth8 == 3'd1) ? 5'd15 : 5'd7;
   assign sao_chroma_max = (chroma_depth8 >= 3'd2) ? 5'd31 : (chroma_depth8 == 3'd1) ? 5'd15 : 5'd7;
   assign qg_log2 = ctb_log2 - {1'b0, qp_delta_depth};
-  assign qp_limit_low = 6'd26 + ({3'd0, luma_depth8} * 6'd3);
-  assign qp_limit_high = 6'd25 + ({3'd0, luma_depth8} * 6'd3);
 
   // STATE OF THE CURRENT BIN
   // The state describes the bin being decoded. The step logic below derives
@@ -303,6 +305,7 @@ module syntax_sequencer (
     logic [1:0]  kind;
     logic [7:0]  ctx;
     logic [5:0]  bin_count;            // bin_count of the element so far
+    logic [7:0]  bin_hot;              // one bit per bin_count below 8, for the decisions
     logic [19:0] value;           // value being assembled, saturating
     logic [5:0]  suffix;          // suffix bin_count still to read
     logic        in_suffix;
@@ -397,6 +400,7 @@ module syntax_sequencer (
     logic        sub_set;         // set the coded sub-block map at sub_x, sub_y
     logic        end_skip;        // skip flag of the CU that ends
     logic        qp_reset;        // a quantization group starts
+    logic [15:0] go;              // continuation taken, one bit per Go code
   } step_t;
 
   state_t cur;
@@ -422,6 +426,12 @@ module syntax_sequencer (
   step_t k_ctu_next;
   logic [7:0] k_sig_next;
   logic [7:0] k_sig_first;
+  logic [63:0] right_by_sub;      // coded right neighbour of sub-block sub - 1
+  logic [63:0] below_by_sub;
+  logic [7:0]  first_sig_base;    // sig_coeff_flag context at the first sub-block's last position
+  logic [7:0]  body_sig [2][16];  // first sig_coeff_flag context after the last position, by outer sub-block and place
+  logic [7:0]  last_more;         // last_sig_coeff prefix goes on after a one at this bin_count
+  logic [7:0]  merge_more;        // merge_idx goes on after a one at this bin_count
 
   // NEIGHBOUR STATE
   logic [1:0] left_depth [8];
@@ -429,6 +439,10 @@ module syntax_sequencer (
   logic [1:0] above_depth [8];
   logic       above_skip [8];
   logic [63:0] coded_map;
+  logic [63:0] coded_now;         // coded_map with the last bin's change laid over
+  logic        map_clear;         // the last bin started a residual block
+  logic        map_set;           // the last bin coded a sub-block
+  logic [5:0]  map_place;
 
   // CTU SWITCH INPUTS
   // Registered ahead of use, because a CTU always lasts more than one cycle.
@@ -445,6 +459,7 @@ module syntax_sequencer (
   logic [1:0]  follow_level;
   logic        follow_same_column;
   logic        tile_last;
+  logic        column_last;
   logic        picture_last;
   logic [23:0] line_above;
   logic        line_ready;
@@ -493,37 +508,71 @@ module syntax_sequencer (
     descend = found;
   endfunction
 
+  // LOWEST SET BIT
+  // Searched by halving, so that the priority is a tree of muxes and not a chain.
+  function automatic logic [3:0] lowest16(input logic [15:0] bits);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    logic [1:0] pair;
+    lowest16[3] = bits[7:0] == 8'd0;
+    half = lowest16[3] ? bits[15:8] : bits[7:0];
+    lowest16[2] = half[3:0] == 4'd0;
+    quarter = lowest16[2] ? half[7:4] : half[3:0];
+    lowest16[1] = quarter[1:0] == 2'd0;
+    pair = lowest16[1] ? quarter[3:2] : quarter[1:0];
+    lowest16[0] = !pair[0];
+  endfunction
+
+  function automatic logic [5:0] lowest64(input logic [63:0] bits);
+    logic [15:0] part;
+    lowest64[5] = bits[31:0] == 32'd0;
+    part = 16'd0;
+    if (!lowest64[5]) begin
+      lowest64[4] = bits[15:0] == 16'd0;
+      part = lowest64[4] ? bits[31:16] : bits[15:0];
+    end else begin
+      lowest64[4] = bits[47:32] == 16'd0;
+      part = lowest64[4] ? bits[63:48] : bits[47:32];
+    end
+    lowest64[3:0] = lowest16(part);
+  endfunction
+
   // next coding-quadtree node after a CU: {done, z, level}
+  // The level is worked out for every position and the first position selects
+  // it, so that the search and the descent run side by side. A node is aligned
+  // to its size, so the positions after it are those with a larger index at
+  // that size, which needs no add.
   function automatic logic [8:0] next_node(input logic [5:0] z, input logic [1:0] l, input logic [3:0] cols, input logic [3:0] rows);
-    logic [6:0]  start;
     logic [6:0]  total;
     logic [63:0] candidate;
     logic [5:0]  first;
     logic        any;
     logic [1:0]  aligned;
-    start = {1'b0, z} + (7'd1 << {l, 1'b0});
+    logic [1:0]  level_at [64];
+    logic        later;
     total = 7'd1 << {ctb_level, 1'b0};
     for (int j = 0; j < 64; j++) begin
-      candidate[j] = (7'(j) >= start) && (7'(j) < total)
+      case (l)
+        2'd0: later = 6'(j) > z;
+        2'd1: later = 4'(j >> 2) > z[5:2];
+        2'd2: later = 2'(j >> 4) > z[5:4];
+        default: later = 1'b0;
+      endcase
+      candidate[j] = later && (7'(j) < total)
                      && ({1'b0, z_x(6'(j))} < cols) && ({1'b0, z_y(6'(j))} < rows);
-    end
-    first = 6'd0;
-    any = 1'b0;
-    for (int j = 63; j >= 0; j--) begin
-      if (candidate[j]) begin
-        first = 6'(j);
-        any = 1'b1;
+      if (j % 16 != 0) begin
+        aligned = (j % 4 != 0) ? 2'd0 : 2'd1;
+      end else begin
+        aligned = (j != 0) ? 2'd2 : 2'd3;
       end
+      if (aligned > ctb_level) begin
+        aligned = ctb_level;
+      end
+      level_at[j] = descend(6'(j), aligned, cols, rows);
     end
-    if (first[3:0] != 4'd0) begin
-      aligned = (first[1:0] != 2'd0) ? 2'd0 : 2'd1;
-    end else begin
-      aligned = (first[5:4] != 2'd0) ? 2'd2 : 2'd3;
-    end
-    if (aligned > ctb_level) begin
-      aligned = ctb_level;
-    end
-    next_node = {!any, first, descend(first, aligned, cols, rows)};
+    any = candidate != 64'd0;
+    first = any ? lowest64(candidate) : 6'd0;
+    next_node = {!any, first, level_at[first]};
   endfunction
 
   // CONTEXT ADDRESS
@@ -811,70 +860,136 @@ module syntax_sequencer (
     endcase
   endfunction
 
+  // scan position before place inside a 4x4 sub-block, {y, x}, as one table
+  function automatic logic [3:0] place_before(input logic [1:0] scan, input logic [3:0] place);
+    case ({scan, place})
+      6'd1: place_before = 4'd4;
+      6'd2: place_before = 4'd5;
+      6'd3: place_before = 4'd6;
+      6'd5: place_before = 4'd8;
+      6'd6: place_before = 4'd9;
+      6'd7: place_before = 4'd10;
+      6'd8: place_before = 4'd1;
+      6'd9: place_before = 4'd12;
+      6'd10: place_before = 4'd13;
+      6'd11: place_before = 4'd14;
+      6'd12: place_before = 4'd2;
+      6'd13: place_before = 4'd3;
+      6'd14: place_before = 4'd7;
+      6'd15: place_before = 4'd11;
+      6'd17: place_before = 4'd0;
+      6'd18: place_before = 4'd1;
+      6'd19: place_before = 4'd2;
+      6'd20: place_before = 4'd3;
+      6'd21: place_before = 4'd4;
+      6'd22: place_before = 4'd5;
+      6'd23: place_before = 4'd6;
+      6'd24: place_before = 4'd7;
+      6'd25: place_before = 4'd8;
+      6'd26: place_before = 4'd9;
+      6'd27: place_before = 4'd10;
+      6'd28: place_before = 4'd11;
+      6'd29: place_before = 4'd12;
+      6'd30: place_before = 4'd13;
+      6'd31: place_before = 4'd14;
+      6'd33: place_before = 4'd12;
+      6'd34: place_before = 4'd13;
+      6'd35: place_before = 4'd14;
+      6'd37: place_before = 4'd1;
+      6'd38: place_before = 4'd2;
+      6'd39: place_before = 4'd3;
+      6'd40: place_before = 4'd4;
+      6'd41: place_before = 4'd5;
+      6'd42: place_before = 4'd6;
+      6'd43: place_before = 4'd7;
+      6'd44: place_before = 4'd8;
+      6'd45: place_before = 4'd9;
+      6'd46: place_before = 4'd10;
+      6'd47: place_before = 4'd11;
+      default: place_before = 4'd0;
+    endcase
+  endfunction
+
   // sig_coeff_flag context (ITU-T H.265, clause 9.3.4.2.5)
+  // The offsets of each case are folded into one constant, so that a single
+  // small add follows the position.
   function automatic logic [7:0] sig_context(input logic [1:0] level, input logic [1:0] comp, input logic [1:0] scan,
                                              input logic [2:0] sx, input logic [2:0] sy, input logic [1:0] prev,
                                              input logic [3:0] place);
     logic [1:0] xp;
     logic [1:0] yp;
-    logic [4:0] sig;
+    logic       outer;
+    logic [3:0] term;
+    logic [7:0] base;
     xp = place[1:0];
     yp = place[3:2];
+    outer = sx != 3'd0 || sy != 3'd0;
     if (level == 2'd0) begin
       case (place)
-        4'd0: sig = 5'd0;
-        4'd1: sig = 5'd1;
-        4'd2: sig = 5'd4;
-        4'd3: sig = 5'd5;
-        4'd4: sig = 5'd2;
-        4'd5: sig = 5'd3;
-        4'd6: sig = 5'd4;
-        4'd7: sig = 5'd5;
-        4'd8: sig = 5'd6;
-        4'd9: sig = 5'd6;
-        4'd10: sig = 5'd8;
-        4'd11: sig = 5'd8;
-        4'd12: sig = 5'd7;
-        4'd13: sig = 5'd7;
-        default: sig = 5'd8;
+        4'd0: term = 4'd0;
+        4'd1: term = 4'd1;
+        4'd2: term = 4'd4;
+        4'd3: term = 4'd5;
+        4'd4: term = 4'd2;
+        4'd5: term = 4'd3;
+        4'd6: term = 4'd4;
+        4'd7: term = 4'd5;
+        4'd8: term = 4'd6;
+        4'd9: term = 4'd6;
+        4'd10: term = 4'd8;
+        4'd11: term = 4'd8;
+        4'd12: term = 4'd7;
+        4'd13: term = 4'd7;
+        default: term = 4'd8;
       endcase
-    end else if (sx == 3'd0 && sy == 3'd0 && place == 4'd0) begin
-      sig = 5'd0;
+      base = (comp == 2'd0) ? 8'd82 : 8'd109;
+    end else if (!outer && place == 4'd0) begin
+      term = 4'd0;
+      base = (comp == 2'd0) ? 8'd82 : 8'd109;
     end else begin
       case (prev)
-        2'd0: sig = ({1'b0, xp} + {1'b0, yp} == 3'd0) ? 5'd2 : ({1'b0, xp} + {1'b0, yp} < 3'd3) ? 5'd1 : 5'd0;
-        2'd1: sig = (yp == 2'd0) ? 5'd2 : (yp == 2'd1) ? 5'd1 : 5'd0;
-        2'd2: sig = (xp == 2'd0) ? 5'd2 : (xp == 2'd1) ? 5'd1 : 5'd0;
-        default: sig = 5'd2;
+        2'd0: begin
+          // 2 at the corner, 1 while x + y is below 3
+          case (place)
+            4'd0: term = 4'd2;
+            4'd1, 4'd2, 4'd4, 4'd5, 4'd8: term = 4'd1;
+            default: term = 4'd0;
+          endcase
+        end
+        2'd1: term = (yp == 2'd0) ? 4'd2 : (yp == 2'd1) ? 4'd1 : 4'd0;
+        2'd2: term = (xp == 2'd0) ? 4'd2 : (xp == 2'd1) ? 4'd1 : 4'd0;
+        default: term = 4'd2;
       endcase
-      if (comp == 2'd0) begin
-        if (sx != 3'd0 || sy != 3'd0) begin
-          sig = sig + 5'd3;
-        end
-        if (level == 2'd1) begin
-          sig = sig + ((scan == 2'd0) ? 5'd9 : 5'd15);
-        end else begin
-          sig = sig + 5'd21;
-        end
+      if (comp != 2'd0) begin
+        base = (level == 2'd1) ? 8'd118 : 8'd121;
+      end else if (level != 2'd1) begin
+        base = outer ? 8'd106 : 8'd103;
+      end else if (scan == 2'd0) begin
+        base = outer ? 8'd94 : 8'd91;
       end else begin
-        sig = sig + ((level == 2'd1) ? 5'd9 : 5'd12);
+        base = outer ? 8'd100 : 8'd97;
       end
     end
-    sig_context = 8'd82 + ((comp == 2'd0) ? {3'd0, sig} : 8'd27 + {3'd0, sig});
+    sig_context = base + {4'd0, term};
   endfunction
 
   // last_sig_coeff prefix context
   function automatic logic [7:0] last_context(input logic y, input logic [1:0] level, input logic [1:0] comp, input logic [5:0] bin_index);
-    logic [4:0] offset;
+    logic [7:0] base;
     logic [1:0] shift;
     if (comp == 2'd0) begin
-      offset = 5'(3 * level) + ((level == 2'd3) ? 5'd1 : 5'd0);
+      case (level)
+        2'd0: base = y ? 8'd60 : 8'd42;
+        2'd1: base = y ? 8'd63 : 8'd45;
+        2'd2: base = y ? 8'd66 : 8'd48;
+        default: base = y ? 8'd70 : 8'd52;
+      endcase
       shift = (level == 2'd0) ? 2'd0 : 2'd1;
     end else begin
-      offset = 5'd15;
+      base = y ? 8'd75 : 8'd57;
       shift = level;
     end
-    last_context = (y ? 8'd60 : 8'd42) + {3'd0, offset} + {2'd0, bin_index >> shift};
+    last_context = base + {2'd0, bin_index >> shift};
   endfunction
 
   // LastSignificantCoeff value from prefix and suffix
@@ -906,9 +1021,42 @@ module syntax_sequencer (
   logic [8:0] arrival_after;
   logic [8:0] split_after [2];    // node after the split flag's CU, unsplit and split
 
+  // The arrays take a CU's entries a cycle after the CU ends, and every reader
+  // sees them with the entries laid over until then. The overlay depends on
+  // flops alone, so it settles before the position that selects an entry.
+  logic       ended;               // a CU ended in the last cycle
+  logic [5:0] ended_node;
+  logic [1:0] ended_level;
+  logic       ended_skip;
+  logic [2:0] left_now [8];
+  logic [2:0] above_now [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      left_now[j] = {left_skip[j], left_depth[j]};
+      above_now[j] = {above_skip[j], above_depth[j]};
+      if (ended && 3'(j) >= z_y(ended_node) && 4'(j) < {1'b0, z_y(ended_node)} + (4'd1 << ended_level)) begin
+        left_now[j] = {ended_skip, ctb_level - ended_level};
+      end
+      if (ended && 3'(j) >= z_x(ended_node) && 4'(j) < {1'b0, z_x(ended_node)} + (4'd1 << ended_level)) begin
+        above_now[j] = {ended_skip, ctb_level - ended_level};
+      end
+    end
+  end
+
+  // The sub-block map takes a bin's change a cycle late in the same way.
+  always_comb begin
+    coded_now = coded_map;
+    if (map_clear) begin
+      coded_now = 64'd1 << map_place;
+    end else if (map_set) begin
+      coded_now[map_place] = 1'b1;
+    end
+  end
+
   function automatic logic [2:0] above_source(input logic [2:0] column);
     if (follow_same_column) begin
-      above_source = {above_skip[column], above_depth[column]};
+      above_source = above_now[column];
     end else begin
       above_source = line_above[3*column +: 3];
     end
@@ -924,8 +1072,8 @@ module syntax_sequencer (
     row = z_y(z);
     column = z_x(z);
     span = 4'd1 << s.level;
-    left = {left_skip[row], left_depth[row]};
-    above = fresh ? above_source(column) : {above_skip[column], above_depth[column]};
+    left = left_now[row];
+    above = fresh ? above_source(column) : above_now[column];
     if (forward && {1'b0, row} >= {1'b0, z_y(s.node)} && {1'b0, row} < {1'b0, z_y(s.node)} + span) begin
       left = entry;
     end
@@ -941,9 +1089,11 @@ module syntax_sequencer (
     x.s.kind = kind;
     x.s.ctx = ctx;
     x.s.bin_count = 6'd0;
+    x.s.bin_hot = 8'd1;
     x.s.value = 20'd0;
     x.s.suffix = 6'd0;
     x.s.in_suffix = 1'b0;
+    x.go = 16'd0;
     return x;
   endfunction
 
@@ -951,11 +1101,16 @@ module syntax_sequencer (
     x.s.kind = kind;
     x.s.ctx = ctx;
     x.s.bin_count = x.s.bin_count + 6'd1;
+    x.s.bin_hot = {x.s.bin_hot[6:0], 1'b0};
     return x;
   endfunction
 
+  // The continuation is also kept one-hot, so that the select after the step
+  // does not decode the element code.
   function automatic step_t go(input step_t x, input logic [5:0] target);
     x.s.elem = target;
+    x.go = 16'd0;
+    x.go[target[3:0]] = 1'b1;
     return x;
   endfunction
 
@@ -1004,15 +1159,21 @@ module syntax_sequencer (
     return x;
   endfunction
 
+  // The last position lies inside the block, so it is in the first sub-block
+  // exactly when both sub-block coordinates are zero.
   function automatic step_t residual_body(input step_t x, input logic [4:0] last_x, input logic [4:0] last_y);
     logic [4:0] column;
     logic [4:0] row;
+    logic [3:0] place;
     logic [3:0] last_pos;
+    logic       outer;
     column = (x.s.scan == 2'd2) ? last_y : last_x;
     row = (x.s.scan == 2'd2) ? last_x : last_y;
+    place = {row[1:0], column[1:0]};
+    outer = column[4:2] != 3'd0 || row[4:2] != 3'd0;
     x.s.sub_x = column[4:2];
     x.s.sub_y = row[4:2];
-    last_pos = unscan4(x.s.scan, {row[1:0], column[1:0]});
+    last_pos = unscan4(x.s.scan, place);
     x.s.sub = sub_index(x.s.res_level, x.s.scan, column[4:2], row[4:2]);
     x.sub_clear = 1'b1;
     x.s.prev_csbf = 2'd0;
@@ -1021,15 +1182,13 @@ module syntax_sequencer (
     x.s.sig_low = last_pos;
     x.s.infer_dc = 1'b0;
     x.s.greater1_seen = 1'b0;
-    x.s.ctx_set = (x.s.sub == 6'd0 || x.s.comp != 2'd0) ? 2'd0 : 2'd2;
+    x.s.ctx_set = (!outer || x.s.comp != 2'd0) ? 2'd0 : 2'd2;
     x.s.rice = 3'd0;
     x.s.signs = 16'd0;
     x.s.remaining = 16'd0;
-    if (last_pos != 4'd0) begin
+    if (place != 4'd0) begin
       x.s.pos = last_pos - 4'd1;
-      x = bin_start(x, ESig, KindRegular,
-                    sig_context(x.s.res_level, x.s.comp, x.s.scan, column[4:2], row[4:2], 2'd0,
-                                scan4(x.s.scan, last_pos - 4'd1)));
+      x = bin_start(x, ESig, KindRegular, body_sig[outer][place]);
     end else begin
       x.s.pos = 4'd0;
       x.s.greater1_ctx = 2'd1;
@@ -1037,7 +1196,7 @@ module syntax_sequencer (
       x.s.greater1_flags = 8'd0;
       x.s.greater1_first = 4'hf;
       x.s.greater1_found = 1'b0;
-      x = bin_start(x, EGreater1, KindRegular, 8'd125 + {4'd0, x.s.ctx_set, 2'b00} + ((x.s.comp != 2'd0) ? 8'd16 : 8'd0));
+      x = bin_start(x, EGreater1, KindRegular, (x.s.comp != 2'd0) ? 8'd141 : outer ? 8'd133 : 8'd125);
     end
     return x;
   endfunction
@@ -1124,9 +1283,6 @@ module syntax_sequencer (
   function automatic step_t sub_next(input step_t x);
     logic [5:0] index;
     logic [5:0] place;
-    logic [2:0] sx;
-    logic [2:0] sy;
-    logic [3:0] width;
     logic       right;
     logic       below;
     x.s.greater1_seen = x.s.greater1_found;
@@ -1135,14 +1291,11 @@ module syntax_sequencer (
     end else begin
       index = x.s.sub - 6'd1;
       place = sub_place(x.s.res_level, x.s.scan, index);
-      sx = place[2:0];
-      sy = place[5:3];
-      width = 4'd1 << x.s.res_level;
-      right = ({1'b0, sx} + 4'd1 < width) && coded_map[{sy, sx + 3'd1}];
-      below = ({1'b0, sy} + 4'd1 < width) && coded_map[{sy + 3'd1, sx}];
+      right = right_by_sub[x.s.sub];
+      below = below_by_sub[x.s.sub];
       x.s.sub = index;
-      x.s.sub_x = sx;
-      x.s.sub_y = sy;
+      x.s.sub_x = place[2:0];
+      x.s.sub_y = place[5:3];
       x.s.prev_csbf = {below, right};
       x.s.sig_count = 5'd0;
       x.s.sig_high = 4'd0;
@@ -1154,13 +1307,12 @@ module syntax_sequencer (
       x.s.pos = 4'd15;
       if (index != 6'd0) begin
         x.s.infer_dc = 1'b1;
-        x = bin_start(x, ECodedSub, KindRegular,
-                      8'd78 + {7'd0, right | below} + ((x.s.comp != 2'd0) ? 8'd2 : 8'd0));
+        x = bin_start(x, ECodedSub, KindRegular, ((x.s.comp != 2'd0) ? 8'd80 : 8'd78) | {7'd0, right | below});
       end else begin
+        // the first sub-block starts at its last position, whose context adds 2
+        // when both neighbour sub-blocks are coded
         x.s.infer_dc = 1'b0;
-        x = bin_start(x, ESig, KindRegular,
-                      sig_context(x.s.res_level, x.s.comp, x.s.scan, sx, sy, {below, right},
-                                  scan4(x.s.scan, 4'd15)));
+        x = bin_start(x, ESig, KindRegular, first_sig_base + ((right && below) ? 8'd2 : 8'd0));
       end
     end
     return x;
@@ -1169,14 +1321,8 @@ module syntax_sequencer (
   function automatic step_t remaining_next(input step_t x);
     logic       any;
     logic [3:0] first;
-    any = 1'b0;
-    first = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (x.s.remaining[k]) begin
-        any = 1'b1;
-        first = 4'(k);
-      end
-    end
+    any = x.s.remaining != 16'd0;
+    first = lowest16(x.s.remaining);
     if (any) begin
       x.s.coeff = first;
       x = bin_start(x, ERemaining, KindBypass, 8'd0);
@@ -1346,28 +1492,34 @@ module syntax_sequencer (
     return x;
   endfunction
 
+  // The next node is built for every alignment and the alignment only selects,
+  // so that the add in front of it stays out of the node's own decisions.
   function automatic step_t tu_next(input step_t x);
     logic [8:0] following;
     logic [8:0] total;
-    logic [2:0] aligned;
+    logic [1:0] aligned;
+    step_t      node [4];
     following = {1'b0, x.s.tu} + (9'd1 << {x.s.tu_level, 1'b0});
     total = 9'd1 << {{1'b0, x.s.level} + 3'd1, 1'b0};
+    for (int a = 0; a < 4; a++) begin
+      node[a] = tnode_deep(x, following[7:0], 3'(a), ({1'b0, x.s.level} + 3'd1) - 3'(a));
+    end
+    if (following[1:0] != 2'd0) begin
+      aligned = 2'd0;
+    end else if (following[3:2] != 2'd0) begin
+      aligned = 2'd1;
+    end else if (following[5:4] != 2'd0) begin
+      aligned = 2'd2;
+    end else begin
+      aligned = 2'd3;
+    end
+    if (aligned > x.s.level) begin
+      aligned = x.s.level;
+    end
     if (following == total) begin
       x = k_cu_end[0];
     end else begin
-      if (following[1:0] != 2'd0) begin
-        aligned = 3'd0;
-      end else if (following[3:2] != 2'd0) begin
-        aligned = 3'd1;
-      end else if (following[5:4] != 2'd0) begin
-        aligned = 3'd2;
-      end else begin
-        aligned = 3'd3;
-      end
-      if (aligned > {1'b0, x.s.level}) begin
-        aligned = {1'b0, x.s.level};
-      end
-      x = tnode_deep(x, following[7:0], aligned, ({1'b0, x.s.level} + 3'd1) - aligned);
+      x = node[aligned];
     end
     return x;
   endfunction
@@ -1642,6 +1794,45 @@ module syntax_sequencer (
     return x;
   endfunction
 
+  // CODED NEIGHBOURS OF THE NEXT SUB-BLOCK
+  // The right and below flags of every sub-block are laid out by the index
+  // that follows it, so the index selects them without the scan table in front.
+  always_comb begin
+    logic [3:0] width;
+    logic [5:0] place;
+    width = 4'd1 << cur.res_level;
+    right_by_sub = 64'd0;
+    below_by_sub = 64'd0;
+    for (int j = 1; j < 64; j++) begin
+      place = sub_place(cur.res_level, cur.scan, 6'(j - 1));
+      right_by_sub[j] = ({1'b0, place[2:0]} + 4'd1 < width) && coded_now[{place[5:3], place[2:0] + 3'd1}];
+      below_by_sub[j] = ({1'b0, place[5:3]} + 4'd1 < width) && coded_now[{place[5:3] + 3'd1, place[2:0]}];
+    end
+    first_sig_base = sig_context(cur.res_level, cur.comp, cur.scan, 3'd0, 3'd0, 2'd0, 4'd15);
+  end
+
+  // The first sig_coeff_flag of a residual depends on the last position only
+  // through its place in the sub-block and whether the sub-block is the first,
+  // so its contexts are laid out by those two and the position selects one.
+  always_comb begin
+    for (int outer = 0; outer < 2; outer++) begin
+      for (int place = 0; place < 16; place++) begin
+        body_sig[outer][place] = sig_context(cur.res_level, cur.comp, cur.scan, {2'd0, outer[0]}, 3'd0, 2'd0,
+                                             place_before(cur.scan, 4'(place)));
+      end
+    end
+  end
+
+  // BIN COUNT LIMITS
+  // The limits of the short binarizations are laid out by bin_count, so the
+  // one-hot count selects them without an add and a compare.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      last_more[k] = 6'(k) + 6'd1 < {3'd0, cur.res_level, 1'b1} + 6'd2;
+      merge_more[k] = 6'(k) + 6'd1 < {3'd0, merge_candidates} - 6'd1;
+    end
+  end
+
   // CONTINUATIONS
   // Built once a cycle from the current state, independent of the bin value.
 
@@ -1658,6 +1849,7 @@ module syntax_sequencer (
     base.sub_set = 1'b0;
     base.end_skip = 1'b0;
     base.qp_reset = 1'b0;
+    base.go = 16'd0;
   end
 
   always_comb begin
@@ -1752,9 +1944,6 @@ module syntax_sequencer (
       step_t x;
       state_t s;
       logic b;
-      logic go_body;
-      logic [4:0] body_x;
-      logic [4:0] body_y;
       step_t out;
       logic finished;
       logic y;
@@ -1777,6 +1966,7 @@ module syntax_sequencer (
       logic [19:0] level_base;
       logic [19:0] level_limit;
       logic [19:0] total;
+      logic [5:0]  rice_bound;
       logic        over;
       logic [33:0] over_detail;
       b = value[0];
@@ -1793,9 +1983,7 @@ module syntax_sequencer (
       x.sub_set = 1'b0;
       x.end_skip = 1'b0;
       x.qp_reset = 1'b0;
-      go_body = 1'b0;
-      body_x = 5'd0;
-      body_y = 5'd0;
+      x.go = 16'd0;
       finished = '0;
       y = '0;
       sign_coded = '0;
@@ -1817,6 +2005,7 @@ module syntax_sequencer (
       level_base = '0;
       level_limit = '0;
       total = '0;
+      rice_bound = (6'd3 << cur.rice) - ((cur.coeff >= 4'd8) ? 6'd1 : (cur.coeff == cur.greater1_first) ? 6'd3 : 6'd2);
       over = 1'b0;
       over_detail = '0;
       case (s.elem)
@@ -1838,10 +2027,10 @@ module syntax_sequencer (
           end
         end
         ESaoType: begin
-          if (s.bin_count == 6'd0 && b) begin
+          if (s.bin_hot[0] && b) begin
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
-            kind = (s.bin_count == 6'd0) ? 2'd0 : (b ? 2'd2 : 2'd1);
+            kind = (s.bin_hot[0]) ? 2'd0 : (b ? 2'd2 : 2'd1);
             if (s.sao_comp == 2'd1) begin
               x.s.sao_type_chroma = kind;
             end
@@ -1859,7 +2048,7 @@ module syntax_sequencer (
           if (b && s.bin_count + 6'd1 < {1'b0, sao_limit}) begin
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
-            x.s.sao_nonzero[s.sao_index] = (s.bin_count != 6'd0) || b;
+            x.s.sao_nonzero[s.sao_index] = (!s.bin_hot[0]) || b;
             if (s.sao_index != 2'd3) begin
               x.s.sao_index = s.sao_index + 2'd1;
               x = bin_start(x, ESaoOffset, KindBypass, 8'd0);
@@ -1876,14 +2065,14 @@ module syntax_sequencer (
           x = sao_sign_from(x, {1'b0, s.sao_index} + 3'd1);
         end
         ESaoBand: begin
-          if (s.bin_count != 6'd4) begin
+          if (!s.bin_hot[4]) begin
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
             x = sao_from(x, s.sao_comp + 2'd1);
           end
         end
         ESaoClass: begin
-          if (s.bin_count == 6'd0) begin
+          if (s.bin_hot[0]) begin
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
             x = sao_from(x, s.sao_comp + 2'd1);
@@ -1915,7 +2104,7 @@ module syntax_sequencer (
           if (s.cu_intra) begin
             x.s.part = b ? 3'd0 : 3'd3;
             x = intra_after_part(x);
-          end else if (s.bin_count == 6'd0) begin
+          end else if (s.bin_hot[0]) begin
             if (b) begin
               x.s.part = 3'd0;
               x.s.unit = 2'd0;
@@ -1923,7 +2112,7 @@ module syntax_sequencer (
             end else begin
               x = bin_more(x, KindRegular, 8'd11);
             end
-          end else if (s.bin_count == 6'd1) begin
+          end else if (s.bin_hot[1]) begin
             if (s.level == min_level) begin
               if (b || s.level == 2'd0) begin
                 x.s.part = b ? 3'd1 : 3'd2;
@@ -1940,7 +2129,7 @@ module syntax_sequencer (
               x.s.unit = 2'd0;
               x = bin_start(x, EMergeFlag, KindRegular, 8'd17);
             end
-          end else if (s.bin_count == 6'd2) begin
+          end else if (s.bin_hot[2]) begin
             if (s.level == min_level) begin
               x.s.part = b ? 3'd2 : 3'd3;
               x.s.unit = 2'd0;
@@ -1979,10 +2168,10 @@ module syntax_sequencer (
         end
         EMpmIdx, ERemIntra: begin
           if (s.elem == EMpmIdx) begin
-            done = !b || s.bin_count == 6'd1;
+            done = !b || s.bin_hot[1];
             result = 5'(s.bin_count) + {4'd0, b};
           end else begin
-            done = s.bin_count == 6'd4;
+            done = s.bin_hot[4];
             result = {s.value[3:0], b};
           end
           if (!done) begin
@@ -2000,13 +2189,13 @@ module syntax_sequencer (
           end
         end
         EChroma: begin
-          if (s.bin_count == 6'd0 && !b) begin
+          if (s.bin_hot[0] && !b) begin
             x.s.chroma_mode = 3'd4;
             x = tree_root(x);
-          end else if (s.bin_count != 6'd2) begin
+          end else if (!s.bin_hot[2]) begin
             x.s.value = {s.value[18:0], b};
             x = bin_more(x, KindBypass, 8'd0);
-            if (s.bin_count == 6'd0) begin
+            if (s.bin_hot[0]) begin
               x.s.value = 20'd0;
             end
           end else begin
@@ -2030,14 +2219,14 @@ module syntax_sequencer (
           end
         end
         EMergeIdx: begin
-          if (b && s.bin_count + 6'd1 < {3'd0, merge_candidates} - 6'd1) begin
+          if (b && (s.bin_hot & merge_more) != 8'd0) begin
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
             x = pu_end(x);
           end
         end
         EInterDir: begin
-          if (s.bin_count == 6'd0 && s.ctx != 8'd23) begin
+          if (s.bin_hot[0] && s.ctx != 8'd23) begin
             if (b) begin
               x.s.direction = 2'd2;
               x = list_start(x, 1'b0);
@@ -2051,7 +2240,7 @@ module syntax_sequencer (
         end
         ERefIdx: begin
           if (b && s.bin_count + 6'd1 < {2'd0, s.list ? ref_l1_minus1 : ref_l0_minus1}) begin
-            if (s.bin_count == 6'd0) begin
+            if (s.bin_hot[0]) begin
               x = bin_more(x, KindRegular, 8'd25);
             end else begin
               x = bin_more(x, KindBypass, 8'd0);
@@ -2148,11 +2337,12 @@ module syntax_sequencer (
           finished = 1'b0;
           magnitude = 20'd0;
           if (s.kind == KindRegular) begin
-            if (b && s.bin_count != 6'd4) begin
+            if (b && !s.bin_hot[4]) begin
               x = bin_more(x, KindRegular, 8'd39);
             end else if (b) begin
               x = bin_more(x, KindBypass, 8'd0);
               x.s.bin_count = 6'd0;
+              x.s.bin_hot = 8'd1;
               x.s.value = 20'd5;
             end else begin
               finished = 1'b1;
@@ -2161,7 +2351,7 @@ module syntax_sequencer (
           end else if (!s.in_suffix) begin
             if (b) begin
               x = bin_more(x, KindBypass, 8'd0);
-            end else if (s.bin_count == 6'd0) begin
+            end else if (s.bin_hot[0]) begin
               finished = 1'b1;
               magnitude = 20'd5;
             end else begin
@@ -2182,7 +2372,10 @@ module syntax_sequencer (
           end
           if (finished) begin
             x.s.qp_coded = 1'b1;
-            if (magnitude != 20'd0) begin
+            // only a suffix sum of 2^20 - 4 wraps the magnitude to zero, so that
+            // pattern is tested and the add stays out of the decision
+            if ((s.kind == KindRegular) ? (!s.bin_hot[0])
+                                        : (!s.in_suffix || s.value == 20'hfffff || {s.value[18:0], b} != 20'hffffc)) begin
               x = bin_start(x, EQpSign, KindBypass, 8'd0);
               x.s.value = magnitude;
             end else begin
@@ -2205,7 +2398,7 @@ module syntax_sequencer (
         ELastXPrefix, ELastYPrefix: begin
           y = s.elem == ELastYPrefix;
           prefix = 4'(s.bin_count) + {3'd0, b};
-          if (b && s.bin_count + 6'd1 < {3'd0, s.res_level, 1'b1} + 6'd2) begin
+          if (b && (s.bin_hot & last_more) != 8'd0) begin
             x = bin_more(x, KindRegular, last_context(y, s.res_level, s.comp, s.bin_count + 6'd1));
           end else if (!y) begin
             x.s.last_x_prefix = prefix;
@@ -2220,9 +2413,8 @@ module syntax_sequencer (
               x = bin_start(x, ELastYSuffix, KindBypass, 8'd0);
               x.s.suffix = {2'd0, (prefix >> 1) - 4'd1};
             end else begin
-              go_body = 1'b1;
-              body_x = {1'b0, s.last_x_prefix};
-              body_y = {1'b0, prefix};
+              // both prefixes are below 4 here, so their upper bits go in as constants
+              x = residual_body(x, {3'd0, s.last_x_prefix[1:0]}, {3'd0, prefix[1:0]});
             end
           end
         end
@@ -2232,15 +2424,14 @@ module syntax_sequencer (
             x.s.value = {15'd0, bits};
             x.s.suffix = s.suffix - 6'd1;
             x.s.bin_count = s.bin_count + 6'd1;
+            x.s.bin_hot = {s.bin_hot[6:0], 1'b0};
           end else begin
             x.s.last_x = last_value(s.last_x_prefix, bits);
             if (s.last_y_prefix > 4'd3) begin
               x = bin_start(x, ELastYSuffix, KindBypass, 8'd0);
               x.s.suffix = {2'd0, (s.last_y_prefix >> 1) - 4'd1};
             end else begin
-              go_body = 1'b1;
-              body_x = last_value(s.last_x_prefix, bits);
-              body_y = {1'b0, s.last_y_prefix};
+              x = residual_body(x, last_value(s.last_x_prefix, bits), {3'd0, s.last_y_prefix[1:0]});
             end
           end
         end
@@ -2250,10 +2441,9 @@ module syntax_sequencer (
             x.s.value = {15'd0, bits};
             x.s.suffix = s.suffix - 6'd1;
             x.s.bin_count = s.bin_count + 6'd1;
+            x.s.bin_hot = {s.bin_hot[6:0], 1'b0};
           end else begin
-            go_body = 1'b1;
-            body_x = s.last_x;
-            body_y = last_value(s.last_y_prefix, bits);
+            x = residual_body(x, s.last_x, last_value(s.last_y_prefix, bits));
           end
         end
         ECodedSub: begin
@@ -2332,15 +2522,15 @@ module syntax_sequencer (
                 x = bin_more(x, KindBypass, 8'd0);
               end
             end else begin
-              length = (s.bin_count < 6'd4) ? {3'd0, s.rice} : s.bin_count - 6'd3 + {3'd0, s.rice};
-              if (s.bin_count < 6'd4) begin
+              length = ((s.bin_hot[3:0] != 4'd0)) ? {3'd0, s.rice} : s.bin_count - 6'd3 + {3'd0, s.rice};
+              if ((s.bin_hot[3:0] != 4'd0)) begin
                 head = 20'(s.bin_count) << s.rice;
               end else if (s.bin_count > 6'd20) begin
                 head = 20'hfffff;
               end else begin
                 head = ((20'd1 << (s.bin_count - 6'd3)) + 20'd2) << s.rice;
               end
-              if (s.bin_count < 6'd4 && s.rice == 3'd0) begin
+              if ((s.bin_hot[3:0] != 4'd0) && s.rice == 3'd0) begin
                 // a prefix below 4 with rice 0 ends the level, which stays far below the limit
                 level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
                 total = 20'(s.bin_count) + level_base;
@@ -2361,7 +2551,7 @@ module syntax_sequencer (
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               finished = 1'b1;
-              level_value = (s.level_head == 20'hfffff || s.value[19]) ? 20'hfffff : s.level_head + x.s.value;
+              level_value = (s.level_head == 20'hfffff || s.value[19]) ? 20'hfffff : s.level_head + {s.value[18:0], b};
             end
           end
           if (finished) begin
@@ -2375,7 +2565,8 @@ module syntax_sequencer (
             // over the result, so that the compare does not steer the next state.
             over = level_value > level_limit || (level_value == level_limit && sign_coded && !s.signs[s.coeff]);
             over_detail = s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total};
-            if (total > (20'd3 << s.rice) && s.rice != 3'd4) begin
+            // the saturating add of the base is left out of the test by moving the base to the bound
+            if (level_value > {14'd0, rice_bound} && s.rice != 3'd4) begin
               x.s.rice = s.rice + 3'd1;
             end
             x.s.remaining[s.coeff] = 1'b0;
@@ -2405,33 +2596,33 @@ module syntax_sequencer (
         default: begin
         end
       endcase
-      if (go_body) begin
-        x = residual_body(x, body_x, body_y);
-      end
 
       // continuation, with the fields that this bin changed on the way
       out = x;
-      if (x.s.elem >= GoCtuTree) begin
-        case (x.s.elem)
-          GoCtuTree:    out = k_ctu_tree;
-          GoCtuNext:    out = k_ctu_next;
-          GoCuEnd0:     out = k_cu_end[0];
-          GoCuEnd1:     out = k_cu_end[1];
-          GoTreeRoot:   out = k_tree_root;
-          GoTuBody0:    out = k_tu_body[0];
-          GoTuBody1:    out = k_tu_body[1];
-          GoResLuma:    out = k_res_luma;
-          GoResAfter:   out = k_res_after;
-          GoSubEnd:     out = k_sub_end;
-          GoSubSkipped: out = k_sub_end;
-          default:      out = k_child[x.s.elem[1:0]];
+      if (x.go != 16'd0) begin
+        unique case (1'b1)
+          x.go[GoCtuTree[3:0]]:    out = k_ctu_tree;
+          x.go[GoCtuNext[3:0]]:    out = k_ctu_next;
+          x.go[GoCuEnd0[3:0]]:     out = k_cu_end[0];
+          x.go[GoCuEnd1[3:0]]:     out = k_cu_end[1];
+          x.go[GoTreeRoot[3:0]]:   out = k_tree_root;
+          x.go[GoTuBody0[3:0]]:    out = k_tu_body[0];
+          x.go[GoTuBody1[3:0]]:    out = k_tu_body[1];
+          x.go[GoResLuma[3:0]]:    out = k_res_luma;
+          x.go[GoResAfter[3:0]]:   out = k_res_after;
+          x.go[GoSubEnd[3:0]],
+          x.go[GoSubSkipped[3:0]]: out = k_sub_end;
+          x.go[12]:                out = k_child[0];
+          x.go[13]:                out = k_child[1];
+          x.go[14]:                out = k_child[2];
+          default:                 out = k_child[3];
         endcase
         out.s.qp_coded = out.qp_reset ? 1'b0 : x.s.qp_coded;
-        out.s.has_pcm = (x.s.elem == GoCtuNext) ? 1'b0 : x.s.has_pcm;
-        if (x.s.elem == GoTreeRoot) begin
+        out.s.has_pcm = x.go[GoCtuNext[3:0]] ? 1'b0 : x.s.has_pcm;
+        if (x.go[GoTreeRoot[3:0]]) begin
           out.s.chroma_mode = x.s.chroma_mode;
         end
-        if (x.s.elem == GoSubSkipped) begin
+        if (x.go[GoSubSkipped[3:0]]) begin
           out.s.greater1_seen = cur.greater1_seen;
           out.s.ctx_set = out.s.ctx_set - {1'b0, cur.greater1_found} + {1'b0, cur.greater1_seen};
         end
@@ -2501,6 +2692,11 @@ module syntax_sequencer (
   // The count takes each cycle's bits a cycle late, so the late consume count
   // only meets a flop. The exact position is rebuilt where a violation reads it.
   assign position_now = seg_position + {26'd0, consumed};
+
+  // bit position reported by an overrun, with the two small counts summed first
+  logic [31:0] overrun_position;
+
+  assign overrun_position = seg_position + {25'd0, {1'b0, consumed} + {1'b0, bits_avail}};
 
   // CTU records
   logic        record_pending;
@@ -2680,7 +2876,6 @@ module syntax_sequencer (
   function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
     logic [4:0] column;
     logic [4:0] row;
-    logic [3:0] last_pos;
     logic [3:0] place;
     logic       outer;
     logic [1:0] xp;
@@ -2690,13 +2885,12 @@ module syntax_sequencer (
     logic       odd;
     column = (cur.scan == 2'd2) ? last_y : last_x;
     row = (cur.scan == 2'd2) ? last_x : last_y;
-    last_pos = unscan4(cur.scan, {row[1:0], column[1:0]});
-    place = scan4(cur.scan, last_pos - 4'd1);
+    place = place_before(cur.scan, {row[1:0], column[1:0]});
     outer = column[4:2] != 3'd0 || row[4:2] != 3'd0;
     xp = place[1:0];
     yp = place[3:2];
     read_body.read = 1'b1;
-    if (last_pos == 4'd0) begin
+    if ({row[1:0], column[1:0]} == 4'd0) begin
       read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
     end else begin
       // sig_context() with no coded neighbour sub-block, split into a registered
@@ -2724,7 +2918,11 @@ module syntax_sequencer (
         word = body_word_first;
         odd = body_odd_first;
       end else begin
-        term = ({1'b0, xp} + {1'b0, yp} == 3'd0) ? 4'd2 : ({1'b0, xp} + {1'b0, yp} < 3'd3) ? 4'd1 : 4'd0;
+        case (place)
+          4'd0: term = 4'd2;
+          4'd1, 4'd2, 4'd4, 4'd5, 4'd8: term = 4'd1;
+          default: term = 4'd0;
+        endcase
         if (outer && cur.comp == 2'd0) begin
           term = term + 4'd3;
         end
@@ -2754,12 +2952,12 @@ module syntax_sequencer (
           end
         end
         ESaoBand: begin
-          if (cur.bin_count == 6'd4) begin
+          if (cur.bin_hot[4]) begin
             fast_read[value] = read_sao(cur.sao_comp + 2'd1);
           end
         end
         ESaoClass: begin
-          if (cur.bin_count != 6'd0) begin
+          if (!cur.bin_hot[0]) begin
             fast_read[value] = read_sao(cur.sao_comp + 2'd1);
           end
         end
@@ -2767,18 +2965,18 @@ module syntax_sequencer (
           fast_read[value] = read_at(8'd17);
         end
         EMpmIdx, ERemIntra: begin
-          last = (cur.elem == EMpmIdx) ? (!b || cur.bin_count == 6'd1) : (cur.bin_count == 6'd4);
+          last = (cur.elem == EMpmIdx) ? (!b || cur.bin_hot[1]) : (cur.bin_hot[4]);
           if (last && cur.unit == pu_count(cur.part)) begin
             fast_read[value] = read_at(8'd15);
           end
         end
         EChroma: begin
-          if (cur.bin_count == 6'd2) begin
+          if (cur.bin_hot[2]) begin
             fast_read[value] = read_tree_root;
           end
         end
         EMergeIdx: begin
-          if (!(b && cur.bin_count + 6'd1 < {3'd0, merge_candidates} - 6'd1)) begin
+          if (!(b && (cur.bin_hot & merge_more) != 8'd0)) begin
             fast_read[value] = read_pu_end();
           end
         end
@@ -2814,7 +3012,7 @@ module syntax_sequencer (
         end
         ERemaining: begin
           if (!cur.in_suffix) begin
-            last = !b && cur.bin_count < 6'd4 && cur.rice == 3'd0;
+            last = !b && (cur.bin_hot[3:0] != 4'd0) && cur.rice == 3'd0;
           end else begin
             // a level over the limit ends the segment, so the read it issues is never used
             last = cur.suffix == 6'd1;
@@ -2956,6 +3154,7 @@ module syntax_sequencer (
       split_after[0] <= 9'd0;
       split_after[1] <= 9'd0;
       tile_last <= 1'b0;
+      column_last <= 1'b0;
       picture_last <= 1'b0;
     end else begin
       logic [8:0]  fx;
@@ -3006,6 +3205,7 @@ module syntax_sequencer (
       split_after[0] <= next_node(cur.node, cur.level, cur.cols, cur.rows);
       split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
       tile_last <= last_column && last_row;
+      column_last <= last_column;
       picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
     end
   end
@@ -3045,6 +3245,7 @@ module syntax_sequencer (
     start_step.sub_set = 1'b0;
     start_step.end_skip = 1'b0;
     start_step.qp_reset = 1'b0;
+    start_step.go = 16'd0;
     start_step = ctu_body(start_step, 1'b0);
   end
 
@@ -3109,7 +3310,7 @@ module syntax_sequencer (
       prefetch_due <= 1'b0;
       if (line_late && line_ready && !line_prefetch) begin
         line_late <= 1'b0;
-        prefetch_due <= !(last_column && last_row);
+        prefetch_due <= !tile_last;
       end
 
       consumed <= bits_consume;
@@ -3237,7 +3438,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else begin
               mode <= MRun;
               phase_a <= cur.kind == KindRegular && !primed;
@@ -3255,7 +3456,7 @@ module syntax_sequencer (
             if (overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else begin
               cur <= chosen.s;
               case (chosen.special)
@@ -3288,7 +3489,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
@@ -3306,7 +3507,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else begin
               pcm_left <= pcm_last ? 14'd0 : pcm_rest[13:0];
               if (pcm_last) begin
@@ -3322,7 +3523,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
@@ -3370,7 +3571,7 @@ module syntax_sequencer (
             if (raw_overrun) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end else if (!align_zero) begin
               mode <= MViolation;
               pending_code <= 4'd2;
@@ -3408,7 +3609,7 @@ module syntax_sequencer (
             if (sub_timer == 7'd63) begin
               mode <= MViolation;
               pending_code <= 4'd8;
-              pending_detail <= {2'd0, position_now + {26'd0, bits_avail}};
+              pending_detail <= {2'd0, overrun_position};
             end
           end
         end
@@ -3456,19 +3657,21 @@ module syntax_sequencer (
   // LINE STORE CONTROL
   logic above_load;
 
-  // the CTU after the current one, from the current position
+  // The CTU after the current one, from the current position. The line store
+  // takes the tile-edge flags a cycle late, because every prefetch comes at
+  // least two cycles after the position changes.
   logic [9:0] following_column;
 
-  assign following_column = last_column ? tile_x : {1'b0, cur.ctb_x} + 10'd1;
+  assign following_column = column_last ? tile_x : {1'b0, cur.ctb_x} + 10'd1;
   assign line_prefetch = (mode == MInit && count_step == 5'd1) || mode == MSubFetch
-                         || ((mode == MStart && !line_late || prefetch_due) && !(last_column && last_row));
+                         || ((mode == MStart && !line_late || prefetch_due) && !tile_last);
   assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
   assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
   assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      line_bottom[3*j +: 3] = {above_skip[j], above_depth[j]};
+      line_bottom[3*j +: 3] = above_now[j];
     end
   end
 
@@ -3482,18 +3685,23 @@ module syntax_sequencer (
         above_skip[j] <= 1'b0;
       end
       coded_map <= 64'd0;
+      map_clear <= 1'b0;
+      map_set <= 1'b0;
+      map_place <= 6'd0;
+      ended <= 1'b0;
+      ended_node <= 6'd0;
+      ended_level <= 2'd0;
+      ended_skip <= 1'b0;
     end else begin
-      if (taken && chosen.cu_end) begin
-        for (int j = 0; j < 8; j++) begin
-          if (3'(j) >= z_y(cur.node) && 4'(j) < {1'b0, z_y(cur.node)} + (4'd1 << cur.level)) begin
-            left_depth[j] <= ctb_level - cur.level;
-            left_skip[j] <= chosen.end_skip;
-          end
-          if (3'(j) >= z_x(cur.node) && 4'(j) < {1'b0, z_x(cur.node)} + (4'd1 << cur.level)) begin
-            above_depth[j] <= ctb_level - cur.level;
-            above_skip[j] <= chosen.end_skip;
-          end
-        end
+      ended <= taken && chosen.cu_end;
+      ended_node <= cur.node;
+      ended_level <= cur.level;
+      ended_skip <= chosen.end_skip;
+      for (int j = 0; j < 8; j++) begin
+        left_depth[j] <= left_now[j][1:0];
+        left_skip[j] <= left_now[j][2];
+        above_depth[j] <= above_now[j][1:0];
+        above_skip[j] <= above_now[j][2];
       end
       if ((ctu_switch) || above_load) begin
         for (int j = 0; j < 8; j++) begin
@@ -3503,11 +3711,10 @@ module syntax_sequencer (
           above_skip[j] <= entry[2];
         end
       end
-      if (taken && chosen.sub_clear) begin
-        coded_map <= 64'd1 << {chosen.s.sub_y, chosen.s.sub_x};
-      end else if (taken && chosen.sub_set) begin
-        coded_map[{cur.sub_y, cur.sub_x}] <= 1'b1;
-      end
+      map_clear <= taken && chosen.sub_clear;
+      map_set <= taken && chosen.sub_set;
+      map_place <= chosen.sub_clear ? {chosen.s.sub_y, chosen.s.sub_x} : {cur.sub_y, cur.sub_x};
+      coded_map <= coded_now;
     end
   end
 
