@@ -45,7 +45,7 @@ We size the outline so that the standard cells of the base netlist fill 50% of t
 Cell area
 ~~~~~~~~~
 
-The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist at ``NUM_LANES`` = 3 (commit 601aeaf) gives 1,827,916 um2 of standard cells, 2,252 tie cells (16,344 um2) included. The placed database has 1,828,130 um2.
+The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist of the RTL freeze at ``NUM_LANES`` = 3 gives 1,898,069 um2 of standard cells, 2,252 tie cells (16,344 um2) included. The placed database has 1,898,282 um2.
 
 Memories
 ~~~~~~~~
@@ -63,7 +63,7 @@ all                                                       10         1,124,308
 Core area
 ~~~~~~~~~
 
-At 50% the cells need 3,655,831 um2 of free core, so the L's core is 4,780,139 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 36.4% of the flops. The band's south channel takes the statistics writers of lanes 1 and 2, the packetizer, the timebase and the reset synchronizers, 22.4% of the band's flops. The decoder channel takes the rest.
+At 50% the cells need 3,796,139 um2 of free core, so the L's core is 4,920,446 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 36.3% of the flops (4,536 of 12,486). The band's south channel takes the statistics writers of lanes 1 and 2, the packetizer, the timebase and the reset synchronizers, 22.0% of the band's flops. The decoder channel takes the rest.
 
 Widths
 ~~~~~~
@@ -77,28 +77,28 @@ Heights
 
 The memory stack is 548.08 um high, and 20.16 um separate the record memory from the context table, so every column and the arm carry 568.24 um of memories before their channels.
 
-- The band's core is (2,325,579 + 2 x 358,273) um2 / 2100.48 um = 1448.3 um high. Less the stack and the 48 um distribution channel, 832.0 um remain, which are split by the flop share into a south channel of 186.6 um and a decoder channel of 645.4 um.
-- The arm's core is (1,330,349 + 358,273 + 49,488) um2 / 1380.00 um = 1259.5 um high. Less the stack, the 45 um channel at its foot and the 25 um channel at its top, the decoder channel is 621.3 um.
+- The band's core is (2,417,031 + 2 x 358,273) um2 / 2100.48 um = 1491.8 um high. Less the stack and the 48 um distribution channel, 875.6 um remain, which are split by the flop share into a south channel of 192.3 um and a decoder channel of 683.3 um.
+- The arm's core is (1,379,108 + 358,273 + 49,488) um2 / 1380.00 um = 1294.8 um high. Less the stack, the 45 um channel at its foot and the 25 um channel at its top, the decoder channel is 656.6 um.
 
 Result
 ~~~~~~
 
-Rounding every row edge up to the row grid adds about 3 um to the band and 3 um to the arm.
+Rounding every row edge up to the row grid adds about 5 um to the band and 2 um to the arm.
 
 ==================================  ==========================
 Figure                              Value
 ==================================  ==========================
-die                                 2120.64 x 2736.72 um
-notch                               from (1400.16, 1474.20),
-                                    720.48 x 1262.52 um
-bounding box                        5.804 mm2
-L die area                          4.894 mm2
-band core                           2100.48 x 1451.52 um
-arm core                            1380.00 x 1262.52 um
-L core                              4,791,166 um2
-free core (less memories)           3,666,859 um2
-placed cells                        1,828,130 um2
-utilization                         49.9%
+die                                 2120.64 x 2816.10 um
+notch                               from (1400.16, 1519.56),
+                                    720.48 x 1296.54 um
+bounding box                        5.972 mm2
+L die area                          5.038 mm2
+band core                           2100.48 x 1496.88 um
+arm core                            1380.00 x 1296.54 um
+L core                              4,933,392 um2
+free core (less memories)           3,809,084 um2
+placed cells                        1,898,282 um2
+utilization                         49.8%
 utilization with 8% more logic      53.8%
 ==================================  ==========================
 
@@ -128,14 +128,14 @@ Checks
 Placement
 ---------
 
-After global placement at a target density of 0.68 the regions came out as planned.
+At the freeze netlist the regions came out as planned after global placement at a target density of 0.68.
 
 ======  ==========  ==========  ===========
 Region  Cells um2   Free um2    Utilization
 ======  ==========  ==========  ===========
-band    1,139,973   2,268,824   50.2%
-arm     580,033     1,188,457   48.8%
-L       1,720,006   3,457,281   49.8%
+band    1,221,913   2,427,620   50.3%
+arm     676,368     1,381,464   49.0%
+L       1,898,282   3,809,084   49.8%
 ======  ==========  ==========  ===========
 
-Every opening carries far fewer placed crossings than it has tracks on Metal2 and Metal4. The busiest, between the two record memories and between the two context tables, had 532 and 535 crossings for 1880 and 4916 tracks.
+The floorplan check counts 654 placed crossings through the opening between the two record memories against 1,880 raw tracks on Metal2 and Metal4, and passes. Global routing of the repaired placement still overflows 4,146 times, mostly over the band's record memories and in that opening, because the statistics writers below the record memories talk to the sequencers above them. The raw track count overstates what the router can use there.

@@ -195,7 +195,6 @@ Sign-off and RTL freeze
 
 Leveret is hardened as one flat block with no partition inside it, so the sign-off times the whole netlist in one run with extracted parasitics. Flat timing across a hierarchy, which joins the views of separately hardened partitions, has nothing to join here and is not run.
 
-The RTL is frozen at commit 601aeaf. Every RTL change after it needs a reason from a report, a review or a failing test, and is listed here with that reason.
+The RTL is frozen at commit e0e90fd. The first full pass to GDS and sign-off ran on commit 601aeaf, whose placed design missed setup by 3.5 ns on the sequencer's step paths; e0e90fd shortens that logic without changing any bin trace of the testbench. Every RTL change after the freeze needs a reason from a report, a review or a failing test, and is listed here with that reason.
 
-The outline is derived from the freeze netlist in the floorplan note (Leveret-CABAC floorplan, Sizing). Its standard cells come to 1,827,916 um2 after scan replacement, and at 50% they need 3,655,831 um2 of free core. With 1,124,308 um2 of memories the L's core is about 4.79 mm2, which the row grid and the column widths turn into a die of 2120.64 x 2736.72 um with the notch from (1400.16, 1474.20) um, a bounding box of 5.804 mm2. The final drop's 8% more logic places at 53.8% in the same outline.
-
+The outline is derived from the freeze netlist in the floorplan note (Leveret-CABAC floorplan, Sizing). Its standard cells come to 1,898,069 um2 after scan replacement, and at 50% they need 3,796,139 um2 of free core. With 1,124,308 um2 of memories the L's core is about 4.92 mm2, which the row grid and the column widths turn into a die of 2120.64 x 2816.10 um with the notch from (1400.16, 1519.56) um, a bounding box of 5.972 mm2. The freeze netlist places at 49.8%, and the final drop's 8% more logic would place at 53.8% in the same outline.

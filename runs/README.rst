@@ -117,3 +117,43 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,055,372
      - place-final.rst
+   * - final
+     - 601aeaf
+     - clock tree
+     - -3.898
+     - -5,100
+     - +0.006
+     - -
+     - -
+     - -
+     - route-final.rst
+   * - final
+     - 601aeaf
+     - global route
+     - -
+     - -
+     - -
+     - 6,888
+     - -
+     - -
+     - route-final.rst
+   * - freeze
+     - e0e90fd
+     - placement
+     - -710.2
+     - -9,419,137
+     - -0.567
+     - -
+     - -
+     - 1,898,282
+     - place-freeze.rst
+   * - freeze
+     - e0e90fd
+     - repair
+     - -1.495
+     - -537
+     - -0.567
+     - 4,146 (trial route)
+     - -
+     - 2,166,593
+     - place-freeze.rst

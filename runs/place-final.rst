@@ -28,7 +28,7 @@ The placement figure is set by the unbuffered reset tree, as before; repair buff
 Repair
 ------
 
-Repair on this database took 40 minutes at eight threads. Electrical repair inserted 18,953 buffers on 4,736 nets (1,639 slew and 3,835 fanout violations). Setup repair started from 3,887 violating endpoints and ended with 3,743, after 107 buffers in chains of three or more were taken out between its two passes.
+Repair on this database took 40 minutes at eight threads. Electrical repair inserted 18,953 buffers on 4,736 nets (1,639 slew and 3,835 fanout violations). Setup repair started from 3,887 violating endpoints and ended with 3,482, after 107 buffers in chains of three or more were taken out between its two passes.
 
 ==========================================  =========================
 Figure after repair                         Value

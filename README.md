@@ -2,45 +2,47 @@
 
 Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. Each of its three lanes (`NUM_LANES` = 3) decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against ITU-T H.265 (illegal syntax-element values, inconsistent context initialization, and the bin-count bound of the CABAC parsing process), and writes a record for every CTU. Slice data and configuration arrive on a 64-bit AXI4-Stream input, and records and reports leave on a 64-bit AXI4-Stream output. The block is one flat level in IHP SG13G2 at 115 MHz at the slow corner, in an L-shaped outline with 10 SRAM macros.
 
-![Placed design at three lanes](runs/place-final.png)
+![Placed design at three lanes](runs/place-freeze.png)
 
-The placed design at commit 601aeaf: lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening) in grey (runs/place-final.rst).
+The placed design at the RTL freeze (commit e0e90fd): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening) in grey (runs/place-freeze.rst).
 
 The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The design is **not signed off**. Each figure names the run and the commit of the RTL behind it. The RTL is frozen at commit 601aeaf (specification, Sign-off and RTL freeze).
+The design is **not signed off**. Each figure names the run and the commit of the RTL behind it. The RTL is frozen at commit e0e90fd (specification, Sign-off and RTL freeze); the first full pass to GDS ran on commit 601aeaf, before the last RTL change that its reports called for.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, 601aeaf |
+| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, e0e90fd |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2048 (lane 1, which reads a PCM picture) | same run |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, 627af43 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30; control draw passed | `signoff --only mutants`, 601aeaf |
-| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 131,977 logic cells | synthesis, 601aeaf |
-| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -3.513 ns (TNS -6,165 ns) | runs/place-final.rst, 601aeaf |
-| Context-table loop, placed and repaired | positive slack | +2.227 / +0.668 / +1.678 ns (lanes 0/1/2) | runs/place-final.rst, 601aeaf |
-| Setup and hold after the clock tree | - | WNS -3.898 ns, hold +0.006 ns | runs/route-final.rst, 601aeaf |
-| Utilization over the L | 50% at placement, 54% for the final drop | 49.9% at placement, 56.1% after repair, 59.5% after the clock tree | runs/place-final.rst, 601aeaf |
-| Floorplan and scan check | pass | passed | runs/place-final.rst, 601aeaf |
-| `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | runs/place-final.rst, 601aeaf |
-| Scan shift through every chain | pass | passed on the placed and repaired databases of an earlier netlist | `scripts/scan_shift.sh` |
+| Coverage | 90% of lines and branches | passed | CI run of cb76d3f (RTL 601aeaf) |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on e0e90fd; 26 of 30 and 18 of 20 on 601aeaf | `signoff --only mutants` |
+| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 140,187 logic cells | synthesis, e0e90fd |
+| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -1.495 ns (TNS -537 ns) | runs/place-freeze.rst, e0e90fd |
+| Context-table loop, placed and repaired | positive slack | +1.701 / +2.582 / +3.578 ns (lanes 0/1/2) | runs/place-freeze.rst, e0e90fd |
+| Global-route overflow at placement | none | 4,146 (Metal4 3,473), over the band's record memories | runs/place-freeze.rst, e0e90fd |
+| Utilization over the L | 50% at placement, 54% for the final drop | 49.8% at placement, 56.9% after repair | runs/place-freeze.rst, e0e90fd |
+| Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
+| Floorplan and scan check | pass | passed | runs/place-freeze.rst, e0e90fd |
+| `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
+| Scan shift through every chain | pass | see the full pass | runs/route-final.rst |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | the first full pass is in progress | runs/route-final.rst |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf in progress: WNS -3.898 ns and hold +0.006 ns after the tree, 6,888 global-route overflows | runs/route-final.rst |
 
 ## Status
 
-Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size, frozen at 601aeaf; the testbench, which passes; the floorplan at three lanes with its check; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench, coverage and mutant checks of `signoff` beside the flow through placement; `make signoff`, which builds to GDS and runs every check.
+Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size, frozen at e0e90fd; the testbench, which passes; the floorplan at three lanes with its check and the outline derived from the freeze netlist; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench, coverage and mutant checks of `signoff` beside the flow through placement; `make signoff`, which builds to GDS and runs every check.
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Timing. The syntax sequencer's step logic is too deep for 115 MHz once placed: the worst paths run from the sequencer's state through its continuation logic and back, and their cells alone arrive at 7.5 to 8.6 ns before any wire. Placed setup misses the -0.43 ns target by 3.1 ns after three rounds of RTL work (-7.911, -4.875 and -3.513 ns).
-- Size. The netlist is about four times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 29,000 cells a lane.
-- Utilization after repair and the clock tree is over the 54% allowed for the final drop, because of fanout and slew buffers on the deep paths.
+- Timing. Placed and repaired setup misses the -0.43 ns target by 1.07 ns after four rounds of RTL work (-7.911, -4.875, -3.513 and -1.495 ns). The worst paths are still the syntax sequencer's step paths, whose cells alone take about 6.1 ns, with 3.2 ns of wire and fanout buffering on top.
+- Congestion. The statistics writers sit below the record memories and the sequencers above them, so their wires must cross the record-memory row through one opening; global routing overflows there. The planned fix is to turn the record memories to face the decoder channels.
+- Size. The netlist is about four and a half times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 32,000 cells a lane.
+- Utilization after repair is over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
-- One mutant too many survives in the draw over all modules; the reading of each survivor is in `signoff/pending`.
-- Routing. The first detailed route (an earlier netlist) ended with 588 shorts where global routing had left nets straight across the lane memories; the flow now gives global routing 60 overflow iterations, which took overflow from 1,145 to 469 on that netlist (runs/route-first.rst).
+- One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
+- The first full pass (runs/route-final.rst) is on 601aeaf and was bounded to 20 routing iterations so that it reaches sign-off in one session; its misses are listed there and in `signoff/pending`.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
