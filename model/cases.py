@@ -6,7 +6,7 @@ import sys
 from dataclasses import dataclass
 
 from . import leveret_model as lm
-from . import generate_picture, geometry_for, slicegen
+from . import generate_picture, geometry_for, slicegen, syntax
 from .syntax import SLICE_B, SLICE_I, SLICE_P
 from .tables import pack_init_table
 
@@ -150,6 +150,56 @@ def zero_pcm_samples():
 def zero_pcm_picture(params, seed):
     with zero_pcm_samples():
         return picture(dict(params, pcm_enabled_flag=1), seed)
+
+
+# Random levels rarely reach the last sub-block of an 8x8 block, so the coded flags of the
+# right and below neighbours of the inner sub-blocks stay clear. This chooser fills most 8x8
+# luma blocks up to their last sub-block and codes the inner ones at random.
+class FullBlockChooser(slicegen.Chooser):
+    def coefficients(self, log2, cidx, hiding):
+        levels = super().coefficients(log2, cidx, hiding)
+        if log2 != 3 or cidx != 0 or not self._chance(0.7):
+            return levels
+        if not any(levels[48:]):
+            levels[self.r.randrange(48, 64)] = self._level()
+        for sub in (1, 2):
+            if self._chance(0.6):
+                for n in range(16):
+                    if self._chance(0.3):
+                        levels[(sub << 4) + n] = self._level()
+        return levels
+
+
+@contextlib.contextmanager
+def inner_sub_blocks(seen):
+    """Collects (scanIdx, right, below) of every inner sub-block of an 8x8 luma block that the
+    walker takes its sig_coeff_flag contexts for."""
+    original = syntax._sig_table
+
+    def counted(log2_size, chroma, scan_idx, prev_csbf, first_sub_block):
+        if log2_size == 3 and not chroma and not first_sub_block:
+            seen.add((scan_idx, prev_csbf & 1, prev_csbf >> 1))
+        return original(log2_size, chroma, scan_idx, prev_csbf, first_sub_block)
+
+    syntax._sig_table = counted
+    try:
+        yield
+    finally:
+        syntax._sig_table = original
+
+
+def full_block_picture(seed, seen):
+    """Intra picture of 8x8 luma transform blocks, most of them coded up to the last sub-block."""
+    params = dict(pic_width_in_luma_samples=64, pic_height_in_luma_samples=64, log2_ctb_size=5,
+                  segments=[{"ctus": 4}], slice_type=SLICE_I, log2_max_tb_size=3,
+                  max_transform_hierarchy_depth_intra=0, density=0.8)
+    original = slicegen.Chooser
+    slicegen.Chooser = FullBlockChooser
+    try:
+        with inner_sub_blocks(seen):
+            return picture(params, seed)
+    finally:
+        slicegen.Chooser = original
 
 
 def with_substream_tails(codeds, count):
@@ -918,6 +968,11 @@ def backpressure():
             else:
                 codeds = clean_picture(1200 + 10 * lane + index, kind, density=0.35)
             stream += packets_of(codeds, lane, packet_bytes[(lane + index) % 4])
+        seen = set()
+        stream += packets_of(full_block_picture(1300 + lane, seen), lane, packet_bytes[lane])
+        for scan_idx in (1, 2):
+            expect({(scan_idx, 0, 1), (scan_idx, 1, 0), (scan_idx, 0, 0)} <= seen,
+                   f"lane {lane}: inner 8x8 sub-blocks of scanIdx {scan_idx} seen {sorted(seen)}")
         streams.append(stream)
     merged = interleave(streams)
     step = len(merged) // 4
