@@ -11,13 +11,16 @@ Every lane stacks its three memories the same way, from south to north. Every me
 ======================  ======  ==================================================================
 Row                     Orient  Faces
 ======================  ======  ==================================================================
-record memory           R0      the channel below it: the statistics writer and, in the band, the
-                                packetizer along the south edge
+record memory (band)    MX      the record channel above it, where the statistics writer sits near
+                                the sequencer
+record memory (arm)     R0      the channel below it, towards the band, with the statistics writer
 context table           MX      the decoder channel above it, where the arithmetic decoder and
                                 the sequencer close the regular-bin loop
 FIFO                    R0      the decoder channel below it, where bit_fetch reads port B
 init-value table (arm)  R0      the corner opening below it, beside the intake
 ======================  ======  ==================================================================
+
+In the band the record memory faces north because the statistics writer exchanges far more wires with the sequencer (line-store words both ways, CTU events, per-cycle counts) than with the packetizer (the ring, about 76 wires) and the timebase (57). With the record memory facing the south channel, all of the former had to cross the record row through the opening between the two record memories, and global routing of the repaired placement overflowed 4,146 times there. In the arm the record memory keeps facing south, towards the band, where lane 0's ring and time come from. Turned north there as well, the arm's overflow rose instead.
 
 The first band column keeps its memories against its west side and the other columns against their east side. The openings between the columns then line up under the notch corner, where the intake's FIFO writes come down through the distribution channel. The arm's bottom row keeps at least 500 um open at the notch corner for the wires from the intake and the init-value table to the band (Design review, first round, row 4).
 
@@ -63,7 +66,7 @@ all                                                       10         1,124,308
 Core area
 ~~~~~~~~~
 
-At 50% the cells need 3,796,139 um2 of free core, so the L's core is 4,920,446 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 36.3% of the flops (4,536 of 12,486). The band's south channel takes the statistics writers of lanes 1 and 2, the packetizer, the timebase and the reset synchronizers, 22.0% of the band's flops. The decoder channel takes the rest.
+At 50% the cells need 3,796,139 um2 of free core, so the L's core is 4,920,446 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 36.3% of the flops (4,536 of 12,486). In the band the south channel and the record channel take their units' share of the band's flops, and the decoder channel takes the rest.
 
 Widths
 ~~~~~~
@@ -75,9 +78,9 @@ Widths
 Heights
 ~~~~~~~
 
-The memory stack is 548.08 um high, and 20.16 um separate the record memory from the context table, so every column and the arm carry 568.24 um of memories before their channels.
+The memory stack is 548.08 um high. In the arm 20.16 um separate the record memory from the context table, so the arm carries 568.24 um of memories before its channels.
 
-- The band's core is (2,417,031 + 2 x 358,273) um2 / 2100.48 um = 1491.8 um high. Less the stack and the 48 um distribution channel, 875.6 um remain, which are split by the flop share into a south channel of 192.3 um and a decoder channel of 683.3 um.
+- The band's core is (2,417,031 + 2 x 358,273) um2 / 2100.48 um = 1491.8 um high. Less the stack and the 48 um distribution channel, 895.7 um remain, which are split by the flop share into a south channel of 98.0 um (packetizer, timebase and reset synchronizers, 10.9% of the band's flops), a record channel of 98.7 um (the statistics writers, 11.0%) and a decoder channel of 699.0 um.
 - The arm's core is (1,379,108 + 358,273 + 49,488) um2 / 1380.00 um = 1294.8 um high. Less the stack, the 45 um channel at its foot and the 25 um channel at its top, the decoder channel is 656.6 um.
 
 Result

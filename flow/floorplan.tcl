@@ -50,7 +50,8 @@ set band_lanes [expr {$lane_count - 1}]
 puts "lanes $lane_count, $band_lanes in the band, [llength $macro_list] memories"
 
 # OUTLINE
-# Heights stack from the south edge: channel, record memory, context table, decoder channel, FIFO, channel.
+# Heights stack from the south edge: channel, record memory, record channel, context table, decoder channel, FIFO,
+# channel. In the arm the record memory stands back to back with the context table.
 set row_height 3.78
 proc snap_y {value} { return [expr {ceil($value / $::row_height - 1e-9) * $::row_height}] }
 proc snap_x {value} { return [expr {round($value / 0.48) * 0.48}] }
@@ -59,11 +60,11 @@ set core_left $core_margin_x
 set core_bottom $core_margin_y
 set core_right [expr {$core_left + $band_lanes * $column_width}]
 set record_y [snap_y [expr {$core_bottom + $south_channel}]]
-set context_y [snap_y [expr {$record_y + $record_height + $back_gap}]]
+set context_y [snap_y [expr {$record_y + $record_height + $record_channel}]]
 set fifo_y [snap_y [expr {$context_y + $context_height + $decoder_channel}]]
 set band_top [snap_y [expr {$fifo_y + $fifo_height + $distribution_channel}]]
 set arm_record_y [snap_y [expr {$band_top + $arm_bottom_channel}]]
-set arm_context_y [snap_y [expr {$arm_record_y + $record_height + $back_gap}]]
+set arm_context_y [snap_y [expr {$arm_record_y + $record_height + $arm_back_gap}]]
 set arm_fifo_y [snap_y [expr {$arm_context_y + $context_height + $arm_decoder_channel}]]
 set arm_top [snap_y [expr {$arm_fifo_y + $fifo_height + $arm_top_channel}]]
 set arm_right [expr {$arm_width - $core_margin_x}]
@@ -93,8 +94,11 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # MACROS
-# Every memory keeps its pins on the south edge (R0) or turns them north (MX). Record memories face the
-# channel below them, context tables face the decoder channel above them, FIFOs face it from above.
+# Every memory keeps its pins on the south edge (R0) or turns them north (MX). A band lane's record memory faces
+# the record channel above it, where the statistics writer sits near the sequencer, so that only the ring to the
+# packetizer and the time from the timebase cross the record row. The arm's record memory faces the band below
+# it, where its ring and time come from. Context tables face the decoder channel above them, FIFOs face it from
+# above.
 # The first band column holds its memories against its west side and the others against their east side,
 # so that the openings between columns line up.
 proc place_memory {inst x y orient} {
@@ -102,7 +106,7 @@ proc place_memory {inst x y orient} {
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM
 }
-set orients {fifo R0 context MX record R0}
+set orients {fifo R0 context MX record MX}
 foreach lane $lanes {
   dict for {kind inst} [dict get $lane_memories $lane] {
     set width [set ${kind}_width]
@@ -118,7 +122,9 @@ foreach lane $lanes {
       }
       set y [set ${kind}_y]
     }
-    place_memory $inst $x $y [dict get $orients $kind]
+    set orient [dict get $orients $kind]
+    if {$lane == 0 && $kind eq "record"} { set orient R0 }
+    place_memory $inst $x $y $orient
   }
 }
 # The init-value table stands beside the intake at the notch corner, above the arm's bottom row, pins south.

@@ -17,7 +17,7 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 ARM_UNITS = ("u_intake", "u_init_table")
-SOUTH_LANE_UNITS = ("u_stats",)
+RECORD_LANE_UNITS = ("u_stats",)
 
 
 def memory_sizes(kit):
@@ -76,10 +76,10 @@ def main():
     arm_width = settings["arm_width"]
     margin_x = settings["core_margin_x"]
     margin_y = settings["core_margin_y"]
-    back_gap = settings["back_gap"]
     distribution = settings["distribution_channel"]
     arm_bottom = settings["arm_bottom_channel"]
     arm_top = settings["arm_top_channel"]
+    arm_back_gap = settings["arm_back_gap"]
 
     areas = liberty_areas(os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
     memory = memory_sizes(kit)
@@ -87,7 +87,7 @@ def main():
 
     # CELL AREA AS PLACED
     # The floorplan removes every buffer, gives each tie load its own tie cell, and scan replaces the flops.
-    flops = {"arm": 0, "band": 0, "south": 0}
+    flops = {"arm": 0, "band": 0, "record": 0, "south": 0}
     tie_nets = {}
     loads = {}
     lanes = set()
@@ -113,8 +113,11 @@ def main():
         if re.match(r"sg13g2_s?df", master):
             lane = re.match(r"gen_lane\[(\d+)\]\.\w+\.(\w+)", name)
             if lane:
-                region = "arm" if lane.group(1) == "0" else (
-                    "south" if lane.group(2).startswith(SOUTH_LANE_UNITS) else "band")
+                record = lane.group(2).startswith(RECORD_LANE_UNITS)
+                if lane.group(1) == "0":
+                    region = "arm"
+                else:
+                    region = "record" if record else "band"
             elif name.startswith(ARM_UNITS):
                 region = "arm"
             else:
@@ -127,8 +130,10 @@ def main():
     # SHARES BY FLOP COUNT
     # Logic follows its unit's flops: the share of flops in a region gives its share of the cell area.
     total_flops = sum(flops.values())
+    band_flops = flops["band"] + flops["record"] + flops["south"]
     arm_share = flops["arm"] / total_flops
-    south_share = flops["south"] / (flops["band"] + flops["south"])
+    south_share = flops["south"] / band_flops
+    record_share = flops["record"] / band_flops
 
     band_lanes = len(lanes) - 1
     lane_memories = sum(w * h for key, (w, h) in memory.items() if key != "init")
@@ -137,12 +142,13 @@ def main():
     free = cells / args.utilization
     band_core_width = band_lanes * column
     arm_core_width = arm_width - 2 * margin_x
-    stack = memory["record"][1] + back_gap + memory["context"][1] + memory["fifo"][1]
+    stack = memory["record"][1] + memory["context"][1] + memory["fifo"][1]
+    arm_stack = stack + arm_back_gap
 
     arm_height = (arm_share * free + lane_memories + init_memory) / arm_core_width
     band_height = ((1 - arm_share) * free + band_lanes * lane_memories) / band_core_width
     band_slack = band_height - stack - distribution
-    arm_slack = arm_height - stack - arm_bottom - arm_top
+    arm_slack = arm_height - arm_stack - arm_bottom - arm_top
     die_width = band_core_width + 2 * margin_x
     die_height = band_height + arm_height + 2 * margin_y
 
@@ -150,13 +156,15 @@ def main():
     print(f"# cells as placed {cells:.0f} um2 (logic with scan flops {logic_area:.0f}, {tie_count} ties {tie_area:.0f})")
     print(f"# memories {macro_area:.0f} um2, free area at {args.utilization:.0%} {free:.0f} um2, "
           f"core L {free + macro_area:.0f} um2")
-    print(f"# flops: arm {flops['arm']}, band decoder channels {flops['band']}, band south channel {flops['south']}")
-    print(f"# arm share {arm_share:.3f}, south share of the band {south_share:.3f}")
+    print(f"# flops: arm {flops['arm']}, band decoder channels {flops['band']}, record channels {flops['record']}, "
+          f"south channel {flops['south']}")
+    print(f"# arm share {arm_share:.3f}, shares of the band: south {south_share:.3f}, record {record_share:.3f}")
     print(f"# band core {band_core_width:.1f} x {band_height:.1f} um, arm core {arm_core_width:.1f} x {arm_height:.1f} um")
     print(f"# die about {die_width:.1f} x {die_height:.1f} um, notch about {die_width - arm_width:.1f} x "
           f"{arm_height + margin_y:.1f} um, bounding box {die_width * die_height / 1e6:.3f} mm2")
     print(f"set south_channel {south_share * band_slack:.1f}")
-    print(f"set decoder_channel {(1 - south_share) * band_slack:.1f}")
+    print(f"set record_channel {record_share * band_slack:.1f}")
+    print(f"set decoder_channel {(1 - south_share - record_share) * band_slack:.1f}")
     print(f"set arm_decoder_channel {arm_slack:.1f}")
 
 

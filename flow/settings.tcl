@@ -35,9 +35,10 @@ set core_margin_y 11.34
 set column_width 1050.24
 set halo_side 20.0
 set halo_pin 40.0
-set south_channel 192.3
-set back_gap 20.16
-set decoder_channel 683.3
+set south_channel 98.0
+set record_channel 98.7
+set decoder_channel 699.0
+set arm_back_gap 20.16
 set arm_decoder_channel 656.6
 set distribution_channel 48.0
 set arm_bottom_channel 45.0
