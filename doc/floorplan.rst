@@ -136,9 +136,9 @@ At the freeze netlist the regions came out as planned after global placement at 
 ======  ==========  ==========  ===========
 Region  Cells um2   Free um2    Utilization
 ======  ==========  ==========  ===========
-band    1,221,913   2,427,620   50.3%
-arm     676,368     1,381,464   49.0%
+band    1,212,818   2,427,620   50.0%
+arm     685,464     1,381,464   49.6%
 L       1,898,282   3,809,084   49.8%
 ======  ==========  ==========  ===========
 
-The floorplan check counts 654 placed crossings through the opening between the two record memories against 1,880 raw tracks on Metal2 and Metal4, and passes. Global routing of the repaired placement still overflows 4,146 times, mostly over the band's record memories and in that opening, because the statistics writers below the record memories talk to the sequencers above them. The raw track count overstates what the router can use there.
+Global routing of the repaired placement overflows 1,934 times (1,201 on Metal4), against 4,146 with the band's record memories facing south. The floorplan check counts raw tracks on Metal2 and Metal4 in each opening, 1,880 between the two record memories against 317 placed crossings, and passes; the layer adjustments and the opening's own cells leave the router far less, so the check overstates the room.

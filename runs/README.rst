@@ -157,3 +157,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,166,593
      - place-freeze.rst
+   * - final
+     - 601aeaf
+     - detailed route (4 iterations)
+     - -
+     - -
+     - -
+     - 6,888
+     - 9,251
+     - -
+     - route-final.rst
+   * - final
+     - 601aeaf
+     - fill, extracted
+     - -8.645
+     - -10,223
+     - -0.689
+     - -
+     - 9,251
+     - -
+     - route-final.rst
+   * - record channel
+     - e0e90fd, flow f5cf4cc
+     - repair
+     - -1.531
+     - -1,102
+     - -0.561
+     - 1,934 (trial route)
+     - -
+     - 2,156,973
+     - place-freeze.rst

@@ -7,17 +7,17 @@ The first placement at ``NUM_LANES`` = 3 ran on the RTL of commit 9311bf2 with t
 
 Lanes 0, 1 and 2 are blue, green and yellow, the shared units red, and memories dark grey. Cells whose names carry no unit (logic that synthesis named after flattening, and repair buffers) are grey. The picture is drawn by ``flow/picture.py`` from the repaired database's DEF.
 
-=========================================  ===================  ===================
-Figure                                     After placement      After repair
-=========================================  ===================  ===================
-logic cells (buffers and ties apart)       124,914              -
-flops                                      11,502               -
-cell area (um2)                            1,720,006            1,867,422
-utilization over the L                     49.8%                54.0%
-setup WNS / TNS (ns)                       -645.3 / -7,913,333  -7.911 / -25,956
-hold WNS (ns)                              -0.566               -0.566
-context-table loop slack, lanes 0/1/2 (ns) -12.1 / -7.1 / -11.8 -1.338 / -0.804 / -1.485
-=========================================  ===================  ===================
+=========================================  ====================  =========================
+Figure                                     After placement       After repair
+=========================================  ====================  =========================
+logic cells (buffers and ties apart)       124,914               -
+flops                                      11,502                -
+cell area (um2)                            1,720,006             1,867,422
+utilization over the L                     49.8%                 54.0%
+setup WNS / TNS (ns)                       -645.3 / -7,913,333   -7.911 / -25,956
+hold WNS (ns)                              -0.566                -0.566
+context-table loop, lanes 0/1/2 (ns)       -12.1 / -7.1 / -11.8  -1.338 / -0.804 / -1.485
+=========================================  ====================  =========================
 
 The floorplan check passed on the placed database: no TopMetal2 shape, pins on their sides and layers, seven clk_core chains of 1639 or 1640 flops and one clk_stc chain of 27, and every opening with more tracks than placed crossings (the busiest, 532 crossings for 1880 tracks).
 

@@ -54,4 +54,33 @@ Congestion at placement
 
 Almost all of the overflow is upright, over the band's record memories and in the opening between them (y from 200 to 400 um), with a smaller share over the arm's record memory. The record memories face the south channel, so the statistics writers sit there, below the memories, while the sequencers that feed them sit in the decoder channels above: the line-store words (64 bits each way), the CTU events and the per-cycle counts must all cross the record-memory row, and only the 451 um opening between the two record memories lets them through. The floorplan check counts 665 placed crossings there against 1,880 raw tracks on Metal2 and Metal4, but after the layer adjustments and the opening's own cells the global router finds far less. The setup figure after global route with ideal clocks is -3.944 ns.
 
-What follows: turning the record memories to face north and moving the statistics writers into the decoder channels would leave only the ring to the packetizer (about 76 bits a lane) crossing the row. The floorplan check should count usable tracks, after the layer adjustments, rather than raw ones.
+Record channel
+--------------
+
+Commit f5cf4cc turns the band's record memories to face north into a record channel of their own (98.7 um), where the statistics writers sit near the sequencers, and shrinks the south channel to the packetizer, the timebase and the reset synchronizers (98.0 um). Only the ring (about 76 wires a lane) and the time (57) still cross the record row. The outline is unchanged. We first turned the arm's record memory as well, and compared global routes of the unrepaired placements (the global route of ``flow/congestion.tcl``, pointed at the placed database, 10 overflow iterations):
+
+=========================================  ========  ===============
+Floorplan                                  Overflow  Metal4 overflow
+=========================================  ========  ===============
+record memories facing south (e0e90fd)     818       683
+all record memories facing north           2,012     896
+band's facing north, arm's facing south    222       74
+=========================================  ========  ===============
+
+With the arm's record memory turned, lane 0's ring and time had to climb over it and over lane 1's FIFO to reach the south channel, and the overflow moved there. The third arrangement was taken through repair at three threads:
+
+==========================================  ===================  ===================
+Figure after repair                         e0e90fd floorplan    f5cf4cc floorplan
+==========================================  ===================  ===================
+setup WNS / TNS (ns)                        -1.495 / -537        -1.531 / -1,102
+hold WNS (ns)                               -0.567               -0.561
+context-table loop, lanes 0/1/2 (ns)        +1.70 / +2.58 /      +1.56 / +2.25 /
+                                            +3.58                +3.07
+utilization after repair (L)                56.9%                56.6%
+global-route overflow (Metal4)              4,146 (3,473)        1,934 (1,201)
+setup WNS after global route, ideal clocks  -3.944               -9.350
+==========================================  ===================  ===================
+
+The overflow halved, and the placed crossings through the opening between the two record memories fell from 665 to 317. Setup after repair is about the same, but TNS doubled and the setup figure after global route is 5.4 ns worse; the paths behind that figure were not read before this record was written. During repair the timebase's cycle count (``prior_cycle``, which every lane's statistics writer reads) was for a while the worst endpoint, since the statistics writers now sit farther from the south channel.
+
+What follows: the paths after global route of the new floorplan must be read before it goes further. The floorplan check should count usable tracks after the layer adjustments rather than raw ones.

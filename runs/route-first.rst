@@ -39,8 +39,8 @@ Figure                         After clock tree   After global route
 =============================  =================  ==================
 setup WNS / TNS (ns)           -8.262 / -26,565   -11.491 / -34,828
 hold WNS (ns)                  +0.038             -0.509
-context-table loop, lane 0/1/2 -1.510 / -0.486 /  -1.775 / -1.126 /
-(ns)                           -1.646             -2.148
+loop, lanes 0/1/2 (ns)         -1.510 / -0.486 /  -1.775 / -1.126 /
+                               -1.646             -2.148
 utilization over the L         57.8%              57.8%
 =============================  =================  ==================
 

@@ -21,14 +21,14 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 140,187 logic cells | synthesis, e0e90fd |
 | clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -1.495 ns (TNS -537 ns) | runs/place-freeze.rst, e0e90fd |
 | Context-table loop, placed and repaired | positive slack | +1.701 / +2.582 / +3.578 ns (lanes 0/1/2) | runs/place-freeze.rst, e0e90fd |
-| Global-route overflow at placement | none | 4,146 (Metal4 3,473), over the band's record memories | runs/place-freeze.rst, e0e90fd |
+| Global-route overflow at placement | none | 1,934 (Metal4 1,201) with the band's record memories facing north (flow f5cf4cc); 4,146 before | runs/place-freeze.rst, e0e90fd |
 | Utilization over the L | 50% at placement, 54% for the final drop | 49.8% at placement, 56.9% after repair | runs/place-freeze.rst, e0e90fd |
 | Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
 | Floorplan and scan check | pass | passed | runs/place-freeze.rst, e0e90fd |
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
-| Scan shift through every chain | pass | see the full pass | runs/route-final.rst |
+| Scan shift through every chain | pass | running on the final database of the full pass | runs/route-final.rst |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf in progress: WNS -3.898 ns and hold +0.006 ns after the tree, 6,888 global-route overflows | runs/route-final.rst |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf: WNS -3.898 ns and hold +0.006 ns after the tree; 6,888 global-route overflows; 9,251 routing violations after four detailed-route iterations; WNS -8.645 ns and hold -0.689 ns extracted; GDS written with no TopMetal2 (own check); `signoff run` still running at this commit | runs/route-final.rst |
 
 ## Status
 
@@ -37,7 +37,7 @@ Closed: the specification, interface note, floorplan note and review table; the 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Timing. Placed and repaired setup misses the -0.43 ns target by 1.07 ns after four rounds of RTL work (-7.911, -4.875, -3.513 and -1.495 ns). The worst paths are still the syntax sequencer's step paths, whose cells alone take about 6.1 ns, with 3.2 ns of wire and fanout buffering on top.
-- Congestion. The statistics writers sit below the record memories and the sequencers above them, so their wires must cross the record-memory row through one opening; global routing overflows there. The planned fix is to turn the record memories to face the decoder channels.
+- Congestion. With the band's record memories facing south, the statistics writers' wires to the sequencers crossed the record row through one opening, and global routing of the repaired freeze placement overflowed 4,146 times. Commit f5cf4cc turns those memories to face a record channel above them (runs/place-freeze.rst).
 - Size. The netlist is about four and a half times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 32,000 cells a lane.
 - Utilization after repair is over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
-- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff`, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. A run from a clean clone of commit c351b80 passed in 1,155 s, the mutant check included (it is open on the pending list, so the verdict is SIGNOFF PARTIAL with exit 0).
+- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff`, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check. A run from a clean clone of commit f5cf4cc passed in 1,855 s at three threads on a loaded machine; the mutant check is open on the pending list, so its verdict is SIGNOFF PARTIAL with exit 0.
 - `make place`, `make repair` and the later stages build the layout stage by stage under `build/leveret/`; `THREADS` sets the thread count (default 8). `make signoff` builds everything to GDS, runs `signoff run` with every check in both modes and at every corner, and then the project's own checks (floorplan, scan shift on the final database, four-state reset, clock report, TopMetal2); any failure fails it.
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit.
 - `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
