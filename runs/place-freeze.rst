@@ -81,6 +81,6 @@ global-route overflow (Metal4)              4,146 (3,473)        1,934 (1,201)
 setup WNS after global route, ideal clocks  -3.944               -9.350
 ==========================================  ===================  ===================
 
-The overflow halved, and the placed crossings through the opening between the two record memories fell from 665 to 317. Setup after repair is about the same, but TNS doubled and the setup figure after global route is 5.4 ns worse; the paths behind that figure were not read before this record was written. During repair the timebase's cycle count (``prior_cycle``, which every lane's statistics writer reads) was for a while the worst endpoint, since the statistics writers now sit farther from the south channel.
+The overflow halved, and the placed crossings through the opening between the two record memories fell from 665 to 317. Setup after repair is about the same, but TNS doubled and the setup figure after global route is 5.4 ns worse; the worst path after that global route runs through lane 2's bit fetch, where size-1 gates drive nets of about 0.2 pF with slews up to 2.7 ns, so detoured nets with weak drivers rather than logic depth set it; no electrical repair runs after global route in this trial. During repair the timebase's cycle count (``prior_cycle``, which every lane's statistics writer reads) was for a while the worst endpoint, since the statistics writers now sit farther from the south channel.
 
-What follows: the paths after global route of the new floorplan must be read before it goes further. The floorplan check should count usable tracks after the layer adjustments rather than raw ones.
+What follows: electrical repair after global route, and the floorplan check counting usable tracks after the layer adjustments rather than raw ones.

@@ -57,4 +57,40 @@ TopMetal2 check (own)                          PASS, no shape on layer 134
 
 Setup is 4.7 ns worse than after the clock tree, now that extracted wires replace the placement estimate and many nets detour round the overflow; the worst paths were not read for this record. Hold misses by 0.689 ns after fill, and no hold repair runs after the clock-tree stage.
 
-The sign-off of this database and the project's own checks were still running when this record was written.
+Sign-off
+--------
+
+``signoff run`` with every check, both modes and every corner, at eight cores, took about 75 minutes, most of them in the kit's DRC deck (4,674 s), and wrote the figures to ``runs/signoff.csv``. Its verdict lines are in ``route-final-signoff.txt``.
+
+::
+
+  SIGNOFF FAIL leveret (not signed off): 20 passed; failed: routing, antenna, drc, lvs, slack, clocks,
+  electrical; open: size, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+=============  =======  =================================================================================
+Check          Verdict  Figure
+=============  =======  =================================================================================
+bench          PASS     15 of 15, figure 2048
+gatesim        PASS     22 of 22 (synthesized and final netlists, random and all-ones starts)
+equiv          PASS     final netlist proved equal to the synthesized one
+rtl            PASS     final netlist matches the RTL (scan_en held at 0)
+crossings      PASS     5 of 5
+mutants        PASS     26 of 30 and 18 of 20 (601aeaf with the code-8 detail test)
+power          PASS     100.4 mW on the workload
+ir             PASS     0.164% on VDD (1.97 mV), 0.114% on VSS, at the 424 and 432 feed points
+slack          FAIL     setup -9.649 ns slow, -2.275 ns typical; hold -0.790 ns slow, -0.445 ns typical
+electrical     FAIL     436 pins over slew, 125 over capacitance at the slow corner
+clocks         FAIL     clock slew 210 ps against 150 ps on 9 pins at the typical corner
+routing        FAIL     1,750 Metal4 and 286 Metal5 spacing markers, 67 Via4 cut spacing, 424 shorts
+antenna        FAIL     26 nets
+drc            FAIL     991 markers (M4.b 589, M4.e 189, M5.b 144, V4.b 58, M2.b 8, M5.e 2, M2.d 1)
+lvs            FAIL     12 of 13; 14 shorts, one of them between VDD and VSS at a cell
+size           OPEN     131,999 cells against 93,000
+goals          OPEN     throughput 2048 against 2000
+=============  =======  =================================================================================
+
+Everything that the unfinished route touches fails, as expected of a route stopped at four iterations; what does not depend on it passes, among it the gate-level simulations, the equivalence and RTL proofs, the crossings and the IR drop.
+
+Own checks on the final database: the scan shift simulation delivered its pattern through all eight chains (2,001 shifts, the longest chain 1,745 flops); the TopMetal2 check found no shape; the clock report gives clk_core a skew of 1,506 ps at the slow corner (1,106 typical, 854 fast) over 12,210 sinks, with the worst clock slew of 1,214 ps at the output of one of the intake's clock gates, and the SDC sets no clock slew limit for it to judge.
+
+What follows: this pass was made on 601aeaf and on the old floorplan. The next one runs on the freeze netlist with the record channel, with electrical repair after global route and a full detailed route.

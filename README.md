@@ -26,9 +26,9 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
 | Floorplan and scan check | pass | passed | runs/place-freeze.rst, e0e90fd |
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
-| Scan shift through every chain | pass | running on the final database of the full pass | runs/route-final.rst |
+| Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf: WNS -3.898 ns and hold +0.006 ns after the tree; 6,888 global-route overflows; 9,251 routing violations after four detailed-route iterations; WNS -8.645 ns and hold -0.689 ns extracted; GDS written with no TopMetal2 (own check); `signoff run` still running at this commit | runs/route-final.rst |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst |
 
 ## Status
 
@@ -42,7 +42,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Utilization after repair is over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
 - One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
-- The first full pass (runs/route-final.rst) is on 601aeaf and was bounded to 20 routing iterations so that it reaches sign-off in one session; its misses are listed there and in `signoff/pending`.
+- The first full pass (runs/route-final.rst) is on 601aeaf and its detailed route was bounded to four iterations so that it reached sign-off in one session; every check that the unfinished route touches fails, and each miss has a row in `signoff/pending`. A full pass on the freeze netlist with the record channel is still to come.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
