@@ -187,3 +187,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,156,973
      - place-freeze.rst
+   * - final, signoff run
+     - 601aeaf
+     - sign-off, SIGNOFF FAIL (20 passed, 7 failed)
+     - -9.649
+     - -
+     - -0.790
+     - -
+     - 991 (drc deck)
+     - 2,184,720
+     - route-final.rst

@@ -17,7 +17,7 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, e0e90fd |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2048 (lane 1, which reads a PCM picture) | same run |
 | Coverage | 90% of lines and branches | passed | CI run of cb76d3f (RTL 601aeaf) |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on e0e90fd; 26 of 30 and 18 of 20 on 601aeaf | `signoff --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on e0e90fd; 26 of 30 and 18 of 20 on 601aeaf | `signoff --only mutants` on e0e90fd; full sign-off of 601aeaf (runs/route-final.rst) |
 | Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 140,187 logic cells | synthesis, e0e90fd |
 | clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -1.495 ns (TNS -537 ns) | runs/place-freeze.rst, e0e90fd |
 | Context-table loop, placed and repaired | positive slack | +1.701 / +2.582 / +3.578 ns (lanes 0/1/2) | runs/place-freeze.rst, e0e90fd |
@@ -28,7 +28,7 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
 | Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst, 601aeaf (flow 525eb30) |
 
 ## Status
 
