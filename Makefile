@@ -94,8 +94,11 @@ $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
 # ROUTING
 route: $(BUILD_DIR)/8_route.odb
 
+# OVERFLOW_ITERATIONS, ROUTE_ITERATIONS and ANTENNA_ROUNDS bound a trial run; their values are hashed with the
+# stage's inputs, so that a change of bound routes again.
 $(BUILD_DIR)/8_route.stamp: $(BUILD_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+	@echo "OVERFLOW_ITERATIONS=$(OVERFLOW_ITERATIONS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/8_route_bounds.txt
+	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/8_route_bounds.txt $(COMMON)
 
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.stamp
 	@$(RUN) $(LOGS)/8_route.log $(OPENROAD) flow/route.tcl
@@ -104,7 +107,8 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.stamp
 fill: $(BUILD_DIR)/9_fill.odb
 
 $(BUILD_DIR)/9_fill.stamp: $(BUILD_DIR)/8_route.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/9_fill_bounds.txt
+	@$(STAMP) $@ $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/9_fill_bounds.txt $(COMMON)
 
 $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 	@$(RUN) $(LOGS)/9_fill.log $(OPENROAD) flow/finish.tcl

@@ -347,7 +347,10 @@ foreach net [$block getNets] {
 }
 set_propagated_clock [all_clocks]
 # The default length only breaks wires of over a millimetre; the clock edges need repeaters well before that.
-repair_clock_nets -max_wire_length 350
+# In the first full pass a leaf buffer of a lane's statistics gate drove a register 290 um from the rest of its
+# cluster, under the 350 um then set here, and sign-off read 210 ps of clock slew at that register at the typical
+# corner, against its 150 ps limit. Wires are broken at 200 um.
+repair_clock_nets -max_wire_length 200
 detailed_placement
 
 # BALANCE

@@ -10,14 +10,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Long nets that the detailed router rerouted can break the rule again; each round is repaired and rerouted.
 # The main route has converged, so a round's reroute gets 20 iterations: shorts that it cannot clear would
 # otherwise keep it at the full count for over an hour a round.
+# ROUTE_ITERATIONS, where a trial run sets it, bounds these reroutes too.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+set round_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? min(20, $::env(ROUTE_ITERATIONS)) : 20}]
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {[check_antennas -report_file $reports/9_antennas_$round.rpt] == 0} break
   remove_fillers
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
   filler_placement $filler_cells
   global_connect
-  detailed_route -output_drc $reports/9_route_drc_$round.rpt -droute_end_iter 20
+  detailed_route -output_drc $reports/9_route_drc_$round.rpt -droute_end_iter $round_iterations
 }
 check_antennas -report_file $reports/9_antennas.rpt
 global_connect

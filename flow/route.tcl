@@ -16,12 +16,31 @@ foreach {layer adjustment} $layer_adjustments {
 # left straight across it (1,145 overflows), and the detailed router shorted them to the memory grid on Metal5;
 # 60 iterations took 45 minutes and left 469. Every incremental route after antenna repair repeats the overflow
 # iterations over the whole block, so those are set back to 10.
-# OVERFLOW_ITERATIONS and ROUTE_ITERATIONS bound a trial run; the stage's stamp does not see them.
+# OVERFLOW_ITERATIONS and ROUTE_ITERATIONS bound a trial run; the stage's stamp hashes their values.
 set overflow_iterations [expr {[info exists ::env(OVERFLOW_ITERATIONS)] ? $::env(OVERFLOW_ITERATIONS) : 60}]
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $drt_iterations}]
 global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion \
   -congestion_iterations $overflow_iterations -verbose
 grt::set_congestion_iterations 10
+estimate_parasitics -global_routing
+write_report $reports/8_global_route_before_repair.txt
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Detoured nets load drivers that placement sized for straight wires. With the record channel, setup with ideal
+# clocks read -9.35 ns at global route against -1.53 ns at placement, behind size-1 gates driving about 0.2 pF
+# with 2.7 ns slews; sign-off of the first full pass counted 436 slew and 125 capacitance misses and -0.79 ns of
+# hold. Electrical repair and then hold repair run on the global route's parasitics; after each, the legalizer
+# settles the new cells and only the nets that changed are routed again.
+set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
+repair_design -slew_margin $slew_margin
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_congestion_repaired.rpt
 estimate_parasitics -global_routing
 write_report $reports/8_global_route.txt
 
