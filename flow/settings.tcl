@@ -82,7 +82,13 @@ set rebuffer_chain_length 3
 # The Liberty limit of 2.5 ns lets a gate without a stronger size drive 600 um of wire (2.1 ns seen on a worst path).
 # Electrical repair works to half of it.
 set slew_margin 50
-set place_options {}
+# Timing-driven global placement. It repairs slew and fanout between its iterations, keeps those buffers and
+# places the cells round them. Placed without it, the freeze netlist left repair at -1.531 ns and -1,102 ns of
+# TNS, its first repair pass starting from 3,657 failing endpoints; with it, at -1.065 ns and -2.0 ns, from 1,820
+# (same floorplan; three and four threads). With the RTL changed after the freeze it ends repair at +0.028 ns. Its
+# repair made virtual (-keep_resize_below_overflow 0) ended at -1.070 ns, and its buffers taken out after
+# placement left the repair to start from -10.5 ns, as without it: the cells' places need those buffers.
+set place_options {-timing_driven}
 
 # FLOORPLAN CHECK
 # The base netlist is placed at 50%; the final drop is allowed 54% in the same outline.

@@ -195,23 +195,35 @@ module arith_decoder (
   endfunction
 
   // CONTEXT SELECT
+  // A word holds two contexts. The half select comes from the sequencer's
+  // state register, whose fanout tree took about 1.9 ns at the slow corner
+  // before the first table lookup (placed report of the freeze netlist). Both
+  // halves are looked up side by side and the half select picks between the
+  // results, so that it stands at the end of the lookups, not in front of them.
   logic [15:0] word;
   logic [6:0]  context_value;
   logic [5:0]  state;
   logic        mps;
-  logic [31:0] lps_all;
+  logic [7:0]  half_lps_range [2];   // rLPS of each half of the word
+  logic [5:0]  read_half_state [2];  // state of each half of the read port's word
   logic [7:0]  lps_range;
-  logic [6:0]  read_value;           // context from the read port alone
-  logic [5:0]  read_state;
 
   assign word = forward_q ? kept_q : a_rdata;
   assign context_value = ctx_half ? word[14:8] : word[6:0];
   assign state = context_value[5:0];
   assign mps = context_value[6];
-  assign read_value = ctx_half ? a_rdata[14:8] : a_rdata[6:0];
-  assign read_state = read_value[5:0];
-  assign lps_all = lps_row(state);
-  assign lps_range = lps_all[8*range_q[7:6] +: 8];
+  assign read_half_state[0] = a_rdata[5:0];
+  assign read_half_state[1] = a_rdata[13:8];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [31:0] row;
+      row = lps_row(word[8*h +: 6]);
+      half_lps_range[h] = row[8*range_q[7:6] +: 8];
+    end
+  end
+
+  assign lps_range = half_lps_range[ctx_half];
 
   // REGULAR BIN
   logic       regular_lps;
@@ -320,9 +332,21 @@ module arith_decoder (
     end
   end
 
-  assign regular_lps = forward_q ? kept_lps_q : lps_flags_q[read_state];
-  assign mps_short = forward_q ? kept_short_q : short_flags_q[read_state];
-  assign bin_shift = forward_q ? kept_shift_q : shift_counts[read_state];
+  logic [1:0] half_lps;
+  logic [1:0] half_short;
+  logic [2:0] half_shift [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_lps[h] = lps_flags_q[read_half_state[h]];
+      half_short[h] = short_flags_q[read_half_state[h]];
+      half_shift[h] = shift_counts[read_half_state[h]];
+    end
+  end
+
+  assign regular_lps = forward_q ? kept_lps_q : half_lps[ctx_half];
+  assign mps_short = forward_q ? kept_short_q : half_short[ctx_half];
+  assign bin_shift = forward_q ? kept_shift_q : half_shift[ctx_half];
   assign mps_range = range_q - {1'b0, lps_range};
   assign lps_offset = offset_q - mps_range;
 

@@ -3161,23 +3161,44 @@ module syntax_sequencer (
       logic [8:0]  fy;
       logic [17:0] fa;
       logic [9:0]  fc;
+      logic [17:0] fa_step;
+      logic [17:0] fa_row;
+      logic [17:0] fa_tile;
+      logic [17:0] slice_below;
+      logic        sao_left_in;
+      logic        sao_up_in;
+      // Each candidate address is compared with the slice's first address on its own, and the column and row tests
+      // pick among the results. With the pick in front of the compares, these were the only paths of the placed
+      // freeze netlist left at -1 ns (from tile_w through last_column to follow_sao_left and follow_sao_up).
+      fa_step = cur.addr + 18'd1;
+      fa_row = cur.addr + {8'd0, width_ctbs} - {8'd0, tile_w} + 18'd1;
+      fa_tile = tile_addr + {8'd0, tile_w};
+      slice_below = slice_address + {8'd0, width_ctbs};
       fc = (cur.count == 10'h3ff) ? cur.count : cur.count + 10'd1;
       if (!last_column) begin
         fx = cur.ctb_x + 9'd1;
         fy = cur.ctb_y;
-        fa = cur.addr + 18'd1;
+        fa = fa_step;
+        sao_left_in = fa_step > slice_address;
+        sao_up_in = fa_step >= slice_below;
       end else if (!last_row) begin
         fx = tile_x[8:0];
         fy = cur.ctb_y + 9'd1;
-        fa = cur.addr + {8'd0, width_ctbs} - {8'd0, tile_w} + 18'd1;
+        fa = fa_row;
+        sao_left_in = fa_row > slice_address;
+        sao_up_in = fa_row >= slice_below;
       end else if (tile_x + tile_w < width_ctbs) begin
         fx = 9'(tile_x + tile_w);
         fy = tile_y[8:0];
-        fa = tile_addr + {8'd0, tile_w};
+        fa = fa_tile;
+        sao_left_in = fa_tile > slice_address;
+        sao_up_in = fa_tile >= slice_below;
       end else begin
         fx = 9'd0;
         fy = 9'(tile_y + tile_h);
-        fa = cur.addr + 18'd1;
+        fa = fa_step;
+        sao_left_in = fa_step > slice_address;
+        sao_up_in = fa_step >= slice_below;
       end
       follow_x <= fx;
       follow_y <= fy;
@@ -3185,8 +3206,8 @@ module syntax_sequencer (
       follow_count <= fc;
       follow_left_ok <= {1'b0, fx} > tile_x;
       follow_up_ok <= {1'b0, fy} > tile_y && fc >= tile_w;
-      follow_sao_left <= {1'b0, fx} > tile_x && fa > slice_address;
-      follow_sao_up <= {1'b0, fy} > tile_y && fa >= slice_address + {8'd0, width_ctbs};
+      follow_sao_left <= {1'b0, fx} > tile_x && sao_left_in;
+      follow_sao_up <= {1'b0, fy} > tile_y && sao_up_in;
       follow_cols <= span_of(width_edge, width_part, fx);
       follow_rows <= span_of(height_edge, height_part, fy);
       follow_same_column <= fx == cur.ctb_x;

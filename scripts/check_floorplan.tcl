@@ -57,8 +57,14 @@ set arm [list $core_left $band_top $arm_right $core_top]
 set core_area [expr {($core_right - $core_left) * ($band_top - $core_bottom) + ($arm_right - $core_left) * ($core_top - $band_top)}]
 
 # MACROS
+# The outline is sized for the netlist's standard cells (floorplan note, Sizing). The floorplan removes every
+# buffer of the netlist, so each buffer in a placed database was put there by placement's own electrical repair
+# (timing-driven placement keeps those). Utilization counts the netlist's cells; the buffers are reported beside.
+proc placement_buffer {master} { return [string match sg13g2_buf_* [$master getName]] }
 set macros {}
 set cell_area 0.0
+set buffer_area 0.0
+set buffer_count 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -69,7 +75,13 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-  set cell_area [expr {$cell_area + ([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}]
+  set area [expr {([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}]
+  if {[placement_buffer $master]} {
+    set buffer_area [expr {$buffer_area + $area}]
+    incr buffer_count
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 # The lane count is read from the netlist, as the width of s_axis_lane_room.
 set lane_count [llength [lmap bterm [$block getBTerms] {expr {[string match "s_axis_lane_room*" [$bterm getName]] ? 1 : [continue]}}]]
@@ -146,6 +158,8 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set status [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "ok" : "FAIL"}]
 report $status [format "utilization %.1f%% of the L's core less memories (%.0f of %.0f um2), target %.1f +- %.1f" \
   $utilization $cell_area [expr {$core_area - $macro_area}] $utilization_target $utilization_tolerance]
+lappend lines [format "note %d buffers of placement's repair, %.0f um2, not counted: %.1f%% with them" $buffer_count \
+  $buffer_area [expr {100.0 * ($cell_area + $buffer_area) / ($core_area - $macro_area)}]]
 
 # A cell counts in the region that holds its centre, a memory in the region that holds it.
 foreach {name region} [list band $band arm $arm] {
@@ -160,6 +174,7 @@ foreach {name region} [list band $band arm $arm] {
       if {[inside [list $a $b $c $d] $region]} { set free [expr {$free - ($c - $a) * ($d - $b)}] }
       continue
     }
+    if {[placement_buffer $master]} continue
     set cx [expr {($a + $c) / 2}]
     set cy [expr {($b + $d) / 2}]
     if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + ($c - $a) * ($d - $b)}] }
