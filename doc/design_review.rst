@@ -34,12 +34,12 @@ First round
      - REC0 and INIT side by side leave 49 um in the north-west arm's bottom row for 250 to 310 north-south wires.
      - serious
      - INIT moves beside the intake; at least 500 um stay open at the notch corner; a distribution channel runs under the notch's south edge; s_axis pins stand clear of macros.
-     - floorplan check (wires per opening against tracks), passed at e0e90fd with 555 um open at the corner; global-route overflow at placement, 4,146 at e0e90fd, little of it at the notch corner (runs/place-freeze.rst)
+     - floorplan check (wires per opening against tracks), passed at e0e90fd with 555 um open at the corner and at 99d149e; global-route overflow at placement, 4,146 at e0e90fd, little of it at the notch corner (runs/place-freeze.rst); 8,869 at 99d149e with timing-driven placement, mostly on Metal4 and Metal2 (open, runs/place-timing.rst)
    * - 5
      - Three record memories fill 94% of a 2500 um south band, with 57% local utilization against 39% in the arm.
      - serious
      - With three lanes the band holds two record memories in 1050 um columns, leaving a 451 um opening between them; the outline is derived in the floorplan note, with the free area split between band and arm by their share of flops.
-     - floorplan check (utilization per region: 50.3% in the band, 49.0% in the arm at e0e90fd); global-route overflow at placement, 4,146 at e0e90fd, most of it over the record memories, which the statistics writers' wires must cross (open, runs/place-freeze.rst)
+     - floorplan check (utilization per region: 50.3% in the band, 49.0% in the arm at e0e90fd; 50.5% and 50.8% of the netlist's cells at 99d149e); global-route overflow at placement, 4,146 at e0e90fd, most of it over the record memories, which the statistics writers' wires must cross, and 1,934 once those memories faced a record channel (f5cf4cc, runs/place-freeze.rst); 8,869 with timing-driven placement at 99d149e (open, runs/place-timing.rst)
    * - 6
      - All-skip 16x16 CTBs need more record-port accesses than cycles, and four lanes make 1.33 records a cycle against one output beat.
      - serious

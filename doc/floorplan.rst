@@ -48,7 +48,7 @@ We size the outline so that the standard cells of the base netlist fill 50% of t
 Cell area
 ~~~~~~~~~
 
-The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist of the RTL freeze at ``NUM_LANES`` = 3 gives 1,898,069 um2 of standard cells, 2,252 tie cells (16,344 um2) included. The placed database has 1,898,282 um2.
+The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist of the RTL freeze at ``NUM_LANES`` = 3 gives 1,898,069 um2 of standard cells, 2,252 tie cells (16,344 um2) included. The placed database has 1,898,282 um2. After the two RTL changes that followed the freeze (specification, Sign-off and RTL freeze) the netlist's cells take 1,927,602 um2 once placed, 50.6% of the L's free core. Timing-driven placement keeps the buffers of the electrical repair that it runs between its iterations (23,189 of them, 187,591 um2, 55.5% with them); the floorplan check counts the netlist's cells, for which the outline is sized, and reports those buffers beside them.
 
 Memories
 ~~~~~~~~

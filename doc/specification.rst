@@ -197,4 +197,11 @@ Leveret is hardened as one flat block with no partition inside it, so the sign-o
 
 The RTL is frozen at commit e0e90fd. The first full pass to GDS and sign-off ran on commit 601aeaf, whose placed design missed setup by 3.5 ns on the sequencer's step paths; e0e90fd shortens that logic without changing any bin trace of the testbench. Every RTL change after the freeze needs a reason from a report, a review or a failing test, and is listed here with that reason.
 
+Two RTL changes followed the freeze, both from the placed report of the freeze netlist and both equal in function to the code they replace (proven by Yosys's equivalence check of the whole arithmetic decoder, and by a SAT miter of the sequencer's block; the bench, coverage and mutant results are unchanged):
+
+- Arithmetic decoder, commit 99d149e. The half select of the context word, the sequencer's ``cur.ctx[0]``, stood in front of the 64-way lookups of the registered decisions and of rLPS, and its fanout tree took about 1.9 ns at the slow corner before the first lookup; 39 of the 40 worst placed paths started there. Both halves of the word are now looked up side by side, and the half select picks between the results.
+- Syntax sequencer, commit 99d149e. With timing-driven placement, the only paths left below -0.1 ns ran from ``tile_w`` through ``last_column`` to ``follow_sao_left`` and ``follow_sao_up`` (-1.065 ns). Each candidate address of the next CTU is now compared with the slice's first address on its own, and the column and row tests pick among the results.
+
+With both, the netlist has 142,763 logic cells and 12,484 flops, and its cells place at 50.6% of the L in the same outline.
+
 The outline is derived from the freeze netlist in the floorplan note (Leveret-CABAC floorplan, Sizing). Its standard cells come to 1,898,069 um2 after scan replacement, and at 50% they need 3,796,139 um2 of free core. With 1,124,308 um2 of memories the L's core is about 4.92 mm2, which the row grid and the column widths turn into a die of 2120.64 x 2816.10 um with the notch from (1400.16, 1519.56) um, a bounding box of 5.972 mm2. The freeze netlist places at 49.8%, and the final drop's 8% more logic would place at 53.8% in the same outline.

@@ -197,3 +197,53 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 991 (drc deck)
      - 2,184,720
      - route-final.rst
+   * - decoder change, wirelength-driven placement
+     - 99d149e's decoder on e0e90fd, flow 937c15c
+     - repair
+     - -1.298
+     - -1,423
+     - -0.570
+     - -
+     - -
+     - 2,163,062
+     - place-timing.rst
+   * - timing-driven placement
+     - e0e90fd, flow 937c15c
+     - repair
+     - -1.065
+     - -2.0
+     - -0.561
+     - -
+     - -
+     - 2,106,832
+     - place-timing.rst
+   * - timing-driven placement, its repair virtual
+     - 99d149e, flow 937c15c
+     - repair
+     - -1.070
+     - -635
+     - -0.582
+     - -
+     - -
+     - 2,180,829
+     - place-timing.rst
+   * - timing-driven placement, its buffers taken out
+     - 99d149e, flow 937c15c
+     - repair, stopped in its first pass (from -10.531)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - place-timing.rst
+   * - timing-driven placement
+     - 99d149e
+     - repair
+     - +0.028
+     - 0
+     - -0.474
+     - 8,869 (trial route)
+     - -
+     - 2,126,918
+     - place-timing.rst

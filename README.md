@@ -2,29 +2,29 @@
 
 Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. Each of its three lanes (`NUM_LANES` = 3) decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against ITU-T H.265 (illegal syntax-element values, inconsistent context initialization, and the bin-count bound of the CABAC parsing process), and writes a record for every CTU. Slice data and configuration arrive on a 64-bit AXI4-Stream input, and records and reports leave on a 64-bit AXI4-Stream output. The block is one flat level in IHP SG13G2 at 115 MHz at the slow corner, in an L-shaped outline with 10 SRAM macros.
 
-![Placed design at three lanes](runs/place-freeze.png)
+![Placed design at three lanes](runs/place-timing.png)
 
-The placed design at the RTL freeze (commit e0e90fd): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening) in grey (runs/place-freeze.rst).
+The placed and repaired design of commit 99d149e: lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, and repair buffers) in grey (runs/place-timing.rst).
 
 The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The design is **not signed off**. Each figure names the run and the commit of the RTL behind it. The RTL is frozen at commit e0e90fd (specification, Sign-off and RTL freeze); the first full pass to GDS ran on commit 601aeaf, before the last RTL change that its reports called for.
+The design is **not signed off**. Each figure names the run and the commit of the RTL behind it. The RTL is frozen at commit e0e90fd (specification, Sign-off and RTL freeze), with two changes after it in commit 99d149e, each from a placed report and proven equal in function to the code it replaces; the first full pass to GDS ran on commit 601aeaf, before the freeze.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, e0e90fd |
+| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, 99d149e |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2048 (lane 1, which reads a PCM picture) | same run |
-| Coverage | 90% of lines and branches | passed | CI run of cb76d3f (RTL 601aeaf) |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on e0e90fd; 26 of 30 and 18 of 20 on 601aeaf | `signoff --only mutants` on e0e90fd; full sign-off of 601aeaf (runs/route-final.rst) |
-| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 140,187 logic cells | synthesis, e0e90fd |
-| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -1.495 ns (TNS -537 ns) | runs/place-freeze.rst, e0e90fd |
-| Context-table loop, placed and repaired | positive slack | +1.701 / +2.582 / +3.578 ns (lanes 0/1/2) | runs/place-freeze.rst, e0e90fd |
-| Global-route overflow at placement | none | 1,934 (Metal4 1,201) with the band's record memories facing north (flow f5cf4cc); 4,146 before | runs/place-freeze.rst, e0e90fd |
-| Utilization over the L | 50% at placement, 54% for the final drop | 49.8% at placement, 56.9% after repair | runs/place-freeze.rst, e0e90fd |
+| Coverage | 90% of lines and branches | passed | `signoff --only coverage,mutants`, 99d149e |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on 99d149e and on e0e90fd (same survivors); 26 of 30 and 18 of 20 on 601aeaf | `signoff --only coverage,mutants`, 99d149e; full sign-off of 601aeaf (runs/route-final.rst) |
+| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 142,763 logic cells (140,187 at the freeze) | synthesis, 99d149e |
+| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | +0.028 ns (TNS 0); -1.531 ns at the freeze | runs/place-timing.rst, 99d149e (four threads) |
+| Context-table loop, placed and repaired | positive slack | +1.425 / +2.208 / +2.578 ns (lanes 0/1/2) | runs/place-timing.rst, 99d149e |
+| Global-route overflow at placement | none | 8,869 (Metal4 5,574, Metal2 2,465) with timing-driven placement; 1,934 with wirelength-driven placement of the freeze netlist and the band's record memories facing north (flow f5cf4cc), 4,146 before | runs/place-timing.rst, 99d149e; runs/place-freeze.rst, e0e90fd |
+| Utilization over the L | 50% at placement, 54% for the final drop | netlist cells 50.6% at placement (55.5% with the 23,189 buffers that timing-driven placement keeps), 55.8% after repair | runs/place-timing.rst, 99d149e |
 | Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
-| Floorplan and scan check | pass | passed | runs/place-freeze.rst, e0e90fd |
+| Floorplan and scan check | pass | passed | runs/place-timing.rst, 99d149e |
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
 | Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
@@ -32,17 +32,16 @@ The design is **not signed off**. Each figure names the run and the commit of th
 
 ## Status
 
-Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size, frozen at e0e90fd; the testbench, which passes; the floorplan at three lanes with its check and the outline derived from the freeze netlist; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench, coverage and mutant checks of `signoff` beside the flow through placement; `make signoff`, which builds to GDS and runs every check.
+Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size, frozen at e0e90fd with two changes after it (99d149e); setup at placement (+0.028 ns, runs/place-timing.rst); the testbench, which passes; the floorplan at three lanes with its check and the outline derived from the freeze netlist; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench, coverage and mutant checks of `signoff` beside the flow through placement; `make signoff`, which builds to GDS and runs every check.
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Timing. Placed and repaired setup misses the -0.43 ns target by 1.07 ns after four rounds of RTL work (-7.911, -4.875, -3.513 and -1.495 ns). The worst paths are still the syntax sequencer's step paths, whose cells alone take about 6.1 ns, with 3.2 ns of wire and fanout buffering on top.
-- Congestion. With the band's record memories facing south, the statistics writers' wires to the sequencers crossed the record row through one opening, and global routing of the repaired freeze placement overflowed 4,146 times. Commit f5cf4cc turns those memories to face a record channel above them (runs/place-freeze.rst).
+- Congestion. Global routing of the repaired placement overflows 8,869 times (Metal4 5,574, Metal2 2,465): timing-driven placement, which closed setup, packs the cells to a density of 0.74 instead of 0.68. With wirelength-driven placement the freeze netlist overflowed 1,934 times once the band's record memories faced a record channel (f5cf4cc), and 4,146 before (runs/place-timing.rst, runs/place-freeze.rst).
 - Size. The netlist is about four and a half times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 32,000 cells a lane.
-- Utilization after repair is over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
+- Utilization after repair is 55.8% (99d149e), over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
 - One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
-- The first full pass (runs/route-final.rst) is on 601aeaf and its detailed route was bounded to four iterations so that it reached sign-off in one session; every check that the unfinished route touches fails, and each miss has a row in `signoff/pending`. A full pass on the freeze netlist with the record channel is still to come.
+- The first full pass (runs/route-final.rst) is on 601aeaf and its detailed route was bounded to four iterations so that it reached sign-off in one session; every check that the unfinished route touches fails, and each miss has a row in `signoff/pending`. A full pass of 99d149e from a clean checkout is still to come.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
