@@ -247,3 +247,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,126,918
      - place-timing.rst
+   * - timing- and routability-driven placement
+     - 99d149e
+     - repair
+     - +0.023
+     - 0
+     - -0.479
+     - 9,749 (trial route)
+     - -
+     - 2,131,367
+     - place-timing.rst
+   * - timing-driven placement at density 0.62
+     - 99d149e
+     - repair
+     - -0.087
+     - -0.093
+     - -0.435
+     - 9,562 (trial route)
+     - -
+     - 2,135,409
+     - place-timing.rst

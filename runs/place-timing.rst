@@ -70,6 +70,19 @@ Timing-driven placement packs the cells tighter: it raised its target density fr
   [INFO GRT-0018] Total wirelength: 13975005 um
   worst slack max -2.490
 
+The overflow grew in two places. Over the band's record memories, between 100 and 300 um from the south edge, there are 3,090 overflows, 2,795 of them in cells with no capacity, against 20 on the wirelength-driven placement: global routing has left nets between the south channel and the record channel straight across the memories, which later overflow iterations may route round (the route stage runs 60, this trial 10). Between 1,200 and 2,000 um, in the band's decoder channel and the arm's bottom rows by the notch, there are 5,680 against 1,628. Two further placements with the same RTL and flow kept setup but did not lower the overflow:
+
+=====================================  ==========  ===========  ================  ============
+Placement                              WNS (ns)    TNS (ns)     overflow (trial)  of it below
+                                                                                  y = 400 um
+=====================================  ==========  ===========  ================  ============
+timing-driven (99d149e)                +0.028      0.000        8,869             3,101
+timing- and routability-driven         +0.023      0.000        9,749             3,918
+timing-driven at density 0.62          -0.087      -0.093       9,562             3,603
+=====================================  ==========  ===========  ================  ============
+
+At density 0.62 the placer still raised its target to 0.752 and then 0.728 for its buffers.
+
 Worst paths
 -----------
 
