@@ -111,8 +111,11 @@ set pad_delay 0.1
 set hold_margin 0.05
 
 # ROUTING
-# Crowded Metal2 slows the detailed router most, so it keeps the largest share free.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Crowded Metal2 slows the detailed router most, so it keeps the largest share free. At 0.65 and 0.5 on Metal2
+# and Metal3 the timing-driven placement of 99d149e overflowed 8,869 times in a trial route (10 iterations), and
+# the route stage after the tree 17,217 times (60 iterations), with Metal2 and Metal3 at 81% and 78% of what was
+# left; at 0.4 and 0.3 the same trial overflowed 1,730 times.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
