@@ -267,3 +267,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,135,409
      - place-timing.rst
+   * - clean-checkout pass, stopped in the route stage
+     - 99d149e
+     - global route after the tree (60 iterations)
+     - +0.028 at repair, -0.033 after the tree
+     - -0.059 after the tree
+     - +0.029 after the tree
+     - 17,217
+     - -
+     - 2,126,918 at repair
+     - place-timing.rst
+   * - trial route, layer adjustments 0.4 and 0.3
+     - 99d149e, flow 01e3952
+     - repair, trial global route
+     - -4.143 (ideal clocks, global route)
+     - -
+     - -
+     - 1,730 (trial route)
+     - -
+     - 2,126,918
+     - place-timing.rst

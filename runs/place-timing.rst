@@ -83,6 +83,20 @@ timing-driven at density 0.62          -0.087      -0.093       9,562           
 
 At density 0.62 the placer still raised its target to 0.752 and then 0.728 for its buffers.
 
+The route stage of a clean-checkout pass of 99d149e then overflowed 17,217 times after the tree, with 60 overflow iterations (Metal2 7,549, Metal3 3,741, Metal4 5,154, Metal5 773), with Metal2 and Metal3 at 81% and 78% of the tracks that the layer adjustments of 0.65 and 0.5 left them; that pass was stopped there. With adjustments of 0.4 and 0.3 (commit 01e3952) the trial route of the same repaired placement overflows 1,730 times:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          597715        390226           65.29%             1 /  5 / 330
+  Metal3          832667        485138           58.26%             7 /  1 / 251
+  Metal4          817938        297823           36.41%             1 /  8 / 981
+  Metal5         1047832        203011           19.37%             9 /  1 / 168
+  Total          3296152       1376198           41.75%            18 / 15 / 1730
+  worst slack max -4.143
+
+Setup with ideal clocks after that trial route reads -4.143 ns against -2.490 ns, as more of the wiring lies on Metal2 and Metal3, whose resistance is higher.
+
 Worst paths
 -----------
 

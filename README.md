@@ -21,7 +21,7 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 142,763 logic cells (140,187 at the freeze) | synthesis, 99d149e |
 | clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | +0.028 ns (TNS 0); -1.531 ns at the freeze | runs/place-timing.rst, 99d149e (four threads) |
 | Context-table loop, placed and repaired | positive slack | +1.425 / +2.208 / +2.578 ns (lanes 0/1/2) | runs/place-timing.rst, 99d149e |
-| Global-route overflow at placement | none | 8,869 (Metal4 5,574, Metal2 2,465) with timing-driven placement; 1,934 with wirelength-driven placement of the freeze netlist and the band's record memories facing north (flow f5cf4cc), 4,146 before | runs/place-timing.rst, 99d149e; runs/place-freeze.rst, e0e90fd |
+| Global-route overflow at placement | none | 1,730 (Metal4 981) with the layer adjustments of 01e3952; 8,869 before them with timing-driven placement; 1,934 with wirelength-driven placement of the freeze netlist and the band's record memories facing north (flow f5cf4cc), 4,146 before | runs/place-timing.rst, 99d149e; runs/place-freeze.rst, e0e90fd |
 | Utilization over the L | 50% at placement, 54% for the final drop | netlist cells 50.6% at placement (55.5% with the 23,189 buffers that timing-driven placement keeps), 55.8% after repair | runs/place-timing.rst, 99d149e |
 | Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
 | Floorplan and scan check | pass | passed | runs/place-timing.rst, 99d149e |
@@ -36,7 +36,7 @@ Closed: the specification, interface note, floorplan note and review table; the 
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Congestion. Global routing of the repaired placement overflows 8,869 times (Metal4 5,574, Metal2 2,465): timing-driven placement, which closed setup, packs the cells to a density of 0.74 instead of 0.68. With wirelength-driven placement the freeze netlist overflowed 1,934 times once the band's record memories faced a record channel (f5cf4cc), and 4,146 before (runs/place-timing.rst, runs/place-freeze.rst).
+- Congestion. A trial global route of the repaired placement overflows 1,730 times (Metal4 981), most of it where nets cross memories. Timing-driven placement, which closed setup, packs the cells to a density of 0.74 instead of 0.68, and with Metal2 and Metal3 derated by 0.65 and 0.5 the same trial overflowed 8,869 times; commit 01e3952 derates them by 0.4 and 0.3 (runs/place-timing.rst).
 - Size. The netlist is about four and a half times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 32,000 cells a lane.
 - Utilization after repair is 55.8% (99d149e), over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
