@@ -287,3 +287,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,126,918
      - place-timing.rst
+   * - clean-checkout pass, ended in the route stage
+     - 99d149e, flow 01e3952
+     - global route after the tree (60 iterations), before its repairs
+     - -5.070 (-0.033 after the tree)
+     - -1,589 (-0.059 after the tree)
+     - -0.832 (+0.029 after the tree)
+     - 6,632
+     - -
+     - 2,252,142 after the tree
+     - route-clean.rst

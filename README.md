@@ -28,6 +28,7 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
 | Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
+| Clock tree, 01e3952 from a clean checkout | - | setup -0.033 ns, TNS -0.059 ns, hold +0.029 ns, 59.1% of the L; global route 6,632 overflows | runs/route-clean.rst, 01e3952 (12 threads) |
 | Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst, 601aeaf (flow 525eb30) |
 
 ## Status
@@ -41,7 +42,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Utilization after repair is 55.8% (99d149e), over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
 - One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
-- The first full pass (runs/route-final.rst) is on 601aeaf and its detailed route was bounded to four iterations so that it reached sign-off in one session; every check that the unfinished route touches fails, and each miss has a row in `signoff/pending`. A full pass of 99d149e from a clean checkout is still to come.
+- The first full pass (runs/route-final.rst) is on 601aeaf and its detailed route was bounded to four iterations so that it reached sign-off in one session; every check that the unfinished route touches fails, and each miss has a row in `signoff/pending`. A clean-checkout `make signoff` of 01e3952 reached the route stage (runs/route-clean.rst): after the tree setup -0.033 ns and hold +0.029 ns, but its global route left 6,632 overflows, 5,892 of them nets laid straight across memories or through the notch, and read -5.070 ns on global-route parasitics. A full pass to sign-off from a clean checkout is still to come; at these stage times it takes most of a session.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
