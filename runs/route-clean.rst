@@ -1,7 +1,7 @@
 Clean-checkout pass of 01e3952, to the route stage
 ===================================================
 
-``make signoff`` from a fresh clone of commit 01e3952, at 12 threads, with ``ROUTE_ITERATIONS=4`` and ``ANTENNA_ROUNDS=0`` to bound detailed routing, started at 16:13 and was still in the route stage when the session ended; no later stage, and no sign-off, ran. An earlier clone of 99d149e, with the layer adjustments of 0.65 and 0.5 on Metal2 and Metal3, was stopped after its global route overflowed 17,217 times (place-timing.rst).
+``make signoff`` from a fresh clone of commit 01e3952, at 12 threads, with ``ROUTE_ITERATIONS=4`` and ``ANTENNA_ROUNDS=0`` to bound detailed routing, started at 16:13 and was stopped in the route stage at 17:51, at the end of the session; no later stage, and no sign-off, ran. An earlier clone of 99d149e, with the layer adjustments of 0.65 and 0.5 on Metal2 and Metal3, was stopped after its global route overflowed 17,217 times (place-timing.rst).
 
 Stage times and figures
 -----------------------
@@ -47,3 +47,16 @@ Global route after the tree
   Total          3296152       1500804           45.53%            23 / 18 / 6632
 
 Of the 6,632 overflows, 5,892 lie in cells with no capacity: nets left straight across a blockage. 2,354 lie in the notch, which holds no cells, wires or grid; the nets named there most are lane 0's line-store read data (437 mentions), the intake's nets (208) and lane 0's init-table read data (120); 4,148 lie over the arm's bottom row of memories and the band's top edge (1,400 to 2,000 um from the south edge, west of the notch). The layers are no longer the limit (Metal4 at 37%); the router's handling of those blockages is. Setup on global-route parasitics, -5.070 ns, follows from the same detours.
+
+Repair on global-route parasitics
+---------------------------------
+
+The electrical repair that follows the global route (``repair_design`` on global-route parasitics) printed its header and its first line by 17:33 and nothing more in the roughly 20 minutes before the run was stopped:
+
+::
+
+  Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+  ---------------------------------------------------------------------
+          0 |     +0.0% |       0 |       0 |             0 |    176061
+
+Its time on this database is not known; with 6,632 overflows left, the nets it would repair are the detours round the blockages above.
