@@ -17,12 +17,15 @@ record memory (arm)     R0      the channel below it, towards the band, with the
 context table           MX      the decoder channel above it, where the arithmetic decoder and
                                 the sequencer close the regular-bin loop
 FIFO                    R0      the decoder channel below it, where bit_fetch reads port B
-init-value table (arm)  R0      the corner opening below it, beside the intake
+init-value table (arm)  R0      the arm's decoder channel below it, from the east end of the arm's
+                                top row, beside lane 0's FIFO
 ======================  ======  ==================================================================
 
 In the band the record memory faces north because the statistics writer exchanges far more wires with the sequencer (line-store words both ways, CTU events, per-cycle counts) than with the packetizer (the ring, about 76 wires) and the timebase (57). With the record memory facing the south channel, all of the former had to cross the record row through the opening between the two record memories, and global routing of the repaired placement overflowed 4,146 times there. In the arm the record memory keeps facing south, towards the band, where lane 0's ring and time come from. Turned north there as well, the arm's overflow rose instead.
 
 The first band column keeps its memories against its west side and the other columns against their east side. The openings between the columns then line up under the notch corner, where the intake's FIFO writes come down through the distribution channel. The arm's bottom row keeps at least 500 um open at the notch corner for the wires from the intake and the init-value table to the band (Design review, first round, row 4).
+
+The init-value table first stood at the east end of the arm's context row, above the corner opening, with its pins facing down into it. Between its west halo and the arm's record memory's east halo that left about 90 um through which every wire from lane 0's decoder channel had to reach the band. Global routing overflowed there (Metal2 and Metal4 upright) and sent the rest straight over the record memory: a trial route of the repaired placement overflowed 1,730 times, and the route stage after the tree 3,131 times. In the arm's top row, beside lane 0's FIFO, the table leaves the whole 555 um of the corner opening and the 920 um beside the context table free for those wires, and the same trial route overflowed 11 times. The table's read data then travel about 1 mm further to the band's lanes; the read starts from the table's own request registers.
 
 Every memory has a 20 um halo on all sides, and the halo on its pin edge is widened to 40 um with a hard placement blockage. Rows are cut at the side halo.
 

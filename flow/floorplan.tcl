@@ -127,9 +127,11 @@ foreach lane $lanes {
     place_memory $inst $x $y $orient
   }
 }
-# The init-value table stands beside the intake at the notch corner, above the arm's bottom row, pins south.
-place_memory $init_memory [snap_x [expr {$arm_right - $halo_side - $init_width}]] \
-  [snap_y [expr {$arm_record_y + $record_height + $halo_pin}]] R0
+# The init-value table stands in the arm's top row at its east side, level with lane 0's FIFO, pins south into
+# the decoder channel. Beside the arm's context table it left only about 90 um between its west halo and the
+# record memory's east halo for every wire from lane 0's decoder channel to the band, and global routing of the
+# tree's database overflowed there and over the record memory.
+place_memory $init_memory [snap_x [expr {$arm_right - $halo_side - $init_width}]] $arm_fifo_y R0
 
 # HALOS
 # Rows are cut at the side halo all round; the pin edge gets the rest of its halo as a hard blockage.

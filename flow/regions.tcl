@@ -110,8 +110,8 @@ proc lane_centre {lane} {
   return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 }
 
-# Wires that the data flow sends through each opening, from the top level's interfaces: the intake and the
-# init-value table at the notch corner feed every lane's FIFO and decoder channel, and lane 0 and the corner
+# Wires that the data flow sends through each opening, from the top level's interfaces: the intake at the notch
+# corner and the init-value table feed every lane's FIFO and decoder channel, and lane 0 and the corner
 # both reach the south channel.
 proc planned_crossings {openings interfaces} {
   set counts {}

@@ -12,15 +12,16 @@ foreach {layer adjustment} $layer_adjustments {
 
 # GLOBAL ROUTE
 # Overflow is reported rather than fatal, so that the congestion map and the timing below are written anyway.
-# With 10 overflow iterations about twenty nets whose pins lie within a memory's width on both of its sides were
-# left straight across it (1,145 overflows), and the detailed router shorted them to the memory grid on Metal5;
-# 60 iterations took 45 minutes and left 469. Every incremental route after antenna repair repeats the overflow
-# iterations over the whole block, so those are set back to 10.
+# More overflow iterations made the route worse here, not better: on the tree's database of 01e3952, 10 iterations
+# took 3.5 minutes and left 3,131 overflows, and 60 took 37 minutes and left 6,632, 5,892 of them in cells without
+# capacity (a few dozen nets laid through the notch and straight over memories). The electrical repair on the
+# 60-iteration route had not ended after 20 minutes, and on the 10-iteration route it took 4 minutes.
 # OVERFLOW_ITERATIONS and ROUTE_ITERATIONS bound a trial run; the stage's stamp hashes their values.
-set overflow_iterations [expr {[info exists ::env(OVERFLOW_ITERATIONS)] ? $::env(OVERFLOW_ITERATIONS) : 60}]
+set overflow_iterations [expr {[info exists ::env(OVERFLOW_ITERATIONS)] ? $::env(OVERFLOW_ITERATIONS) : 10}]
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $drt_iterations}]
 global_route -guide_file $out/8_route.guide -congestion_report_file $reports/8_congestion.rpt -allow_congestion \
   -congestion_iterations $overflow_iterations -verbose
+# The incremental routes below, and the antenna rounds', keep to 10.
 grt::set_congestion_iterations 10
 estimate_parasitics -global_routing
 write_report $reports/8_global_route_before_repair.txt
