@@ -30,14 +30,19 @@ write_report $reports/8_global_route_before_repair.txt
 # Detoured nets load drivers that placement sized for straight wires. With the record channel, setup with ideal
 # clocks read -9.35 ns at global route against -1.53 ns at placement, behind size-1 gates driving about 0.2 pF
 # with 2.7 ns slews; sign-off of the first full pass counted 436 slew and 125 capacitance misses and -0.79 ns of
-# hold. Electrical repair and then hold repair run on the global route's parasitics; after each, the legalizer
-# settles the new cells and only the nets that changed are routed again.
+# hold. Electrical repair, and then setup and hold repair, run on the global route's parasitics; after each, the
+# legalizer settles the new cells and only the nets that changed are routed again.
 set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+# Setup repair on the same parasitics. On the repaired placement of 688aa46 (ideal clocks) electrical repair left
+# -1.652 ns of setup after global route, on sequencer paths through wires of about 0.3 pF, and setup repair brought
+# it to -0.590 ns in about five minutes; it then spent more than ten on the total slack of 1,698 endpoints with the
+# worst unchanged, so it works only on the worst tenth of them.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental -allow_congestion
 detailed_placement
