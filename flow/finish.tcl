@@ -8,11 +8,26 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # ANTENNAS
 # Long nets that the detailed router rerouted can break the rule again; each round is repaired and rerouted.
-# The main route has converged, so a round's reroute gets 20 iterations: shorts that it cannot clear would
-# otherwise keep it at the full count for over an hour a round.
-# ROUTE_ITERATIONS, where a trial run sets it, bounds these reroutes too.
+# A round's reroute gets 20 iterations, as shorts that it cannot clear would otherwise keep it at the full count
+# for over an hour a round; ROUTE_ITERATIONS, where a trial run sets it, bounds these reroutes too. The reroute
+# also works on every violation that the route left, so the rounds wait for a route without violations: on the
+# first full pass one round ran 73 minutes over the route's 588 shorts and was stopped.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set round_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? min(20, $::env(ROUTE_ITERATIONS)) : 20}]
+set route_violations 0
+if {[file exists $reports/8_route_drc.rpt]} {
+  set drc_report [open $reports/8_route_drc.rpt]
+  while {[gets $drc_report line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr route_violations }
+  }
+  close $drc_report
+} else {
+  puts "no violation report from the route stage: the antenna rounds run"
+}
+if {$route_violations > 0 && $antenna_rounds > 0} {
+  puts "antenna rounds skipped: the route left $route_violations violations"
+  set antenna_rounds 0
+}
 for {set round 0} {$round < $antenna_rounds} {incr round} {
   if {[check_antennas -report_file $reports/9_antennas_$round.rpt] == 0} break
   remove_fillers
