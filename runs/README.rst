@@ -297,3 +297,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 2,252,142 after the tree
      - route-clean.rst
+   * - trial route, init-value table in the arm's top row
+     - 99d149e, flow 688aa46
+     - repair, trial global route
+     - -0.042 at repair; -5.507 (ideal clocks, global route)
+     - -0.042 at repair
+     - -0.504 at repair
+     - 11 (trial route)
+     - -
+     - 2,114,328
+     - route-release.rst
+   * - clean-checkout pass through sign-off
+     - 99d149e, flow 688aa46 to 2f8c3c7
+     - detailed route (iterations 0 to 3), GDS, sign-off
+     - -0.400 after the tree; -1.508 at global route; -1.911 extracted
+     - -6.805 after the tree; -198.7 extracted
+     - +0.008 after the tree; -0.036 extracted
+     - 452
+     - 3,800 (router)
+     - 2,266,951 at global route
+     - route-release.rst
