@@ -91,4 +91,27 @@ The drop in the fourth iteration says that the 20 iterations of the stopped stag
 Sign-off
 --------
 
-FILL
+``signoff run`` with every check, both modes and every corner, on the final database and GDS: SIGNOFF OPEN, 18 checks passed (design, bench, structure, placement, equivalence, crossings, grid, coverage, parasitics, corners, constraints, exceptions, SDC, gate simulation, power 101.4 mW, IR drop, macros, RTL match), and open: mutants (25 of 30), size, routing, antenna, drc, lvs, slack, clocks, electrical and goals. The lock check was not applicable in the clone, which has no lock beside it. Each open item has its figure in ``signoff/pending``. The figures went to ``runs/signoff.csv``; the verdict lines are in ``route-release-signoff.txt``.
+
+=============  =================================================================================================
+Check          Figure
+=============  =================================================================================================
+slack          setup -2.473 ns at the slow corner (991 of 25,587 endpoints, 403.6 ns in all), typical passes;
+               hold -0.057 / -0.004 / -0.001 ns slow / typical / fast, one scan endpoint each
+electrical     slow corner: 6 pins over slew, 74 over capacitance; 41 and 18 over capacitance at typical and fast
+clocks         4 register clock pins over 150 ps of slew at typical (404 ps); 3 of 178 port registers over 0.5 ns
+               of skew (0.735 ns)
+routing        3,700 violations in the check's own count, most of them Metal2 and Metal4 shorts and spacing
+drc            792 markers of the kit's deck, M2.b 630
+lvs            223 shorts, one of them joining VDD and VSS
+antenna        53 nets over the ratio (worst 452.98)
+=============  =================================================================================================
+
+The first ``signoff run`` of this pass, at eight jobs, was killed by the kernel for lack of memory about 20 minutes in, while a CI run shared the machine (the sign-off's own process held 18 GB, the DRC decks about 13 GB); ``make signoff`` was run again with nothing beside it, at six jobs, and rebuilt nothing. The project's own checks passed on the final database in both runs of ``make signoff``: floorplan and scan, scan shift simulation, four-state reset, clock report and TopMetal2.
+
+What follows
+------------
+
+- Detailed routing: the bound of four iterations set the routing, DRC and LVS misses; the fourth iteration alone took the violations from 55,129 to 3,800 in 6 minutes, so the next pass runs the router to its end.
+- Metal2: at 59.5% after the repairs at global route the cells leave Metal2 short, whichever derating global routing uses; lower local density or a larger outline is the lever.
+- Setup: -2.473 ns at sign-off against -1.508 ns at global route; the worst paths run in the sequencers through wires of about 0.3 pF.

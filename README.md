@@ -28,8 +28,8 @@ The design is **not signed off**. Each figure names the run and the commit of th
 | `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
 | Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
 | Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Clean-checkout pass to GDS | - | after the tree setup -0.400 ns (TNS -6.805 ns), hold +0.008 ns; global route 452 overflows; detailed route (four iterations) 3,800 violations; extracted setup -1.911 ns, hold -0.036 ns; 53 nets over the antenna ratio; its sign-off is not recorded here yet | runs/route-release.rst, 99d149e, flow 688aa46 to 2f8c3c7 (10 and 12 threads) |
-| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst, 601aeaf (flow 525eb30) |
+| Clean-checkout pass to GDS | - | after the tree setup -0.400 ns (TNS -6.805 ns), hold +0.008 ns; global route 452 overflows; detailed route (four iterations) 3,800 violations; extracted setup -1.911 ns, hold -0.036 ns; 53 nets over the antenna ratio; sign-off: SIGNOFF OPEN, 18 checks passed (power 101.4 mW, IR drop, gate simulation, equivalence, crossings among them), open mutants, size, routing (about 3,700), antenna (53 nets), drc (792 markers), lvs (223 shorts), slack (setup -2.473 ns, hold -0.057 ns), clocks, electrical and goals; own checks passed | runs/route-release.rst, 99d149e, flow 688aa46 to 2f8c3c7 (10 and 12 threads) |
+| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the clean-checkout pass of 2f8c3c7 (row above); first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst, 601aeaf (flow 525eb30) |
 
 ## Status
 
@@ -42,7 +42,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Utilization after repair is 55.5% (flow 688aa46) and 58.8% after the tree, over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
 - Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
 - One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
-- The clean-checkout pass of 688aa46 to 2f8c3c7 (runs/route-release.rst) reached GDS with its detailed route bounded to four iterations: 3,800 routing violations, extracted setup -1.911 ns and hold -0.036 ns, 53 nets over the antenna ratio with the antenna rounds skipped. Its sign-off is not recorded in this commit. The rows of `signoff/pending` still carry the figures of the first full pass (runs/route-final.rst, 601aeaf), whose every check that the unfinished route touches fails.
+- The clean-checkout pass of 688aa46 to 2f8c3c7 (runs/route-release.rst) reached GDS with its detailed route bounded to four iterations: 3,800 routing violations, extracted setup -1.911 ns and hold -0.036 ns, 53 nets over the antenna ratio with the antenna rounds skipped. Its sign-off reads SIGNOFF OPEN with 18 checks passed; every check that the unfinished route touches fails, and the rows of `signoff/pending` carry this pass's figures (size, mutants and goals keep theirs). The fourth routing iteration took the violations from 55,129 to 3,800 in 6 minutes, so the next pass runs the router to its end.
 - The wavefront revision is specified but not built.
 
 ## Building and testing
