@@ -69,8 +69,12 @@ $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
 	@$(RUN) $(LOGS)/5_place.log $(OPENROAD) flow/place.tcl
 
+# The placed database is judged against the target over the growth factor, the final one against the target.
+CHECK_DB ?= $(BUILD_DIR)/5_place.odb
+CHECK_STAGE ?= place
+
 check-floorplan: $(BUILD_DIR)/5_place.odb
-	@$(RUN) $(LOGS)/check_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
+	@CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(RUN) $(LOGS)/check_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(BUILD_DIR)/reports/check_floorplan.txt
 
 # LEGALIZATION AND REPAIR
@@ -182,7 +186,8 @@ signoff: final
 	signoff run signoff/leveret.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(BUILD_DIR)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb > $(LOGS)/own_$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb CHECK_DB=$(BUILD_DIR)/10_eco.odb \
+	    CHECK_STAGE=final > $(LOGS)/own_$$check.log 2>&1; then \
 	    echo "own check $$check: PASS"; \
 	  else \
 	    echo "own check $$check: FAIL, see $(LOGS)/own_$$check.log"; status=1; \

@@ -123,3 +123,48 @@ Second round
      - serious
      - The count is accepted one sample late, only when the flag is set in the samples before, with and after it.
      - bench ``stc_reset`` (zero-delay simulation cannot show the skew itself)
+
+Third round
+-----------
+
+The cases of this round were taken on the decisions that followed the first full pass to GDS: the quarter notch, the utilization measure, the planned size and the throughput rule. They were worked through by reading, before the next routed pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - With the notch exactly the north-east quarter, the arm is a third of the L's core, but lane 0, the intake and the init-value table take about 36% of the cells and memories. At 2,780 x 2,770 um the arm would sit at 55.0% and the band at 47.6%, and the final drop would take the arm to 59.4%.
+     - serious
+     - The init-value table moves into the band's FIFO row under the notch corner, and the intake's cells may spread across the corner, so that both regions stay within 4 points of the target.
+     - floorplan check (regions, notch corner), for both revisions
+   * - 21
+     - A check of 50 +/- 2 on the placed database fails a design that is on target, because placement reads about 46.7% where the routed design reads 50.1%.
+     - moderate
+     - ``make signoff`` holds the final database at 50 +/- 2. At placement the target is 50% over the growth factor of the last full pass, which the floorplan note states.
+     - floorplan check on the placed database (CI) and on the final database (``make signoff``)
+   * - 22
+     - Charging every initialization as a fixed cost credits cycles that are never spent: counting the 33 row starts of a 1080p picture like slice starts subtracts 2,376 cycles.
+     - serious
+     - Only slice-segment initialization and input stalls are left out of the figure. Tile starts, row starts and substream switches count against regular bins.
+     - bench ``workload`` (per-lane figure)
+   * - 23
+     - Leaving PCM reads out at the lane's own rate would hide a slow PCM read and make the 2048 disappear with no change to the hardware.
+     - serious
+     - PCM reads are charged at the fixed rate of one 32-bit FIFO word a cycle, ceil(b / 32) cycles for b bits, and the figure that charges them in full is printed beside it.
+     - bench ``workload`` (both figures)
+   * - 24
+     - A ceiling of 290,000 cells leaves the size check unable to fail for any likely netlist.
+     - minor
+     - No change. The die-area goal and the utilization check bound growth more tightly.
+     - sign-off goal ``die_area_um2``, floorplan check
+   * - 25
+     - The final drop adds about 8% of logic in the same outline, so a check held at 50% fails it, and an outline resized for it would move the pins that the chip has already placed.
+     - moderate
+     - Its utilization is held to 54 +/- 2 by its own check. The outline is fixed with the next routed pass of the base and frozen for the drop.
+     - floorplan check of the final drop

@@ -1,7 +1,7 @@
 Leveret-CABAC floorplan
 =======================
 
-The block is an L. A band along the south edge holds lanes 1 to ``NUM_LANES`` - 1 side by side, one column per lane, with the report packetizer and the program-clock timebase in the channel along the south edge. An arm in the north-west holds lane 0, the stream intake and the init-value table. The north-east part of the bounding box, the notch, holds no cell, wire or grid. The flow finds the memories by master and sorts them into lanes by the index in their instance names, so the outline follows the lane count. At ``NUM_LANES`` = 3 the band has two columns and the block has 10 memories.
+The block is an L whose notch is exactly the north-east quarter of its bounding box: the notch's west edge lies at half the die's width and its south edge at half its height, on the site and row grid. A band along the south edge holds lanes 1 to ``NUM_LANES`` - 1 side by side, one column per lane, with the init-value table in the band's top row under the notch corner, and the report packetizer and the program-clock timebase in the channel along the south edge. The arm in the north-west holds lane 0 and the stream intake, whose cells may spread across the corner into the band. The notch holds no cell, wire or grid. The flow finds the memories by master and sorts them into lanes by the index in their instance names, so the outline follows the lane count. At ``NUM_LANES`` = 3 the band has two columns and the block has 10 memories.
 
 Stacking
 --------
@@ -17,15 +17,17 @@ record memory (arm)     R0      the channel below it, towards the band, with the
 context table           MX      the decoder channel above it, where the arithmetic decoder and
                                 the sequencer close the regular-bin loop
 FIFO                    R0      the decoder channel below it, where bit_fetch reads port B
-init-value table (arm)  R0      the arm's decoder channel below it, from the east end of the arm's
-                                top row, beside lane 0's FIFO
+init-value table        R0      the band's decoder channels below it, from the band's FIFO row
+                                between the two FIFOs, under the notch corner
 ======================  ======  ==================================================================
 
 In the band the record memory faces north because the statistics writer exchanges far more wires with the sequencer (line-store words both ways, CTU events, per-cycle counts) than with the packetizer (the ring, about 76 wires) and the timebase (57). With the record memory facing the south channel, all of the former had to cross the record row through the opening between the two record memories, and global routing of the repaired placement overflowed 4,146 times there. In the arm the record memory keeps facing south, towards the band, where lane 0's ring and time come from. Turned north there as well, the arm's overflow rose instead.
 
 The first band column keeps its memories against its west side and the other columns against their east side. The openings between the columns then line up under the notch corner, where the intake's FIFO writes come down through the distribution channel. The arm's bottom row keeps at least 500 um open at the notch corner for the wires from the intake and the init-value table to the band (Design review, first round, row 4).
 
-The init-value table first stood at the east end of the arm's context row, above the corner opening, with its pins facing down into it. Between its west halo and the arm's record memory's east halo that left about 90 um through which every wire from lane 0's decoder channel had to reach the band. Global routing overflowed there (Metal2 and Metal4 upright) and sent the rest straight over the record memory: a trial route of the repaired placement overflowed 1,730 times, and the route stage after the tree 3,131 times. In the arm's top row, beside lane 0's FIFO, the table leaves the whole 555 um of the corner opening and the 920 um beside the context table free for those wires, and the same trial route overflowed 11 times. The table's read data then travel about 1 mm further to the band's lanes; the read starts from the table's own request registers.
+With the quarter notch the arm is a third of the L's core, while lane 0, the intake and the init-value table hold about 36% of the cells and memories (Design review, third round, row 20). The table therefore stands in the band's FIFO row, centred under the notch corner with its pins facing south. From there its read data reach the two band lanes' decoder channels and, through the corner opening, lane 0. Earlier outlines had it in the arm, first at the east end of the context row, where it narrowed the corner opening to about 90 um and global routing overflowed there, and then in the arm's top row beside lane 0's FIFO.
+
+Every memory's read registers, and every register that alone drives a memory input, are set down in front of the memory's pins before global placement, in five staggered rows outside the pin halo. The memories' read data pins allow 64 fF, which a register 200 um away already exceeds, and in the first full pass 31 to 38 of each record memory's 64 read registers stood further than that from their pins.
 
 Every memory has a 20 um halo on all sides, and the halo on its pin edge is widened to 40 um with a hard placement blockage. Rows are cut at the side halo.
 
@@ -46,12 +48,27 @@ VDD, VSS                                    TopMetal1 straps                TopM
 Sizing
 ------
 
-We size the outline so that the standard cells of the base netlist fill 50% of the L's core less the memories. The final drop may then grow by 8% and still place at about 54% in the same outline. The channel heights come from ``flow/outline.py``, which reads the synthesized netlist.
+We size the outline so that the standard cells of the final database fill 50% of the L's core less the memories. Every standard cell but fillers counts, that is logic, flops, placement and repair buffers, the clock tree, hold, tie and antenna cells, which is the sign-off's ``cell_area_um2``. ``flow/outline.py`` reads the synthesized netlist and derives the outline and the band's channel heights from it.
 
-Cell area
+Growth factors
+~~~~~~~~~~~~~~
+
+The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). The netlist's cells then take 1,927,244 um2 at the RTL of the clean-checkout pass of 2f8c3c7. Two factors from that pass carry this to the final database.
+
+==========================================  ==========  ======
+Step                                        Cells um2   Factor
+==========================================  ==========  ======
+netlist as placed (outline.py's estimate)   1,927,244
+placed, with placement's buffers            2,101,500   1.090
+final database (sign-off ``cell_area_um2``) 2,268,829   1.080
+==========================================  ==========  ======
+
+The outline is sized for 2,268,752 um2, and the placed database is held at 50% / 1.080 = 46.3% by the floorplan check.
+
+Core area
 ~~~~~~~~~
 
-The floorplan removes every buffer of the netlist, gives every load of a tie cell a tie cell of its own, and scan replacement turns each flop (48.99 um2) into a scan flop (63.50 um2). With these changes the synthesized netlist of the RTL freeze at ``NUM_LANES`` = 3 gives 1,898,069 um2 of standard cells, 2,252 tie cells (16,344 um2) included. The placed database has 1,898,282 um2. After the two RTL changes that followed the freeze (specification, Sign-off and RTL freeze) the netlist's cells take 1,927,602 um2 once placed, 50.6% of the L's free core. Timing-driven placement keeps the buffers of the electrical repair that it runs between its iterations (23,189 of them, 187,591 um2, 55.5% with them); the floorplan check counts the netlist's cells, for which the outline is sized, and reports those buffers beside them.
+At 50% the cells need 4,537,504 um2 of free core, so the L's core is 5,661,812 um2 with the 1,124,308 um2 of memories. With the notch a quarter of a die of 2a by 2b, the band's core is (2a - 2mx) by (b - 2my) and the arm's core (a - 2mx) by b, where the margins mx and my are 10.08 um (21 sites) and 11.34 um (three rows). ``outline.py`` solves for a square die and rounds the notch corner up to the site and row grid.
 
 Memories
 ~~~~~~~~
@@ -66,47 +83,31 @@ init-value table       416.64 x 118.78        49,488      1          49,488
 all                                                       10         1,124,308
 =====================  =====================  ==========  =========  ===========
 
-Core area
-~~~~~~~~~
+Heights and widths
+~~~~~~~~~~~~~~~~~~
 
-At 50% the cells need 3,796,139 um2 of free core, so the L's core is 4,920,446 um2 with the memories. We split the free area between the arm and the band by the share of flops: the arm takes lane 0, the intake and the init-value table, 36.3% of the flops (4,536 of 12,486). In the band the south channel and the record channel take their units' share of the band's flops, and the decoder channel takes the rest.
-
-Widths
-~~~~~~
-
-- Margins between die and core are 10.08 um (21 sites) in x and 11.34 um (three rows) in y.
-- A band column is 1050.24 um wide. A record memory with its side halos needs 824.48 um, and the rest leaves a 451 um opening between the two record memories and 649 um between the two FIFOs, right under the notch corner. A lane's region is then about as tall as it is wide.
-- The arm is 1400.16 um wide: the record memory with its halos (824.48 um), the corner opening of 555 um, and the margins.
-
-Heights
-~~~~~~~
-
-The memory stack is 548.08 um high. In the arm 20.16 um separate the record memory from the context table, so the arm carries 568.24 um of memories before its channels.
-
-- The band's core is (2,417,031 + 2 x 358,273) um2 / 2100.48 um = 1491.8 um high. Less the stack and the 48 um distribution channel, 895.7 um remain, which are split by the flop share into a south channel of 98.0 um (packetizer, timebase and reset synchronizers, 10.9% of the band's flops), a record channel of 98.7 um (the statistics writers, 11.0%) and a decoder channel of 699.0 um.
-- The arm's core is (1,379,108 + 358,273 + 49,488) um2 / 1380.00 um = 1294.8 um high. Less the stack, the 45 um channel at its foot and the 25 um channel at its top, the decoder channel is 656.6 um.
+- A band column is 1378.08 um wide. A record memory with its side halos needs 824.48 um, which leaves about 1,107 um between the two record memories and 1,325 um between the two FIFOs, split by the init-value table into two openings of about 424 um.
+- The band's core is 1368.36 um high. Less the 548.08 um memory stack and the 48 um distribution channel, 772.3 um remain. They are split by the flop share into a south channel of 83.6 um (packetizer, timebase and reset synchronizers, 10.8% of the band's flops), a record channel of 84.2 um (the statistics writers, 10.9%) and a decoder channel of about 600 um.
+- The arm's core is 1378.08 um wide and 1391.04 um high. The record memory and the context table stand back to back 20.16 um apart, and the FIFO tops the arm 25 um under its edge, which leaves a decoder channel of about 750 um.
 
 Result
 ~~~~~~
 
-Rounding every row edge up to the row grid adds about 5 um to the band and 2 um to the arm.
-
 ==================================  ==========================
 Figure                              Value
 ==================================  ==========================
-die                                 2120.64 x 2816.10 um
-notch                               from (1400.16, 1519.56),
-                                    720.48 x 1296.54 um
-bounding box                        5.972 mm2
-L die area                          5.038 mm2
-band core                           2100.48 x 1496.88 um
-arm core                            1380.00 x 1296.54 um
-L core                              4,933,392 um2
-free core (less memories)           3,809,084 um2
-placed cells                        1,898,282 um2
-utilization                         49.8%
-utilization with 8% more logic      53.8%
+die                                 2776.32 x 2782.08 um
+notch                               from (1388.16, 1391.04)
+bounding box                        7.724 mm2
+band core                           2756.16 x 1368.36 um
+arm core                            1378.08 x 1391.04 um
+L core                              5,674,362 um2
+free core (less memories)           4,550,054 um2
+final cells at 50%                  2,275,027 um2
+placed cells at 46.3%               2,106,507 um2
 ==================================  ==========================
+
+The flop shares put lane 0 and the intake at 35.6% of the cells, which gives the arm 52.3% and the band 48.6% on the final database, both within the region check's 4 points.
 
 Power grid
 ----------
@@ -118,30 +119,32 @@ The chip's TopMetal2 straps run east-west over the block, and we take each rail 
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` judges the placed database. It fails when any of the following holds.
+``scripts/check_floorplan.tcl`` judges the placed database in CI and the final database in ``make signoff``. It fails when any of the following holds.
 
-- The die is not an L with its north-east part removed.
+- The die is not an L, or its notch is not exactly the north-east quarter with its corner on the site and row grid.
 - There are not three memories for each lane and one more, the lane count being the width of ``s_axis_lane_room``, or a lane lacks one of its three memories.
 - A memory is not in R0 or MX, not fixed, outside the L's core, overlapping another, or outside its region (lane 0 in the arm, the other lanes in the band).
 - A context table's pins do not face the mean height of its decoder's flops.
-- Utilization differs from 50% by more than 2 points over the L, or by more than 4 points in the band or the arm.
+- Utilization differs from its target by more than 2 points over the L, or by more than 4 points in the band or the arm. The target is 50% on the final database and 50% / 1.080 on the placed one.
 - Less than 500 um is open at the notch corner in the arm's bottom row, or less than 48 um separates the band's memories from the notch.
 - A cell lies in a memory's halo, in the notch or outside the L's core.
 - A wire or grid shape lies in the notch, a signal shape lies above Metal5, or any shape lies on TopMetal2.
 - A pin is off its edge or layer, or a supply has no pin on TopMetal1.
 - A flop is not a scan flop, a chain does not run from its scan_in to its scan_out in one clock, there are not eight chains with exactly one in clk_stc, or a scan flop is on no chain.
 
+On the placed database of the clean-checkout pass of 2f8c3c7, in the outline before the quarter notch, the check fails four items: the notch corner (at 66.03% of the die's width and 53.96% of its height), and utilization over the L (55.2%) and in both regions (55.0% and 55.5%) against 46.3%.
+
 Placement
 ---------
 
-At the freeze netlist the regions came out as planned after global placement at a target density of 0.68.
+Global placement runs at a target density of 0.56. At 0.68 the cells of the first full pass packed to 70% or more in 419 squares of 50 um while the L as a whole stood at 55%, and Metal2 could not be routed. In the quarter-notch outline, with the RTL of the clean-checkout pass of 2f8c3c7, the regions came out as planned.
 
 ======  ==========  ==========  ===========
 Region  Cells um2   Free um2    Utilization
 ======  ==========  ==========  ===========
-band    1,212,818   2,427,620   50.0%
-arm     685,464     1,381,464   49.6%
-L       1,898,282   3,809,084   49.8%
+band    1,399,196   3,005,384   46.6%
+arm     722,191     1,544,670   46.8%
+L       2,121,387   4,550,054   46.6%
 ======  ==========  ==========  ===========
 
-Global routing of the repaired placement overflows 1,934 times (1,201 on Metal4), against 4,146 with the band's record memories facing south. The floorplan check counts raw tracks on Metal2 and Metal4 in each opening, 1,880 between the two record memories against 317 placed crossings, and passes; the layer adjustments and the opening's own cells leave the router far less, so the check overstates the room.
+A trial global route of the repaired placement (ideal clocks, 10 overflow iterations) has no overflow, with Metal2 at 57% and Metal3 at 53% of their adjusted capacity. The floorplan check counts raw tracks on Metal2 and Metal4 in each opening against the nets that cross it; the layer adjustments and the opening's own cells leave the router less, so the count overstates the room.

@@ -204,4 +204,4 @@ Two RTL changes followed the freeze, both from the placed report of the freeze n
 
 With both, the netlist has 142,763 logic cells and 12,484 flops, and its cells place at 50.6% of the L in the same outline.
 
-The outline is derived from the freeze netlist in the floorplan note (Leveret-CABAC floorplan, Sizing). Its standard cells come to 1,898,069 um2 after scan replacement, and at 50% they need 3,796,139 um2 of free core. With 1,124,308 um2 of memories the L's core is about 4.92 mm2, which the row grid and the column widths turn into a die of 2120.64 x 2816.10 um with the notch from (1400.16, 1519.56) um, a bounding box of 5.972 mm2. The freeze netlist places at 49.8%, and the final drop's 8% more logic would place at 53.8% in the same outline.
+The outline is derived in the floorplan note (Leveret-CABAC floorplan, Sizing) for the cells of the final database: the netlist's placed cells grown by the factors of the last full pass, 2,268,752 um2 at the RTL of 99d149e, at 50% of the L's core less the memories. The notch is exactly the north-east quarter of a die of 2776.32 x 2782.08 um, a bounding box of 7.724 mm2, within the die-area goal of 7,800,000 um2. The final drop keeps this outline and its pins, and is held at 54% in it.

@@ -50,32 +50,33 @@ set band_lanes [expr {$lane_count - 1}]
 puts "lanes $lane_count, $band_lanes in the band, [llength $macro_list] memories"
 
 # OUTLINE
-# Heights stack from the south edge: channel, record memory, record channel, context table, decoder channel, FIFO,
-# channel. In the arm the record memory stands back to back with the context table.
+# The notch is the north-east quarter of the die. In the band the memories stack from the south edge: channel,
+# record memory, record channel, context table, decoder channel, FIFO, and the distribution channel under the
+# notch. In the arm the record memory stands back to back with the context table, and the FIFO tops the arm.
 set row_height 3.78
 proc snap_y {value} { return [expr {ceil($value / $::row_height - 1e-9) * $::row_height}] }
 proc snap_x {value} { return [expr {round($value / 0.48) * 0.48}] }
 
+set die_width [expr {2 * $notch_x}]
+set die_height [expr {2 * $notch_y}]
 set core_left $core_margin_x
 set core_bottom $core_margin_y
-set core_right [expr {$core_left + $band_lanes * $column_width}]
+set core_right [expr {$die_width - $core_margin_x}]
+set band_top [expr {$notch_y - $core_margin_y}]
+set arm_right [expr {$notch_x - $core_margin_x}]
+set arm_top [expr {$die_height - $core_margin_y}]
+set column_width [expr {($core_right - $core_left) / $band_lanes}]
+
 set record_y [snap_y [expr {$core_bottom + $south_channel}]]
 set context_y [snap_y [expr {$record_y + $record_height + $record_channel}]]
-set fifo_y [snap_y [expr {$context_y + $context_height + $decoder_channel}]]
-set band_top [snap_y [expr {$fifo_y + $fifo_height + $distribution_channel}]]
+set fifo_y [expr {$core_bottom + floor(($band_top - $distribution_channel - $fifo_height - $core_bottom) / $row_height) * $row_height}]
 set arm_record_y [snap_y [expr {$band_top + $arm_bottom_channel}]]
 set arm_context_y [snap_y [expr {$arm_record_y + $record_height + $arm_back_gap}]]
-set arm_fifo_y [snap_y [expr {$arm_context_y + $context_height + $arm_decoder_channel}]]
-set arm_top [snap_y [expr {$arm_fifo_y + $fifo_height + $arm_top_channel}]]
-set arm_right [expr {$arm_width - $core_margin_x}]
-
-set die_width [expr {$core_right + $core_margin_x}]
-set die_height [expr {$arm_top + $core_margin_y}]
-set notch_x $arm_width
-set notch_y [expr {$band_top + $core_margin_y}]
-if {$die_width - $notch_x < 100.0} {
-  error "the band ($die_width um) is too narrow for a notch beside the arm ($arm_width um)"
+set arm_fifo_y [expr {$core_bottom + floor(($arm_top - $arm_top_channel - $fifo_height - $core_bottom) / $row_height) * $row_height}]
+if {$fifo_y - $context_y - $context_height < 300.0 || $arm_fifo_y - $arm_context_y - $context_height < 300.0} {
+  error "decoder channels under 300 um: the outline is too small for the memory stacks"
 }
+
 set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core [list $core_left $core_bottom $core_right $core_bottom $core_right $band_top $arm_right $band_top \
   $arm_right $arm_top $core_left $arm_top]
@@ -127,11 +128,10 @@ foreach lane $lanes {
     place_memory $inst $x $y $orient
   }
 }
-# The init-value table stands in the arm's top row at its east side, level with lane 0's FIFO, pins south into
-# the decoder channel. Beside the arm's context table it left only about 90 um between its west halo and the
-# record memory's east halo for every wire from lane 0's decoder channel to the band, and global routing of the
-# tree's database overflowed there and over the record memory.
-place_memory $init_memory [snap_x [expr {$arm_right - $halo_side - $init_width}]] $arm_fifo_y R0
+# The init-value table stands in the band's FIFO row under the notch corner, pins south, between the two FIFOs.
+# From there it is as close to lane 0 through the corner as to the band's lanes.
+set init_y [expr {$fifo_y + floor(($fifo_height - $init_height) / $row_height) * $row_height}]
+place_memory $init_memory [snap_x [expr {$notch_x - $init_width / 2}]] $init_y R0
 
 # HALOS
 # Rows are cut at the side halo all round; the pin edge gets the rest of its halo as a hard blockage.

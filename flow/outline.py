@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Derives the outline's channel heights from a synthesized netlist and the widths in settings.tcl.
+# Derives the outline and the band's channel heights from a synthesized netlist and the factors in settings.tcl.
 import argparse
+import math
 import os
 import re
 
@@ -16,8 +17,11 @@ SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
-ARM_UNITS = ("u_intake", "u_init_table")
+ARM_UNITS = ("u_intake",)
+CORNER_BAND_UNITS = ("u_init_table",)
 RECORD_LANE_UNITS = ("u_stats",)
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 
 
 def memory_sizes(kit):
@@ -72,14 +76,14 @@ def main():
             match = re.match(r"set (\w+) ([\d.]+)\s*$", line)
             if match:
                 settings[match.group(1)] = float(match.group(2))
-    column = settings["column_width"]
-    arm_width = settings["arm_width"]
     margin_x = settings["core_margin_x"]
     margin_y = settings["core_margin_y"]
     distribution = settings["distribution_channel"]
     arm_bottom = settings["arm_bottom_channel"]
     arm_top = settings["arm_top_channel"]
     arm_back_gap = settings["arm_back_gap"]
+    buffer_factor = settings["placement_buffer_factor"]
+    growth = settings["utilization_growth"]
 
     areas = liberty_areas(os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
     memory = memory_sizes(kit)
@@ -120,12 +124,16 @@ def main():
                     region = "record" if record else "band"
             elif name.startswith(ARM_UNITS):
                 region = "arm"
+            elif name.startswith(CORNER_BAND_UNITS):
+                region = "band"
             else:
                 region = "south"
             flops[region] += 1
     tie_area = sum(loads.get(net, 0) * areas[master] for net, master in tie_nets.items())
     tie_count = sum(loads.get(net, 0) for net in tie_nets)
     cells = logic_area + tie_area
+    placed = cells * buffer_factor
+    final = placed * growth
 
     # SHARES BY FLOP COUNT
     # Logic follows its unit's flops: the share of flops in a region gives its share of the cell area.
@@ -135,37 +143,52 @@ def main():
     south_share = flops["south"] / band_flops
     record_share = flops["record"] / band_flops
 
+    # OUTLINE
+    # The notch is the north-east quarter, so a die of 2a by 2b has a band core of (2a - 2mx) by (b - 2my) and an
+    # arm core of (a - 2mx) by b. A square die is solved for and the notch corner snapped up to the site and row
+    # grid.
     band_lanes = len(lanes) - 1
     lane_memories = sum(w * h for key, (w, h) in memory.items() if key != "init")
     init_memory = memory["init"][0] * memory["init"][1]
     macro_area = len(lanes) * lane_memories + init_memory
-    free = cells / args.utilization
-    band_core_width = band_lanes * column
-    arm_core_width = arm_width - 2 * margin_x
-    stack = memory["record"][1] + memory["context"][1] + memory["fifo"][1]
-    arm_stack = stack + arm_back_gap
+    free = final / args.utilization
+    core = free + macro_area
+    side = 2000.0
+    for _ in range(60):
+        half = side / 2
+        area = (side - 2 * margin_x) * (half - 2 * margin_y) + (half - 2 * margin_x) * half
+        slope = (half - 2 * margin_y) + (side - 2 * margin_x) / 2 + (half - 2 * margin_x) / 2 + half / 2
+        side += (core - area) / slope
+    notch_x = margin_x + math.ceil((side / 2 - margin_x) / SITE_WIDTH) * SITE_WIDTH
+    notch_y = margin_y + math.ceil((side / 2 - margin_y) / ROW_HEIGHT) * ROW_HEIGHT
+    band_width = 2 * notch_x - 2 * margin_x
+    band_height = notch_y - 2 * margin_y
+    arm_width = notch_x - 2 * margin_x
+    arm_height = notch_y
+    l_core = band_width * band_height + arm_width * arm_height
+    arm_free = arm_width * arm_height - lane_memories
+    band_free = band_width * band_height - band_lanes * lane_memories - init_memory
 
-    arm_height = (arm_share * free + lane_memories + init_memory) / arm_core_width
-    band_height = ((1 - arm_share) * free + band_lanes * lane_memories) / band_core_width
+    stack = memory["record"][1] + memory["context"][1] + memory["fifo"][1]
     band_slack = band_height - stack - distribution
-    arm_slack = arm_height - arm_stack - arm_bottom - arm_top
-    die_width = band_core_width + 2 * margin_x
-    die_height = band_height + arm_height + 2 * margin_y
+    arm_slack = arm_height - stack - arm_back_gap - arm_bottom - arm_top
 
     print(f"# lanes {len(lanes)}, {band_lanes} in the band")
-    print(f"# cells as placed {cells:.0f} um2 (logic with scan flops {logic_area:.0f}, {tie_count} ties {tie_area:.0f})")
-    print(f"# memories {macro_area:.0f} um2, free area at {args.utilization:.0%} {free:.0f} um2, "
-          f"core L {free + macro_area:.0f} um2")
+    print(f"# netlist cells as placed {cells:.0f} um2 (logic with scan flops {logic_area:.0f}, {tie_count} ties "
+          f"{tie_area:.0f}); with placement's buffers {placed:.0f} um2; after the tree and repairs {final:.0f} um2")
+    print(f"# memories {macro_area:.0f} um2, free area at {args.utilization:.0%} {free:.0f} um2, core L {core:.0f} um2")
+    print(f"# die {2 * notch_x:.2f} x {2 * notch_y:.2f} um, bounding box {4 * notch_x * notch_y / 1e6:.3f} mm2, "
+          f"core L {l_core:.0f} um2, final utilization {100 * final / (l_core - macro_area):.1f}%, "
+          f"at placement {100 * placed / (l_core - macro_area):.1f}%")
     print(f"# flops: arm {flops['arm']}, band decoder channels {flops['band']}, record channels {flops['record']}, "
           f"south channel {flops['south']}")
-    print(f"# arm share {arm_share:.3f}, shares of the band: south {south_share:.3f}, record {record_share:.3f}")
-    print(f"# band core {band_core_width:.1f} x {band_height:.1f} um, arm core {arm_core_width:.1f} x {arm_height:.1f} um")
-    print(f"# die about {die_width:.1f} x {die_height:.1f} um, notch about {die_width - arm_width:.1f} x "
-          f"{arm_height + margin_y:.1f} um, bounding box {die_width * die_height / 1e6:.3f} mm2")
+    print(f"# arm share {arm_share:.3f}: final utilization arm {100 * arm_share * final / arm_free:.1f}%, "
+          f"band {100 * (1 - arm_share) * final / band_free:.1f}%")
+    print(f"set notch_x {notch_x:.2f}")
+    print(f"set notch_y {notch_y:.2f}")
     print(f"set south_channel {south_share * band_slack:.1f}")
     print(f"set record_channel {record_share * band_slack:.1f}")
-    print(f"set decoder_channel {(1 - south_share - record_share) * band_slack:.1f}")
-    print(f"set arm_decoder_channel {arm_slack:.1f}")
+    print(f"# decoder channel {(1 - south_share - record_share) * band_slack:.1f}, arm decoder channel {arm_slack:.1f}")
 
 
 if __name__ == "__main__":

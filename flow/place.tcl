@@ -47,6 +47,55 @@ foreach table [$block getInsts] {
   puts "decoder of lane [lane_index $table]: [llength $registers] registers at ([format %.1f $left], [format %.1f $bottom])"
 }
 
+# MEMORY PORT REGISTERS
+# A flop that alone loads a memory's read data, or alone drives one of its inputs, is set down in front of that
+# pin, outside the pin halo, in five staggered rows. Left to the placer, 31 to 38 of each record memory's 64 read
+# registers stood more than 200 um from their pins, so that the read data lines broke the memories' load limit
+# of 64 fF and their inputs slewed to 0.857 ns.
+proc port_register {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} { return "" }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} continue
+    set inst [$other getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} { return $inst }
+  }
+  return ""
+}
+set port_rows 5
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  set box [$memory getBBox]
+  set registers {}
+  foreach iterm [$memory getITerms] {
+    set register [port_register $iterm]
+    if {$register eq ""} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend registers [list [expr {$x / double($dbu)}] $register]
+  }
+  set index 0
+  foreach entry [lsort -real -index 0 $registers] {
+    lassign $entry x register
+    set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+    set row [expr {$index % $port_rows}]
+    if {[$memory getOrient] eq "MX"} {
+      set y [expr {[$box yMax] / double($dbu) + $halo_pin + $row * 3.78}]
+    } else {
+      set y [expr {[$box yMin] / double($dbu) - $halo_pin - ($row + 1) * 3.78}]
+    }
+    set x [expr {max($core_left, $x - $width / 2)}]
+    set x [expr {$core_left + round(($x - $core_left) / 0.48) * 0.48}]
+    set rows_up [expr {($y - $core_bottom) / 3.78}]
+    set rows_up [expr {[$memory getOrient] eq "MX" ? ceil($rows_up - 1e-6) : floor($rows_up + 1e-6)}]
+    set y [expr {$core_bottom + $rows_up * 3.78}]
+    $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $register setPlacementStatus FIRM
+    lappend seeded $register
+    incr index
+  }
+  puts "[$memory getName]: $index port registers at its pins"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density {*}$place_options

@@ -27,24 +27,28 @@ set global_nets {clk_core clk_stc rst_n stc_rst_n test_enable scan_mode scan_en}
 set sdc_files {constraints/func.sdc}
 
 # FLOORPLAN
-# Distances in um. The band holds lanes 1 to N-1 side by side in columns, the north-west arm lane 0, the
-# intake and the init-value table. The notch above the band's east end stays empty. outline.py derives the
-# channel heights from the synthesized netlist.
+# Distances in um. The band holds lanes 1 to N-1 side by side in columns, with the init-value table under the
+# notch corner; the north-west arm holds lane 0 and the intake. The notch is exactly the die's north-east
+# quarter, so notch_x and notch_y are half its width and height. outline.py derives them, and the band's
+# channel heights, from the synthesized netlist grown by the two factors below.
 set core_margin_x 10.08
 set core_margin_y 11.34
-set column_width 1050.24
+set notch_x 1388.16
+set notch_y 1391.04
 set halo_side 20.0
 set halo_pin 40.0
-set south_channel 98.0
-set record_channel 98.7
-set decoder_channel 699.0
+set south_channel 83.6
+set record_channel 84.2
 set arm_back_gap 20.16
-set arm_decoder_channel 656.6
 set distribution_channel 48.0
 set arm_bottom_channel 45.0
 set arm_top_channel 25.0
-set arm_width 1400.16
 set corner_opening 500.0
+# Placement's electrical repair adds buffers of 9.0% of the netlist's placed cell area, and the tree and the
+# repairs grow the placed cells by 8.0% more (clean-checkout pass of 2f8c3c7: 1,927,666 um2 of netlist cells,
+# 2,101,500 um2 placed, 2,268,829 um2 at sign-off).
+set placement_buffer_factor 1.090
+set utilization_growth 1.080
 # Where the top level's units sit, for the wires that each opening must carry; lanes go by their index.
 set unit_places {u_intake corner u_init_table corner u_packetizer south u_stc south}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -62,7 +66,7 @@ set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
 # PLACEMENT
-set place_density 0.68
+set place_density 0.56
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set scan_chains 8
@@ -91,7 +95,8 @@ set slew_margin 50
 set place_options {-timing_driven}
 
 # FLOORPLAN CHECK
-# The base netlist is placed at 50%; the final drop is allowed 54% in the same outline.
+# The base design's final database is held at 50%, its placed database at 50% over utilization_growth; the
+# final drop is allowed 54% in the same outline.
 set utilization_target 50.0
 set utilization_tolerance 2.0
 set region_tolerance 4.0

@@ -48,19 +48,30 @@ if {[llength $inner_x] != 1 || [llength $inner_y] != 1 || [llength [lsort -uniqu
   set notch_y [lindex $inner_y 0]
   report ok [format "die L %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 }
-set notch [list $notch_x $notch_y $die_width $die_height]
 lassign [box [$block getCoreArea]] core_left core_bottom core_right core_top
+
+# The notch is the north-east quarter, its corner on the site and row grid.
+set quarter [expr {abs(2 * $notch_x - $die_width) < 0.001 && abs(2 * $notch_y - $die_height) < 0.001}]
+set sites [expr {($notch_x - $core_left) / 0.48}]
+set rows [expr {($notch_y - $core_bottom) / 3.78}]
+set on_grid [expr {abs($sites - round($sites)) < 0.001 && abs($rows - round($rows)) < 0.001}]
+report [expr {$quarter && $on_grid ? "ok" : "FAIL"}] [format \
+  "notch corner at %.2f%% of the die's width and %.2f%% of its height, %.3f sites and %.3f rows from the core's corner" \
+  [expr {100.0 * $notch_x / $die_width}] [expr {100.0 * $notch_y / $die_height}] $sites $rows]
+set notch [list $notch_x $notch_y $die_width $die_height]
 set band_top [expr {$notch_y - $core_margin_y}]
 set arm_right [expr {$notch_x - $core_margin_x}]
 set band [list $core_left $core_bottom $core_right $band_top]
 set arm [list $core_left $band_top $arm_right $core_top]
 set core_area [expr {($core_right - $core_left) * ($band_top - $core_bottom) + ($arm_right - $core_left) * ($core_top - $band_top)}]
 
-# MACROS
-# The outline is sized for the netlist's standard cells (floorplan note, Sizing). The floorplan removes every
-# buffer of the netlist, so each buffer in a placed database was put there by placement's own electrical repair
-# (timing-driven placement keeps those). Utilization counts the netlist's cells; the buffers are reported beside.
-proc placement_buffer {master} { return [string match sg13g2_buf_* [$master getName]] }
+# MACROS AND CELL AREA
+# Utilization counts every standard cell but fillers, over the L's core less the memories. The final database
+# is held at the target; a placed one at the target over the growth that the tree and the repairs add.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ni {place final}} { error "CHECK_STAGE must be place or final, not $stage" }
+set stage_target [expr {$stage eq "final" ? $utilization_target : $utilization_target / $utilization_growth}]
+proc counted {master} { return [expr {![$master isBlock] && [$master getType] ne "CORE_SPACER"}] }
 set macros {}
 set cell_area 0.0
 set buffer_area 0.0
@@ -74,14 +85,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + ([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}]
     continue
   }
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {![counted $master]} continue
   set area [expr {([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}]
-  if {[placement_buffer $master]} {
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_buf_* [$master getName]]} {
     set buffer_area [expr {$buffer_area + $area}]
     incr buffer_count
-    continue
   }
-  set cell_area [expr {$cell_area + $area}]
 }
 # The lane count is read from the netlist, as the width of s_axis_lane_room.
 set lane_count [llength [lmap bterm [$block getBTerms] {expr {[string match "s_axis_lane_room*" [$bterm getName]] ? 1 : [continue]}}]]
@@ -155,11 +165,11 @@ if {!$facing} { report ok "every context table's pins face its decoder" }
 
 # UTILIZATION
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set status [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "ok" : "FAIL"}]
-report $status [format "utilization %.1f%% of the L's core less memories (%.0f of %.0f um2), target %.1f +- %.1f" \
-  $utilization $cell_area [expr {$core_area - $macro_area}] $utilization_target $utilization_tolerance]
-lappend lines [format "note %d buffers of placement's repair, %.0f um2, not counted: %.1f%% with them" $buffer_count \
-  $buffer_area [expr {100.0 * ($cell_area + $buffer_area) / ($core_area - $macro_area)}]]
+set status [expr {abs($utilization - $stage_target) <= $utilization_tolerance ? "ok" : "FAIL"}]
+report $status [format "utilization %.1f%% of the L's core less memories (%.0f of %.0f um2), %s target %.1f +- %.1f" \
+  $utilization $cell_area [expr {$core_area - $macro_area}] $stage $stage_target $utilization_tolerance]
+lappend lines [format "note %d buffers among them, %.0f um2; growth to the final database %.3f" $buffer_count \
+  $buffer_area $utilization_growth]
 
 # A cell counts in the region that holds its centre, a memory in the region that holds it.
 foreach {name region} [list band $band arm $arm] {
@@ -168,21 +178,20 @@ foreach {name region} [list band $band arm $arm] {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     lassign [box [$inst getBBox]] a b c d
     if {[$master isBlock]} {
       if {[inside [list $a $b $c $d] $region]} { set free [expr {$free - ($c - $a) * ($d - $b)}] }
       continue
     }
-    if {[placement_buffer $master]} continue
+    if {![counted $master]} continue
     set cx [expr {($a + $c) / 2}]
     set cy [expr {($b + $d) / 2}]
     if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + ($c - $a) * ($d - $b)}] }
   }
   set local [expr {100.0 * $used / $free}]
-  set status [expr {abs($local - $utilization_target) <= $region_tolerance ? "ok" : "FAIL"}]
+  set status [expr {abs($local - $stage_target) <= $region_tolerance ? "ok" : "FAIL"}]
   report $status [format "utilization %.1f%% in the %s (%.0f of %.0f um2), target %.1f +- %.1f" \
-    $local $name $used $free $utilization_target $region_tolerance]
+    $local $name $used $free $stage_target $region_tolerance]
 }
 
 # OPENINGS
