@@ -46,6 +46,12 @@ write_stage 9_fill
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/9_fill.spef
-read_spef $out/9_fill.spef
+# The kit's rules give nominal RC. Sign-off times the slow corner with every capacitance scaled by 1.12 and the
+# fast by 0.88, through the SPEF's C_UNIT, so each corner here reads the same scaled copy.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $out/9_fill.spef > $out/9_fill_$corner.spef
+  if {[exec grep -m1 C_UNIT $out/9_fill_$corner.spef] ne "*C_UNIT $scale PF"} { error "no C_UNIT line to scale in 9_fill.spef" }
+  read_spef -corner $corner $out/9_fill_$corner.spef
+}
 source flow/report.tcl
 write_report $reports/9_finish.txt

@@ -1,11 +1,26 @@
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-set_layer_rc -via Via1 -resistance 2.0E-3
-set_layer_rc -via Via2 -resistance 2.0E-3
-set_layer_rc -via Via3 -resistance 2.0E-3
-set_layer_rc -via Via4 -resistance 2.0E-3
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+# Units: kohm and pF per um, vias in kohm.
+# Fitted to the kit's extraction of a routed pass, which sign-off scales in capacitance only, by 1.12 at the slow
+# corner and 0.88 at the fast. Each estimate's wire capacitance totals the scaled extraction. Placement sees no
+# detours, so its capacitance per um is 1.19 times the former value before corner scaling. Global route counts
+# more vias than the router lays, so its resistances, vias at sign-off's 20 ohm included, are scaled by 0.606
+# to the extracted total.
+
+# SLOW
+set_layer_rc -corner slow -layer Metal1 -resistance 5.1795E-03 -capacitance 1e-10
+set_layer_rc -corner slow -layer Metal2 -resistance 1.5366E-03 -capacitance 1.7989E-04
+set_layer_rc -corner slow -layer Metal3 -resistance 9.3537E-04 -capacitance 1.9447E-04
+set_layer_rc -corner slow -layer Metal4 -resistance 3.8270E-04 -capacitance 1.7705E-04
+set_layer_rc -corner slow -layer Metal5 -resistance 4.1460E-04 -capacitance 9.1203E-05
+foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -corner slow -via $via -resistance 12.122E-3 }
+set_wire_rc -corner slow -signal -resistance 2.1486E-03 -capacitance 2.3061E-04
+set_wire_rc -corner slow -clock -resistance 2.5772E-03 -capacitance 1.9296E-04
+
+# FAST
+set_layer_rc -corner fast -layer Metal1 -resistance 5.1795E-03 -capacitance 1e-10
+set_layer_rc -corner fast -layer Metal2 -resistance 1.5366E-03 -capacitance 1.4134E-04
+set_layer_rc -corner fast -layer Metal3 -resistance 9.3537E-04 -capacitance 1.5280E-04
+set_layer_rc -corner fast -layer Metal4 -resistance 3.8270E-04 -capacitance 1.3911E-04
+set_layer_rc -corner fast -layer Metal5 -resistance 4.1460E-04 -capacitance 7.1659E-05
+foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -corner fast -via $via -resistance 12.122E-3 }
+set_wire_rc -corner fast -signal -resistance 2.1486E-03 -capacitance 1.8120E-04
+set_wire_rc -corner fast -clock -resistance 2.5772E-03 -capacitance 1.5161E-04

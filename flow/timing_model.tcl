@@ -11,6 +11,7 @@ foreach memory $memories {
 read_db $out/10_eco.odb
 set ::clock_tree_built 1
 foreach file $sdc_files { read_sdc $file }
-read_spef $out/$design_name.spef
+# The slow and fast corners read the extraction scaled as sign-off scales it, typical the nominal one.
+read_spef [expr {$corner eq "typ" ? "$out/$design_name.spef" : "$out/${design_name}_$corner.spef"}]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_name}_$cells $out/${design_name}_$cells.lib
