@@ -96,7 +96,14 @@ Slice-start initialization writes the active bank directly, two contexts a cycle
 Throughput
 ~~~~~~~~~~
 
-For each lane the figure is 1000 x (decode cycles - bypass bins - terminate bins) / regular bins, summed over the segments of the workload, and the bench prints the worst lane as ``FIGURE cycles_per_regular_bin_x1000 N``. Decode cycles exclude slice-start initialization and input stalls (interface note, summary words). Every other cycle (CTU starts, element changes, line-store traffic, ring back-pressure) counts against the regular bins, so the sequencer hides them. The goal is at most 2000, which the loop's structure makes the least possible value.
+The throughput requirement rates a regular bin at two cycles and a bypass bin at one. We measure it on the sustained workload, lane by lane, as 1000 x charged cycles / regular bins, summed over the lane's segments. The figure is the worst lane's, and the goal is at most 2000, which the loop's structure makes the least possible value. A segment's charged cycles are its decode cycles less these charges:
+
+- one cycle for each bypass and each terminate bin
+- ceil(b / 32) cycles for each PCM coding unit, where b counts its alignment, sample and re-initialization bits, because PCM samples are read at one 32-bit FIFO word a cycle and are not bins
+
+Decode cycles leave out slice-start initialization (the start of each slice segment) and input stalls (interface note, summary words), and nothing else. Tile starts, substream switches, CTU starts, element changes, line-store traffic and ring back-pressure all count against the regular bins, so the sequencer must hide them. The PCM charge is computed by the model from the slice data, not taken from the lane's counts, so a lane that reads PCM samples more slowly than a word a cycle shows the difference in the figure.
+
+The testbench prints each lane's figure, the worst lane's as ``FIGURE cycles_per_regular_bin_x1000 N``, and beside it ``FIGURE cycles_per_regular_bin_pcm_in_full_x1000 N``, the same figure without the PCM charge.
 
 Floorplan
 ---------

@@ -1003,6 +1003,12 @@ def segment_comment(lane, descriptor, summary, words):
             f"{summary.ctus} CTUs{CHECK_NAMES[summary.bin_check]}{found}")
 
 
+# One 32-bit FIFO word a cycle for the alignment, sample and re-initialization bits of a PCM unit
+def pcm_charge(lane, descriptor, summary):
+    cycles = sum((bits + 31) // 32 for bits in summary.pcm_bits)
+    return f"P {lane} {descriptor.slice_segment_address} {len(summary.pcm_bits)} {cycles}"
+
+
 def write_case(case, directory=CASES_DIR):
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -1025,6 +1031,7 @@ def write_case(case, directory=CASES_DIR):
                 if index in starts:
                     end = ends[sorted(starts).index(index)]
                     expected.append(segment_comment(lane, *starts[index], words[index:end]))
+                    expected.append(pcm_charge(lane, *starts[index]))
                 expected.append(f"L {lane} {word:016x} {mask:016x}")
         replies = iter(result.replies)
         for target, first, count in result.requests:

@@ -448,6 +448,7 @@ class Summary:
     bins_known: bool = True
     bytes_known: bool = True
     picture_known: bool = True
+    pcm_bits: tuple = ()              # bits read by each PCM unit, for the throughput figure only
 
     def records(self):
         first = (TAG_SUMMARY_ADDRESS << 60 | bits_of(self.address, 18) | bits_of(self.ctus, 18) << 18
@@ -497,6 +498,7 @@ class Ctu:
     end_of_segment: bool = False
     end_of_substream: bool = False
     pcm: bool = False
+    pcm_bits: tuple = ()
 
 
 @dataclass
@@ -633,6 +635,7 @@ class Lane:
         for ctu in decoded.ctus:
             words.append(ctu_record(ctu.bins, ctu.bits, ctu.end_of_segment, ctu.end_of_substream, ctu.pcm))
         summary.ctus = len(decoded.ctus)
+        summary.pcm_bits = tuple(bits for ctu in decoded.ctus for bits in ctu.pcm_bits)
         summary.regular, summary.bypass, summary.terminate = totals
 
         if decoded.violation:
@@ -995,7 +998,7 @@ def decode(d, segment, carry, init_values):
 
     ctus = [Ctu(address=ctu.address, bins=ctu.bins, bits=ctu.bits,
                 end_of_segment=ctu.end_of_segment, end_of_substream=ctu.end_of_substream,
-                pcm=ctu.pcm) for ctu in result.ctus]
+                pcm=ctu.pcm, pcm_bits=ctu.pcm_bits) for ctu in result.ctus]
     next_address = 0
     if ctus:
         tile = tiles[min(len(ends), len(tiles) - 1)]

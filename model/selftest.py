@@ -482,6 +482,13 @@ def check_knobs(t):
     picture = generate_picture(dict(pcm_enabled_flag=1, slice_type=2, log2_min_pcm_cb_size=3,
                                     log2_max_pcm_cb_size=5), 7)
     t.check('PCM flagged in CTU records', any(ctu.pcm for ctu in picture.segments[0].record.ctus))
+    # alignment, then 8-bit samples of an 8x8 to 32x32 unit, then the engine's nine bits
+    units = [bits for ctu in picture.segments[0].record.ctus for bits in ctu.pcm_bits]
+    sizes = [12 * (1 << 2 * log2) + 9 for log2 in (3, 4, 5)]
+    t.check('PCM unit bits counted', units and all(any(0 <= bits - size < 8 for size in sizes) for bits in units),
+            units)
+    t.check('PCM units only in PCM CTUs',
+            all(bool(ctu.pcm_bits) == ctu.pcm for ctu in picture.segments[0].record.ctus))
     picture = generate_picture(KNOB_CASES[20][1], 3)
     flags = [ctu.end_of_substream for segment in picture.segments for ctu in segment.record.ctus]
     t.check('substream ends flagged', sum(flags) == 1, sum(flags))

@@ -355,6 +355,7 @@ class CtuRecord:
     end_of_segment: bool = False
     end_of_substream: bool = False
     pcm: bool = False
+    pcm_bits: tuple = ()              # alignment, sample and re-initialization bits of each PCM unit
 
 
 @dataclass
@@ -462,6 +463,7 @@ class SliceWalker:
         self.is_cu_qp_delta_coded = 0
         self.cu_qp_delta_val = 0
         self.ctu_pcm = False
+        self.ctu_pcm_bits = []
         self.cu_bypass = 0
         self.cu_intra = False
         self.cu_chroma_mode = INTRA_DC
@@ -591,6 +593,7 @@ class SliceWalker:
                     coder.init_engine()
                 self.ps.ctb_slice[rs] = self.slice_addr_rs
                 self.ctu_pcm = False
+                self.ctu_pcm_bits = []
                 if chooser is not None:
                     chooser.begin_ctu(index, rs, ts == geo.size_ctbs - 1)
                 self.coding_tree_unit()
@@ -632,6 +635,7 @@ class SliceWalker:
             end_of_segment=end_of_segment,
             end_of_substream=end_of_substream,
             pcm=self.ctu_pcm,
+            pcm_bits=tuple(self.ctu_pcm_bits),
         )
         self.ctus.append(record)
         self._mark = (coder.position, coder.regular, coder.bypassed, coder.terminated)
@@ -864,6 +868,7 @@ class SliceWalker:
         coder = self.coder
         pick = self.pick
         self.ctu_pcm = True
+        first = coder.position
         self._alignment(ALIGN_PCM)
         luma_count = 1 << (log2 << 1)
         chroma_count = luma_count >> 1
@@ -878,6 +883,7 @@ class SliceWalker:
         self._element('pcm_sample_luma', luma, 0)
         self._element('pcm_sample_chroma', chroma, 0)
         coder.init_engine()
+        self.ctu_pcm_bits.append(coder.position - first)
 
     def intra_modes(self, x0, y0, log2, part):
         coder = self.coder

@@ -99,6 +99,7 @@ module leveret_tb;
   int      drain_cycles = 400;
   int      idle_limit = 100000;
   longint  cycle_limit = 1000000;
+  bit      show_segments = 1'b0;
 
   // ERRORS
   int      errors = 0;
@@ -177,6 +178,9 @@ module leveret_tb;
   logic [63:0] expected_reply [MAX_SECTIONS][$];
   longint      expected_bins [MAX_SECTIONS*LANES][3];
   bit          expected_bins_given [MAX_SECTIONS*LANES];
+  int          charge_address [MAX_SECTIONS*QUEUE_LANES][$];
+  int          charge_units [MAX_SECTIONS*QUEUE_LANES][$];
+  longint      charge_cycles [MAX_SECTIONS*QUEUE_LANES][$];
   int          expected_sections = 0;
 
   function automatic bit skip_line(string line);
@@ -258,6 +262,9 @@ module leveret_tb;
     longint      regular;
     longint      bypass;
     longint      terminate;
+    int          address;
+    int          units;
+    longint      cycles;
     bit          ended;
     int          line_number;
     fd = $fopen(path, "r");
@@ -282,6 +289,14 @@ module leveret_tb;
             fatal($sformatf("%s:%0d: bad record line", path, line_number));
           expected_word[(expected_sections-1)*LANES+lane].push_back(word);
           expected_mask[(expected_sections-1)*LANES+lane].push_back(mask);
+        end
+        "P": begin
+          if ($sscanf(line, "P %d %d %d %d", lane, address, units, cycles) != 4 || lane < 0 || lane >= LANES
+              || units < 0 || cycles < units)
+            fatal($sformatf("%s:%0d: bad PCM charge line", path, line_number));
+          charge_address[(expected_sections-1)*LANES+lane].push_back(address);
+          charge_units[(expected_sections-1)*LANES+lane].push_back(units);
+          charge_cycles[(expected_sections-1)*LANES+lane].push_back(cycles);
         end
         "R": begin
           if ($sscanf(line, "R %h", word) != 1)
@@ -486,7 +501,14 @@ module leveret_tb;
   // STATISTICS
   longint      section_bins [LANES][3];
   longint      figure_cycles [LANES];
+  longint      figure_full_cycles [LANES];
   longint      figure_regular [LANES];
+  longint      pcm_charged [LANES];
+  int          pcm_units [LANES];
+  int          charge_position [LANES];
+  int          pcm_ctus [LANES];
+  longint      pcm_ctu_bits [LANES];
+  bit          pcm_bits_saturated [LANES];
   longint      stall_total [LANES];
   longint      stall_segments [LANES];
   int          segments [LANES];
@@ -514,6 +536,10 @@ module leveret_tb;
     slow_ready_at = 0;
     for (int k = 0; k < LANES; k++) begin
       received[k] = 0;
+      charge_position[k] = 0;
+      pcm_ctus[k] = 0;
+      pcm_ctu_bits[k] = 0;
+      pcm_bits_saturated[k] = 0;
       mismatches_shown[k] = 0;
       summary_have[k] = 0;
       lane_ready_at[k] = 0;
@@ -729,6 +755,12 @@ module leveret_tb;
         if (summary_have[lane] != 0)
           fail($sformatf("lane %0d: CTU record inside a summary", lane));
         summary_have[lane] = 0;
+        if (word[34]) begin
+          pcm_ctus[lane]++;
+          pcm_ctu_bits[lane] += longint'(word[31:16]);
+          if (word[31:16] == 16'hFFFF)
+            pcm_bits_saturated[lane] = 1;
+        end
         ctu_time(lane, word);
       end
       4'hC: begin
@@ -785,6 +817,9 @@ module leveret_tb;
     longint start_stamp;
     longint end_stamp;
     longint accept_cycle;
+    int     units;
+    longint charge;
+    bit     charged;
     string  name;
     address = int'(summary_word[lane][0][17:0]);
     status = int'(summary_word[lane][0][38:36]);
@@ -798,9 +833,35 @@ module leveret_tb;
     end_stamp = longint'(summary_word[lane][5][31:0]);
     name = $sformatf("section %0d lane %0d segment at %0d", out_section, lane, address);
     segments[lane]++;
+    if (show_segments)
+      $display("%s: status %0d, bins %0d %0d %0d, cycles %0d %0d %0d, stamps %0d %0d", name, status, regular,
+               bypass, terminate, initialization, decode, stall, start_stamp, end_stamp);
     section_bins[lane][0] += regular;
     section_bins[lane][1] += bypass;
     section_bins[lane][2] += terminate;
+
+    // PCM charge of the model, in the lane's order of summaries
+    charged = 0;
+    units = 0;
+    charge = 0;
+    if (charge_position[lane] < charge_address[out_section*LANES+lane].size()) begin
+      units = charge_units[out_section*LANES+lane][charge_position[lane]];
+      charge = charge_cycles[out_section*LANES+lane][charge_position[lane]];
+      charged = charge_address[out_section*LANES+lane][charge_position[lane]] == address;
+    end
+    charge_position[lane]++;
+    if (!charged)
+      fail($sformatf("%s: no PCM charge for the segment in the expected output", name), "PCM charge");
+    else if ((units > 0) != (pcm_ctus[lane] > 0) || pcm_ctus[lane] > units)
+      fail($sformatf("%s: %0d CTU records with PCM against %0d PCM units in the PCM charge", name,
+                     pcm_ctus[lane], units), "PCM charge");
+    // A unit of b bits is charged at most (b + 31) / 32 cycles, and its bits count in its CTU's bits.
+    else if (!pcm_bits_saturated[lane] && 32 * charge > pcm_ctu_bits[lane] + 31 * units)
+      fail($sformatf("%s: PCM charge of %0d cycles for %0d units, whose CTUs read only %0d bits", name, charge,
+                     units, pcm_ctu_bits[lane]), "PCM charge");
+    pcm_ctus[lane] = 0;
+    pcm_ctu_bits[lane] = 0;
+    pcm_bits_saturated[lane] = 0;
 
     if (!pair_segment(lane, address, accept_cycle)) begin
       fail($sformatf("%s: summary without a slice-start packet", name));
@@ -839,8 +900,11 @@ module leveret_tb;
     if (test_name == "workload" && stall != 0)
       fail($sformatf("%s: %0d input stall cycles with every FIFO fed", name, stall), "no stall");
 
-    figure_cycles[lane] += decode - bypass - terminate;
+    figure_cycles[lane] += decode - bypass - terminate - charge;
+    figure_full_cycles[lane] += decode - bypass - terminate;
     figure_regular[lane] += regular;
+    pcm_charged[lane] += charge;
+    pcm_units[lane] += units;
     stall_total[lane] += stall;
     if (stall > 0)
       stall_segments[lane]++;
@@ -1137,6 +1201,10 @@ module leveret_tb;
     out_section = section;
     for (int k = 0; k < LANES; k++) begin
       received[k] = 0;
+      charge_position[k] = 0;
+      pcm_ctus[k] = 0;
+      pcm_ctu_bits[k] = 0;
+      pcm_bits_saturated[k] = 0;
       mismatches_shown[k] = 0;
       for (int b = 0; b < 3; b++)
         section_bins[k][b] = 0;
@@ -1396,6 +1464,7 @@ module leveret_tb;
     endcase
     void'($value$plusargs("idle_limit=%d", idle_limit));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    show_segments = $test$plusargs("show_segments");
     void'($value$plusargs("hold_from=%d", ready_hold_from));
     void'($value$plusargs("hold_cycles=%d", ready_hold_cycles));
 
@@ -1438,10 +1507,17 @@ module leveret_tb;
       lane_ready_at[k] = 0;
       lane_enabled[k] = 0;
       received[k] = 0;
+      charge_position[k] = 0;
+      pcm_ctus[k] = 0;
+      pcm_ctu_bits[k] = 0;
+      pcm_bits_saturated[k] = 0;
       summary_have[k] = 0;
       last_time_valid[k] = 0;
       figure_cycles[k] = 0;
+      figure_full_cycles[k] = 0;
       figure_regular[k] = 0;
+      pcm_charged[k] = 0;
+      pcm_units[k] = 0;
       stall_total[k] = 0;
       stall_segments[k] = 0;
       segments[k] = 0;
@@ -1479,6 +1555,7 @@ module leveret_tb;
 
   task automatic report();
     longint worst;
+    longint worst_full;
     longint value;
     for (int k = 0; k < LANES; k++)
       $display("lane %0d: %0d words, %0d segments, %0d regular bins, %0d stall cycles in %0d segments", k,
@@ -1490,17 +1567,26 @@ module leveret_tb;
 
     if (test_name == "workload") begin
       worst = -1;
+      worst_full = -1;
       for (int k = 0; k < LANES; k++) begin
         if (figure_regular[k] > 0) begin
           value = 1000 * figure_cycles[k] / figure_regular[k];
+          $display("lane %0d cycles_per_regular_bin_x1000 %0d (%0d PCM units charged %0d cycles)", k, value,
+                   pcm_units[k], pcm_charged[k]);
           if (value > worst)
             worst = value;
+          value = 1000 * figure_full_cycles[k] / figure_regular[k];
+          $display("lane %0d cycles_per_regular_bin_pcm_in_full_x1000 %0d", k, value);
+          if (value > worst_full)
+            worst_full = value;
         end
       end
       if (worst < 0)
         fail("workload: no lane decoded a regular bin");
-      else
+      else begin
         $display("FIGURE cycles_per_regular_bin_x1000 %0d", worst);
+        $display("FIGURE cycles_per_regular_bin_pcm_in_full_x1000 %0d", worst_full);
+      end
     end
 
     if (test_name == "stalls" && stall_total[slow_lane] == 0)
