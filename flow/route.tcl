@@ -50,6 +50,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 write_report $reports/8_global_route.txt
 
+# Guides through the notch, or across a memory on the layers that it blocks, mean that the router did not
+# honour an obstruction; they are counted for the first route and for the repaired one.
+write_guides $out/8_route_repaired.guide
+foreach guide {8_route 8_route_repaired} {
+  catch {exec python3 flow/guide_check.py $out/$guide.guide $reports/2_floorplan.txt} result
+  puts "guides of $guide:\n$result"
+}
+
 # ANTENNAS
 # Without -allow_congestion the incremental route after each round widens its set of nets around the overflow again
 # and again (over twenty minutes without an end on 1,700 nets).
