@@ -118,11 +118,14 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 	@$(RUN) $(LOGS)/9_fill.log $(OPENROAD) flow/finish.tcl
 
 # ECO
-# ECO=FILE names a Tcl change to apply to the filled database.
+# Setup, hold and electrical repair on the filled database and its SPEF. ECO=FILE names a Tcl change applied first;
+# ROUTE_ITERATIONS bounds the detailed route of a trial run.
 eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb flow/eco.tcl $(ECO) $(COMMON)
+	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/10_eco_bounds.txt
+	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
+	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 
 $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco.stamp
 	@$(RUN) $(LOGS)/10_eco.log $(OPENROAD) flow/eco.tcl

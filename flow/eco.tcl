@@ -1,9 +1,206 @@
 source flow/load.tcl
+source flow/regions.tcl
+source flow/report.tcl
 set ::clock_tree_built 1
 read_stage 9_fill
+read_outline
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# An engineering change is a Tcl file given as ECO=FILE to make; without one the database passes unchanged.
+# EXTRA CHANGE
+# ECO=FILE names a Tcl change that goes in before the repairs.
 if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
   source $::env(ECO)
 }
+
+# Setup, hold and electrical misses over the loaded corners, returned as a count
+proc report_misses {file} {
+  write_report $file
+  set report [open $file a]
+  set misses 0
+  foreach {name cells memory_corner} [lrange $::corners 0 5] {
+    set setup [worst_slack -max -corner $name]
+    set hold [worst_slack -min -corner $name]
+    puts $report [format "%-5s setup WNS %.3f ns  TNS %.3f ns  hold WNS %.3f ns  TNS %.3f ns" $name \
+      $setup [total_negative_slack -max -corner $name] $hold [total_negative_slack -min -corner $name]]
+    if {$setup < 0} { incr misses }
+    if {$hold < 0} { incr misses }
+  }
+  # sta::max_fanout_violation_count crashes in this build, so the violator lists are counted.
+  foreach check {slew capacitance fanout} {
+    sta::redirect_string_begin
+    report_check_types -max_$check -violators
+    set $check [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  puts $report "pins over limit, any corner: slew $slew  capacitance $capacitance  fanout $fanout"
+  close $report
+  set text [open $file]
+  puts [read $text]
+  close $text
+  return [expr {$misses + $slew + $capacitance + $fanout}]
+}
+
+# PARASITICS BEFORE
+# Extraction rewrites every wire of the session and drops the detailed router's patches (RECT entries), so the
+# database that is routed again here is never extracted. The fill stage extracted this same database with the
+# flow's rules file and scaled it for each corner, and those copies are read. Global routes rebuilt from the detailed wires end short
+# of a pin on open nets (RSZ-0074 in electrical repair), so the resizer estimates the nets that it changes from
+# Steiner trees instead.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/9_fill_$corner.spef
+}
+est::set_parasitics_src placement
+set misses [report_misses $reports/10_eco_before.txt]
+
+if {$misses == 0} {
+  puts "ECO: no setup, hold or electrical miss, the database passes unchanged"
+  write_stage 10_eco
+  exit
+}
+
+# Master, place and pin connections of every instance before the repairs
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+# REPAIRS
+remove_fillers
+global_route -start_incremental -allow_congestion
+set before [instance_state]
+set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
+repair_design -slew_margin $slew_margin
+# Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
+# reach every buffer pin (GRT-0703), so setup repair keeps the buffers.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+# Cells that the repairs left as they were are locked, so that the legalizer moves only new and resized cells.
+set locked {}
+set added 0
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: $added cells added, $resized resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REROUTE
+# A net loses its wires when one of its instances is new, resized or moved, or when its pins changed (pin swap,
+# removed buffer).
+set after [instance_state]
+set touched {}
+dict for {name state} $after {
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {[lrange $old 0 2] eq [lrange $state 0 2]} {
+      foreach net [lindex $state 3] previous [lindex $old 3] {
+        if {$net ne $previous} {
+          dict set touched $net 1
+          dict set touched $previous 1
+        }
+      }
+      continue
+    }
+  }
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name flag} $touched {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+
+# DETAILED ROUTE
+# Moved cells can leave a neighbour's pin without an access point (DRT-1231) on a net that kept its wires. Such a
+# net loses its wires too and the router runs again.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $drt_iterations}]
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set stranded {}
+  foreach line [split $log "\n"] {
+    if {![string match "*DRT-1231*" $line]} continue
+    foreach word [regexp -all -inline {\S+/\S+} $line] {
+      set iterm [$block findITerm [string trimright $word ".,"]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend stranded [$iterm getNet] }
+    }
+    foreach {match name} [regexp -all -inline {net (\S+)} $line] {
+      set net [$block findNet [string trimright $name ".,"]]
+      if {$net ne "NULL"} { lappend stranded $net }
+    }
+  }
+  set stranded [lsort -unique $stranded]
+  if {[llength $stranded] == 0} { error $message }
+  foreach net $stranded {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: [llength $stranded] nets without pin access lose their wires, route again"
+}
+if {$failed} { error $message }
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/10_eco_antennas.rpt
+
+# Extraction drops the router's patches, so the database is written first.
 write_stage 10_eco
+
+# PARASITICS AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/10_eco.spef
+# Scaled for each corner as sign-off scales it (finish stage)
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $out/10_eco.spef > $out/10_eco_$corner.spef
+  if {[exec grep -m1 C_UNIT $out/10_eco_$corner.spef] ne "*C_UNIT $scale PF"} { error "no C_UNIT line to scale in 10_eco.spef" }
+  read_spef -corner $corner $out/10_eco_$corner.spef
+}
+report_misses $reports/10_eco_after.txt
