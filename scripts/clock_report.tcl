@@ -1,4 +1,13 @@
 source flow/settings.tcl
+
+# TARGETS
+# Derived in the clock tree note. Insertion and the spread inside a branch are judged at the slow corner, slew at
+# the typical corner, and a port register's arrival against the mean by a share of the period or a floor (ns),
+# whichever is larger, at every corner.
+set clock_insertion_limit 3.0
+set clock_branch_skew_limit 0.3
+set clock_slew_limit 0.15
+set clock_port_skew {0.03 0.5}
 set out $::env(BUILD_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -76,6 +85,42 @@ proc stats {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# PORT REGISTERS
+# Registers at the far end of a timed path from a data port or to an output port, by clock pin. Paths follow the
+# mode's case analysis, so scan ports held constant add none.
+proc path_register {pins} {
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} { return $pin }
+    set inst [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock==1"]
+    if {[llength $clock_pin] == 1} { return $clock_pin }
+  }
+  return ""
+}
+
+proc port_registers {} {
+  set sources {}
+  foreach clock [sta::all_clocks] {
+    foreach source [$clock sources] { lappend sources [get_full_name $source] }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $sources} { lappend inputs $port }
+  }
+  set found [dict create]
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set pin [path_register [lreverse [[$path_end path] pins]]]
+    if {$pin ne ""} { dict set found $pin 1 }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1000 \
+      -unique_paths_to_endpoint] {
+    set pin [path_register [[$path_end path] pins]]
+    if {$pin ne ""} { dict set found $pin 1 }
+  }
+  return [dict keys $found]
+}
+
 # SDC SLEW LIMITS
 # Read back from write_sdc, so that only what the constraints set counts and Liberty's limits stay out.
 proc sdc_slew_limits {file} {
@@ -115,6 +160,7 @@ proc pin_limit {limits pin clock_name} {
 # Each runs in a session of its own, as sign-off does, so that no corner's latency mixes with another's.
 proc measure_session {mode corner} {
   global pdk memories corners database spef spef_dir extra_sdc modes reports
+  global clock_insertion_limit clock_branch_skew_limit clock_slew_limit clock_port_skew
   set index [lsearch -exact $corners $corner]
   set cells [lindex $corners [expr {$index + 1}]]
   set memory_corner [lindex $corners [expr {$index + 2}]]
@@ -135,6 +181,9 @@ proc measure_session {mode corner} {
     source flow/rc.tcl
     estimate_parasitics -placement
     set source "estimated from placement"
+  } elseif {[file exists [file rootname $spef]_$corner.spef]} {
+    read_spef [file rootname $spef]_$corner.spef
+    set source [file rootname $spef]_$corner.spef
   } elseif {[file exists $spef]} {
     read_spef $spef
     set source $spef
@@ -148,7 +197,10 @@ proc measure_session {mode corner} {
   set limits [sdc_slew_limits $sdc_copy]
   file delete $sdc_copy
 
+  set port_pins [port_registers]
+  set slew_target [expr {$corner eq "typ" ? $clock_slew_limit : ""}]
   set lines {}
+  set failures {}
   set fails 0
   lappend lines "mode $mode, corner $corner ($cells), parasitics $source"
   lappend lines [format "%-9s %-7s %6s %7s %7s %7s %7s %6s %11s %6s %7s %7s %6s" clock branch sinks \
@@ -186,6 +238,7 @@ proc measure_session {mode corner} {
     foreach pin $pins {
       set slew [get_property $pin slew_max]
       set limit [pin_limit $limits $pin $name]
+      if {$slew_target ne "" && ($limit eq "" || $slew_target < $limit)} { set limit $slew_target }
       lappend slews [list $slew $pin]
       if {$slew > $worst} { set worst $slew }
       if {$limit ne ""} {
@@ -209,6 +262,46 @@ proc measure_session {mode corner} {
       lappend lines [format "%-9s %-7s %6d %7s %7s %7s %7s %6s %11s %6s %7s %7s %6s" $name $branch \
         [llength [dict get $groups $branch]] [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]] \
         {*}$macro_text {*}$tree_text]
+      if {$corner eq "slow" && $branch ne "all" && $high - $low > $clock_branch_skew_limit} {
+        lappend failures [format "  FAIL %s %s skew %s ps over %s ps" $name $branch [ps [expr {$high - $low}]] \
+          [ps $clock_branch_skew_limit]]
+      }
+    }
+
+    # Insertion at the slow corner, memory clock pins included.
+    set latest [lindex [stats [concat [dict get $groups all] \
+      [expr {[dict exists $macro_groups all] ? [dict get $macro_groups all] : {}}]]] 2]
+    if {$corner eq "slow" && $latest > $clock_insertion_limit} {
+      lappend failures [format "  FAIL %s insertion %s ps over %s ps" $name [ps $latest] [ps $clock_insertion_limit]]
+    }
+
+    # Port registers against the mean arrival at the registers, as the port budgets count from it.
+    set middles [dict create]
+    foreach pin $registers {
+      dict set middles $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
+    lassign $clock_port_skew share floor
+    set port_limit [expr {max($share * [get_property $clock period], $floor)}]
+    set port_count 0
+    set port_worst 0.0
+    set port_worst_pin ""
+    set port_over 0
+    foreach pin $port_pins {
+      if {![dict exists $middles $pin]} continue
+      incr port_count
+      set offset [expr {abs([dict get $middles $pin] - $mean_arrival)}]
+      if {$offset > $port_limit} { incr port_over }
+      if {$offset > $port_worst} {
+        set port_worst $offset
+        set port_worst_pin [get_full_name $pin]
+      }
+    }
+    lappend lines [format "  %s port registers: %d, worst %s ps from the mean of %s ps (%s), limit %s ps" $name \
+      $port_count [ps $port_worst] [ps $mean_arrival] $port_worst_pin [ps $port_limit]]
+    if {$port_over} {
+      lappend failures [format "  FAIL %s %d port registers over %s ps from the mean, worst %s ps" $name $port_over \
+        [ps $port_limit] [ps $port_worst]]
     }
     set slowest {}
     foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 2] {
@@ -222,12 +315,18 @@ proc measure_session {mode corner} {
     set over [lsort -real -decreasing -index 0 $over]
     foreach entry [lrange $over 0 19] {
       lassign $entry slew limit pin_name
-      lappend lines [format "  FAIL %s slew %s ps over the SDC's %s ps" $pin_name [ps $slew] [ps $limit]]
+      lappend lines [format "  FAIL %s slew %s ps over its limit of %s ps" $pin_name [ps $slew] [ps $limit]]
     }
     if {[llength $over] > 20} { lappend lines "  FAIL [expr {[llength $over] - 20}] more pins over their limit" }
     incr fails [llength $over]
+    lappend lines {*}$failures
+    incr fails [llength $failures]
+    set failures {}
   }
   lappend lines "macro_ps: each memory clock pin's arrival against its branch's register mean; sink_ps: worst slew at register and memory clock pins"
+  lappend lines [format "limits: insertion %s ps and branch skew %s ps at the slow corner, slew %s ps at the typical corner, port registers %s%% of the period or %s ps" \
+    [ps $clock_insertion_limit] [ps $clock_branch_skew_limit] [ps $clock_slew_limit] \
+    [format %g [expr {[lindex $clock_port_skew 0] * 100}]] [ps [lindex $clock_port_skew 1]]]
   lappend lines "fails $fails"
   return $lines
 }
