@@ -320,3 +320,36 @@ Resets
 
 - While ``rst_core_n`` is low and until its release is synchronized, ``s_axis_tready``, ``s_axis_lane_room`` and ``m_axis_tvalid`` are low. The core clears all its state: lanes, FIFOs, rings, configuration and the table's valid flag (the table's contents stay but are not valid). After the release the intake discards beats up to and including the first ``tlast`` (the demultiplexer sends a null packet first, because it may be in mid-packet), and the output sends the reset notice before anything else. A packet cut short on ``m_axis`` is recognized by its length. The program clock keeps counting.
 - ``rst_stc_n`` alone clears the program-clock count and its running flag, and leaves the core running. The core samples the synchronized count and flag every cycle. It accepts a sample's count only if the flag is set in the samples before, with and after it, and then uses it as the time of later records. Until a sample is accepted it holds the last accepted time, and it writes records with ``time valid`` clear while the flag is not set in the three latest samples.
+
+Wavefront revision
+------------------
+
+The wavefront revision reads 1 in register 9. It decodes slice segments with entropy_coding_sync_enabled_flag set, which the base revision skips as unsupported, and it checks every substream's length against its entry point. Ports, packet types and record formats are those of the base revision.
+
+Every CTB row of a tile is a substream (ITU-T H.265, clause 7.3.8.1). Every row but the segment's last ends with end_of_subset_one_bit and byte_alignment(), and the next row travels in a substream-start packet (0x11) whose tile beat holds words 6 and 7 of the row's tile (the whole picture without tiles). Tile substreams travel as in the base revision. The header of a substream-start packet is unchanged, with the argument defined as follows:
+
+========  =====================================================================================
+Field     Value in a substream-start packet
+========  =====================================================================================
+type      0x11
+lane      the segment's lane
+last      set if the packet ends the NAL unit
+length    slice data bytes in this packet (0 to 512)
+argument  entry point of substream *k*: the slice data bytes of the segment ahead of the
+          substream, emulation-prevention bytes included, which is the sum of
+          entry_point_offset_minus1[*n*] + 1 over *n* < *k* from the slice segment header
+========  =====================================================================================
+
+The base revision receives the same argument for tile substreams and does not check it.
+
+When the lane takes a substream-start packet it compares the argument with the slice data bytes that it has received for the segment. These include emulation-prevention bytes and the bytes dropped after a substream's byte alignment, and exclude the header bytes. A difference means that the previous substream's byte count differs from its entry_point_offset_minus1 + 1, and the lane reports syntax code 9. This applies to tile and row substreams alike. The last substream of a segment has no entry point and is not checked.
+
+====  =====================================================================================
+Code  Violation (class 0, wavefront revision)
+====  =====================================================================================
+9     the bytes received ahead of a substream-start packet differ from its argument
+====  =====================================================================================
+
+The address of code 9 is the raster address of the first CTU of the substream that the packet starts. Its detail is the bytes received less the argument, so a substream one byte short of its entry-point offset gives -1 and one byte over gives +1. The CTU records of the substreams before it are written, and the segment stops as for any syntax violation, with exact bin totals in its summary. The syntax mask suppresses the word as for the other codes.
+
+The contexts follow ITU-T H.265, clause 9.3.1. The lane stores them after the CTU in the second CTB column of a row of its tile. At the start of the next row in the tile it takes them over if the CTB above and to the right lies in the same slice and tile, and otherwise initializes them from SliceQpY and initType, so a picture one CTB wide initializes every row. The first CTU of a tile is always initialized. A dependent slice segment that starts at a row start follows the same rule, taking over contexts that a previous segment of its slice stored, and one that starts inside a row continues from the previous segment's end as in the base revision. A slice segment that starts inside a row must end in that row (clause 7.4.7.1), and the lane does not check this.

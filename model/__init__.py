@@ -36,16 +36,17 @@ def _needs_neighbours(descriptor):
 
 
 def decode_segment(descriptor, payload, contexts_in=None, neighbours_in=None,
-                   trace_elements=True, trace_bins=False):
+                   trace_elements=True, trace_bins=False, wpp_in=None):
     rbsp = remove_emulation_prevention(payload)
     if neighbours_in is None and _needs_neighbours(descriptor):
         raise ValueError('a dependent slice segment needs the neighbour state of its slice')
     coder = ArithmeticDecoder(rbsp, trace_bins=trace_bins)
     neighbours = neighbours_in.copy() if neighbours_in is not None else None
-    walker = SliceWalker(descriptor, coder, None, contexts_in, neighbours, trace_elements)
+    walker = SliceWalker(descriptor, coder, None, contexts_in, neighbours, trace_elements, wpp_in)
     walker.run()
     result = walker.result()
     result.rbsp_bits = coder.nbits
+    result.extra['wpp_log'] = walker.wpp_log
     return result
 
 
@@ -55,11 +56,13 @@ def decode_picture(segments, trace_elements=True, trace_bins=False):
     for descriptor, payload in segments:
         contexts = None
         neighbours = None
+        wpp = None
         if previous is not None:
             neighbours = previous.neighbours
+            wpp = previous.wpp_contexts
             if descriptor['dependent_slice_segment_flag']:
                 contexts = previous.contexts
-        result = decode_segment(descriptor, payload, contexts, neighbours, trace_elements, trace_bins)
+        result = decode_segment(descriptor, payload, contexts, neighbours, trace_elements, trace_bins, wpp)
         results.append(result)
         previous = result
     return results

@@ -547,6 +547,47 @@ def tile_geometry(pps, tile_index):
             pps.row_starts[tile_y], pps.row_heights[tile_y])
 
 
+# ENTRY POINTS (clauses 7.3.6.1 and 7.4.7.1)
+
+def max_entry_points(sps, pps):
+    columns = len(pps.column_widths) if pps.tiles_enabled_flag else 1
+    rows = len(pps.row_heights) if pps.tiles_enabled_flag else 1
+    if pps.entropy_coding_sync_enabled_flag:
+        return columns * sps.PicHeightInCtbsY - 1
+    return columns * rows - 1
+
+
+def parse_entry_points(reader, sps, pps, header):
+    header.entry_point_offset_minus1 = []
+    header.offset_len_minus1 = 0
+    if not (pps.tiles_enabled_flag or pps.entropy_coding_sync_enabled_flag):
+        return
+    count = reader.ue()
+    if count > max_entry_points(sps, pps):
+        raise HeaderError("num_entry_point_offsets out of range")
+    if count > 0:
+        header.offset_len_minus1 = reader.ue()
+        if header.offset_len_minus1 > 31:
+            raise HeaderError("offset_len_minus1 out of range")
+        header.entry_point_offset_minus1 = [
+            reader.u(header.offset_len_minus1 + 1) for _ in range(count)]
+
+
+def ue_bits(value):
+    code = format(value + 1, "b")
+    return "0" * (len(code) - 1) + code
+
+
+def entry_point_bits(entry_point_offset_minus1):
+    """num_entry_point_offsets and what follows it, as a string of bits."""
+    bits = ue_bits(len(entry_point_offset_minus1))
+    if entry_point_offset_minus1:
+        length = max(1, max(offset.bit_length() for offset in entry_point_offset_minus1))
+        bits += ue_bits(length - 1)
+        bits += "".join(format(offset, f"0{length}b") for offset in entry_point_offset_minus1)
+    return bits
+
+
 # SLICE SEGMENT HEADER (clause 7.3.6)
 
 def skip_pred_weight_table(reader, sps, header):
@@ -609,19 +650,7 @@ def parse_slice_segment_header(reader, nal_unit_type, sps_table, pps_table, prev
         parse_independent_fields(reader, nal_unit_type, sps, pps, header)
         header.SliceAddrRs = header.slice_segment_address
 
-    # entry points
-    header.entry_point_offset_minus1 = []
-    header.offset_len_minus1 = 0
-    if pps.tiles_enabled_flag or pps.entropy_coding_sync_enabled_flag:
-        count = reader.ue()
-        if count > sps.PicSizeInCtbsY:
-            raise HeaderError("num_entry_point_offsets out of range")
-        if count > 0:
-            header.offset_len_minus1 = reader.ue()
-            if header.offset_len_minus1 > 31:
-                raise HeaderError("offset_len_minus1 out of range")
-            header.entry_point_offset_minus1 = [
-                reader.u(header.offset_len_minus1 + 1) for _ in range(count)]
+    parse_entry_points(reader, sps, pps, header)
 
     header.slice_segment_header_extension_length = 0
     if pps.slice_segment_header_extension_present_flag:
@@ -894,14 +923,38 @@ def make_substreams(header, sps, pps, data_length):
     if starts[-1] >= data_length:
         raise HeaderError("entry point beyond the slice data")
     first_tile = pps.tile_of_rs[header.slice_segment_address]
+    if pps.entropy_coding_sync_enabled_flag:
+        tiles = wavefront_substream_tiles(header, sps, pps, len(starts))
+    else:
+        tiles = [first_tile + index if pps.tiles_enabled_flag else first_tile for index in range(len(starts))]
     substreams = []
     for index, start in enumerate(starts):
         end = starts[index + 1] if index + 1 < len(starts) else data_length
-        tile = first_tile + index if pps.tiles_enabled_flag else first_tile
+        tile = tiles[index]
         if tile >= len(pps.column_widths) * len(pps.row_heights):
             raise HeaderError("more tile substreams than tiles")
         substreams.append((start, end, tile_geometry(pps, tile)))
     return substreams
+
+
+def wavefront_substream_tiles(header, sps, pps, count):
+    """Tile of each substream when every CTB row of a tile starts one (clause 7.3.8.1)."""
+    ts_to_rs = [0] * sps.PicSizeInCtbsY
+    for rs, ts in enumerate(pps.ctb_addr_rs_to_ts):
+        ts_to_rs[ts] = rs
+    ts = pps.ctb_addr_rs_to_ts[header.slice_segment_address]
+    tiles = [pps.tile_of_rs[ts_to_rs[ts]]]
+    width = sps.PicWidthInCtbsY
+    for ts in range(ts + 1, sps.PicSizeInCtbsY):
+        if len(tiles) == count:
+            break
+        rs = ts_to_rs[ts]
+        tile = pps.tile_of_rs[rs]
+        if tile != pps.tile_of_rs[ts_to_rs[ts - 1]] or rs % width == tile_geometry(pps, tile)[0]:
+            tiles.append(tile)
+    if len(tiles) < count:
+        raise HeaderError("more wavefront substreams than CTB rows")
+    return tiles
 
 
 def parse_stream(stream):

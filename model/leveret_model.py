@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 
 NUM_LANES = 3
 REVISION = 0
+REVISION_WAVEFRONT = 1
 MAX_SLICE_BYTES = 512
 MAX_TABLE_BEATS = 128
 TABLE_WORDS = 256
@@ -50,6 +51,9 @@ CHECK_EXCLUDED = 3
 CLASS_SYNTAX = 0
 CLASS_INIT = 1
 CLASS_BIN_COUNT = 2
+
+# SYNTAX CODE OF THE WAVEFRONT REVISION
+SUBSTREAM_LENGTH = 9
 
 # SLICE TYPES
 SLICE_B = 0
@@ -242,7 +246,7 @@ class Descriptor:
         return 1 if self.cabac_init_flag else 2
 
 
-def unsupported(descriptor, tile=None):
+def unsupported(descriptor, tile=None, revision=REVISION):
     """Returns the first reason that makes the descriptor unsupported, or None."""
     d = descriptor
     tile = tile or d.tile
@@ -290,7 +294,7 @@ def unsupported(descriptor, tile=None):
         return "reference count"
     if tile_outside(d, tile):
         return "tile"
-    if d.entropy_coding_sync_enabled_flag:
+    if d.entropy_coding_sync_enabled_flag and revision < REVISION_WAVEFRONT:
         return "entropy_coding_sync_enabled_flag"
     return None
 
@@ -499,6 +503,9 @@ class Ctu:
     end_of_substream: bool = False
     pcm: bool = False
     pcm_bits: tuple = ()
+    regular: int = 0
+    bypass: int = 0
+    terminate: int = 0
 
 
 @dataclass
@@ -528,7 +535,28 @@ def syntax_detail(code, detail):
 
 # Violations that are found at a defined bin or bit, so the bins before them are exact.
 # For the others the note leaves open at which bin of the element the check fires.
-BINS_KNOWN_SYNTAX = {1, 2, 3, 7}
+BINS_KNOWN_SYNTAX = {1, 2, 3, 7, SUBSTREAM_LENGTH}
+
+
+def entry_point_check(d, segment, decoded):
+    """Wavefront revision: at each substream start the slice data bytes received for the
+    segment must equal the packet's entry point, else the segment stops there."""
+    position = 0
+    for number, (tile, data) in enumerate(segment.substreams[:-1]):
+        position += len(data)
+        argument = segment.entry_points[number]
+        if argument == position:
+            continue
+        ends = [index for index, ctu in enumerate(decoded.ctus) if ctu.end_of_substream]
+        if len(ends) <= number:
+            return decoded
+        ctus = decoded.ctus[:ends[number] + 1]
+        address = next_ctb(d, tile, ctus[-1].address)
+        return dataclasses.replace(
+            decoded, ctus=ctus, regular=sum(ctu.regular for ctu in ctus),
+            bypass=sum(ctu.bypass for ctu in ctus), terminate=sum(ctu.terminate for ctu in ctus),
+            violation=(SUBSTREAM_LENGTH, address, position - argument), carry=None, next_address=address)
+    return decoded
 
 
 # LANE
@@ -538,6 +566,7 @@ class Segment:
     index: int
     descriptor_words: list
     substreams: list = field(default_factory=list)   # [Tile, bytearray]
+    entry_points: list = field(default_factory=list) # argument of each substream-start packet
     bytes: int = 0
     ended: bool = False
 
@@ -561,8 +590,9 @@ class SectionResult:
 
 
 class Lane:
-    def __init__(self, number, decoder, table_values):
+    def __init__(self, number, decoder, table_values, revision=REVISION):
         self.number = number
+        self.revision = revision
         self.decoder = decoder
         self.table_values = table_values
         self.records = []
@@ -614,7 +644,7 @@ class Lane:
         if resync and d.dependent_slice_segment_flag:
             return skipped(UNCHECKED)
         resync = False
-        if unsupported(d):
+        if unsupported(d, revision=self.revision):
             return skipped(UNSUPPORTED)
         init_violation = self.init_check(d, previous, table_state)
         if init_violation:
@@ -630,6 +660,8 @@ class Lane:
         if key not in self.decoded:
             self.decoded[key] = self.decoder(d, segment, carry, self.table_values(table_state, d))
         decoded = self.decoded[key]
+        if self.revision >= REVISION_WAVEFRONT:
+            decoded = entry_point_check(d, segment, decoded)
         totals = (decoded.regular, decoded.bypass, decoded.terminate)
         picture.bins += sum(totals)
         for ctu in decoded.ctus:
@@ -687,8 +719,9 @@ class Lane:
 class Leveret:
     """The block from the release of rst_core_n: feed it one section's beats."""
 
-    def __init__(self, decoder, table_values, num_lanes=NUM_LANES, table=None):
+    def __init__(self, decoder, table_values, num_lanes=NUM_LANES, table=None, revision=REVISION):
         self.num_lanes = num_lanes
+        self.revision = revision
         self.decoder = decoder
         self.table_values = table_values
         self.table = list(table) if table else [None] * TABLE_WORDS
@@ -773,7 +806,7 @@ class Leveret:
         if length > MAX_SLICE_BYTES or len(data) != length:
             self.errors = min(self.errors + 1, 0xFFFF)
             return
-        self.events[lane].append((kind, self.index, words, bytes(data), last))
+        self.events[lane].append((kind, self.index, words, bytes(data), last, argument))
 
     def table_load(self, body, length, address, commit):
         if length != 8 * len(body) or len(body) > MAX_TABLE_BEATS or not body:
@@ -801,7 +834,7 @@ class Leveret:
         if address == 8:
             return self.num_lanes
         if address == 9:
-            return REVISION
+            return self.revision
         return 0
 
     def read_back(self, argument):
@@ -824,7 +857,7 @@ class Leveret:
     # LANES
 
     def finish(self):
-        lanes = [Lane(number, self.decoder, self.table_values) for number in range(self.num_lanes)]
+        lanes = [Lane(number, self.decoder, self.table_values, self.revision) for number in range(self.num_lanes)]
         for number, lane in enumerate(lanes):
             for segment in self.segments(number):
                 masks = self.possible_masks(number, segment.index)
@@ -837,7 +870,7 @@ class Leveret:
     def segments(self, number):
         segment = None
         found = []
-        for kind, index, words, data, last in self.events[number]:
+        for kind, index, words, data, last, argument in self.events[number]:
             if kind == SLICE_START:
                 segment = Segment(index=index, descriptor_words=words)
                 segment.substreams.append([Tile.from_words(words[6], words[7]), bytearray(data)])
@@ -848,6 +881,7 @@ class Leveret:
                 raise ModelError(f"lane {number}: data after the end of a segment")
             elif kind == SUBSTREAM_START:
                 segment.substreams.append([Tile.from_words(words[0], words[1]), bytearray(data)])
+                segment.entry_points.append(argument)
             else:
                 segment.substreams[-1][1] += data
             segment.bytes += len(data)
@@ -948,13 +982,13 @@ def rbsp_of_substreams(substreams):
     return rbsp, ends
 
 
-def decode_rbsp(descriptor, rbsp, contexts, neighbours):
+def decode_rbsp(descriptor, rbsp, contexts, neighbours, wpp=None):
     from . import SliceWalker
     from .cabac import ArithmeticDecoder
 
     coder = ArithmeticDecoder(bytes(rbsp))
     walker = SliceWalker(descriptor, coder, None, contexts,
-                         neighbours.copy() if neighbours is not None else None, False)
+                         neighbours.copy() if neighbours is not None else None, False, wpp)
     walker.run()
     return walker.result()
 
@@ -965,9 +999,9 @@ def decode(d, segment, carry, init_values):
 
     tiles = [tile for tile, _ in segment.substreams]
     payload = b"".join(bytes(data) for _, data in segment.substreams)
-    contexts, neighbours = carry if carry else (None, None)
+    contexts, neighbours, wpp = carry if carry else (None, None, None)
     result = decode_segment(slice_descriptor(d, tiles), payload, contexts, neighbours,
-                            trace_elements=False)
+                            trace_elements=False, wpp_in=wpp)
 
     # The lane drops what follows byte alignment in a substream, where one decoder over the
     # joined data would read on. Such data is cut from the RBSP and the segment decoded again,
@@ -988,7 +1022,7 @@ def decode(d, segment, carry, init_values):
         cut = expected[index] - ends[index]
         del rbsp[ends[index]:expected[index]]
         expected = expected[:index] + [limit - cut for limit in expected[index:]]
-        result = decode_rbsp(slice_descriptor(d, tiles), rbsp, contexts, neighbours)
+        result = decode_rbsp(slice_descriptor(d, tiles), rbsp, contexts, neighbours, wpp)
 
     violation = None
     if result.violation is not None:
@@ -998,7 +1032,8 @@ def decode(d, segment, carry, init_values):
 
     ctus = [Ctu(address=ctu.address, bins=ctu.bins, bits=ctu.bits,
                 end_of_segment=ctu.end_of_segment, end_of_substream=ctu.end_of_substream,
-                pcm=ctu.pcm, pcm_bits=ctu.pcm_bits) for ctu in result.ctus]
+                pcm=ctu.pcm, pcm_bits=ctu.pcm_bits, regular=ctu.regular, bypass=ctu.bypass,
+                terminate=ctu.terminate) for ctu in result.ctus]
     next_address = 0
     if ctus:
         tile = tiles[min(len(ends), len(tiles) - 1)]
@@ -1006,7 +1041,7 @@ def decode(d, segment, carry, init_values):
     totals = result.totals
     return Decoded(ctus=ctus, regular=totals["regular"], bypass=totals["bypass"],
                    terminate=totals["terminate"], violation=violation,
-                   carry=(result.contexts, result.neighbours), next_address=next_address)
+                   carry=(result.contexts, result.neighbours, result.wpp_contexts), next_address=next_address)
 
 
 def standard_table(table_state, d):
@@ -1021,7 +1056,7 @@ def standard_table(table_state, d):
     return None
 
 
-def run_section(beats, num_lanes=NUM_LANES):
+def run_section(beats, num_lanes=NUM_LANES, revision=REVISION):
     """One section from reset. The table's contents stay across a reset but are unknown to the
     model, because the bench may cut the previous section anywhere."""
-    return Leveret(decode, standard_table, num_lanes).run(beats)
+    return Leveret(decode, standard_table, num_lanes, revision=revision).run(beats)

@@ -2,6 +2,7 @@ import math
 import random
 import sys
 import time
+from types import SimpleNamespace
 
 from . import (
     ArithmeticDecoder, ArithmeticEncoder, SliceWalker, bin_limit_figures, context_init_values,
@@ -9,7 +10,9 @@ from . import (
     geometry_for, init_context, init_type, pack_init_table, random_params, remove_emulation_prevention,
     add_emulation_prevention, unpack_init_table,
 )
-from .cabac import BYPASS, TERMINATE, SyntaxViolation
+from .cabac import BYPASS, TERMINATE, SyntaxViolation, pack_state, unpack_state
+from .hevc_headers import BitReader, entry_point_bits, make_substreams, parse_entry_points, tile_geometry
+from .slicegen import substream_sizes
 from .syntax import (
     SCAN_ORDER, chroma_pred_mode, last_prefix_ctx_inc, mpm_candidates, scan_idx_for, sig_ctx_inc,
 )
@@ -586,16 +589,185 @@ def check_api(t):
                             for value in context_init_values()[init_type(1, 0)]],
                            result.neighbours)
     t.check('fresh contexts do not fit a dependent segment', wrong.elements != second.record.elements)
-    descriptor = dict(first.descriptor, entropy_coding_sync_enabled_flag=1)
-    try:
-        decode_segment(descriptor, first.payload)
-        raised = False
-    except ValueError:
-        raised = True
-    t.check('wavefront descriptor refused', raised)
+    plain = generate_picture(dict(pic_width_in_luma_samples=256, pic_height_in_luma_samples=128), 12).segments[0]
+    misread = decode_segment(dict(plain.descriptor, entropy_coding_sync_enabled_flag=1), plain.payload)
+    t.check('a picture without wavefronts does not decode as one',
+            misread.violation is not None or misread.elements != plain.record.elements)
     result = decode_segment(first.descriptor, first.payload, trace_bins=True)
     t.check('bin trace length', len(result.bin_trace) == result.totals['bins'])
     t.check('bin trace kinds', {ctx for ctx, _ in result.bin_trace} & {BYPASS, TERMINATE} == {BYPASS, TERMINATE})
+
+
+# WAVEFRONTS
+# The context state at each row start is worked out again from the bin trace alone, with
+# the storage and synchronization rule of clause 9.3.1, and compared with the walker's.
+
+def _replay_rows(t, name, segment, result):
+    d = segment.descriptor
+    geo = geometry_for(d)
+    start = [pack_state(*init_context(value, d['slice_qp_y']))
+             for value in context_init_values()[init_type(d['slice_type'], d['cabac_init_flag'])]]
+    states = list(start)
+    stored = {}
+    position = 0
+    loaded = {rs: states for rs, kind, states in result.extra['wpp_log'] if kind == 'sync'}
+    good = True
+    for ctu in result.ctus:
+        x = ctu.address % geo.width_ctbs
+        y = ctu.address // geo.width_ctbs
+        if x == 0 and ctu.address != d['slice_segment_address']:
+            if geo.width_ctbs >= 2 and y - 1 in stored:
+                states = list(stored[y - 1])
+                good = good and tuple(states) == loaded.get(ctu.address)
+            else:
+                states = list(start)
+                good = good and ctu.address not in loaded
+        for ctx, bin_value in result.bin_trace[position:position + ctu.bins]:
+            if ctx >= 0:
+                state = states[ctx]
+                p_state, mps = state >> 1, state & 1
+                if bin_value == mps:
+                    states[ctx] = TRANS_IDX_MPS[p_state] << 1 | mps
+                else:
+                    states[ctx] = TRANS_IDX_LPS[p_state] << 1 | (1 - mps if p_state == 0 else mps)
+        position += ctu.bins
+        if x == 1:
+            stored[y] = tuple(states)
+    rows = sum(1 for ctu in result.ctus if ctu.address % geo.width_ctbs == 0 and ctu.address)
+    synced = sum(1 for ctu in result.ctus if ctu.address in loaded)
+    good = good and [unpack_state(state) for state in states] == result.contexts
+    t.check('%s contexts at row starts' % name, good and (geo.width_ctbs < 2 or synced == rows),
+            '%d of %d rows synchronized' % (synced, rows))
+
+
+def _entry_points_round_trip(t, name, segment):
+    offsets = segment.record.extra['entry_point_offset_minus1']
+    bits = entry_point_bits(offsets)
+    data = int(bits + '1' + '0' * (-(len(bits) + 1) % 8), 2).to_bytes((len(bits) + 8) // 8, 'big')
+    d = segment.descriptor
+    geo = geometry_for(d)
+    sps = SimpleNamespace(PicSizeInCtbsY=geo.size_ctbs, PicHeightInCtbsY=geo.height_ctbs,
+                          PicWidthInCtbsY=geo.width_ctbs)
+    pps = SimpleNamespace(tiles_enabled_flag=d['tiles_enabled_flag'],
+                          entropy_coding_sync_enabled_flag=d['entropy_coding_sync_enabled_flag'],
+                          column_widths=[b - a for a, b in zip(geo.col_bd, geo.col_bd[1:])],
+                          row_heights=[b - a for a, b in zip(geo.row_bd, geo.row_bd[1:])],
+                          column_starts=geo.col_bd[:-1], row_starts=geo.row_bd[:-1],
+                          ctb_addr_rs_to_ts=geo.rs_to_ts, tile_of_rs=geo.tile_id_rs)
+    header = SimpleNamespace(slice_segment_address=d['slice_segment_address'])
+    reader = BitReader(data)
+    parse_entry_points(reader, sps, pps, header)
+    sizes = substream_sizes(segment.payload, segment.record)
+    ranges = make_substreams(header, sps, pps, len(segment.payload))
+    starts = [ctu.address for index, ctu in enumerate(segment.record.ctus)
+              if index == 0 or segment.record.ctus[index - 1].end_of_substream]
+    tiles = [geo.tile_id_rs[address] for address in starts]
+    t.check('%s entry points' % name,
+            header.entry_point_offset_minus1 == offsets and reader.position == len(bits)
+            and [end - begin for begin, end, _ in ranges] == sizes
+            and [tile_geometry(pps, tile) for tile in tiles] == [geometry for _, _, geometry in ranges],
+            '%r %r' % (offsets, header.entry_point_offset_minus1))
+
+
+def check_wavefronts(t):
+    plans = [
+        ('wavefront CTB 32', dict(pic_width_in_luma_samples=256, pic_height_in_luma_samples=128,
+                                  log2_ctb_size=5, density=0.5), 1),
+        ('wavefront CTB 64 I', dict(pic_width_in_luma_samples=384, pic_height_in_luma_samples=192,
+                                    log2_ctb_size=6, slice_type=2, density=0.5,
+                                    pcm_enabled_flag=1, log2_min_pcm_cb_size=3), 2),
+        ('wavefront CTB 16 B', dict(pic_width_in_luma_samples=96, pic_height_in_luma_samples=64,
+                                    log2_ctb_size=4, log2_max_tb_size=4, slice_type=0, density=0.6,
+                                    slice_sao_luma_flag=1, slice_sao_chroma_flag=1), 3),
+        ('wavefront one CTB wide', dict(pic_width_in_luma_samples=64, pic_height_in_luma_samples=192,
+                                        log2_ctb_size=6, density=0.5), 4),
+        ('wavefront 720 all skip', dict(pic_width_in_luma_samples=720, pic_height_in_luma_samples=256,
+                                        log2_ctb_size=6, density=0.0), 5),
+        ('wavefront dependent segments', dict(pic_width_in_luma_samples=256, pic_height_in_luma_samples=128,
+                                              log2_ctb_size=5, density=0.4,
+                                              segments=[{'ctus': 9}, {'ctus': 7, 'dependent': True},
+                                                        {'ctus': 8, 'dependent': True}, {'ctus': 1},
+                                                        {'ctus': 7, 'dependent': True}]), 6),
+    ]
+    for seed in range(40):
+        params = random_params(5000 + seed, entropy_coding_sync_enabled_flag=1, segments=None)
+        plans.append(('random wavefront configuration %d' % seed, params, seed))
+    for name, params, seed in plans:
+        params = dict(params, entropy_coding_sync_enabled_flag=1, trace_bins=True)
+        picture = generate_picture(params, seed)
+        compare(t, name, picture)
+        if not params.get('tiles_enabled_flag'):
+            first = picture.segments[0]
+            traced = decode_segment(first.descriptor, first.payload, trace_bins=True)
+            _replay_rows(t, name, first, traced)
+        for index, segment in enumerate(picture.segments):
+            _entry_points_round_trip(t, '%s segment %d' % (name, index), segment)
+            ends = [ctu.address for ctu in segment.record.ctus if ctu.end_of_substream]
+            geo = geometry_for(segment.descriptor)
+            t.check('%s segment %d substreams end at row ends' % (name, index),
+                    all((address + 1) % geo.width_ctbs in geo.col_bd for address in ends))
+    layout = [{'ctus': 2}, {'ctus': 3}]
+    try:
+        generate_picture(dict(pic_width_in_luma_samples=192, pic_height_in_luma_samples=128,
+                              log2_ctb_size=6, entropy_coding_sync_enabled_flag=1, segments=layout), 1)
+        raised = False
+    except ValueError:
+        raised = True
+    t.check('wavefront segment leaving its row refused', raised)
+
+
+def _lane_run(revision, packets):
+    from . import leveret_model as lm
+    beats = [beat for item in [lm.null_packet(), *lm.table_load_packets(pack_init_table()),
+                               lm.lane_enable_packet(1), *packets] for beat in item]
+    return lm.run_section(beats, revision=revision)
+
+
+def check_lane_entry_points(t):
+    from . import cases
+    from . import leveret_model as lm
+    coded = cases.picture(dict(cases.WPP32, slice_type=1), 7)
+    arguments = cases.entry_point_arguments(coded[0])
+    packets = cases.wavefront_packets(coded, 0)
+    ctu_words = [lm.ctu_record(ctu.bins, ctu.bits, ctu.end_of_segment, ctu.end_of_substream, ctu.pcm)[0]
+                 for ctu in coded[0].record.ctus]
+
+    def outcome(result):
+        words = [word for word, _ in result.records[0]]
+        summary = result.segments[0][0][1]
+        violations = [(word >> 4 & 0xF, word >> 8 & 0x3FFFF, lm.signed(word >> 26, 34))
+                      for word in words if word >> 60 == lm.TAG_VIOLATION]
+        return words, summary, violations
+
+    words, summary, violations = outcome(_lane_run(lm.REVISION, packets))
+    t.check('base lane: wavefront unsupported', summary.status == lm.UNSUPPORTED and not violations)
+    words, summary, violations = outcome(_lane_run(lm.REVISION_WAVEFRONT, packets))
+    t.check('wavefront lane decodes', summary.status == lm.COMPLETE and words[:len(ctu_words)] == ctu_words
+            and not violations)
+    row = 256 // 32
+    for number in range(len(arguments)):
+        short = arguments[:number] + [value + 1 for value in arguments[number:]]
+        words, summary, violations = outcome(_lane_run(lm.REVISION_WAVEFRONT,
+                                                       cases.with_arguments(packets, short)))
+        t.check('substream %d one byte short' % number,
+                violations == [(lm.SUBSTREAM_LENGTH, (number + 1) * row, -1)]
+                and words[:(number + 1) * row] == ctu_words[:(number + 1) * row]
+                and summary.ctus == (number + 1) * row and summary.status == lm.VIOLATION, violations)
+        substreams = list(coded[0].substreams)
+        substreams[number] = (substreams[number][0], substreams[number][1] + b'\x00')
+        grown = cases.dataclasses.replace(coded[0], substreams=substreams)
+        words, summary, violations = outcome(_lane_run(lm.REVISION_WAVEFRONT,
+                                                       cases.with_arguments(grown.packets(0), arguments)))
+        t.check('substream %d one byte over' % number,
+                violations == [(lm.SUBSTREAM_LENGTH, (number + 1) * row, 1)]
+                and summary.ctus == (number + 1) * row, violations)
+
+    # tile substreams carry their entry points in the base revision too, so its cases
+    # give the same records in the wavefront revision
+    tiled = cases.picture(dict(cases.SMALL, slice_type=0, segments=cases.CLEAN_LAYOUT), 8)
+    packets = cases.packets_of(tiled, 0)
+    base = _lane_run(lm.REVISION, packets).records
+    t.check('tiles in both revisions', base == _lane_run(lm.REVISION_WAVEFRONT, packets).records)
 
 
 def check_speed(t):
@@ -620,7 +792,7 @@ def main():
         check_binarization, check_context_selection, check_residual_by_hand, check_availability, check_scans_and_modes,
         check_bitstream_helpers,
         lambda tally: check_random_round_trips(tally, 300), check_knobs, check_density_and_limit,
-        check_violations, check_api, check_speed,
+        check_violations, check_api, check_wavefronts, check_lane_entry_points, check_speed,
     )
     for group in groups:
         try:

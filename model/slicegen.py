@@ -422,7 +422,19 @@ def _complete_tiles(geo, start, count):
     return geo.tile_start(start) and (end == geo.size_ctbs or geo.tile_start(end))
 
 
-def check_layout(geo, layout):
+def _row_start(geo, ts):
+    rs = geo.ts_to_rs[ts]
+    x = rs % geo.width_ctbs
+    return x == max(column for column in geo.col_bd[:-1] if column <= x)
+
+
+def _same_row(geo, first, last):
+    a = geo.ts_to_rs[first]
+    b = geo.ts_to_rs[last]
+    return a // geo.width_ctbs == b // geo.width_ctbs and geo.tile_id_rs[a] == geo.tile_id_rs[b]
+
+
+def check_layout(geo, layout, sync=False):
     # every slice segment and every slice lies inside one tile or is made of whole tiles
     position = layout[0][0] if layout else 0
     for start, count, dependent in layout:
@@ -436,6 +448,11 @@ def check_layout(geo, layout):
     for start, count in _slices(layout):
         if len(_segment_tiles(geo, start, count)) > 1 and not _complete_tiles(geo, start, count):
             raise ValueError('a slice spans tiles without covering them')
+    if sync:
+        # clause 7.4.7.1: a slice or segment that starts inside a CTB row ends in that row
+        for start, count in [(start, count) for start, count, _ in layout] + _slices(layout):
+            if not _row_start(geo, start) and not _same_row(geo, start, start + count - 1):
+                raise ValueError('a wavefront slice segment that starts inside a row leaves the row')
 
 
 def _slices(layout):
@@ -501,9 +518,12 @@ def _random_layout(p, geo, rng):
 
 def build_layout(p, geo, rng):
     spec = p['segments']
+    sync = p['entropy_coding_sync_enabled_flag']
     if spec is None:
         layout = [(0, geo.size_ctbs, False)]
     elif spec == 'random':
+        if sync:
+            raise ValueError('random layouts are not drawn for wavefront pictures')
         layout = _random_layout(p, geo, rng)
     else:
         layout = []
@@ -513,7 +533,7 @@ def build_layout(p, geo, rng):
             position += item['ctus']
         if position > geo.size_ctbs:
             raise ValueError('slice segments run past the picture')
-    check_layout(geo, layout)
+    check_layout(geo, layout, sync)
     return layout
 
 
@@ -551,14 +571,15 @@ def bin_limit_figures(bins, num_bytes, p):
 
 # GENERATION
 
-def _encode_segment(descriptor, p, rng, length, inject, contexts, state):
+def _encode_segment(descriptor, p, rng, length, inject, contexts, state, wpp=None):
     chooser = Chooser(random.Random(rng.getrandbits(64)), descriptor, p, length, inject)
     coder = ArithmeticEncoder(trace_bins=p['trace_bins'])
-    walker = SliceWalker(descriptor, coder, chooser, contexts, state, trace_elements=True)
+    walker = SliceWalker(descriptor, coder, chooser, contexts, state, trace_elements=True, wpp_in=wpp)
     walker.run()
     if walker.violation is not None:
         coder.finish_after_violation()
     record = walker.result()
+    record.extra['wpp_log'] = walker.wpp_log
     rbsp = coder.rbsp()
     record.rbsp_bits = len(rbsp) * 8
     return rbsp, record
@@ -596,6 +617,7 @@ def _try_generate(p, seed):
             inject['kind'] = 'trailing'
     state = PictureState(geo.width, geo.height, geo.size_ctbs)
     contexts = None
+    wpp = None
     slice_fields = {}
     slice_addr = 0
     segments = []
@@ -612,8 +634,9 @@ def _try_generate(p, seed):
         descriptor['first_slice_segment_in_pic_flag'] = 1 if start == 0 else 0
         here = inject if index == inject_segment else None
         chooser_inject = here if (here and here['code'] in CHOOSER_CODES) else None
-        rbsp, record = _encode_segment(descriptor, p, rng, count, chooser_inject, contexts, state)
+        rbsp, record = _encode_segment(descriptor, p, rng, count, chooser_inject, contexts, state, wpp)
         contexts = record.contexts
+        wpp = record.wpp_contexts
         if chooser_inject and (record.violation is None or record.violation.code != here['code']):
             return None
         if chooser_inject is None and record.violation is not None:
@@ -645,7 +668,40 @@ def _try_generate(p, seed):
         segments.append(GeneratedSegment(descriptor, payload, record))
     picture = GeneratedPicture(segments)
     _apply_bin_limit(picture, p)
+    for segment in segments:
+        set_entry_points(segment)
     return picture
+
+
+# ENTRY POINTS
+# Clause 7.4.7.1: offsets count the escaped bytes of every substream but the last.
+
+def substream_sizes(payload, record):
+    escaped_index = []
+    zeros = 0
+    for index, value in enumerate(payload):
+        if zeros >= 2 and value == 3:
+            zeros = 0
+            continue
+        escaped_index.append(index)
+        zeros = zeros + 1 if value == 0 else 0
+    starts = [0]
+    position = 0
+    for number, ctu in enumerate(record.ctus):
+        position += ctu.bits
+        if ctu.end_of_substream and number + 1 < len(record.ctus):
+            byte = position // 8
+            if byte < len(escaped_index):
+                starts.append(escaped_index[byte])
+    ends = starts[1:] + [len(payload)]
+    return [end - start for start, end in zip(starts, ends)]
+
+
+def set_entry_points(segment):
+    sizes = substream_sizes(segment.payload, segment.record)
+    offsets = [size - 1 for size in sizes[:-1]]
+    segment.record.extra['entry_point_offset_minus1'] = offsets
+    segment.record.extra['offset_len_minus1'] = max([0] + [offset.bit_length() - 1 for offset in offsets])
 
 
 def _picture_figures(picture, p):

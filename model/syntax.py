@@ -206,8 +206,6 @@ def validate_descriptor(d):
     missing = [name for name in DESCRIPTOR_FIELDS if name not in d]
     if missing:
         raise ValueError('descriptor lacks ' + ', '.join(missing))
-    if d['entropy_coding_sync_enabled_flag']:
-        raise ValueError('entropy_coding_sync_enabled_flag is not supported')
     ctb = d['log2_ctb_size']
     min_cb = d['log2_min_cb_size']
     min_tb = d['log2_min_tb_size']
@@ -376,6 +374,7 @@ class SegmentResult:
     bin_trace: list = None
     rbsp_bits: int = 0
     extra: dict = field(default_factory=dict)
+    wpp_contexts: list = None         # TableStateIdxWpp and TableMpsValWpp, or None if never stored
 
 
 _CONTEXT_CACHE = {}
@@ -402,7 +401,7 @@ def _no_choice(*args):
 
 class SliceWalker:
     def __init__(self, descriptor, coder, chooser=None, contexts_in=None, neighbours=None,
-                 trace_elements=True):
+                 trace_elements=True, wpp_in=None):
         validate_descriptor(descriptor)
         d = descriptor
         self.d = d
@@ -456,6 +455,10 @@ class SliceWalker:
         self.max_merge = d['max_num_merge_cand']
         self.slice_addr_rs = d['slice_addr_rs']
         self.tiles_enabled = d['tiles_enabled_flag']
+        self.sync_enabled = d['entropy_coding_sync_enabled_flag']
+        self.wpp_states = ([pack_state(p_state, mps) for p_state, mps in wpp_in]
+                           if wpp_in is not None else None)
+        self.wpp_log = []
 
         self.tile = 0
         self.ctb_rs = 0
@@ -564,6 +567,38 @@ class SliceWalker:
     def contexts(self):
         return [unpack_state(state) for state in self.coder.states]
 
+    # WAVEFRONT SYNCHRONIZATION
+    # Clause 9.3.1: the contexts are stored after the CTU in the second column of a
+    # row of its tile, and a row start in the tile takes them over when the CTB above
+    # and to the right is available, else it is initialized.
+
+    def _tile_column(self, rs):
+        geo = self.geo
+        x = rs % geo.width_ctbs
+        return max(column for column in geo.col_bd[:-1] if column <= x)
+
+    def row_start(self, rs):
+        return self.sync_enabled and rs % self.geo.width_ctbs == self._tile_column(rs)
+
+    def _sync_row(self, rs):
+        geo = self.geo
+        x0 = (rs % geo.width_ctbs) << self.ctb_log2
+        y0 = (rs // geo.width_ctbs) << self.ctb_log2
+        ctb = 1 << self.ctb_log2
+        if self.available(x0 + ctb, y0 - ctb):
+            if self.wpp_states is None:
+                raise ValueError('the CTB above and to the right is available but no contexts were stored')
+            self.coder.states = list(self.wpp_states)
+            self.wpp_log.append((rs, 'sync', tuple(self.wpp_states)))
+        else:
+            self._init_contexts()
+            self.wpp_log.append((rs, 'init', None))
+
+    def _store_row(self, rs):
+        if self.sync_enabled and rs % self.geo.width_ctbs == self._tile_column(rs) + 1:
+            self.wpp_states = list(self.coder.states)
+            self.wpp_log.append((rs, 'store', tuple(self.wpp_states)))
+
     # SLICE SEGMENT DATA
 
     def run(self):
@@ -583,7 +618,11 @@ class SliceWalker:
                 self.tile = geo.tile_id_rs[rs]
                 tile_start = geo.tile_start(ts)
                 if index == 0:
-                    if d['dependent_slice_segment_flag'] and not tile_start:
+                    if tile_start:
+                        self._init_contexts()
+                    elif self.row_start(rs):
+                        self._sync_row(rs)
+                    elif d['dependent_slice_segment_flag']:
                         self._load_contexts(self.contexts_in)
                     else:
                         self._init_contexts()
@@ -591,12 +630,16 @@ class SliceWalker:
                 elif tile_start:
                     self._init_contexts()
                     coder.init_engine()
+                elif self.row_start(rs):
+                    self._sync_row(rs)
+                    coder.init_engine()
                 self.ps.ctb_slice[rs] = self.slice_addr_rs
                 self.ctu_pcm = False
                 self.ctu_pcm_bits = []
                 if chooser is not None:
                     chooser.begin_ctu(index, rs, ts == geo.size_ctbs - 1)
                 self.coding_tree_unit()
+                self._store_row(rs)
                 end = coder.terminate(self.pick('end_of_slice_segment_flag'))
                 self._element('end_of_slice_segment_flag', end, 1)
                 if end:
@@ -608,7 +651,7 @@ class SliceWalker:
                 ts += 1
                 if ts >= geo.size_ctbs:
                     raise SyntaxViolation(7, 0)
-                if self.tiles_enabled and geo.tile_start(ts):
+                if (self.tiles_enabled and geo.tile_start(ts)) or self.row_start(geo.ts_to_rs[ts]):
                     bit = coder.terminate(self.pick('end_of_subset_one_bit'))
                     self._element('end_of_subset_one_bit', bit, 1)
                     if not bit:
@@ -657,6 +700,8 @@ class SliceWalker:
             neighbours=self.ps,
             elements=self.elements,
             bin_trace=coder.bin_trace,
+            wpp_contexts=([unpack_state(state) for state in self.wpp_states]
+                          if self.wpp_states is not None else None),
         )
 
     # CODING TREE UNIT

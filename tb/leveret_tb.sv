@@ -84,6 +84,7 @@ module leveret_tb;
   // RUN SETTINGS
   string   test_name = "workload";
   string   case_name = "";
+  string   variant = "base";             // case folder: base or wavefront revision
   int      seed = 1;
   int      ready_mode = READY_ALWAYS;
   int      ready_low_percent = 0;
@@ -897,7 +898,7 @@ module leveret_tb;
     if (decode < 2 * regular + bypass + terminate)
       fail($sformatf("%s: decode cycles %0d below 2 x %0d regular + %0d bypass + %0d terminate", name,
                      decode, regular, bypass, terminate), "decode bound");
-    if (test_name == "workload" && stall != 0)
+    if (figure_run() && stall != 0)
       fail($sformatf("%s: %0d input stall cycles with every FIFO fed", name, stall), "no stall");
 
     figure_cycles[lane] += decode - bypass - terminate - charge;
@@ -1426,6 +1427,11 @@ module leveret_tb;
       fail("stc_reset: no CTU record after the last program-clock reset");
   endtask
 
+  // Runs that keep every FIFO fed and print the throughput figure
+  function automatic bit figure_run();
+    return test_name == "workload" || test_name == "skip_rows";
+  endfunction
+
   // MAIN
   initial begin
     string case_path;
@@ -1441,7 +1447,7 @@ module leveret_tb;
     void'($value$plusargs("case=%s", case_name));
 
     case (test_name)
-      "violations", "config", "limits": begin
+      "violations", "config", "limits", "entry_points": begin
         ready_mode = READY_RANDOM;
         ready_low_percent = 20;
         gap_percent = 10;
@@ -1478,7 +1484,12 @@ module leveret_tb;
       section_packets[section] = 0;
     end
 
-    case_path = {"tests/cases/", case_name};
+    void'($value$plusargs("variant=%s", variant));
+    case (variant)
+      "base": case_path = {"tests/cases/", case_name};
+      "wpp": case_path = {"tests/cases_wpp/", case_name};
+      default: fatal($sformatf("unknown variant %s", variant));
+    endcase
     void'($value$plusargs("case_dir=%s", case_path));
     read_stimulus({case_path, "/stimulus.txt"});
     read_expected({case_path, "/expected.txt"});
@@ -1498,6 +1509,8 @@ module leveret_tb;
     end
     $display("test %s, case %s, seed %0d, %0d sections, %0d packets, clk_core %0.3f ns", test_name, case_name,
              seed, sections, packet_first.size(), core_period);
+    if (variant != "base")
+      $display("cases of variant %s from %s", variant, case_path);
     if (full_lane >= 0)
       $display("lane %0d is kept full", full_lane);
     if (slow_lane >= 0)
@@ -1565,7 +1578,7 @@ module leveret_tb;
     $display("%0d cycles, %0d input beats, %0d output beats, m_axis_tready low in %0d cycles", total_edges,
              input_beats, output_beats, ready_low_cycles);
 
-    if (test_name == "workload") begin
+    if (figure_run()) begin
       worst = -1;
       worst_full = -1;
       for (int k = 0; k < LANES; k++) begin
@@ -1582,7 +1595,7 @@ module leveret_tb;
         end
       end
       if (worst < 0)
-        fail("workload: no lane decoded a regular bin");
+        fail($sformatf("%s: no lane decoded a regular bin", test_name));
       else begin
         $display("FIGURE cycles_per_regular_bin_x1000 %0d", worst);
         $display("FIGURE cycles_per_regular_bin_pcm_in_full_x1000 %0d", worst_full);
