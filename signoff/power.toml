@@ -3,6 +3,86 @@
 # 150.0 um (Leveret-CABAC floorplan, Power grid).
 [power]
 sources.VDD = [
+  ["TopMetal1", 2713.88, 37.50],
+  ["TopMetal1", 2713.88, 187.50],
+  ["TopMetal1", 2713.88, 337.50],
+  ["TopMetal1", 2713.88, 487.50],
+  ["TopMetal1", 2713.88, 637.50],
+  ["TopMetal1", 2713.88, 787.50],
+  ["TopMetal1", 2713.88, 937.50],
+  ["TopMetal1", 2713.88, 1087.50],
+  ["TopMetal1", 2713.88, 1237.50],
+  ["TopMetal1", 2713.88, 1387.50],
+  ["TopMetal1", 2638.28, 37.50],
+  ["TopMetal1", 2638.28, 187.50],
+  ["TopMetal1", 2638.28, 337.50],
+  ["TopMetal1", 2638.28, 487.50],
+  ["TopMetal1", 2638.28, 637.50],
+  ["TopMetal1", 2638.28, 787.50],
+  ["TopMetal1", 2638.28, 937.50],
+  ["TopMetal1", 2638.28, 1087.50],
+  ["TopMetal1", 2638.28, 1237.50],
+  ["TopMetal1", 2638.28, 1387.50],
+  ["TopMetal1", 2562.68, 37.50],
+  ["TopMetal1", 2562.68, 187.50],
+  ["TopMetal1", 2562.68, 337.50],
+  ["TopMetal1", 2562.68, 487.50],
+  ["TopMetal1", 2562.68, 637.50],
+  ["TopMetal1", 2562.68, 787.50],
+  ["TopMetal1", 2562.68, 937.50],
+  ["TopMetal1", 2562.68, 1087.50],
+  ["TopMetal1", 2562.68, 1237.50],
+  ["TopMetal1", 2562.68, 1387.50],
+  ["TopMetal1", 2487.08, 37.50],
+  ["TopMetal1", 2487.08, 187.50],
+  ["TopMetal1", 2487.08, 337.50],
+  ["TopMetal1", 2487.08, 487.50],
+  ["TopMetal1", 2487.08, 637.50],
+  ["TopMetal1", 2487.08, 787.50],
+  ["TopMetal1", 2487.08, 937.50],
+  ["TopMetal1", 2487.08, 1087.50],
+  ["TopMetal1", 2487.08, 1237.50],
+  ["TopMetal1", 2487.08, 1387.50],
+  ["TopMetal1", 2411.48, 37.50],
+  ["TopMetal1", 2411.48, 187.50],
+  ["TopMetal1", 2411.48, 337.50],
+  ["TopMetal1", 2411.48, 487.50],
+  ["TopMetal1", 2411.48, 637.50],
+  ["TopMetal1", 2411.48, 787.50],
+  ["TopMetal1", 2411.48, 937.50],
+  ["TopMetal1", 2411.48, 1087.50],
+  ["TopMetal1", 2411.48, 1237.50],
+  ["TopMetal1", 2411.48, 1387.50],
+  ["TopMetal1", 2335.88, 37.50],
+  ["TopMetal1", 2335.88, 187.50],
+  ["TopMetal1", 2335.88, 337.50],
+  ["TopMetal1", 2335.88, 487.50],
+  ["TopMetal1", 2335.88, 637.50],
+  ["TopMetal1", 2335.88, 787.50],
+  ["TopMetal1", 2335.88, 937.50],
+  ["TopMetal1", 2335.88, 1087.50],
+  ["TopMetal1", 2335.88, 1237.50],
+  ["TopMetal1", 2335.88, 1387.50],
+  ["TopMetal1", 2260.28, 37.50],
+  ["TopMetal1", 2260.28, 187.50],
+  ["TopMetal1", 2260.28, 337.50],
+  ["TopMetal1", 2260.28, 487.50],
+  ["TopMetal1", 2260.28, 637.50],
+  ["TopMetal1", 2260.28, 787.50],
+  ["TopMetal1", 2260.28, 937.50],
+  ["TopMetal1", 2260.28, 1087.50],
+  ["TopMetal1", 2260.28, 1237.50],
+  ["TopMetal1", 2260.28, 1387.50],
+  ["TopMetal1", 2184.68, 37.50],
+  ["TopMetal1", 2184.68, 187.50],
+  ["TopMetal1", 2184.68, 337.50],
+  ["TopMetal1", 2184.68, 487.50],
+  ["TopMetal1", 2184.68, 637.50],
+  ["TopMetal1", 2184.68, 787.50],
+  ["TopMetal1", 2184.68, 937.50],
+  ["TopMetal1", 2184.68, 1087.50],
+  ["TopMetal1", 2184.68, 1237.50],
+  ["TopMetal1", 2184.68, 1387.50],
   ["TopMetal1", 2109.08, 37.50],
   ["TopMetal1", 2109.08, 187.50],
   ["TopMetal1", 2109.08, 337.50],
@@ -121,6 +201,7 @@ sources.VDD = [
   ["TopMetal1", 1353.08, 2287.50],
   ["TopMetal1", 1353.08, 2437.50],
   ["TopMetal1", 1353.08, 2587.50],
+  ["TopMetal1", 1353.08, 2737.50],
   ["TopMetal1", 1277.48, 37.50],
   ["TopMetal1", 1277.48, 187.50],
   ["TopMetal1", 1277.48, 337.50],
@@ -139,6 +220,7 @@ sources.VDD = [
   ["TopMetal1", 1277.48, 2287.50],
   ["TopMetal1", 1277.48, 2437.50],
   ["TopMetal1", 1277.48, 2587.50],
+  ["TopMetal1", 1277.48, 2737.50],
   ["TopMetal1", 1201.88, 37.50],
   ["TopMetal1", 1201.88, 187.50],
   ["TopMetal1", 1201.88, 337.50],
@@ -157,6 +239,7 @@ sources.VDD = [
   ["TopMetal1", 1201.88, 2287.50],
   ["TopMetal1", 1201.88, 2437.50],
   ["TopMetal1", 1201.88, 2587.50],
+  ["TopMetal1", 1201.88, 2737.50],
   ["TopMetal1", 1126.28, 37.50],
   ["TopMetal1", 1126.28, 187.50],
   ["TopMetal1", 1126.28, 337.50],
@@ -175,6 +258,7 @@ sources.VDD = [
   ["TopMetal1", 1126.28, 2287.50],
   ["TopMetal1", 1126.28, 2437.50],
   ["TopMetal1", 1126.28, 2587.50],
+  ["TopMetal1", 1126.28, 2737.50],
   ["TopMetal1", 1050.68, 37.50],
   ["TopMetal1", 1050.68, 187.50],
   ["TopMetal1", 1050.68, 337.50],
@@ -193,6 +277,7 @@ sources.VDD = [
   ["TopMetal1", 1050.68, 2287.50],
   ["TopMetal1", 1050.68, 2437.50],
   ["TopMetal1", 1050.68, 2587.50],
+  ["TopMetal1", 1050.68, 2737.50],
   ["TopMetal1", 975.08, 37.50],
   ["TopMetal1", 975.08, 187.50],
   ["TopMetal1", 975.08, 337.50],
@@ -211,6 +296,7 @@ sources.VDD = [
   ["TopMetal1", 975.08, 2287.50],
   ["TopMetal1", 975.08, 2437.50],
   ["TopMetal1", 975.08, 2587.50],
+  ["TopMetal1", 975.08, 2737.50],
   ["TopMetal1", 899.48, 37.50],
   ["TopMetal1", 899.48, 187.50],
   ["TopMetal1", 899.48, 337.50],
@@ -229,6 +315,7 @@ sources.VDD = [
   ["TopMetal1", 899.48, 2287.50],
   ["TopMetal1", 899.48, 2437.50],
   ["TopMetal1", 899.48, 2587.50],
+  ["TopMetal1", 899.48, 2737.50],
   ["TopMetal1", 823.88, 37.50],
   ["TopMetal1", 823.88, 187.50],
   ["TopMetal1", 823.88, 337.50],
@@ -247,6 +334,7 @@ sources.VDD = [
   ["TopMetal1", 823.88, 2287.50],
   ["TopMetal1", 823.88, 2437.50],
   ["TopMetal1", 823.88, 2587.50],
+  ["TopMetal1", 823.88, 2737.50],
   ["TopMetal1", 748.28, 37.50],
   ["TopMetal1", 748.28, 187.50],
   ["TopMetal1", 748.28, 337.50],
@@ -265,6 +353,7 @@ sources.VDD = [
   ["TopMetal1", 748.28, 2287.50],
   ["TopMetal1", 748.28, 2437.50],
   ["TopMetal1", 748.28, 2587.50],
+  ["TopMetal1", 748.28, 2737.50],
   ["TopMetal1", 672.68, 37.50],
   ["TopMetal1", 672.68, 187.50],
   ["TopMetal1", 672.68, 337.50],
@@ -283,6 +372,7 @@ sources.VDD = [
   ["TopMetal1", 672.68, 2287.50],
   ["TopMetal1", 672.68, 2437.50],
   ["TopMetal1", 672.68, 2587.50],
+  ["TopMetal1", 672.68, 2737.50],
   ["TopMetal1", 597.08, 37.50],
   ["TopMetal1", 597.08, 187.50],
   ["TopMetal1", 597.08, 337.50],
@@ -301,6 +391,7 @@ sources.VDD = [
   ["TopMetal1", 597.08, 2287.50],
   ["TopMetal1", 597.08, 2437.50],
   ["TopMetal1", 597.08, 2587.50],
+  ["TopMetal1", 597.08, 2737.50],
   ["TopMetal1", 521.48, 37.50],
   ["TopMetal1", 521.48, 187.50],
   ["TopMetal1", 521.48, 337.50],
@@ -319,6 +410,7 @@ sources.VDD = [
   ["TopMetal1", 521.48, 2287.50],
   ["TopMetal1", 521.48, 2437.50],
   ["TopMetal1", 521.48, 2587.50],
+  ["TopMetal1", 521.48, 2737.50],
   ["TopMetal1", 445.88, 37.50],
   ["TopMetal1", 445.88, 187.50],
   ["TopMetal1", 445.88, 337.50],
@@ -337,6 +429,7 @@ sources.VDD = [
   ["TopMetal1", 445.88, 2287.50],
   ["TopMetal1", 445.88, 2437.50],
   ["TopMetal1", 445.88, 2587.50],
+  ["TopMetal1", 445.88, 2737.50],
   ["TopMetal1", 370.28, 37.50],
   ["TopMetal1", 370.28, 187.50],
   ["TopMetal1", 370.28, 337.50],
@@ -355,6 +448,7 @@ sources.VDD = [
   ["TopMetal1", 370.28, 2287.50],
   ["TopMetal1", 370.28, 2437.50],
   ["TopMetal1", 370.28, 2587.50],
+  ["TopMetal1", 370.28, 2737.50],
   ["TopMetal1", 294.68, 37.50],
   ["TopMetal1", 294.68, 187.50],
   ["TopMetal1", 294.68, 337.50],
@@ -373,6 +467,7 @@ sources.VDD = [
   ["TopMetal1", 294.68, 2287.50],
   ["TopMetal1", 294.68, 2437.50],
   ["TopMetal1", 294.68, 2587.50],
+  ["TopMetal1", 294.68, 2737.50],
   ["TopMetal1", 219.08, 37.50],
   ["TopMetal1", 219.08, 187.50],
   ["TopMetal1", 219.08, 337.50],
@@ -391,6 +486,7 @@ sources.VDD = [
   ["TopMetal1", 219.08, 2287.50],
   ["TopMetal1", 219.08, 2437.50],
   ["TopMetal1", 219.08, 2587.50],
+  ["TopMetal1", 219.08, 2737.50],
   ["TopMetal1", 143.48, 37.50],
   ["TopMetal1", 143.48, 187.50],
   ["TopMetal1", 143.48, 337.50],
@@ -409,6 +505,7 @@ sources.VDD = [
   ["TopMetal1", 143.48, 2287.50],
   ["TopMetal1", 143.48, 2437.50],
   ["TopMetal1", 143.48, 2587.50],
+  ["TopMetal1", 143.48, 2737.50],
   ["TopMetal1", 67.88, 37.50],
   ["TopMetal1", 67.88, 187.50],
   ["TopMetal1", 67.88, 337.50],
@@ -426,9 +523,91 @@ sources.VDD = [
   ["TopMetal1", 67.88, 2137.50],
   ["TopMetal1", 67.88, 2287.50],
   ["TopMetal1", 67.88, 2437.50],
-  ["TopMetal1", 67.88, 2587.50]
+  ["TopMetal1", 67.88, 2587.50],
+  ["TopMetal1", 67.88, 2737.50]
 ]
 sources.VSS = [
+  ["TopMetal1", 2751.68, 112.50],
+  ["TopMetal1", 2751.68, 262.50],
+  ["TopMetal1", 2751.68, 412.50],
+  ["TopMetal1", 2751.68, 562.50],
+  ["TopMetal1", 2751.68, 712.50],
+  ["TopMetal1", 2751.68, 862.50],
+  ["TopMetal1", 2751.68, 1012.50],
+  ["TopMetal1", 2751.68, 1162.50],
+  ["TopMetal1", 2751.68, 1312.50],
+  ["TopMetal1", 2676.08, 112.50],
+  ["TopMetal1", 2676.08, 262.50],
+  ["TopMetal1", 2676.08, 412.50],
+  ["TopMetal1", 2676.08, 562.50],
+  ["TopMetal1", 2676.08, 712.50],
+  ["TopMetal1", 2676.08, 862.50],
+  ["TopMetal1", 2676.08, 1012.50],
+  ["TopMetal1", 2676.08, 1162.50],
+  ["TopMetal1", 2676.08, 1312.50],
+  ["TopMetal1", 2600.48, 112.50],
+  ["TopMetal1", 2600.48, 262.50],
+  ["TopMetal1", 2600.48, 412.50],
+  ["TopMetal1", 2600.48, 562.50],
+  ["TopMetal1", 2600.48, 712.50],
+  ["TopMetal1", 2600.48, 862.50],
+  ["TopMetal1", 2600.48, 1012.50],
+  ["TopMetal1", 2600.48, 1162.50],
+  ["TopMetal1", 2600.48, 1312.50],
+  ["TopMetal1", 2524.88, 112.50],
+  ["TopMetal1", 2524.88, 262.50],
+  ["TopMetal1", 2524.88, 412.50],
+  ["TopMetal1", 2524.88, 562.50],
+  ["TopMetal1", 2524.88, 712.50],
+  ["TopMetal1", 2524.88, 862.50],
+  ["TopMetal1", 2524.88, 1012.50],
+  ["TopMetal1", 2524.88, 1162.50],
+  ["TopMetal1", 2524.88, 1312.50],
+  ["TopMetal1", 2449.28, 112.50],
+  ["TopMetal1", 2449.28, 262.50],
+  ["TopMetal1", 2449.28, 412.50],
+  ["TopMetal1", 2449.28, 562.50],
+  ["TopMetal1", 2449.28, 712.50],
+  ["TopMetal1", 2449.28, 862.50],
+  ["TopMetal1", 2449.28, 1012.50],
+  ["TopMetal1", 2449.28, 1162.50],
+  ["TopMetal1", 2449.28, 1312.50],
+  ["TopMetal1", 2373.68, 112.50],
+  ["TopMetal1", 2373.68, 262.50],
+  ["TopMetal1", 2373.68, 412.50],
+  ["TopMetal1", 2373.68, 562.50],
+  ["TopMetal1", 2373.68, 712.50],
+  ["TopMetal1", 2373.68, 862.50],
+  ["TopMetal1", 2373.68, 1012.50],
+  ["TopMetal1", 2373.68, 1162.50],
+  ["TopMetal1", 2373.68, 1312.50],
+  ["TopMetal1", 2298.08, 112.50],
+  ["TopMetal1", 2298.08, 262.50],
+  ["TopMetal1", 2298.08, 412.50],
+  ["TopMetal1", 2298.08, 562.50],
+  ["TopMetal1", 2298.08, 712.50],
+  ["TopMetal1", 2298.08, 862.50],
+  ["TopMetal1", 2298.08, 1012.50],
+  ["TopMetal1", 2298.08, 1162.50],
+  ["TopMetal1", 2298.08, 1312.50],
+  ["TopMetal1", 2222.48, 112.50],
+  ["TopMetal1", 2222.48, 262.50],
+  ["TopMetal1", 2222.48, 412.50],
+  ["TopMetal1", 2222.48, 562.50],
+  ["TopMetal1", 2222.48, 712.50],
+  ["TopMetal1", 2222.48, 862.50],
+  ["TopMetal1", 2222.48, 1012.50],
+  ["TopMetal1", 2222.48, 1162.50],
+  ["TopMetal1", 2222.48, 1312.50],
+  ["TopMetal1", 2146.88, 112.50],
+  ["TopMetal1", 2146.88, 262.50],
+  ["TopMetal1", 2146.88, 412.50],
+  ["TopMetal1", 2146.88, 562.50],
+  ["TopMetal1", 2146.88, 712.50],
+  ["TopMetal1", 2146.88, 862.50],
+  ["TopMetal1", 2146.88, 1012.50],
+  ["TopMetal1", 2146.88, 1162.50],
+  ["TopMetal1", 2146.88, 1312.50],
   ["TopMetal1", 2071.28, 112.50],
   ["TopMetal1", 2071.28, 262.50],
   ["TopMetal1", 2071.28, 412.50],
@@ -438,7 +617,6 @@ sources.VSS = [
   ["TopMetal1", 2071.28, 1012.50],
   ["TopMetal1", 2071.28, 1162.50],
   ["TopMetal1", 2071.28, 1312.50],
-  ["TopMetal1", 2071.28, 1462.50],
   ["TopMetal1", 1995.68, 112.50],
   ["TopMetal1", 1995.68, 262.50],
   ["TopMetal1", 1995.68, 412.50],
@@ -448,7 +626,6 @@ sources.VSS = [
   ["TopMetal1", 1995.68, 1012.50],
   ["TopMetal1", 1995.68, 1162.50],
   ["TopMetal1", 1995.68, 1312.50],
-  ["TopMetal1", 1995.68, 1462.50],
   ["TopMetal1", 1920.08, 112.50],
   ["TopMetal1", 1920.08, 262.50],
   ["TopMetal1", 1920.08, 412.50],
@@ -458,7 +635,6 @@ sources.VSS = [
   ["TopMetal1", 1920.08, 1012.50],
   ["TopMetal1", 1920.08, 1162.50],
   ["TopMetal1", 1920.08, 1312.50],
-  ["TopMetal1", 1920.08, 1462.50],
   ["TopMetal1", 1844.48, 112.50],
   ["TopMetal1", 1844.48, 262.50],
   ["TopMetal1", 1844.48, 412.50],
@@ -468,7 +644,6 @@ sources.VSS = [
   ["TopMetal1", 1844.48, 1012.50],
   ["TopMetal1", 1844.48, 1162.50],
   ["TopMetal1", 1844.48, 1312.50],
-  ["TopMetal1", 1844.48, 1462.50],
   ["TopMetal1", 1768.88, 112.50],
   ["TopMetal1", 1768.88, 262.50],
   ["TopMetal1", 1768.88, 412.50],
@@ -478,7 +653,6 @@ sources.VSS = [
   ["TopMetal1", 1768.88, 1012.50],
   ["TopMetal1", 1768.88, 1162.50],
   ["TopMetal1", 1768.88, 1312.50],
-  ["TopMetal1", 1768.88, 1462.50],
   ["TopMetal1", 1693.28, 112.50],
   ["TopMetal1", 1693.28, 262.50],
   ["TopMetal1", 1693.28, 412.50],
@@ -488,7 +662,6 @@ sources.VSS = [
   ["TopMetal1", 1693.28, 1012.50],
   ["TopMetal1", 1693.28, 1162.50],
   ["TopMetal1", 1693.28, 1312.50],
-  ["TopMetal1", 1693.28, 1462.50],
   ["TopMetal1", 1617.68, 112.50],
   ["TopMetal1", 1617.68, 262.50],
   ["TopMetal1", 1617.68, 412.50],
@@ -498,7 +671,6 @@ sources.VSS = [
   ["TopMetal1", 1617.68, 1012.50],
   ["TopMetal1", 1617.68, 1162.50],
   ["TopMetal1", 1617.68, 1312.50],
-  ["TopMetal1", 1617.68, 1462.50],
   ["TopMetal1", 1542.08, 112.50],
   ["TopMetal1", 1542.08, 262.50],
   ["TopMetal1", 1542.08, 412.50],
@@ -508,7 +680,6 @@ sources.VSS = [
   ["TopMetal1", 1542.08, 1012.50],
   ["TopMetal1", 1542.08, 1162.50],
   ["TopMetal1", 1542.08, 1312.50],
-  ["TopMetal1", 1542.08, 1462.50],
   ["TopMetal1", 1466.48, 112.50],
   ["TopMetal1", 1466.48, 262.50],
   ["TopMetal1", 1466.48, 412.50],
@@ -518,7 +689,6 @@ sources.VSS = [
   ["TopMetal1", 1466.48, 1012.50],
   ["TopMetal1", 1466.48, 1162.50],
   ["TopMetal1", 1466.48, 1312.50],
-  ["TopMetal1", 1466.48, 1462.50],
   ["TopMetal1", 1390.88, 112.50],
   ["TopMetal1", 1390.88, 262.50],
   ["TopMetal1", 1390.88, 412.50],
@@ -528,15 +698,6 @@ sources.VSS = [
   ["TopMetal1", 1390.88, 1012.50],
   ["TopMetal1", 1390.88, 1162.50],
   ["TopMetal1", 1390.88, 1312.50],
-  ["TopMetal1", 1390.88, 1462.50],
-  ["TopMetal1", 1390.88, 1612.50],
-  ["TopMetal1", 1390.88, 1762.50],
-  ["TopMetal1", 1390.88, 1912.50],
-  ["TopMetal1", 1390.88, 2062.50],
-  ["TopMetal1", 1390.88, 2212.50],
-  ["TopMetal1", 1390.88, 2362.50],
-  ["TopMetal1", 1390.88, 2512.50],
-  ["TopMetal1", 1390.88, 2662.50],
   ["TopMetal1", 1315.28, 112.50],
   ["TopMetal1", 1315.28, 262.50],
   ["TopMetal1", 1315.28, 412.50],
