@@ -238,3 +238,12 @@ top-metal2: $(BUILD_DIR)/leveret.gds
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# WAVEFRONT REVISION
+# The RTL of the wavefront revision is the base RTL with the patches of eco/wpp applied in order.
+WPP_SRC ?= $(BUILD_DIR)/../wpp/src
+
+.PHONY: wpp-rtl
+
+wpp-rtl:
+	bash flow/variant.sh wpp $(WPP_SRC)
