@@ -137,14 +137,14 @@ On the placed database of the clean-checkout pass of 2f8c3c7, in the outline bef
 Placement
 ---------
 
-Global placement runs at a target density of 0.56. At 0.68 the cells of the first full pass packed to 70% or more in 419 squares of 50 um while the L as a whole stood at 55%, and Metal2 could not be routed. In the quarter-notch outline, with the RTL of the clean-checkout pass of 2f8c3c7, the regions came out as planned.
+Global placement runs at a target density of 0.62 (0.56 spread the lanes wider and cost more buffers). At 0.68 the cells of the first full pass packed to 70% or more in 419 squares of 50 um while the L as a whole stood at 55%, and Metal2 could not be routed. In the quarter-notch outline, with the RTL of the clean-checkout pass of 2f8c3c7, the regions came out as planned.
 
 ======  ==========  ==========  ===========
 Region  Cells um2   Free um2    Utilization
 ======  ==========  ==========  ===========
-band    1,399,196   3,005,384   46.6%
-arm     722,191     1,544,670   46.8%
-L       2,121,387   4,550,054   46.6%
+band    1,431,721   3,005,384   47.6%
+arm     699,898     1,544,670   45.3%
+L       2,131,619   4,550,054   46.8%
 ======  ==========  ==========  ===========
 
-A trial global route of the repaired placement (ideal clocks, 10 overflow iterations) has no overflow, with Metal2 at 57% and Metal3 at 53% of their adjusted capacity. The floorplan check counts raw tracks on Metal2 and Metal4 in each opening against the nets that cross it; the layer adjustments and the opening's own cells leave the router less, so the count overstates the room.
+A trial global route of the repaired placement (ideal clocks, 10 overflow iterations) has no overflow, with Metal2 at 55% and Metal3 at 48% of their adjusted capacity. The floorplan check counts raw tracks on Metal2 and Metal4 in each opening against the nets that cross it; the layer adjustments and the opening's own cells leave the router less, so the count overstates the room.

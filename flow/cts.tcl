@@ -185,6 +185,7 @@ close $trunk_report
 # Below each tap the tree builder clusters the sinks by eight. Memories and clock gates go on a tree of their own,
 # and the gated trees are balanced against the free ones.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]

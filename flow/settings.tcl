@@ -66,7 +66,11 @@ set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
 # PLACEMENT
-set place_density 0.56
+# In the quarter-notch outline a target density of 0.62 placed the L at 46.8% with repair ending at +0.043 ns,
+# against 47.4% and -0.392 ns at 0.56, the wider spread costing buffers on longer wires; global routing of the
+# repaired placement overflowed nowhere, Metal2 at 55% of its adjusted capacity. At 0.68 the first pass's cells
+# packed to over 70% in 419 squares of 50 um in its smaller outline.
+set place_density 0.62
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set scan_chains 8
