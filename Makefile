@@ -243,7 +243,15 @@ clean-flow:
 # The RTL of the wavefront revision is the base RTL with the patches of eco/wpp applied in order.
 WPP_SRC ?= $(BUILD_DIR)/../wpp/src
 
-.PHONY: wpp-rtl
+.PHONY: wpp-rtl wpp-ci
 
 wpp-rtl:
 	bash flow/variant.sh wpp $(WPP_SRC)
+
+# The revision's checks on its RTL, under the name leveret-wpp. design_wpp.json names the patched copy under
+# build/wpp, so the copy is made there whatever BUILD_DIR is.
+WPP_CI_CHECKS ?= lock,design,bench,coverage
+
+wpp-ci:
+	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
+	signoff run signoff/leveret.toml -D variant=wpp --only $(WPP_CI_CHECKS) -j $(CI_JOBS) --out build/wpp/signoff-ci

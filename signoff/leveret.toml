@@ -1,12 +1,10 @@
-include = ["signoff/leveret.limits.toml", "signoff/power.toml"]
-design = "design.json"
+# The design, its files and its name come from the revision's own file (signoff run ... -D variant=wpp).
+include = ["signoff/leveret.limits.toml", "signoff/power.toml", "signoff/$variant.toml"]
 # About 150,000 cells after repair: every tool gets four times its usual time.
 patience = 4
 
-[files]
-synth = "build/leveret/1_synth.v"
-odb = "build/leveret/10_eco.odb"
-gds = "build/leveret/leveret.gds"
+[vars]
+variant = "base"
 
 # MODES
 [[mode]]
