@@ -255,3 +255,13 @@ WPP_CI_CHECKS ?= lock,design,bench,coverage
 wpp-ci:
 	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
 	signoff run signoff/leveret.toml -D variant=wpp --only $(WPP_CI_CHECKS) -j $(CI_JOBS) --out build/wpp/signoff-ci
+
+# PIN SETS OF THE TWO REVISIONS
+# Both final layouts must have every pin where the base put it: name, direction, layer, shape, place and order.
+BASE_DEF ?= build/leveret/leveret.def
+REVISION_DEF ?= build/leveret-wpp/leveret.def
+
+.PHONY: compare-pins
+
+compare-pins:
+	python3 scripts/compare_pins.py $(BASE_DEF) $(REVISION_DEF)
