@@ -123,7 +123,7 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
-	@echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/10_eco_bounds.txt
+	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/10_eco_bounds.txt
 	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
 	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 

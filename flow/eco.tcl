@@ -184,6 +184,17 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
 }
 if {$failed} { error $message }
 
+# ANTENNAS
+# The rerouted nets can break the antenna rule again: on the pass of 759e741 the fill stage left none and this
+# stage's reroute 18 nets. Each round is repaired and routed again, as in the fill stage.
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  if {[check_antennas -report_file $reports/10_eco_antennas_$round.rpt] == 0} break
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+  global_connect
+  detailed_route -output_drc $reports/10_eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
 # FILL
 filler_placement $filler_cells
 check_placement -verbose

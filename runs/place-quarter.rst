@@ -40,7 +40,14 @@ The route stage counts the guides that lie in the notch, or inside a memory on M
 
 Setup at global route before the stage's repairs read -0.910 ns in the release pass and -0.889 ns at 0.62, against -0.796 ns and +0.019 ns after the tree. At 0.62 the placement estimate is thus about 0.9 ns optimistic against the global route's, and the repairs at global route carry that difference. The estimates at placement and at global route are therefore not yet within 0.1 ns of each other.
 
+Detailed route
+--------------
+
+The release pass's router (8 threads) ended with no violation after eight iterations: 90,516, 46,784, 44,999, 1,819, 27, 3, 3 and 0. The first iteration's violations were 96% on Metal2 (37,202 shorts, 21,550 spacing), as in the first pass, and the fourth cleared almost all of them, so they were the router's first guesses rather than a lack of room. The route stage took 5,396 s, global routing and its repairs included.
+
+The run at 0.62 was stopped in its first router iteration, after 70% of it, at 31,949 violations against 32,296 for the release pass at the same point.
+
 Not checked
 -----------
 
-The run at 0.62 was not routed in detail, and none of these runs was signed off. The release pass's detailed route is recorded with its sign-off.
+The run at 0.62 was not routed to the end, and none of these trials was signed off. The release pass is recorded with its sign-off.
