@@ -112,7 +112,7 @@ Second round
      - In a 720-wide all-skip picture with 64x64 CTBs, the wavefront save of 77 words cannot finish on the idle port edges of a row, and the figure reaches 3.0.
      - serious
      - For the wavefront revision: copy no words. A bit per word tells which bank holds its current value; the first update after a save is written to the other bank, and save and restore copy only these bits.
-     - wavefront revision (not built yet); its bench gets this case
+     - wavefront bench ``skip_rows`` (720-wide all-skip pictures, 64x64 CTBs)
    * - 18
      - A report packet cut by reset after 5 of 12 beats, joined to a 7-beat packet after the reset, shows the old header's length and passes.
      - serious

@@ -113,7 +113,7 @@ The outline is an L: a band along the south edge holds lanes 1 and 2 side by sid
 Wavefront revision
 ------------------
 
-The wavefront revision is not built yet. Its rules are fixed here so that the base floorplan and the context-table ports leave room for them.
+The wavefront revision is the base RTL with the patches under ``eco/wpp`` applied to a copy of it (``make wpp-rtl``). Its rules were fixed here before it was written, so that the base floorplan and the context-table ports leave room for them. Its packets and its substream length check are given in the interface note (Wavefront revision).
 
 - A slice with entropy_coding_sync_enabled_flag set is decoded. After the second CTU of each CTB row the lane saves its contexts, and at the start of the next row it restores them, as ITU-T H.265, clause 9.3.1 (General, of the CABAC parsing process for slice segment data) requires.
 - No context word is copied. Each of the 78 words of a bank has a bit that tells which of two banks (active or save) holds its current value. A save copies these bits, and the first update of a word after a save is written to the other bank, so that the saved value stays where it is. A restore copies the bits back. Save and restore therefore take one cycle each, whatever the CTB size and the number of idle port edges in a row.

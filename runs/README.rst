@@ -317,3 +317,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 3,800 (router)
      - 2,266,951 at global route
      - route-release.rst
+   * - quarter notch, density 0.56, former estimates (trial)
+     - 99d149e, flow 557e695
+     - repair, trial global route
+     - -0.037 at repair
+     - -0.037 at repair
+     - -0.595 at repair
+     - 0 (trial route)
+     - -
+     - 2,121,387 placed
+     - place-quarter.rst
+   * - quarter notch, density 0.62, corner-scaled estimates, buf_8 leaves (trial)
+     - 99d149e, flow 601bbd9
+     - global route after the tree and its repairs; first router iteration stopped
+     - +0.019 after the tree; -0.259 at global route
+     - 0.000 after the tree; -11.251 at global route
+     - +0.047 after the tree; +0.004 at global route
+     - 0
+     - -
+     - 2,326,168 at global route
+     - place-quarter.rst
+   * - quarter-notch pass from a clean checkout, through sign-off
+     - 99d149e, flow a149739 to 759e741
+     - detailed route (unbounded), antennas, ECO, GDS, sign-off
+     - -0.796 after the tree; -0.535 at global route; -0.982 extracted; -0.614 after the ECO stage
+     - -7.541 after the tree; -11.133 extracted; -0.699 after the ECO stage
+     - +0.048 after the tree; -0.042 extracted; +0.034 after the ECO stage
+     - 0
+     - 0 (router)
+     - 2,457,838 final
+     - route-quarter.rst

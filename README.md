@@ -2,49 +2,53 @@
 
 Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring chip. Each of its three lanes (`NUM_LANES` = 3) decodes the slice data of one HEVC Main or Main 10 stream down to context selection, checks it against ITU-T H.265 (illegal syntax-element values, inconsistent context initialization, and the bin-count bound of the CABAC parsing process), and writes a record for every CTU. Slice data and configuration arrive on a 64-bit AXI4-Stream input, and records and reports leave on a 64-bit AXI4-Stream output. The block is one flat level in IHP SG13G2 at 115 MHz at the slow corner, in an L-shaped outline with 10 SRAM macros.
 
-![Routed design at three lanes](runs/route-release.png)
+![Routed design at three lanes](runs/route-quarter.png)
 
-The cells of the routed database of the clean-checkout pass of 2f8c3c7 (RTL 99d149e), with the init-value table in the arm's top row: lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey (runs/route-release.rst).
+The cells of the final database of the quarter-notch pass from a clean checkout (runs/route-quarter.rst, RTL 99d149e, flow 759e741): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey. The notch is the die's north-east quarter, and the init-value table stands under its corner.
 
-The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
+The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the floorplan derivation in `doc/floorplan.rst`, the clock tree in `doc/clock_tree.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The design is **not signed off**. Each figure names the run and the commit of the RTL behind it. The RTL is frozen at commit e0e90fd (specification, Sign-off and RTL freeze), with two changes after it in commit 99d149e, each from a placed report and proven equal in function to the code it replaces; the first full pass to GDS ran on commit 601aeaf, before the freeze.
+The design is **not signed off**. Each figure names the run and the commit behind it. The RTL is frozen at commit e0e90fd (specification, Sign-off and RTL freeze), with two changes after it in commit 99d149e, each from a placed report and proven equal in function to the code it replaces. The wavefront revision is built at RTL level only.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, 99d149e |
-| Throughput, worst lane of the sustained workload | at most 2000 | 2048 (lane 1, which reads a PCM picture) | same run |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage,mutants`, 99d149e |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20 on 99d149e and on e0e90fd (same survivors); 26 of 30 and 18 of 20 on 601aeaf | `signoff --only coverage,mutants`, 99d149e; full sign-off of 601aeaf (runs/route-final.rst) |
-| Planned size | about 31,000 cells (size check at 1.5 times the locked figure) | 142,763 logic cells (140,187 at the freeze) | synthesis, 99d149e |
-| clk_core setup, slow corner, placed and repaired | WNS no worse than -0.43 ns | -0.042 ns (TNS -0.042 ns) with the init-value table in the arm's top row; +0.028 ns before that move; -1.531 ns at the freeze | runs/route-release.rst, 99d149e, flow 688aa46 (six and ten threads); runs/place-timing.rst |
-| Context-table loop, placed and repaired | positive slack | +1.425 / +2.208 / +2.578 ns (lanes 0/1/2) | runs/place-timing.rst, 99d149e |
-| Global-route overflow at placement | none | 11 in the trial route with the init-value table in the arm's top row (flow 688aa46), and 452 in the route stage after the tree; 1,730 (Metal4 981) before that move with the layer adjustments of 01e3952; 8,869 before them with timing-driven placement; 1,934 with wirelength-driven placement of the freeze netlist and the band's record memories facing north (flow f5cf4cc), 4,146 before | runs/route-release.rst, flow 688aa46; runs/place-timing.rst, 99d149e; runs/place-freeze.rst, e0e90fd |
-| Utilization over the L | 50% at placement, 54% for the final drop | netlist cells 50.6% at placement (55.2% with the 21,813 buffers that timing-driven placement keeps), 55.5% after repair, 58.8% after the tree, 59.5% after the repairs at global route | runs/route-release.rst, 99d149e, flow 688aa46 to 2f8c3c7 |
-| Outline from the freeze netlist | - | die 2120.64 x 2816.10 um, notch from (1400.16, 1519.56) um, bounding box 5.972 mm2 | doc/floorplan.rst, e0e90fd |
-| Floorplan and scan check | pass | passed | runs/place-timing.rst, 99d149e |
-| `signoff --early` on the placed database | pass | passed (sdc, constrained, exceptions) | CI run of cb76d3f (RTL 601aeaf) |
-| Scan shift through every chain | pass | passed on the final database of the full pass (8 chains, 2,001 shifts) | runs/route-final.rst, 601aeaf |
-| Four-state reset check | no unknown control output | passed | `make xcheck`, 25b5bf1 |
-| Clean-checkout pass to GDS | - | after the tree setup -0.400 ns (TNS -6.805 ns), hold +0.008 ns; global route 452 overflows; detailed route (four iterations) 3,800 violations; extracted setup -1.911 ns, hold -0.036 ns; 53 nets over the antenna ratio; sign-off: SIGNOFF OPEN, 18 checks passed (power 101.4 mW, IR drop, gate simulation, equivalence, crossings among them), open mutants, size, routing (about 3,700), antenna (53 nets), drc (792 markers), lvs (223 shorts), slack (setup -2.473 ns, hold -0.057 ns), clocks, electrical and goals; own checks passed | runs/route-release.rst, 99d149e, flow 688aa46 to 2f8c3c7 (10 and 12 threads) |
-| Clock tree, routing, GDS, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | SIGNOFF OPEN on the clean-checkout pass of 2f8c3c7 (row above); first full pass on 601aeaf, detailed route bounded to four iterations: SIGNOFF FAIL, 20 checks passed (bench, gate simulation, equivalence, RTL match, crossings, mutants, power 100.4 mW, IR drop 0.164%), failed routing, antenna, drc, lvs, slack (setup -9.649 ns, hold -0.790 ns), clocks and electrical, open size and goals | runs/route-final.rst, 601aeaf (flow 525eb30) |
+| Testbench against the reference model | all pass | 15 of 15 items pass | `signoff --only bench`, CI of 2ec67dd |
+| Throughput, worst lane of the sustained workload, PCM reads charged at one FIFO word a cycle | at most 2000 | 2016 (lane 1; lanes 0 and 2 at 2000); 2048 with PCM reads charged in full | same run |
+| Coverage | 90% of lines and branches | passed (lines 97.38%, branches 94.6%) | same run |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and 18 of 20; four survivors proven equivalent (testbench note), one uncaught | same run |
+| Planned size | about 145,000 cells (size check at 1.5 times the locked 290,000) | 142,763 logic cells | synthesis, 99d149e |
+| Die area | at most 7,800,000 um2 | 7,723,944 um2 (2776.32 x 2782.08 um, notch the north-east quarter) | runs/route-quarter.rst |
+| Utilization over the L, final database | 50 +/- 2% | 54.0% (2,457,838 um2 of 4,550,054) | runs/route-quarter.rst, flow 759e741 |
+| Utilization over the L, placed | 50 / 1.080 +/- 2% | 48.7% in the release pass; 46.8% with the placement settings of 601bbd9 (trial) | runs/route-quarter.rst; runs/place-quarter.rst |
+| Global-route overflow after the tree | none | none, and no guide in the notch or across a memory | runs/route-quarter.rst |
+| Detailed route | no violation, router unbounded | clean after eight iterations | runs/route-quarter.rst |
+| Setup, slow corner, flow's extraction after the ECO stage | positive | -0.614 ns (TNS -0.699 ns), on lane 1's sequencer-to-decoder path | runs/route-quarter.rst |
+| Hold, flow's extraction after the ECO stage | positive | +0.067 ns (slow), +0.034 ns (fast) | runs/route-quarter.rst |
+| Electrical after the ECO stage (flow) | no slew, capacitance or fanout miss | none | runs/route-quarter.rst |
+| Antenna | no net over the ratio | none after the fill stage; 18 after the ECO stage's reroute | runs/route-quarter.rst |
+| Flow's extraction against sign-off | within about 0.1 ns | -2.650 ns against -2.473 ns on the first pass's database, the rest being the slow library's revision | runs/correlation.rst |
+| Clock tree, slow corner (placement estimates, trial) | insertion 3.0 ns, 300 ps inside a branch | 4.04 ns; 918 / 430 / 484 ps in lanes 0 / 1 / 2, 709 ps at the top level | runs/clock-tree.rst |
+| Full sign-off | SIGNOFF PASS | not recorded yet for this pass; the first pass read SIGNOFF OPEN (runs/route-release.rst) | runs/route-quarter.rst |
+| Floorplan and scan check | pass | placed database of the release pass not checked in it; the final database is at 54.0%, so the utilization item fails | runs/route-quarter.rst |
+| Wavefront revision at RTL (`make wpp-ci`) | bench, coverage pass; figure at most 2000 | lock, design, bench 16 of 16 and coverage pass; figure 2014 (lane 1; 2040 with PCM in full), the all-skip row-start case 2401 | scratch run of 827e79f |
 
 ## Status
 
-Closed: the specification, interface note, floorplan note and review table; the reference model and its cases; the RTL of every unit at full size, frozen at e0e90fd with two changes after it (99d149e); setup at placement (-0.042 ns against -0.43 ns with the floorplan of 688aa46, runs/route-release.rst); the testbench, which passes; the floorplan at three lanes with its check and the outline derived from the freeze netlist; the scan-shift and four-state checks; CI (`make ci`), which runs the lock, design, bench, coverage and mutant checks of `signoff` beside the flow through placement; `make signoff`, which builds to GDS and runs every check.
+Closed: the specification, interface note, floorplan note, clock tree note and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size; the testbench, which passes; the quarter-notch outline sized for the final database, with its check, which fails on any other notch; routing (global route without overflow, detailed route clean to its end, no guide through the notch or a memory); the correlation of the flow's extraction with sign-off's; the scripted ECO stage in every `make`; the pin-set comparison of two revisions (`make compare-pins`); CI (`make ci`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Routing. With the init-value table in the arm's top row (688aa46) global routing overflows 11 times at placement and 452 times after the tree, but detailed routing leaves Metal2 short of room: 55,129 violations after three iterations, 90% of them on Metal2, and 3,800 after the fourth (runs/route-release.rst). With Metal2 and Metal3 derated by 0.65 and 0.5 instead of 0.4 and 0.3, the global route overflows 4,988 times. The cells fill 59.5% of the L after the repairs at global route, against the 50% that the outline was sized for, and 419 squares of 50 um hold cells over 70% of their area.
-- Size. The netlist is about four and a half times the planned size even at the smallest legal lane count, so the sign-off's size check fails. The sequencer with its submodules takes about 32,000 cells a lane.
-- Utilization after repair is 55.5% (flow 688aa46) and 58.8% after the tree, over the 54% allowed for the final drop, because of the fanout and slew buffers on the deep paths.
-- Throughput is 2048 against the goal of 2000. Lane 1 of the workload reads a PCM picture whose samples take 2,440 cycles at the FIFO's rate, which alone puts that lane at about 2046; a substream switch costs 4 cycles.
-- One mutant too many survives on the freeze RTL; the reading of each survivor is in `signoff/pending`.
-- The clean-checkout pass of 688aa46 to 2f8c3c7 (runs/route-release.rst) reached GDS with its detailed route bounded to four iterations: 3,800 routing violations, extracted setup -1.911 ns and hold -0.036 ns, 53 nets over the antenna ratio with the antenna rounds skipped. Its sign-off reads SIGNOFF OPEN with 18 checks passed; every check that the unfinished route touches fails, and the rows of `signoff/pending` carry this pass's figures (size, mutants and goals keep theirs). The fourth routing iteration took the violations from 55,129 to 3,800 in 6 minutes, so the next pass runs the router to its end.
-- The wavefront revision is specified but not built.
+- Setup. The flow's extraction reads -0.614 ns after the ECO stage, on lane 1's path from the sequencer's `cur` to the decoder's `forward_q`, through size-1 gates that drive 136 to 211 fF of wire that the global-route estimate put at about half that. The estimates at placement and global route are not yet within 0.1 ns of the extraction (runs/place-quarter.rst).
+- Utilization. The final database is at 54.0%, over 50 +/- 2, because placement's estimate was scaled up for detours and the tree was built of sg13g2_buf_16 throughout. Both are changed in 601bbd9 (trial: 50.8% after the tree, 51.1% after the repairs at global route) and wait for the next full pass.
+- Clock tree. Insertion 4.04 ns at the slow corner against a target of 3.0 ns, and 918 ps of spread inside lane 0; the clock report fails these, and 58 internal pins of gated nets exceed 150 ps of slew at the typical corner.
+- Antennas after the ECO stage's reroute (18 nets); the stage repairs them since a2b36e9.
+- Throughput 2016 against 2000: lane 1 reads PCM samples that are about one third emulation-prevention bytes, so it cannot reach 32 sample bits a cycle with one FIFO read port (the pending row gives the attempts).
+- One mutant survives that only an exact per-segment cycle reference would catch.
+- The wavefront revision has RTL, cases and sign-off at RTL level; its layout, its frozen outline and pins, and its hand-off views are open. Its all-skip row-start case reads 2401 cycles per regular bin.
 
+## Building and testing
 ## Building and testing
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
