@@ -11,7 +11,11 @@ RUN = flow/run.sh
 STAMP = python3 flow/stamp.py
 
 RTL := $(shell python3 flow/design.py $(DESIGN) files)
-COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
+TOOLS := flow/load.tcl flow/rc.tcl constraints/func.sdc constraints/common.tcl constraints/crossing.tcl
+COMMON := flow/settings.tcl $(TOOLS)
+# The stages up to the clock tree hash the settings only as far as their own section, whose headings follow the
+# flow, so that a later stage's setting does not place the design again.
+settings_upto = sed '/^\# $(1)$$/,$$d' flow/settings.tcl > $(BUILD_DIR)/$(2)_settings.tcl
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
@@ -37,7 +41,8 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/regions.tcl $(COMMON)
+	@$(call settings_upto,POWER GRID,2_floorplan)
+	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/regions.tcl $(BUILD_DIR)/2_floorplan_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	@$(RUN) $(LOGS)/2_floorplan.log $(OPENROAD) flow/floorplan.tcl
@@ -46,7 +51,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 scan: $(BUILD_DIR)/3_scan.odb
 
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(COMMON)
+	@$(call settings_upto,POWER GRID,3_scan)
+	@$(STAMP) $@ $(BUILD_DIR)/2_floorplan.odb flow/scan.tcl $(BUILD_DIR)/3_scan_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
 	@$(RUN) $(LOGS)/3_scan.log $(OPENROAD) flow/scan.tcl
@@ -55,7 +61,8 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
 pdn: $(BUILD_DIR)/4_pdn.odb
 
 $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/3_scan.odb flow/pdn.tcl $(COMMON)
+	@$(call settings_upto,PLACEMENT,4_pdn)
+	@$(STAMP) $@ $(BUILD_DIR)/3_scan.odb flow/pdn.tcl $(BUILD_DIR)/4_pdn_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
 	@$(RUN) $(LOGS)/4_pdn.log $(OPENROAD) flow/pdn.tcl
@@ -64,7 +71,8 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
 place: $(BUILD_DIR)/5_place.odb check-floorplan
 
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+	@$(call settings_upto,REPAIR,5_place)
+	@$(STAMP) $@ $(BUILD_DIR)/4_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/5_place_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
 	@$(RUN) $(LOGS)/5_place.log $(OPENROAD) flow/place.tcl
@@ -81,7 +89,8 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 repair: $(BUILD_DIR)/6_repair.odb
 
 $(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/5_place.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb flow/repair.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+	@$(call settings_upto,FLOORPLAN CHECK,6_repair)
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb flow/repair.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/6_repair_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.stamp
 	@$(RUN) $(LOGS)/6_repair.log $(OPENROAD) flow/repair.tcl
@@ -90,7 +99,8 @@ $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.stamp
 cts: $(BUILD_DIR)/7_cts.odb
 
 $(BUILD_DIR)/7_cts.stamp: $(BUILD_DIR)/6_repair.odb FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/6_repair.odb flow/cts.tcl flow/regions.tcl flow/report.tcl $(COMMON)
+	@$(call settings_upto,ROUTING,7_cts)
+	@$(STAMP) $@ $(BUILD_DIR)/6_repair.odb flow/cts.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/7_cts_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
 	@$(RUN) $(LOGS)/7_cts.log $(OPENROAD) flow/cts.tcl

@@ -36,4 +36,4 @@ slew at every pin of the clock network,    typical             150 ps
 register and memory clock pins included
 =========================================  ==================  ===================
 
-The clock report checks each limit in every mode, in a session for each corner with that corner's Liberty alone, and fails on any miss. It also keeps the slew limits that the constraints set. The limits are set at the head of the clock report script, and the tree's own settings at the head of the clock tree stage.
+The clock report checks each limit in every mode, in a session for each corner with that corner's Liberty alone, and fails on any miss. It also keeps the slew limits that the constraints set. The limits and the tree's settings are in the clock tree section of the flow settings.

@@ -7,18 +7,6 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# TREE SETTINGS
-# Branch buffers, the root chain's buffer and stage length, the leaf clusters, the tree builder's repeater
-# distance and the longest clock wire left to repair (um). A unit with fewer sinks than clock_branch_min_sinks
-# joins the nearest branch.
-set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
-set clock_root_distance 350.0
-set clock_branch_min_sinks 64
-set cluster_diameter 50.0
-set cts_buffer_distance 200.0
-set clock_wire_limit 400.0
-
 # PLACES
 # A buffer over a memory or its halo would be moved far by the legalizer, so it is pushed north or south out of
 # the memories first, whichever is nearer.

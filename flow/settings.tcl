@@ -81,6 +81,14 @@ set scan_strip 40.0
 set decoder_columns 4
 set decoder_pitch {17.76 7.56}
 
+# Timing-driven global placement. It repairs slew and fanout between its iterations, keeps those buffers and
+# places the cells round them. Placed without it, the freeze netlist left repair at -1.531 ns and -1,102 ns of
+# TNS, its first repair pass starting from 3,657 failing endpoints; with it, at -1.065 ns and -2.0 ns, from 1,820
+# (same floorplan; three and four threads). With the RTL changed after the freeze it ends repair at +0.028 ns. Its
+# repair made virtual (-keep_resize_below_overflow 0) ended at -1.070 ns, and its buffers taken out after
+# placement left the repair to start from -10.5 ns, as without it: the cells' places need those buffers.
+set place_options {-timing_driven}
+
 # REPAIR
 set setup_margin 0.05
 set repair_options {}
@@ -90,13 +98,6 @@ set rebuffer_chain_length 3
 # The Liberty limit of 2.5 ns lets a gate without a stronger size drive 600 um of wire (2.1 ns seen on a worst path).
 # Electrical repair works to half of it.
 set slew_margin 50
-# Timing-driven global placement. It repairs slew and fanout between its iterations, keeps those buffers and
-# places the cells round them. Placed without it, the freeze netlist left repair at -1.531 ns and -1,102 ns of
-# TNS, its first repair pass starting from 3,657 failing endpoints; with it, at -1.065 ns and -2.0 ns, from 1,820
-# (same floorplan; three and four threads). With the RTL changed after the freeze it ends repair at +0.028 ns. Its
-# repair made virtual (-keep_resize_below_overflow 0) ended at -1.070 ns, and its buffers taken out after
-# placement left the repair to start from -10.5 ns, as without it: the cells' places need those buffers.
-set place_options {-timing_driven}
 
 # FLOORPLAN CHECK
 # The base design's final database is held at 50%, its placed database at 50% over utilization_growth; the
@@ -107,16 +108,25 @@ set region_tolerance 4.0
 set corner_pin_reach 400.0
 
 # CLOCK TREE
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set trunk_buffer sg13g2_buf_16
-set trunk_buffer_distance 300.0
+# Targets, derived in the clock tree note. Insertion and the spread inside a branch are judged at the slow corner,
+# slew at the typical corner, and a port register's arrival against the mean by a share of the period or a floor
+# (ns), whichever is larger, at every corner.
+set clock_insertion_limit 3.0
+set clock_branch_skew_limit 0.3
+set clock_slew_limit 0.15
+set clock_port_skew {0.03 0.5}
+# Branch buffers, the root chain's buffer and stage length, the leaf clusters, the tree builder's repeater
+# distance and the longest clock wire left to repair (um). A unit with fewer sinks than clock_branch_min_sinks
+# joins the nearest branch.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_root_distance 350.0
+set clock_branch_min_sinks 64
 set cluster_size 8
-set cluster_diameter 60.0
-set cts_buffer_distance 100.0
+set cluster_diameter 50.0
+set cts_buffer_distance 200.0
+set clock_wire_limit 400.0
 set cts_setup_margin 0.1
-# Balancing pads early branches and gated trees with this buffer; the delay (ns) is its first estimate at the slow corner.
-set pad_buffer sg13g2_buf_4
-set pad_delay 0.1
 set hold_margin 0.05
 
 # ROUTING

@@ -1,13 +1,4 @@
 source flow/settings.tcl
-
-# TARGETS
-# Derived in the clock tree note. Insertion and the spread inside a branch are judged at the slow corner, slew at
-# the typical corner, and a port register's arrival against the mean by a share of the period or a floor (ns),
-# whichever is larger, at every corner.
-set clock_insertion_limit 3.0
-set clock_branch_skew_limit 0.3
-set clock_slew_limit 0.15
-set clock_port_skew {0.03 0.5}
 set out $::env(BUILD_DIR)
 set reports $out/reports
 file mkdir $reports
