@@ -114,7 +114,7 @@ Power grid
 
 Metal1 rails follow the rows, and TopMetal1 straps 4 um wide cross them every 75.6 um, VDD and VSS in turn. The straps are the block's supply pins. The memories' supply pins run upright on Metal4 over their whole height, so Metal5 straps 2 um wide at a 20 um pitch cross every memory and join its pins to the TopMetal1 straps. Metal5 over a memory therefore carries only east-west signal wires, and no signal can cross a memory from south to north. No grid shape lies in the notch.
 
-The chip's TopMetal2 straps run east-west over the block, and we take each rail to have one every 150 um, VDD and VSS 75 um apart. Static IR drop is judged with a feed point at every crossing of such a strap with a TopMetal1 pin of its own rail, 424 points on VDD and 432 on VSS. ``flow/power_sources.tcl`` writes them from the power-grid database into the sign-off configuration.
+The chip's TopMetal2 straps run east-west over the block, and we take each rail to have one every 150 um, VDD and VSS 75 um apart. Static IR drop is judged with a feed point at every crossing of such a strap with a TopMetal1 pin of its own rail, 522 points on VDD and 495 on VSS in the quarter-notch outline. ``flow/power_sources.tcl`` writes them from the power-grid database into the sign-off configuration.
 
 Checks
 ------
