@@ -364,6 +364,26 @@ proc clock_root {net} {
   }
   return ""
 }
+# The next scan input or the chain's scan_out, reached from a net directly or through the buffers and delay cells
+# that port buffering and hold repair put on the path.
+proc next_link {net port} {
+  set queue [list $net]
+  for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $port] >= 0} { return [list 1 ""] }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [list 0 [$iterm getInst]] }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+      set output [[$iterm getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return [list 0 ""]
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] $inst }
@@ -383,12 +403,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
-    if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0} { set ended 1; break }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-    }
-    if {$next eq ""} break
+    lassign [next_link $net "scan_out\[$chain\]"] ended next
+    if {$ended || $next eq ""} break
     dict set seen [$next getName] 1
     set domain [clock_root [[$next findITerm CLK] getNet]]
     if {$domain ni $domains} { lappend domains $domain }
