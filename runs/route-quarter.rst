@@ -38,4 +38,29 @@ The worst path after extraction runs from lane 1's sequencer (``cur[330]``) to i
 Sign-off
 --------
 
-The sign-off of this pass had not ended when this record was written.
+``signoff run`` with six jobs took about 67 minutes (drc 4,003 s). Its verdict is SIGNOFF FAIL, but the three failed checks are routing, drc and electrical, each of which passed and failed only on its pending row, which named the first pass's misses and no longer applied. Those rows are removed since 20cb14b. The full verdict lines are in ``route-quarter-signoff.txt``.
+
+=============  ==========================================  ==========================================
+Check          First pass (2f8c3c7)                        This pass
+=============  ==========================================  ==========================================
+routing        about 3,700 violations                      pass
+drc            792 markers (M2.b 630)                      pass, 0 markers
+lvs            223 shorts, one VDD-VSS                     1 short, _114026_ with _114028_
+antenna        53 nets, worst 452.98                       18 nets, worst 376.97, all from the ECO
+                                                           stage's reroute
+slack          setup -2.473 ns (991 endpoints),            setup -0.410 ns (1 endpoint), hold
+               hold -0.057 ns                              +0.057 ns
+clocks         404 ps slew at typical, port skew 0.735 ns  171 ps slew at typical on 2 pins, port
+                                                           skew passes
+electrical     6 slew and 74 capacitance misses            pass
+power, ir      101.4 mW, pass                              136.1 mW, pass (522 and 495 feed points)
+goals          2048                                        2016 (die area 7,723,944 um2 passes)
+mutants        25 of 30                                    25 of 30
+=============  ==========================================  ==========================================
+
+The worst setup path at sign-off is the same structure as in the flow: lane 1's ``cur[284]`` to ``forward_q``. The LVS short joins the outputs of ``_190294_`` (nor2_1) and ``_190296_`` (a21oi_1), both on ``_190297_`` (nor3_1, pins B and C, 0.2 um apart on Metal1) in lane 0's arm; the router reported no violation there, and its cause was not found. Power rose with the tree of sg13g2_buf_16 and the placement buffers.
+
+Own checks
+----------
+
+``make signoff`` ran the project's checks after the sign-off. The scan shift simulation and the four-state reset check passed. The floorplan check failed: on the final database it found utilization at 54.0% (band 54.2%) against 50 +/- 2, and it found no complete scan chain, because its chain walk did not pass the port and hold buffers of the final database. With the walk fixed (20cb14b) and run by hand on the same database it finds all eight chains, and fails utilization alone.

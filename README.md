@@ -23,30 +23,33 @@ The design is **not signed off**. Each figure names the run and the commit behin
 | Utilization over the L, final database | 50 +/- 2% | 54.0% (2,457,838 um2 of 4,550,054) | runs/route-quarter.rst, flow 759e741 |
 | Utilization over the L, placed | 50 / 1.080 +/- 2% | 48.7% in the release pass; 46.8% with the placement settings of 601bbd9 (trial) | runs/route-quarter.rst; runs/place-quarter.rst |
 | Global-route overflow after the tree | none | none, and no guide in the notch or across a memory | runs/route-quarter.rst |
-| Detailed route | no violation, router unbounded | clean after eight iterations | runs/route-quarter.rst |
-| Setup, slow corner, flow's extraction after the ECO stage | positive | -0.614 ns (TNS -0.699 ns), on lane 1's sequencer-to-decoder path | runs/route-quarter.rst |
-| Hold, flow's extraction after the ECO stage | positive | +0.067 ns (slow), +0.034 ns (fast) | runs/route-quarter.rst |
-| Electrical after the ECO stage (flow) | no slew, capacitance or fanout miss | none | runs/route-quarter.rst |
-| Antenna | no net over the ratio | none after the fill stage; 18 after the ECO stage's reroute | runs/route-quarter.rst |
-| Flow's extraction against sign-off | within about 0.1 ns | -2.650 ns against -2.473 ns on the first pass's database, the rest being the slow library's revision | runs/correlation.rst |
-| Clock tree, slow corner (placement estimates, trial) | insertion 3.0 ns, 300 ps inside a branch | 4.04 ns; 918 / 430 / 484 ps in lanes 0 / 1 / 2, 709 ps at the top level | runs/clock-tree.rst |
-| Full sign-off | SIGNOFF PASS | not recorded yet for this pass; the first pass read SIGNOFF OPEN (runs/route-release.rst) | runs/route-quarter.rst |
-| Floorplan and scan check | pass | placed database of the release pass not checked in it; the final database is at 54.0%, so the utilization item fails | runs/route-quarter.rst |
+| Detailed route, DRC, LVS | no violation, router unbounded; 0 markers of the kit's deck; LVS match | router clean after eight iterations; DRC 0 markers; LVS 1 short (two signal nets in lane 0's arm) | same run |
+| Setup, slow corner | positive | sign-off -0.410 ns on 1 of 25,587 endpoints (lane 1, sequencer `cur` to decoder `forward_q`); the flow read -0.614 ns after its ECO stage | runs/route-quarter.rst, flow 759e741 |
+| Hold, every corner | positive | sign-off +0.057 ns (worst over the corners) | same run |
+| Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | same run |
+| Antenna | no net over the ratio | 18 nets at sign-off, all from the ECO stage's reroute (none after the fill stage); the stage repairs them since a2b36e9 | same run |
+| Flow's extraction against sign-off | within about 0.1 ns | -0.614 ns after the ECO stage against -0.410 ns at sign-off on this pass (0.204 ns pessimistic); -2.650 against -2.473 ns on the first pass's database, the difference being the slow library's revision | runs/route-quarter.rst; runs/correlation.rst |
+| Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port skew 0.5 ns | sign-off: slew 171 ps on 2 of 12,484 clock pins at typical, port skew passes; the tree stage on placement estimates: insertion 4.04 ns, 918 / 430 / 484 ps in lanes 0 / 1 / 2 | same run; runs/clock-tree.rst |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed (IR drop, power 136.1 mW, gate simulation, equivalence, crossings, bench among them); routing, drc and electrical passed but failed on pending rows that no longer applied (removed since); open mutants, antenna, lvs, slack, clocks and goals | runs/route-quarter-signoff.txt |
+| Floorplan and scan check, final database | pass | fails utilization (54.0%, band 54.2%); notch, memories, pins, notch and halo keep-outs and the eight chains pass (chains traced through buffers since 20cb14b, run by hand on that database) | runs/route-quarter.rst |
 | Wavefront revision at RTL (`make wpp-ci`) | bench, coverage pass; figure at most 2000 | lock, design, bench 16 of 16 and coverage pass; figure 2014 (lane 1; 2040 with PCM in full), the all-skip row-start case 2401 | scratch run of 827e79f |
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size; the testbench, which passes; the quarter-notch outline sized for the final database, with its check, which fails on any other notch; routing (global route without overflow, detailed route clean to its end, no guide through the notch or a memory); the correlation of the flow's extraction with sign-off's; the scripted ECO stage in every `make`; the pin-set comparison of two revisions (`make compare-pins`); CI (`make ci`).
+The figures above come from the quarter-notch pass from a clean checkout (RTL 99d149e, flow a149739 to 759e741, runs/route-quarter.rst) unless a row names another run. Commits after 759e741 change the flow for the next pass (placement density and estimate, tree leaves, antenna repair in the ECO stage, stamps by settings section) and have been tried up to global route only.
+
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size; the testbench, which passes; the quarter-notch outline, whose check fails on any other notch; routing (no global-route overflow, no guide through the notch or a memory, detailed route clean to its end, sign-off routing and DRC with no marker); hold and electrical at every corner; IR drop; the correlation of the flow's extraction with sign-off's parasitics; the scripted ECO stage in every `make`; the pin-set comparison of two revisions (`make compare-pins`); CI (`make ci`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Setup. The flow's extraction reads -0.614 ns after the ECO stage, on lane 1's path from the sequencer's `cur` to the decoder's `forward_q`, through size-1 gates that drive 136 to 211 fF of wire that the global-route estimate put at about half that. The estimates at placement and global route are not yet within 0.1 ns of the extraction (runs/place-quarter.rst).
-- Utilization. The final database is at 54.0%, over 50 +/- 2, because placement's estimate was scaled up for detours and the tree was built of sg13g2_buf_16 throughout. Both are changed in 601bbd9 (trial: 50.8% after the tree, 51.1% after the repairs at global route) and wait for the next full pass.
-- Clock tree. Insertion 4.04 ns at the slow corner against a target of 3.0 ns, and 918 ps of spread inside lane 0; the clock report fails these, and 58 internal pins of gated nets exceed 150 ps of slew at the typical corner.
-- Antennas after the ECO stage's reroute (18 nets); the stage repairs them since a2b36e9.
-- Throughput 2016 against 2000: lane 1 reads PCM samples that are about one third emulation-prevention bytes, so it cannot reach 32 sample bits a cycle with one FIFO read port (the pending row gives the attempts).
+- Setup: -0.410 ns at sign-off on one endpoint, lane 1's path from the sequencer's `cur` to the decoder's `forward_q`, through size-1 gates driving 136 to 211 fF of wire that the global-route estimate put at about half. The estimates at placement and global route are not within 0.1 ns of the extraction (runs/place-quarter.rst).
+- Utilization: 54.0% on the final database against 50 +/- 2, from placement's detour-scaled estimate and a tree of sg13g2_buf_16; both are changed in 601bbd9 (trial: 50.8% after the tree, 51.1% after the repairs at global route).
+- Clock tree: 171 ps of clock slew at typical on 2 pins at sign-off; the tree stage's insertion (4.04 ns at slow) and lane 0's spread (918 ps) are over the clock note's targets.
+- Antennas: 18 nets left by the ECO stage's reroute; the stage repairs them since a2b36e9.
+- LVS: one short between two signal nets in lane 0's arm, where the router saw none.
+- Throughput 2016 against 2000: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending row gives the attempts).
 - One mutant survives that only an exact per-segment cycle reference would catch.
-- The wavefront revision has RTL, cases and sign-off at RTL level; its layout, its frozen outline and pins, and its hand-off views are open. Its all-skip row-start case reads 2401 cycles per regular bin.
+- The wavefront revision has RTL, cases and sign-off at RTL level; its layout, its frozen outline and pins, the hand-off views (an L-shaped abstract with the notch and TopMetal2 open, which the present LEF is not) and release 1.0 are open. Its all-skip row-start case reads 2401 cycles per regular bin.
 
 ## Building and testing
 ## Building and testing
@@ -58,4 +61,6 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), 
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit.
 - `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
 - `make xcheck` runs the four-state reset check, `make scan-sim` the scan shift simulation, `make clock-report` the skew, insertion delay and clock-slew report, and `make top-metal2` the TopMetal2 check on the GDS.
+- `make wpp-rtl` writes the wavefront revision's RTL (the base RTL with `eco/wpp/*.patch` applied) under `build/wpp/src`, and `make wpp-ci` runs the lock, design, bench and coverage checks on it as `leveret-wpp` (`signoff run signoff/leveret.toml -D variant=wpp`). `make compare-pins BASE_DEF=... REVISION_DEF=...` compares two final layouts' pins and fails on any difference.
+- The floorplan check judges the placed database by default and the final one with `CHECK_STAGE=final CHECK_DB=build/leveret/10_eco.odb`, as `make signoff` runs it.
 - `python3 -m model.selftest`, `python3 -m model.fixtures` and `python3 -m model.cases` test the models and regenerate the cases.
