@@ -63,4 +63,4 @@ The worst setup path at sign-off is the same structure as in the flow: lane 1's 
 Own checks
 ----------
 
-``make signoff`` ran the project's checks after the sign-off. The scan shift simulation and the four-state reset check passed. The floorplan check failed: on the final database it found utilization at 54.0% (band 54.2%) against 50 +/- 2, and it found no complete scan chain, because its chain walk did not pass the port and hold buffers of the final database. With the walk fixed (20cb14b) and run by hand on the same database it finds all eight chains, and fails utilization alone.
+``make signoff`` ran the project's checks after the sign-off. The scan shift simulation, the four-state reset check and the TopMetal2 check passed. The clock report failed its targets in both modes: at the slow corner insertion reached 4.24 ns (mean 3.40 ns) against 3.0 ns, and the spread was 819, 510 and 510 ps inside lanes 0, 1 and 2 and 1,265 ps at the top level against 300 ps; at the typical corner register clock pins reached 174 ps of slew and the tree's own pins 386 ps (the intake's configuration gate) against 150 ps. Port registers stayed within 402 ps of the mean. The floorplan check failed: on the final database it found utilization at 54.0% (band 54.2%) against 50 +/- 2, and it found no complete scan chain, because its chain walk did not pass the port and hold buffers of the final database. With the walk fixed (20cb14b) and run by hand on the same database it finds all eight chains, and fails utilization alone.

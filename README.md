@@ -29,9 +29,10 @@ The design is **not signed off**. Each figure names the run and the commit behin
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | same run |
 | Antenna | no net over the ratio | 18 nets at sign-off, all from the ECO stage's reroute (none after the fill stage); the stage repairs them since a2b36e9 | same run |
 | Flow's extraction against sign-off | within about 0.1 ns | -0.614 ns after the ECO stage against -0.410 ns at sign-off on this pass (0.204 ns pessimistic); -2.650 against -2.473 ns on the first pass's database, the difference being the slow library's revision | runs/route-quarter.rst; runs/correlation.rst |
-| Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port skew 0.5 ns | sign-off: slew 171 ps on 2 of 12,484 clock pins at typical, port skew passes; the tree stage on placement estimates: insertion 4.04 ns, 918 / 430 / 484 ps in lanes 0 / 1 / 2 | same run; runs/clock-tree.rst |
+| Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | clock report on the routed pass: insertion 2.97 to 4.24 ns at slow (mean 3.40), spread 819 / 510 / 510 ps in lanes 0 / 1 / 2 and 1,265 ps at the top level, port registers within 402 ps, clock slew at typical 174 ps at register pins and 386 ps inside the tree (the intake's configuration gate); sign-off: 171 ps on 2 of 12,484 clock pins at typical, port skew passes | runs/route-quarter.rst |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed (IR drop, power 136.1 mW, gate simulation, equivalence, crossings, bench among them); routing, drc and electrical passed but failed on pending rows that no longer applied (removed since); open mutants, antenna, lvs, slack, clocks and goals | runs/route-quarter-signoff.txt |
 | Floorplan and scan check, final database | pass | fails utilization (54.0%, band 54.2%); notch, memories, pins, notch and halo keep-outs and the eight chains pass (chains traced through buffers since 20cb14b, run by hand on that database) | runs/route-quarter.rst |
+| Scan shift, four-state reset, TopMetal2 (own checks) | pass | passed on the final database | runs/route-quarter.rst |
 | Wavefront revision at RTL (`make wpp-ci`) | bench, coverage pass; figure at most 2000 | lock, design, bench 16 of 16 and coverage pass; figure 2014 (lane 1; 2040 with PCM in full), the all-skip row-start case 2401 | scratch run of 827e79f |
 
 ## Status
