@@ -347,3 +347,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (router)
      - 2,457,838 final
      - route-quarter.rst
+   * - parasitic correlation on the routed database of 2f8c3c7
+     - 99d149e, flow 85e510b
+     - extraction and estimates compared with sign-off
+     - -2.650 with sign-off's scaling (sign-off -2.473; -1.911 before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - correlation.rst
+   * - clock tree from the data flow (trial on the repaired database of 2f8c3c7)
+     - 99d149e, flow a666ac5
+     - clock tree, placement estimates
+     - -0.111 after the tree
+     - -0.127 after the tree
+     - +0.042 after the tree
+     - -
+     - -
+     - tree 152,740
+     - clock-tree.rst
+   * - ECO stage (trial on the filled database of 2f8c3c7, route bounded to two iterations)
+     - 99d149e, flow 00f5601
+     - ECO stage
+     - -1.911 before, -3.138 after
+     - -194.2 before, -835.6 after
+     - -0.057 before, -0.015 after (slow)
+     - -
+     - 3,800 before, 6,529 after (router)
+     - 290 cells added, 480 resized
+     - eco-stage.rst
