@@ -190,13 +190,45 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 # Every check of signoff, both modes and every corner, on the final database and GDS, then the project's own checks.
 # Each runs whatever the others gave, and any failure fails the target. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, against which the record check judges later runs.
+# `make signoff` builds both revisions' layouts side by side (the base at THREADS, the final drop at WPP_THREADS),
+# then signs each off in turn, runs the project's own checks on each and compares their pin sets.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2
+VARIANT ?= base
+WPP_THREADS ?= 6
+WPP_BUILD := build/leveret-wpp
+# The final drop implements the base's floorplan (same settings and scripts) with its own netlist; its cells are
+# held at 54% in that outline.
+WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS)
+export UTILIZATION_TARGET
 
-signoff: final
+.PHONY: signoff-variant wpp-final
+
+signoff:
+	@mkdir -p $(BUILD_DIR) $(WPP_BUILD)
+	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
 	@status=0; \
-	signoff run signoff/leveret.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	echo "building both revisions: $(BUILD_DIR)/final.log, $(WPP_BUILD)/final.log"; \
+	$(MAKE) --no-print-directory final > $(BUILD_DIR)/final.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory final $(WPP_MAKE) > $(WPP_BUILD)/final.log 2>&1 & wpp=$$!; \
+	wait $$base || { echo "base layout: FAIL"; status=1; }; \
+	wait $$wpp || { echo "final drop layout: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-variant || status=1; \
+	$(MAKE) --no-print-directory signoff-variant $(WPP_MAKE) || status=1; \
+	if $(MAKE) --no-print-directory compare-pins > $(WPP_BUILD)/compare_pins.log 2>&1; then \
+	  echo "own check compare-pins: PASS"; \
+	else \
+	  echo "own check compare-pins: FAIL, see $(WPP_BUILD)/compare_pins.log"; status=1; \
+	fi; \
+	exit $$status
+
+# One revision (VARIANT, with its DESIGN and BUILD_DIR): signoff, then the project's own checks.
+signoff-variant: final
+	@echo "== $(VARIANT): signoff and own checks in $(BUILD_DIR)"
+	@status=0; \
+	signoff run signoff/leveret.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff \
+	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(BUILD_DIR)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb CHECK_DB=$(BUILD_DIR)/10_eco.odb \
@@ -207,6 +239,11 @@ signoff: final
 	  fi; \
 	done; \
 	exit $$status
+
+# The final drop's layout alone, from its patched RTL.
+wpp-final:
+	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
+	@$(MAKE) --no-print-directory final $(WPP_MAKE)
 
 # IR-DROP FEED POINTS
 power-sources: $(BUILD_DIR)/4_pdn.odb

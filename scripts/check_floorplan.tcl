@@ -70,6 +70,10 @@ set core_area [expr {($core_right - $core_left) * ($band_top - $core_bottom) + (
 # is held at the target; a placed one at the target over the growth that the tree and the repairs add.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 if {$stage ni {place final}} { error "CHECK_STAGE must be place or final, not $stage" }
+# The final drop's larger netlist is held at its own target in the same outline (UTILIZATION_TARGET).
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+  set utilization_target $::env(UTILIZATION_TARGET)
+}
 set stage_target [expr {$stage eq "final" ? $utilization_target : $utilization_target / $utilization_growth}]
 proc counted {master} { return [expr {![$master isBlock] && [$master getType] ne "CORE_SPACER"}] }
 set macros {}

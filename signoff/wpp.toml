@@ -17,13 +17,16 @@ plusargs = ["+test=output_limit +seed=5 +variant=wpp"]
 figure = "worst_run_cycles_per_regular_bin_x1000"
 value = "bench_max_cycles_per_regular_bin_x1000"
 
+# LAYOUT
+# The final drop is implemented in the base's floorplan (make wpp-final, or both revisions by make signoff).
+[files]
+synth = "build/leveret-wpp/1_synth.v"
+odb = "build/leveret-wpp/10_eco.odb"
+gds = "build/leveret-wpp/leveret.gds"
+
 # FROZEN OUTLINE AND PINS
-# For the revision's own layout: it needs [files] of its own, and a copy of the base's final database kept
-# where the base flow does not overwrite it.
-# [files]
-# synth = "build/leveret-wpp/1_synth.v"
-# odb = "build/leveret-wpp/10_eco.odb"
-# gds = "build/leveret-wpp/leveret.gds"
-# [frozen]
-# start = "build/wpp/base_final.odb"
-# keep = ["outline", "pins"]
+# The base's final database, built by the same make signoff, is the start: the drop keeps its die, core, every
+# pin's shape and every pin's edge and order.
+[frozen]
+start = "build/leveret/10_eco.odb"
+keep = ["outline", "pins", "pin_order"]

@@ -11,7 +11,7 @@ memories="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHP
 # SOURCES
 # A replacement file stands in for the design file of the same base name.
 files=()
-for file in $(python3 flow/design.py design.json files); do
+for file in $(python3 flow/design.py "${DESIGN_JSON:-design.json}" files); do
   for replacement in "$@"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
       echo "replacing $file with $replacement"
