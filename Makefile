@@ -221,6 +221,12 @@ signoff:
 	else \
 	  echo "own check compare-pins: FAIL, see $(WPP_BUILD)/compare_pins.log"; status=1; \
 	fi; \
+	if $(MAKE) --no-print-directory handoff-variant > $(BUILD_DIR)/handoff.log 2>&1 && \
+	  $(MAKE) --no-print-directory handoff-variant $(WPP_MAKE) > $(WPP_BUILD)/handoff.log 2>&1; then \
+	  echo "hand-off views of both revisions (abstract checked): PASS, in $(HANDOFF_DIR)"; \
+	else \
+	  echo "hand-off views: FAIL, see $(BUILD_DIR)/handoff.log and $(WPP_BUILD)/handoff.log"; status=1; \
+	fi; \
 	exit $$status
 
 # One revision (VARIANT, with its DESIGN and BUILD_DIR): signoff, then the project's own checks.
@@ -302,6 +308,42 @@ WPP_CI_CHECKS ?= lock,design,bench,coverage
 wpp-ci:
 	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
 	signoff run signoff/leveret.toml -D variant=wpp --only $(WPP_CI_CHECKS) -j $(CI_JOBS) --out build/wpp/signoff-ci
+
+# HAND-OFF
+# Each revision's views go to build/handoff/<revision>: GDS, LEF abstract, Liberty at three corners, netlists, SPEF
+# per corner, SDC per mode, pin order, database, and the reports of its sign-off run, which must exist.
+HANDOFF_DIR ?= build/handoff
+STDCELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+MEMORY_LEFS := $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(memory).lef)
+
+.PHONY: handoff handoff-variant
+
+handoff:
+	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
+	@$(MAKE) --no-print-directory handoff-variant
+	@$(MAKE) --no-print-directory handoff-variant $(WPP_MAKE)
+
+handoff-variant: final
+	@test -f $(BUILD_DIR)/signoff/report.json || { echo "handoff: no sign-off run in $(BUILD_DIR)/signoff (make signoff)"; exit 1; }
+	@MODE=func $(RUN) $(LOGS)/12_sdc_func.log $(OPENROAD) flow/handoff_sdc.tcl
+	@MODE=shift $(RUN) $(LOGS)/12_sdc_shift.log $(OPENROAD) flow/handoff_sdc.tcl
+	@$(PYTHON_EXE) scripts/abstract.py $(BUILD_DIR)/leveret.def $(STDCELL_LEF)/sg13g2_tech.lef \
+	  $(STDCELL_LEF)/sg13g2_stdcell.lef $(BUILD_DIR)/leveret_abstract.lef $(MEMORY_LEFS)
+	@$(PYTHON_EXE) scripts/check_abstract.py $(BUILD_DIR)/leveret_abstract.lef $(BUILD_DIR)/leveret.def
+	@$(PYTHON_EXE) scripts/pin_order.py $(BUILD_DIR)/leveret.def $(BUILD_DIR)/leveret_pins.txt
+	@dest=$(HANDOFF_DIR)/$(VARIANT); rm -rf $$dest; mkdir -p $$dest/reports; \
+	cp $(BUILD_DIR)/leveret.gds $(BUILD_DIR)/leveret.v $(BUILD_DIR)/leveret_power.v $(BUILD_DIR)/leveret.def \
+	  $(BUILD_DIR)/leveret_func.sdc $(BUILD_DIR)/leveret_shift.sdc $(BUILD_DIR)/leveret_pins.txt \
+	  $(BUILD_DIR)/leveret_slow_1p08V_125C.lib $(BUILD_DIR)/leveret_typ_1p20V_25C.lib \
+	  $(BUILD_DIR)/leveret_fast_1p32V_m40C.lib $$dest/; \
+	cp $(BUILD_DIR)/leveret_abstract.lef $$dest/leveret.lef; \
+	cp $(BUILD_DIR)/leveret_slow.spef $$dest/leveret_slow_1p08V_125C.spef; \
+	cp $(BUILD_DIR)/leveret.spef $$dest/leveret_typ_1p20V_25C.spef; \
+	cp $(BUILD_DIR)/leveret_fast.spef $$dest/leveret_fast_1p32V_m40C.spef; \
+	cp $(BUILD_DIR)/10_eco.odb $$dest/leveret.odb; \
+	cp $(BUILD_DIR)/signoff/report.json $(BUILD_DIR)/signoff.log $$dest/reports/; \
+	cp $(BUILD_DIR)/reports/*.txt $$dest/reports/ 2>/dev/null || true; \
+	echo "handoff: $$dest"; ls $$dest
 
 # PIN SETS OF THE TWO REVISIONS
 # Both final layouts must have every pin where the base put it: name, direction, layer, shape, place and order.
