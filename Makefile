@@ -18,7 +18,7 @@ COMMON := flow/settings.tcl $(TOOLS)
 settings_upto = sed '/^\# $(1)$$/,$$d' flow/settings.tcl > $(BUILD_DIR)/$(2)_settings.tcl
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+.PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 connectivity synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
   clean-flow FORCE
 
 # Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
@@ -128,12 +128,12 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 	@$(RUN) $(LOGS)/9_fill.log $(OPENROAD) flow/finish.tcl
 
 # ECO
-# Setup, hold and electrical repair on the filled database and its SPEF. ECO=FILE names a Tcl change applied first;
-# ROUTE_ITERATIONS bounds the detailed route of a trial run.
+# Setup, hold and electrical repair on the filled database and its SPEF, in rounds (at most ECO_ROUNDS, default 3).
+# ECO=FILE names a Tcl change applied first; ROUTE_ITERATIONS bounds the detailed route of a trial run.
 eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
-	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/10_eco_bounds.txt
+	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))" > $(BUILD_DIR)/10_eco_bounds.txt
 	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
 	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 
@@ -194,7 +194,7 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 # then signs each off in turn, runs the project's own checks on each and compares their pin sets.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2
+OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2 connectivity
 VARIANT ?= base
 WPP_THREADS ?= 6
 WPP_BUILD := build/leveret-wpp
@@ -288,6 +288,11 @@ clock-report:
 
 top-metal2: $(BUILD_DIR)/leveret.gds
 	$(PYTHON_EXE) scripts/check_top_metal2.py $(BUILD_DIR)/leveret.gds
+
+# Wire connectivity of the GDS against the DEF, by KLayout's extraction: it stands in for sign-off's shorts item,
+# whose Magic extraction joins Via1 cuts of different nets at the minimum spacing (runs/lvs-short.rst).
+connectivity: $(BUILD_DIR)/leveret.gds
+	$(PYTHON_EXE) scripts/check_connectivity.py $(BUILD_DIR)/leveret.gds $(BUILD_DIR)/leveret.def
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -96,7 +96,7 @@ Routing over the block
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply, and it draws nothing on TopMetal2. The chip may route over the block on TopMetal2 only, power straps and signals alike, including over the memories. Metal1 to TopMetal1 are the block's own inside the L. The notch belongs to the chip on every layer, because the block has no shape there.
 
-Note that the hand-off abstract does not express either rule yet. It is written as a rectangle of the bounding box with every layer obstructed over the whole of it, TopMetal2 and the notch included, and the DEF carries the block's routing blockages over the notch on Metal1 to TopMetal2. Until the abstract is written as an L with TopMetal2 open, the chip's tools must be given the outline and the free layers above rather than read them from these views.
+The hand-off abstract expresses both rules. It is an L-shaped block of the bounding box's size, with obstructions on Metal1 to TopMetal1 and on Via1 to TopVia1 over the L only, cut back by each layer's minimum spacing around the signal pins on Metal3 and Metal4 and around the supply straps on TopMetal1. It has no shape in the notch on any layer and none on TopVia2 or TopMetal2. Every input pin carries the gate area on its net (ANTENNAGATEAREA) and every output pin its drivers' diffusion area (ANTENNADIFFAREA), so that the chip's router can judge the antenna rule across the block's edge. These areas are the totals on each net and are not split by layer.
 
 Timing at the ports
 -------------------
@@ -205,27 +205,33 @@ In shift mode ``scan_mode`` is 1, which bypasses the reset synchronizers and ope
 Hand-off views
 --------------
 
-``make signoff`` builds the final views and then runs the sign-off on them. The views are those of the base revision.
+``make signoff`` builds both revisions' layouts, signs each off, and collects each revision's views under ``build/handoff/base`` and ``build/handoff/wpp`` (``make handoff`` collects them again from finished builds). The names are the same in both folders.
 
 ==============================================  =================================================
 File                                            Content
 ==============================================  =================================================
 leveret.gds                                     layout, with the kit's cell and memory layouts
                                                 streamed in
-leveret.lef                                     abstract (see Routing over the block)
+leveret.lef                                     L-shaped abstract (see Routing over the block),
+                                                checked against the DEF when it is written
 leveret.def                                     placed and routed design
+leveret.odb                                     OpenROAD database of the final stage
 leveret.v, leveret_power.v                      netlist, the second with supply connections
-leveret.sdc                                     the flow's constraints as written after the
-                                                last stage, with the scan controls left free
+leveret_func.sdc, leveret_shift.sdc             constraints of each sign-off mode, as OpenSTA
+                                                writes them for the final netlist
+leveret_pins.txt                                pins in order along each edge, with layer,
+                                                centre and size, then the supply straps
 leveret_slow_1p08V_125C.lib                     timing view, slow corner
 leveret_typ_1p20V_25C.lib                       timing view, typical corner
 leveret_fast_1p32V_m40C.lib                     timing view, fast corner
-leveret.spef                                    extracted parasitics, nominal (typical corner)
-leveret_slow.spef, leveret_fast.spef            the same with every capacitance scaled by 1.12
-                                                and 0.88
+leveret_typ_1p20V_25C.spef                      extracted parasitics, nominal
+leveret_slow_1p08V_125C.spef,                   the same with every capacitance scaled by 1.12
+leveret_fast_1p32V_m40C.spef                    and 0.88, as the sign-off reads them
+reports/                                        the sign-off's report and log, and the flow's
+                                                stage reports
 ==============================================  =================================================
 
-The timing views are written in mode func, one corner a session, with the same scaled parasitics that the sign-off uses. The fast view pairs the cells at -40 C with the memories' -55 C tables, which are the only fast tables the kit has for them. The sign-off modes themselves are the func and shift constraints of the repository, not ``leveret.sdc``.
+The timing views are written in mode func, one corner a session, with the same scaled parasitics that the sign-off uses. The fast view pairs the cells at -40 C with the memories' -55 C tables, which are the only fast tables the kit has for them.
 
 Wavefront revision
 ------------------
@@ -236,4 +242,4 @@ The wavefront revision has the base's ports, pins, outline and memories, and abo
 - It decodes slice segments with entropy_coding_sync_enabled_flag set, which the base skips as unsupported. Every CTB row is then a substream, and the demultiplexer sends each row after the first in a substream-start packet (0x11) whose argument is the row's entry point.
 - It compares the argument of every substream-start packet with the bytes received for the segment, and reports a difference as syntax violation code 9, whose detail is the bytes received less the argument (Leveret-CABAC interface, Wavefront revision). The base receives the same argument for tile substreams and does not check it.
 
-Its layout has not been built yet. It is to start from the base's final database with the outline and pins frozen, and ``make compare-pins`` compares the pins of the two final layouts by name, direction, layer, shape, place and order. Its timing views, insertion delay and scan chain lengths will come from its own layout.
+Its layout is built from the base's floorplan: the same floorplan, power-grid and pin scripts with the same settings place the same outline, memories, grid and pins around its own netlist, and its cells are held at 54% of the L. Its sign-off configuration freezes the outline, every pin's shape and the pins' order against the base's final database, and ``make compare-pins`` compares the pins of the two final layouts by name, direction, layer, shape, place and order. Its timing views, insertion delay and scan chain lengths come from its own layout.

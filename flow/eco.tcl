@@ -1,8 +1,56 @@
+# ROUNDS
+# Each round repairs the routed database on its own extraction, routes what it touched and extracts again, in a
+# process of its own, since extraction drops the detailed router's patches from the session's wires. Rounds go
+# on while misses remain and the slow corner's setup improves; a round that ends worse than the one before is
+# undone.
+# Without ECO_ROUND this process only runs the rounds.
+if {![info exists ::env(ECO_ROUND)]} {
+  source flow/settings.tcl
+  set out $::env(BUILD_DIR)
+  set reports $out/reports
+  set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+  set kept {}
+  set files {10_eco.odb 10_eco.spef 10_eco_slow.spef 10_eco_fast.spef}
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ::env(ECO_ROUND) $round
+    exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    set file [open $reports/10_eco_round_$round.txt]
+    set outcome [read $file]
+    close $file
+    puts "ECO round $round: $outcome"
+
+    if {$kept ne "" && ([dict get $outcome setup] < [dict get $kept setup] - 1e-4 ||
+        ([dict get $outcome hold] < 0 && [dict get $kept hold] >= 0))} {
+      puts "ECO round $round: worse than round [expr {$round - 1}], which is kept"
+      foreach name $files { file copy -force $out/eco_kept/$name $out/$name }
+      file copy -force $reports/10_eco_after_[expr {$round - 1}].txt $reports/10_eco_after.txt
+      break
+    }
+    if {[file exists $reports/10_eco_after_$round.txt]} {
+      file copy -force $reports/10_eco_after_$round.txt $reports/10_eco_after.txt
+    }
+    set kept $outcome
+    if {[dict get $outcome misses] == 0 || $round == $rounds} break
+    if {$round > 1 && [dict get $outcome setup] < [dict get $previous setup] + 0.005} {
+      puts "ECO round $round: setup moved less than 5 ps, no further round"
+      break
+    }
+    file mkdir $out/eco_kept
+    foreach name $files { file copy -force $out/$name $out/eco_kept/$name }
+    set previous $outcome
+  }
+  exit
+}
+
 source flow/load.tcl
 source flow/regions.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-read_stage 9_fill
+# The first round starts from the fill stage, each later one from the round before.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "9_fill" : "10_eco"}]
+read_stage $input
 read_outline
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -11,8 +59,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # EXTRA CHANGE
-# ECO=FILE names a Tcl change that goes in before the repairs.
-if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
+# ECO=FILE names a Tcl change that goes in before the first round's repairs.
+if {$round == 1 && [info exists ::env(ECO)] && $::env(ECO) ne ""} {
   source $::env(ECO)
 }
 
@@ -50,14 +98,22 @@ proc report_misses {file} {
 # of a pin on open nets (RSZ-0074 in electrical repair), so the resizer estimates the nets that it changes from
 # Steiner trees instead.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/9_fill_$corner.spef
+  read_spef -corner $corner $out/${input}_$corner.spef
 }
 est::set_parasitics_src placement
-set misses [report_misses $reports/10_eco_before.txt]
+set misses [report_misses $reports/10_eco_before_$round.txt]
+
+# The round's outcome, for the stage's driver
+proc write_outcome {misses} {
+  set file [open $::reports/10_eco_round_$::round.txt w]
+  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min]]
+  close $file
+}
 
 if {$misses == 0} {
-  puts "ECO: no setup, hold or electrical miss, the database passes unchanged"
-  write_stage 10_eco
+  puts "ECO round $round: no setup, hold or electrical miss, the database passes unchanged"
+  write_outcome 0
+  if {$round == 1} { write_stage 10_eco }
   exit
 }
 
@@ -158,7 +214,7 @@ set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE
 for {set attempt 0} {$attempt < 3} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/10_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $reports/10_eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} break
@@ -188,11 +244,11 @@ if {$failed} { error $message }
 # The rerouted nets can break the antenna rule again: on the pass of 759e741 the fill stage left none and this
 # stage's reroute 18 nets. Each round is repaired and routed again, as in the fill stage.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {[check_antennas -report_file $reports/10_eco_antennas_$round.rpt] == 0} break
+for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round} {
+  if {[check_antennas -report_file $reports/10_eco_antennas_${round}_$antenna_round.rpt] == 0} break
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
   global_connect
-  detailed_route -output_drc $reports/10_eco_antenna_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $reports/10_eco_antenna_drc_${round}_$antenna_round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
 # FILL
@@ -214,4 +270,4 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   if {[exec grep -m1 C_UNIT $out/10_eco_$corner.spef] ne "*C_UNIT $scale PF"} { error "no C_UNIT line to scale in 10_eco.spef" }
   read_spef -corner $corner $out/10_eco_$corner.spef
 }
-report_misses $reports/10_eco_after.txt
+write_outcome [report_misses $reports/10_eco_after_$round.txt]
