@@ -1,5 +1,6 @@
-# The design, its files and its name come from the revision's own file (signoff run ... -D variant=wpp).
+# The design and its files come from the revision's own file (signoff run ... -D variant=wpp); the run is named leveret-base or leveret-wpp.
 include = ["signoff/leveret.limits.toml", "signoff/power.toml", "signoff/$variant.toml"]
+name = "leveret-$variant"
 # About 150,000 cells after repair: every tool gets four times its usual time.
 patience = 4
 

@@ -1,4 +1,3 @@
-name = "leveret-wpp"
 design = "design_wpp.json"
 
 # BENCH
