@@ -140,6 +140,64 @@ repair_design -slew_margin $slew_margin
 # Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
 # reach every buffer pin (GRT-0703), so setup repair keeps the buffers.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal {*}$repair_options
+
+# USEFUL SKEW
+# A register that still captures late after setup repair gets a delay cell on its clock pin, where the paths that
+# it launches have at least skew_room of slack, more than the smallest candidate's delay. Of the candidate cells
+# the one that leaves the better of capture and launch slack stays. Its inputs' hold is repaired below with the
+# rest.
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} { return 1e30 }
+  return [get_property [lindex $paths 0] slack]
+}
+set skew_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set skew_room 0.15
+set skewed 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
+# Endpoints are listed by name first, since editing the netlist frees the timing paths. A second pass can add a
+# second cell where the first was not enough.
+foreach pass {1 2} {
+  set late {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    lappend late [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  foreach {pin_name capture} $late {
+    set pin [get_pins $pin_name]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst] != 1} continue
+    set inst_name [get_full_name $inst]
+    set clock_pin [get_pins -quiet $inst_name/CLK]
+    if {[llength $clock_pin] != 1 || [info exists skew_done($inst_name,$pass)]} continue
+    set skew_done($inst_name,$pass) 1
+    set launch [worst_path_slack -from $clock_pin -path_delay max -corner slow]
+    if {$launch < $skew_room} continue
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    set buffer [insert_buffer -buffer_cell [lib_cell [lindex $skew_cells 0]] -load_pins $clock_pin \
+      -buffer_name eco${round}_skew -net_name eco${round}_skew_net \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
+    set name [get_full_name $buffer]
+    incr skewed
+    set best ""
+    set best_slack -1e30
+    foreach cell $skew_cells {
+      replace_cell [get_cells $name] [lib_cell $cell]
+      set worst [expr {min([worst_path_slack -to $pin -path_delay max -corner slow],
+        [worst_path_slack -from $clock_pin -path_delay max -corner slow])}]
+      if {$worst > $best_slack} {
+        set best $cell
+        set best_slack $worst
+      }
+    }
+    replace_cell [get_cells $name] [lib_cell $best]
+    puts [format "ECO round %d: %s on the clock of %s, capture %.3f ns and launch %.3f ns before, %.3f ns after" \
+      $round $best $inst_name $capture $launch $best_slack]
+  }
+}
+puts "ECO round $round: $skewed delay cells on register clocks"
+
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
