@@ -1,16 +1,22 @@
 # ROUNDS
 # Each round repairs the routed database on its own extraction, routes what it touched and extracts again, in a
 # process of its own, since extraction drops the detailed router's patches from the session's wires. Rounds go
-# on while misses remain and the slow corner's setup improves; a round that ends worse than the one before is
-# undone.
+# on while misses remain and the slow corner's setup improves by 5 ps or more; a round that ends worse than the
+# database it started from is undone. Each round reroutes the nets it touched, and incremental global routing can
+# send one on a long detour: on the final drop's pass of e18be4c a 30 um net came back with 144 fF and the first
+# round ended at -2.390 ns from -0.884 ns.
 # Without ECO_ROUND this process only runs the rounds.
 if {![info exists ::env(ECO_ROUND)]} {
   source flow/settings.tcl
   set out $::env(BUILD_DIR)
   set reports $out/reports
   set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-  set kept {}
   set files {10_eco.odb 10_eco.spef 10_eco_slow.spef 10_eco_fast.spef}
+  # The filled database stands as round 0, so that a first round that ends worse is undone too.
+  file mkdir $out/eco_kept
+  foreach name $files {
+    file copy -force $out/[string map {10_eco 9_fill} $name] $out/eco_kept/$name
+  }
 
   for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
@@ -19,12 +25,19 @@ if {![info exists ::env(ECO_ROUND)]} {
     set outcome [read $file]
     close $file
     puts "ECO round $round: $outcome"
+    if {$round == 1} {
+      set file [open $reports/10_eco_start.txt]
+      set kept [read $file]
+      close $file
+      set previous $kept
+    }
 
-    if {$kept ne "" && ([dict get $outcome setup] < [dict get $kept setup] - 1e-4 ||
-        ([dict get $outcome hold] < 0 && [dict get $kept hold] >= 0))} {
-      puts "ECO round $round: worse than round [expr {$round - 1}], which is kept"
+    if {[dict get $outcome setup] < [dict get $kept setup] - 1e-4 ||
+        ([dict get $outcome hold] < 0 && [dict get $kept hold] >= 0)} {
+      puts "ECO round $round: worse than the database before it, which is kept"
       foreach name $files { file copy -force $out/eco_kept/$name $out/$name }
-      file copy -force $reports/10_eco_after_[expr {$round - 1}].txt $reports/10_eco_after.txt
+      set last [expr {$round == 1 ? "10_eco_before_1.txt" : "10_eco_after_[expr {$round - 1}].txt"}]
+      file copy -force $reports/$last $reports/10_eco_after.txt
       break
     }
     if {[file exists $reports/10_eco_after_$round.txt]} {
@@ -32,11 +45,10 @@ if {![info exists ::env(ECO_ROUND)]} {
     }
     set kept $outcome
     if {[dict get $outcome misses] == 0 || $round == $rounds} break
-    if {$round > 1 && [dict get $outcome setup] < [dict get $previous setup] + 0.005} {
+    if {[dict get $outcome setup] < [dict get $previous setup] + 0.005} {
       puts "ECO round $round: setup moved less than 5 ps, no further round"
       break
     }
-    file mkdir $out/eco_kept
     foreach name $files { file copy -force $out/$name $out/eco_kept/$name }
     set previous $outcome
   }
@@ -102,6 +114,11 @@ foreach corner {slow fast} {
 }
 est::set_parasitics_src placement
 set misses [report_misses $reports/10_eco_before_$round.txt]
+if {$round == 1} {
+  set file [open $reports/10_eco_start.txt w]
+  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min]]
+  close $file
+}
 
 # The round's outcome, for the stage's driver
 proc write_outcome {misses} {
