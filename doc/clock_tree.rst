@@ -37,3 +37,8 @@ register and memory clock pins included
 =========================================  ==================  ===================
 
 The clock report checks each limit in every mode, in a session for each corner with that corner's Liberty alone, and fails on any miss. It also keeps the slew limits that the constraints set. The limits and the tree's settings are in the clock tree section of the flow settings.
+
+Useful skew in the ECO stage
+----------------------------
+
+After routing, the ECO stage may put a delay cell (sg13g2_buf_2 or one of the sg13g2_dlygate4sd cells) between a leaf net and the clock pin of a register whose data still arrives late after setup repair. It does so only where the paths that the register launches have at least 0.15 ns of slack, and it keeps the cell that leaves the better of the capture and launch slacks. Such a register arrives later than its branch by the cell's delay, which the clock report counts in the branch's spread. The release pass put two of them in lane 1 of the base, on ``forward_q`` of the arithmetic decoder and on ``cur[137]`` of the sequencer.

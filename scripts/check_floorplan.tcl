@@ -348,6 +348,7 @@ foreach net {VDD VSS} {
 if {!$misplaced} { report ok "every pin on its side and layer, supply pins on TopMetal1" }
 
 # SCAN CHAINS
+# A register's clock is traced back through clock gates, buffers, inverters and the ECO stage's delay cells.
 proc clock_root {net} {
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -358,7 +359,8 @@ proc clock_root {net} {
       set master [[$inst getMaster] getName]
       foreach pin {CLK A} {
         set input [$inst findITerm $pin]
-        if {$input ne "NULL" && ([string match sg13g2_*gcp* $master] || [string match sg13g2_buf* $master] || [string match sg13g2_inv* $master])} {
+        if {$input ne "NULL" && ([string match sg13g2_*gcp* $master] || [string match sg13g2_buf* $master] ||
+            [string match sg13g2_inv* $master] || [string match sg13g2_dlygate* $master])} {
           set next [$input getNet]
           break
         }
