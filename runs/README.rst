@@ -377,3 +377,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 3,800 before, 6,529 after (router)
      - 290 cells added, 480 resized
      - eco-stage.rst
+   * - release 1.0 pass, base, from a clean clone, through sign-off
+     - 99d149e, flow 2d2b64a to e18be4c
+     - detailed route (unbounded), antennas, ECO in three rounds, GDS, sign-off
+     - +0.019 after the tree; -0.259 at global route; -0.891 extracted; -0.121 after the ECO stage
+     - -11.251 at global route; -89.915 extracted
+     - +0.047 after the tree; -0.046 extracted; +0.050 after the ECO stage
+     - 0
+     - 0 (router)
+     - 2,331,404 final (51.2%)
+     - release-1.0.rst
+   * - release 1.0 pass, wavefront revision, from a clean clone, to GDS
+     - 99d149e with eco/wpp, flow 040641b to e18be4c
+     - detailed route (unbounded), antennas, ECO, GDS
+     - -0.152 after the tree; -0.157 at global route; -0.884 extracted; -2.390 after the first ECO round (stage stopped)
+     - -4.417 at global route; -85.901 extracted
+     - +0.044 after the tree; -0.011 extracted
+     - 0
+     - 0 (router)
+     - 2,522,408 at global route (55.4%)
+     - release-1.0.rst
