@@ -55,4 +55,20 @@ The base's final database holds 178,854 cells in 2,331,404 um2, 51.2% of the L's
 Sign-off of the base
 --------------------
 
-BASE_SIGNOFF
+``signoff run`` with six jobs took about 72 minutes (drc 4,327 s). Its verdict is SIGNOFF OPEN: 26 checks pass and three are open on their pending rows. The verdict lines are in ``release-base-signoff.txt``.
+
+=============  ==========================================  ==========================================
+Check          Quarter-notch pass (759e741)                This pass
+=============  ==========================================  ==========================================
+routing, drc   pass, 0 markers                             pass, 0 markers
+lvs            1 short (Magic's Via1 merge)                pass, 13 of 13 items
+antenna        18 nets from the ECO reroute                pass
+slack          setup -0.410 ns, hold +0.057 ns             setup +0.013 ns, hold +0.068 ns
+clocks         171 ps slew at typical on 2 pins            178.51 ps on 1 pin (lane 0's ``rdata[22]``)
+electrical     pass                                        pass
+power, ir      136.1 mW, pass                              117.6 mW, pass
+goals          2016                                        2016 (die area passes)
+mutants        25 of 30                                    25 of 30
+=============  ==========================================  ==========================================
+
+The flow read -0.121 ns after its ECO stage and sign-off +0.013 ns, 0.13 ns apart, the slow library's revision again. The project's own checks on the final database pass except the clock report: floorplan and scan chains (51.2%, eight chains, after the clock trace through the ECO's delay cells of b6771e5), scan shift, four-state reset, TopMetal2, and wire connectivity (177,386 signal nets, 0 shorts, 0 opens).
