@@ -42,3 +42,16 @@ Useful skew in the ECO stage
 ----------------------------
 
 After routing, the ECO stage may put a delay cell (sg13g2_buf_2 or one of the sg13g2_dlygate4sd cells) between a leaf net and the clock pin of a register whose data still arrives late after setup repair. It does so only where the paths that the register launches have at least 0.15 ns of slack, and it keeps the cell that leaves the better of the capture and launch slacks. Such a register arrives later than its branch by the cell's delay, which the clock report counts in the branch's spread. The release pass put two of them in lane 1 of the base, on ``forward_q`` of the arithmetic decoder and on ``cur[137]`` of the sequencer.
+
+Clock slew in the ECO stage
+---------------------------
+
+The release pass of 11c3958 left 16 pins of the base's tree over 150 ps at the typical corner in the flow's clock report, up to 225 ps at lane 0's record memory clock pin, and sign-off counted one register clock pin at 178.51 ps (``rdata[22]`` of lane 0's record read register). The causes were of three kinds: clock gates (sg13g2_slgcp_1, the only size) driving the wire to their gated tree's first buffer; sg13g2_buf_8 repeaters (``wire*``, ``max_length*``) driving 400 um of wire to a cluster of leaf buffers; and a sg13g2_buf_16 delay buffer with two memory clock pins 300 um away in different directions. The resistance of such wires, not their load, sets the slew.
+
+Before its first round the ECO stage therefore opens a session with the typical libraries alone, the filled database and its nominal extraction, and walks every net of the tree. Where a net slews over 125 ps (the 150 ps limit less 25 ps for the difference between the estimate and the routed wire) at any of its loads:
+
+- a smaller clock buffer becomes sg13g2_buf_16;
+- a clock gate gets a sg13g2_buf_16 beside it that drives all its loads;
+- otherwise a sg13g2_buf_16 takes the loads furthest from the driver (the further half, or the one load), at their centre, or halfway to it where that lies over 100 um away, moved along the line to the nearest place in a row and clear of every memory's halo.
+
+The session times each change again with the changed nets estimated from placement and repeats up to three times. It writes its edits as commands (``reports/10_eco_clock.tcl``) with its log (``reports/10_eco_clock.txt``), and the first round makes them before its repairs, so that they are legalized, routed and extracted with the rest. On the release pass's filled database of the base it made 20 edits (8 gates, 3 sizings, 9 buffers) and estimated 123 ps for the worst pin; on the final drop's, 26 edits and 124 ps. A buffer adds its delay to the loads that it takes, which the setup and hold repairs of the same round see.

@@ -5,8 +5,8 @@
 # database it started from is undone. Each round reroutes the nets it touched, and incremental global routing can
 # send one on a long detour: on the final drop's pass of e18be4c a 30 um net came back with 144 fF and the first
 # round ended at -2.390 ns from -0.884 ns.
-# Without ECO_ROUND this process only runs the rounds.
-if {![info exists ::env(ECO_ROUND)]} {
+# Without ECO_ROUND or ECO_CLOCK this process only runs the clock session and the rounds.
+if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
   source flow/settings.tcl
   set out $::env(BUILD_DIR)
   set reports $out/reports
@@ -17,6 +17,12 @@ if {![info exists ::env(ECO_ROUND)]} {
   foreach name $files {
     file copy -force $out/[string map {10_eco 9_fill} $name] $out/eco_kept/$name
   }
+
+  # Clock slew at the typical corner is judged in a session of its own (one corner loaded, as sign-off loads it);
+  # the edits that it finds go into the first round as a Tcl file.
+  set ::env(ECO_CLOCK) 1
+  exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+  unset ::env(ECO_CLOCK)
 
   for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
@@ -55,6 +61,207 @@ if {![info exists ::env(ECO_ROUND)]} {
   exit
 }
 
+# CLOCK SLEW
+# Every clock pin of the tree within the specification's clock slew limit at the typical corner. Where a net of the
+# tree still slews over the limit less clock_slew_margin at one of its loads, its driver is sized up to the largest
+# clock buffer; where it already is that buffer, or is a clock gate, a clock buffer takes the loads furthest from
+# it (all of them next to a gate, else the further half, or the one load), at the gate, at their centre, or halfway
+# to their centre where that lies over repeater_distance away. Up to three passes, each timed again with the changed nets estimated from placement. The filled
+# database and its nominal extraction are read with the typical libraries only; the wires take the slow corner's
+# resistances and its capacitances over 1.12, as the flow scales the rules. The edits are written as commands that
+# the first round runs ahead of its repairs, so that it legalizes and routes them with the rest.
+if {[info exists ::env(ECO_CLOCK)]} {
+  source flow/settings.tcl
+  set out $::env(BUILD_DIR)
+  set reports $out/reports
+  set_thread_count $threads
+  set clock_slew_margin 0.025
+  set repeater_distance 100.0
+  set macro_halo 10.0
+  set index [lsearch -exact $corners typ]
+  lassign [lrange $corners [expr {$index + 1}] [expr {$index + 2}]] cells memory_corner
+  read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  foreach memory $memories {
+    read_liberty $pdk/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+  read_db $out/9_fill.odb
+  set ::clock_tree_built 1
+  set ::scan_free 1
+  foreach file $sdc_files { read_sdc $file }
+  set rc [open flow/rc.tcl]
+  foreach line [split [read $rc] "\n"] {
+    if {![regexp {^(set_layer_rc|set_wire_rc|foreach via) .*-corner slow} $line]} continue
+    regsub { -corner slow} $line {} line
+    if {[regexp -- {-capacitance (\S+)} $line -> cap]} {
+      regsub -- {-capacitance \S+} $line "-capacitance [expr {$cap / 1.12}]" line
+    }
+    eval $line
+  }
+  close $rc
+  read_spef $out/9_fill.spef
+  set_propagated_clock [all_clocks]
+  est::set_parasitics_src placement
+
+  set target [expr {$clock_slew_limit - $clock_slew_margin}]
+  set largest [lindex $clock_buffers end]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
+  # A pin's place: the centre of its shapes (a memory's origin lies far from its clock pin).
+  proc pin_xy {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  # Nets of the tree from the clocks' sources through buffers and gates, as driver and instance loads.
+  proc clock_nets {} {
+    set nets {}
+    set queue {}
+    foreach clock [sta::all_clocks] { lappend queue {*}[$clock sources] }
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue driver]
+      set name [get_full_name $driver]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set loads {}
+      set connected [$driver connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} { lappend loads $pin }
+      }
+      $connected finish
+      lappend nets [list $driver $loads]
+      foreach load $loads {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+          if {[sta::is_clock $pin]} { lappend queue $pin }
+        }
+      }
+    }
+    return $nets
+  }
+  # The place nearest (x, y) on the line from the driver (x0, y0) that lies in a row and clear of the memories
+  # and their halo, so that the legalizer need not carry the buffer across a memory.
+  set macro_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+        [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    }
+  }
+  set row_boxes {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  proc inside {x y boxes} {
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+  }
+  proc free_point {x0 y0 x y} {
+    foreach t {1.0 0.9 1.1 0.8 1.2 0.7 1.3 0.6 1.4 0.5 0.4 0.3 0.2 0.1 0.0} {
+      set px [expr {$x0 + $t * ($x - $x0)}]
+      set py [expr {$y0 + $t * ($y - $y0)}]
+      if {[inside $px $py $::row_boxes] && ![inside $px $py $::macro_boxes]} { return [list $px $py] }
+    }
+    return [list $x0 $y0]
+  }
+  proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    return $worst
+  }
+
+  set commands {}
+  set inserted 0
+  set inserted_buffers [dict create]
+  set file [open $reports/10_eco_clock.txt w]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set over 0
+    foreach net [clock_nets] {
+      lassign $net driver loads
+      if {[llength $loads] == 0} continue
+      set before [worst_slew $loads]
+      if {$before <= $target} continue
+      incr over
+      if {[$driver is_top_level_port]} {
+        puts $file [format "pass %d: clock port %s slews %.0f ps at its loads, left" $pass [get_full_name $driver] [expr {$before * 1e3}]]
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[regexp {^sg13g2_buf_\d+$} $master] && $master ne $largest} {
+        replace_cell $inst [lib_cell $largest]
+        lappend commands "replace_cell \[get_cells [list $inst_name]\] \[lib_cell $largest\]"
+        set action "$master sized to $largest"
+      } else {
+        set gate [regexp {gcp} $master]
+        lassign [pin_xy $driver] x0 y0
+        set far {}
+        foreach load $loads {
+          lassign [pin_xy $load] x y
+          lappend far [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
+        }
+        set far [lsort -real -decreasing -index 0 $far]
+        if {!$gate && [llength $far] > 1} { set far [lrange $far 0 [expr {[llength $far] / 2 - 1}]] }
+        # Loads are named, or reached through an earlier edit's buffer, whose name the tool chooses.
+        set moved {}
+        set through {}
+        set sx 0.0
+        set sy 0.0
+        foreach entry $far {
+          set owner [get_full_name [get_cells -of_objects [lindex $entry 1]]]
+          if {[dict exists $inserted_buffers $owner]} {
+            lappend through "\[get_pins -of_objects \$::eco_clock([dict get $inserted_buffers $owner]) -filter direction==input\]"
+          } else {
+            lappend moved [get_full_name [lindex $entry 1]]
+          }
+          set sx [expr {$sx + [lindex $entry 2]}]
+          set sy [expr {$sy + [lindex $entry 3]}]
+        }
+        set x [expr {$gate ? $x0 : $sx / [llength $far]}]
+        set y [expr {$gate ? $y0 : $sy / [llength $far]}]
+        # Loads over repeater_distance from the driver slew from the wire's resistance more than from their load:
+        # the buffer then goes halfway along, as a repeater.
+        if {!$gate && abs($x - $x0) + abs($y - $y0) > $repeater_distance} {
+          set x [expr {($x0 + $x) / 2.0}]
+          set y [expr {($y0 + $y) / 2.0}]
+        }
+        lassign [free_point $x0 $y0 $x $y] x y
+        set pins [expr {[llength $moved] ? "\[get_pins [list $moved]\]" : ""}]
+        set name eco_clock_$inserted
+        set command "set ::eco_clock($inserted) \[insert_buffer -buffer_cell \[lib_cell $largest\] -load_pins \[concat $pins [join $through]\] -buffer_name $name -net_name ${name}_net -location [list [list [format %.2f $x] [format %.2f $y]]]\]"
+        eval $command
+        dict set inserted_buffers [get_full_name $::eco_clock($inserted)] $inserted
+        incr inserted
+        lappend commands $command
+        set action [format "%s takes %d of %d loads at (%.1f, %.1f)" $largest [llength $far] [llength $loads] $x $y]
+      }
+      puts $file [format "pass %d: %s (%s) slews %.0f ps at its loads, %s: %.0f ps" $pass $inst_name $master \
+        [expr {$before * 1e3}] $action [expr {[worst_slew $loads] * 1e3}]]
+    }
+    puts $file "pass $pass: $over nets of the tree over [format %.0f [expr {$target * 1e3}]] ps"
+    if {$over == 0} break
+  }
+  set worst 0.0
+  foreach net [clock_nets] { set worst [expr {max($worst, [worst_slew [lindex $net 1]])}] }
+  puts $file [format "after %d edits: worst clock slew %.0f ps at the typical corner (changed nets estimated from placement)" \
+    [llength $commands] [expr {$worst * 1e3}]]
+  close $file
+  set file [open $reports/10_eco_clock.tcl w]
+  puts $file "# Generated by flow/eco.tcl (clock slew session) from 9_fill.odb; run by the first round."
+  puts $file [join $commands "\n"]
+  close $file
+  set file [open $reports/10_eco_clock.txt]
+  puts [read $file]
+  close $file
+  exit
+}
+
 source flow/load.tcl
 source flow/regions.tcl
 source flow/report.tcl
@@ -66,8 +273,11 @@ read_stage $input
 read_outline
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Incremental global routing counts the routed wires as they lie, so the layers keep their whole capacity here: the
+# adjustments that leave room for a full route's detailed wiring made the final drop's first round of e18be4c send
+# a 30 um net on a 1 mm detour through capacity that its neighbours' real wires already filled.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0
 }
 
 # EXTRA CHANGE
@@ -127,7 +337,15 @@ proc write_outcome {misses} {
   close $file
 }
 
-if {$misses == 0} {
+# The clock slew session's edits, for the first round
+set clock_edits {}
+if {$round == 1 && [file exists $reports/10_eco_clock.tcl]} {
+  set file [open $reports/10_eco_clock.tcl]
+  set clock_edits [regexp -all -inline -line {^[a-z].*$} [read $file]]
+  close $file
+}
+
+if {$misses == 0 && [llength $clock_edits] == 0} {
   puts "ECO round $round: no setup, hold or electrical miss, the database passes unchanged"
   write_outcome 0
   if {$round == 1} { write_stage 10_eco }
@@ -152,6 +370,9 @@ proc instance_state {} {
 remove_fillers
 global_route -start_incremental -allow_congestion
 set before [instance_state]
+proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
+foreach command $clock_edits { eval $command }
+puts "ECO round $round: [llength $clock_edits] clock slew edits"
 set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
 # Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
@@ -172,7 +393,6 @@ set skew_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dl
 set skew_room 0.15
 set skewed 0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
 # Endpoints are listed by name first, since editing the netlist frees the timing paths. A second pass can add a
 # second cell where the first was not enough.
 foreach pass {1 2} {
@@ -325,6 +545,28 @@ for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round
   global_connect
   detailed_route -output_drc $reports/10_eco_antenna_drc_${round}_$antenna_round.rpt -droute_end_iter $route_iterations -verbose 1
 }
+
+# DETOURS
+# Rerouted nets whose wires run over three times their pins' half perimeter and 100 um more, listed for the record.
+set file [open $reports/10_eco_detours_$round.txt w]
+set detours 0
+dict for {name flag} $touched {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set length [expr {[$wire getLength] / double($dbu)}]
+  set box [$net getTermBBox]
+  set half_perimeter [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {$length > 3 * $half_perimeter + 100} {
+    incr detours
+    puts $file [format "%s: %.1f um of wire for a half perimeter of %.1f um" $name $length $half_perimeter]
+  }
+}
+puts $file "$detours of $rerouted rerouted nets on a detour"
+close $file
+puts "ECO round $round: $detours of $rerouted rerouted nets on a detour (reports/10_eco_detours_$round.txt)"
 
 # FILL
 filler_placement $filler_cells

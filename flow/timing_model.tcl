@@ -10,6 +10,10 @@ foreach memory $memories {
 }
 read_db $out/10_eco.odb
 set ::clock_tree_built 1
+# write_timing_model counts an input's driving cell into every arc from that input, the clock's included, which
+# would hide the chip's own driver in the block's delays: the views are written without the SDC's driving cells.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 foreach file $sdc_files { read_sdc $file }
 # The slow and fast corners read the extraction scaled as sign-off scales it, typical the nominal one.
 read_spef [expr {$corner eq "typ" ? "$out/$design_name.spef" : "$out/${design_name}_$corner.spef"}]
