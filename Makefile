@@ -192,7 +192,7 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 # figures to runs/signoff.csv, against which the record check judges later runs.
 # `make signoff` builds both revisions' layouts side by side (the base at THREADS, the final drop at WPP_THREADS),
 # then signs each off in turn, runs the project's own checks on each and compares their pin sets.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2 connectivity
 VARIANT ?= base
@@ -214,8 +214,12 @@ signoff:
 	$(MAKE) --no-print-directory final $(WPP_MAKE) > $(WPP_BUILD)/final.log 2>&1 & wpp=$$!; \
 	wait $$base || { echo "base layout: FAIL"; status=1; }; \
 	wait $$wpp || { echo "final drop layout: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-variant || status=1; \
-	$(MAKE) --no-print-directory signoff-variant $(WPP_MAKE) || status=1; \
+	{ $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  $(MAKE) --no-print-directory own-checks $(WPP_MAKE) || own=1; exit $$own; } > $(BUILD_DIR)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory signoff-tool || status=1; \
+	$(MAKE) --no-print-directory signoff-tool $(WPP_MAKE) || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD_DIR)/own_checks.log; \
 	if $(MAKE) --no-print-directory compare-pins > $(WPP_BUILD)/compare_pins.log 2>&1; then \
 	  echo "own check compare-pins: PASS"; \
 	else \
@@ -229,13 +233,28 @@ signoff:
 	fi; \
 	exit $$status
 
-# One revision (VARIANT, with its DESIGN and BUILD_DIR): signoff, then the project's own checks.
+# One revision (VARIANT, with its DESIGN and BUILD_DIR): signoff, then the project's own checks. `make signoff`
+# runs the own checks of both revisions in a stream beside the two sign-off runs, which need the memory one at a
+# time.
 signoff-variant: final
-	@echo "== $(VARIANT): signoff and own checks in $(BUILD_DIR)"
+	@$(MAKE) --no-print-directory signoff-tool; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-tool own-checks
+# Neither depends on the layout's stages, since `make signoff` runs them side by side once both layouts are built:
+# two makes weighing the same stamps at once could each read a settings file that the other is writing.
+signoff-tool:
+	@echo "== $(VARIANT): signoff in $(BUILD_DIR)"
 	@status=0; \
 	signoff run signoff/leveret.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff \
 	  > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(BUILD_DIR)/signoff.log; \
+	exit $$status
+
+own-checks:
+	@echo "== $(VARIANT): own checks in $(BUILD_DIR)"
+	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(BUILD_DIR)/10_eco.odb CHECK_DB=$(BUILD_DIR)/10_eco.odb \
 	    CHECK_STAGE=final > $(LOGS)/own_$$check.log 2>&1; then \

@@ -231,7 +231,7 @@ reports/                                        the sign-off's report and log, a
                                                 stage reports
 ==============================================  =================================================
 
-The timing views are written in mode func, one corner a session, with the same scaled parasitics that the sign-off uses. The fast view pairs the cells at -40 C with the memories' -55 C tables, which are the only fast tables the kit has for them.
+The timing views are written in mode func, one corner a session, with the same scaled parasitics that the sign-off uses, and without the constraints' driving cells, so that an input's arcs hold the block's own delays and the chip's driver is timed once, at the top. The fast view pairs the cells at -40 C with the memories' -55 C tables, which are the only fast tables the kit has for them.
 
 Wavefront revision
 ------------------
