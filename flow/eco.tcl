@@ -546,28 +546,6 @@ for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round
   detailed_route -output_drc $reports/10_eco_antenna_drc_${round}_$antenna_round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
-# DETOURS
-# Rerouted nets whose wires run over three times their pins' half perimeter and 100 um more, listed for the record.
-set file [open $reports/10_eco_detours_$round.txt w]
-set detours 0
-dict for {name flag} $touched {
-  if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set length [expr {[$wire getLength] / double($dbu)}]
-  set box [$net getTermBBox]
-  set half_perimeter [expr {([$box dx] + [$box dy]) / double($dbu)}]
-  if {$length > 3 * $half_perimeter + 100} {
-    incr detours
-    puts $file [format "%s: %.1f um of wire for a half perimeter of %.1f um" $name $length $half_perimeter]
-  }
-}
-puts $file "$detours of $rerouted rerouted nets on a detour"
-close $file
-puts "ECO round $round: $detours of $rerouted rerouted nets on a detour (reports/10_eco_detours_$round.txt)"
-
 # FILL
 filler_placement $filler_cells
 check_placement -verbose
