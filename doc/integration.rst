@@ -3,7 +3,7 @@ Leveret-CABAC integration
 
 Leveret is the HEVC CABAC conformance analyzer of the stream-monitoring chip. It takes slice data and configuration from the chip's demultiplexer on a 64-bit AXI4-Stream input (``s_axis``), decodes up to three HEVC Main or Main 10 streams at once down to context selection, checks them against ITU-T H.265, and sends a record for every CTU, with segment summaries and read-back data, to the chip's DMA on a 64-bit AXI4-Stream output (``m_axis``). It is one flat block in IHP SG13G2 with ten SRAM macros, clocked by ``clk_core`` at 115 MHz and by the 27 MHz program clock ``clk_stc``. The block comes in two revisions, the base and the wavefront revision (``leveret-wpp``), which share the outline, the pins and the memories. Packets and records are specified in the interface note (Leveret-CABAC interface), and the floorplan is derived in the floorplan note (Leveret-CABAC floorplan).
 
-We read the figures below from the base revision's hand-off views of the release 1.0 pass (Release 1.0 pass: both revisions from clean clones), whose setup, hold and electrical checks pass at sign-off. The timing figures will move with each layout, while the outline and the pins are frozen.
+We read the timing figures below from the base revision's hand-off views of the second release pass (Release 1.0, second pass), whose setup, hold, clock and electrical checks pass at sign-off. Figures that the views do not give come from the first pass (Release 1.0 pass: both revisions from clean clones), whose outline, pins, tree structure and scan chains the second pass kept. The timing figures will move with each layout, while the outline and the pins are frozen.
 
 Outline
 -------
@@ -142,7 +142,7 @@ rst_core_n, rst_stc_n                                     none      10.0 ns to t
 
 Both modes use a setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and derates of 5% early and late on cells and nets. The sign-off configuration holds the constraints to at least these budgets, that is a maximum delay no smaller and a minimum no larger than the table's, with the same driver and load.
 
-Because the clock reaches the registers several nanoseconds after the pin, the timing views show negative setup and positive hold requirements at the inputs against the clock pin. For ``s_axis_tdata[0]`` at the slow corner they give -2.20 ns of setup and 2.35 ns of hold against ``clk_core``. The chip's hold repair at these inputs must use the views, not the budgets alone.
+Because the clock reaches the registers several nanoseconds after the pin, the timing views show negative setup and positive hold requirements at the inputs against the clock pin. For ``s_axis_tdata[0]`` at the slow corner they give -1.81 ns of setup and 2.00 ns of hold against ``clk_core``. The chip's hold repair at these inputs must use the views, not the budgets alone.
 
 Clocks
 ------
@@ -150,15 +150,15 @@ Clocks
 =========  =========  =========  ==================================================
 Clock      Period     Frequency  Insertion delay in the views (min to max)
 =========  =========  =========  ==================================================
-clk_core   8.695 ns   115 MHz    slow 2.74 to 4.11 ns, typical 1.74 to 2.64 ns,
-                                 fast 1.18 to 1.80 ns
-clk_stc    37.037 ns  27 MHz     slow 1.22 to 1.36 ns, typical 0.77 to 0.88 ns,
-                                 fast 0.54 to 0.60 ns
+clk_core   8.695 ns   115 MHz    slow 2.69 to 4.05 ns, typical 1.72 to 2.61 ns,
+                                 fast 1.18 to 1.78 ns
+clk_stc    37.037 ns  27 MHz     slow 1.14 to 1.29 ns, typical 0.73 to 0.84 ns,
+                                 fast 0.51 to 0.58 ns
 =========  =========  =========  ==================================================
 
 The two clocks are asynchronous. The only crossing is inside the block (the program-clock count, in Gray code, through a two-flop synchronizer per bit), so the chip must not time any path between them at the block's ports. Each clock pin is a Metal3 pin on the west edge and drives a sg13g2_buf_16, about 30 fF at the slow corner.
 
-The insertion delay that the chip must balance against is the one in the block's timing views (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin), which the table quotes for the base of the release 1.0 pass with extracted parasitics. The block's own target is 3.0 ns at the slow corner for the latest register or memory clock pin (Leveret-CABAC clock tree, Targets). When the present tree was first built, on the database of an earlier pass, it was estimated at 3.12 to 4.04 ns, 3.40 ns on average, at the slow corner on placement parasitics (Clock tree rebuilt from the lanes and units, Results). The figure will therefore change with each layout and must be taken from the views delivered with it.
+The insertion delay that the chip must balance against is the one in the block's timing views (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin), which the table quotes for the base of the second release pass with extracted parasitics, written without a driving cell on the clock pins. The block's own target is 3.0 ns at the slow corner for the latest register or memory clock pin (Leveret-CABAC clock tree, Targets). When the present tree was first built, on the database of an earlier pass, it was estimated at 3.12 to 4.04 ns, 3.40 ns on average, at the slow corner on placement parasitics (Clock tree rebuilt from the lanes and units, Results). The figure will therefore change with each layout and must be taken from the views delivered with it.
 
 Resets
 ------

@@ -41,7 +41,11 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
     if {[dict get $outcome setup] < [dict get $kept setup] - 1e-4 ||
         ([dict get $outcome hold] < 0 && [dict get $kept hold] >= 0)} {
       puts "ECO round $round: worse than the database before it, which is kept"
-      foreach name $files { file copy -force $out/eco_kept/$name $out/$name }
+      # A copy keeps its source's time, and a stage output older than its stamp would be made again.
+      foreach name $files {
+        file copy -force $out/eco_kept/$name $out/$name
+        file mtime $out/$name [clock seconds]
+      }
       set last [expr {$round == 1 ? "10_eco_before_1.txt" : "10_eco_after_[expr {$round - 1}].txt"}]
       file copy -force $reports/$last $reports/10_eco_after.txt
       break
@@ -438,27 +442,60 @@ puts "ECO round $round: $skewed delay cells on register clocks"
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
-# Cells that the repairs left as they were are locked, so that the legalizer moves only new and resized cells.
-set locked {}
+# New and resized cells move, and so may the cells within about free_radius of them, so that the legalizer can
+# make room beside a repair instead of carrying it off: with every other cell locked, the final drop's first
+# round moved a cell 176.5 um, and the round came back worse than the database before it. Cells further away are
+# locked. A cell that the legalizer moves loses its nets' wires below, with the rest.
+set free_radius 20.0
+set changed [dict create]
 set added 0
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $before $name]} { incr resized } else { incr added }
+  lassign [$inst getLocation] x y
+  dict set changed [expr {int($x / $dbu / $free_radius)}],[expr {int($y / $dbu / $free_radius)}] 1
 }
-puts "ECO: $added cells added, $resized resized"
+set locked {}
+set free 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set column [expr {int($x / $dbu / $free_radius)}]
+  set row [expr {int($y / $dbu / $free_radius)}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $changed [expr {$column + $dx}],[expr {$row + $dy}]]} { set near 1 }
+    }
+  }
+  if {$near} {
+    incr free
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "ECO: $added cells added, $resized resized, $free cells beside them free to move"
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [$inst getLocation] }
+}
 detailed_placement
+set moves {}
+dict for {name location} $placed {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$distance > 0} { lappend moves [list $distance $name [[$inst getMaster] getName]] }
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+puts "ECO: [llength $moves] cells moved by the legalizer, the furthest:"
+foreach move [lrange $moves 0 4] { puts [format "  %.1f um  %s (%s)" {*}$move] }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -566,3 +603,5 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner $out/10_eco_$corner.spef
 }
 write_outcome [report_misses $reports/10_eco_after_$round.txt]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {capacitance slew fanout} -digits 3 \
+  > $reports/10_eco_paths_$round.txt

@@ -397,3 +397,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (router)
      - 2,522,408 at global route (55.4%)
      - release-1.0.rst
+   * - release 1.0 second pass, base, stages to fill from the first pass, through sign-off
+     - 99d149e, flow 298372d
+     - ECO with the clock slew session (three rounds), GDS, views, sign-off
+     - -0.891 extracted; -0.131 after the ECO stage; sign-off +0.002
+     - -89.915 extracted; -0.200 after the ECO stage
+     - +0.050 after the ECO stage; sign-off +0.068
+     - 0
+     - 0 (sign-off DRC)
+     - 2,332,801 final (51.3%)
+     - release-1.0-pass-2.rst
+   * - release 1.0 second pass, wavefront revision, stages to fill from the first pass
+     - 99d149e with eco/wpp, flow 298372d
+     - ECO (first round undone), GDS, views, own checks
+     - -0.884 extracted; -1.089 after the undone first round
+     - -85.901 extracted; -53.392 after the undone round
+     - -0.011 extracted; -0.023 after the undone round
+     - 0
+     - 0 (router)
+     - as filled
+     - release-1.0-pass-2.rst

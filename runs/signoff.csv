@@ -1,16 +1,16 @@
 name,figure,value
 leveret-base,bench_cycles_per_regular_bin_pcm_in_full_x1000,2048
 leveret-base,bench_cycles_per_regular_bin_x1000,2016
-leveret-base,cell_area_um2,2.3314e+06
+leveret-base,cell_area_um2,2.3328e+06
 leveret-base,core_area_um2,7.60535e+06
 leveret-base,die_area_um2,7.72394e+06
 leveret-base,excepted_endpoints,24346
 leveret-base,exceptions,10
-leveret-base,hold_slack_ns,0.068267
+leveret-base,hold_slack_ns,0.06825
 leveret-base,max_delays_ns,18
 leveret-base,period_ns,8.695
-leveret-base,power_mw,117.59
-leveret-base,setup_slack_ns,0.012525
+leveret-base,power_mw,117.989
+leveret-base,setup_slack_ns,0.002124
 leveret-base,synth_cells,142785
 leveret-base,timed_endpoints,75561
-leveret-base,wire_length_um,9.14518e+06
+leveret-base,wire_length_um,9.14808e+06
