@@ -442,44 +442,28 @@ puts "ECO round $round: $skewed delay cells on register clocks"
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION
-# New and resized cells move, and so may the cells within about free_radius of them, so that the legalizer can
-# make room beside a repair instead of carrying it off: with every other cell locked, the final drop's first
-# round moved a cell 176.5 um, and the round came back worse than the database before it. Cells further away are
-# locked. A cell that the legalizer moves loses its nets' wires below, with the rest.
-set free_radius 20.0
-set changed [dict create]
+# Cells that the repairs left as they were are locked, so that the legalizer moves only new and resized cells.
+# Freeing the cells within 20 um of each repair as well did not shorten the longest moves: in the channel under
+# the notch the legalizer then carried untouched port buffers about 100 um instead.
+set locked {}
 set added 0
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  if {[dict exists $before $name]} { incr resized } else { incr added }
-  lassign [$inst getLocation] x y
-  dict set changed [expr {int($x / $dbu / $free_radius)}],[expr {int($y / $dbu / $free_radius)}] 1
-}
-set locked {}
-set free 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  lassign [$inst getLocation] x y
-  set column [expr {int($x / $dbu / $free_radius)}]
-  set row [expr {int($y / $dbu / $free_radius)}]
-  set near 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $changed [expr {$column + $dx}],[expr {$row + $dy}]]} { set near 1 }
-    }
-  }
-  if {$near} {
-    incr free
+  if {![dict exists $before $name]} {
+    incr added
     continue
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-puts "ECO: $added cells added, $resized resized, $free cells beside them free to move"
+puts "ECO: $added cells added, $resized resized"
 set placed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [$inst getLocation] }

@@ -9,7 +9,7 @@ How the stage works
 - The SPEF that the fill stage extracted from the same database (the flow's OpenRCX rules file), scaled for the slow and fast corners as sign-off scales it, is read for each corner, and the misses go to ``10_eco_before.txt``. The trial below read the nominal SPEF at both corners, before the scaling came in.
 - Fillers are removed and global routing is put in incremental mode.
 - Electrical repair, then setup repair (the worst tenth of the failing endpoints, as in the route stage) and hold repair, with the margins of the flow settings.
-- Every cell that the repairs did not add or resize, and that stands more than about 20 um from every cell that they did, is locked for the legalizer and set back to placed afterwards. (Until 298372d every such cell was locked, and in the final drop's first rounds a repair cell was carried up to 176.5 um.)
+- Every cell that the repairs did not add or resize is locked for the legalizer, so that only new and resized cells move, and is set back to placed afterwards. The stage lists the repair cells that the legalizer moved furthest; in the final drop's first rounds one was carried 176.5 um along the channel under the notch (Release 1.0, second pass).
 - Every signal net on a new, resized or moved cell, or whose pins changed, loses its wires. Incremental global routing then routes those nets, and the detailed router joins them with the router options of the route stage.
 - Fillers go back, the database is written, and it is extracted again for ``10_eco_after.txt``.
 

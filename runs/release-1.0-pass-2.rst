@@ -30,7 +30,17 @@ time            5,636 s                                               3,821 s
 
 The base's rounds did better than in the first pass (-0.510, -0.147 and -0.121 ns there) in the first two rounds and ended 10 ps worse. In the revision the undone round leaves the filled database as the stage's output, so its final database has no clock slew repair and misses setup by 0.884 ns at the flow's extraction.
 
-The revision's first round came back worse for the second time, while its TNS fell from -85.9 to -53.4 ns. Its legalizer moved one cell 176.5 um, as in the first pass, where every cell that the repairs had not touched was locked. A trial of the first round with the cells within 20 um of each repair left free to move still moved one cell 112.9 um and rerouted 3,508 nets; the trial was stopped by the out-of-memory stop above before its reroute ended. The cause of the worse round was not found in this pass: the undone round's database was overwritten by the stage, and the stage now writes each round's three worst setup paths with their loads (``reports/10_eco_paths_N.txt``) and the cells that the legalizer moved furthest.
+The revision's first round came back worse for the second time, while its TNS fell from -85.9 to -53.4 ns. Its legalizer moved one repair cell 176.5 um, as in the first pass; in both, every cell that the repairs had not touched was locked. A trial of the first round with the cells within 20 um of each repair left free to move (the stage of c83bf90, run alone on the revision's filled database, with the round's process started directly so that its database was kept) moved 1,546 cells and rerouted 3,508 nets. Its furthest moves were cells that no repair had touched, next to the notch corner:
+
+==========  ===============  ==============================  ======================
+Moved       Cell             Master                          Place in the filled DB
+==========  ===============  ==============================  ======================
+112.9 um    ``input89747``   sg13g2_buf_2 (port buffer)      (1483.68, 1349.46)
+107.2 um    ``_205706_``     sg13g2_o21ai_1                  (1488.00, 1353.24)
+101.5 um    ``input89751``   sg13g2_buf_2 (port buffer)      (1497.12, 1357.02)
+==========  ===============  ==============================  ======================
+
+They stand in the 48 um channel under the notch's south edge, below the notch's placement blockage (from y = 1379.70 um), where the intake's port buffers fill the rows. A repair cell there finds no room within reach, and the legalizer carries either it (176.5 um with its neighbours locked) or its neighbours (about 100 um when they are free) along the channel. Freeing the neighbours therefore does not cure the long moves; a repair that cannot be legalized close to where it was placed must instead be taken back, or the channel given room. This trial's reroute and extraction had not ended when the pass was closed, so its timing is not known. The cause of the worse round was not found in this pass: the undone round's database was overwritten by the stage. The stage now writes each round's three worst setup paths with their loads (``reports/10_eco_paths_N.txt``) and the repair cells that the legalizer moved furthest, and it locks the untouched cells again as in 298372d, since freeing them did not help (below).
 
 The undone round also left the stage's outputs with the filled database's file times, older than the stage's stamp, so the next ``make`` would have run the stage again. The stage now sets their time when it restores them.
 

@@ -19,7 +19,7 @@ Release 1.0 is not complete: the base is signed off up to two pending targets, a
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 26 checks pass, among them slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals (throughput 2016) and mutants (25 of 30).
 - **Wavefront revision (`leveret-wpp`): not signed off.** Its ECO stage's first round came back worse than the filled database (-1.089 ns against -0.884 ns) and was undone, so its final database is the filled one, with setup -0.884 ns and hold -0.011 ns at the flow's extraction. Its own checks (floorplan at 55.5%, scan, reset, TopMetal2, connectivity) pass, the clock report fails, and its pins equal the base's. Its sign-off was not run in this pass. Its RTL passes lock, design, bench (16 of 16), coverage and all but the mutants check as `leveret-wpp` (25 of 30, the base's survivors).
-- After the second pass the ECO stage changed (legalization with the cells around each repair free to move, the worst paths and the furthest legalizer moves in each round's reports, restored outputs dated anew), so `make` runs the stage again on both revisions.
+- After the second pass the ECO stage writes each round's three worst paths and the repair cells that the legalizer moved furthest, and dates an undone round's restored outputs anew. The changes leave its databases as they were, but they change the stage's stamp, so `make` runs the stage again on both revisions.
 
 ## Targets and results
 
