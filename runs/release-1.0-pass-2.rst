@@ -47,7 +47,7 @@ The undone round also left the stage's outputs with the filled database's file t
 Sign-off of the base
 --------------------
 
-``signoff run`` with six jobs took 70 minutes (drc 4,205 s). Its verdict is SIGNOFF OPEN: 26 checks pass, and only goals (throughput 2016) and mutants (25 of 30) are open, both on their pending rows. The verdict lines are in ``release-base-signoff.txt`` and the figures in ``signoff.csv``.
+``signoff run`` with six jobs took 70 minutes (drc 4,205 s). Its verdict is SIGNOFF OPEN: 26 checks pass, and only goals (throughput 2016) and mutants (25 of 30) are open, both on their pending rows. The verdict lines are in ``release-base-signoff.txt`` and the figures in ``signoff.csv``. The lock check was not applicable in this clone, which has no locked limits beside it to compare, and its line is left out of the excerpt; CI runs that check.
 
 =============  ==========================================  ==========================================
 Check          First pass                                  Second pass
