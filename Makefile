@@ -205,6 +205,10 @@ export UTILIZATION_TARGET
 
 .PHONY: signoff-variant wpp-final
 
+# Both layouts are built side by side. The base's sign-off starts once its layout is done, while the revision's
+# layout goes on; the own checks of both revisions then run in a stream beside the revision's sign-off. A sign-off
+# run takes about 29 GB at -j 6 and a layout stage up to 13 GB, so no two sign-off runs and no third process of
+# that size run at once.
 signoff:
 	@mkdir -p $(BUILD_DIR) $(WPP_BUILD)
 	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
@@ -212,11 +216,14 @@ signoff:
 	echo "building both revisions: $(BUILD_DIR)/final.log, $(WPP_BUILD)/final.log"; \
 	$(MAKE) --no-print-directory final > $(BUILD_DIR)/final.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory final $(WPP_MAKE) > $(WPP_BUILD)/final.log 2>&1 & wpp=$$!; \
-	wait $$base || { echo "base layout: FAIL"; status=1; }; \
+	if wait $$base; then \
+	  $(MAKE) --no-print-directory signoff-tool || status=1; \
+	else \
+	  echo "base layout: FAIL"; status=1; \
+	fi; \
 	wait $$wpp || { echo "final drop layout: FAIL"; status=1; }; \
 	{ $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  $(MAKE) --no-print-directory own-checks $(WPP_MAKE) || own=1; exit $$own; } > $(BUILD_DIR)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory signoff-tool || status=1; \
 	$(MAKE) --no-print-directory signoff-tool $(WPP_MAKE) || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD_DIR)/own_checks.log; \
