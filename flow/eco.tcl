@@ -142,10 +142,8 @@ if {[info exists ::env(ECO_CLOCK)]} {
     }
     return $nets
   }
-  # The place nearest (x, y) on the line from the driver (x0, y0) where the buffer lies in a row and clear of the
-  # memories with their halo and of the floorplan's placement blockages (the 40 um pin-edge strips of the memories,
-  # the notch), so that the legalizer need not carry it away: in the final drop's first rounds buffers placed
-  # inside a pin-edge strip by the halo alone were carried 60 to 122 um.
+  # The place nearest (x, y) on the line from the driver (x0, y0) that lies in a row and clear of the memories
+  # and their halo, so that the legalizer need not carry the buffer across a memory.
   set macro_boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -154,20 +152,12 @@ if {[info exists ::env(ECO_CLOCK)]} {
         [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
     }
   }
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
   set row_boxes {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     lappend row_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
-  set largest_master [[ord::get_db] findMaster $largest]
-  set buffer_width [expr {[$largest_master getWidth] / double($dbu)}]
-  set buffer_height [expr {[$largest_master getHeight] / double($dbu)}]
   proc inside {x y boxes} {
     foreach box $boxes {
       lassign $box x1 y1 x2 y2
@@ -175,22 +165,11 @@ if {[info exists ::env(ECO_CLOCK)]} {
     }
     return 0
   }
-  # The buffer's outline from its origin (x, y) against a list of boxes
-  proc overlaps {x y boxes} {
-    set x2 [expr {$x + $::buffer_width}]
-    set y2 [expr {$y + $::buffer_height}]
-    foreach box $boxes {
-      lassign $box bx1 by1 bx2 by2
-      if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} { return 1 }
-    }
-    return 0
-  }
   proc free_point {x0 y0 x y} {
     foreach t {1.0 0.9 1.1 0.8 1.2 0.7 1.3 0.6 1.4 0.5 0.4 0.3 0.2 0.1 0.0} {
       set px [expr {$x0 + $t * ($x - $x0)}]
       set py [expr {$y0 + $t * ($y - $y0)}]
-      if {[inside $px $py $::row_boxes] && [inside [expr {$px + $::buffer_width}] $py $::row_boxes] &&
-          ![overlaps $px $py $::macro_boxes]} { return [list $px $py] }
+      if {[inside $px $py $::row_boxes] && ![inside $px $py $::macro_boxes]} { return [list $px $py] }
     }
     return [list $x0 $y0]
   }
@@ -397,11 +376,6 @@ global_route -start_incremental -allow_congestion
 set before [instance_state]
 proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
 foreach command $clock_edits { eval $command }
-# Cells that the clock slew session sized up, which stay with its buffers when the legalization is judged below
-set clock_sized [dict create]
-foreach command $clock_edits {
-  if {[regexp {^replace_cell \[get_cells (.*)\] \[lib_cell} $command -> quoted]} { dict set clock_sized [lindex $quoted 0] 1 }
-}
 puts "ECO round $round: [llength $clock_edits] clock slew edits"
 set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
@@ -490,68 +464,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "ECO: $added cells added, $resized resized"
-# Where a repair cell finds no room near the place that the repair chose, the legalizer carries it along the rows:
-# in the final drop's first rounds one went 176.5 um along the channel under the notch, and those rounds came back
-# worse than the database before them. A buffer that the repairs added and that moves over max_repair_move is
-# removed again, a resized cell goes back to its master and place, and the repair cells are legalized once more
-# from where the repairs put them. Cells of other kinds (cloned gates) and the clock slew session's edits stay.
-set max_repair_move 50.0
 set placed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [$inst getLocation] }
 }
-set taken_back 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  detailed_placement
-  set moves {}
-  dict for {name location} $placed {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} continue
-    lassign $location x0 y0
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    if {$distance > 0} { lappend moves [list $distance $name [[$inst getMaster] getName]] }
-  }
-  set moves [lsort -real -decreasing -index 0 $moves]
-  puts "ECO: [llength $moves] cells moved by the legalizer, the furthest:"
-  foreach move [lrange $moves 0 4] { puts [format "  %.1f um  %s (%s)" {*}$move] }
-  set back 0
-  foreach move $moves {
-    lassign $move distance name master
-    if {$distance <= $max_repair_move} break
-    if {$attempt == 3} {
-      puts [format "ECO: %s (%s) stays %.1f um from its repair's place, the last legalization's" $name $master $distance]
-      continue
-    }
-    if {[string match eco_clock* $name] || [dict exists $clock_sized $name]} {
-      puts [format "ECO: %s (%s) moved %.1f um, kept (clock slew edit)" $name $master $distance]
-    } elseif {[dict exists $before $name]} {
-      lassign [dict get $before $name] old_master location orient
-      set inst [[ord::get_db_block] findInst $name]
-      replace_cell [get_cells $name] [lib_cell $old_master]
-      $inst setLocation {*}$location
-      $inst setOrient $orient
-      dict set placed $name $location
-      puts [format "ECO: %s moved %.1f um, back to %s at its place" $name $distance $old_master]
-      incr back
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-      remove_buffers [get_cells $name]
-      dict unset placed $name
-      puts [format "ECO: %s (%s) moved %.1f um, removed" $name $master $distance]
-      incr back
-    } else {
-      puts [format "ECO: %s (%s) moved %.1f um, kept (not a repair buffer)" $name $master $distance]
-    }
-  }
-  if {$back == 0} break
-  incr taken_back $back
-  # The remaining repair cells go back to where the repairs put them and are legalized again.
-  dict for {name location} $placed {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL"} { $inst setLocation {*}$location }
-  }
+detailed_placement
+set moves {}
+dict for {name location} $placed {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$distance > 0} { lappend moves [list $distance $name [[$inst getMaster] getName]] }
 }
-puts "ECO: $taken_back repairs taken back"
+set moves [lsort -real -decreasing -index 0 $moves]
+puts "ECO: [llength $moves] cells moved by the legalizer, the furthest:"
+foreach move [lrange $moves 0 4] { puts [format "  %.1f um  %s (%s)" {*}$move] }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -594,6 +522,47 @@ dict for {name flag} $touched {
 }
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
+
+# DETOURS
+# Each rerouted net's guides (the sum of each guide's longer side) against the half perimeter of its pins, the
+# longest excess first, in reports/10_eco_detours_N.txt; a net counts as a detour over twice its half perimeter plus
+# 100 um. In the final drop's first round of 4a27a85, a 62 um net of lane 2's sequencer got 1,087 um of guides and
+# its driver's load rose from 13 to 126 fF, which made that round worse than its input; a global route of the same
+# round with -infinite_cap gave the same guides.
+set detours {}
+dict for {name flag} $touched {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $xs] < 2} continue
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set hpwl [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  set length 0.0
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set length [expr {$length + max([$rect xMax] - [$rect xMin], [$rect yMax] - [$rect yMin]) / double($dbu)}]
+  }
+  lappend detours [list [expr {$length - $hpwl}] $name $hpwl $length]
+}
+set detours [lsort -real -decreasing -index 0 $detours]
+set file [open $reports/10_eco_detours_$round.txt w]
+set count 0
+foreach entry $detours {
+  lassign $entry excess name hpwl length
+  if {$length > 2 * $hpwl + 100} { incr count }
+  puts $file [format "%-60s half perimeter %8.1f um  guides %8.1f um" $name $hpwl $length]
+}
+close $file
+puts "ECO: $count of [llength $detours] rerouted nets have guides over twice their half perimeter plus 100 um, the longest:"
+foreach entry [lrange $detours 0 4] { puts [format "  %s: %.1f um of guides for %.1f um" [lindex $entry 1] [lindex $entry 3] [lindex $entry 2]] }
 
 # DETAILED ROUTE
 # Moved cells can leave a neighbour's pin without an access point (DRT-1231) on a net that kept its wires. Such a
