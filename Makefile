@@ -130,10 +130,13 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 # ECO
 # Setup, hold and electrical repair on the filled database and its SPEF, in rounds (at most ECO_ROUNDS, default 3).
 # ECO=FILE names a Tcl change applied first; ROUTE_ITERATIONS bounds the detailed route of a trial run.
+# ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours (not yet measured
+# to its end).
+export ECO_DETOURS
 eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
-	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))" > $(BUILD_DIR)/10_eco_bounds.txt
+	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))$(if $(ECO_DETOURS), ECO_DETOURS=$(ECO_DETOURS))" > $(BUILD_DIR)/10_eco_bounds.txt
 	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
 	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 

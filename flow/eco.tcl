@@ -26,7 +26,14 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
 
   for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
+    file delete -force $reports/10_eco_round_$round.txt $reports/10_eco_avoid_$round.txt
     exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    # A first pass that sent nets on detours leaves its avoid list and no outcome: the round's second pass.
+    if {![file exists $reports/10_eco_round_$round.txt] && [file exists $reports/10_eco_avoid_$round.txt]} {
+      set ::env(ECO_AVOID) $reports/10_eco_avoid_$round.txt
+      exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+      unset ::env(ECO_AVOID)
+    }
     set file [open $reports/10_eco_round_$round.txt]
     set outcome [read $file]
     close $file
@@ -376,7 +383,30 @@ global_route -start_incremental -allow_congestion
 set before [instance_state]
 proc lib_cell {name} { return [lindex [get_lib_cells */$name] 0] }
 foreach command $clock_edits { eval $command }
+set clock_sized [dict create]
+foreach command $clock_edits {
+  if {[regexp {^replace_cell \[get_cells (.*)\] \[lib_cell} $command -> quoted]} { dict set clock_sized [lindex $quoted 0] 1 }
+}
 puts "ECO round $round: [llength $clock_edits] clock slew edits"
+# A second pass of the round (ECO_AVOID, below) keeps the repairs off the nets and cells whose changes the first
+# pass's global route sent on detours.
+if {[info exists ::env(ECO_AVOID)]} {
+  set file [open $::env(ECO_AVOID)]
+  set avoid [read $file]
+  close $file
+  # The resizer stops on do-not-touch marks (RSZ-3006 in electrical repair where it would buffer before a marked
+  # cell's pin, ODB-0372 in setup repair where it would swap a pin of a marked net), so the repairs run as in the
+  # first pass and their changes on the list are taken back afterwards: listed cells go back to their masters, and
+  # the buffers that the repairs put on listed nets are removed.
+  set avoided_cells {}
+  set avoided_nets [dict create]
+  foreach {kind name} $avoid {
+    set object [expr {$kind eq "net" ? [[ord::get_db_block] findNet $name] : [[ord::get_db_block] findInst $name]}]
+    if {$object eq "NULL"} { error "ECO avoid list: no $kind $name in the database" }
+    if {$kind eq "net"} { dict set avoided_nets $name 1 } else { lappend avoided_cells $name }
+  }
+  puts "ECO round $round: repairs kept off [expr {[llength $avoid] / 2}] nets and cells of the first pass's detours"
+}
 set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
 # Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
@@ -440,6 +470,36 @@ foreach pass {1 2} {
 puts "ECO round $round: $skewed delay cells on register clocks"
 
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists avoided_cells]} {
+  set restored 0
+  foreach name $avoided_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      replace_cell [get_cells $name] [lib_cell $master]
+      incr restored
+    }
+  }
+  set removed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    if {[string match eco_clock* $name] || [string match eco*_skew* $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $avoided_nets [$net getName]]} {
+        lappend removed $name
+        break
+      }
+    }
+  }
+  # A buffer removed joins its nets, and a later buffer of the list may then sit on the joined net.
+  foreach name $removed {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} { remove_buffers [get_cells $name] }
+  }
+  puts "ECO round $round: $restored of [llength $avoided_cells] listed cells set back to their masters,\
+    [llength $removed] repair buffers on [dict size $avoided_nets] listed nets removed"
+}
 
 # LEGALIZATION
 # Cells that the repairs left as they were are locked, so that the legalizer moves only new and resized cells.
@@ -563,6 +623,50 @@ foreach entry $detours {
 close $file
 puts "ECO: $count of [llength $detours] rerouted nets have guides over twice their half perimeter plus 100 um, the longest:"
 foreach entry [lrange $detours 0 4] { puts [format "  %s: %.1f um of guides for %.1f um" [lindex $entry 1] [lindex $entry 3] [lindex $entry 2]] }
+
+# AVOIDING DETOURS
+# Where the first pass has detours, it ends without writing, and the stage's driver starts the round again from its
+# input in a process of its own (the first pass's memory freed), with the
+# repairs kept off what caused them: every net of the database before the repairs that a detoured net is, or that
+# a new cell on a detoured net was put on, and every cell on a detoured net that the repairs resized or moved.
+# Clock nets and the clock slew session's cells stay free. The second pass keeps its own detours. The second pass
+# runs only with ECO_DETOURS=1: its trial on the final drop's first round (Release 1.0, third pass) was stopped after
+# its global route, so its effect on timing is not yet known.
+if {$count > 0 && ![info exists ::env(ECO_AVOID)] && [info exists ::env(ECO_DETOURS)] && $::env(ECO_DETOURS) eq "1"} {
+  set old_nets [dict create]
+  dict for {name state} $before {
+    foreach net [lindex $state 3] { if {$net ne ""} { dict set old_nets $net 1 } }
+  }
+  set avoid [dict create]
+  foreach entry $detours {
+    lassign $entry excess name hpwl length
+    if {$length <= 2 * $hpwl + 100} continue
+    set net [$block findNet $name]
+    if {[dict exists $old_nets $name] && [$net getSigType] ne "CLOCK"} { dict set avoid [list net $name] 1 }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[string match eco_clock* $inst_name] || [dict exists $clock_sized $inst_name]} continue
+      if {![dict exists $before $inst_name]} {
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL"} continue
+          set other_name [$other_net getName]
+          if {[dict exists $old_nets $other_name] && [$other_net getSigType] ni {CLOCK POWER GROUND}} {
+            dict set avoid [list net $other_name] 1
+          }
+        }
+      } elseif {[lrange [dict get $before $inst_name] 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        dict set avoid [list inst $inst_name] 1
+      }
+    }
+  }
+  set file [open $reports/10_eco_avoid_$round.txt w]
+  puts $file [join [dict keys $avoid] "\n"]
+  close $file
+  puts "ECO round $round: $count detours, the round starts again with [dict size $avoid] nets and cells kept from the repairs"
+  exit
+}
 
 # DETAILED ROUTE
 # Moved cells can leave a neighbour's pin without an access point (DRT-1231) on a net that kept its wires. Such a
