@@ -196,6 +196,8 @@ signoff-early: $(BUILD_DIR)/5_place.odb
 # `make signoff` builds both revisions' layouts side by side (the base at THREADS, the final drop at WPP_THREADS),
 # then signs each off in turn, runs the project's own checks on each and compares their pin sets.
 SIGNOFF_JOBS ?= 6
+# The revision's sign-off holds more memory than the base's (its main process reached 28 GB at -j 6).
+WPP_SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan scan-sim xcheck clock-report top-metal2 connectivity
 VARIANT ?= base
@@ -209,9 +211,10 @@ export UTILIZATION_TARGET
 .PHONY: signoff-variant wpp-final
 
 # Both layouts are built side by side. The base's sign-off starts once its layout is done, while the revision's
-# layout goes on; the own checks of both revisions then run in a stream beside the revision's sign-off. A sign-off
-# run takes about 29 GB at -j 6 and a layout stage up to 13 GB, so no two sign-off runs and no third process of
-# that size run at once.
+# layout goes on; the revision's sign-off follows, and the own checks of both revisions run after it. A sign-off run
+# takes about 33 GB at -j 6 and a layout stage up to 13 GB, so no two sign-off runs overlap; the revision's run at
+# -j 6, with the own checks beside it, was stopped by the kernel's out-of-memory killer when its main process held
+# 28 GB.
 signoff:
 	@mkdir -p $(BUILD_DIR) $(WPP_BUILD)
 	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
@@ -225,10 +228,9 @@ signoff:
 	  echo "base layout: FAIL"; status=1; \
 	fi; \
 	wait $$wpp || { echo "final drop layout: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-tool $(WPP_MAKE) SIGNOFF_JOBS=$(WPP_SIGNOFF_JOBS) || status=1; \
 	{ $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  $(MAKE) --no-print-directory own-checks $(WPP_MAKE) || own=1; exit $$own; } > $(BUILD_DIR)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory signoff-tool $(WPP_MAKE) || status=1; \
-	wait $$own || status=1; \
+	  $(MAKE) --no-print-directory own-checks $(WPP_MAKE) || own=1; exit $$own; } > $(BUILD_DIR)/own_checks.log 2>&1 || status=1; \
 	cat $(BUILD_DIR)/own_checks.log; \
 	if $(MAKE) --no-print-directory compare-pins > $(WPP_BUILD)/compare_pins.log 2>&1; then \
 	  echo "own check compare-pins: PASS"; \

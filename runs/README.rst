@@ -417,3 +417,23 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (router)
      - as filled
      - release-1.0-pass-2.rst
+   * - release 1.0 third pass, base, one make signoff from a clean clone (stages to fill from the earlier passes)
+     - 99d149e, flow 2d0a707
+     - ECO (three rounds), sign-off (lock applicable)
+     - -0.891 extracted; -0.131 after the ECO stage; sign-off +0.002
+     - -89.915 extracted; -0.200 after the ECO stage
+     - +0.050 after the ECO stage; sign-off +0.068
+     - 0
+     - 0 (sign-off DRC)
+     - 2,332,801 final (51.3%), the second pass's database byte for byte
+     - release-1.0-pass-3.rst
+   * - release 1.0 third pass, wavefront revision, the same make signoff
+     - 99d149e with eco/wpp, flow 2d0a707
+     - ECO (first round undone), sign-off
+     - -0.884 extracted; -1.089 after the undone first round; sign-off -0.675
+     - -85.901 extracted; -53.392 after the undone round
+     - -0.011 extracted; sign-off hold passes
+     - 0
+     - WPPDRC
+     - as filled (55.5%)
+     - release-1.0-pass-3.rst
