@@ -434,6 +434,6 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -85.901 extracted; -53.392 after the undone round
      - -0.011 extracted; sign-off hold passes
      - 0
-     - WPPDRC
+     - 0 (router, first pass); sign-off DRC not ended
      - as filled (55.5%)
      - release-1.0-pass-3.rst
