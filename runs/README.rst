@@ -432,8 +432,8 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - ECO (first round undone), sign-off
      - -0.884 extracted; -1.089 after the undone first round; sign-off -0.675
      - -85.901 extracted; -53.392 after the undone round
-     - -0.011 extracted; sign-off hold passes
+     - -0.011 extracted; sign-off +0.026
      - 0
-     - 0 (router, first pass); sign-off DRC not ended
+     - 0 (sign-off DRC)
      - as filled (55.5%)
      - release-1.0-pass-3.rst

@@ -15,35 +15,35 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 Release 1.0 is not complete: neither revision is signed off. Its figures come from the third pass (runs/release-1.0-pass-3.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean clone of **2d0a707**, RTL 99d149e (the revision with `eco/wpp/0001-wavefront.patch`), the router unbounded, with the stages up to the fill stage copied from the earlier passes (runs/release-1.0.rst, runs/release-1.0-pass-2.rst; every file that they hash is the same at 2d0a707).
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 27 checks pass, among them lock, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals (throughput 2016) and mutants (25 of 30). Its final database is byte for byte the one of the second pass.
-- **Wavefront revision (`leveret-wpp`): not signed off; no sign-off run of it has ended.** Its ECO stage's first round came back worse for the third time (-1.089 ns against -0.884 ns at the flow's extraction) and was undone: incremental global routing sends nets that the repairs touch on detours (a 62 um net on the worst path got 1,087 um of guides). Its final database is therefore the filled one. Sign-off: setup -0.675 ns at the slow corner (on the pending list after this pass) and one antenna net over the ratio fail. Lock, design, size, bench (16 of 16), structure, placement, grid, equiv, crossings, frozen (outline and pins against the base, 3 of 3), coverage, gatesim, parasitics, electrical (19 of 19), power, corners and LVS (13 of 13) pass. Its first sign-off run was stopped by the out-of-memory killer with the own checks beside it; the run started again alone from the same clone (`make signoff-tool`, -j 4) also fails clocks (2 register clock pins at 155.71 ps at typical, against 150) and passes routing, DRC, IR drop, gatesim and macros; its RTL and mutants checks had not ended when this README was written.
-- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). The base's hand-off views were built; the revision's need its sign-off run.
+- **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL.** 25 checks pass; antenna, slack and clocks fail, and goals (2014) and mutants (25 of 30) are open on their pending rows. Its ECO stage's first round came back worse for the third time (-1.089 ns against -0.884 ns at the flow's extraction) and was undone: incremental global routing sends nets that the repairs touch on detours (a 62 um net on the worst path got 1,087 um of guides). Its final database is therefore the filled one. Sign-off: setup -0.675 ns at the slow corner (on the pending list after this pass) and one antenna net over the ratio fail. Lock, design, size, bench (16 of 16), structure, placement, grid, equiv, crossings, frozen (outline and pins against the base, 3 of 3), coverage, gatesim, parasitics, electrical (19 of 19), power, corners and LVS (13 of 13) pass. Its first sign-off run was stopped by the out-of-memory killer with the own checks beside it; the run started again alone from the same clone (`make signoff-tool`, -j 4) fails the same two checks and clocks (2 register clock pins at 155.71 ps at typical, against 150), and passes routing, DRC, LVS, IR drop, RTL, gatesim and macros; hold +0.026 ns, power 122.5 mW. The setup row went on the pending list after this run, so it judged slack as failed.
+- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). The base's hand-off views were built; the revision's were not collected in this pass (its sign-off run ended too late in the session).
 - After 2d0a707: `make signoff` runs the own checks after the revision's sign-off and that sign-off at -j 4 (55b078f and later), and the ECO stage has an optional second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, off by default, not yet measured to its end). With the default settings the stage runs the same repairs as at 2d0a707, but its stamp changed, so `make` runs it again.
 
 ## Targets and results
 
-Figures come from the third pass (runs/release-1.0-pass-3.rst, `make signoff` at 2d0a707, the revision's sign-off run again alone in the same clone) unless a row names another run; sign-off's excerpts are runs/release-base-signoff.txt and runs/release-wpp-signoff.txt. The base's figures equal the second pass's, from the same database.
+Figures come from the third pass (runs/release-1.0-pass-3.rst, `make signoff` at 2d0a707, the revision's sign-off run again alone in the same clone) unless a row names another run; sign-off's excerpts are runs/release-base-signoff.txt and runs/release-wpp-signoff-rerun.txt (the first, stopped run: runs/release-wpp-signoff.txt). The base's figures equal the second pass's, from the same database.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
 | Testbench against the reference model | all pass | 15 of 15 items pass | 16 of 16 |
 | Throughput, worst lane of the sustained workload, PCM reads charged at one FIFO word a cycle | at most 2000 | 2016 (lane 1; lanes 0 and 2 at 2000); 2048 with PCM reads charged in full | 2014 (lane 1; lane 0 at 2001, lane 2 at 2000); 2040 in full; the all-skip row-start case 2401 |
 | Coverage | 90% of lines and branches | passed | passed (lines 97.4%, branches 94.7%, measured at 298372d's RTL) |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and the control draw; four survivors proven equivalent (testbench note), one uncaught | 25 of 30 and the control draw (18 of 20), the same survivors (measured at 298372d's RTL; the sign-off run's mutants check had not ended) |
-| Planned size | about 145,000 cells (size check at 1.5 times the locked 290,000) | 142,785 logic cells at sign-off | 157,634 (+10.4%, first pass); size check passes at sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 and the control draw; four survivors proven equivalent (testbench note), one uncaught | 25 of 30 and the control draw (18 of 20), the same survivors (at sign-off) |
+| Planned size | about 145,000 cells (size check at 1.5 times the locked 290,000) | 142,785 logic cells at sign-off | 157,656 logic cells at sign-off (+10.4%) |
 | Die area | at most 7,800,000 um2 | 7,723,944 um2 (2776.32 x 2782.08 um, notch the north-east quarter) | the same outline; `compare-pins` finds the 169 pins equal |
 | Utilization over the L, final database | 50 +/- 2% (base), 54 +/- 2% (revision) | 51.3% (2,332,801 um2 of 4,550,054); band 52.3%, arm 49.3% | 55.5% (the filled database); band 56.3%, arm 53.9% |
 | Utilization over the L, placed | target over the growth of 1.080, +/- 2% | 46.8% (first pass) | 51.1% (first pass) |
 | Global-route overflow after the tree | none | none, and no guide in the notch or across a memory (first pass) | none, and no guide in the notch (first pass) |
 | Detailed route, DRC, LVS | no violation, router unbounded; 0 markers of the kit's deck; LVS match | router clean; DRC passes (0 markers); LVS 13 of 13 items pass | router clean (routing 6 of 6 items); DRC passes (3 of 3); LVS 13 of 13 items pass |
 | Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.675 ns (162 of 27,284 endpoints), on the pending list; the flow reads -0.884 ns; the ECO round that reached -1.089 ns was undone (detours of rerouted nets) |
-| Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (38 of 39 slack items pass, all but setup); the flow reads -0.011 ns |
+| Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.026 ns); the flow reads -0.011 ns |
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | none at sign-off (19 of 19 items) |
 | Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`_008859_` on Metal3, ratio 370.74 against 200), left by the fill stage; the ECO round that would repair it was undone |
 | Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.884 ns against sign-off -0.675 ns |
 | Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | clock report: insertion 4.09 ns, spreads 845 / 560 / 523 / 925 ps, tree pins up to 198 ps at typical; sign-off's clocks check fails: 2 register clock pins at 155.71 ps at typical (lane 0's record-memory capture flops), without the clock slew repair of the undone ECO round |
 | IR drop | within 3% on each rail | passes | passes |
-| Power | reported | 118.0 mW at sign-off | sign-off's power check passes (figure in the run's report) |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open mutants, goals (runs/release-base-signoff.txt) | no run ended: the first was stopped by the out-of-memory killer, the second had not ended; slack and antenna fail (runs/release-wpp-signoff.txt) |
+| Power | reported | 118.0 mW at sign-off | 122.5 mW at sign-off |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open mutants, goals (runs/release-base-signoff.txt) | SIGNOFF FAIL: 25 passed; failed antenna, slack, clocks; open mutants, goals (the second run; the first was stopped by the out-of-memory killer) (runs/release-wpp-signoff-rerun.txt) |
 | Own checks, final database | pass | floorplan and scan chains, scan shift, four-state reset, TopMetal2 and wire connectivity pass; the clock report fails (row above) | the same: all pass but the clock report |
 | Pin sets of the two revisions (`make compare-pins`) | identical | equal (169 pins) | equal |
 | Context-table loop, worst setup slack by lane 0 / 1 / 2 (flow) | reported after the tree and at the end | +1.112 / +1.673 / +1.656 ns after the tree, +1.720 / +1.762 / +1.314 ns on the final database | +1.872 / +2.276 / +2.612 ns after the tree, +1.939 / +2.083 / +2.002 ns on the final (filled) database; sign-off's reports list no path through a context table |
@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base.
 - The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`) cut the detours from 209 to 18 in a trial that was stopped before its detailed route ended; its timing is the next thing to measure.
 - The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200), which an ECO round that is kept would repair again; not on the pending list.
-- The revision's clock slew at sign-off (2 pins at 155.71 ps), which the undone ECO round's clock slew session would repair; not on the pending list. Its complete sign-off verdict and hand-off views.
+- The revision's clock slew at sign-off (2 pins at 155.71 ps), which the undone ECO round's clock slew session would repair; not on the pending list. Its hand-off views from a finished sign-off run.
 
 ## Building and testing
 
