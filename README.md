@@ -6,7 +6,11 @@ It comes in two revisions with the same outline, pins and memories. The base (`l
 
 ![Routed base revision](runs/release-base.png)
 
-The cells of the base's final database in the second release pass (runs/release-1.0-pass-2.rst): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey. The notch is the die's north-east quarter, and the init-value table stands under its corner.
+The cells of the base's final database in the second release pass (runs/release-1.0-pass-2.rst): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey. The notch is the die's north-east quarter, and the init-value table stands under its corner. The third pass (runs/release-1.0-pass-3.rst, 2d0a707) rebuilt the same database byte for byte.
+
+![Routed wavefront revision](runs/release-wpp.png)
+
+The wavefront revision's final database in the third pass (its filled database, the ECO round undone), in the same colours, drawn by `flow/picture.py` from its DEF: the same outline, memories and pins, at 55.5% of the L.
 
 The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, the floorplan derivation in `doc/floorplan.rst`, the clock tree in `doc/clock_tree.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
