@@ -55,4 +55,4 @@ Own checks and hand-off
 
 On both final databases (both the same as in the second pass) floorplan and scan chains (base 51.3%, band 52.3%, arm 49.3%; revision 55.5%, band 56.3%, arm 53.9%), scan shift, four-state reset, TopMetal2 and wire connectivity pass, and the clock report fails with the second pass's figures (runs/release-1.0-pass-2.rst). ``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected and its abstract check passed (167 signal pins, VDD and VSS on TopMetal1, notch, TopVia2 and TopMetal2 clear).
 
-The first run's verdict lines are in ``release-wpp-signoff.txt``. The run started again alone failed slack on the same setup item, and clocks: two register clock pins of lane 0's record-memory capture flops (``rdata[32]``) slew 155.71 ps at the typical corner against 150 ps in both modes, since the undone round took the clock slew session's edits with it. It passed the first run's other checks, LVS (13 of 13), macros, gatesim, IR drop, DRC (3 of 3, the kit's deck) and routing (6 of 6). It failed antenna on the same net. Its verdict (96 minutes): SIGNOFF FAIL leveret-wpp, 25 passed; failed antenna, slack and clocks; open goals (2014, lane 1) and mutants (25 of 30) on their pending rows. Hold +0.026 ns, power 122.5 mW, 157,656 logic cells, cell area 2,524,980 um2; its lines are in ``release-wpp-signoff-rerun.txt`` and its figures in ``signoff.csv``. The setup row joined the pending list after this run. The revision's hand-off views were not collected: the run ended too late in the session.
+The first run's verdict lines are in ``release-wpp-signoff.txt``. The run started again alone failed slack on the same setup item, and clocks: two register clock pins of lane 0's record-memory capture flops (``rdata[32]``) slew 155.71 ps at the typical corner against 150 ps in both modes, since the undone round took the clock slew session's edits with it. It passed the first run's other checks, LVS (13 of 13), macros, gatesim, IR drop, DRC (3 of 3, the kit's deck) and routing (6 of 6). It failed antenna on the same net. Its verdict (96 minutes): SIGNOFF FAIL leveret-wpp, 25 passed; failed antenna, slack and clocks; open goals (2014, lane 1) and mutants (25 of 30) on their pending rows. Hold +0.026 ns, power 122.5 mW, 157,656 logic cells, cell area 2,524,980 um2; its lines are in ``release-wpp-signoff-rerun.txt`` and its figures in ``signoff.csv``. The setup row joined the pending list after this run. The revision's hand-off views were collected afterwards from the same clone with ``make handoff-variant`` and the revision's settings, once its sign-off run was on disk: the views stage did not run again, since its input database hashes the same as at its last run (the filled database, which the ECO stage kept), and the SDC per mode, the abstract and the pin order were written again. The abstract check passed (167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear, 11 layers obstructed); pins west 22, south 67, notch west 39, notch south 39, as the base's.

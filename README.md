@@ -20,7 +20,7 @@ Release 1.0 is not complete: neither revision is signed off. Its figures come fr
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 27 checks pass, among them lock, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals (throughput 2016) and mutants (25 of 30). Its final database is byte for byte the one of the second pass.
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL.** 25 checks pass; antenna, slack and clocks fail, and goals (2014) and mutants (25 of 30) are open on their pending rows. Its ECO stage's first round came back worse for the third time (-1.089 ns against -0.884 ns at the flow's extraction) and was undone: incremental global routing sends nets that the repairs touch on detours (a 62 um net on the worst path got 1,087 um of guides). Its final database is therefore the filled one. Sign-off: setup -0.675 ns at the slow corner (on the pending list after this pass) and one antenna net over the ratio fail. Lock, design, size, bench (16 of 16), structure, placement, grid, equiv, crossings, frozen (outline and pins against the base, 3 of 3), coverage, gatesim, parasitics, electrical (19 of 19), power, corners and LVS (13 of 13) pass. Its first sign-off run was stopped by the out-of-memory killer with the own checks beside it; the run started again alone from the same clone (`make signoff-tool`, -j 4) fails the same two checks and clocks (2 register clock pins at 155.71 ps at typical, against 150), and passes routing, DRC, LVS, IR drop, RTL, gatesim and macros; hold +0.026 ns, power 122.5 mW. The setup row went on the pending list after this run, so it judged slack as failed.
-- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). The base's hand-off views were built; the revision's were not collected in this pass (its sign-off run ended too late in the pass).
+- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). Both revisions' hand-off views were built from the pass's clone, the revision's after its sign-off run (`make handoff-variant`, abstract check passed).
 - After 2d0a707: `make signoff` runs the own checks after the revision's sign-off and that sign-off at -j 4 (de2e5c1 and later), and the ECO stage has (55b078f and later) an optional second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, off by default, not yet measured to its end). With the default settings the stage runs the same repairs as at 2d0a707, but its stamp changed, so `make` runs it again.
 
 ## Targets and results
@@ -63,7 +63,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base.
 - The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`) cut the detours from 209 to 18 in a trial that was stopped before its detailed route ended; its timing is the next thing to measure.
 - The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200), which an ECO round that is kept would repair again; not on the pending list.
-- The revision's clock slew at sign-off (2 pins at 155.71 ps), which the undone ECO round's clock slew session would repair; not on the pending list. Its hand-off views from a finished sign-off run.
+- The revision's clock slew at sign-off (2 pins at 155.71 ps), which the undone ECO round's clock slew session would repair; not on the pending list.
 
 ## Building and testing
 
