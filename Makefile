@@ -130,8 +130,8 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 # ECO
 # Setup, hold and electrical repair on the filled database and its SPEF, in rounds (at most ECO_ROUNDS, default 3).
 # ECO=FILE names a Tcl change applied first; ROUTE_ITERATIONS bounds the detailed route of a trial run.
-# ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours (not yet measured
-# to its end).
+# ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours; the final drop
+# takes it (WPP_MAKE), the base does not, since its signed-off database comes from the rounds without it.
 export ECO_DETOURS
 eco: $(BUILD_DIR)/10_eco.odb
 
@@ -205,7 +205,7 @@ WPP_THREADS ?= 6
 WPP_BUILD := build/leveret-wpp
 # The final drop implements the base's floorplan (same settings and scripts) with its own netlist; its cells are
 # held at 54% in that outline.
-WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS)
+WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS) ECO_DETOURS=1
 export UTILIZATION_TARGET
 
 .PHONY: signoff-variant wpp-final

@@ -630,8 +630,9 @@ foreach entry [lrange $detours 0 4] { puts [format "  %s: %.1f um of guides for 
 # repairs kept off what caused them: every net of the database before the repairs that a detoured net is, or that
 # a new cell on a detoured net was put on, and every cell on a detoured net that the repairs resized or moved.
 # Clock nets and the clock slew session's cells stay free. The second pass keeps its own detours. The second pass
-# runs only with ECO_DETOURS=1: its trial on the final drop's first round (Release 1.0, third pass) was stopped after
-# its global route, so its effect on timing is not yet known.
+# runs only with ECO_DETOURS=1. On the final drop's filled database of the third release pass its rounds ended at
+# -0.801 ns (TNS -36.9 ns) and -0.801 ns (TNS -35.0 ns), hold +0.002 ns, from -0.884 ns (TNS -85.9 ns), where the
+# first pass alone ended at -1.089 ns and was undone (runs/eco-detours.rst).
 if {$count > 0 && ![info exists ::env(ECO_AVOID)] && [info exists ::env(ECO_DETOURS)] && $::env(ECO_DETOURS) eq "1"} {
   set old_nets [dict create]
   dict for {name state} $before {

@@ -11,7 +11,7 @@ How the stage works
 - Electrical repair, then setup repair (the worst tenth of the failing endpoints, as in the route stage) and hold repair, with the margins of the flow settings.
 - Every cell that the repairs did not add or resize is locked for the legalizer, so that only new and resized cells move, and is set back to placed afterwards. The stage lists the repair cells that the legalizer moved furthest; in the final drop's first rounds the furthest was a capture flop of lane 0's record memory that the repairs had sized up, carried 176.5 um (Release 1.0, third pass).
 - Every signal net on a new, resized or moved cell, or whose pins changed, loses its wires. Incremental global routing then routes those nets, and the detailed router joins them with the router options of the route stage.
-- The rerouted nets are listed with their guides against their pins' half perimeter (``reports/10_eco_detours_N.txt``). In the final drop's first round, 209 of 1,117 got guides over twice their half perimeter plus 100 um, one of them 1,087 um for 62 um on the round's worst path, and that round came back worse three times (Release 1.0, third pass). With ``ECO_DETOURS=1`` such a round runs again from its input without the repairs on the detoured nets; that pass is off by default, since its trial was stopped before its timing was known.
+- The rerouted nets are listed with their guides against their pins' half perimeter (``reports/10_eco_detours_N.txt``). In the final drop's first round, 209 of 1,117 got guides over twice their half perimeter plus 100 um, one of them 1,087 um for 62 um on the round's worst path, and that round came back worse three times (Release 1.0, third pass). With ``ECO_DETOURS=1`` such a round runs again from its input without the repairs on the detoured nets; the final drop's build takes it and the base's does not. Its trial rounds on the final drop ended at -0.801 ns from -0.884 ns (``eco-detours.rst``).
 - Fillers go back, the database is written, and it is extracted again for ``10_eco_after.txt``.
 
 If the detailed router stops with DRT-1231 (a pin without an access point) on a net that kept its wires, that net loses its wires too and the router runs again, at most three times.
