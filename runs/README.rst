@@ -437,3 +437,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (sign-off DRC)
      - as filled (55.5%)
      - release-1.0-pass-3.rst
+   * - trial after the third pass, wavefront revision: ECO rounds with ECO_DETOURS=1 on the pass's filled database, then a trial sign-off (not a release run)
+     - 99d149e with eco/wpp, flow 21b2357 (ECO stage as at 55b078f)
+     - ECO rounds 1 and 2 by hand as the stage's driver runs them, views, GDS, sign-off
+     - -0.884 extracted; -0.801 after rounds 1 and 2; sign-off -0.626
+     - -85.901 extracted; -35.049 after round 2; sign-off -7.943
+     - -0.011 extracted; +0.002 after round 2; sign-off +0.008
+     - 0
+     - 0 (sign-off DRC)
+     - 2,529,638 um2 at sign-off
+     - eco-detours.rst, trial-wpp-detours-signoff.txt

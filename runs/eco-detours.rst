@@ -69,3 +69,41 @@ launch, 2.977 ns at capture); the useful-skew step found no register with room.
 The second pass takes about an hour more per round. It gains 83 ps of setup and more than half the total negative
 slack; what remains is the sequencers' step logic and the spread of the clock tree inside a lane, which the ECO
 stage does not change.
+
+Sign-off of the trial rounds
+----------------------------
+
+The second round's database was signed off as a trial (not a release run): in a clone of 10b657e with the pass's
+stages copied, the views and GDS written from it by ``flow/views.tcl`` and ``flow/stream.py`` as the Makefile writes
+them, and ``make signoff-tool`` with the revision's settings at -j 4 (about 110 minutes, alone on the machine). The
+verdict lines are in ``trial-wpp-detours-signoff.txt``:
+
+``SIGNOFF FAIL leveret-wpp (not signed off): 27 passed; failed: clocks; open: mutants, slack, goals``
+
+=============================  ============================  ============================
+                               Third pass (filled database)  Trial rounds (ECO_DETOURS=1)
+=============================  ============================  ============================
+setup, slow corner             -0.675 ns, 162 endpoints,     -0.626 ns, 59 endpoints,
+                               TNS -23.96 ns                 TNS -7.943 ns
+worst path                     lane 1 ``cur[330]`` to        lane 2 ``cur[331]`` to
+                               ``cur[89]``                   ``cur[23]``
+hold                           +0.026 ns                     +0.008 ns (fast corner)
+antenna                        fails, 1 net                  passes
+clocks                         fails, 2 pins at 155.71 ps    fails, 2 pins at 199.45 ps
+logic cells, cell area         157,656, 2,524,980 um2        157,634, 2,529,638 um2
+power                          122.5 mW                      123.0 mW
+DRC, LVS, routing, IR          pass                          pass
+=============================  ============================  ============================
+
+The flow read -0.801 ns on the same database, 0.175 ns worse than sign-off, as in the third pass (-0.884 against
+-0.675 ns).
+
+The two clock pins over the limit are lane 0's record-memory capture flops ``rdata[32]`` and ``rdata[33]`` at
+447 / 1,372 um. Their clock net is driven by a repeater of the tree (``wire90563``) at 470 / 1,644 um, on the other
+side of the record memory, and in the filled database the same net also fed two leaf buffers beside the flops
+(155.71 ps at sign-off). The clock slew session sized the repeater to sg13g2_buf_16 and gave the two leaf buffers a
+sg13g2_buf_16 of their own, but the place halfway to them lies in the memory's halo, and the nearest free place was
+next to the driver (474.7 / 1,644.3 um), so the flops still hang at the end of about 300 um of wire, now with the
+repeater 19 um further away after legalization. The session's estimate from placement was 124 ps; sign-off reads
+199.45 ps. A buffer on the loads' side of the memory, which the session does not yet choose when the line to them
+crosses a halo, is the change that this asks for.

@@ -21,7 +21,8 @@ Release 1.0 is not complete: neither revision is signed off. Its figures come fr
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 27 checks pass, among them lock, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals (throughput 2016) and mutants (25 of 30). Its final database is byte for byte the one of the second pass.
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL.** 25 checks pass; antenna, slack and clocks fail, and goals (2014) and mutants (25 of 30) are open on their pending rows. Its ECO stage's first round came back worse for the third time (-1.089 ns against -0.884 ns at the flow's extraction) and was undone: incremental global routing sends nets that the repairs touch on detours (a 62 um net on the worst path got 1,087 um of guides). Its final database is therefore the filled one. Sign-off: setup -0.675 ns at the slow corner (on the pending list after this pass) and one antenna net over the ratio fail. Lock, design, size, bench (16 of 16), structure, placement, grid, equiv, crossings, frozen (outline and pins against the base, 3 of 3), coverage, gatesim, parasitics, electrical (19 of 19), power, corners and LVS (13 of 13) pass. Its first sign-off run was stopped by the out-of-memory killer with the own checks beside it; the run started again alone from the same clone (`make signoff-tool`, -j 4) fails the same two checks and clocks (2 register clock pins at 155.71 ps at typical, against 150), and passes routing, DRC, LVS, IR drop, RTL, gatesim and macros; hold +0.026 ns, power 122.5 mW. The setup row went on the pending list after this run, so it judged slack as failed.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). Both revisions' hand-off views were built from the pass's clone, the revision's after its sign-off run (`make handoff-variant`, abstract check passed).
-- After 2d0a707: `make signoff` runs the own checks after the revision's sign-off and that sign-off at -j 4 (de2e5c1 and later), and the ECO stage has (55b078f and later) an optional second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, off by default, not yet measured to its end). With the default settings the stage runs the same repairs as at 2d0a707, but its stamp changed, so `make` runs it again.
+- After 2d0a707: `make signoff` runs the own checks after the revision's sign-off and that sign-off at -j 4 (de2e5c1 and later), and the ECO stage has (55b078f and later) an optional second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`), which the wavefront revision's build takes from ab1aa61 on; the base's build runs the same repairs as at 2d0a707, but the stage's stamp changed, so `make` runs it again.
+- Trial after the pass (not a release run; runs/eco-detours.rst, runs/trial-wpp-detours-signoff.txt): the revision's ECO rounds with `ECO_DETOURS=1` on the pass's filled database ended at -0.801 ns at the flow's extraction (from -0.884 ns; hold +0.002 ns), and sign-off of that database gave SIGNOFF FAIL leveret-wpp, 27 passed; failed clocks (2 register clock pins at 199.45 ps at typical, lane 0's record-memory capture flops, at the end of a repeater's wire across the record memory); open slack (-0.626 ns, 59 endpoints), goals and mutants; antenna, DRC, LVS, routing and IR drop pass; hold +0.008 ns, 123.0 mW. The release pass that builds this from a clean clone has not been run.
 
 ## Targets and results
 
@@ -39,12 +40,12 @@ Figures come from the third pass (runs/release-1.0-pass-3.rst, `make signoff` at
 | Utilization over the L, placed | target over the growth of 1.080, +/- 2% | 46.8% (first pass) | 51.1% (first pass) |
 | Global-route overflow after the tree | none | none, and no guide in the notch or across a memory (first pass) | none, and no guide in the notch (first pass) |
 | Detailed route, DRC, LVS | no violation, router unbounded; 0 markers of the kit's deck; LVS match | router clean; DRC passes (0 markers); LVS 13 of 13 items pass | router clean (routing 6 of 6 items); DRC passes (3 of 3); LVS 13 of 13 items pass |
-| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.675 ns (162 of 27,284 endpoints), on the pending list; the flow reads -0.884 ns; the ECO round that reached -1.089 ns was undone (detours of rerouted nets) |
+| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.675 ns (162 of 27,284 endpoints), on the pending list; the flow reads -0.884 ns; the ECO round that reached -1.089 ns was undone (detours of rerouted nets). Trial rounds with `ECO_DETOURS=1`: -0.626 ns at a trial sign-off (59 endpoints), the flow -0.801 ns (runs/eco-detours.rst) |
 | Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.026 ns); the flow reads -0.011 ns |
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | none at sign-off (19 of 19 items) |
-| Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`_008859_` on Metal3, ratio 370.74 against 200), left by the fill stage; the ECO round that would repair it was undone |
+| Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`_008859_` on Metal3, ratio 370.74 against 200), left by the fill stage; the ECO round that would repair it was undone. Passes at the trial sign-off of the `ECO_DETOURS=1` rounds |
 | Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.884 ns against sign-off -0.675 ns |
-| Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | clock report: insertion 4.09 ns, spreads 845 / 560 / 523 / 925 ps, tree pins up to 198 ps at typical; sign-off's clocks check fails: 2 register clock pins at 155.71 ps at typical (lane 0's record-memory capture flops), without the clock slew repair of the undone ECO round |
+| Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | clock report: insertion 4.09 ns, spreads 845 / 560 / 523 / 925 ps, tree pins up to 198 ps at typical; sign-off's clocks check fails: 2 register clock pins at 155.71 ps at typical (lane 0's record-memory capture flops), without the clock slew repair of the undone ECO round; at the trial sign-off of the `ECO_DETOURS=1` rounds the same 2 pins read 199.45 ps (runs/eco-detours.rst) |
 | IR drop | within 3% on each rail | passes | passes |
 | Power | reported | 118.0 mW at sign-off | 122.5 mW at sign-off |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open mutants, goals (runs/release-base-signoff.txt) | SIGNOFF FAIL: 25 passed; failed antenna, slack, clocks; open mutants, goals (the second run; the first was stopped by the out-of-memory killer) (runs/release-wpp-signoff-rerun.txt) |
@@ -61,9 +62,9 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - One mutant survives in each revision that only an exact per-segment cycle reference would catch.
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base.
-- The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`) cut the detours from 209 to 18 in a trial that was stopped before its detailed route ended; its timing is the next thing to measure.
-- The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200), which an ECO round that is kept would repair again; not on the pending list.
-- The revision's clock slew at sign-off (2 pins at 155.71 ps), which the undone ECO round's clock slew session would repair; not on the pending list.
+- The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, now in the revision's build) cut the detours from 209 to 18 and brought a trial to -0.626 ns at sign-off; what is left is the sequencers' step logic and the clock spread inside a lane, which the ECO stage does not change.
+- The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200) in the release pass; the trial's kept ECO rounds repaired it (antenna passes there); not on the pending list.
+- The revision's clock slew at sign-off: 2 pins at 155.71 ps in the release pass and 199.45 ps after the trial's kept rounds, since the clock slew session put the pins' new buffer beside the driver, across the record memory from them (runs/eco-detours.rst); not on the pending list.
 
 ## Building and testing
 
