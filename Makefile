@@ -132,11 +132,12 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 # ECO=FILE names a Tcl change applied first; ROUTE_ITERATIONS bounds the detailed route of a trial run.
 # ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours; the final drop
 # takes it (WPP_MAKE), the base does not, since its signed-off database comes from the rounds without it.
-export ECO_DETOURS
+# ECO_CLOCK_FAR=1 puts the clock slew session's repeaters on their loads' side of a memory; the final drop takes it.
+export ECO_DETOURS ECO_CLOCK_FAR
 eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
-	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))$(if $(ECO_DETOURS), ECO_DETOURS=$(ECO_DETOURS))" > $(BUILD_DIR)/10_eco_bounds.txt
+	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))$(if $(ECO_DETOURS), ECO_DETOURS=$(ECO_DETOURS))$(if $(ECO_CLOCK_FAR), ECO_CLOCK_FAR=$(ECO_CLOCK_FAR))" > $(BUILD_DIR)/10_eco_bounds.txt
 	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
 	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 
@@ -205,7 +206,7 @@ WPP_THREADS ?= 6
 WPP_BUILD := build/leveret-wpp
 # The final drop implements the base's floorplan (same settings and scripts) with its own netlist; its cells are
 # held at 54% in that outline.
-WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS) ECO_DETOURS=1
+WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS) ECO_DETOURS=1 ECO_CLOCK_FAR=1
 export UTILIZATION_TARGET
 
 .PHONY: signoff-variant wpp-final

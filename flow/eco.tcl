@@ -150,7 +150,13 @@ if {[info exists ::env(ECO_CLOCK)]} {
     return $nets
   }
   # The place nearest (x, y) on the line from the driver (x0, y0) that lies in a row and clear of the memories
-  # and their halo, so that the legalizer need not carry the buffer across a memory.
+  # and their halo, so that the legalizer need not carry the buffer across a memory. With ECO_CLOCK_FAR=1 a
+  # repeater (x, y halfway to its loads) is looked for on the loads' side first, up to the loads' centre, and only
+  # then towards the driver: in the final drop's trial rounds after the third release pass, a repeater whose halfway
+  # point lay in lane 0's record memory went next to its driver, and the two capture flops left on the driver's net,
+  # about 300 um away across the memory, slewed 199.45 ps at sign-off. The base's build leaves it off, so that its
+  # signed-off database is rebuilt as it was.
+  set far_side [expr {[info exists ::env(ECO_CLOCK_FAR)] && $::env(ECO_CLOCK_FAR) eq "1"}]
   set macro_boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -172,8 +178,10 @@ if {[info exists ::env(ECO_CLOCK)]} {
     }
     return 0
   }
-  proc free_point {x0 y0 x y} {
-    foreach t {1.0 0.9 1.1 0.8 1.2 0.7 1.3 0.6 1.4 0.5 0.4 0.3 0.2 0.1 0.0} {
+  proc free_point {x0 y0 x y {repeater 0}} {
+    set steps [expr {$repeater && $::far_side ? {1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8 1.9 2.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1 0.0}
+      : {1.0 0.9 1.1 0.8 1.2 0.7 1.3 0.6 1.4 0.5 0.4 0.3 0.2 0.1 0.0}}]
+    foreach t $steps {
       set px [expr {$x0 + $t * ($x - $x0)}]
       set py [expr {$y0 + $t * ($y - $y0)}]
       if {[inside $px $py $::row_boxes] && ![inside $px $py $::macro_boxes]} { return [list $px $py] }
@@ -218,7 +226,11 @@ if {[info exists ::env(ECO_CLOCK)]} {
           lappend far [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
         }
         set far [lsort -real -decreasing -index 0 $far]
-        if {!$gate && [llength $far] > 1} { set far [lrange $far 0 [expr {[llength $far] / 2 - 1}]] }
+        # With ECO_CLOCK_FAR=1, where even the nearest load lies over repeater_distance away, the buffer takes them
+        # all, so that no load stays at the end of the long wire.
+        if {!$gate && [llength $far] > 1 && !($far_side && [lindex $far end 0] > $repeater_distance)} {
+          set far [lrange $far 0 [expr {[llength $far] / 2 - 1}]]
+        }
         # Loads are named, or reached through an earlier edit's buffer, whose name the tool chooses.
         set moved {}
         set through {}
@@ -238,11 +250,13 @@ if {[info exists ::env(ECO_CLOCK)]} {
         set y [expr {$gate ? $y0 : $sy / [llength $far]}]
         # Loads over repeater_distance from the driver slew from the wire's resistance more than from their load:
         # the buffer then goes halfway along, as a repeater.
+        set repeater 0
         if {!$gate && abs($x - $x0) + abs($y - $y0) > $repeater_distance} {
           set x [expr {($x0 + $x) / 2.0}]
           set y [expr {($y0 + $y) / 2.0}]
+          set repeater 1
         }
-        lassign [free_point $x0 $y0 $x $y] x y
+        lassign [free_point $x0 $y0 $x $y $repeater] x y
         set pins [expr {[llength $moved] ? "\[get_pins [list $moved]\]" : ""}]
         set name eco_clock_$inserted
         set command "set ::eco_clock($inserted) \[insert_buffer -buffer_cell \[lib_cell $largest\] -load_pins \[concat $pins [join $through]\] -buffer_name $name -net_name ${name}_net -location [list [list [format %.2f $x] [format %.2f $y]]]\]"

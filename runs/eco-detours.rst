@@ -107,3 +107,22 @@ next to the driver (474.7 / 1,644.3 um), so the flops still hang at the end of a
 repeater 19 um further away after legalization. The session's estimate from placement was 124 ps; sign-off reads
 199.45 ps. A buffer on the loads' side of the memory, which the session does not yet choose when the line to them
 crosses a halo, is the change that this asks for.
+
+Clock repeaters on the loads' side (ECO_CLOCK_FAR=1)
+----------------------------------------------------
+
+With ``ECO_CLOCK_FAR=1`` the clock slew session looks for a repeater's place on the loads' side first, up to the
+loads' centre, before it turns towards the driver, and a buffer takes all of a net's loads where even the nearest
+lies over 100 um from the driver. The base's build leaves it off, so that its stage runs the
+code paths that made its signed-off database; with it off, the session wrote the release pass's edits for the
+revision's filled database again, line for line (the base's session was not run again). With it on, the
+session made 26 edits as before; the repeater ``wire90563`` now hands its four loads (the two capture flops and two
+leaf buffers) to a sg13g2_buf_16 at 428.6 / 1,399.5 um, below the record memory beside them.
+
+The revision's first round with ``ECO_DETOURS=1`` and these edits (ten threads; 202 detours in the first pass, 297
+nets and cells kept off, 14 detours in the second) ended at -0.703 ns setup (TNS -37.057 ns) and -0.027 ns hold at
+the flow's extraction. Its clock pins were timed at the typical corner as the clock slew session times them, with
+the typical libraries alone and the round's extraction; on the trial database above the same script read 200.3 and
+200.1 ps for the two flops, against 199.45 ps at sign-off. After the round the two flops read 30.0 ps, no register
+or memory clock pin is over 150 ps, and the worst is lane 0's record memory clock pin at 146.8 ps. Round 2 and a
+sign-off of this database were not run.

@@ -64,7 +64,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base.
 - The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, now in the revision's build) cut the detours from 209 to 18 and brought a trial to -0.626 ns at sign-off; what is left is the sequencers' step logic and the clock spread inside a lane, which the ECO stage does not change.
 - The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200) in the release pass; the trial's kept ECO rounds repaired it (antenna passes there); not on the pending list.
-- The revision's clock slew at sign-off: 2 pins at 155.71 ps in the release pass and 199.45 ps after the trial's kept rounds, since the clock slew session put the pins' new buffer beside the driver, across the record memory from them (runs/eco-detours.rst); not on the pending list.
+- The revision's clock slew at sign-off: 2 pins at 155.71 ps in the release pass and 199.45 ps after the trial's kept rounds, since the clock slew session put the pins' new buffer beside the driver, across the record memory from them (runs/eco-detours.rst); not on the pending list. The revision's build now puts such repeaters on their loads' side (`ECO_CLOCK_FAR=1`): in a trial first round the two pins read 30 ps at typical in the flow's timing and no clock pin was over 150 ps; not yet signed off.
 
 ## Building and testing
 
@@ -73,7 +73,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), 
 - `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
 - `make signoff` builds both revisions to GDS and views, the base under `build/leveret` at `THREADS` (default 8) and the wavefront revision under `build/leveret-wpp` at `WPP_THREADS` (default 6), side by side. It runs `signoff` on the base (`leveret-base`, every check in both modes and at every corner) as soon as the base's layout is done, while the revision's layout goes on, and then on the revision (`leveret-wpp`, at `WPP_SIGNOFF_JOBS`, default 4), followed by the project's own checks on both (floorplan and scan chains, scan shift, four-state reset, clock report, TopMetal2, wire connectivity). A sign-off run needs about 33 GB and a layout stage up to 13 GB, so no two sign-off runs overlap, and nothing runs beside the revision's sign-off, whose main process reached 28 GB. It then compares the two revisions' pins and collects each revision's hand-off views under `build/handoff/base` and `build/handoff/wpp`. Any failure fails it.
 - `make place`, `make repair` and the later stages build the base stage by stage; `make wpp-final` builds the wavefront revision's layout alone (its RTL is the base RTL with `eco/wpp/*.patch` applied, under `build/wpp/src`). `make handoff` collects the views of both finished builds again.
-- The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them. The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`); `ECO_DETOURS=1` runs a round with detours again without the repairs that caused them; the wavefront revision's build takes it, the base's does not (runs/eco-detours.rst). `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
+- The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them. The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`); `ECO_DETOURS=1` runs a round with detours again without the repairs that caused them, and `ECO_CLOCK_FAR=1` puts the clock slew session's repeaters on their loads' side of a memory; the wavefront revision's build takes both, the base's neither, so that the base's stage runs the code paths that made its signed-off database (runs/eco-detours.rst). `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit. `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
 - Own checks, each also run alone: `make check-floorplan` (placed database by default, `CHECK_STAGE=final CHECK_DB=build/leveret/10_eco.odb` for the final one), `make scan-sim`, `make xcheck`, `make clock-report`, `make top-metal2`, `make connectivity`, and `make compare-pins BASE_DEF=... REVISION_DEF=...`. `make wpp-ci` runs the lock, design, bench and coverage checks on the wavefront revision's RTL.
 - `python3 -m model.selftest`, `python3 -m model.fixtures` and `python3 -m model.cases` test the models and regenerate the cases.
