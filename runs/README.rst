@@ -447,3 +447,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (sign-off DRC)
      - 2,529,638 um2 at sign-off
      - eco-detours.rst, trial-wpp-detours-signoff.txt
+   * - trial: wavefront revision's first ECO round with ECO_DETOURS=1 and ECO_CLOCK_FAR=1 on the third pass's filled database (not a release run)
+     - 99d149e with eco/wpp, flow 9318f4b (ECO stage)
+     - ECO round 1 (both passes), clock pins timed at typical; no sign-off
+     - -0.884 extracted; -0.703 after round 1
+     - -85.901 extracted; -37.057 after round 1
+     - -0.011 extracted; -0.027 after round 1
+     - 0
+     - 0 (router)
+     - -
+     - eco-detours.rst

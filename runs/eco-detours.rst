@@ -76,7 +76,8 @@ Sign-off of the trial rounds
 The second round's database was signed off as a trial (not a release run): in a clone of 10b657e with the pass's
 stages copied, the views and GDS written from it by ``flow/views.tcl`` and ``flow/stream.py`` as the Makefile writes
 them, and ``make signoff-tool`` with the revision's settings at -j 4 (about 110 minutes, alone on the machine). The
-verdict lines are in ``trial-wpp-detours-signoff.txt``:
+verdict lines are in ``trial-wpp-detours-signoff.txt``, and ``trial-wpp-detours.png`` draws its cells by ``flow/picture.py`` from
+its DEF (lanes 0, 1 and 2 blue, green and yellow, shared units red, memories dark grey, unnamed cells grey):
 
 ``SIGNOFF FAIL leveret-wpp (not signed off): 27 passed; failed: clocks; open: mutants, slack, goals``
 

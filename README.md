@@ -22,7 +22,7 @@ Release 1.0 is not complete: neither revision is signed off. Its figures come fr
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL.** 25 checks pass; antenna, slack and clocks fail, and goals (2014) and mutants (25 of 30) are open on their pending rows. Its ECO stage's first round came back worse for the third time (-1.089 ns against -0.884 ns at the flow's extraction) and was undone: incremental global routing sends nets that the repairs touch on detours (a 62 um net on the worst path got 1,087 um of guides). Its final database is therefore the filled one. Sign-off: setup -0.675 ns at the slow corner (on the pending list after this pass) and one antenna net over the ratio fail. Lock, design, size, bench (16 of 16), structure, placement, grid, equiv, crossings, frozen (outline and pins against the base, 3 of 3), coverage, gatesim, parasitics, electrical (19 of 19), power, corners and LVS (13 of 13) pass. Its first sign-off run was stopped by the out-of-memory killer with the own checks beside it; the run started again alone from the same clone (`make signoff-tool`, -j 4) fails the same two checks and clocks (2 register clock pins at 155.71 ps at typical, against 150), and passes routing, DRC, LVS, IR drop, RTL, gatesim and macros; hold +0.026 ns, power 122.5 mW. The setup row went on the pending list after this run, so it judged slack as failed.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). Both revisions' hand-off views were built from the pass's clone, the revision's after its sign-off run (`make handoff-variant`, abstract check passed).
 - After 2d0a707: `make signoff` runs the own checks after the revision's sign-off and that sign-off at -j 4 (de2e5c1 and later), and the ECO stage has (55b078f and later) an optional second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`), which the wavefront revision's build takes from ab1aa61 on, with the clock slew session's repeaters on their loads' side of a memory (`ECO_CLOCK_FAR=1`) from 9318f4b on; the base's build runs the same repairs as at 2d0a707, but the stage's stamp changed, so `make` runs it again.
-- Trial after the pass (not a release run; runs/eco-detours.rst, runs/trial-wpp-detours-signoff.txt): the revision's ECO rounds with `ECO_DETOURS=1` on the pass's filled database ended at -0.801 ns at the flow's extraction (from -0.884 ns; hold +0.002 ns), and sign-off of that database gave SIGNOFF FAIL leveret-wpp, 27 passed; failed clocks (2 register clock pins at 199.45 ps at typical, lane 0's record-memory capture flops, at the end of a repeater's wire across the record memory); open slack (-0.626 ns, 59 endpoints), goals and mutants; antenna, DRC, LVS, routing and IR drop pass; hold +0.008 ns, 123.0 mW. The release pass that builds this from a clean clone has not been run.
+- Trial after the pass (not a release run; runs/eco-detours.rst, runs/trial-wpp-detours-signoff.txt, picture runs/trial-wpp-detours.png): ECO stage code of 55b078f (unchanged at ab1aa61), rounds run by hand in scratch folders, sign-off in a clone of 10b657e; the revision's ECO rounds with `ECO_DETOURS=1` on the pass's filled database ended at -0.801 ns at the flow's extraction (from -0.884 ns; hold +0.002 ns), and sign-off of that database gave SIGNOFF FAIL leveret-wpp, 27 passed; failed clocks (2 register clock pins at 199.45 ps at typical, lane 0's record-memory capture flops, at the end of a repeater's wire across the record memory); open slack (-0.626 ns, 59 endpoints), goals and mutants; antenna, DRC, LVS, routing and IR drop pass; hold +0.008 ns, 123.0 mW. The release pass that builds this from a clean clone has not been run.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base.
 - The wavefront revision's setup, -0.675 ns at sign-off (pending): its ECO rounds come back worse because incremental global routing sends the nets that the repairs touch on detours, and they are undone. A second pass of a round without the repairs on detoured nets (`ECO_DETOURS=1`, now in the revision's build) cut the detours from 209 to 18 and brought a trial to -0.626 ns at sign-off; what is left is the sequencers' step logic and the clock spread inside a lane, which the ECO stage does not change.
 - The wavefront revision's antenna net (`_008859_`, ratio 370.74 against 200) in the release pass; the trial's kept ECO rounds repaired it (antenna passes there); not on the pending list.
-- The revision's clock slew at sign-off: 2 pins at 155.71 ps in the release pass and 199.45 ps after the trial's kept rounds, since the clock slew session put the pins' new buffer beside the driver, across the record memory from them (runs/eco-detours.rst); not on the pending list. The revision's build now puts such repeaters on their loads' side (`ECO_CLOCK_FAR=1`): in a trial first round the two pins read 30 ps at typical in the flow's timing and no clock pin was over 150 ps; not yet signed off.
+- The revision's clock slew at sign-off: 2 pins at 155.71 ps in the release pass and 199.45 ps after the trial's kept rounds, since the clock slew session put the pins' new buffer beside the driver, across the record memory from them (runs/eco-detours.rst); not on the pending list. The revision's build now puts such repeaters on their loads' side (`ECO_CLOCK_FAR=1`): in a trial first round with the code of 9318f4b (runs/eco-detours.rst) the two pins read 30 ps at typical in the flow's timing and no clock pin was over 150 ps; not yet signed off.
 
 ## Building and testing
 
