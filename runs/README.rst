@@ -457,3 +457,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (router)
      - -
      - eco-detours.rst
+   * - trials: the wavefront revision's clock tree stage on the third pass's repaired database, the long-wire step's limit at 800 um and the tree builder's own long-wire repair (not release runs)
+     - 99d149e with eco/wpp, flow 849f79b (clock tree stage with trial switches, not committed)
+     - clock tree, placement estimates
+     - -0.147 after the tree (both trials; -0.152 as built)
+     - -0.147 after the tree
+     - +0.022 after the tree (800 um)
+     - -
+     - -
+     - -
+     - clock-skew-trials.rst

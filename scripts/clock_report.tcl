@@ -169,7 +169,28 @@ proc measure_session {mode corner} {
     read_spef $corner_spef
     set source $corner_spef
   } elseif {$spef eq "placement"} {
-    source flow/rc.tcl
+    # flow/rc.tcl sets its values for the flow's slow and fast corners, and this session holds one corner alone, so
+    # that corner's lines are applied without their corner. The typical corner takes the slow lines with the
+    # nominal capacitance (the slow corner's over 1.12, the scale that rc.tcl names).
+    set rc_corner [expr {$corner eq "fast" ? "fast" : "slow"}]
+    set cap_scale [expr {$corner eq "typ" ? 1.0 / 1.12 : 1.0}]
+    set handle [open flow/rc.tcl]
+    set applied 0
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp "^foreach via \\{(\[^\}\]*)\\} \\{ set_layer_rc -corner $rc_corner -via \\\$via (.*) \\}\$" $line -> vias rest]} {
+        foreach via $vias { set_layer_rc -via $via {*}$rest }
+        incr applied
+        continue
+      }
+      if {![regexp "^(set_layer_rc|set_wire_rc) -corner $rc_corner (.*)\$" $line -> command rest]} continue
+      if {[regexp {^(.*-capacitance )([0-9.eE+-]+)(.*)$} $rest -> before value after]} {
+        set rest "$before[expr {$value * $cap_scale}]$after"
+      }
+      $command {*}$rest
+      incr applied
+    }
+    close $handle
+    if {!$applied} { error "flow/rc.tcl has no lines for the $rc_corner corner" }
     estimate_parasitics -placement
     set source "estimated from placement"
   } elseif {[file exists [file rootname $spef]_$corner.spef]} {
