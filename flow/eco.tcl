@@ -55,10 +55,15 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
       }
       set last [expr {$round == 1 ? "10_eco_before_1.txt" : "10_eco_after_[expr {$round - 1}].txt"}]
       file copy -force $reports/$last $reports/10_eco_after.txt
+      set last [expr {$round == 1 ? "9_antennas.rpt" : "10_eco_antennas_[expr {$round - 1}].rpt"}]
+      if {[file exists $reports/$last]} { file copy -force $reports/$last $reports/10_eco_antennas.rpt }
       break
     }
     if {[file exists $reports/10_eco_after_$round.txt]} {
       file copy -force $reports/10_eco_after_$round.txt $reports/10_eco_after.txt
+    }
+    if {[file exists $reports/10_eco_antennas_$round.rpt]} {
+      file copy -force $reports/10_eco_antennas_$round.rpt $reports/10_eco_antennas.rpt
     }
     set kept $outcome
     if {[dict get $outcome misses] == 0 || $round == $rounds} break
@@ -718,8 +723,12 @@ if {$failed} { error $message }
 
 # ANTENNAS
 # The rerouted nets can break the antenna rule again: on the pass of 759e741 the fill stage left none and this
-# stage's reroute 18 nets. Each round is repaired and routed again, as in the fill stage.
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+# stage's reroute 18 nets. Each round is repaired and routed again, as in the fill stage, until none is left. Two
+# rounds were not always enough: on the final drop's release pass of 849f79b the first ECO round's reroute broke
+# the rule on 14 nets, the first repair left one, and the second repair's reroute broke it on another (ratio 485
+# against 200 at sign-off), which the kept round took to sign-off. A round that is clean after its check stops,
+# so a higher bound changes nothing where two rounds sufficed.
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 4}]
 for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round} {
   if {[check_antennas -report_file $reports/10_eco_antennas_${round}_$antenna_round.rpt] == 0} break
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
@@ -731,7 +740,9 @@ for {set antenna_round 0} {$antenna_round < $antenna_rounds} {incr antenna_round
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-check_antennas -report_file $reports/10_eco_antennas.rpt
+# The round's own report; the stage's driver keeps the one of the round whose database it keeps.
+set antenna_left [check_antennas -report_file $reports/10_eco_antennas_$round.rpt]
+if {$antenna_left} { puts "ECO round $round: $antenna_left nets still break the antenna rule after $antenna_rounds repairs" }
 
 # Extraction drops the router's patches, so the database is written first.
 write_stage 10_eco
