@@ -467,3 +467,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - -
      - clock-skew-trials.rst
+   * - release 1.0 fourth pass, base, layouts from a clean clone of 849f79b (stages to fill from the earlier passes); sign-off not run again
+     - 99d149e, flow 849f79b
+     - ECO (three rounds), GDS, own checks
+     - -0.891 extracted; -0.131 after the ECO stage
+     - -89.915 extracted; -0.200 after the ECO stage
+     - +0.050 after the ECO stage
+     - 0
+     - 0 (third pass's sign-off DRC, same database)
+     - 2,332,801 final (51.3%), the second and third passes' database byte for byte
+     - release-1.0-pass-4.rst
+   * - release 1.0 fourth pass, wavefront revision, the same clone, through sign-off
+     - 99d149e with eco/wpp, flow 849f79b (ECO_DETOURS=1, ECO_CLOCK_FAR=1)
+     - ECO (round 1 kept, round 2 undone), GDS, views, sign-off
+     - -0.884 extracted; -0.703 after round 1; -0.797 after the undone round 2; sign-off -0.528
+     - -85.901 extracted; -37.057 after round 1; sign-off -7.932
+     - -0.011 extracted; -0.027 after round 1; sign-off +0.00023
+     - 0
+     - 0 (sign-off DRC); 1 antenna net at sign-off
+     - 2,528,898 final (55.6%)
+     - release-1.0-pass-4.rst, release-wpp-signoff-pass-4.txt
+   * - trial: two more antenna repairs on the fourth pass's kept revision database (not a release run)
+     - 99d149e with eco/wpp, flow 849f79b with the antenna loop from its third round
+     - antenna repair, detailed route, fill; flow's antenna check
+     - -
+     - -
+     - -
+     - -
+     - 0 (router); 0 antenna nets (from 1)
+     - -
+     - release-1.0-pass-4.rst

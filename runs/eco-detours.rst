@@ -127,3 +127,8 @@ the typical libraries alone and the round's extraction; on the trial database ab
 200.1 ps for the two flops, against 199.45 ps at sign-off. After the round the two flops read 30.0 ps, no register
 or memory clock pin is over 150 ps, and the worst is lane 0's record memory clock pin at 146.8 ps. Round 2 and a
 sign-off of this database were not run.
+
+The fourth release pass (runs/release-1.0-pass-4.rst, 849f79b, six threads) ran the revision's stage with both
+switches: its first round ended at the same figures (-0.703 ns, TNS -37.057 ns, hold -0.027 ns), its second at
+-0.797 ns and was undone. Sign-off of the kept round passes clocks (16 of 16) and reads -0.528 ns of setup; it fails
+antenna on one net that the round's last antenna repair left (the record of that pass).
