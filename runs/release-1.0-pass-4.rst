@@ -28,7 +28,7 @@ Cause of the antenna net
 
 The ECO stage repairs antennas in at most ``ANTENNA_ROUNDS`` rounds (2 at 849f79b) after each ECO round's reroute, each round a check, a repair and a detailed route. In round 1 the first check found 14 nets and the second one net (``net80873``); the second repair inserted 2 diodes, and its reroute broke the rule on ``net76035``, which the check after the fillers found. The round's outcome counts setup and hold only, so the round was kept with it, and the stage's final antenna report (``10_eco_antennas.rpt``) was that of round 2, which was undone: it read 0.
 
-The fix (1abcd11, after 849f79b): the bound goes to 4 rounds, each round writes its own final report (``10_eco_antennas_N.rpt``) and says how many nets are left, and the driver copies the report of the round that it keeps. A round that is clean at its check stops there, so a higher bound changes nothing where two rounds sufficed: in each of the base's three rounds the second check found none.
+The fix (1abcd11, after 849f79b): the bound goes to 4 rounds, each round writes its own final report (``10_eco_antennas_N.rpt``) and says how many nets are left, and the driver copies the report of the round that it keeps. A round that is clean at its check stops there, so a higher bound changes nothing where two rounds sufficed: in each of the base's three rounds in this pass the second check found none. No ECO stage has run with the new bound yet.
 
 A trial ran the two rounds that the new bound adds on the kept database of the revision (the ECO stage's ``10_eco.odb`` of this pass, fillers removed, 6 threads, in a scratch folder; the script repeats the stage's antenna loop from its third round, then places the fillers and checks). The third round's check found ``net76035``, the repair inserted 2 diodes, the detailed route ended with 0 violations, the fourth round's check found none, and the check after the fillers found none. The trial's database was not signed off, and a pass with the new bound has not been run: the ECO stage's script changed, so ``make`` runs both revisions' ECO stages again.
 

@@ -21,7 +21,7 @@ Release 1.0 is not complete: neither revision is signed off. The wavefront revis
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 27 checks pass, among them lock, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals (throughput 2016) and mutants (25 of 30). Its final database is byte for byte the one of the second and third passes, and the fourth pass at 849f79b made it again.
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL.** 26 checks pass, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed after 849f79b, see below), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins). The revision's hand-off views were built from the pass's clone; the base's come from the third pass.
-- After 849f79b: the ECO stage (1abcd11) repairs antennas in up to four rounds after each ECO round's reroute (two before), writes each round's final antenna report and keeps the report of the round that it keeps; a trial of the two added rounds on this pass's kept database of the revision repaired `net76035` and left no net over the ratio in the flow's check (not signed off). Since the stage's script changed, the next `make` runs both ECO stages again; a round that is clean after its antenna check stops there, so the base's rounds run as before. The clock report's option for parasitics estimated from placement works again (29b27c1).
+- After 849f79b: the ECO stage (1abcd11) repairs antennas in up to four rounds after each ECO round's reroute (two before), writes each round's final antenna report and keeps the report of the round that it keeps; a trial of the two added rounds on this pass's kept database of the revision repaired `net76035` and left no net over the ratio in the flow's check (not signed off). Since the stage's script changed, the next `make` runs both ECO stages again; a round that is clean after its antenna check stops there, and in each of the base's rounds the second check found none, so its rounds should run as before; that has not been run. The clock report's option for parasitics estimated from placement works again (29b27c1).
 
 ## Targets and results
 
