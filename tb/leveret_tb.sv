@@ -101,6 +101,7 @@ module leveret_tb;
   int      idle_limit = 100000;
   longint  cycle_limit = 1000000;
   bit      show_segments = 1'b0;
+  string   write_cycles = "";            // +write_cycles=PATH writes the cycle reference instead of checking it
 
   // ERRORS
   int      errors = 0;
@@ -499,6 +500,13 @@ module leveret_tb;
   bit          ctu_end_q [QUEUE_LANES][$];
   realtime     cycle_time [$];
 
+  // CYCLE REFERENCE
+  // The counts and stamps of every summary of a throughput run, in each lane's order, as the
+  // design gave them when the reference was written (tests/cycles/write_reference.sh).
+  string       cycle_ref_q [QUEUE_LANES][$];
+  int          cycle_ref_file = 0;
+  bit          cycle_ref_checked = 1'b0;
+
   // STATISTICS
   longint      section_bins [LANES][3];
   longint      figure_cycles [LANES];
@@ -806,6 +814,80 @@ module leveret_tb;
     return 0;
   endfunction
 
+  function automatic string cycle_entry(int section, int lane, int address, int status, longint initialization,
+                                        longint decode, longint stall, longint start_stamp, longint end_stamp);
+    return $sformatf("C %0d %0d %0d %0d %0d %0d %0d %0d %0d", section, lane, address, status, initialization,
+                     decode, stall, start_stamp, end_stamp);
+  endfunction
+
+  // A throughput run compares each summary's counts and stamps with the cycle reference, so that a
+  // change that only moves cycles is seen. The reference says nothing about whether the counts are
+  // right; the identity and bounds of check_summary do that.
+  function automatic void check_cycle_reference(int lane, string entry, string name);
+    if (!figure_run())
+      return;
+    if (write_cycles != "") begin
+      $fdisplay(cycle_ref_file, "%s", entry);
+      return;
+    end
+    if (cycle_ref_q[lane].size() == 0)
+      fail($sformatf("%s: summary beyond the cycle reference (%s)", name, entry), "cycle reference");
+    else begin
+      if (cycle_ref_q[lane][0] != entry)
+        fail($sformatf("%s: counts and stamps '%s', the cycle reference has '%s'", name, entry,
+                       cycle_ref_q[lane][0]), "cycle reference");
+      void'(cycle_ref_q[lane].pop_front());
+    end
+  endfunction
+
+  // The reference names the run it was written for; a run of another test or seed has none.
+  task automatic read_cycle_reference(string path);
+    int    fd;
+    string line;
+    string test;
+    int    reference_seed;
+    int    section;
+    int    lane;
+    int    values [7];
+    bit    named;
+    bit    ended;
+    int    line_number;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open the cycle reference %s", path));
+    named = 0;
+    ended = 0;
+    line_number = 0;
+    while (!ended && $fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line))
+        continue;
+      case (line.getc(0))
+        "T": begin
+          if ($sscanf(line, "T %s %d", test, reference_seed) != 2 || named)
+            fatal($sformatf("%s:%0d: bad run line", path, line_number));
+          if (test != test_name || reference_seed != seed)
+            fatal($sformatf("%s: the cycle reference is for test %s seed %0d, not test %s seed %0d", path, test,
+                            reference_seed, test_name, seed));
+          named = 1;
+        end
+        "C": begin
+          if ($sscanf(line, "C %d %d %d %d %d %d %d %d %d", section, lane, values[0], values[1], values[2],
+                      values[3], values[4], values[5], values[6]) != 9 || !named || lane < 0 || lane >= LANES)
+            fatal($sformatf("%s:%0d: bad cycle line", path, line_number));
+          cycle_ref_q[lane].push_back(cycle_entry(section, lane, values[0], values[1], values[2], values[3],
+                                                  values[4], values[5], values[6]));
+        end
+        "E": ended = 1;
+        default: fatal($sformatf("%s:%0d: unknown line", path, line_number));
+      endcase
+    end
+    $fclose(fd);
+    if (!ended || !named)
+      fatal($sformatf("%s: no run line, or ends without E", path));
+    cycle_ref_checked = 1;
+  endtask
+
   task automatic check_summary(int lane);
     int     address;
     int     status;
@@ -837,6 +919,8 @@ module leveret_tb;
     if (show_segments)
       $display("%s: status %0d, bins %0d %0d %0d, cycles %0d %0d %0d, stamps %0d %0d", name, status, regular,
                bypass, terminate, initialization, decode, stall, start_stamp, end_stamp);
+    check_cycle_reference(lane, cycle_entry(out_section, lane, address, status, initialization, decode, stall,
+                                            start_stamp, end_stamp), name);
     section_bins[lane][0] += regular;
     section_bins[lane][1] += bypass;
     section_bins[lane][2] += terminate;
@@ -1496,6 +1580,19 @@ module leveret_tb;
     if (expected_sections != sections)
       fatal($sformatf("%s: %0d stimulus sections but %0d expected sections", case_path, sections,
                       expected_sections));
+    void'($value$plusargs("write_cycles=%s", write_cycles));
+    if (figure_run()) begin
+      if (write_cycles != "") begin
+        cycle_ref_file = $fopen(write_cycles, "w");
+        if (cycle_ref_file == 0)
+          fatal($sformatf("cannot write the cycle reference %s", write_cycles));
+        $fdisplay(cycle_ref_file, "# Cycle reference of the %s run, seed %0d, cases %s.", test_name, seed, case_path);
+        $fdisplay(cycle_ref_file, "# Generated by tests/cycles/write_reference.sh from the design's RTL; do not edit.");
+        $fdisplay(cycle_ref_file, "# C section lane address status initialization decode stall start_stamp end_stamp");
+        $fdisplay(cycle_ref_file, "T %s %0d", test_name, seed);
+      end else
+        read_cycle_reference({case_path, "/cycles.txt"});
+    end
 
     if (test_name == "lane_full") begin
       full_lane = busiest_lane(0);
@@ -1600,6 +1697,20 @@ module leveret_tb;
         $display("FIGURE cycles_per_regular_bin_x1000 %0d", worst);
         $display("FIGURE cycles_per_regular_bin_pcm_in_full_x1000 %0d", worst_full);
       end
+    end
+
+    if (figure_run() && write_cycles != "") begin
+      $fdisplay(cycle_ref_file, "E");
+      $fclose(cycle_ref_file);
+      $display("cycle reference written to %s; this run did not check it", write_cycles);
+    end else if (figure_run()) begin
+      if (!cycle_ref_checked)
+        fail("no cycle reference was read", "cycle reference");
+      for (int k = 0; k < LANES; k++)
+        if (cycle_ref_q[k].size() > 0)
+          fail($sformatf("lane %0d: %0d summaries of the cycle reference never came, the first '%s'", k,
+                         cycle_ref_q[k].size(), cycle_ref_q[k][0]), "cycle reference");
+      $display("cycle reference: %0d summaries compared", segments.sum());
     end
 
     if (test_name == "stalls" && stall_total[slow_lane] == 0)
