@@ -211,11 +211,14 @@ export UTILIZATION_TARGET
 
 .PHONY: signoff-variant wpp-final
 
-# Both layouts are built side by side. The base's sign-off starts once its layout is done, while the revision's
-# layout goes on; the revision's sign-off follows, and the own checks of both revisions run after it. A sign-off run
-# takes about 33 GB at -j 6 and a layout stage up to 13 GB, so no two sign-off runs overlap; the revision's run at
-# -j 6, with the own checks beside it, was stopped by the kernel's out-of-memory killer when its main process held
-# 28 GB.
+# Both layouts are built side by side, and the base's own checks run once its layout is done. The revision's sign-off
+# runs alone once both layouts are done; then the base's sign-off runs at BASE_SIGNOFF_JOBS with the revision's own
+# checks, the pin comparison and the revision's hand-off beside it, and the base's hand-off follows. A sign-off run
+# takes up to 33 GB and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was
+# stopped by the kernel's out-of-memory killer with 47.7 GB in use (fifth release pass), and the revision's at -j 6,
+# with the own checks beside it, when its main process held 28 GB.
+BASE_SIGNOFF_JOBS ?= 4
+
 signoff:
 	@mkdir -p $(BUILD_DIR) $(WPP_BUILD)
 	@$(MAKE) --no-print-directory wpp-rtl WPP_SRC=build/wpp/src
@@ -224,26 +227,28 @@ signoff:
 	$(MAKE) --no-print-directory final > $(BUILD_DIR)/final.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory final $(WPP_MAKE) > $(WPP_BUILD)/final.log 2>&1 & wpp=$$!; \
 	if wait $$base; then \
-	  $(MAKE) --no-print-directory signoff-tool || status=1; \
+	  $(MAKE) --no-print-directory own-checks > $(BUILD_DIR)/own_checks.log 2>&1 || status=1; \
+	  cat $(BUILD_DIR)/own_checks.log; \
 	else \
 	  echo "base layout: FAIL"; status=1; \
 	fi; \
 	wait $$wpp || { echo "final drop layout: FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-tool $(WPP_MAKE) SIGNOFF_JOBS=$(WPP_SIGNOFF_JOBS) || status=1; \
-	{ $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  $(MAKE) --no-print-directory own-checks $(WPP_MAKE) || own=1; exit $$own; } > $(BUILD_DIR)/own_checks.log 2>&1 || status=1; \
-	cat $(BUILD_DIR)/own_checks.log; \
+	$(MAKE) --no-print-directory signoff-tool SIGNOFF_JOBS=$(BASE_SIGNOFF_JOBS) > $(BUILD_DIR)/signoff_tool.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory own-checks $(WPP_MAKE) > $(WPP_BUILD)/own_checks.log 2>&1 || status=1; \
+	cat $(WPP_BUILD)/own_checks.log; \
 	if $(MAKE) --no-print-directory compare-pins > $(WPP_BUILD)/compare_pins.log 2>&1; then \
 	  echo "own check compare-pins: PASS"; \
 	else \
 	  echo "own check compare-pins: FAIL, see $(WPP_BUILD)/compare_pins.log"; status=1; \
 	fi; \
-	if $(MAKE) --no-print-directory handoff-variant > $(BUILD_DIR)/handoff.log 2>&1 && \
-	  $(MAKE) --no-print-directory handoff-variant $(WPP_MAKE) > $(WPP_BUILD)/handoff.log 2>&1; then \
-	  echo "hand-off views of both revisions (abstract checked): PASS, in $(HANDOFF_DIR)"; \
-	else \
-	  echo "hand-off views: FAIL, see $(BUILD_DIR)/handoff.log and $(WPP_BUILD)/handoff.log"; status=1; \
-	fi; \
+	$(MAKE) --no-print-directory handoff-variant $(WPP_MAKE) > $(WPP_BUILD)/handoff.log 2>&1 || \
+	  { echo "revision hand-off views: FAIL, see $(WPP_BUILD)/handoff.log"; status=1; }; \
+	wait $$checks || status=1; \
+	cat $(BUILD_DIR)/signoff_tool.log; \
+	$(MAKE) --no-print-directory handoff-variant > $(BUILD_DIR)/handoff.log 2>&1 || \
+	  { echo "base hand-off views: FAIL, see $(BUILD_DIR)/handoff.log"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "hand-off views of both revisions (abstract checked): in $(HANDOFF_DIR)"; fi; \
 	exit $$status
 
 # One revision (VARIANT, with its DESIGN and BUILD_DIR): signoff, then the project's own checks. `make signoff`
