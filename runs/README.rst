@@ -497,3 +497,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (router); 0 antenna nets (from 1)
      - -
      - release-1.0-pass-4.rst
+   * - release 1.0 fifth pass, base, clean clone of 0221132 (layouts from 4a8d5d3's stamps, stages to fill from the earlier passes), through sign-off
+     - 99d149e, flow 0221132
+     - ECO (three rounds), GDS, views, own checks, sign-off SIGNOFF OPEN (28 passed; open goals)
+     - -0.131 after the ECO stage; sign-off +0.002
+     - -0.200 after the ECO stage
+     - +0.050 after the ECO stage; sign-off +0.068
+     - 0
+     - 0 (sign-off DRC)
+     - 2,332,801 final (51.3%), the second to fourth passes' database byte for byte
+     - release-1.0-pass-5.rst, release-base-signoff-pass-5.txt
+   * - release 1.0 fifth pass, wavefront revision, the same clone
+     - 99d149e with eco/wpp, flow 0221132 (ECO_DETOURS=1, ECO_CLOCK_FAR=1)
+     - ECO (round 2 kept, round 3 undone), GDS, views, own checks; sign-off running
+     - -0.884 extracted; -0.703 after round 1; -0.679 after round 2; -0.803 after the undone round 3
+     - -33.864 after round 2
+     - -0.015 after round 2
+     - 0
+     - 0 antenna nets in the ECO stage's final check
+     - 2,529,676 final (55.6%)
+     - release-1.0-pass-5.rst
+   * - mutant check on the base's RTL with the bench's cycle reference (scratch worktree at ac54cbe, -j 1; not a release run)
+     - 99d149e, bench ac54cbe
+     - signoff --only mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 caught; the check asked for the pending row to go
+     - release-1.0-pass-5.rst
