@@ -214,7 +214,7 @@ export UTILIZATION_TARGET
 # Both layouts are built side by side, and the base's own checks run once its layout is done. The revision's sign-off
 # runs alone once both layouts are done; then the base's sign-off runs at BASE_SIGNOFF_JOBS with the revision's own
 # checks, the pin comparison and the revision's hand-off beside it, and the base's hand-off follows. A sign-off run
-# takes up to 33 GB and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was
+# takes up to about 42 GB with its DRC jobs (the revision's at -j 4) and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was
 # stopped by the kernel's out-of-memory killer with 47.7 GB in use (fifth release pass), and the revision's at -j 6,
 # with the own checks beside it, when its main process held 28 GB.
 BASE_SIGNOFF_JOBS ?= 4

@@ -509,14 +509,14 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - release-1.0-pass-5.rst, release-base-signoff-pass-5.txt
    * - release 1.0 fifth pass, wavefront revision, the same clone
      - 99d149e with eco/wpp, flow 0221132 (ECO_DETOURS=1, ECO_CLOCK_FAR=1)
-     - ECO (round 2 kept, round 3 undone), GDS, views, own checks; sign-off running
-     - -0.884 extracted; -0.703 after round 1; -0.679 after round 2; -0.803 after the undone round 3
-     - -33.864 after round 2
+     - ECO (round 2 kept, round 3 undone), GDS, views, own checks; sign-off stopped before its end (16 checks passed, slack open)
+     - -0.884 extracted; -0.703 after round 1; -0.679 after round 2; -0.803 after the undone round 3; sign-off -0.505
+     - -33.864 after round 2; sign-off -6.694
      - -0.015 after round 2
      - 0
-     - 0 antenna nets in the ECO stage's final check
+     - 0 antenna nets at sign-off (antenna passes)
      - 2,529,676 final (55.6%)
-     - release-1.0-pass-5.rst
+     - release-1.0-pass-5.rst, release-wpp-signoff-pass-5.txt
    * - mutant check on the base's RTL with the bench's cycle reference (scratch worktree at ac54cbe, -j 1; not a release run)
      - 99d149e, bench ac54cbe
      - signoff --only mutants

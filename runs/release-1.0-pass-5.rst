@@ -8,7 +8,7 @@ The steps after the layouts ran by hand, in this order:
 1. The base's sign-off at -j 6, beside the revision's ECO stage, as ``make signoff`` at 0221132 orders it. It was stopped by the kernel's out-of-memory killer 23 minutes in (memory in use sampled at 47,683 MB of 47 GB just before; two minutes earlier the sign-off's main process held 17.7 GB, three KLayout DRC jobs 13.5 GB and the ECO stage 7.2 GB). One of its KLayout jobs was left running and was ended by its process id.
 2. The base's own checks, beside the revision's ECO stage, and a CI run on a clean clone of 0221132 (four threads, ``CI_JOBS=3``).
 3. The base's sign-off again at -j 3 (``make signoff-tool``, ``SIGNOFF_ARGS=--record``), beside the last 11 minutes of the revision's ECO stage (peak 36,088 MB in use) and then beside the revision's own checks and ``compare-pins``.
-4. The base's hand-off views, then the revision's sign-off at -j 4 with nothing beside it, then the revision's hand-off views.
+4. The base's hand-off views, then the revision's sign-off at -j 4 with nothing beside it (it held up to about 42 GB: its main process 22 GB and four KLayout DRC jobs 20 GB), stopped before its end (below); the revision's hand-off views were not collected again.
 
 ``make signoff`` now runs this order (8272e0e): the base's own checks beside the revision's layout, the revision's sign-off alone once both layouts are done, then the base's at ``BASE_SIGNOFF_JOBS`` (4) beside the revision's own checks, the pin comparison and its hand-off.
 
@@ -34,7 +34,14 @@ SIGNOFF OPEN leveret-base, 28 passed, open: goals (runs/release-base-signoff-pas
 Sign-off of the revision
 ------------------------
 
-The revision's sign-off started at 19:06 (-j 4, nothing beside it) and was still running when this part of the record was written; the README keeps the fourth pass's sign-off figures for the revision until it ends.
+The revision's sign-off (``make signoff-tool`` with the revision's settings, ``SIGNOFF_ARGS=--record``, -j 4) started at 19:06, after the base's, and did not end: it needs about 115 minutes, and it was stopped by its process group at 19:56, for the session's end, so it gives no verdict and wrote no figures to ``runs/signoff.csv``. The checks that had ended by then (runs/release-wpp-signoff-pass-5.txt):
+
+- antenna passes (1 of 1): no net over the ratio, where the fourth pass failed on ``net76035``.
+- slack stays open on its pending row, at a new best: setup -0.505 ns at the slow corner in mode func (59 of 27,284 endpoints, 6.694 ns in all), on the same path as in the fourth pass, lane 2's sequencer ``cur[331]`` to ``cur[23]``; the other 38 items pass. The flow read -0.679 ns after the kept round, 0.174 ns worse than sign-off.
+- Lock, design, size, structure, bench (16 of 16, the workload run comparing 90 summaries with the cycle reference and skip_rows 6), crossings, frozen (3 of 3, outline and pins against the base), equiv, placement, grid, coverage, parasitics, electrical (19 of 19), corners and LVS (13 of 13) pass.
+- Not reached: clocks, constrained, exceptions, SDC, power, macros, DRC, gatesim, IR drop, routing, RTL, mutants, goals and the record.
+
+For 25 minutes of the run a stand-alone mutant run on the revision's RTL (``--only mutants``, -j 2, in a scratch worktree at c37f5a3) ran beside it, with a guard that stopped it when the available memory fell under 5 GB; the guard stopped it at 19:37 (4,812 MB available, the sign-off's main process at 22 GB and four KLayout DRC jobs at 20 GB), before it had a count. The revision's mutant count with the cycle reference is therefore not measured.
 
 Bench, mutants and CI
 ---------------------
@@ -49,4 +56,4 @@ On both final databases floorplan and scan chains (base 51.3%, band 52.3%, arm 4
 - base, the same database as before: insertion 4.11 ns at slow, spreads 786 / 939 / 839 / 1,038 ps in lanes 0 / 1 / 2 and the top level, 7 tree pins over 150 ps at typical;
 - revision: insertion 4.08 ns at slow, spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps of the mean, and 4 tree pins over 150 ps at typical (the inputs of three of the ECO stage's clock buffers, up to 207 ps, and one leaf buffer at 155 ps); 19 fails over both modes and three corners.
 
-``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected from the clone after its sign-off (``make handoff-variant``; abstract check passed: 167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear; pins west 22, south 67, notch west 39, notch south 39). The revision's follow its sign-off.
+``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected from the clone after its sign-off (``make handoff-variant``; abstract check passed: 167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear; pins west 22, south 67, notch west 39, notch south 39). The revision's were not collected again, since its sign-off did not end.

@@ -16,10 +16,10 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 
 ## Release 1.0
 
-Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was still running when these notes were written, so its sign-off figures still come from the fourth pass (runs/release-1.0-pass-4.rst, clean clone of 849f79b), while its layout figures come from the fifth.
+Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end, so it gave no verdict: its antenna and slack figures come from the checks that had ended (runs/release-wpp-signoff-pass-5.txt), its other sign-off figures and its hand-off views from the fourth pass (runs/release-1.0-pass-4.rst, clean clone of 849f79b), and its layout and own-check figures from the fifth.
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 28 checks pass, among them lock, mutants (26 of 30, 19 of 20 in the control draw), bench, gatesim, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals alone (throughput 2016). Its final database is byte for byte the one of the second, third and fourth passes (runs/release-base-signoff-pass-5.txt).
-- **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF FAIL in the fourth pass; the fifth pass's sign-off is running.** In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed after 849f79b, see below), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
+- **Wavefront revision (`leveret-wpp`): not signed off; SIGNOFF FAIL in the fourth pass, and no verdict in the fifth.** The fifth pass's sign-off, stopped before its end, passed antenna (no net over the ratio) and left slack open at a new best, setup -0.505 ns (59 endpoints, TNS -6.694 ns, pending); lock, design, bench (with the cycle reference), frozen, equiv, coverage, electrical, corners and LVS among the 16 checks that passed before the stop. In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed after 849f79b, see below), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins), in the fifth pass. The base's hand-off views were built from the fifth pass's clone; the revision's from the fourth pass's.
 - The bench's throughput runs compare every summary's counts and stamps with a cycle reference written from the RTL (tb/README.rst, Cycle reference; generator `tests/cycles/write_reference.sh`), which catches the line-store mutant that survived before; both mutant rows left the pending list. CI passed on a clean clone of 0221132 (1,339 s, four threads).
 - The ECO stage repairs antennas in up to four rounds after each ECO round's reroute (1abcd11); in the fifth pass the base's rounds ran as before (each round's second check clean) and gave the same database, and the revision's first round needed all four. The clock report's option for parasitics estimated from placement works again (29b27c1).
@@ -40,11 +40,11 @@ The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean 
 | Utilization over the L, placed | target over the growth of 1.080, +/- 2% | 46.8% (first pass) | 51.1% (first pass) |
 | Global-route overflow after the tree | none | none, and no guide in the notch or across a memory (first pass) | none, and no guide in the notch (first pass) |
 | Detailed route, DRC, LVS | no violation, router unbounded; 0 markers of the kit's deck; LVS match | router clean; DRC passes (0 markers); LVS 13 of 13 items pass | router clean (routing 6 of 6 items); DRC passes (3 of 3); LVS 13 of 13 items pass |
-| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.528 ns (63 of 27,284 endpoints, 7.932 ns in all), on the pending list; the flow reads -0.703 ns after the ECO stage's first round (-0.884 ns filled). Third pass: -0.675 ns with the ECO round undone; trial rounds with `ECO_DETOURS=1` alone: -0.626 ns (runs/eco-detours.rst). Fifth pass: the flow reads -0.679 ns (TNS -33.864 ns) after round 2, kept; its sign-off is running |
+| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.528 ns (63 of 27,284 endpoints, 7.932 ns in all), on the pending list; the flow reads -0.703 ns after the ECO stage's first round (-0.884 ns filled). Third pass: -0.675 ns with the ECO round undone; trial rounds with `ECO_DETOURS=1` alone: -0.626 ns (runs/eco-detours.rst). Fifth pass: -0.505 ns at sign-off (59 endpoints, 6.694 ns in all; runs/release-wpp-signoff-pass-5.txt), on the pending list, where the flow reads -0.679 ns (TNS -33.864 ns) after round 2, kept |
 | Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.00023 ns); the flow reads -0.027 ns |
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | none at sign-off (19 of 19 items) |
-| Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`net76035` on Metal3, ratio 485.32 against 200), broken by the reroute of the ECO stage's second and last antenna repair of its kept round; the bound is four rounds after 849f79b (runs/release-1.0-pass-4.rst). Third pass: `_008859_` (370.74), left by the fill stage. Fifth pass: the ECO stage's final check finds none (runs/release-1.0-pass-5.rst); its sign-off is running |
-| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.703 ns against sign-off -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database |
+| Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`net76035` on Metal3, ratio 485.32 against 200), broken by the reroute of the ECO stage's second and last antenna repair of its kept round; the bound is four rounds after 849f79b (runs/release-1.0-pass-4.rst). Third pass: `_008859_` (370.74), left by the fill stage. Fifth pass: none at sign-off (antenna 1 of 1), the ECO stage's four antenna rounds having repaired what each reroute broke (runs/release-1.0-pass-5.rst) |
+| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.679 ns against sign-off -0.505 ns (fifth pass), -0.703 against -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database |
 | Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | sign-off's clocks check passes (16 of 16; the record-memory capture flops that read 155.71 ps in the third pass and 199.45 ps in the trial are within 150 ps, their repeater on their side of the memory); clock report (fourth pass): insertion 4.08 ns at slow, spreads 883 / 683 / 580 / 921 ps, port registers within 314 ps, register and memory clock pins within 147 ps at typical, 4 tree pins over 150 ps at typical (the inputs of three ECO clock buffers, up to 202 ps, and one leaf buffer at 155 ps); 18 fails over both modes. Fifth pass: spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps, 4 tree pins up to 207 ps, 19 fails |
 | IR drop | within 3% on each rail | passes | passes |
 | Power | reported | 118.0 mW at sign-off | 122.9 mW at sign-off |
@@ -60,18 +60,18 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
-- The revision's mutants: 25 of 30 at the fourth pass's sign-off, before the cycle reference. Its draw had the base's line-store survivor, which the cycle reference catches when the change is made by hand; the count comes from the fifth pass's sign-off, which is running.
+- The revision's mutants: 25 of 30 at the fourth pass's sign-off, before the cycle reference. Its draw had the base's line-store survivor, which the cycle reference catches when the change is made by hand; the fifth pass's sign-off was stopped before its mutant check, and a stand-alone run beside it was stopped by its memory guard, so the revision's count with the cycle reference is not measured.
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 921 ps and 4 tree pins in the revision (fourth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
-- The wavefront revision's setup, -0.528 ns at sign-off in the fourth pass (pending): its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction), but the second round came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
-- The wavefront revision's antenna net (`net76035`, ratio 485.32 against 200) at the fourth pass's sign-off, broken by the reroute of the ECO stage's second and last antenna repair; with four repairs the fifth pass's ECO stage left none in the flow's check, and its sign-off is running.
-- The flow's extraction reads the revision about 0.175 ns worse than sign-off (-0.703 against -0.528 ns), more than the 0.1 ns that the correlation aims at; the base's difference is 0.133 ns.
+- The wavefront revision's setup, -0.505 ns at sign-off in the fifth pass (pending; -0.528 ns in the fourth): its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction); in the fifth pass the second round, from a database with more antenna repairs, gained again (-0.679 ns) and was kept, and the third came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
+- The wavefront revision's full sign-off with the fifth pass's database: stopped before its end (clocks, DRC, gatesim, IR drop, routing, RTL, mutants and the later checks not reached); about 115 minutes at -j 4 with nothing beside it.
+- The flow's extraction reads the revision about 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass, -0.703 against -0.528 ns in the fourth), more than the 0.1 ns that the correlation aims at; the base's difference is 0.133 ns.
 
 ## Building and testing
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
 - `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
-- `make signoff` builds both revisions to GDS and views, the base under `build/leveret` at `THREADS` (default 8) and the wavefront revision under `build/leveret-wpp` at `WPP_THREADS` (default 6), side by side, and runs the base's own checks (floorplan and scan chains, scan shift, four-state reset, clock report, TopMetal2, wire connectivity) once the base's layout is done. Once both layouts are done it runs `signoff` on the revision (`leveret-wpp`, at `WPP_SIGNOFF_JOBS`, default 4) with nothing beside it, then on the base (`leveret-base`, every check in both modes and at every corner, at `BASE_SIGNOFF_JOBS`, default 4) beside the revision's own checks, the comparison of the two revisions' pins and the revision's hand-off views, and last the base's hand-off views; each revision's views go under `build/handoff/base` and `build/handoff/wpp`. A sign-off run needs up to 33 GB and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was stopped by the out-of-memory killer in the fifth pass. Any failure fails it.
+- `make signoff` builds both revisions to GDS and views, the base under `build/leveret` at `THREADS` (default 8) and the wavefront revision under `build/leveret-wpp` at `WPP_THREADS` (default 6), side by side, and runs the base's own checks (floorplan and scan chains, scan shift, four-state reset, clock report, TopMetal2, wire connectivity) once the base's layout is done. Once both layouts are done it runs `signoff` on the revision (`leveret-wpp`, at `WPP_SIGNOFF_JOBS`, default 4) with nothing beside it, then on the base (`leveret-base`, every check in both modes and at every corner, at `BASE_SIGNOFF_JOBS`, default 4) beside the revision's own checks, the comparison of the two revisions' pins and the revision's hand-off views, and last the base's hand-off views; each revision's views go under `build/handoff/base` and `build/handoff/wpp`. A sign-off run needs up to about 42 GB with its DRC jobs (the revision's at -j 4 in the fifth pass) and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was stopped by the out-of-memory killer in the fifth pass. Any failure fails it.
 - `make place`, `make repair` and the later stages build the base stage by stage; `make wpp-final` builds the wavefront revision's layout alone (its RTL is the base RTL with `eco/wpp/*.patch` applied, under `build/wpp/src`). `make handoff` collects the views of both finished builds again.
 - The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them. The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, repairs the antennas that each round's reroute breaks in up to four rounds (`ANTENNA_ROUNDS`), and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`); `ECO_DETOURS=1` runs a round with detours again without the repairs that caused them, and `ECO_CLOCK_FAR=1` puts the clock slew session's repeaters on their loads' side of a memory; the wavefront revision's build takes both, the base's neither, so that the base's stage runs the code paths that made its signed-off database (runs/eco-detours.rst). `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit. `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
