@@ -19,7 +19,7 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end, so it gave no verdict: its antenna and slack figures come from the checks that had ended (runs/release-wpp-signoff-pass-5.txt), its other sign-off figures and its hand-off views from the fourth pass (runs/release-1.0-pass-4.rst, clean clone of 849f79b), and its layout and own-check figures from the fifth.
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 28 checks pass, among them lock, mutants (26 of 30, 19 of 20 in the control draw), bench, gatesim, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals alone (throughput 2016). Its final database is byte for byte the one of the second, third and fourth passes (runs/release-base-signoff-pass-5.txt).
-- **Wavefront revision (`leveret-wpp`): not signed off; SIGNOFF FAIL in the fourth pass, and no verdict in the fifth.** The fifth pass's sign-off, stopped before its end, passed antenna (no net over the ratio) and left slack open at a new best, setup -0.505 ns (59 endpoints, TNS -6.694 ns, pending); lock, design, bench (with the cycle reference), frozen, equiv, coverage, electrical, corners and LVS among the 16 checks that passed before the stop. In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed after 849f79b, see below), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
+- **Wavefront revision (`leveret-wpp`): not signed off; SIGNOFF FAIL in the fourth pass, and no verdict in the fifth.** The fifth pass's sign-off, stopped before its end, passed antenna (no net over the ratio) and left slack open at a new best, setup -0.505 ns (59 endpoints, TNS -6.694 ns, pending); lock, design, bench (with the cycle reference), frozen, equiv, coverage, electrical, corners and LVS among the 16 checks that passed before the stop. In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed in 1abcd11), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins), in the fifth pass. The base's hand-off views were built from the fifth pass's clone; the revision's from the fourth pass's.
 - The bench's throughput runs compare every summary's counts and stamps with a cycle reference written from the RTL (tb/README.rst, Cycle reference; generator `tests/cycles/write_reference.sh`), which catches the line-store mutant that survived before; both mutant rows left the pending list. CI passed on a clean clone of 0221132 (1,339 s, four threads).
 - The ECO stage repairs antennas in up to four rounds after each ECO round's reroute (1abcd11); in the fifth pass the base's rounds ran as before (each round's second check clean) and gave the same database, and the revision's first round needed all four. The clock report's option for parasitics estimated from placement works again (29b27c1).
