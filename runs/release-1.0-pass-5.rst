@@ -57,3 +57,5 @@ On both final databases floorplan and scan chains (base 51.3%, band 52.3%, arm 4
 - revision: insertion 4.08 ns at slow, spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps of the mean, and 4 tree pins over 150 ps at typical (the inputs of three of the ECO stage's clock buffers, up to 207 ps, and one leaf buffer at 155 ps); 19 fails over both modes and three corners.
 
 ``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected from the clone after its sign-off (``make handoff-variant``; abstract check passed: 167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear; pins west 22, south 67, notch west 39, notch south 39). The revision's were not collected again, since its sign-off did not end.
+
+Picture: runs/release-wpp.png is now the revision's final database of this pass (``flow/picture.py`` on its DEF, 560 px); the base's picture (runs/release-base.png) shows the same database as before.

@@ -10,7 +10,7 @@ The cells of the base's final database in the second release pass (runs/release-
 
 ![Routed wavefront revision](runs/release-wpp.png)
 
-The wavefront revision's final database in the fourth pass (runs/release-1.0-pass-4.rst, 849f79b; its ECO stage's first round kept), in the same colours, drawn by `flow/picture.py` from its DEF: the same outline, memories and pins, at 55.6% of the L.
+The wavefront revision's final database in the fifth pass (runs/release-1.0-pass-5.rst, 0221132; its ECO stage's second round kept), in the same colours, drawn by `flow/picture.py` from its DEF: the same outline, memories and pins, at 55.6% of the L.
 
 The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, the floorplan derivation in `doc/floorplan.rst`, the clock tree in `doc/clock_tree.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
