@@ -517,6 +517,16 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 antenna nets at sign-off (antenna passes)
      - 2,529,676 final (55.6%)
      - release-1.0-pass-5.rst, release-wpp-signoff-pass-5.txt
+   * - release 1.0 fifth pass, wavefront revision, sign-off run again alone on the same database (clean clone of 5d3984f, the fifth pass's build folders)
+     - 99d149e with eco/wpp, flow 0221132 (ECO_DETOURS=1, ECO_CLOCK_FAR=1)
+     - sign-off SIGNOFF OPEN (28 passed; open slack, goals; mutants 26 of 30), views
+     - sign-off -0.505; the flow's session with sign-off's standard-cell Liberty files -0.505
+     - sign-off -6.694
+     - sign-off +0.0083
+     - 0
+     - 0 (sign-off DRC); 0 antenna nets
+     - 2,529,680 at sign-off
+     - release-1.0-pass-5.rst, release-wpp-signoff-pass-5-alone.txt, correlation.rst
    * - mutant check on the base's RTL with the bench's cycle reference (scratch worktree at ac54cbe, -j 1; not a release run)
      - 99d149e, bench ac54cbe
      - signoff --only mutants

@@ -86,10 +86,26 @@ Short nets agree within a few fF. Why these four carry so much more was not chec
 
 The memory read paths (``rec_ram.rdata``) behave the other way, and the global-route estimate is 0.2 to 0.3 ns pessimistic on them. A uniform scale per layer cannot bring the estimates within 0.1 ns of sign-off on this design.
 
+The library revision, measured on the final drop
+------------------------------------------------
+
+On the final drop's final database of the fifth release pass (``10_eco.odb``, its ECO stage's second round kept; runs/release-1.0-pass-5.rst) a flow session timed the design twice with that stage's slow and fast SPEF copies: once with the libraries as ``flow/load.tcl`` reads them, and once with the standard-cell files of the IHP SG13G2 platform that sign-off reads (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3) in place of the kit's (0.1.4). The memories' files were the kit's both times. Two threads each; the sign-off column is that database's sign-off run at 5d3984f (runs/release-wpp-signoff-pass-5-alone.txt).
+
+==============================  =============  ==================  ==========
+Figure                          kit's library  platform's library  sign-off
+==============================  =============  ==================  ==========
+setup WNS, slow (ns)            -0.679         -0.505              -0.505
+setup TNS, slow (ns)            -33.864        -6.694              -6.694
+hold WNS, fast (ns)             -0.0152        +0.0083             +0.0083
+hold WNS, slow (ns)             +0.1230        +0.1357             +0.1357
+==============================  =============  ==================  ==========
+
+With the platform's files the flow reads sign-off's figures to the picosecond, so on this database the whole difference is the library revision and none of it the extraction. The kit's slow library counts five times the negative slack that sign-off counts, so an ECO stage that reads it spends most of its setup moves on endpoints that sign-off does not fail, and keeps or undoes its rounds by a slack 0.174 ns off sign-off's; its hold repair also chases a fast-corner miss (-0.015 ns) that sign-off does not see.
+
 Open points
 -----------
 
-- The library revision. Sign-off reads the slow standard-cell library from the OpenROAD flow scripts' platform (0.1.3), and the flow reads the kit's (0.1.4). The flow should read the same file as sign-off. The files that choose it are not part of the extraction.
+- The library revision. Sign-off reads the slow standard-cell library from the OpenROAD flow scripts' platform (0.1.3), and the flow reads the kit's (0.1.4). The flow should read the same file as sign-off. The files that choose it are not part of the extraction. Measured on the final drop (section above), it is the whole difference there.
 - ``flow/timing_model.tcl`` still reads the nominal ``leveret.spef`` for every corner. To model the slow and fast corners as sign-off times them, it should read ``leveret_slow.spef`` and ``leveret_fast.spef``.
 - The per-layer fit uses wire totals for the whole design. A fit per net class (long nets on Metal2 and Metal3 near the sequencers) was not tried.
 - The flow was not rerun end to end, so placement and repair on the new estimates are untried. Higher estimated loads will make repair work harder before the route.

@@ -43,6 +43,20 @@ The revision's sign-off (``make signoff-tool`` with the revision's settings, ``S
 
 For 25 minutes of the run a stand-alone mutant run on the revision's RTL (``--only mutants``, -j 2, in a scratch worktree at c37f5a3) ran beside it, with a guard that stopped it when the available memory fell under 5 GB; the guard stopped it at 19:37 (4,812 MB available, the sign-off's main process at 22 GB and four KLayout DRC jobs at 20 GB), before it had a count. The revision's mutant count with the cycle reference is therefore not measured.
 
+The revision's sign-off, run again
+----------------------------------
+
+The revision's sign-off ran again on the same database, alone, in a fresh clone of 5d3984f (the commit after this pass's records) with the fifth pass's build folders moved in: ``make final`` with the revision's settings did nothing (every stamp held; ``10_eco.odb`` MD5 ``aaaf58ac...``), ``make wpp-rtl`` applied the patch, and ``make signoff-tool`` with ``SIGNOFF_ARGS=--record`` ran at -j 4 from 20:16 to 21:47. Beside it ran, in scratch folders, a clock report at placement estimates and three short timing sessions (two threads each) in its first 20 minutes, and from 21:34 the ECO trial with the sign-off Liberty files at 6 threads, started once 22 GB had stayed available for two minutes; none was stopped by its memory guard. SIGNOFF OPEN leveret-wpp, 28 passed, open: slack and goals (runs/release-wpp-signoff-pass-5-alone.txt):
+
+- slack stays open on its pending row: setup -0.505 ns (59 of 27,284 endpoints, 6.694 ns in all, lane 2's ``cur[331]`` to ``cur[23]``), hold +0.0083 ns at the fast corner (+0.1357 ns at slow, +0.0597 ns at typical).
+- mutants passes (2 of 2 items): 26 of 30 caught in the default draw and 19 of 20 in the control draw, with 6 and 1 proved equivalent and 1 set aside by rule. The four survivors of the default draw are the four of the testbench note (Equivalent mutants): ``qp_limit_low`` never reset, ``below_by_sub``'s scan select for entry 27, ``above_now[7]`` bit 1 and the ``EMpmIdx`` constant of ``fast_read``, each in lane 1's sequencer; the control draw's survivor is ``base`` never reset in the same sequencer. The revision's mutant row is therefore not needed on the pending list.
+- goals stays open on its pending row: throughput 2014 (lane 1), 2040 with PCM reads charged in full; the all-skip row-start run 2401.
+- Antenna, clocks (16 of 16), electrical (19 of 19), routing (6 of 6), DRC (3 of 3), LVS (13 of 13), IR drop, gatesim (24 of 24), frozen (outline and pins against the base), bench (16 of 16), coverage, RTL, equiv and the other checks pass; power 122.9 mW, cell area 2,529,680 um2. ``--record`` wrote 16 figures to ``runs/signoff.csv``.
+
+The revision's hand-off views were then collected from this clone (``make handoff-variant`` with its settings, PASS).
+
+The flow's timing of the same database with the standard-cell Liberty files that sign-off reads, in place of the kit's, gives sign-off's setup, TNS and hold figures exactly (runs/correlation.rst, The library revision, measured on the final drop).
+
 Bench, mutants and CI
 ---------------------
 
@@ -56,6 +70,6 @@ On both final databases floorplan and scan chains (base 51.3%, band 52.3%, arm 4
 - base, the same database as before: insertion 4.11 ns at slow, spreads 786 / 939 / 839 / 1,038 ps in lanes 0 / 1 / 2 and the top level, 7 tree pins over 150 ps at typical;
 - revision: insertion 4.08 ns at slow, spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps of the mean, and 4 tree pins over 150 ps at typical (the inputs of three of the ECO stage's clock buffers, up to 207 ps, and one leaf buffer at 155 ps); 19 fails over both modes and three corners.
 
-``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected from the clone after its sign-off (``make handoff-variant``; abstract check passed: 167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear; pins west 22, south 67, notch west 39, notch south 39). The revision's were not collected again, since its sign-off did not end.
+``compare-pins`` finds the pin sets equal (169 pins, 167 of them signal pins, on four edges). The base's hand-off views were collected from the clone after its sign-off (``make handoff-variant``; abstract check passed: 167 signal pins, 89 of them inputs, VDD and VSS on TopMetal1, 2,776.32 x 2,782.08 um, notch, TopVia2 and TopMetal2 clear; pins west 22, south 67, notch west 39, notch south 39). The revision's were not collected then, since its sign-off did not end; they were collected after its sign-off was run again (The revision's sign-off, run again).
 
 Picture: runs/release-wpp.png is now the revision's final database of this pass (``flow/picture.py`` on its DEF, 560 px); the base's picture (runs/release-base.png) shows the same database as before.

@@ -16,17 +16,17 @@ leveret-base,timed_endpoints,75561
 leveret-base,wire_length_um,9.14808e+06
 leveret-wpp,bench_cycles_per_regular_bin_pcm_in_full_x1000,2040
 leveret-wpp,bench_cycles_per_regular_bin_x1000,2014
-leveret-wpp,cell_area_um2,2.5289e+06
+leveret-wpp,cell_area_um2,2.52968e+06
 leveret-wpp,core_area_um2,7.60535e+06
 leveret-wpp,die_area_um2,7.72394e+06
 leveret-wpp,excepted_endpoints,26072
 leveret-wpp,exceptions,10
-leveret-wpp,hold_slack_ns,0.000232
+leveret-wpp,hold_slack_ns,0.008316
 leveret-wpp,max_delays_ns,18
 leveret-wpp,period_ns,8.695
-leveret-wpp,power_mw,122.897
-leveret-wpp,setup_slack_ns,-0.528329
+leveret-wpp,power_mw,122.911
+leveret-wpp,setup_slack_ns,-0.505007
 leveret-wpp,synth_cells,157656
 leveret-wpp,timed_endpoints,80674
-leveret-wpp,wire_length_um,1.0687e+07
+leveret-wpp,wire_length_um,1.06897e+07
 leveret-wpp,worst_run_cycles_per_regular_bin_x1000,2401

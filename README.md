@@ -16,55 +16,54 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 
 ## Release 1.0
 
-Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end, so it gave no verdict: its antenna and slack figures come from the checks that had ended (runs/release-wpp-signoff-pass-5.txt), its other sign-off figures and its hand-off views from the fourth pass (runs/release-1.0-pass-4.rst, clean clone of 849f79b), and its layout and own-check figures from the fifth.
+Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end; it was run again alone on the same database from a clean clone of **5d3984f** (the fifth pass's build folders moved in, every stamp holding), and its sign-off figures and hand-off views come from that run (runs/release-wpp-signoff-pass-5-alone.txt), its layout and own-check figures from the fifth pass.
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 28 checks pass, among them lock, mutants (26 of 30, 19 of 20 in the control draw), bench, gatesim, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals alone (throughput 2016). Its final database is byte for byte the one of the second, third and fourth passes (runs/release-base-signoff-pass-5.txt).
-- **Wavefront revision (`leveret-wpp`): not signed off; SIGNOFF FAIL in the fourth pass, and no verdict in the fifth.** The fifth pass's sign-off, stopped before its end, passed antenna (no net over the ratio) and left slack open at a new best, setup -0.505 ns (59 endpoints, TNS -6.694 ns, pending); lock, design, bench (with the cycle reference), frozen, equiv, coverage, electrical, corners and LVS among the 16 checks that passed before the stop. In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed in 1abcd11), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
-- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins), in the fifth pass. The base's hand-off views were built from the fifth pass's clone; the revision's from the fourth pass's.
+- **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF OPEN** on the fifth pass's database (sign-off at 5d3984f): 28 checks pass, among them mutants (26 of 30, 19 of 20 in the control draw; the four survivors are the base's four proven equivalent), bench (16 of 16, with the cycle reference), gatesim (24 of 24), antenna (no net over the ratio), clocks, electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base); hold +0.0083 ns, power 122.9 mW. Open on the pending list: slack (setup -0.505 ns, 59 endpoints, TNS -6.694 ns) and goals (2014). In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed in 1abcd11), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
+- Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins), in the fifth pass. The base's hand-off views were built from the fifth pass's clone, the revision's from the clone of 5d3984f after its sign-off.
+- The flow's timing of the revision's final database with the standard-cell Liberty files that sign-off reads (the IHP SG13G2 platform's, revision 0.1.3) in place of the kit's (0.1.4) gives sign-off's setup, TNS and hold exactly: the 0.174 ns between the flow and sign-off is the library revision alone (runs/correlation.rst).
 - The bench's throughput runs compare every summary's counts and stamps with a cycle reference written from the RTL (tb/README.rst, Cycle reference; generator `tests/cycles/write_reference.sh`), which catches the line-store mutant that survived before; both mutant rows left the pending list. CI passed on a clean clone of 0221132 (1,339 s, four threads).
 - The ECO stage repairs antennas in up to four rounds after each ECO round's reroute (1abcd11); in the fifth pass the base's rounds ran as before (each round's second check clean) and gave the same database, and the revision's first round needed all four. The clock report's option for parasitics estimated from placement works again (29b27c1).
 
 ## Targets and results
 
-The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean clone of 0221132; sign-off excerpt runs/release-base-signoff-pass-5.txt), whose database is byte for byte the one of the second to fourth passes. The wavefront revision's sign-off figures come from the fourth pass (runs/release-1.0-pass-4.rst, clean clone of 849f79b; sign-off excerpt runs/release-wpp-signoff-pass-4.txt), and its layout and own-check figures from the fifth, unless a row names another run.
+The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean clone of 0221132; sign-off excerpt runs/release-base-signoff-pass-5.txt), whose database is byte for byte the one of the second to fourth passes. The wavefront revision's sign-off figures come from its sign-off of the fifth pass's database, run again alone at 5d3984f (runs/release-1.0-pass-5.rst; sign-off excerpt runs/release-wpp-signoff-pass-5-alone.txt), and its layout and own-check figures from the fifth pass, unless a row names another run.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 15 of 15 items pass, the workload run with the cycle reference | 16 of 16 (fourth pass); with the cycle reference, a design and bench run on the revision's RTL at ac54cbe passed 16 of 16 (not a release run) |
+| Testbench against the reference model | all pass | 15 of 15 items pass, the workload run with the cycle reference | 16 of 16 items pass, the workload and skip_rows runs with the cycle reference |
 | Throughput, worst lane of the sustained workload, PCM reads charged at one FIFO word a cycle | at most 2000 | 2016 (lane 1; lanes 0 and 2 at 2000); 2048 with PCM reads charged in full | 2014 (lane 1; lane 0 at 2001, lane 2 at 2000); 2040 in full; the all-skip row-start case 2401 |
 | Coverage | 90% of lines and branches | passed | passed (lines 97.4%, branches 94.7%, measured at 298372d's RTL) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes at sign-off: 26 of 30 and 19 of 20 in control; the four survivors proven equivalent (testbench note); the line-store mutant caught by the cycle reference | 25 of 30 in the fourth pass's sign-off, before the cycle reference; the same line-store mutant is caught by the revision's workload and skip_rows runs when made by hand (tb/README.rst) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes at sign-off: 26 of 30 and 19 of 20 in control; the four survivors proven equivalent (testbench note); the line-store mutant caught by the cycle reference | passes at sign-off: 26 of 30 and 19 of 20 in control; the four survivors are the base's four proven equivalent (25 of 30 in the fourth pass, before the cycle reference) |
 | Planned size | about 145,000 cells (size check at 1.5 times the locked 290,000) | 142,785 logic cells at sign-off | 157,656 logic cells synthesized (+10.4%); cell area 2,528,900 um2 at sign-off |
 | Die area | at most 7,800,000 um2 | 7,723,944 um2 (2776.32 x 2782.08 um, notch the north-east quarter) | the same outline; `compare-pins` finds the 169 pins equal |
 | Utilization over the L, final database | 50 +/- 2% (base), 54 +/- 2% (revision) | 51.3% (2,332,801 um2 of 4,550,054); band 52.3%, arm 49.3% | 55.6% (2,529,676 um2 of 4,550,054; fifth pass); band 56.4%, arm 54.0% |
 | Utilization over the L, placed | target over the growth of 1.080, +/- 2% | 46.8% (first pass) | 51.1% (first pass) |
 | Global-route overflow after the tree | none | none, and no guide in the notch or across a memory (first pass) | none, and no guide in the notch (first pass) |
 | Detailed route, DRC, LVS | no violation, router unbounded; 0 markers of the kit's deck; LVS match | router clean; DRC passes (0 markers); LVS 13 of 13 items pass | router clean (routing 6 of 6 items); DRC passes (3 of 3); LVS 13 of 13 items pass |
-| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.528 ns (63 of 27,284 endpoints, 7.932 ns in all), on the pending list; the flow reads -0.703 ns after the ECO stage's first round (-0.884 ns filled). Third pass: -0.675 ns with the ECO round undone; trial rounds with `ECO_DETOURS=1` alone: -0.626 ns (runs/eco-detours.rst). Fifth pass: -0.505 ns at sign-off (59 endpoints, 6.694 ns in all; runs/release-wpp-signoff-pass-5.txt), on the pending list, where the flow reads -0.679 ns (TNS -33.864 ns) after round 2, kept |
-| Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.00023 ns); the flow reads -0.027 ns |
+| Setup, slow corner | positive | sign-off passes (39 of 39 items, +0.002 ns); the flow read -0.131 ns after its ECO stage | fails at sign-off: -0.505 ns (59 of 27,284 endpoints, 6.694 ns in all), on the pending list; the flow reads -0.679 ns (TNS -33.864 ns) after the ECO stage's second round, kept (-0.884 ns filled). Fourth pass: -0.528 ns; third pass: -0.675 ns with the ECO round undone; trial rounds with `ECO_DETOURS=1` alone: -0.626 ns (runs/eco-detours.rst) |
+| Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.0083 ns at fast); the flow reads -0.015 ns (+0.00023 ns at sign-off in the fourth pass) |
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | none at sign-off (19 of 19 items) |
-| Antenna | no net over the ratio | none at sign-off | fails at sign-off: 1 net (`net76035` on Metal3, ratio 485.32 against 200), broken by the reroute of the ECO stage's second and last antenna repair of its kept round; the bound is four rounds after 849f79b (runs/release-1.0-pass-4.rst). Third pass: `_008859_` (370.74), left by the fill stage. Fifth pass: none at sign-off (antenna 1 of 1), the ECO stage's four antenna rounds having repaired what each reroute broke (runs/release-1.0-pass-5.rst) |
-| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.679 ns against sign-off -0.505 ns (fifth pass), -0.703 against -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database |
+| Antenna | no net over the ratio | none at sign-off | none at sign-off (antenna 1 of 1), the ECO stage's four antenna rounds having repaired what each reroute broke (runs/release-1.0-pass-5.rst). Fourth pass: 1 net (`net76035`, ratio 485.32 against 200) left when its two rounds were used up; third pass: `_008859_` (370.74), left by the fill stage |
+| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.679 ns against sign-off -0.505 ns (fifth pass), -0.703 against -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database; with sign-off's standard-cell Liberty files in place of the kit's, the flow reads -0.505 ns, TNS -6.694 ns and hold +0.0083 ns on the fifth pass's database, sign-off's figures exactly (runs/correlation.rst) |
 | Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | sign-off's clocks check passes (16 of 16; the record-memory capture flops that read 155.71 ps in the third pass and 199.45 ps in the trial are within 150 ps, their repeater on their side of the memory); clock report (fourth pass): insertion 4.08 ns at slow, spreads 883 / 683 / 580 / 921 ps, port registers within 314 ps, register and memory clock pins within 147 ps at typical, 4 tree pins over 150 ps at typical (the inputs of three ECO clock buffers, up to 202 ps, and one leaf buffer at 155 ps); 18 fails over both modes. Fifth pass: spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps, 4 tree pins up to 207 ps, 19 fails |
 | IR drop | within 3% on each rail | passes | passes |
-| Power | reported | 118.0 mW at sign-off | 122.9 mW at sign-off |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open goals (runs/release-base-signoff-pass-5.txt) | SIGNOFF FAIL: 26 passed; failed antenna; open slack, mutants, goals (runs/release-wpp-signoff-pass-4.txt) |
+| Power | reported | 118.0 mW at sign-off | 122.9 mW at sign-off (122.91 in the fifth pass) |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open goals (runs/release-base-signoff-pass-5.txt) | SIGNOFF OPEN: 28 passed; open slack, goals (runs/release-wpp-signoff-pass-5-alone.txt); SIGNOFF FAIL in the fourth pass (antenna) |
 | Own checks, final database | pass | floorplan and scan chains, scan shift, four-state reset, TopMetal2 and wire connectivity pass; the clock report fails (row above) | the same: all pass but the clock report |
 | Pin sets of the two revisions (`make compare-pins`) | identical | equal (169 pins) | equal |
 | Context-table loop, worst setup slack by lane 0 / 1 / 2 (flow) | reported after the tree and at the end | +1.112 / +1.673 / +1.656 ns after the tree, +1.720 / +1.762 / +1.314 ns on the final database | +1.872 / +2.276 / +2.612 ns after the tree, +1.859 / +2.086 / +2.004 ns on the final database (flow, fourth pass); sign-off's reports list no path through a context table |
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions; the testbench, which passes on both; the quarter-notch outline, whose check fails on any other notch; the base's layout at 51.3% of the L with setup, hold, clock slew and port skew, electrical, routing, DRC, LVS, antenna and IR drop passing at sign-off; the correlation of the flow's extraction with sign-off's parasitics; the scripted ECO stage in rounds, with a clock slew session at the typical corner, in every `make`; the final drop's layout from the base's floorplan scripts and settings, with pins equal to the base's; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off target, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the release pass as one `make signoff` of both revisions from one commit (2d0a707, the revision's sign-off run again alone after the out-of-memory stop); the revision's clock slew at sign-off (fourth pass, 849f79b, with the clock slew session's repeaters on their loads' side of a memory); the cause of the revision's worse ECO rounds (detours of the rerouted nets, runs/release-1.0-pass-3.rst); CI (`make ci`, passed on clean clones at 79154f9 in 1,525 s at four threads, at e98f4f0 in 1,148 s and at 0221132 in 1,339 s); the base's mutant check (fifth pass, with the bench's cycle reference).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions; the testbench, which passes on both; the quarter-notch outline, whose check fails on any other notch; the base's layout at 51.3% of the L with setup, hold, clock slew and port skew, electrical, routing, DRC, LVS, antenna and IR drop passing at sign-off; the correlation of the flow's extraction with sign-off's parasitics; the scripted ECO stage in rounds, with a clock slew session at the typical corner, in every `make`; the final drop's layout from the base's floorplan scripts and settings, with pins equal to the base's; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off target, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the release pass as one `make signoff` of both revisions from one commit (2d0a707, the revision's sign-off run again alone after the out-of-memory stop); the revision's clock slew at sign-off (fourth pass, 849f79b, with the clock slew session's repeaters on their loads' side of a memory); the cause of the revision's worse ECO rounds (detours of the rerouted nets, runs/release-1.0-pass-3.rst); CI (`make ci`, passed on clean clones at 79154f9 in 1,525 s at four threads, at e98f4f0 in 1,148 s and at 0221132 in 1,339 s); the mutant check of both revisions (fifth pass, with the bench's cycle reference: 26 of 30 each); the cause of the difference between the flow's timing and sign-off's (the standard-cell library's revision).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
-- The revision's mutants: 25 of 30 at the fourth pass's sign-off, before the cycle reference. Its draw had the base's line-store survivor, which the cycle reference catches when the change is made by hand; the fifth pass's sign-off was stopped before its mutant check, and a stand-alone run beside it was stopped by its memory guard, so the revision's count with the cycle reference is not measured.
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 921 ps and 4 tree pins in the revision (fourth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
 - The wavefront revision's setup, -0.505 ns at sign-off in the fifth pass (pending; -0.528 ns in the fourth): its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction); in the fifth pass the second round, from a database with more antenna repairs, gained again (-0.679 ns) and was kept, and the third came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
-- The wavefront revision's full sign-off with the fifth pass's database: stopped before its end (clocks, DRC, gatesim, IR drop, routing, RTL, mutants and the later checks not reached); about 115 minutes at -j 4 with nothing beside it.
-- The flow's extraction reads the revision about 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass, -0.703 against -0.528 ns in the fourth), more than the 0.1 ns that the correlation aims at; the base's difference is 0.133 ns.
+- The flow reads the revision 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass), more than the 0.1 ns that the correlation aims at, and the base 0.133 ns worse. On the revision the whole difference is the standard-cell library's revision: with the Liberty files that sign-off reads the flow gives sign-off's figures exactly (runs/correlation.rst). The stages still read the kit's files.
 
 ## Building and testing
 
