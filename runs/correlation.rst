@@ -100,7 +100,9 @@ hold WNS, fast (ns)             -0.0152        +0.0083             +0.0083
 hold WNS, slow (ns)             +0.1230        +0.1357             +0.1357
 ==============================  =============  ==================  ==========
 
-With the platform's files the flow reads sign-off's figures to the picosecond, so on this database the whole difference is the library revision and none of it the extraction. The kit's slow library counts five times the negative slack that sign-off counts, so an ECO stage that reads it spends most of its setup moves on endpoints that sign-off does not fail, and keeps or undoes its rounds by a slack 0.174 ns off sign-off's; its hold repair also chases a fast-corner miss (-0.015 ns) that sign-off does not see.
+The same two sessions on the base's final database (``10_eco.odb`` of the second to fifth passes, byte for byte the same) read setup -0.131 ns (TNS -0.200 ns) and hold +0.0500 ns at fast with the kit's files, and +0.002 ns (TNS 0) and +0.0682 ns with the platform's; the base's sign-off of the fifth pass read +0.002 ns and +0.068 ns (runs/release-base-signoff-pass-5.txt).
+
+With the platform's files the flow reads sign-off's figures to the picosecond on both databases, so the whole difference is the library revision and none of it the extraction. The kit's slow library counts five times the negative slack that sign-off counts, so an ECO stage that reads it spends most of its setup moves on endpoints that sign-off does not fail, and keeps or undoes its rounds by a slack 0.174 ns off sign-off's; its hold repair also chases a fast-corner miss (-0.015 ns) that sign-off does not see.
 
 Open points
 -----------

@@ -21,7 +21,7 @@ Release 1.0 is not complete: neither revision is signed off. The base's figures 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 28 checks pass, among them lock, mutants (26 of 30, 19 of 20 in the control draw), bench, gatesim, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals alone (throughput 2016). Its final database is byte for byte the one of the second, third and fourth passes (runs/release-base-signoff-pass-5.txt).
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF OPEN** on the fifth pass's database (sign-off at 5d3984f): 28 checks pass, among them mutants (26 of 30, 19 of 20 in the control draw; the four survivors are the base's four proven equivalent), bench (16 of 16, with the cycle reference), gatesim (24 of 24), antenna (no net over the ratio), clocks, electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base); hold +0.0083 ns, power 122.9 mW. Open on the pending list: slack (setup -0.505 ns, 59 endpoints, TNS -6.694 ns) and goals (2014). In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed in 1abcd11), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
 - Both revisions' own checks pass but the clock report, and `compare-pins` finds their pins equal (169 pins), in the fifth pass. The base's hand-off views were built from the fifth pass's clone, the revision's from the clone of 5d3984f after its sign-off.
-- The flow's timing of the revision's final database with the standard-cell Liberty files that sign-off reads (the IHP SG13G2 platform's, revision 0.1.3) in place of the kit's (0.1.4) gives sign-off's setup, TNS and hold exactly: the 0.174 ns between the flow and sign-off is the library revision alone (runs/correlation.rst).
+- The flow's timing of the revision's final database with the standard-cell Liberty files that sign-off reads (the IHP SG13G2 platform's, revision 0.1.3) in place of the kit's (0.1.4) gives sign-off's setup, TNS and hold exactly, and so it does on the base's: the 0.174 and 0.133 ns between the flow and sign-off are the library revision alone (runs/correlation.rst).
 - The bench's throughput runs compare every summary's counts and stamps with a cycle reference written from the RTL (tb/README.rst, Cycle reference; generator `tests/cycles/write_reference.sh`), which catches the line-store mutant that survived before; both mutant rows left the pending list. CI passed on a clean clone of 0221132 (1,339 s, four threads).
 - The ECO stage repairs antennas in up to four rounds after each ECO round's reroute (1abcd11); in the fifth pass the base's rounds ran as before (each round's second check clean) and gave the same database, and the revision's first round needed all four. The clock report's option for parasitics estimated from placement works again (29b27c1).
 
@@ -45,7 +45,7 @@ The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean 
 | Hold, every corner | positive | sign-off passes (+0.068 ns) | sign-off passes (+0.0083 ns at fast); the flow reads -0.015 ns (+0.00023 ns at sign-off in the fourth pass) |
 | Electrical (slew, capacitance, fanout, every corner) | no miss | none at sign-off | none at sign-off (19 of 19 items) |
 | Antenna | no net over the ratio | none at sign-off | none at sign-off (antenna 1 of 1), the ECO stage's four antenna rounds having repaired what each reroute broke (runs/release-1.0-pass-5.rst). Fourth pass: 1 net (`net76035`, ratio 485.32 against 200) left when its two rounds were used up; third pass: `_008859_` (370.74), left by the fill stage |
-| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns, the difference being the slow library's revision | flow -0.679 ns against sign-off -0.505 ns (fifth pass), -0.703 against -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database; with sign-off's standard-cell Liberty files in place of the kit's, the flow reads -0.505 ns, TNS -6.694 ns and hold +0.0083 ns on the fifth pass's database, sign-off's figures exactly (runs/correlation.rst) |
+| Flow's extraction against sign-off | within about 0.1 ns | flow -0.131 ns against sign-off +0.002 ns; with sign-off's standard-cell Liberty files the flow reads +0.002 ns and hold +0.0682 ns, sign-off's figures (runs/correlation.rst) | flow -0.679 ns against sign-off -0.505 ns (fifth pass), -0.703 against -0.528 ns (fourth pass), -0.884 against -0.675 ns on the filled database; with sign-off's standard-cell Liberty files in place of the kit's, the flow reads -0.505 ns, TNS -6.694 ns and hold +0.0083 ns on the fifth pass's database, sign-off's figures exactly (runs/correlation.rst) |
 | Clock tree | insertion 3.0 ns at slow, 300 ps inside a branch, 150 ps clock slew at typical, port registers within 0.5 ns | sign-off's clocks check passes (register clock slew and port skew); clock report: insertion 2.96 to 4.11 ns at slow, spread 786 / 939 / 839 ps in lanes 0 / 1 / 2 and 1,038 ps at the top level, port registers within 257 ps, 7 tree pins over 150 ps at typical (183 ps at worst) | sign-off's clocks check passes (16 of 16; the record-memory capture flops that read 155.71 ps in the third pass and 199.45 ps in the trial are within 150 ps, their repeater on their side of the memory); clock report (fourth pass): insertion 4.08 ns at slow, spreads 883 / 683 / 580 / 921 ps, port registers within 314 ps, register and memory clock pins within 147 ps at typical, 4 tree pins over 150 ps at typical (the inputs of three ECO clock buffers, up to 202 ps, and one leaf buffer at 155 ps); 18 fails over both modes. Fifth pass: spreads 887 / 694 / 580 / 919 ps, port registers within 312 ps, 4 tree pins up to 207 ps, 19 fails |
 | IR drop | within 3% on each rail | passes | passes |
 | Power | reported | 118.0 mW at sign-off | 122.9 mW at sign-off (122.91 in the fifth pass) |
@@ -63,7 +63,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 921 ps and 4 tree pins in the revision (fourth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
 - The wavefront revision's setup, -0.505 ns at sign-off in the fifth pass (pending; -0.528 ns in the fourth): its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction); in the fifth pass the second round, from a database with more antenna repairs, gained again (-0.679 ns) and was kept, and the third came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
-- The flow reads the revision 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass), more than the 0.1 ns that the correlation aims at, and the base 0.133 ns worse. On the revision the whole difference is the standard-cell library's revision: with the Liberty files that sign-off reads the flow gives sign-off's figures exactly (runs/correlation.rst). The stages still read the kit's files.
+- The flow reads the revision 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass), more than the 0.1 ns that the correlation aims at, and the base 0.133 ns worse. On both the whole difference is the standard-cell library's revision: with the Liberty files that sign-off reads the flow gives sign-off's figures exactly (runs/correlation.rst). The stages still read the kit's files.
 
 ## Building and testing
 
