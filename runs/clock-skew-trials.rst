@@ -49,3 +49,8 @@ What follows
 ------------
 
 The tree sets a spread of about 200 to 300 ps in the bulk of each lane, and single subtrees add up to 300 ps above or below it. Closing the wavefront revision's setup (-0.626 ns at the best sign-off, runs/eco-detours.rst) by the tree alone would need the capture clocks of its worst paths to arrive later, not a smaller spread in general; neither trial was carried to the route. A longer wire limit trades the spread for slew at the typical corner, so the flow keeps 400 um; the next attempt would buffer the long wires before the tree builder balances the tree, or balance the subtrees again after the step.
+
+A third trial: the builder's level balancing
+--------------------------------------------
+
+A third trial on the fifth release pass's repaired placement of the revision (``6_repair.odb``, four threads) added ``-balance_levels`` to the tree builder's command, whose help describes it as keeping the number of levels even across clock gates. This build of OpenROAD warns that the option is obsolete (CTS-0132), and the stage gave the same tree as the pass's own tree stage at six threads: the same cells by master, setup -0.152 ns and hold +0.044 ns, and the same clock report (spreads 1,022 / 459 / 415 / 1,038 ps at slow, insertion 4.34 ns, estimates from placement).
