@@ -527,6 +527,16 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 0 (sign-off DRC); 0 antenna nets
      - 2,529,680 at sign-off
      - release-1.0-pass-5.rst, release-wpp-signoff-pass-5-alone.txt, correlation.rst
+   * - trial: wavefront revision's ECO stage with sign-off's standard-cell Liberty files on the fifth pass's filled database (scratch worktree at 5d3984f with the trial's changes; not a release run)
+     - 99d149e with eco/wpp, flow 5d3984f with the trial's ECO changes (ECO_DETOURS=1, ECO_CLOCK_FAR=1)
+     - ECO, two runs (round 1 undone for a hold miss; then round 1 carried on and round 2 undone)
+     - -0.675 filled; -0.549 after round 1; -0.563 after round 2 (sign-off's library, so sign-off's reading)
+     - -23.963 filled; -11.194; -9.864
+     - +0.026 filled; -0.00035; +0.052
+     - 0
+     - 0 antenna nets after each round
+     - -
+     - eco-signoff-liberty.rst
    * - mutant check on the base's RTL with the bench's cycle reference (scratch worktree at ac54cbe, -j 1; not a release run)
      - 99d149e, bench ac54cbe
      - signoff --only mutants

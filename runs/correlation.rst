@@ -104,6 +104,8 @@ The same two sessions on the base's final database (``10_eco.odb`` of the second
 
 With the platform's files the flow reads sign-off's figures to the picosecond on both databases, so the whole difference is the library revision and none of it the extraction. The kit's slow library counts five times the negative slack that sign-off counts, so an ECO stage that reads it spends most of its setup moves on endpoints that sign-off does not fail, and keeps or undoes its rounds by a slack 0.174 ns off sign-off's; its hold repair also chases a fast-corner miss (-0.015 ns) that sign-off does not see.
 
+An ECO stage that read the platform's files in every session, tried on the final drop's filled database, did not do better than the stage with the kit's files: its rounds ended at -0.549 ns (with a 0.35 ps hold miss) and -0.563 ns, against the fifth pass's -0.505 ns (runs/eco-signoff-liberty.rst). The flow keeps the kit's files in every stage; moving every stage to sign-off's files, so that the flow predicts sign-off at each stage, is left to a full pass of both revisions.
+
 Open points
 -----------
 
