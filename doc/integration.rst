@@ -242,15 +242,15 @@ The wavefront revision has the base's ports, pins, outline and memories, and abo
 - It decodes slice segments with entropy_coding_sync_enabled_flag set, which the base skips as unsupported. Every CTB row is then a substream, and the demultiplexer sends each row after the first in a substream-start packet (0x11) whose argument is the row's entry point.
 - It compares the argument of every substream-start packet with the bytes received for the segment, and reports a difference as syntax violation code 9, whose detail is the bytes received less the argument (Leveret-CABAC interface, Wavefront revision). The base receives the same argument for tile substreams and does not check it.
 
-The context-table port muxing of the revision sits inside the two-cycle loop (Leveret-CABAC specification, The regular-bin loop). The loop's worst setup slack by lane, at the slow corner, from the flow's reports (``reports/7_cts.txt`` after the tree with the placement's wire estimates, ``reports/10_eco_after.txt`` on the final database with the flow's extraction; Release 1.0, third pass):
+The context-table port muxing of the revision sits inside the two-cycle loop (Leveret-CABAC specification, The regular-bin loop). The loop's worst setup slack by lane, at the slow corner, from the flow's reports (``reports/7_cts.txt`` after the tree with the placement's wire estimates, ``reports/10_eco_after.txt`` on the final database with the flow's extraction; Release 1.0, fifth pass):
 
 =====================  ============================  ============================
 Lane 0 / 1 / 2         After the tree (ns)           Final database (ns)
 =====================  ============================  ============================
 base                   +1.112 / +1.673 / +1.656      +1.720 / +1.762 / +1.314
-wavefront revision     +1.872 / +2.276 / +2.612      +1.939 / +2.083 / +2.002
+wavefront revision     +1.872 / +2.276 / +2.612      +1.855 / +2.086 / +2.003
 =====================  ============================  ============================
 
-The revision's final database is its filled database (its ECO round was undone). Sign-off's setup report lists the five worst paths of each group, and none of them runs through a context table in either revision, so sign-off gives no figure of its own for the loop.
+The revision's final database is its ECO stage's second round. Sign-off's setup report lists the five worst paths of each group, and none of them runs through a context table in either revision, so sign-off gives no figure of its own for the loop.
 
 Its layout is built from the base's floorplan: the same floorplan, power-grid and pin scripts with the same settings place the same outline, memories, grid and pins around its own netlist, and its cells are held at 54% of the L. Its sign-off configuration freezes the outline, every pin's shape and the pins' order against the base's final database, and ``make compare-pins`` compares the pins of the two final layouts by name, direction, layer, shape, place and order. Its timing views, insertion delay and scan chain lengths come from its own layout.

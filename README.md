@@ -52,7 +52,7 @@ The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean 
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open goals (runs/release-base-signoff-pass-5.txt) | SIGNOFF OPEN: 28 passed; open slack, goals (runs/release-wpp-signoff-pass-5-alone.txt); SIGNOFF FAIL in the fourth pass (antenna) |
 | Own checks, final database | pass | floorplan and scan chains, scan shift, four-state reset, TopMetal2 and wire connectivity pass; the clock report fails (row above) | the same: all pass but the clock report |
 | Pin sets of the two revisions (`make compare-pins`) | identical | equal (169 pins) | equal |
-| Context-table loop, worst setup slack by lane 0 / 1 / 2 (flow) | reported after the tree and at the end | +1.112 / +1.673 / +1.656 ns after the tree, +1.720 / +1.762 / +1.314 ns on the final database | +1.872 / +2.276 / +2.612 ns after the tree, +1.859 / +2.086 / +2.004 ns on the final database (flow, fourth pass); sign-off's reports list no path through a context table |
+| Context-table loop, worst setup slack by lane 0 / 1 / 2 (flow) | reported after the tree and at the end | +1.112 / +1.673 / +1.656 ns after the tree, +1.720 / +1.762 / +1.314 ns on the final database | +1.872 / +2.276 / +2.612 ns after the tree, +1.855 / +2.086 / +2.003 ns on the final database (flow, fifth pass); sign-off's reports list no path through a context table |
 
 ## Status
 
