@@ -61,7 +61,7 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
-- The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 921 ps and 4 tree pins in the revision (fourth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
+- The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (fifth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
 - The wavefront revision's setup, -0.505 ns at sign-off in the fifth pass (pending; -0.528 ns in the fourth). An ECO stage that timed the standard cells with sign-off's Liberty files, so that its repairs aimed at sign-off's own endpoints, ended its rounds at -0.549 ns (with a 0.35 ps hold miss) and -0.563 ns from the same filled database, and the flow is unchanged (runs/eco-signoff-liberty.rst). In the release passes, its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction); in the fifth pass the second round, from a database with more antenna repairs, gained again (-0.679 ns) and was kept, and the third came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
 - The flow reads the revision 0.174 ns worse than sign-off (-0.679 against -0.505 ns in the fifth pass), more than the 0.1 ns that the correlation aims at, and the base 0.133 ns worse. On both the whole difference is the standard-cell library's revision: with the Liberty files that sign-off reads the flow gives sign-off's figures exactly (runs/correlation.rst). The stages still read the kit's files.
 
