@@ -185,7 +185,7 @@ After ``rst_stc_n`` alone, records carry ``time valid`` clear until the core has
 Stream rates
 ------------
 
-- ``s_axis`` takes a beat of a lane or table packet at most every second cycle, because each memory behind it takes one 32-bit word a cycle. The demultiplexer should start a lane packet for lane *k* only while ``s_axis_lane_room[k]`` is high, since a packet started without room holds the input for every lane.
+- Over a lane or table packet ``s_axis`` takes one beat every second cycle, because each memory behind it takes one 32-bit word a cycle. Its four-beat queue takes short bursts back to back. The demultiplexer should start a lane packet for lane *k* only while ``s_axis_lane_room[k]`` is high, since a packet started without room holds the input for every lane.
 - ``m_axis`` carries at most one beat a cycle (64 bits at 115 MHz). Lanes decoding CTUs of one or two bins, as in all-skip pictures with 16x16 CTBs, can write records faster than that. Each lane's ring holds 464 record words and absorbs such bursts, after which the lane waits. While ``m_axis_tready`` is low nothing is lost, so a slow DMA costs decoding time but no records.
 
 Scan

@@ -29,7 +29,7 @@ m_axis_tvalid          out  1           registered
 m_axis_tready          in   1
 =====================  ===  ==========  ===========================================================
 
-``NUM_LANES`` is 3 in the delivered netlist. Transfers follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high. ``s_axis_tready`` can be low in any cycle. The input accepts a beat of a lane or table packet at most every second cycle, because each memory behind it takes one 32-bit word a cycle.
+``NUM_LANES`` is 3 in the delivered netlist. Transfers follow AXI4-Stream: a beat moves in a cycle in which ``tvalid`` and ``tready`` are both high. ``s_axis_tready`` can be low in any cycle. Over a lane or table packet the input takes one beat every second cycle, because each memory behind it takes one 32-bit word a cycle. Its four-beat queue takes short bursts back to back.
 
 Input packets
 -------------
@@ -57,23 +57,27 @@ Type    Name              Content
 ======  ================  ====================================================================================
 0x00    null              header only. Must be the first packet after each release of ``rst_core_n``
 0x01    table load        argument[7:0] is the first word address; ``length`` / 8 data beats follow, each with
-                          word *a* in [31:0] and word *a+1* in [63:32]; at most 128 data beats
-0x02    lane enable       argument[NUM_LANES-1:0] enables lanes (1 = enabled); header only
+                          word *a* in [31:0] and word *a+1* in [63:32]; at most 128 data beats. Word addresses
+                          wrap from 255 to 0. A load without ``commit`` leaves the valid flag as it was
+0x02    lane enable       argument[NUM_LANES-1:0] enables lanes (1 = enabled); header only. Other argument
+                          bits are ignored and read back as 0
 0x03    rule mask         argument[2:0] masks the rule classes of the lane in ``lane`` (bit 0 syntax,
-                          bit 1 initialization, bit 2 bin count; 1 = not reported); header only
-0x04    read-back         argument[1:0] target (0 init-value table, 1 registers), argument[15:8] first
-                          address, argument[19:16] word count minus 1 (1 to 16 words); header only
+                          bit 1 initialization, bit 2 bin count; 1 = not reported); header only. Other
+                          argument bits are ignored and read back as 0
+0x04    read-back         argument[1:0] target (0 init-value table, 1 registers; targets 2 and 3 read 0),
+                          argument[15:8] first address, argument[19:16] word count minus 1 (1 to 16 words);
+                          header only. Word addresses wrap from 255 to 0
 0x10    slice start       starts a slice segment in ``lane``: four descriptor beats, then slice data
 0x11    substream start   starts the next substream (tile) of the segment in ``lane``: argument is the
                           substream's entry-point offset in bytes; one tile beat, then slice data
 0x12    payload           continues the current substream with slice data
 ======  ================  ====================================================================================
 
-Slice data is the raw NAL unit payload from the first byte of ``slice_segment_data()`` to the end of the NAL unit, with emulation-prevention bytes still in it. A lane packet carries at most 512 bytes of slice data, and ``tkeep`` is all ones on every beat but the last. The descriptor and tile beats carry all eight bytes. A lane packet whose slice data is longer than 512 bytes, or whose byte count at ``tlast`` differs from ``length``, is discarded whole and counted in the intake error count. Packets of unknown type, packets for a lane at or above ``NUM_LANES`` and lane packets for a disabled lane are discarded.
+Slice data is the raw NAL unit payload from the first byte of ``slice_segment_data()`` to the end of the NAL unit, with emulation-prevention bytes still in it. A lane packet carries at most 512 bytes of slice data, and ``tkeep`` is all ones on every beat but the last. The descriptor and tile beats carry all eight bytes. A lane packet whose slice data is longer than 512 bytes, or whose byte count at ``tlast`` differs from ``length``, is discarded whole and counted in the intake error count. Packets of unknown type, packets for a lane at or above ``NUM_LANES`` and lane packets for a disabled lane are discarded without being counted, whatever their length.
 
 A slice segment travels as one slice-start packet, then payload packets, with a substream-start packet at each entry point. The packet that ends the NAL unit has ``last`` set. Each substream starts a new packet, so that a lane holds one entry-point offset at a time.
 
-The demultiplexer starts a lane packet for lane *k* only while ``s_axis_lane_room[k]`` is high. If it starts one while the bit is low, ``s_axis_tready`` stays low from the header beat on until the lane has room, which holds the input for every lane. The bit is high while the lane's bitstream FIFO has at least 144 free words, which takes the largest packet (137 words). It is high for a disabled lane, whose packets are discarded, and low while ``rst_core_n`` is asserted.
+The demultiplexer starts a lane packet for lane *k* only while ``s_axis_lane_room[k]`` is high. If it starts one while the bit is low, the intake takes the header and at most four more beats, then holds ``s_axis_tready`` low, which holds the input for every lane, until the lane's FIFO has 137 free words. The bit is high while the lane's bitstream FIFO has at least 144 free words, which takes the largest packet (137 words). It is high for a disabled lane, whose packets are discarded, and low while ``rst_core_n`` is asserted.
 
 Slice descriptor
 ~~~~~~~~~~~~~~~~
@@ -165,7 +169,8 @@ Bits     Field
 33       the CTU ended a substream (end_of_subset_one_bit)
 34       the CTU holds a PCM coding unit
 35       time valid
-59:36    program-clock time (24 bits) when the CTU ended
+59:36    program-clock time (24 bits) when the lane finished the CTU, its last bin and
+         any alignment bits after it
 =======  ===============================================================================
 
 The bits of a CTU are the bits that the decoder read from the slice data (after emulation-prevention bytes are removed) from the end of the previous CTU to the CTU's last bin. The decoding engine's nine initialization bits count in the first CTU of a substream. The alignment bits after end_of_subset_one_bit and the trailing bits after end_of_slice_segment_flag count in the CTU that they end; PCM alignment and sample bits count in their CTU. cabac_zero_words count in no CTU.
@@ -195,7 +200,7 @@ Tag    Bits     Field
 0x9    31:0     end stamp
 =====  =======  ======================================================================
 
-The cycle count is a free-running 32-bit count of ``clk_core`` cycles, zero in the first cycle after the synchronized release of ``rst_core_n``. The start stamp is taken when the lane begins the segment, and the end stamp in the cycle in which the segment ends (end_of_slice_segment_flag decoded, or a violation found). Initialization cycles run from the start stamp to the cycle before the first CTU's first bin. Decode cycles are the cycles from there to the end stamp, less the input stall cycles, so that end - start + 1 = initialization + decode + stall cycles. An input stall cycle is one in which the decoder needs bits and the lane's FIFO holds none of the segment's remaining data, counting the FIFO memory, bit fetch's read pipeline and its byte buffer as the FIFO. Waiting for room in the ring counts as decode cycles. A skipped segment (unchecked or unsupported) has zero counts.
+The cycle count is a free-running 32-bit count of ``clk_core`` cycles, zero in the first cycle after the synchronized release of ``rst_core_n``. The start stamp is taken when the lane begins the segment, and the end stamp in the cycle in which the segment ends (end_of_slice_segment_flag decoded, or a violation found). Initialization cycles run from the start stamp to the cycle before the first CTU's first bin, also while the segment's first data has not arrived. Decode cycles are the cycles from there to the end stamp, less the input stall cycles, so that end - start + 1 = initialization + decode + stall cycles. An input stall cycle is one in which the decoder needs bits and the lane's FIFO holds none of the segment's remaining data, counting the FIFO memory, bit fetch's read pipeline and its byte buffer as the FIFO. Waiting for room in the ring counts as decode cycles. A skipped segment (unchecked or unsupported) has zero counts.
 
 Violation word (tag 0xC):
 
@@ -212,7 +217,7 @@ Bits     Field
 Rule checks
 -----------
 
-Each lane checks its slice segments against ITU-T H.265. A syntax or initialization violation stops the segment: the lane writes the violation word (unless the class is masked) and the summary with status ``violation``, discards the rest of the segment's packets, and resumes at the next independent slice segment (dependent_slice_segment_flag clear). Dependent segments skipped on the way get summaries with status ``unchecked``. A picture with a skipped, unsupported or violating segment, or whose first segment the lane did not see, is excluded from the bin-count check.
+Each lane checks its slice segments against ITU-T H.265. A syntax or initialization violation stops the segment: the lane writes the violation word (unless the class is masked) and the summary with status ``violation``, discards the rest of the segment's packets, and resumes at the next independent slice segment (dependent_slice_segment_flag clear). Dependent segments skipped on the way get summaries with status ``unchecked``. A dependent segment that follows an unsupported segment is reported unchecked or with initialization code 3 (either). A picture with a skipped, unsupported or violating segment, or whose first segment the lane did not see, is excluded from the bin-count check.
 
 Syntax (class 0):
 
@@ -309,9 +314,9 @@ Ordering and shared resources
 - Input packets take effect in their order on ``s_axis``. A lane enable applies to lane packets after it. A read-back reads the table and registers as all earlier packets left them.
 - A lane initializes its contexts from the table as it stands when the lane starts the segment, which can be long after the slice-start packet arrived. A table load that arrives while a lane initializes delays the lane's reads, and each word read returns either its old or its new value (the order is free). Tables must therefore be loaded while no segment is queued, or reloaded with the same values.
 - A rule mask is taken by a lane when it starts a segment. A mask that arrives while segments are queued applies to a segment either before or after it starts (free).
-- Within a lane, record words leave in the order they were written. Lanes are served in turn, one packet at a time, and the order of packets between lanes is free. A read-back reply leaves after the packet being sent, ahead of waiting lane reports, and replies leave in request order.
+- Within a lane, record words leave in the order they were written. Lanes with records are served round robin, one packet each, and a packet takes up to 16 of the records waiting when it starts. A read-back reply leaves after the packet being sent, ahead of waiting lane reports, and replies leave in request order.
 - The ring holds 464 words a lane. While it is full the lane waits. While ``m_axis_tready`` is low nothing is lost.
-- The output carries one beat a cycle. Four lanes decoding CTUs of one or two bins each (all-skip pictures with 16x16 CTBs) write records faster than that; the rings absorb bursts and the lanes then wait, which counts in their decode cycles.
+- The output carries at most one beat a cycle. Four lanes decoding CTUs of one or two bins each (all-skip pictures with 16x16 CTBs) write records faster than that; the rings absorb bursts and the lanes then wait, which counts in their decode cycles.
 
 Resets
 ------
