@@ -369,6 +369,11 @@ handoff-variant: final
 	@test -f $(BUILD_DIR)/signoff/report.json || { echo "handoff: no sign-off run in $(BUILD_DIR)/signoff (make signoff)"; exit 1; }
 	@MODE=func $(RUN) $(LOGS)/12_sdc_func.log $(OPENROAD) flow/handoff_sdc.tcl
 	@MODE=shift $(RUN) $(LOGS)/12_sdc_shift.log $(OPENROAD) flow/handoff_sdc.tcl
+	@for mode in func shift; do \
+	  sdc=$$(python3 scripts/mode_sdc.py signoff/leveret.toml $$mode) || exit 1; \
+	  MODE=$$mode SIGNOFF_SDC="$$sdc" $(RUN) $(LOGS)/12_sdc_check_$$mode.log $(OPENROAD) scripts/check_handoff_sdc.tcl \
+	    || exit 1; \
+	done
 	@$(PYTHON_EXE) scripts/abstract.py $(BUILD_DIR)/leveret.def $(STDCELL_LEF)/sg13g2_tech.lef \
 	  $(STDCELL_LEF)/sg13g2_stdcell.lef $(BUILD_DIR)/leveret_abstract.lef $(MEMORY_LEFS)
 	@$(PYTHON_EXE) scripts/check_abstract.py $(BUILD_DIR)/leveret_abstract.lef $(BUILD_DIR)/leveret.def

@@ -218,7 +218,9 @@ leveret.def                                     placed and routed design
 leveret.odb                                     OpenROAD database of the final stage
 leveret.v, leveret_power.v                      netlist, the second with supply connections
 leveret_func.sdc, leveret_shift.sdc             constraints of each sign-off mode, as OpenSTA
-                                                writes them for the final netlist
+                                                writes them for the final netlist, with both scan
+                                                controls held as the sign-off holds them, and
+                                                checked against the sign-off's reading of the mode
 leveret_pins.txt                                pins in order along each edge, with layer,
                                                 centre and size, then the supply straps
 leveret_slow_1p08V_125C.lib                     timing view, slow corner

@@ -28,10 +28,11 @@ proc read_stage {name} {
   read_flow_sdc
 }
 
-# A constraint that names nothing stops the flow, as OpenSTA only warns.
-proc read_flow_sdc {} {
+# A constraint that names nothing stops the flow, as OpenSTA only warns. The stages leave the scan controls free
+# (scan_free 1); the hand-off views hold them as sign-off does (scan_free 0).
+proc read_flow_sdc {{scan_free 1}} {
   global sdc_files
-  set ::scan_free 1
+  set ::scan_free $scan_free
   sta::redirect_string_begin
   foreach file $sdc_files { read_sdc $file }
   set messages [sta::redirect_string_end]
