@@ -580,6 +580,16 @@ class Picture:
 
 
 @dataclass
+class Previous:
+    """What a dependent segment needs of the lane's last decoded segment."""
+    next_address: int
+    slice_address: int
+    carry: object
+    completed_picture: bool
+    size: tuple                       # (pic_width_in_luma_samples, pic_height_in_luma_samples)
+
+
+@dataclass
 class SectionResult:
     records: list                     # per lane, [(word, mask)]
     replies: list                     # reply data beats
@@ -598,7 +608,7 @@ class Lane:
         self.records = []
         self.segments = []
         self.resync = False
-        self.previous = None          # (next address, SliceAddrRs, carry) of the last decoded segment
+        self.previous = None          # Previous of the last decoded segment
         self.picture = None
         self.totals = [0, 0, 0]
         self.decoded = {}
@@ -634,9 +644,11 @@ class Lane:
             picture = dataclasses.replace(self.picture)
         picture.bytes += segment.bytes + d.header_bytes
 
+        # An unchecked or unsupported segment reports 0 bytes, and one stopped by an
+        # initialization violation leaves its bytes open.
         def skipped(status):
             summary.status = status
-            summary.bytes_known = False
+            summary.bytes_known = status != VIOLATION
             picture.excluded = True
             return words + summary.records(), summary, (resync, None, picture, totals)
 
@@ -655,7 +667,7 @@ class Lane:
             return skipped(VIOLATION)
 
         # decode
-        carry = previous[2] if d.dependent_slice_segment_flag else None
+        carry = previous.carry if d.dependent_slice_segment_flag else None
         key = (segment.index, id(carry))
         if key not in self.decoded:
             self.decoded[key] = self.decoder(d, segment, carry, self.table_values(table_state, d))
@@ -696,7 +708,8 @@ class Lane:
                 if not rule_mask & 1 << CLASS_BIN_COUNT:
                     words.append(violation_record(CLASS_BIN_COUNT, 1, last, picture.bins))
             picture = None
-        previous = (decoded.next_address, d.SliceAddrRs, decoded.carry)
+        previous = Previous(decoded.next_address, d.SliceAddrRs, decoded.carry, bool(summary.completed_picture),
+                            (d.pic_width_in_luma_samples, d.pic_height_in_luma_samples))
         return words + summary.records(), summary, (resync, previous, picture, totals)
 
     def init_check(self, d, previous, table_state):
@@ -706,8 +719,9 @@ class Lane:
         if d.slice_type == SLICE_I and d.cabac_init_flag:
             return 2, 1, True
         if d.dependent_slice_segment_flag:
-            if (previous is None or previous[0] != d.slice_segment_address
-                    or previous[1] != d.SliceAddrRs):
+            if (previous is None or previous.next_address != d.slice_segment_address
+                    or previous.slice_address != d.SliceAddrRs or previous.completed_picture
+                    or previous.size != (d.pic_width_in_luma_samples, d.pic_height_in_luma_samples)):
                 return 3, d.slice_segment_address, False
         if not table_state[1]:
             return 4, 0, False
