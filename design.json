@@ -65,7 +65,8 @@
    "+test=stalls +seed=8",
    "+test=core_reset +seed=9",
    "+test=stc_reset +seed=10",
-   "+test=both_resets +seed=11"
+   "+test=both_resets +seed=11",
+   "+test=regress +seed=14"
   ]
  },
  "spec": "doc/specification.rst",

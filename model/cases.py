@@ -1153,6 +1153,254 @@ def entry_points():
     return case
 
 
+# REGRESSION
+# Directed pictures for faults that random traffic rarely meets. The bench knows the sections by
+# their order (tb/leveret_tb.sv, REGRESS_*), so a new section goes at the end.
+
+@contextlib.contextmanager
+def chooser(kind):
+    original = slicegen.Chooser
+    slicegen.Chooser = kind
+    try:
+        yield
+    finally:
+        slicegen.Chooser = original
+
+
+# Keeps the coding tree at the node `pcm_at` whole and splits every other coded node, so that the
+# one CU above the minimum size is coded as PCM and the node after it is split by a picture edge.
+class EdgePcmChooser(slicegen.Chooser):
+    pcm_at = (0, 0)
+
+    def split_cu_flag(self, x0, y0, log2, depth):
+        return 0 if (x0, y0) == self.pcm_at else 1
+
+    def pcm_flag(self, log2):
+        return 1 if log2 > 3 else 0
+
+
+def edge_pcm_picture(width, height, log2_ctb, pcm_at, seed):
+    params = dict(pic_width_in_luma_samples=width, pic_height_in_luma_samples=height, log2_ctb_size=log2_ctb,
+                  log2_min_cb_size=3, log2_min_tb_size=2, log2_max_tb_size=3, slice_type=SLICE_I, density=0.5,
+                  pcm_enabled_flag=1, log2_min_pcm_cb_size=3, log2_max_pcm_cb_size=5)
+    EdgePcmChooser.pcm_at = pcm_at
+    with chooser(EdgePcmChooser):
+        codeds = picture(params, seed)
+    names = [name for name, _, _ in elements_of(codeds)]
+    expect(len(codeds) == 1 and len(codeds[0].record.ctus) == 1 and codeds[0].record.ctus[0].pcm
+           and names.count("pcm_flag") > 1, f"regress: no PCM CU before an edge in {width}x{height}")
+    return codeds
+
+
+# Writes `value` in place of the first out-of-range MVD component or coefficient level that a
+# code 5 or 6 injection asks for.
+class LargeValueChooser(slicegen.Chooser):
+    value = 0
+
+    def mvd(self, lx):
+        if self._forcing(5):
+            self.fired = True
+            return (self.value, self._mvd_component())
+        return super().mvd(lx)
+
+    def coefficients(self, log2, cidx, hiding):
+        forcing = self._forcing(6)
+        levels = super().coefficients(log2, cidx, hiding)
+        if forcing:
+            levels[max(index for index, level in enumerate(levels) if level)] = self.value
+        return levels
+
+
+def large_value_picture(code, value, seed, slice_type):
+    """Independent segments only, so that the violation leaves no unchecked segment."""
+    LargeValueChooser.value = value
+    with chooser(LargeValueChooser):
+        codeds = injected(code, seed, slice_type, layout=[{"ctus": 4}, {"ctus": 8}])
+    expect(codeds[0].record.violation.detail == value, f"regress: code {code} detail is not {value}")
+    return codeds
+
+
+def unsupported_segment(lane, seed, header_bytes, sizes, packet_bytes):
+    """An unsupported descriptor (MaxNumMergeCand 0) with substreams of the given sizes."""
+    descriptor = clean_picture(seed)[0].descriptor.replace(MaxNumMergeCand=0, header_bytes=header_bytes)
+    substreams = []
+    for number, size in enumerate(sizes):
+        data = bytes((0x35 + 11 * number + 7 * index) & 0xFF for index in range(size))
+        substreams.append((descriptor.tile, data))
+    return lm.segment_packets(lane, descriptor, substreams, packet_bytes)
+
+
+def with_data(coded, size):
+    """The segment with its slice data cut to `size` bytes."""
+    tile, data = coded.substreams[0]
+    return dataclasses.replace(coded, substreams=[(tile, data[:size])])
+
+
+def all_skip(width, height, log2_ctb, **changes):
+    params = dict(pic_width_in_luma_samples=width, pic_height_in_luma_samples=height, log2_ctb_size=log2_ctb,
+                  log2_min_cb_size=log2_ctb, log2_max_tb_size=min(log2_ctb, 5), slice_type=SLICE_P, density=0.0,
+                  max_num_merge_cand=1)
+    return dict(params, **changes)
+
+
+def skipped_everywhere(codeds):
+    skips = [value for name, value, _ in elements_of(codeds) if name == "cu_skip_flag"]
+    return bool(skips) and all(skips)
+
+
+# First substreams of the two-tile-row pictures: 45 40, c8 40, fe e2 80, fe d1, e2 64 and e5 4a
+SUBSTREAM_WAIT_QPS = (43, 42, 0, 2, 16, 13)
+
+
+def regress():
+    case = Case("regress")
+    all_skip_pictures = []
+
+    # PCM CU BEFORE A NODE SPLIT BY THE PICTURE EDGE
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    pictures = [edge_pcm_picture(24, 16, 5, (0, 0), 1600), edge_pcm_picture(32, 24, 5, (16, 0), 1601),
+                edge_pcm_picture(64, 40, 6, (32, 0), 1602)]
+    case.extend(interleave([packets_of(pictures[lane % 3], lane) for lane in range(lm.NUM_LANES)]))
+
+    # BYTES OF SKIPPED SEGMENTS
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    streams = [unsupported_segment(0, 1610, 10, (5, 54), 16), unsupported_segment(1, 1612, 72, (202,), 16),
+               packets_of(injected(5, 1614, SLICE_P), 2)]
+    case.extend(interleave(streams[:lm.NUM_LANES]))
+
+    # DETAIL OF SYNTAX CODES 5 AND 6
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    plan = [((5, 300000, SLICE_P), (6, -1048576, SLICE_I)),
+            ((6, 300000, SLICE_B), (5, -281326, SLICE_B)),
+            ((5, (1 << 22) + 3, SLICE_B), (6, -(1 << 21) - 1, SLICE_P))]
+    streams = []
+    for lane, items in enumerate(plan[:lm.NUM_LANES]):
+        stream = []
+        for number, (code, value, slice_type) in enumerate(items):
+            stream += packets_of(large_value_picture(code, value, 1620 + 10 * lane + number, slice_type), lane)
+        streams.append(stream)
+    case.extend(interleave(streams))
+
+    # SEGMENTS THAT END BEFORE THEIR FIRST BIN
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    streams = []
+    for lane, size in enumerate((1, 0, 2)[:lm.NUM_LANES]):
+        codeds = picture(dict(pic_width_in_luma_samples=64, pic_height_in_luma_samples=64, log2_ctb_size=5,
+                              slice_type=(SLICE_P, SLICE_I, SLICE_B)[lane], segments=[{"ctus": 1}, {"ctus": 3}]),
+                         1640 + lane)
+        streams.append(packets_of([with_data(codeds[0], size)] + codeds[1:], lane))
+    case.extend(interleave(streams))
+
+    # READ-BACK REPLIES AFTER AN OUTPUT STALL
+    # The bench holds m_axis_tready low and sends the read-backs inside the stall.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    case.extend(interleave([packets_of(picture(all_skip(512, 128, 4, log2_min_cb_size=3), 1650 + lane), lane)
+                            for lane in range(lm.NUM_LANES)]))
+    for count in range(1, 7):
+        case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, count))
+
+    # CTU STARTS
+    # One lane alone, so that neither the ring nor the output holds it up.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    ctu_starts = [picture(all_skip(384, 192, 5), 1660), picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1661)]
+    all_skip_pictures += ctu_starts
+    case.extend(packets_of(ctu_starts[0] + ctu_starts[1], 0))
+
+    # TILE STARTS, AND ROW STARTS THAT INITIALIZE
+    # Pairs on one lane: a picture in one substream, then the same picture in several.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    whole = picture(all_skip(256, 256, 6), 1670)
+    tiled = picture(all_skip(256, 256, 6, tiles_enabled_flag=1, tile_columns=1, tile_rows=4), 1670)
+    expect(len(tiled[0].substreams) == 4, "regress: the tiled picture has no four substreams")
+    all_skip_pictures += [whole, tiled]
+    stream = packets_of(whole + tiled, 0)
+    if revision >= lm.REVISION_WAVEFRONT:
+        column = picture(all_skip(64, 512, 6), 1671)
+        rows = picture(all_skip(64, 512, 6, entropy_coding_sync_enabled_flag=1), 1671)
+        expect(len(rows[0].substreams) == 8 and rows_synchronized(rows) == 0,
+               "regress: the wavefront column does not initialize at every row start")
+        all_skip_pictures += [column, rows]
+        stream += packets_of(column, 0) + wavefront_packets(rows, 0)
+    case.extend(stream)
+
+    # WAIT FOR A SUBSTREAM-START PACKET
+    # The bench holds each substream-start packet of lane 0 until 2000 cycles after the packet
+    # before it.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    waits = []
+    for number, qp in enumerate(SUBSTREAM_WAIT_QPS):
+        codeds = picture(all_skip(256, 128, 6, tiles_enabled_flag=1, tile_columns=1, tile_rows=2, slice_qp_y=qp),
+                         1680 + number)
+        expect(len(codeds[0].substreams) == 2, "regress: the substream-wait picture has no two substreams")
+        waits.append(codeds[0].substreams[0][1].hex())
+        all_skip_pictures.append(codeds)
+        case.extend(packets_of(codeds, 0))
+    expect(waits == ["4540", "c840", "fee280", "fed1", "e264", "e54a"], f"regress: first substreams {waits}")
+
+    # DEPENDENT SEGMENT AFTER A COMPLETE PICTURE OR ONE OF ANOTHER SIZE
+    # Lane 0 misses the first segment of the 112x40 picture while disabled, and its segment
+    # before is a whole 32x32 picture. Lane 1's segment before belongs to a 64x64 picture.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    wide = dict(pic_width_in_luma_samples=112, pic_height_in_luma_samples=40, log2_ctb_size=5,
+                segments=[{"ctus": 1}, {"ctus": 7, "dependent": True}], density=0.4)
+    single = picture(dict(pic_width_in_luma_samples=32, pic_height_in_luma_samples=32, log2_ctb_size=5,
+                          slice_type=SLICE_I), 1690)
+    missed = picture(dict(wide, slice_type=SLICE_P), 1691)
+    square = picture(dict(pic_width_in_luma_samples=64, pic_height_in_luma_samples=64, log2_ctb_size=5,
+                          slice_type=SLICE_B, segments=[{"ctus": 1}, {"ctus": 3}]), 1692)
+    other = picture(dict(wide, slice_type=SLICE_B), 1693)
+    whole_wide = picture(dict(wide, slice_type=SLICE_I), 1694)
+    streams = [packets_of(single, 0), packets_of(square[:1], 1), packets_of(whole_wide[:1], 2)]
+    case.extend(interleave(streams[:lm.NUM_LANES]))
+    case.add(lm.lane_enable_packet(ALL_LANES & ~1))
+    case.extend(packets_of(missed[:1], 0))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    streams = [packets_of(missed[1:], 0), packets_of(other[1:], 1), packets_of(whole_wide[1:], 2)]
+    case.extend(interleave(streams[:lm.NUM_LANES]))
+
+    for codeds in all_skip_pictures:
+        expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
+
+    def outcomes(results):
+        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent = results
+        for lane in range(lm.NUM_LANES):
+            expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
+        expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED
+               and lm.UNCHECKED in statuses(skipped, 2), "regress: no skipped segments")
+        for lane in range(lm.NUM_LANES):
+            found = [(word >> 4 & 0xF, lm.signed(word >> 26, 34)) for word, _ in details.records[lane]
+                     if word >> 60 == lm.TAG_VIOLATION]
+            expect(found == [(code, value) for code, value, _ in plan[lane]], f"regress details lane {lane}: {found}")
+            expect(violation_codes(early, lane)[:1] == [(8, lm.CLASS_SYNTAX)]
+                   and early.segments[lane][0][1].ctus == 0, f"regress early end lane {lane}")
+        expect(len(replies.replies) == 21, "regress: replies")
+        for result in (ctus, tiles, waiting):
+            expect(set(statuses(result, 0)) == {lm.COMPLETE}, "regress: an all-skip picture does not decode")
+        expect(violation_codes(dependent, 0) == [(3, lm.CLASS_INIT)]
+               and violation_codes(dependent, 1) == [(3, lm.CLASS_INIT)] and violation_codes(dependent, 2) == [],
+               f"regress dependent: {[violation_codes(dependent, lane) for lane in range(lm.NUM_LANES)]}")
+    case.check(outcomes)
+    return case
+
+
 # FILES
 
 STATUS_NAMES = ("complete", "violation", "unchecked", "unsupported")
@@ -1226,6 +1474,7 @@ CASES = {
     "limits": limits,
     "resets": resets,
     "backpressure": backpressure,
+    "regress": regress,
 }
 
 # The wavefront revision's bench runs every base case again, with the wavefront pictures

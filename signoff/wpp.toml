@@ -1,13 +1,14 @@
 design = "design_wpp.json"
 
 # BENCH
-# The wavefront bench has 13 runs and the design's bench takes at most 12, so the output-limit run goes here.
-# Its case is the base case unchanged. This bench counts for coverage and mutants but is not run at a release.
+# The wavefront bench has 14 runs and the design's bench takes at most 12, so the output-limit and regress runs
+# go here. The output-limit case is the base case unchanged. This bench counts for coverage and mutants but is
+# not run at a release.
 [[extra_bench]]
 top = "leveret_tb"
 files = ["tb/leveret_tb.sv"]
 defines = ["FUNCTIONAL"]
-plusargs = ["+test=output_limit +seed=5 +variant=wpp"]
+plusargs = ["+test=output_limit +seed=5 +variant=wpp", "+test=regress +seed=14 +variant=wpp"]
 
 # THROUGHPUT AT ROW STARTS
 # The locked figure comes from the workload run alone. The worst run is the all-skip row-start case, whose

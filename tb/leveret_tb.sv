@@ -19,6 +19,25 @@ module leveret_tb;
   localparam int RESET_MID_TRAFFIC = 2;
   localparam int RESET_AFTER_SECTION = 3;
 
+  // SECTIONS OF THE REGRESS CASE
+  // In the order in which model/cases.py writes them
+  localparam int REGRESS_PCM_EDGE = 0;
+  localparam int REGRESS_SKIPPED_BYTES = 1;
+  localparam int REGRESS_DETAIL = 2;
+  localparam int REGRESS_EARLY_END = 3;
+  localparam int REGRESS_REPLIES = 4;
+  localparam int REGRESS_CTU_STARTS = 5;
+  localparam int REGRESS_TILE_STARTS = 6;
+  localparam int REGRESS_SUBSTREAM_WAIT = 7;
+  localparam int REGRESS_DEPENDENT = 8;
+  localparam int REGRESS_SECTIONS = 9;
+  localparam int REPLY_HOLD_FROM = 500;
+  localparam int REPLY_HOLD_CYCLES = 800;
+  localparam int REPLY_ALLOWANCE = 32;
+  localparam int START_ALLOWANCE = 16;
+  localparam int WAIT_ALLOWANCE = 200;
+  localparam int WAIT_GAP = 2000;
+
   // CLOCKS
   realtime core_period = 8.695;
   realtime stc_period = 37.037;
@@ -102,6 +121,8 @@ module leveret_tb;
   longint  cycle_limit = 1000000;
   bit      show_segments = 1'b0;
   bit      write_cycles = 1'b0;          // +write_cycles prints the cycle reference instead of checking it
+  int      only_section = -1;            // +section=N runs section N alone
+  longint  readback_from = 0;            // cycle before which no read-back packet is sent
 
   // ERRORS
   int      errors = 0;
@@ -123,13 +144,20 @@ module leveret_tb;
   // Each check prints its first few failures and counts the rest.
   int      failures_by_check [string];
 
+  // The regress run names the section of a general check's failure, so that it shows which fault it caught.
+  function automatic string section_prefix(string check);
+    if (test_name != "regress" || check.substr(0, 6) == "regress" || out_section >= REGRESS_SECTIONS)
+      return "";
+    return $sformatf("regress section %0d, %s: ", out_section, regress_names[out_section]);
+  endfunction
+
   function automatic void fail(string message, string check = "other");
     errors++;
     if (!failures_by_check.exists(check))
       failures_by_check[check] = 0;
     failures_by_check[check]++;
     if (failures_by_check[check] <= (check == "other" ? MAX_PRINTS : 4))
-      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+      $display("BENCH FAIL at %0.1f ns: %s%s", $realtime, section_prefix(check), message);
   endfunction
 
   // Words after a lost or extra one all differ, so only the first few of each lane are printed.
@@ -138,7 +166,7 @@ module leveret_tb;
     mismatches++;
     mismatches_shown[lane]++;
     if (mismatches_shown[lane] <= 4)
-      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+      $display("BENCH FAIL at %0.1f ns: %s%s", $realtime, section_prefix("record words"), message);
   endfunction
 
   task automatic fatal(string message);
@@ -476,6 +504,8 @@ module leveret_tb;
   int          received [LANES];
   int          replies_received = 0;
   int          readback_words [$];
+  longint      readback_cycle [$];
+  longint      beat_offered = 0;
   bit          hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
   bit          hold_last = 1'b0;
@@ -499,6 +529,30 @@ module leveret_tb;
   int          ctu_time_q [QUEUE_LANES][$];
   bit          ctu_end_q [QUEUE_LANES][$];
   realtime     cycle_time [$];
+
+  // REGRESS STATE
+  typedef struct packed {
+    longint status;
+    longint address;
+    longint regular;
+    longint bypass;
+    longint terminate;
+    longint initialization;
+    longint decode;
+    longint stall;
+    longint start_stamp;
+    longint substream_cycle;
+  } segment_counts_t;
+
+  string           regress_names [REGRESS_SECTIONS] = '{
+    "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 5 and 6",
+    "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
+    "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture"};
+  segment_counts_t regress_counts [QUEUE_LANES][$];
+  longint          substream_taken [QUEUE_LANES][$];
+  int              replies_in_hold = 0;
+  int              reply_headers = 0;
+  int              reports_behind_replies = 0;
 
   // CYCLE REFERENCE
   // The counts and stamps of every summary of a throughput run, in each lane's order, as the
@@ -540,6 +594,7 @@ module leveret_tb;
     expect_notice = 1;
     replies_received = 0;
     readback_words.delete();
+    readback_cycle.delete();
     enable_cycle = 0;
     slow_ready_at = 0;
     for (int k = 0; k < LANES; k++) begin
@@ -556,9 +611,14 @@ module leveret_tb;
       start_time_q[k].delete();
       start_asserts_q[k].delete();
       start_address_q[k].delete();
+      regress_counts[k].delete();
+      substream_taken[k].delete();
       for (int b = 0; b < 3; b++)
         section_bins[k][b] = 0;
     end
+    replies_in_hold = 0;
+    reply_headers = 0;
+    reports_behind_replies = 0;
   endtask
 
   // PER-CYCLE BENCH
@@ -641,6 +701,8 @@ module leveret_tb;
     end
     if (hold_pending && (!m_axis_tvalid || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last))
       fail("m_axis: tvalid dropped or data changed before the beat was taken");
+    if (m_axis_tvalid && !hold_pending)
+      beat_offered = sampled_cycle;
     hold_pending = m_axis_tvalid && !m_axis_tready;
     hold_data = m_axis_tdata;
     hold_last = m_axis_tlast;
@@ -718,6 +780,8 @@ module leveret_tb;
         end
         if (full_lane >= 0 && lane != full_lane && !room_sample[full_lane])
           full_other_reports++;
+        if (test_name == "regress" && out_section == REGRESS_REPLIES)
+          check_reply_placement(lane);
       end
       'hA2: begin
         if (beats < 1 || beats > 16 || lane != 0)
@@ -726,6 +790,9 @@ module leveret_tb;
           fail("m_axis: read-back reply without a request");
         else if (readback_words.pop_front() != beats)
           fail($sformatf("m_axis: read-back reply of %0d words does not match its request", beats));
+        if (readback_cycle.size() > 0)
+          void'(readback_cycle.pop_front());
+        reply_headers++;
       end
       default: begin
         fail($sformatf("m_axis: unknown packet type in header %016h", data));
@@ -742,6 +809,17 @@ module leveret_tb;
                      replies_received, data, expected_reply[out_section][replies_received]));
     replies_received++;
   endtask
+
+  // A reply that has waited REPLY_ALLOWANCE cycles since its request was taken must leave ahead of
+  // every lane report that starts after that, the packet then on m_axis aside.
+  function automatic void check_reply_placement(int lane);
+    if (reply_headers >= 6)
+      reports_behind_replies++;
+    if (readback_cycle.size() > 0 && beat_offered > readback_cycle[0] + REPLY_ALLOWANCE)
+      fail($sformatf("regress: reply placement: lane report of lane %0d offered at cycle %0d, %s %0d", lane,
+                     beat_offered, "ahead of the reply to the read-back taken at cycle", readback_cycle[0]),
+           "regress: reply placement");
+  endfunction
 
   // RECORD WORDS
   task automatic lane_word(int lane, logic [63:0] word);
@@ -898,6 +976,7 @@ module leveret_tb;
     longint stall;
     longint start_stamp;
     longint end_stamp;
+    longint bytes;
     longint accept_cycle;
     int     units;
     longint charge;
@@ -913,6 +992,7 @@ module leveret_tb;
     stall = longint'(summary_word[lane][3][47:24]);
     start_stamp = longint'(summary_word[lane][4][31:0]);
     end_stamp = longint'(summary_word[lane][5][31:0]);
+    bytes = longint'(summary_word[lane][4][59:32]);
     name = $sformatf("section %0d lane %0d segment at %0d", out_section, lane, address);
     segments[lane]++;
     if (show_segments)
@@ -963,11 +1043,16 @@ module leveret_tb;
 
     // skipped segments carry no counts and no meaningful stamps
     if (status >= 2) begin
-      if (regular != 0 || bypass != 0 || terminate != 0 || decode != 0 || initialization != 0 || stall != 0)
-        fail($sformatf("%s: skipped segment with counts %0d %0d %0d %0d %0d %0d", name, regular, bypass,
-                       terminate, decode, initialization, stall), "skipped segment counts");
+      if (regular != 0 || bypass != 0 || terminate != 0 || decode != 0 || initialization != 0 || stall != 0
+          || bytes != 0)
+        fail($sformatf("%s: skipped segment with counts %0d %0d %0d %0d %0d %0d and %0d bytes", name, regular,
+                       bypass, terminate, decode, initialization, stall, bytes), "skipped segment counts");
       return;
     end
+
+    if (test_name == "regress")
+      keep_regress_counts(lane, status, address, regular, bypass, terminate, initialization, decode, stall,
+                          start_stamp);
 
     if (((end_stamp - start_stamp + 1) & 64'hFFFF_FFFF) != initialization + decode + stall)
       fail($sformatf("%s: end %0d - start %0d + 1 differs from init %0d + decode %0d + stall %0d", name,
@@ -1156,8 +1241,15 @@ module leveret_tb;
         lane_enabled[k] = header[32+k];
       enable_cycle = sampled_cycle;
     end
-    if (packet_kind[p] == 'h04 && packet_beats[p] == 1)
+    if (packet_kind[p] == 'h04 && packet_beats[p] == 1) begin
       readback_words.push_back(int'(header[51:48]) + 1);
+      readback_cycle.push_back(sampled_cycle);
+      if (ready_hold_from >= 0 && sampled_cycle >= ready_hold_from
+          && sampled_cycle < ready_hold_from + ready_hold_cycles)
+        replies_in_hold++;
+    end
+    if (packet_kind[p] == 'h11 && is_lane_packet(p))
+      substream_taken[lane].push_back(sampled_cycle);
   endtask
 
   // The slow lane waits only before packets that continue a segment, which is where a stall shows.
@@ -1188,7 +1280,9 @@ module leveret_tb;
     end
     pick = -1;
     if (!pending) begin
-      if (drive_barrier < section_end)
+      if (drive_barrier < section_end && packet_kind[drive_barrier] == 'h04 && sampled_cycle < readback_from)
+        pick = -1;
+      else if (drive_barrier < section_end)
         pick = drive_barrier;
       else
         drive_done = 1;
@@ -1328,13 +1422,22 @@ module leveret_tb;
                        section_bins[k][0], section_bins[k][1], section_bins[k][2], expected_bins[index][0],
                        expected_bins[index][1], expected_bins[index][2]));
     end
+    if (test_name == "regress")
+      check_regress_section(out_section);
   endtask
 
   // The model starts every section from a core reset, so one is applied between sections.
   task automatic run_sections();
+    bit first;
+    first = 1;
     for (int s = 0; s < sections; s++) begin
-      if (s == 0) begin
-        start_section(0);
+      if (only_section >= 0 && s != only_section)
+        continue;
+      if (test_name == "regress")
+        regress_settings(s);
+      if (first) begin
+        start_section(s);
+        first = 0;
       end else begin
         @(negedge clk_core);
         #(core_period * 0.25);
@@ -1342,6 +1445,122 @@ module leveret_tb;
       end
       finish_section();
     end
+  endtask
+
+  // REGRESS RUN
+  task automatic regress_settings(int section);
+    ready_hold_from = -1;
+    ready_hold_cycles = 0;
+    readback_from = 0;
+    slow_lane = -1;
+    case (section)
+      REGRESS_REPLIES: begin
+        ready_hold_from = REPLY_HOLD_FROM;
+        ready_hold_cycles = REPLY_HOLD_CYCLES;
+        readback_from = REPLY_HOLD_FROM + 100;
+      end
+      REGRESS_SUBSTREAM_WAIT: begin
+        slow_lane = 0;
+        slow_gap = WAIT_GAP;
+        slow_gaps_left = 6;
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic void keep_regress_counts(int lane, int status, int address, longint regular, longint bypass,
+                                              longint terminate, longint initialization, longint decode,
+                                              longint stall, longint start_stamp);
+    segment_counts_t counts;
+    counts.status = status;
+    counts.address = address;
+    counts.regular = regular;
+    counts.bypass = bypass;
+    counts.terminate = terminate;
+    counts.initialization = initialization;
+    counts.decode = decode;
+    counts.stall = stall;
+    counts.start_stamp = start_stamp;
+    counts.substream_cycle = -1;
+    if (out_section == REGRESS_SUBSTREAM_WAIT && substream_taken[lane].size() > 0)
+      counts.substream_cycle = substream_taken[lane].pop_front();
+    regress_counts[lane].push_back(counts);
+  endfunction
+
+  // decode cycles beyond the loop's cost of two cycles a regular bin and one a bypass or terminate bin
+  function automatic longint excess_cycles(segment_counts_t counts);
+    return counts.decode - counts.bypass - counts.terminate - 2 * counts.regular;
+  endfunction
+
+  task automatic check_regress_section(int section);
+    segment_counts_t counts;
+    segment_counts_t reference;
+    longint          starts;
+    longint          extra;
+    longint          waited;
+    string           check;
+    case (section)
+      REGRESS_REPLIES: begin
+        if (replies_in_hold != 6 || reports_behind_replies == 0)
+          fail($sformatf("regress: reply placement not exercised: %0d of 6 read-backs taken in the stall, %0d %s",
+                         replies_in_hold, reports_behind_replies, "lane reports after the replies"),
+               "regress: reply placement");
+      end
+      REGRESS_CTU_STARTS: begin
+        check = "regress: CTU start cost";
+        if (regress_counts[0].size() != 2)
+          fail($sformatf("%s: %0d decoded segments on lane 0, not 2", check, regress_counts[0].size()), check);
+        foreach (regress_counts[0][n]) begin
+          counts = regress_counts[0][n];
+          if (counts.status != 0 || excess_cycles(counts) > START_ALLOWANCE)
+            fail({$sformatf("%s: segment %0d, status %0d, decode %0d for %0d regular, %0d bypass and %0d terminate",
+                            check, n, counts.status, counts.decode, counts.regular, counts.bypass, counts.terminate),
+                  $sformatf(" bins, %0d cycles over the loop's cost (allowance %0d)", excess_cycles(counts),
+                            START_ALLOWANCE)}, check);
+        end
+      end
+      // Pairs of one picture in one substream and in several, where each substream start adds a
+      // terminate bin and may cost START_ALLOWANCE more cycles.
+      REGRESS_TILE_STARTS: begin
+        if (regress_counts[0].size() != (variant == "wpp" ? 4 : 2))
+          fail($sformatf("regress: tile start cost: %0d decoded segments on lane 0", regress_counts[0].size()),
+               "regress: tile start cost");
+        for (int n = 0; n + 1 < regress_counts[0].size(); n += 2) begin
+          reference = regress_counts[0][n];
+          counts = regress_counts[0][n+1];
+          starts = counts.terminate - reference.terminate;
+          extra = excess_cycles(counts) - excess_cycles(reference);
+          check = n == 0 ? "regress: tile start cost" : "regress: row start cost";
+          if (reference.status != 0 || counts.status != 0 || starts <= 0 || counts.regular != reference.regular)
+            fail($sformatf("%s: pair %0d not comparable, status %0d and %0d, bins %0d/%0d and %0d/%0d", check,
+                           n / 2, reference.status, counts.status, reference.regular, reference.terminate,
+                           counts.regular, counts.terminate), check);
+          else if (extra > START_ALLOWANCE * starts)
+            fail({$sformatf("%s: %0d decode cycles in %0d substreams against %0d in one,", check, counts.decode,
+                            starts + 1, reference.decode),
+                  $sformatf(" %0d cycles for %0d starts (allowance %0d)", extra, starts, START_ALLOWANCE * starts)},
+                 check);
+        end
+      end
+      // The lane waits from the end of its first substream until the substream-start packet arrives.
+      REGRESS_SUBSTREAM_WAIT: begin
+        check = "regress: substream-start wait";
+        if (regress_counts[0].size() != 6)
+          fail($sformatf("%s: %0d decoded segments on lane 0, not 6", check, regress_counts[0].size()), check);
+        foreach (regress_counts[0][n]) begin
+          counts = regress_counts[0][n];
+          waited = counts.substream_cycle - counts.start_stamp - counts.initialization;
+          if (counts.substream_cycle < 0 || waited < WAIT_GAP / 2)
+            fail($sformatf("%s not exercised: segment %0d waited %0d cycles", check, n, waited), check);
+          else if (counts.status != 0 || excess_cycles(counts) > WAIT_ALLOWANCE
+                   || counts.stall < waited - WAIT_ALLOWANCE)
+            fail({$sformatf("%s: segment %0d, status %0d, decode %0d and stall %0d for %0d regular bins", check, n,
+                            counts.status, counts.decode, counts.stall, counts.regular),
+                  $sformatf(" and a wait of %0d cycles (allowance %0d)", waited, WAIT_ALLOWANCE)}, check);
+        end
+      end
+      default: ;
+    endcase
   endtask
 
   // CORE RESET RUNS
@@ -1556,6 +1775,7 @@ module leveret_tb;
     show_segments = $test$plusargs("show_segments");
     void'($value$plusargs("hold_from=%d", ready_hold_from));
     void'($value$plusargs("hold_cycles=%d", ready_hold_cycles));
+    void'($value$plusargs("section=%d", only_section));
 
     foreach (expected_bins_given[index]) begin
       expected_bins_given[index] = 0;
@@ -1579,6 +1799,9 @@ module leveret_tb;
     if (expected_sections != sections)
       fatal($sformatf("%s: %0d stimulus sections but %0d expected sections", case_path, sections,
                       expected_sections));
+    if (test_name == "regress" && sections != REGRESS_SECTIONS)
+      fatal($sformatf("%s: %0d sections, where the regress run knows %0d", case_path, sections,
+                      REGRESS_SECTIONS));
     // The bench writes no file: with +write_cycles it prints the reference, and
     // tests/cycles/write_reference.sh takes the lines from the run's output.
     write_cycles = $test$plusargs("write_cycles");
