@@ -195,7 +195,7 @@ Tag    Bits     Field
 0x9    31:0     end stamp
 =====  =======  ======================================================================
 
-The cycle count is a free-running 32-bit count of ``clk_core`` cycles, zero in the first cycle after the synchronized release of ``rst_core_n``. The start stamp is taken when the lane begins the segment, and the end stamp in the cycle in which the segment ends (end_of_slice_segment_flag decoded, or a violation found). Initialization cycles run from the start stamp to the cycle before the first CTU's first bin. Decode cycles are the cycles from there to the end stamp, less the input stall cycles, so that end - start + 1 = initialization + decode + stall cycles. An input stall cycle is one in which the decoder needs bits and the lane's FIFO holds none of the segment's remaining data, counting the FIFO memory, bit fetch's read pipeline and its byte buffer as the FIFO. Waiting for room in the ring counts as decode cycles. A skipped segment (unchecked or unsupported) has zero counts.
+The cycle count is a free-running 32-bit count of ``clk_core`` cycles, zero in the first cycle after the synchronized release of ``rst_core_n``. The start stamp is taken when the lane begins the segment, and the end stamp in the cycle in which the segment ends (end_of_slice_segment_flag decoded, or a violation found). Initialization cycles run from the start stamp to the cycle before the first CTU's first bin. Decode cycles are the cycles from there to the end stamp, less the input stall cycles, so that end - start + 1 = initialization + decode + stall cycles. An input stall cycle is one in which the decoder needs bits and the lane's FIFO holds none of the segment's remaining data, counting the FIFO memory, bit fetch's read pipeline and its byte buffer as the FIFO. Waiting for room in the ring counts as decode cycles. A skipped segment (unchecked or unsupported) has zero counts, its bytes field included.
 
 Violation word (tag 0xC):
 

@@ -186,8 +186,9 @@ module stats_writer (
   logic [63:0] summary_word;
   logic        skipped;
 
-  // An unchecked or unsupported segment reports zero counts, although the
-  // sequencer shows initialization while it waits for the verdict.
+  // An unchecked or unsupported segment reports zero counts and bytes, although
+  // the sequencer shows initialization while it waits for the verdict and the
+  // lane has taken some of its data.
   assign skipped = held_status[1];
   assign seg_total = total_bytes;
 
@@ -207,7 +208,7 @@ module stats_writer (
       3'd2: summary_word = {4'h5, bypass_bins, regular_bins};
       3'd3: summary_word = {4'h6, skipped ? 36'd0 : decode_cycles, terminate_bins};
       3'd4: summary_word = {4'h7, 12'd0, skipped ? 48'd0 : {stall_cycles, init_cycles}};
-      3'd5: summary_word = {4'h8, total_bytes, start_stamp};
+      3'd5: summary_word = {4'h8, skipped ? 28'd0 : total_bytes, start_stamp};
       default: summary_word = {4'h9, 28'd0, end_stamp};
     endcase
   end
