@@ -168,7 +168,7 @@ Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6
 
 Init-value reads (sequencer to init_table, one request port per lane): ``init_req``, ``init_addr`` (8), ``init_grant``; ``init_rdata`` (32) with ``init_rvalid`` two cycles after the grant. The arbiter serves table loads first, then read-back, then lanes in turn.
 
-Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles.
+Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles. Read-back words bypass the slots through the packetizer's own reply queue, and the output stage starts a waiting reply at the next packet boundary, so a reply passes lane reports already queued in the slots.
 
 Top-level connections (stream_intake, stc_timebase and report_packetizer with the lanes):
 
@@ -183,7 +183,8 @@ fifo_read_ptr      10     bit_fetch's read pointer, from which stream_intake com
 prior_cycle        32     the cycle count of the previous cycle, so that a stamp taken from it
                           equals the count in the cycle of the event
 reply_pending      1      a read-back reply waits in stream_intake
-reply_read         1      the packetizer asks for the reply's next word once it holds a free slot
+reply_read         1      the packetizer asks for the reply's next word once the reply's header
+                          has gone out and its four-word reply queue has room
 reply_write        1      the word is on reply_data (32), with reply_target (2), reply_first (8)
                           and reply_last (4) giving the reply's target, first address and last word
 =================  =====  ==========================================================================

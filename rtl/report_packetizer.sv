@@ -31,6 +31,7 @@ module report_packetizer #(
   localparam logic [7:0] TypeReply = 8'hA2;
   localparam int NoticeBeats = 32;
   localparam int MaxReport = 16;
+  localparam int ReplyEntries = 4;
 
   // RING COUNTS
   logic [9:0] lane_count [NUM_LANES];
@@ -48,11 +49,11 @@ module report_packetizer #(
   end
 
   // SLOT QUEUE
-  // Every beat takes a slot in issue order. Headers and notice beats are
-  // written when the slot is reserved. A ring read or a reply word reserves
-  // its slot when it is requested and fills it when it returns, and each
-  // source returns in order, so a fill pointer per source places its words
-  // even when lanes answer with different latencies. Eight slots keep the
+  // Every beat of a notice or lane report takes a slot in issue order.
+  // Headers and notice beats are written when the slot is reserved. A ring
+  // read reserves its slot when it is requested and fills it when it returns,
+  // and each lane returns in order, so a fill pointer per lane places its
+  // words even when lanes answer with different latencies. Eight slots keep the
   // output at one beat a cycle for a ring latency of up to five cycles.
   // Ring data comes straight from the capture flops of the record memory, so
   // the long wires from the lanes see only the slot's input gate.
@@ -68,35 +69,23 @@ module report_packetizer #(
   logic [63:0]          slot_data [Slots];
   logic [SlotWidth-1:0] fill_slot [NUM_LANES];
   logic [Slots-1:0]     head;             // one-hot copy of the read pointer
-  logic [SlotWidth-1:0] reply_slot;
-  logic [3:0]           reply_count;
-  logic [63:0]          reply_beat;
   logic                 report_start;
-  logic                 reply_start;
   logic [LaneWidth-1:0] lane_winner;
   logic                 pop;
 
   assign slot_free = (write_slot - read_slot) < (SlotWidth+1)'(Slots);
 
-  // The intake holds the request fields until the last word has been sent.
-  assign reply_beat = {14'd0, reply_target, reply_first + 8'(reply_count), 8'd0, reply_data};
-
   for (genvar s = 0; s < Slots; s++) begin : gen_slot
     logic                 slot_clk;
     logic                 take_generated;
-    logic                 take_reply;
     logic [NUM_LANES-1:0] take_return;
     logic [63:0]          slot_input;
     logic [63:0]          value;
 
     assign take_generated = reserve_generated && (write_slot[SlotWidth-1:0] == SlotWidth'(s));
-    assign take_reply = reply_write && (reply_slot == SlotWidth'(s));
 
     always_comb begin
       slot_input = take_generated ? {40'd0, generated_data} : '0;
-      if (take_reply) begin
-        slot_input = slot_input | reply_beat;
-      end
       for (int k = 0; k < NUM_LANES; k++) begin
         take_return[k] = ring_rvalid[k] && (fill_slot[k] == SlotWidth'(s));
         if (take_return[k]) begin
@@ -107,7 +96,7 @@ module report_packetizer #(
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (take_generated || take_reply || (take_return != '0)),
+      .enable     (take_generated || (take_return != '0)),
       .test_enable(test_enable),
       .gclk       (slot_clk)
     );
@@ -129,8 +118,6 @@ module report_packetizer #(
       read_slot <= '0;
       slot_filled <= '0;
       slot_last <= '0;
-      reply_slot <= '0;
-      reply_count <= '0;
       for (int k = 0; k < NUM_LANES; k++) begin
         fill_slot[k] <= '0;
       end
@@ -155,14 +142,97 @@ module report_packetizer #(
       if (report_start) begin
         fill_slot[lane_winner] <= write_slot[SlotWidth-1:0] + 1'b1;
       end
+    end
+  end
+
+  // REPLY QUEUE
+  // Read-back words bypass the slots, so that a reply can leave ahead of lane
+  // reports already queued there. The words are asked for only once the
+  // reply's header has gone out, because the intake holds the request fields
+  // only until the last word has been written.
+  localparam int ReplyWidth = $clog2(ReplyEntries);
+
+  logic [42:0]           reply_entry [ReplyEntries];
+  logic [42:0]           reply_head;
+  logic [ReplyWidth-1:0] reply_write_index;
+  logic [ReplyWidth-1:0] reply_read_index;
+  logic [ReplyWidth:0]   reply_stored;    // words in the queue
+  logic [ReplyWidth:0]   reply_claimed;   // words in the queue or asked for
+  logic [4:0]            reply_left;      // words of the reply not yet asked for
+  logic [3:0]            reply_count;     // words of the reply written
+  logic                  reply_active;    // header sent, last word not yet sent
+  logic                  reply_taken;     // header sent, request still pending
+  logic                  reply_due;
+  logic                  reply_begin;
+  logic                  reply_pop;
+  logic                  reply_issue;
+
+  for (genvar e = 0; e < ReplyEntries; e++) begin : gen_reply
+    logic        entry_clk;
+    logic [42:0] value;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (reply_write && (reply_write_index == ReplyWidth'(e))),
+      .test_enable(test_enable),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= {reply_count == reply_last, reply_target, reply_first + 8'(reply_count), reply_data};
+      end
+    end
+
+    assign reply_entry[e] = value;
+  end
+
+  assign reply_head = reply_entry[reply_read_index];
+  assign reply_issue = reply_active && (reply_left != 5'd0) && (reply_claimed < (ReplyWidth+1)'(ReplyEntries));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_write_index <= '0;
+      reply_read_index <= '0;
+      reply_stored <= '0;
+      reply_claimed <= '0;
+      reply_left <= '0;
+      reply_count <= '0;
+      reply_active <= 1'b0;
+      reply_taken <= 1'b0;
+      reply_read <= 1'b0;
+    end else begin
+      reply_read <= reply_issue;
       if (reply_write) begin
-        slot_filled[reply_slot] <= 1'b1;
-        reply_slot <= reply_slot + 1'b1;
+        reply_write_index <= reply_write_index + 1'b1;
         reply_count <= reply_count + 4'd1;
       end
-      if (reply_start) begin
-        reply_slot <= write_slot[SlotWidth-1:0] + 1'b1;
+      if (reply_pop) begin
+        reply_read_index <= reply_read_index + 1'b1;
+      end
+      reply_stored <= reply_stored + (ReplyWidth+1)'(reply_write) - (ReplyWidth+1)'(reply_pop);
+      reply_claimed <= reply_claimed + (ReplyWidth+1)'(reply_issue) - (ReplyWidth+1)'(reply_pop);
+      if (reply_issue) begin
+        reply_left <= reply_left - 5'd1;
+      end
+
+      if (reply_begin) begin
+        reply_active <= 1'b1;
+        reply_left <= 5'(reply_last) + 5'd1;
         reply_count <= '0;
+      end else if (reply_pop && reply_head[42]) begin
+        reply_active <= 1'b0;
+      end
+
+      // The intake drops reply_pending with the last word and parses the next
+      // header in the same cycle, so a queued read-back is pending again by
+      // the time that word reaches the output register.
+      if (reply_begin) begin
+        reply_taken <= 1'b1;
+      end else if (!reply_pending) begin
+        reply_taken <= 1'b0;
       end
     end
   end
@@ -175,6 +245,10 @@ module report_packetizer #(
   logic [63:0] head_data;
   logic        head_last;
   logic        output_open;
+  logic        boundary;      // the next beat into the output register starts a packet
+  logic        out_valid;
+  logic [63:0] out_data;
+  logic        out_last;
 
   always_comb begin
     head_data = '0;
@@ -189,19 +263,45 @@ module report_packetizer #(
 
   assign head_filled = (slot_filled & head) != '0;
   assign output_open = !m_axis_tvalid || m_axis_tready;
-  assign pop = head_filled && output_open;
+
+  // A waiting reply starts at the next packet boundary
+  always_comb begin
+    out_valid = head_filled;
+    out_data = head_data;
+    out_last = head_last;
+    pop = head_filled && output_open;
+    reply_pop = 1'b0;
+    reply_begin = 1'b0;
+    if (reply_active) begin
+      out_valid = reply_stored != '0;
+      out_data = {14'd0, reply_head[41:32], 8'd0, reply_head[31:0]};
+      out_last = reply_head[42];
+      pop = 1'b0;
+      reply_pop = out_valid && output_open;
+    end else if (boundary && reply_due) begin
+      out_valid = 1'b1;
+      out_data = {40'd0, 8'(reply_last) + 8'd1, 8'd0, TypeReply};
+      out_last = 1'b0;
+      pop = 1'b0;
+      reply_begin = output_open;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= Slots'(1);
+      boundary <= 1'b1;
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
     end else begin
       if (output_open) begin
-        m_axis_tvalid <= head_filled;
-        m_axis_tdata <= head_data;
-        m_axis_tlast <= head_last;
+        m_axis_tvalid <= out_valid;
+        m_axis_tdata <= out_data;
+        m_axis_tlast <= out_last;
+        if (out_valid) begin
+          boundary <= out_last;
+        end
       end
       if (pop) begin
         head <= {head[Slots-2:0], head[Slots-1]};
@@ -213,13 +313,11 @@ module report_packetizer #(
   typedef enum logic [1:0] {
     Select,
     Notice,
-    Reply,
     Report
   } engine_state_t;
 
   engine_state_t        state;
   logic                 notice_due;
-  logic                 reply_taken;
   logic [4:0]           beat;
   logic [4:0]           report_last;
   logic [LaneWidth-1:0] lane;
@@ -229,7 +327,6 @@ module report_packetizer #(
   logic                 lane_any;
   logic [4:0]           winner_words;
   logic [NUM_LANES-1:0] lane_issue;
-  logic                 reply_issue;
 
   // A lane is busy from its header until the last read of its report has
   // returned. Its ring count drops two cycles after each read and the data
@@ -270,7 +367,8 @@ module report_packetizer #(
     end
   end
 
-  assign reply_issue = (state == Reply) && reserve;
+  // Replies wait until the reset notice has started
+  assign reply_due = reply_pending && !reply_taken && !notice_due && (state != Notice);
 
   always_comb begin
     reserve = 1'b0;
@@ -278,7 +376,6 @@ module report_packetizer #(
     reserve_last = 1'b0;
     generated_data = '0;
     report_start = 1'b0;
-    reply_start = 1'b0;
     if (slot_free) begin
       case (state)
         Select: begin
@@ -287,12 +384,6 @@ module report_packetizer #(
             reserve_generated = 1'b1;
             generated_data[7:0] = TypeNotice;
             generated_data[23:16] = 8'(NoticeBeats);
-          end else if (reply_pending && !reply_taken) begin
-            reserve = 1'b1;
-            reserve_generated = 1'b1;
-            reply_start = 1'b1;
-            generated_data[7:0] = TypeReply;
-            generated_data[23:16] = 8'(reply_last) + 8'd1;
           end else if (lane_any) begin
             reserve = 1'b1;
             reserve_generated = 1'b1;
@@ -306,10 +397,6 @@ module report_packetizer #(
           reserve = 1'b1;
           reserve_generated = 1'b1;
           reserve_last = (beat == 5'(NoticeBeats - 1));
-        end
-        Reply: begin
-          reserve = 1'b1;
-          reserve_last = (beat[3:0] == reply_last);
         end
         Report: begin
           reserve = 1'b1;
@@ -326,25 +413,14 @@ module report_packetizer #(
     if (!rst_n) begin
       state <= Select;
       notice_due <= 1'b1;
-      reply_taken <= 1'b0;
       beat <= '0;
       report_last <= '0;
       lane <= '0;
       turn <= '0;
       ring_read <= '0;
-      reply_read <= 1'b0;
       lane_busy <= '0;
     end else begin
       ring_read <= lane_issue;
-      reply_read <= reply_issue;
-
-      // The intake drops reply_pending with the last word, before it can
-      // raise it again for the next request.
-      if (reply_start) begin
-        reply_taken <= 1'b1;
-      end else if (!reply_pending) begin
-        reply_taken <= 1'b0;
-      end
 
       for (int k = 0; k < NUM_LANES; k++) begin
         if (ring_rvalid[k] && slot_last[fill_slot[k]]) begin
@@ -362,8 +438,6 @@ module report_packetizer #(
             if (notice_due) begin
               notice_due <= 1'b0;
               state <= Notice;
-            end else if (reply_start) begin
-              state <= Reply;
             end else begin
               state <= Report;
               lane <= lane_winner;
