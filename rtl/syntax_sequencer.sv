@@ -1018,8 +1018,13 @@ module syntax_sequencer (
   logic [1:0] root_level;
   logic [8:0] root_after;
   logic [8:0] follow_after;
-  logic [8:0] arrival_after;
+  logic [8:0] arrival_after;      // node after the current CU
   logic [8:0] split_after [2];    // node after the split flag's CU, unsplit and split
+
+  // A terminate or bypass bin can end its CU in the cycle after the CU starts, so
+  // the node after it is taken from the state itself and not from a register. It
+  // only sets the next CU's after fields, which no decision reads.
+  assign arrival_after = next_node(cur.after[5:0], cur.after_level, cur.cols, cur.rows);
 
   // The arrays take a CU's entries a cycle after the CU ends, and every reader
   // sees them with the entries laid over until then. The overlay depends on
@@ -3150,7 +3155,6 @@ module syntax_sequencer (
       follow_after <= 9'd0;
       root_level <= 2'd0;
       root_after <= 9'd0;
-      arrival_after <= 9'd0;
       split_after[0] <= 9'd0;
       split_after[1] <= 9'd0;
       tile_last <= 1'b0;
@@ -3221,7 +3225,6 @@ module syntax_sequencer (
         root_level <= descend(6'd0, ctb_level, cur.cols, cur.rows);
         root_after <= next_node(6'd0, descend(6'd0, ctb_level, cur.cols, cur.rows), cur.cols, cur.rows);
       end
-      arrival_after <= next_node(cur.after[5:0], cur.after_level, cur.cols, cur.rows);
       // split_cu_flag is a regular bin, so its node is a cycle old when the flag executes
       split_after[0] <= next_node(cur.node, cur.level, cur.cols, cur.rows);
       split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
