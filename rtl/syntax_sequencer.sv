@@ -3652,6 +3652,7 @@ module syntax_sequencer (
           seg_skip <= 1'b1;
           init_stop <= 1'b1;
           decoding <= 1'b0;
+          first_engine <= 1'b0;
           mode <= MSkip;
           count_step <= 5'd0;
         end
