@@ -3827,7 +3827,9 @@ module syntax_sequencer (
   assign count_regular = taken && cur.kind == KindRegular;
   assign count_bypass = taken && cur.kind == KindBypass;
   assign count_terminate = taken && cur.kind == KindTerminate;
-  assign waiting = (op != OpNone && op_enable && !fire) || (mode == MPcmData && bits_avail == 6'd0 && !bits_end);
+  // The wait for a substream-start word is a wait for bits as well.
+  assign waiting = (op != OpNone && op_enable && !fire) || (mode == MPcmData && bits_avail == 6'd0 && !bits_end)
+                   || (mode == MSubWait && !sub_valid);
   assign phase_init = mode == MVerdict || first_engine;
   assign phase_stall = decoding && !phase_init && waiting && fifo_starved;
   assign phase_decode = decoding && !phase_init && !phase_stall;
