@@ -306,7 +306,7 @@ module syntax_sequencer (
     logic [7:0]  ctx;
     logic [5:0]  bin_count;            // bin_count of the element so far
     logic [7:0]  bin_hot;              // one bit per bin_count below 8, for the decisions
-    logic [19:0] value;           // value being assembled, saturating
+    logic [33:0] value;           // value being assembled
     logic [5:0]  suffix;          // suffix bin_count still to read
     logic        in_suffix;
     // CTU
@@ -384,7 +384,6 @@ module syntax_sequencer (
     logic [15:0] signs;
     logic [3:0]  coeff;
     logic [2:0]  rice;
-    logic [19:0] level_head;      // coeff_abs_level_remaining before its suffix bits
   } state_t;
 
   typedef struct packed {
@@ -1095,7 +1094,7 @@ module syntax_sequencer (
     x.s.ctx = ctx;
     x.s.bin_count = 6'd0;
     x.s.bin_hot = 8'd1;
-    x.s.value = 20'd0;
+    x.s.value = 34'd0;
     x.s.suffix = 6'd0;
     x.s.in_suffix = 1'b0;
     x.go = 16'd0;
@@ -1124,6 +1123,15 @@ module syntax_sequencer (
     x.code = code;
     x.detail = detail;
     return x;
+  endfunction
+
+  // two's complement detail of a magnitude, held at the field's limits
+  function automatic logic [33:0] signed_detail(input logic [33:0] magnitude, input logic negative);
+    if (negative) begin
+      signed_detail = magnitude[33] ? 34'h200000000 : -magnitude;
+    end else begin
+      signed_detail = magnitude[33] ? 34'h1ffffffff : magnitude;
+    end
   endfunction
 
   function automatic logic [1:0] pu_count(input logic [2:0] part);
@@ -1706,7 +1714,7 @@ module syntax_sequencer (
         x = bin_start(x, EMvdAbs, KindBypass, 8'd0);
       end else begin
         x = bin_start(x, EMvdSign, KindBypass, 8'd0);
-        x.s.value = 20'd1;
+        x.s.value = 34'd1;
       end
     end else if (x.s.greater0[1]) begin
       x.s.component = 1'b1;
@@ -1714,7 +1722,7 @@ module syntax_sequencer (
         x = bin_start(x, EMvdAbs, KindBypass, 8'd0);
       end else begin
         x = bin_start(x, EMvdSign, KindBypass, 8'd0);
-        x.s.value = 20'd1;
+        x.s.value = 34'd1;
       end
     end else begin
       x = bin_start(x, EMvp, KindRegular, 8'd26);
@@ -1965,12 +1973,11 @@ module syntax_sequencer (
       logic [1:0] next_ctx;
       logic [3:0] g_count;
       logic [3:0] g_limit;
-      logic [19:0] level_value;
+      logic [33:0] level_value;
       logic [5:0] length;
-      logic [19:0] head;
-      logic [19:0] level_base;
-      logic [19:0] level_limit;
-      logic [19:0] total;
+      logic [33:0] level_base;
+      logic [33:0] level_limit;
+      logic [33:0] total;
       logic [5:0]  rice_bound;
       logic        over;
       logic [33:0] over_detail;
@@ -2006,7 +2013,6 @@ module syntax_sequencer (
       g_limit = '0;
       level_value = '0;
       length = '0;
-      head = '0;
       level_base = '0;
       level_limit = '0;
       total = '0;
@@ -2127,7 +2133,7 @@ module syntax_sequencer (
                 x = bin_more(x, KindRegular, 8'd12);
               end
             end else if (amp_enabled) begin
-              x.s.value = {19'd0, b};
+              x.s.value = {33'd0, b};
               x = bin_more(x, KindRegular, 8'd13);
             end else begin
               x.s.part = b ? 3'd1 : 3'd2;
@@ -2180,7 +2186,7 @@ module syntax_sequencer (
             result = {s.value[3:0], b};
           end
           if (!done) begin
-            x.s.value = {15'd0, result};
+            x.s.value = {29'd0, result};
             x = bin_more(x, KindBypass, 8'd0);
           end else begin
             x.block = 1'b1;
@@ -2198,10 +2204,10 @@ module syntax_sequencer (
             x.s.chroma_mode = 3'd4;
             x = tree_root(x);
           end else if (!s.bin_hot[2]) begin
-            x.s.value = {s.value[18:0], b};
+            x.s.value = {s.value[32:0], b};
             x = bin_more(x, KindBypass, 8'd0);
             if (s.bin_hot[0]) begin
-              x.s.value = 20'd0;
+              x.s.value = 34'd0;
             end
           end else begin
             x.s.chroma_mode = {1'b0, s.value[0], b};
@@ -2280,26 +2286,27 @@ module syntax_sequencer (
               x = bin_more(x, KindBypass, 8'd0);
             end else begin
               // abs_mvd_greater1_flag + abs_mvd_minus2 is 2^(k+1) plus the k+1 suffix
-              // bits, so a marker bit is shifted in ahead of them and no adder is needed
+              // bits, so a marker bit is shifted in ahead of them and no adder is needed.
+              // A marker that would pass bit 33 saturates the value at all ones.
               x.s.in_suffix = 1'b1;
               x.s.suffix = s.bin_count + 6'd1;
-              x.s.value = (s.bin_count >= 6'd17) ? 20'hfffff : 20'd1;
+              x.s.value = (s.bin_count >= 6'd33) ? 34'h3ffffffff : 34'd1;
               x.s.kind = KindBypass;
             end
           end else begin
-            if (s.value != 20'hfffff) begin
-              x.s.value = {s.value[18:0], b};
+            if (s.value != 34'h3ffffffff) begin
+              x.s.value = {s.value[32:0], b};
             end
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               x = bin_start(x, EMvdSign, KindBypass, 8'd0);
-              x.s.value = (s.value == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
+              x.s.value = (s.value == 34'h3ffffffff) ? 34'h3ffffffff : {s.value[32:0], b};
             end
           end
         end
         EMvdSign: begin
-          if (s.value > 20'd32768 || (s.value == 20'd32768 && !b)) begin
-            x = violate(x, 4'd5, b ? -{14'd0, s.value} : {14'd0, s.value});
+          if (s.value > 34'd32768 || (s.value == 34'd32768 && !b)) begin
+            x = violate(x, 4'd5, signed_detail(s.value, b));
           end else if (!s.component) begin
             x = mvd_tail(x, 1'b1);
           end else begin
@@ -2348,7 +2355,7 @@ module syntax_sequencer (
               x = bin_more(x, KindBypass, 8'd0);
               x.s.bin_count = 6'd0;
               x.s.bin_hot = 8'd1;
-              x.s.value = 20'd5;
+              x.s.value = 34'd5;
             end else begin
               finished = 1'b1;
               magnitude = 20'(s.bin_count);
@@ -2364,15 +2371,15 @@ module syntax_sequencer (
               // ahead of them and the 4 is added with the last bit
               x.s.in_suffix = 1'b1;
               x.s.suffix = s.bin_count;
-              x.s.value = (s.bin_count >= 6'd19) ? 20'hfffff : 20'd1;
+              x.s.value = (s.bin_count >= 6'd19) ? 34'hfffff : 34'd1;
             end
           end else begin
-            sum = (s.value == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
-            x.s.value = sum;
+            sum = (s.value[19:0] == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
+            x.s.value = {14'd0, sum};
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               finished = 1'b1;
-              magnitude = (s.value == 20'hfffff) ? 20'hfffff : sum + 20'd4;
+              magnitude = (s.value[19:0] == 20'hfffff) ? 20'hfffff : sum + 20'd4;
             end
           end
           if (finished) begin
@@ -2380,17 +2387,17 @@ module syntax_sequencer (
             // only a suffix sum of 2^20 - 4 wraps the magnitude to zero, so that
             // pattern is tested and the add stays out of the decision
             if ((s.kind == KindRegular) ? (!s.bin_hot[0])
-                                        : (!s.in_suffix || s.value == 20'hfffff || {s.value[18:0], b} != 20'hffffc)) begin
+                                        : (!s.in_suffix || s.value[19:0] == 20'hfffff || {s.value[18:0], b} != 20'hffffc)) begin
               x = bin_start(x, EQpSign, KindBypass, 8'd0);
-              x.s.value = magnitude;
+              x.s.value = {14'd0, magnitude};
             end else begin
               x = tu_residuals(x);
             end
           end
         end
         EQpSign: begin
-          if (s.value > {14'd0, b ? qp_limit_low : qp_limit_high}) begin
-            x = violate(x, 4'd4, b ? -{14'd0, s.value} : {14'd0, s.value});
+          if (s.value > {28'd0, b ? qp_limit_low : qp_limit_high}) begin
+            x = violate(x, 4'd4, b ? -s.value : s.value);
           end else begin
             x = tu_residuals(x);
           end
@@ -2426,7 +2433,7 @@ module syntax_sequencer (
         ELastXSuffix: begin
           bits = {s.value[3:0], b};
           if (s.suffix != 6'd1) begin
-            x.s.value = {15'd0, bits};
+            x.s.value = {29'd0, bits};
             x.s.suffix = s.suffix - 6'd1;
             x.s.bin_count = s.bin_count + 6'd1;
             x.s.bin_hot = {s.bin_hot[6:0], 1'b0};
@@ -2443,7 +2450,7 @@ module syntax_sequencer (
         ELastYSuffix: begin
           bits = {s.value[3:0], b};
           if (s.suffix != 6'd1) begin
-            x.s.value = {15'd0, bits};
+            x.s.value = {29'd0, bits};
             x.s.suffix = s.suffix - 6'd1;
             x.s.bin_count = s.bin_count + 6'd1;
             x.s.bin_hot = {s.bin_hot[6:0], 1'b0};
@@ -2518,7 +2525,7 @@ module syntax_sequencer (
         end
         ERemaining: begin
           finished = 1'b0;
-          level_value = 20'd0;
+          level_value = 34'd0;
           if (!s.in_suffix) begin
             if (b) begin
               if (s.bin_count == 6'd31) begin
@@ -2528,50 +2535,47 @@ module syntax_sequencer (
               end
             end else begin
               length = ((s.bin_hot[3:0] != 4'd0)) ? {3'd0, s.rice} : s.bin_count - 6'd3 + {3'd0, s.rice};
-              if ((s.bin_hot[3:0] != 4'd0)) begin
-                head = 20'(s.bin_count) << s.rice;
-              end else if (s.bin_count > 6'd20) begin
-                head = 20'hfffff;
-              end else begin
-                head = ((20'd1 << (s.bin_count - 6'd3)) + 20'd2) << s.rice;
-              end
               if ((s.bin_hot[3:0] != 4'd0) && s.rice == 3'd0) begin
                 // a prefix below 4 with rice 0 ends the level, which stays far below the limit
-                level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
-                total = 20'(s.bin_count) + level_base;
-                if (total > 20'd3 && s.rice != 3'd4) begin
+                level_base = (s.coeff >= 4'd8) ? 34'd1 : ((s.coeff == s.greater1_first) ? 34'd3 : 34'd2);
+                total = 34'(s.bin_count) + level_base;
+                if (total > 34'd3 && s.rice != 3'd4) begin
                   x.s.rice = s.rice + 3'd1;
                 end
                 x.s.remaining[s.coeff] = 1'b0;
                 x = remaining_next(x);
               end else begin
+                // The suffix is shifted in behind the prefix value, or for an Exp-Golomb
+                // suffix behind a marker bit, so that the level is assembled bit by bit.
+                // The Exp-Golomb part's 2^(rice + 1) is added one bit before the last
+                // rice + 1 bits, or into the marker when the prefix is 4, so the last
+                // bin needs no adder. A prefix of at most 31 keeps the level below 2^34.
                 x.s.in_suffix = 1'b1;
                 x.s.suffix = length;
-                x.s.value = 20'd0;
-                x.s.level_head = head;
+                x.s.value = (s.bin_hot[3:0] != 4'd0) ? 34'(s.bin_count) : (s.bin_hot[4] ? 34'd2 : 34'd1);
               end
             end
           end else begin
-            x.s.value = (s.value > 20'h7ffff) ? 20'hfffff : {s.value[18:0], b};
+            x.s.value = (s.suffix == {3'd0, s.rice} + 6'd2) ? {s.value[32:0], b} + 34'd1 : {s.value[32:0], b};
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               finished = 1'b1;
-              level_value = (s.level_head == 20'hfffff || s.value[19]) ? 20'hfffff : s.level_head + {s.value[18:0], b};
+              level_value = {s.value[32:0], b};
             end
           end
           if (finished) begin
-            level_base = (s.coeff >= 4'd8) ? 20'd1 : ((s.coeff == s.greater1_first) ? 20'd3 : 20'd2);
-            total = (level_value > 20'hffff0) ? 20'hfffff : level_value + level_base;
+            level_base = (s.coeff >= 4'd8) ? 34'd1 : ((s.coeff == s.greater1_first) ? 34'd3 : 34'd2);
+            total = level_value + level_base;
             sign_coded = !(sign_hidden && {1'b0, s.coeff} == s.sig_count - 5'd1);
             // total above 32768 compared on the level before its base, which is the same test
             // without the saturating add in the path
-            level_limit = 20'd32768 - level_base;
+            level_limit = 34'd32768 - level_base;
             // The walk goes on past a level over the limit and the violation is laid
             // over the result, so that the compare does not steer the next state.
             over = level_value > level_limit || (level_value == level_limit && sign_coded && !s.signs[s.coeff]);
-            over_detail = s.signs[s.coeff] ? -{14'd0, total} : {14'd0, total};
-            // the saturating add of the base is left out of the test by moving the base to the bound
-            if (level_value > {14'd0, rice_bound} && s.rice != 3'd4) begin
+            over_detail = signed_detail(total, s.signs[s.coeff]);
+            // the add of the base is left out of the test by moving the base to the bound
+            if (level_value > {28'd0, rice_bound} && s.rice != 3'd4) begin
               x.s.rice = s.rice + 3'd1;
             end
             x.s.remaining[s.coeff] = 1'b0;
@@ -2991,12 +2995,12 @@ module syntax_sequencer (
           end
         end
         EMvdSign: begin
-          if (!(cur.value > 20'd32768 || (cur.value == 20'd32768 && !b)) && !(!cur.component && cur.greater0[1])) begin
+          if (!(cur.value > 34'd32768 || (cur.value == 34'd32768 && !b)) && !(!cur.component && cur.greater0[1])) begin
             fast_read[value] = read_at(8'd26);
           end
         end
         EQpSign: begin
-          if (!(cur.value > {14'd0, b ? qp_limit_low : qp_limit_high})) begin
+          if (!(cur.value > {28'd0, b ? qp_limit_low : qp_limit_high})) begin
             fast_read[value] = cur.cbf_luma ? read_res_luma : read_res_after;
           end
         end
