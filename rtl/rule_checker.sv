@@ -195,6 +195,9 @@ module rule_checker (
   logic        previous_valid;
   logic [17:0] previous_next;
   logic [17:0] previous_rs;
+  logic        previous_picture;  // the previous segment completed its picture
+  logic [15:0] previous_width;
+  logic [15:0] previous_height;
   logic [5:0]  qp_offset;
   logic signed [7:0] qp_value;
   logic signed [7:0] qp_floor;
@@ -211,7 +214,8 @@ module rule_checker (
   assign bad_qp = qp_value > 8'sd51 || qp_value < qp_floor;
   assign bad_init = slice_type == 2'd2 && cabac_init;
   assign bad_dependent = dependent
-                         && (!previous_valid || previous_next != seg_address || previous_rs != address_rs);
+                         && (!previous_valid || previous_next != seg_address || previous_rs != address_rs
+                             || previous_picture || previous_width != width || previous_height != height);
   assign init_violation = bad_qp || bad_init || bad_dependent || !table_valid;
 
   always_comb begin
@@ -388,10 +392,16 @@ module rule_checker (
       previous_valid <= 1'b0;
       previous_next <= '0;
       previous_rs <= '0;
+      previous_picture <= 1'b0;
+      previous_width <= '0;
+      previous_height <= '0;
     end else if (seg_end) begin
       previous_valid <= complete_now;
       previous_next <= next_addr;
       previous_rs <= address_rs;
+      previous_picture <= seg_picture || (ctu_done && pic_done);
+      previous_width <= width;
+      previous_height <= height;
     end
   end
 
