@@ -270,7 +270,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign tiles_enabled = desc[95];
    assign ref_l0_minus1 = desc[99:96];
    assign ref_l1_minus1 = desc[103:100];
-@@ -461,6 +470,8 @@
+@@ -460,6 +469,8 @@
    logic        tile_last;
    logic        column_last;
    logic        picture_last;
@@ -279,7 +279,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [23:0] line_above;
    logic        line_ready;
  
-@@ -580,6 +591,17 @@
+@@ -579,6 +590,17 @@
      word_of = bank_base + {1'b0, ctx[7:1]};
    endfunction
  
@@ -297,7 +297,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    // scan position inside a 4x4 sub-block, {y, x}
    function automatic logic [3:0] scan4(input logic [1:0] scan, input logic [3:0] pos);
      case ({scan, pos})
-@@ -2580,7 +2602,7 @@
+@@ -2589,7 +2611,7 @@
              x.special = SpecSliceEnd;
            end else if (picture_last) begin
              x = violate(x, 4'd7, 34'd0);
@@ -306,7 +306,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              x = bin_start(x, EEndSubset, KindTerminate, 8'd0);
            end else begin
              x = go(x, GoCtuNext);
-@@ -2664,7 +2686,8 @@
+@@ -2673,7 +2695,8 @@
      MSubWait,
      MSubFetch,
      MViolation,
@@ -316,7 +316,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    } mode_t;
  
    mode_t       mode;
-@@ -2685,6 +2708,8 @@
+@@ -2694,6 +2717,8 @@
    logic [6:0]  sub_timer;
    logic [3:0]  pending_code;
    logic [33:0] pending_detail;
@@ -325,7 +325,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2742,7 +2767,7 @@
+@@ -2751,7 +2776,7 @@
    // A CTU record that the stats writer cannot take yet holds the walk, and
    // so does a CTU switch whose above-row entries have not arrived.
    assign hold = (record_pending && !rec_ready)
@@ -334,7 +334,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                  || (cur.elem == EEndSubset && line_late);
  
    // Bypass and terminate steps take the early bin, so the context word and the
-@@ -2751,7 +2776,7 @@
+@@ -2760,7 +2785,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -343,7 +343,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -2771,21 +2796,57 @@
+@@ -2780,21 +2805,57 @@
    // contexts depend on were already settled a cycle earlier. The next CTU's
    // first context is built live because the last CU's neighbour entries are
    // written by the bin just before end_of_slice_segment_flag.
@@ -405,7 +405,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    read_t read_ctu_tree;
    read_t read_tree_root;
    read_t read_skip_end;
-@@ -2797,23 +2858,34 @@
+@@ -2806,23 +2867,34 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -454,7 +454,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    function automatic read_t read_sao(input logic [1:0] comp);
      if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
-@@ -2848,6 +2920,9 @@
+@@ -2857,6 +2929,9 @@
    logic [7:0] body_word_first;     // 4x4 blocks and DC
    logic       body_odd_first;
    logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
@@ -464,7 +464,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -2856,23 +2931,58 @@
+@@ -2865,23 +2940,58 @@
        body_word_first <= 8'd0;
        body_odd_first <= 1'b0;
        body_word_greater1 <= 8'd0;
@@ -525,7 +525,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
      logic [4:0] column;
      logic [4:0] row;
-@@ -2882,6 +2992,7 @@
+@@ -2891,6 +3001,7 @@
      logic [1:0] yp;
      logic [3:0] term;
      logic [7:0] word;
@@ -533,7 +533,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      logic       odd;
      column = (cur.scan == 2'd2) ? last_y : last_x;
      row = (cur.scan == 2'd2) ? last_x : last_y;
-@@ -2892,6 +3003,7 @@
+@@ -2901,6 +3012,7 @@
      read_body.read = 1'b1;
      if ({row[1:0], column[1:0]} == 4'd0) begin
        read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
@@ -541,7 +541,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        // sig_context() with no coded neighbour sub-block, split into a registered
        // word and a term of at most eight
-@@ -2912,10 +3024,12 @@
+@@ -2921,10 +3033,12 @@
            default: term = 4'd8;
          endcase
          word = body_word_first;
@@ -554,7 +554,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          odd = body_odd_first;
        end else begin
          case (place)
-@@ -2927,9 +3041,11 @@
+@@ -2936,9 +3050,11 @@
            term = term + 4'd3;
          end
          word = body_word_sig;
@@ -566,7 +566,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    endfunction
  
-@@ -3027,7 +3143,7 @@
+@@ -3036,7 +3152,7 @@
            end
          end
          EEndSlice: begin
@@ -575,7 +575,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3049,6 +3165,8 @@
+@@ -3058,6 +3174,8 @@
      raw_count = 6'd0;
      next_addr0 = word_of(cand_ctx[0]);
      next_addr1 = word_of(cand_ctx[1]);
@@ -584,7 +584,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      next_read0 = 1'b0;
      next_read1 = 1'b0;
      case (mode)
-@@ -3062,11 +3180,15 @@
+@@ -3071,11 +3189,15 @@
            if (cur.kind == KindRegular) begin
              next_addr0 = word_of(cand_ctx[0]);
              next_addr1 = word_of(cand_ctx[1]);
@@ -600,7 +600,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              next_read0 = fast_read[0].read;
              next_read1 = fast_read[1].read;
            end
-@@ -3079,12 +3201,14 @@
+@@ -3088,12 +3210,14 @@
          op = OpNone;
          op_enable = 1'b1;
          next_addr0 = word_of(start_step.s.ctx);
@@ -615,7 +615,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && !primed;
        end
        MPcmAlign, MEndAlign, MSubAlign: begin
-@@ -3102,6 +3226,7 @@
+@@ -3111,6 +3235,7 @@
            raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
          end
          next_addr0 = word_of(cur.ctx);
@@ -623,7 +623,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && pcm_last;
        end
        default: begin
-@@ -3156,6 +3281,8 @@
+@@ -3164,6 +3289,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -632,7 +632,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3227,6 +3354,8 @@
+@@ -3234,6 +3361,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -641,7 +641,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3301,6 +3430,10 @@
+@@ -3308,6 +3437,10 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
@@ -652,7 +652,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_take <= 1'b0;
        sub_take <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3321,6 +3454,9 @@
+@@ -3328,6 +3461,9 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -662,7 +662,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_skip <= 1'b0;
        trail_check <= 1'b0;
        seg_end <= 1'b0;
-@@ -3422,9 +3558,22 @@
+@@ -3429,9 +3565,22 @@
              tile_addr <= first_addr;
              setup_x <= divide_rest[8:0];
              setup_y <= divide_quotient;
@@ -686,7 +686,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                if (!dependent) begin
                  bank_base <= 8'd0;
                end
-@@ -3448,7 +3597,11 @@
+@@ -3455,7 +3604,11 @@
            cur <= start_step.s;
            primed <= next_read0;
            mode <= MEngine;
@@ -699,7 +699,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3611,19 +3764,39 @@
+@@ -3618,19 +3771,39 @@
              logic [9:0]  nx;
              logic [9:0]  ny;
              logic [17:0] na;
@@ -743,7 +743,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3642,6 +3815,15 @@
+@@ -3649,6 +3822,15 @@
            mode <= MStart;
          end
  
@@ -759,7 +759,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3672,6 +3854,9 @@
+@@ -3680,6 +3862,9 @@
            mode <= MIdle;
          end
        endcase
@@ -769,7 +769,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3687,7 +3872,8 @@
+@@ -3695,7 +3880,8 @@
    assign line_prefetch = (mode == MInit && count_step == 5'd1) || mode == MSubFetch
                           || ((mode == MStart && !line_late || prefetch_due) && !tile_last);
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
@@ -779,7 +779,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3724,7 +3910,9 @@
+@@ -3732,7 +3918,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -790,7 +790,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3776,6 +3964,12 @@
+@@ -3784,6 +3972,12 @@
      record_flags[2] = cur.has_pcm;
    end
  
