@@ -10,6 +10,7 @@ module seq_line_store (
   input  logic        advance,
   input  logic        flush,
   input  logic        merge,            // with advance or flush: the current CTU has a bottom row
+  input  logic        row_first,        // with advance: the current CTU starts its tile's row
   input  logic [23:0] bottom,
   output logic        next_ready,
   output logic [23:0] next_above,
@@ -65,6 +66,10 @@ module seq_line_store (
   logic [9:0]  fetch_column;
   logic [11:0] fetch_start_q;
   logic        flush_pending;
+  logic        row_valid;         // bottom entries of the last CTU that started a row
+  logic [9:0]  row_column;
+  logic [23:0] row_bits;
+  logic [5:0]  ahead_word;        // word of the last entries two columns after the fetch
 
   logic        queue_full;
   logic        queue_any;
@@ -76,13 +81,19 @@ module seq_line_store (
   assign queue_any = queue_valid[0] || queue_valid[1];
   assign push_index = queue_head ^ queue_valid[queue_head];
 
+  // The next row's first CTU takes its entries from the row's first CTU, so
+  // that the fetch at a row change needs no read.
+  logic [23:0] hit_bits;
+
   always_comb begin
-    fetch_hit = 1'b0;
+    fetch_hit = row_valid && row_column == fetch_column;
     fetch_hit_index = 1'b0;
+    hit_bits = row_bits;
     for (int j = 0; j < 2; j++) begin
       if (queue_valid[j] && queue_column[j] == fetch_column) begin
         fetch_hit = 1'b1;
         fetch_hit_index = 1'(j);
+        hit_bits = queue_bits[j];
       end
     end
   end
@@ -103,7 +114,8 @@ module seq_line_store (
     OpIdle,
     OpFetch,          // prefetch read outstanding
     OpRead,           // read for a merge outstanding
-    OpWriteBack
+    OpWriteBack,
+    OpAhead           // read of a word ahead of the prefetches
   } op_state_t;
 
   op_state_t   op_state;
@@ -117,6 +129,7 @@ module seq_line_store (
   logic [23:0] merge_entries;
   logic [5:0]  fetch_target;
   logic [5:0]  merge_target;
+  logic        merge_high;        // the second word of a merge
 
   // The bit offsets are taken with their columns, so that the product stays
   // out of the word selects. The entry size holds while a segment runs, and the
@@ -124,8 +137,9 @@ module seq_line_store (
   assign fetch_start = fetch_start_q;
   assign merge_start = queue_start[queue_head];
   assign merge_entries = queue_bits[queue_head] & entry_mask;
+  assign merge_high = op_word && (op_state == OpRead || op_state == OpWriteBack);
   assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
-  assign merge_target = merge_start[11:6] + {5'd0, op_word};
+  assign merge_target = merge_start[11:6] + {5'd0, merge_high};
 
   // a word as it stands: the merge buffer, the prefetch buffer, or the memory
   function automatic logic [1:0] source(input logic [5:0] word);
@@ -161,8 +175,40 @@ module seq_line_store (
   assign fetch_part = 24'((op_word ? {fetch_in, 64'd0} : {64'd0, fetch_in}) >> fetch_start[5:0]) & entry_mask;
   assign place_mask = {104'd0, entry_mask} << merge_start[5:0];
   assign place_bits = {104'd0, merge_entries} << merge_start[5:0];
-  assign merged = op_word ? ((merge_in & ~place_mask[127:64]) | place_bits[127:64])
+  assign merged = merge_high ? ((merge_in & ~place_mask[127:64]) | place_bits[127:64])
                           : ((merge_in & ~place_mask[63:0]) | place_bits[63:0]);
+
+  // DIRECT OPERATIONS
+  // A fetch whose words are both in the buffers, and a merge into the merge
+  // buffer's word that stays inside it, take one cycle and no port operation.
+  // They run beside a read of the port. The fetch's entries are never the
+  // merged ones, so the fetch may read the merge buffer as the merge writes it.
+  logic [5:0]   direct_first;
+  logic         direct_cross;
+  logic [63:0]  direct_low;
+  logic [63:0]  direct_high;
+  logic [23:0]  direct_part;
+  logic         fetch_direct;
+  logic         merge_direct;
+
+  function automatic logic [63:0] buffered(input logic [5:0] word);
+    buffered = (source(word) == 2'd1) ? merge_word : fetch_word;
+  endfunction
+
+  logic [11:0] ahead_end;
+  logic [5:0]  ahead_next;
+
+  assign ahead_end = fetch_start + (12'd9 << entries_log2) - 12'd1;
+  assign ahead_next = (ahead_end[11:6] >= 6'd48) ? 6'd47 : ahead_end[11:6];
+  assign direct_first = fetch_start[11:6];
+  assign direct_cross = crosses(fetch_start[5:0], entries_log2);
+  assign direct_low = buffered(direct_first);
+  assign direct_high = buffered(direct_first + 6'd1);
+  assign direct_part = 24'({direct_high, direct_low} >> fetch_start[5:0]) & entry_mask;
+  assign fetch_direct = fetch_pending && !fetch_ready && !fetch_hit && op_state != OpFetch
+                        && source(direct_first) != 2'd0 && (!direct_cross || source(direct_first + 6'd1) != 2'd0);
+  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch || op_state == OpAhead)
+                        && merge_valid && merge_addr == merge_start[11:6] && !crosses(merge_start[5:0], entries_log2);
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
@@ -174,8 +220,8 @@ module seq_line_store (
   logic fetch_now;
   logic merge_now;
 
-  assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit;
-  assign merge_now = queue_valid[queue_head];
+  assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
+  assign merge_now = queue_valid[queue_head] && !merge_direct;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,6 +241,10 @@ module seq_line_store (
       fetch_column <= 10'd0;
       fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
+      row_valid <= 1'b0;
+      row_column <= 10'd0;
+      row_bits <= 24'd0;
+      ahead_word <= 6'd0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
       merge_valid <= 1'b0;
@@ -211,7 +261,7 @@ module seq_line_store (
       ls_write <= 1'b0;
       ls_addr <= 6'd0;
     end else begin
-      // commands
+      // commands, of which an advance and the next prefetch can come together
       if (advance || flush) begin
         if (merge && current_valid) begin
           queue_valid[push_index] <= 1'b1;
@@ -228,16 +278,41 @@ module seq_line_store (
         end
         if (flush) begin
           flush_pending <= 1'b1;
+          row_valid <= 1'b0;
         end
-      end else if (prefetch) begin
+        if (advance && merge && current_valid && row_first) begin
+          row_valid <= 1'b1;
+          row_column <= current_column;
+          row_bits <= bottom;
+        end
+      end
+      if (prefetch) begin
         fetch_pending <= 1'b1;
         fetch_ready <= 1'b0;
         fetch_column <= prefetch_column;
         fetch_start_q <= start_bit(prefetch_column, entries_log2);
         fetch_generation <= !fetch_generation;
-      end else if (fetch_pending && !fetch_ready && fetch_hit && op_state != OpFetch) begin
-        next_above <= queue_bits[fetch_hit_index] & entry_mask;
-        fetch_ready <= 1'b1;
+      end else if (!advance && !flush) begin
+        if (fetch_pending && !fetch_ready && fetch_hit && op_state != OpFetch) begin
+          next_above <= hit_bits & entry_mask;
+          fetch_ready <= 1'b1;
+          ahead_word <= ahead_next;
+        end else if (fetch_direct) begin
+          next_above <= direct_part;
+          fetch_ready <= 1'b1;
+          ahead_word <= ahead_next;
+        end
+      end
+
+      // a merge into the word in the merge buffer needs no port operation
+      if (merge_direct) begin
+        merge_word <= merged;
+        merge_dirty <= 1'b1;
+        if (fetch_valid && fetch_addr == merge_target) begin
+          fetch_word <= merged;
+        end
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= !queue_head;
       end
 
       if (request_q && ls_grant) begin
@@ -274,7 +349,7 @@ module seq_line_store (
                 ls_addr <= merge_start[11:6];
               end
             end
-          end else if (flush_pending) begin
+          end else if (flush_pending && !queue_any) begin
             if (merge_dirty) begin
               op_state <= OpWriteBack;
               request_q <= 1'b1;
@@ -283,6 +358,24 @@ module seq_line_store (
             end else begin
               flush_pending <= 1'b0;
             end
+          end else if (!flush_pending && (!fetch_valid || (merge_valid && fetch_addr == merge_addr))
+                       && source(ahead_word) == 2'd0) begin
+            // The fetch buffer's word is also in the merge buffer, so the fetch
+            // buffer takes the word that the column after next ends in before
+            // its prefetch needs it.
+            op_state <= OpAhead;
+            request_q <= 1'b1;
+            ls_write <= 1'b0;
+            ls_addr <= ahead_word;
+          end
+        end
+
+        OpAhead: begin
+          if (!request_q && (!waiting || ls_rvalid)) begin
+            fetch_word <= ls_rdata;
+            fetch_valid <= 1'b1;
+            fetch_addr <= ls_addr;
+            op_state <= OpIdle;
           end
         end
 
@@ -305,6 +398,7 @@ module seq_line_store (
                 end
               end else begin
                 fetch_ready <= 1'b1;
+                ahead_word <= ahead_next;
                 op_state <= OpIdle;
               end
             end else begin

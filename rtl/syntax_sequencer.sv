@@ -2719,6 +2719,7 @@ module syntax_sequencer (
   logic        prefetch_due;
   logic        ctu_advance;       // the line store takes a CTU switch a cycle late
   logic [23:0] ctu_bottom;        // bottom entries of the CTU that ended
+  logic        ctu_first;         // the CTU that ended starts its tile's row
   logic        line_late;         // the advance of a tile's first CTU waits for its words
 
   // EXECUTION
@@ -3317,6 +3318,7 @@ module syntax_sequencer (
       prefetch_due <= 1'b0;
       ctu_advance <= 1'b0;
       ctu_bottom <= 24'd0;
+      ctu_first <= 1'b0;
       line_late <= 1'b0;
     end else begin
       seg_take <= 1'b0;
@@ -3338,13 +3340,11 @@ module syntax_sequencer (
       seg_position <= position_now;
 
       // The switch reaches the line store a cycle late, so the decoded bin is
-      // not in front of its logic. The next prefetch follows it by a cycle.
+      // not in front of its logic. The next prefetch goes with it.
       ctu_advance <= ctu_switch;
       if (ctu_switch) begin
         ctu_bottom <= line_bottom;
-      end
-      if (ctu_advance) begin
-        prefetch_due <= 1'b1;
+        ctu_first <= {1'b0, cur.ctb_x} == tile_x;
       end
 
       // next-bin addresses for the exec cycle
@@ -3678,14 +3678,17 @@ module syntax_sequencer (
   // LINE STORE CONTROL
   logic above_load;
 
-  // The CTU after the current one, from the current position. The line store
-  // takes the tile-edge flags a cycle late, because every prefetch comes at
-  // least two cycles after the position changes.
+  // The CTU after the current one, from the current position. A prefetch in
+  // MStart or after a tile's first CTU comes at least two cycles after the
+  // position changes, so it takes the registered tile-edge flags. The prefetch
+  // beside the switch's advance comes a cycle after it and compares the position
+  // itself, so that the entries are ready by the CTU's terminate bin.
   logic [9:0] following_column;
 
-  assign following_column = column_last ? tile_x : {1'b0, cur.ctb_x} + 10'd1;
+  assign following_column = ((ctu_advance) ? last_column : column_last) ? tile_x : {1'b0, cur.ctb_x} + 10'd1;
   assign line_prefetch = (mode == MInit && count_step == 5'd1) || mode == MSubFetch
-                         || ((mode == MStart && !line_late || prefetch_due) && !tile_last);
+                         || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
+                         || (ctu_advance && !(last_column && last_row));
   assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
   assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
   assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
@@ -3859,6 +3862,7 @@ module syntax_sequencer (
     .advance         (line_advance),
     .flush           (line_flush),
     .merge           (line_flush ? line_merge : ctu_advance),
+    .row_first       (ctu_first),
     .bottom          (line_flush ? line_bottom : ctu_bottom),
     .next_ready      (line_ready),
     .next_above      (line_above),

@@ -325,7 +325,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2742,7 +2767,7 @@
+@@ -2743,7 +2768,7 @@
    // A CTU record that the stats writer cannot take yet holds the walk, and
    // so does a CTU switch whose above-row entries have not arrived.
    assign hold = (record_pending && !rec_ready)
@@ -334,7 +334,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                  || (cur.elem == EEndSubset && line_late);
  
    // Bypass and terminate steps take the early bin, so the context word and the
-@@ -2751,7 +2776,7 @@
+@@ -2752,7 +2777,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -343,7 +343,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -2771,21 +2796,57 @@
+@@ -2772,21 +2797,57 @@
    // contexts depend on were already settled a cycle earlier. The next CTU's
    // first context is built live because the last CU's neighbour entries are
    // written by the bin just before end_of_slice_segment_flag.
@@ -405,7 +405,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    read_t read_ctu_tree;
    read_t read_tree_root;
    read_t read_skip_end;
-@@ -2797,23 +2858,34 @@
+@@ -2798,23 +2859,34 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -454,7 +454,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    function automatic read_t read_sao(input logic [1:0] comp);
      if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
-@@ -2848,6 +2920,9 @@
+@@ -2849,6 +2921,9 @@
    logic [7:0] body_word_first;     // 4x4 blocks and DC
    logic       body_odd_first;
    logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
@@ -464,7 +464,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -2856,23 +2931,58 @@
+@@ -2857,23 +2932,58 @@
        body_word_first <= 8'd0;
        body_odd_first <= 1'b0;
        body_word_greater1 <= 8'd0;
@@ -525,7 +525,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
      logic [4:0] column;
      logic [4:0] row;
-@@ -2882,6 +2992,7 @@
+@@ -2883,6 +2993,7 @@
      logic [1:0] yp;
      logic [3:0] term;
      logic [7:0] word;
@@ -533,7 +533,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      logic       odd;
      column = (cur.scan == 2'd2) ? last_y : last_x;
      row = (cur.scan == 2'd2) ? last_x : last_y;
-@@ -2892,6 +3003,7 @@
+@@ -2893,6 +3004,7 @@
      read_body.read = 1'b1;
      if ({row[1:0], column[1:0]} == 4'd0) begin
        read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
@@ -541,7 +541,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        // sig_context() with no coded neighbour sub-block, split into a registered
        // word and a term of at most eight
-@@ -2912,10 +3024,12 @@
+@@ -2913,10 +3025,12 @@
            default: term = 4'd8;
          endcase
          word = body_word_first;
@@ -554,7 +554,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          odd = body_odd_first;
        end else begin
          case (place)
-@@ -2927,9 +3041,11 @@
+@@ -2928,9 +3042,11 @@
            term = term + 4'd3;
          end
          word = body_word_sig;
@@ -566,7 +566,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    endfunction
  
-@@ -3027,7 +3143,7 @@
+@@ -3028,7 +3144,7 @@
            end
          end
          EEndSlice: begin
@@ -575,7 +575,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3049,6 +3165,8 @@
+@@ -3050,6 +3166,8 @@
      raw_count = 6'd0;
      next_addr0 = word_of(cand_ctx[0]);
      next_addr1 = word_of(cand_ctx[1]);
@@ -584,7 +584,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      next_read0 = 1'b0;
      next_read1 = 1'b0;
      case (mode)
-@@ -3062,11 +3180,15 @@
+@@ -3063,11 +3181,15 @@
            if (cur.kind == KindRegular) begin
              next_addr0 = word_of(cand_ctx[0]);
              next_addr1 = word_of(cand_ctx[1]);
@@ -600,7 +600,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              next_read0 = fast_read[0].read;
              next_read1 = fast_read[1].read;
            end
-@@ -3079,12 +3201,14 @@
+@@ -3080,12 +3202,14 @@
          op = OpNone;
          op_enable = 1'b1;
          next_addr0 = word_of(start_step.s.ctx);
@@ -615,7 +615,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && !primed;
        end
        MPcmAlign, MEndAlign, MSubAlign: begin
-@@ -3102,6 +3226,7 @@
+@@ -3103,6 +3227,7 @@
            raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
          end
          next_addr0 = word_of(cur.ctx);
@@ -623,7 +623,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && pcm_last;
        end
        default: begin
-@@ -3156,6 +3281,8 @@
+@@ -3157,6 +3282,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -632,7 +632,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3227,6 +3354,8 @@
+@@ -3228,6 +3355,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -641,7 +641,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3301,6 +3430,10 @@
+@@ -3302,6 +3431,10 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
@@ -652,7 +652,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_take <= 1'b0;
        sub_take <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3321,6 +3454,9 @@
+@@ -3323,6 +3456,9 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -769,9 +769,9 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3687,7 +3872,8 @@
-   assign line_prefetch = (mode == MInit && count_step == 5'd1) || mode == MSubFetch
-                          || ((mode == MStart && !line_late || prefetch_due) && !tile_last);
+@@ -3690,7 +3875,8 @@
+                          || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
+                          || (ctu_advance && !(last_column && last_row));
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
 -  assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
 +  assign above_load = (mode == MInit && count_step >= 5'd2 && !init_busy && line_ready)
@@ -779,7 +779,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3724,7 +3910,9 @@
+@@ -3727,7 +3913,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -790,7 +790,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3776,6 +3964,12 @@
+@@ -3779,6 +3967,12 @@
      record_flags[2] = cur.has_pcm;
    end
  
