@@ -117,6 +117,7 @@ The wavefront revision is the base RTL with the patches under ``eco/wpp`` applie
 
 - A slice with entropy_coding_sync_enabled_flag set is decoded. After the second CTU of each CTB row the lane saves its contexts, and at the start of the next row it restores them, as ITU-T H.265, clause 9.3.1 (General, of the CABAC parsing process for slice segment data) requires.
 - No context word is copied. Each of the 78 words of a bank has a bit that tells which of two banks (active or save) holds its current value. A save copies these bits, and the first update of a word after a save is written to the other bank, so that the saved value stays where it is. A restore copies the bits back. Save and restore therefore take one cycle each, whatever the CTB size and the number of idle port edges in a row.
+- An initialization also saves the bank it writes. A row start or tile start that needs initialized contexts restores them in one cycle while no row has saved its contexts since, and otherwise takes the bank initialized in the background.
 - Each substream starts its own payload packet, whose header carries the substream's entry-point offset. The lane counts the substream's bytes and reports a syntax violation when the count and the offset differ.
 - The revision adds no port and no macro, and about 8% logic, most of it at the context tables.
 

@@ -14,7 +14,7 @@ diff -ru a/rtl/arith_decoder.sv b/rtl/arith_decoder.sv
    input  logic        init_write,
    input  logic [7:0]  init_waddr,
    input  logic [15:0] init_wdata,
-@@ -524,9 +530,37 @@
+@@ -524,9 +530,38 @@
    assign binary_op = (op == OpRegular) || (op == OpBypass) || (op == OpTerminate);
    assign take_one = binary_op && bin;
    assign a_read = fire && (take_one ? next_read1 : next_read0);
@@ -25,8 +25,9 @@ diff -ru a/rtl/arith_decoder.sv b/rtl/arith_decoder.sv
 +  // A word's current value is in the active bank (bit clear) or in the save
 +  // bank at 156 (bit set). A save copies the current bits, and every update
 +  // goes to the bank that does not hold the saved value, so that a restore
-+  // only copies the bits back. Addresses from the sequencer are in the active
-+  // bank.
++  // only copies the bits back. A clear, which comes with an initialization,
++  // saves the active bank, so that a restore gives initialized contexts until
++  // the next save. Addresses from the sequencer are in the active bank.
 +  logic [77:0]  current_bits;
 +  logic [77:0]  saved_bits;
 +  logic [127:0] current_at;
@@ -53,7 +54,7 @@ diff -ru a/rtl/arith_decoder.sv b/rtl/arith_decoder.sv
    logic        regular_fire;
    logic [15:0] word_next;
  
-@@ -534,9 +568,32 @@
+@@ -534,9 +569,32 @@
    assign word_next = ctx_half ? {1'b0, context_next, word[7:0]} : {word[15:8], 1'b0, context_next};
    assign init_accept = !regular_fire;
    assign b_write = regular_fire || init_write;
@@ -72,7 +73,7 @@ diff -ru a/rtl/arith_decoder.sv b/rtl/arith_decoder.sv
 +    end else begin
 +      if (bank_clear) begin
 +        current_bits <= '0;
-+        saved_bits <= '1;
++        saved_bits <= '0;
 +      end else begin
 +        if (bank_save) begin
 +          saved_bits <= current_bits;
@@ -88,7 +89,7 @@ diff -ru a/rtl/arith_decoder.sv b/rtl/arith_decoder.sv
  
    // REGISTERS
    // The forward flag compares in parallel with the decode, so the word mux at
-@@ -565,7 +622,7 @@
+@@ -565,7 +623,7 @@
          kept_q <= word_next;
        end
        if (a_read) begin
@@ -316,16 +317,18 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    } mode_t;
  
    mode_t       mode;
-@@ -2685,6 +2708,8 @@
+@@ -2685,6 +2708,10 @@
    logic [6:0]  sub_timer;
    logic [3:0]  pending_code;
    logic [33:0] pending_detail;
 +  logic        row_sync;          // contexts saved after this row's second CTU
 +  logic        save_due;
++  logic        init_saved;        // the saved bank bits hold the initialized contexts
++  logic        init_kept;         // they will still hold them when the substream ends
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2743,7 +2768,7 @@
+@@ -2743,7 +2770,7 @@
    // A CTU record that the stats writer cannot take yet holds the walk, and
    // so does a CTU switch whose above-row entries have not arrived.
    assign hold = (record_pending && !rec_ready)
@@ -334,7 +337,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                  || (cur.elem == EEndSubset && line_late);
  
    // Bypass and terminate steps take the early bin, so the context word and the
-@@ -2752,7 +2777,7 @@
+@@ -2752,7 +2779,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -343,7 +346,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -2772,21 +2797,57 @@
+@@ -2772,21 +2799,57 @@
    // contexts depend on were already settled a cycle earlier. The next CTU's
    // first context is built live because the last CU's neighbour entries are
    // written by the bin just before end_of_slice_segment_flag.
@@ -405,7 +408,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    read_t read_ctu_tree;
    read_t read_tree_root;
    read_t read_skip_end;
-@@ -2798,23 +2859,34 @@
+@@ -2798,23 +2861,34 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -454,7 +457,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    function automatic read_t read_sao(input logic [1:0] comp);
      if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
-@@ -2849,6 +2921,9 @@
+@@ -2849,6 +2923,9 @@
    logic [7:0] body_word_first;     // 4x4 blocks and DC
    logic       body_odd_first;
    logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
@@ -464,7 +467,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -2857,23 +2932,58 @@
+@@ -2857,23 +2934,58 @@
        body_word_first <= 8'd0;
        body_odd_first <= 1'b0;
        body_word_greater1 <= 8'd0;
@@ -525,7 +528,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
      logic [4:0] column;
      logic [4:0] row;
-@@ -2883,6 +2993,7 @@
+@@ -2883,6 +2995,7 @@
      logic [1:0] yp;
      logic [3:0] term;
      logic [7:0] word;
@@ -533,7 +536,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      logic       odd;
      column = (cur.scan == 2'd2) ? last_y : last_x;
      row = (cur.scan == 2'd2) ? last_x : last_y;
-@@ -2893,6 +3004,7 @@
+@@ -2893,6 +3006,7 @@
      read_body.read = 1'b1;
      if ({row[1:0], column[1:0]} == 4'd0) begin
        read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
@@ -541,7 +544,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        // sig_context() with no coded neighbour sub-block, split into a registered
        // word and a term of at most eight
-@@ -2913,10 +3025,12 @@
+@@ -2913,10 +3027,12 @@
            default: term = 4'd8;
          endcase
          word = body_word_first;
@@ -554,7 +557,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          odd = body_odd_first;
        end else begin
          case (place)
-@@ -2928,9 +3042,11 @@
+@@ -2928,9 +3044,11 @@
            term = term + 4'd3;
          end
          word = body_word_sig;
@@ -566,7 +569,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    endfunction
  
-@@ -3028,7 +3144,7 @@
+@@ -3028,7 +3146,7 @@
            end
          end
          EEndSlice: begin
@@ -575,7 +578,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3050,6 +3166,8 @@
+@@ -3050,6 +3168,8 @@
      raw_count = 6'd0;
      next_addr0 = word_of(cand_ctx[0]);
      next_addr1 = word_of(cand_ctx[1]);
@@ -584,7 +587,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      next_read0 = 1'b0;
      next_read1 = 1'b0;
      case (mode)
-@@ -3063,11 +3181,15 @@
+@@ -3063,11 +3183,15 @@
            if (cur.kind == KindRegular) begin
              next_addr0 = word_of(cand_ctx[0]);
              next_addr1 = word_of(cand_ctx[1]);
@@ -600,7 +603,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              next_read0 = fast_read[0].read;
              next_read1 = fast_read[1].read;
            end
-@@ -3080,12 +3202,14 @@
+@@ -3080,12 +3204,14 @@
          op = OpNone;
          op_enable = 1'b1;
          next_addr0 = word_of(start_step.s.ctx);
@@ -615,7 +618,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && !primed;
        end
        MPcmAlign, MEndAlign, MSubAlign: begin
-@@ -3103,6 +3227,7 @@
+@@ -3103,6 +3229,7 @@
            raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
          end
          next_addr0 = word_of(cur.ctx);
@@ -623,7 +626,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && pcm_last;
        end
        default: begin
-@@ -3157,6 +3282,8 @@
+@@ -3157,6 +3284,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -632,7 +635,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3228,6 +3355,8 @@
+@@ -3228,6 +3357,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -641,18 +644,19 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3302,6 +3431,10 @@
+@@ -3302,6 +3433,11 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
 +      row_sync <= 1'b0;
++      init_saved <= 1'b0;
 +      bank_save <= 1'b0;
 +      bank_restore <= 1'b0;
 +      bank_clear <= 1'b0;
        seg_take <= 1'b0;
        sub_take <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3323,6 +3456,9 @@
+@@ -3323,6 +3459,9 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -662,7 +666,15 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_skip <= 1'b0;
        trail_check <= 1'b0;
        seg_end <= 1'b0;
-@@ -3422,9 +3558,22 @@
+@@ -3369,6 +3508,7 @@
+             if (verdict == 2'd0) begin
+               mode <= MSetup;
+               first_engine <= 1'b1;
++              init_saved <= 1'b0;
+               count_step <= 5'd0;
+               divide_rest <= 18'd0;
+               divide_quotient <= 9'd0;
+@@ -3422,9 +3562,24 @@
              tile_addr <= first_addr;
              setup_x <= divide_rest[8:0];
              setup_y <= divide_quotient;
@@ -676,30 +688,38 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
 +                init_start <= 1'b1;
 +                init_bank <= bank_base;
 +                bank_clear <= 1'b1;
++                init_saved <= 1'b1;
 +              end
 +              row_sync <= 1'b0;
 +            end else if (!dependent || segment_address == first_addr) begin
                init_start <= 1'b1;
                init_bank <= dependent ? bank_base : 8'd0;
 +              bank_clear <= 1'b1;
++              init_saved <= 1'b1;
 +              row_sync <= 1'b0;
                if (!dependent) begin
                  bank_base <= 8'd0;
                end
-@@ -3448,7 +3597,11 @@
+@@ -3448,7 +3603,12 @@
            cur <= start_step.s;
            primed <= next_read0;
            mode <= MEngine;
 -          if (tiles_enabled) begin
 +          // A row that saves no contexts is followed by an initialized row,
-+          // whose bank is prepared in the background like a tile's.
-+          if ((tiles_enabled && !wavefront)
-+              || (wavefront && (tile_w == 10'd1 || ({1'b0, cur.ctb_x} >= tile_x + 10'd2 && !row_sync)
-+                                || (tiles_enabled && {1'b0, cur.ctb_y} == tile_y + tile_h - 10'd1)))) begin
++          // whose bank is prepared in the background like a tile's, unless the
++          // initialized contexts are still saved then and are restored.
++          if (!init_kept && ((tiles_enabled && !wavefront)
++                             || (wavefront && (tile_w == 10'd1 || ({1'b0, cur.ctb_x} >= tile_x + 10'd2 && !row_sync)
++                                               || (tiles_enabled && {1'b0, cur.ctb_y} == tile_y + tile_h - 10'd1))))) begin
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3611,19 +3764,39 @@
+@@ -3607,23 +3767,47 @@
+         end
+ 
+         MSubWait: begin
+-          if (sub_valid && !init_busy) begin
++          if (sub_valid && (!init_busy || (init_saved && !(row_next && row_sync)))) begin
              logic [9:0]  nx;
              logic [9:0]  ny;
              logic [17:0] na;
@@ -722,11 +742,15 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
 -            bank_base <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
 -            cur <= ctu_fields(cur, nx[8:0], ny[8:0], na, (cur.count == 10'h3ff) ? cur.count : cur.count + 10'd1,
 +            tile_addr <= row_next ? tile_addr : na;
-+            if (!(row_next && row_sync)) begin
++            // A substream that starts from initialized contexts restores them
++            // when they are saved, and else takes the bank initialized in the
++            // background, whose contexts the clear then saves.
++            if (!(row_next && row_sync) && !init_saved) begin
 +              bank_base <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
++              init_saved <= 1'b1;
 +            end
-+            bank_restore <= row_next && row_sync;
-+            bank_clear <= wavefront && !(row_next && row_sync);
++            bank_restore <= (row_next && row_sync) || init_saved;
++            bank_clear <= !(row_next && row_sync) && !init_saved;
 +            row_sync <= 1'b0;
 +            cur <= ctu_fields(cur, start_x, start_y, start_addr, (cur.count == 10'h3ff) ? cur.count : cur.count + 10'd1,
                                nx, ny, sub_tile[25:16]);
@@ -743,7 +767,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3642,6 +3815,15 @@
+@@ -3642,6 +3826,15 @@
            mode <= MStart;
          end
  
@@ -759,17 +783,18 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3672,6 +3854,9 @@
+@@ -3672,6 +3865,10 @@
            mode <= MIdle;
          end
        endcase
 +      if (save_due) begin
 +        row_sync <= 1'b1;
++        init_saved <= 1'b0;
 +      end
      end
    end
  
-@@ -3690,7 +3875,8 @@
+@@ -3690,7 +3887,8 @@
                           || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
                           || (ctu_advance && !(last_column && last_row));
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
@@ -779,7 +804,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3727,7 +3913,9 @@
+@@ -3727,7 +3925,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -790,7 +815,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3779,6 +3967,12 @@
+@@ -3779,6 +3979,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
@@ -799,6 +824,10 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
 +  // save reaches the bank bits a cycle later, at the latest with the next
 +  // CTU's first write.
 +  assign save_due = wavefront && record_now && {1'b0, cur.ctb_x} == tile_x + 10'd1;
++
++  // A substream that starts after its row's second CTU, or in a tile one CTB
++  // wide, makes no save.
++  assign init_kept = init_saved && !(wavefront && tile_w != 10'd1 && {1'b0, cur.ctb_x} <= tile_x + 10'd1);
 +
    assign ctu_done = record_pending && rec_ready;
  
