@@ -66,9 +66,9 @@ module seq_line_store (
   logic [9:0]  fetch_column;
   logic [11:0] fetch_start_q;
   logic        flush_pending;
-  logic        row_valid;         // bottom entries of the last CTU that started a row
+  logic        row_valid [2];     // bottom entries of the first two CTUs of the last row
   logic [9:0]  row_column;
-  logic [23:0] row_bits;
+  logic [23:0] row_bits [2];
   logic [5:0]  ahead_word;        // word of the last entries two columns after the fetch
 
   logic        queue_full;
@@ -81,14 +81,21 @@ module seq_line_store (
   assign queue_any = queue_valid[0] || queue_valid[1];
   assign push_index = queue_head ^ queue_valid[queue_head];
 
-  // The next row's first CTU takes its entries from the row's first CTU, so
-  // that the fetch at a row change needs no read.
+  // The next row's first two CTUs take their entries from the row's first two
+  // CTUs, so that the fetches at a row change need no read and the word of the
+  // third can be read ahead.
   logic [23:0] hit_bits;
 
   always_comb begin
-    fetch_hit = row_valid && row_column == fetch_column;
+    fetch_hit = 1'b0;
     fetch_hit_index = 1'b0;
-    hit_bits = row_bits;
+    hit_bits = row_bits[0];
+    if (row_valid[0] && row_column == fetch_column) begin
+      fetch_hit = 1'b1;
+    end else if (row_valid[1] && row_column + 10'd1 == fetch_column) begin
+      fetch_hit = 1'b1;
+      hit_bits = row_bits[1];
+    end
     for (int j = 0; j < 2; j++) begin
       if (queue_valid[j] && queue_column[j] == fetch_column) begin
         fetch_hit = 1'b1;
@@ -241,9 +248,11 @@ module seq_line_store (
       fetch_column <= 10'd0;
       fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
-      row_valid <= 1'b0;
+      row_valid[0] <= 1'b0;
+      row_valid[1] <= 1'b0;
       row_column <= 10'd0;
-      row_bits <= 24'd0;
+      row_bits[0] <= 24'd0;
+      row_bits[1] <= 24'd0;
       ahead_word <= 6'd0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
@@ -278,12 +287,17 @@ module seq_line_store (
         end
         if (flush) begin
           flush_pending <= 1'b1;
-          row_valid <= 1'b0;
+          row_valid[0] <= 1'b0;
+          row_valid[1] <= 1'b0;
         end
         if (advance && merge && current_valid && row_first) begin
-          row_valid <= 1'b1;
+          row_valid[0] <= 1'b1;
+          row_valid[1] <= 1'b0;
           row_column <= current_column;
-          row_bits <= bottom;
+          row_bits[0] <= bottom;
+        end else if (advance && merge && current_valid && row_valid[0] && current_column == row_column + 10'd1) begin
+          row_valid[1] <= 1'b1;
+          row_bits[1] <= bottom;
         end
       end
       if (prefetch) begin
