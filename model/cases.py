@@ -1192,8 +1192,8 @@ def edge_pcm_picture(width, height, log2_ctb, pcm_at, seed):
     return codeds
 
 
-# Writes `value` in place of the first out-of-range MVD component or coefficient level that a
-# code 5 or 6 injection asks for.
+# Writes `value` in place of the first out-of-range CuQpDeltaVal, MVD component or coefficient
+# level that a code 4, 5 or 6 injection asks for.
 class LargeValueChooser(slicegen.Chooser):
     value = 0
 
@@ -1202,6 +1202,12 @@ class LargeValueChooser(slicegen.Chooser):
             self.fired = True
             return (self.value, self._mvd_component())
         return super().mvd(lx)
+
+    def cu_qp_delta(self, low, high):
+        if self._forcing(4):
+            self.fired = True
+            return self.value
+        return super().cu_qp_delta(low, high)
 
     def coefficients(self, log2, cidx, hiding):
         forcing = self._forcing(6)
@@ -1215,7 +1221,8 @@ def large_value_picture(code, value, seed, slice_type):
     """Independent segments only, so that the violation leaves no unchecked segment."""
     LargeValueChooser.value = value
     with chooser(LargeValueChooser):
-        codeds = injected(code, seed, slice_type, layout=[{"ctus": 4}, {"ctus": 8}])
+        codeds = injected(code, seed, slice_type, layout=[{"ctus": 4}, {"ctus": 8}],
+                          cu_qp_delta_enabled_flag=int(code == 4))
     expect(codeds[0].record.violation.detail == value, f"regress: code {code} detail is not {value}")
     return codeds
 
@@ -1272,13 +1279,13 @@ def regress():
                packets_of(injected(5, 1614, SLICE_P), 2)]
     case.extend(interleave(streams[:lm.NUM_LANES]))
 
-    # DETAIL OF SYNTAX CODES 5 AND 6
+    # DETAIL OF SYNTAX CODES 4, 5 AND 6
     case.section()
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
-    plan = [((5, 300000, SLICE_P), (6, -1048576, SLICE_I)),
-            ((6, 300000, SLICE_B), (5, -281326, SLICE_B)),
-            ((5, (1 << 22) + 3, SLICE_B), (6, -(1 << 21) - 1, SLICE_P))]
+    plan = [((5, 300000, SLICE_P), (6, -1048576, SLICE_I), (4, 3000000, SLICE_I)),
+            ((6, 300000, SLICE_B), (5, -281326, SLICE_B), (5, -(1 << 34), SLICE_P)),
+            ((5, (1 << 22) + 3, SLICE_B), (6, -(1 << 21) - 1, SLICE_P), (4, -(1 << 21) - 5, SLICE_B))]
     streams = []
     for lane, items in enumerate(plan[:lm.NUM_LANES]):
         stream = []
@@ -1388,7 +1395,8 @@ def regress():
         for lane in range(lm.NUM_LANES):
             found = [(word >> 4 & 0xF, lm.signed(word >> 26, 34)) for word, _ in details.records[lane]
                      if word >> 60 == lm.TAG_VIOLATION]
-            expect(found == [(code, value) for code, value, _ in plan[lane]], f"regress details lane {lane}: {found}")
+            expect(found == [(code, lm.syntax_detail(code, value)) for code, value, _ in plan[lane]],
+                   f"regress details lane {lane}: {found}")
             expect(violation_codes(early, lane)[:1] == [(8, lm.CLASS_SYNTAX)]
                    and early.segments[lane][0][1].ctus == 0, f"regress early end lane {lane}")
         expect(len(replies.replies) == 21, "regress: replies")

@@ -523,6 +523,8 @@ class Decoded:
 # coeff_abs_level_remaining prefix as code 6 with detail 0, and the offset of the first
 # byte out of place for code 3, where the lane reports the prefix length and 0.
 REMAINING_PREFIX_LIMIT = 32
+# A value beyond the 34-bit detail field reads as the field's nearest limit.
+DETAIL_LIMIT = 1 << 33
 
 
 def syntax_detail(code, detail):
@@ -530,7 +532,7 @@ def syntax_detail(code, detail):
         return 0
     if code == 6 and detail == 0:
         return REMAINING_PREFIX_LIMIT
-    return detail
+    return min(max(detail, -DETAIL_LIMIT), DETAIL_LIMIT - 1)
 
 
 # Violations that are found at a defined bin or bit, so the bins before them are exact.

@@ -1965,8 +1965,8 @@ module syntax_sequencer (
       logic [4:0] sao_limit;
       logic done;
       logic [4:0] result;
-      logic [19:0] magnitude;
-      logic [19:0] sum;
+      logic [33:0] magnitude;
+      logic [33:0] sum;
       logic [3:0] prefix;
       logic [4:0] bits;
       logic [4:0] sig_total;
@@ -2347,7 +2347,7 @@ module syntax_sequencer (
         end
         EQpAbs: begin
           finished = 1'b0;
-          magnitude = 20'd0;
+          magnitude = 34'd0;
           if (s.kind == KindRegular) begin
             if (b && !s.bin_hot[4]) begin
               x = bin_more(x, KindRegular, 8'd39);
@@ -2358,38 +2358,37 @@ module syntax_sequencer (
               x.s.value = 34'd5;
             end else begin
               finished = 1'b1;
-              magnitude = 20'(s.bin_count);
+              magnitude = 34'(s.bin_count);
             end
           end else if (!s.in_suffix) begin
             if (b) begin
               x = bin_more(x, KindBypass, 8'd0);
             end else if (s.bin_hot[0]) begin
               finished = 1'b1;
-              magnitude = 20'd5;
+              magnitude = 34'd5;
             end else begin
               // the magnitude is 2^k + 4 plus the k suffix bits: a marker bit goes in
-              // ahead of them and the 4 is added with the last bit
+              // ahead of them and the 4 is added with the last bit. A marker that
+              // would pass bit 33 saturates the value at all ones.
               x.s.in_suffix = 1'b1;
               x.s.suffix = s.bin_count;
-              x.s.value = (s.bin_count >= 6'd19) ? 34'hfffff : 34'd1;
+              x.s.value = (s.bin_count >= 6'd33) ? 34'h3ffffffff : 34'd1;
             end
           end else begin
-            sum = (s.value[19:0] == 20'hfffff) ? 20'hfffff : {s.value[18:0], b};
-            x.s.value = {14'd0, sum};
+            sum = (&s.value) ? 34'h3ffffffff : {s.value[32:0], b};
+            x.s.value = sum;
             x.s.suffix = s.suffix - 6'd1;
             if (s.suffix == 6'd1) begin
               finished = 1'b1;
-              magnitude = (s.value[19:0] == 20'hfffff) ? 20'hfffff : sum + 20'd4;
+              magnitude = (&s.value) ? 34'h3ffffffff : sum + 34'd4;
             end
           end
           if (finished) begin
             x.s.qp_coded = 1'b1;
-            // only a suffix sum of 2^20 - 4 wraps the magnitude to zero, so that
-            // pattern is tested and the add stays out of the decision
-            if ((s.kind == KindRegular) ? (!s.bin_hot[0])
-                                        : (!s.in_suffix || s.value[19:0] == 20'hfffff || {s.value[18:0], b} != 20'hffffc)) begin
+            // a suffix magnitude is at least 5, so only the prefix can end at zero
+            if ((s.kind == KindRegular) ? (!s.bin_hot[0]) : 1'b1) begin
               x = bin_start(x, EQpSign, KindBypass, 8'd0);
-              x.s.value = {14'd0, magnitude};
+              x.s.value = magnitude;
             end else begin
               x = tu_residuals(x);
             end
@@ -2397,7 +2396,7 @@ module syntax_sequencer (
         end
         EQpSign: begin
           if (s.value > {28'd0, b ? qp_limit_low : qp_limit_high}) begin
-            x = violate(x, 4'd4, b ? -s.value : s.value);
+            x = violate(x, 4'd4, signed_detail(s.value, b));
           end else begin
             x = tu_residuals(x);
           end

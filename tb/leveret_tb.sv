@@ -545,7 +545,7 @@ module leveret_tb;
   } segment_counts_t;
 
   string           regress_names [REGRESS_SECTIONS] = '{
-    "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 5 and 6",
+    "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 4, 5 and 6",
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
     "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
