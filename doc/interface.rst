@@ -239,7 +239,7 @@ Code  Violation
 
 Where the sign of +32768 is hidden by sign data hiding, code 6 does not catch it.
 
-For a coeff_abs_level_remaining prefix longer than 32 bins, code 6 gives a detail of 32. For code 2 the detail names the alignment (0 after end_of_subset_one_bit, 1 in the trailing bits, 2 for pcm_alignment_zero_bit), and for code 3 it is 0. For code 8 it is the number of bits of slice data that the lane received for the segment, counted after emulation-prevention bytes are removed and without the bytes dropped after a substream's alignment. If the data ends after a substream's alignment while the CTU record of that substream still waits for room in the ring, the bytes that follow the alignment can count as well.
+For codes 4, 5 and 6 the detail is the value itself from -2^33 to 2^33 - 1, and a value beyond that range reads as the nearer limit. For a coeff_abs_level_remaining prefix longer than 32 bins, code 6 gives a detail of 32. For code 2 the detail names the alignment (0 after end_of_subset_one_bit, 1 in the trailing bits, 2 for pcm_alignment_zero_bit), and for code 3 it is 0. For code 8 it is the number of bits of slice data that the lane received for the segment, counted after emulation-prevention bytes are removed and without the bytes dropped after a substream's alignment. If the data ends after a substream's alignment while the CTU record of that substream still waits for room in the ring, the bytes that follow the alignment can count as well.
 
 Context initialization (class 1), checked when the segment starts:
 
@@ -248,9 +248,11 @@ Code  Violation
 ====  ==========================================================================================
 1     SliceQpY outside -QpBdOffsetY to 51
 2     cabac_init_flag set in an I slice
-3     a dependent slice segment that does not continue the lane's previous segment (its
-      slice_segment_address is not the CTU after the previous segment's last, or SliceAddrRs
-      differs), so that the contexts it must start from (ITU-T H.265, clause 9.3.1) are not held
+3     a dependent slice segment that does not continue the lane's previous segment (the lane
+      decoded no previous segment completely, the previous segment completed its picture or had
+      another picture width or height, its slice_segment_address is not the CTU after the
+      previous segment's last, or SliceAddrRs differs), so that the contexts it must start from
+      (ITU-T H.265, clause 9.3.1) are not held
 4     the init-value table has not been loaded completely (no table load with ``commit``)
 ====  ==========================================================================================
 
