@@ -73,7 +73,7 @@ A slice-start control word is followed by the eight descriptor words, a substrea
 Context table
 ~~~~~~~~~~~~~
 
-A context is 7 bits (pStateIdx in [5:0], valMps in [6]), two to a 16-bit word: context 2*w* in [6:0] and 2*w*+1 in [14:8]. The 154 contexts fill 77 words of a 78-word bank. Three banks take 234 words: the active bank, a bank initialized in the background for the next tile, and, in the wavefront revision, the save bank. A tile start switches the bank base, which is a register outside the loop.
+A context is 7 bits (pStateIdx in [5:0], valMps in [6]), two to a 16-bit word: context 2*w* in [6:0] and 2*w*+1 in [14:8]. The 154 contexts fill 77 words of a 78-word bank. Three banks take 234 words: the active bank, a bank initialized in the background for the next tile, and the save bank. Each of the 78 words of a bank has a bank bit, a flop, that tells whether its current value is in the active bank or in the save bank, and a saved copy of the bits is kept beside them. An initialization clears both, and every later update of a word is written to the bank that does not hold its saved value, so that the initialized contexts stay in the active bank. A restore copies the saved bits back in one cycle. The sequencer computes the read address in the bank that holds the word beside the next address. A tile start that takes a background-initialized bank switches the bank base, which is a register outside the loop.
 
 Line store
 ~~~~~~~~~~
@@ -91,7 +91,7 @@ A lane decodes one regular bin every two cycles and one bypass bin per cycle.
 
 The decoder keeps the last written word and uses it in place of the read data when the word read at edge *k*+2 is the one written at that edge. The address compare is made in the first cycle, so only one mux stands at the head of the loop. When a bypass run ends, the next regular read is issued in its last cycle. A terminate bin costs one cycle, and the next CTU's first read is issued speculatively beside it.
 
-Slice-start initialization writes the active bank directly, two contexts a cycle, from 39 reads of the init-value table. Tile starts do not stall the loop: the next tile's bank is initialized in the background through port B's idle edges.
+Slice-start initialization writes the active bank directly, two contexts a cycle, from 39 reads of the init-value table. Tile starts do not stall the loop: a tile start restores the initialized contexts (Context table). A slice segment that continues a tile has no initialized contexts saved, so its next tile's bank is initialized in the background through port B's idle edges, and that tile start takes it and saves it.
 
 Throughput
 ~~~~~~~~~~
@@ -116,10 +116,10 @@ Wavefront revision
 The wavefront revision is the base RTL with the patches under ``eco/wpp`` applied to a copy of it (``make wpp-rtl``). Its rules were fixed here before it was written, so that the base floorplan and the context-table ports leave room for them. Its packets and its substream length check are given in the interface note (Wavefront revision).
 
 - A slice with entropy_coding_sync_enabled_flag set is decoded. After the second CTU of each CTB row the lane saves its contexts, and at the start of the next row it restores them, as ITU-T H.265, clause 9.3.1 (General, of the CABAC parsing process for slice segment data) requires.
-- No context word is copied. Each of the 78 words of a bank has a bit that tells which of two banks (active or save) holds its current value. A save copies these bits, and the first update of a word after a save is written to the other bank, so that the saved value stays where it is. A restore copies the bits back. Save and restore therefore take one cycle each, whatever the CTB size and the number of idle port edges in a row.
-- An initialization also saves the bank it writes. A row start or tile start that needs initialized contexts restores them in one cycle while no row has saved its contexts since, and otherwise takes the bank initialized in the background.
+- No context word is copied. A save copies the bank bits to their saved copy (Context table), and the first update of a word after a save is written to the other bank, so that the saved value stays where it is. A restore copies the bits back. Save and restore therefore take one cycle each, whatever the CTB size and the number of idle port edges in a row.
+- A row start that needs initialized contexts restores them in one cycle like a tile start while no row has saved its contexts since, and otherwise takes the bank initialized in the background.
 - Each substream starts its own payload packet, whose header carries the substream's entry-point offset. The lane counts the substream's bytes and reports a syntax violation when the count and the offset differ.
-- The revision adds no port and no macro, and about 8% logic, most of it at the context tables.
+- The revision adds no port and no macro.
 
 Lane internals
 --------------

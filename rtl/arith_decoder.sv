@@ -27,6 +27,12 @@ module arith_decoder (
   input  logic [7:0]  next_addr1,
   input  logic        next_read0,
   input  logic        next_read1,
+  input  logic [7:0]  next_port0,       // next_addr0 in the bank that holds the word
+  input  logic [7:0]  next_port1,
+  input  logic        bank_save,
+  input  logic        bank_restore,
+  input  logic        bank_clear,
+  output logic [77:0] bank_current,
   input  logic        init_write,
   input  logic [7:0]  init_waddr,
   input  logic [15:0] init_wdata,
@@ -524,9 +530,38 @@ module arith_decoder (
   assign binary_op = (op == OpRegular) || (op == OpBypass) || (op == OpTerminate);
   assign take_one = binary_op && bin;
   assign a_read = fire && (take_one ? next_read1 : next_read0);
-  assign a_addr = take_one ? next_addr1 : next_addr0;
+  assign a_addr = take_one ? next_port1 : next_port0;
+
+  // BANK BITS
+  // A word's current value is in the active bank (bit clear) or in the save
+  // bank at 156 (bit set). A save copies the current bits, and every update
+  // goes to the bank that does not hold the saved value, so that a restore
+  // only copies the bits back. A clear, which comes with an initialization,
+  // saves the active bank, so that a restore gives initialized contexts until
+  // the next save. Addresses from the sequencer are in the active bank.
+  logic [77:0]  current_bits;
+  logic [77:0]  saved_bits;
+  logic [127:0] current_at;
+  logic [127:0] saved_at;
+  logic [6:0]   write_index;
+  logic         write_bank;
+  logic         write_moves;
+  logic [7:0]   write_port;
+
+  assign bank_current = current_bits;
+  assign current_at = {50'd0, current_bits};
+  assign saved_at = {50'd0, saved_bits};
+  assign write_index = 7'((read_addr_q >= 8'd78) ? read_addr_q - 8'd78 : read_addr_q);
+
+  // A save in this cycle already protects the current location.
+  assign write_bank = bank_save ? !current_at[write_index] : !saved_at[write_index];
+  assign write_moves = write_bank != current_at[write_index];
+  assign write_port = write_bank ? 8'd156 + {1'b0, write_index} : read_addr_q;
 
   // CONTEXT WRITE
+  // The first update after a save or restore moves the word, so it writes
+  // both halves. Later updates write their own half only, because a bin that
+  // issued no read works on a held word whose other half can be stale.
   logic        regular_fire;
   logic [15:0] word_next;
 
@@ -534,9 +569,32 @@ module arith_decoder (
   assign word_next = ctx_half ? {1'b0, context_next, word[7:0]} : {word[15:8], 1'b0, context_next};
   assign init_accept = !regular_fire;
   assign b_write = regular_fire || init_write;
-  assign b_addr = regular_fire ? read_addr_q : init_waddr;
+  assign b_addr = regular_fire ? write_port : init_waddr;
   assign b_wdata = regular_fire ? word_next : init_wdata;
-  assign b_mask = regular_fire ? (ctx_half ? 16'h7f00 : 16'h007f) : 16'hffff;
+  assign b_mask = (!regular_fire || write_moves) ? 16'hffff : (ctx_half ? 16'h7f00 : 16'h007f);
+
+  // Restore and clear come in cycles without a bin. A save can meet the
+  // first write of the next CTU, which write_bank allows for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_bits <= '0;
+      saved_bits <= '1;
+    end else begin
+      if (bank_clear) begin
+        current_bits <= '0;
+        saved_bits <= '0;
+      end else begin
+        if (bank_save) begin
+          saved_bits <= current_bits;
+        end
+        if (bank_restore) begin
+          current_bits <= saved_bits;
+        end else if (regular_fire) begin
+          current_bits[write_index] <= write_bank;
+        end
+      end
+    end
+  end
 
   // REGISTERS
   // The forward flag compares in parallel with the decode, so the word mux at
@@ -565,7 +623,7 @@ module arith_decoder (
         kept_q <= word_next;
       end
       if (a_read) begin
-        read_addr_q <= a_addr;
+        read_addr_q <= take_one ? next_addr1 : next_addr0;
         forward_q <= regular_fire && (take_one ? same1 : same0);
       end
     end

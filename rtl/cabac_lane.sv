@@ -151,6 +151,11 @@ module cabac_lane (
   logic [7:0]  next_addr1;
   logic        next_read0;
   logic        next_read1;
+  logic [7:0]  next_port0;
+  logic [7:0]  next_port1;
+  logic        bank_restore;
+  logic        bank_clear;
+  logic [77:0] bank_current;
   logic        init_write;
   logic [7:0]  init_waddr;
   logic [15:0] init_wdata;
@@ -198,6 +203,12 @@ module cabac_lane (
     .next_addr1  (next_addr1),
     .next_read0  (next_read0),
     .next_read1  (next_read1),
+    .next_port0  (next_port0),
+    .next_port1  (next_port1),
+    .bank_save   (1'b0),
+    .bank_restore(bank_restore),
+    .bank_clear  (bank_clear),
+    .bank_current(bank_current),
     .init_write  (init_write),
     .init_waddr  (init_waddr),
     .init_wdata  (init_wdata),
@@ -295,6 +306,11 @@ module cabac_lane (
     .next_addr1      (next_addr1),
     .next_read0      (next_read0),
     .next_read1      (next_read1),
+    .next_port0      (next_port0),
+    .next_port1      (next_port1),
+    .bank_restore    (bank_restore),
+    .bank_clear      (bank_clear),
+    .bank_current    (bank_current),
     .init_write      (init_write),
     .init_waddr      (init_waddr),
     .init_wdata      (init_wdata),

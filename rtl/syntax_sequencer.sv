@@ -73,6 +73,11 @@ module syntax_sequencer (
   output logic [7:0]   next_addr1,
   output logic         next_read0,
   output logic         next_read1,
+  output logic [7:0]   next_port0,
+  output logic [7:0]   next_port1,
+  output logic         bank_restore,
+  output logic         bank_clear,
+  input  logic [77:0]  bank_current,
   output logic         init_write,
   output logic [7:0]   init_waddr,
   output logic [15:0]  init_wdata,
@@ -577,6 +582,17 @@ module syntax_sequencer (
   // CONTEXT ADDRESS
   function automatic logic [7:0] word_of(input logic [7:0] ctx);
     word_of = bank_base + {1'b0, ctx[7:1]};
+  endfunction
+
+  // The address of a context's word in the bank that holds it: the save
+  // bank at 156 when the word's bank bit is set. The bit is selected by the
+  // context number beside the base add.
+  logic [127:0] bank_at;
+
+  assign bank_at = {50'd0, bank_current};
+
+  function automatic logic [7:0] port_at(input logic [7:0] ctx);
+    port_at = bank_at[ctx[7:1]] ? 8'd156 + {1'b0, ctx[7:1]} : word_of(ctx);
   endfunction
 
   // scan position inside a 4x4 sub-block, {y, x}
@@ -2694,6 +2710,7 @@ module syntax_sequencer (
   logic [6:0]  sub_timer;
   logic [3:0]  pending_code;
   logic [33:0] pending_detail;
+  logic        init_saved;        // the saved bank bits hold the initialized contexts
   logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
   logic [5:0]  consumed;          // bits consumed in the last cycle
   logic [31:0] position_now;
@@ -2781,21 +2798,57 @@ module syntax_sequencer (
   // contexts depend on were already settled a cycle earlier. The next CTU's
   // first context is built live because the last CU's neighbour entries are
   // written by the bin just before end_of_slice_segment_flag.
+  // Each read carries its address in the bank that holds the word (port),
+  // so that no bank lookup follows a live address. The registered reads keep
+  // the word's number and look its bank bit up when they are used, because
+  // the bit can change while they wait.
   typedef struct packed {
     logic       read;
     logic [7:0] word;
+    logic [7:0] port;
   } read_t;
 
-  function automatic read_t read_of(input step_t x);
-    read_of.read = x.special == SpecNone && x.s.kind == KindRegular;
-    read_of.word = word_of(x.s.ctx);
-  endfunction
+  typedef struct packed {
+    logic       read;
+    logic [7:0] word;
+    logic [6:0] index;
+  } held_t;
 
   function automatic read_t read_at(input logic [7:0] ctx);
     read_at.read = 1'b1;
     read_at.word = word_of(ctx);
+    read_at.port = port_at(ctx);
   endfunction
 
+  function automatic held_t held_of(input step_t x);
+    held_of.read = x.special == SpecNone && x.s.kind == KindRegular;
+    held_of.word = word_of(x.s.ctx);
+    held_of.index = x.s.ctx[7:1];
+  endfunction
+
+  function automatic read_t fresh(input held_t x);
+    fresh.read = x.read;
+    fresh.word = x.word;
+    fresh.port = bank_at[x.index] ? 8'd156 + {1'b0, x.index} : x.word;
+  endfunction
+
+  // The first context of a CTU is one of 0 to 14 (SAO, split_cu_flag or the
+  // first elements of a CU), so the ports of words 0 to 7 are built from the
+  // flops and the context only selects one.
+  logic [7:0] start_ports [8];
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      start_ports[w] = bank_current[w] ? 8'd156 + 8'(w) : bank_base + 8'(w);
+    end
+  end
+
+  held_t held_ctu_tree;
+  held_t held_tree_root;
+  held_t held_skip_end;
+  held_t held_res_luma;
+  held_t held_res_after;
+  held_t held_sub_end;
   read_t read_ctu_tree;
   read_t read_tree_root;
   read_t read_skip_end;
@@ -2807,23 +2860,34 @@ module syntax_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ctu_tree <= '0;
-      read_tree_root <= '0;
-      read_skip_end <= '0;
-      read_res_luma <= '0;
-      read_res_after <= '0;
-      read_sub_end <= '0;
+      held_ctu_tree <= '0;
+      held_tree_root <= '0;
+      held_skip_end <= '0;
+      held_res_luma <= '0;
+      held_res_after <= '0;
+      held_sub_end <= '0;
     end else begin
-      read_ctu_tree <= read_of(k_ctu_tree);
-      read_tree_root <= read_of(k_tree_root);
-      read_skip_end <= read_of(k_cu_end[1]);
-      read_res_luma <= read_of(k_res_luma);
-      read_res_after <= read_of(k_res_after);
-      read_sub_end <= read_of(k_sub_end);
+      held_ctu_tree <= held_of(k_ctu_tree);
+      held_tree_root <= held_of(k_tree_root);
+      held_skip_end <= held_of(k_cu_end[1]);
+      held_res_luma <= held_of(k_res_luma);
+      held_res_after <= held_of(k_res_after);
+      held_sub_end <= held_of(k_sub_end);
     end
   end
 
-  assign read_ctu_next = read_of(k_ctu_next);
+  assign read_ctu_tree = fresh(held_ctu_tree);
+  assign read_tree_root = fresh(held_tree_root);
+  assign read_skip_end = fresh(held_skip_end);
+  assign read_res_luma = fresh(held_res_luma);
+  assign read_res_after = fresh(held_res_after);
+  assign read_sub_end = fresh(held_sub_end);
+
+  always_comb begin
+    read_ctu_next.read = k_ctu_next.special == SpecNone && k_ctu_next.s.kind == KindRegular;
+    read_ctu_next.word = word_of(k_ctu_next.s.ctx);
+    read_ctu_next.port = start_ports[k_ctu_next.s.ctx[3:1]];
+  end
 
   function automatic read_t read_sao(input logic [1:0] comp);
     if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
@@ -2858,6 +2922,9 @@ module syntax_sequencer (
   logic [7:0] body_word_first;     // 4x4 blocks and DC
   logic       body_odd_first;
   logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
+  logic [6:0] body_index_sig;      // the same words in a bank, for the bank bits
+  logic [6:0] body_index_first;
+  logic [6:0] body_index_greater1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2866,22 +2933,57 @@ module syntax_sequencer (
       body_word_first <= 8'd0;
       body_odd_first <= 1'b0;
       body_word_greater1 <= 8'd0;
+      body_index_sig <= 7'd0;
+      body_index_first <= 7'd0;
+      body_index_greater1 <= 7'd0;
     end else begin
       logic [7:0] first;
       logic [7:0] offset;
+      logic [7:0] sig;
+      logic [7:0] greater1;
       first = (cur.comp == 2'd0) ? 8'd82 : 8'd109;
       if (cur.comp == 2'd0) begin
         offset = (cur.res_level == 2'd1) ? ((cur.scan == 2'd0) ? 8'd9 : 8'd15) : 8'd21;
       end else begin
         offset = (cur.res_level == 2'd1) ? 8'd9 : 8'd12;
       end
-      body_word_sig <= word_of(first + offset);
+      sig = first + offset;
+      greater1 = (cur.comp == 2'd0) ? 8'd125 : 8'd141;
+      body_word_sig <= word_of(sig);
       body_odd_sig <= first[0] ^ offset[0];
       body_word_first <= word_of(first);
       body_odd_first <= first[0];
-      body_word_greater1 <= word_of((cur.comp == 2'd0) ? 8'd125 : 8'd141);
+      body_word_greater1 <= word_of(greater1);
+      body_index_sig <= sig[7:1];
+      body_index_first <= first[7:1];
+      body_index_greater1 <= greater1[7:1];
     end
   end
+
+  // Bank bits of the eight words from a registered word on. The words above
+  // are the only ones that the registers can hold.
+  function automatic logic [7:0] body_window(input logic [6:0] index);
+    case (index)
+      7'd41:   body_window = bank_current[48:41];
+      7'd45:   body_window = bank_current[52:45];
+      7'd48:   body_window = bank_current[55:48];
+      7'd51:   body_window = bank_current[58:51];
+      7'd54:   body_window = bank_current[61:54];
+      7'd59:   body_window = bank_current[66:59];
+      7'd60:   body_window = bank_current[67:60];
+      7'd62:   body_window = bank_current[69:62];
+      7'd70:   body_window = bank_current[77:70];
+      default: body_window = 8'd0;
+    endcase
+  endfunction
+
+  // port of a registered word and a small offset, with the bank bit selected
+  // beside the add
+  function automatic logic [7:0] body_port(input logic [7:0] word, input logic [6:0] index, input logic [2:0] distance);
+    logic [7:0] window;
+    window = body_window(index);
+    body_port = window[distance] ? 8'd156 + {1'b0, index} + {5'd0, distance} : word + {5'd0, distance};
+  endfunction
 
   function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
     logic [4:0] column;
@@ -2892,6 +2994,7 @@ module syntax_sequencer (
     logic [1:0] yp;
     logic [3:0] term;
     logic [7:0] word;
+    logic [6:0] index;
     logic       odd;
     column = (cur.scan == 2'd2) ? last_y : last_x;
     row = (cur.scan == 2'd2) ? last_x : last_y;
@@ -2902,6 +3005,7 @@ module syntax_sequencer (
     read_body.read = 1'b1;
     if ({row[1:0], column[1:0]} == 4'd0) begin
       read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
+      read_body.port = body_port(body_word_greater1, body_index_greater1, (outer && cur.comp == 2'd0) ? 3'd4 : 3'd0);
     end else begin
       // sig_context() with no coded neighbour sub-block, split into a registered
       // word and a term of at most eight
@@ -2922,10 +3026,12 @@ module syntax_sequencer (
           default: term = 4'd8;
         endcase
         word = body_word_first;
+        index = body_index_first;
         odd = body_odd_first;
       end else if (!outer && place == 4'd0) begin
         term = 4'd0;
         word = body_word_first;
+        index = body_index_first;
         odd = body_odd_first;
       end else begin
         case (place)
@@ -2937,9 +3043,11 @@ module syntax_sequencer (
           term = term + 4'd3;
         end
         word = body_word_sig;
+        index = body_index_sig;
         odd = body_odd_sig;
       end
       read_body.word = word + {4'd0, 4'(({1'b0, term} + {4'd0, odd}) >> 1)};
+      read_body.port = body_port(word, index, 3'(({1'b0, term} + {4'd0, odd}) >> 1));
     end
   endfunction
 
@@ -3059,6 +3167,8 @@ module syntax_sequencer (
     raw_count = 6'd0;
     next_addr0 = word_of(cand_ctx[0]);
     next_addr1 = word_of(cand_ctx[1]);
+    next_port0 = port_at(cand_ctx[0]);
+    next_port1 = port_at(cand_ctx[1]);
     next_read0 = 1'b0;
     next_read1 = 1'b0;
     case (mode)
@@ -3072,11 +3182,15 @@ module syntax_sequencer (
           if (cur.kind == KindRegular) begin
             next_addr0 = word_of(cand_ctx[0]);
             next_addr1 = word_of(cand_ctx[1]);
+            next_port0 = port_at(cand_ctx[0]);
+            next_port1 = port_at(cand_ctx[1]);
             next_read0 = cand_read[0];
             next_read1 = cand_read[1];
           end else begin
             next_addr0 = fast_read[0].word;
             next_addr1 = fast_read[1].word;
+            next_port0 = fast_read[0].port;
+            next_port1 = fast_read[1].port;
             next_read0 = fast_read[0].read;
             next_read1 = fast_read[1].read;
           end
@@ -3089,12 +3203,14 @@ module syntax_sequencer (
         op = OpNone;
         op_enable = 1'b1;
         next_addr0 = word_of(start_step.s.ctx);
+        next_port0 = start_ports[start_step.s.ctx[3:1]];
         next_read0 = !first_engine && start_step.s.kind == KindRegular;
       end
       MEngine: begin
         op = OpEngine;
         op_enable = !hold;
         next_addr0 = word_of(cur.ctx);
+        next_port0 = port_at(cur.ctx);
         next_read0 = cur.kind == KindRegular && !primed;
       end
       MPcmAlign, MEndAlign, MSubAlign: begin
@@ -3112,6 +3228,7 @@ module syntax_sequencer (
           raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
         end
         next_addr0 = word_of(cur.ctx);
+        next_port0 = port_at(cur.ctx);
         next_read0 = cur.kind == KindRegular && pcm_last;
       end
       default: begin
@@ -3309,6 +3426,9 @@ module syntax_sequencer (
       tile_h <= 10'd1;
       tile_addr <= 18'd0;
       bank_base <= 8'd0;
+      init_saved <= 1'b0;
+      bank_restore <= 1'b0;
+      bank_clear <= 1'b0;
       seg_take <= 1'b0;
       sub_take <= 1'b0;
       seg_skip <= 1'b0;
@@ -3330,6 +3450,8 @@ module syntax_sequencer (
     end else begin
       seg_take <= 1'b0;
       sub_take <= 1'b0;
+      bank_restore <= 1'b0;
+      bank_clear <= 1'b0;
       seg_skip <= 1'b0;
       trail_check <= 1'b0;
       seg_end <= 1'b0;
@@ -3376,6 +3498,7 @@ module syntax_sequencer (
             if (verdict == 2'd0) begin
               mode <= MSetup;
               first_engine <= 1'b1;
+              init_saved <= 1'b0;
               count_step <= 5'd0;
               divide_rest <= 18'd0;
               divide_quotient <= 9'd0;
@@ -3432,6 +3555,8 @@ module syntax_sequencer (
             if (!dependent || segment_address == first_addr) begin
               init_start <= 1'b1;
               init_bank <= dependent ? bank_base : 8'd0;
+              bank_clear <= 1'b1;
+              init_saved <= 1'b1;
               if (!dependent) begin
                 bank_base <= 8'd0;
               end
@@ -3455,7 +3580,9 @@ module syntax_sequencer (
           cur <= start_step.s;
           primed <= next_read0;
           mode <= MEngine;
-          if (tiles_enabled) begin
+          // The next tile's bank is prepared in the background, unless the
+          // initialized contexts are still saved then and are restored.
+          if (tiles_enabled && !init_saved) begin
             init_start <= 1'b1;
             init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
           end
@@ -3614,7 +3741,7 @@ module syntax_sequencer (
         end
 
         MSubWait: begin
-          if (sub_valid && !init_busy) begin
+          if (sub_valid && (!init_busy || init_saved)) begin
             logic [9:0]  nx;
             logic [9:0]  ny;
             logic [17:0] na;
@@ -3627,7 +3754,15 @@ module syntax_sequencer (
             tile_y <= ny;
             tile_h <= sub_tile[57:48];
             tile_addr <= na;
-            bank_base <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
+            // A substream that starts from initialized contexts restores them
+            // when they are saved, and else takes the bank initialized in the
+            // background, whose contexts the clear then saves.
+            if (!init_saved) begin
+              bank_base <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
+              init_saved <= 1'b1;
+            end
+            bank_restore <= init_saved;
+            bank_clear <= !init_saved;
             cur <= ctu_fields(cur, nx[8:0], ny[8:0], na, (cur.count == 10'h3ff) ? cur.count : cur.count + 10'd1,
                               nx, ny, sub_tile[25:16]);
             mode <= MSubFetch;
