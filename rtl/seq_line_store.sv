@@ -66,9 +66,9 @@ module seq_line_store (
   logic [9:0]  fetch_column;
   logic [11:0] fetch_start_q;
   logic        flush_pending;
-  logic        row_valid [2];     // bottom entries of the first two CTUs of the last row
+  logic        row_valid [4];     // bottom entries of the first four CTUs of the rows
   logic [9:0]  row_column;
-  logic [23:0] row_bits [2];
+  logic [23:0] row_bits [4];
   logic [5:0]  ahead_word;        // word of the last entries two columns after the fetch
 
   logic        queue_full;
@@ -81,21 +81,21 @@ module seq_line_store (
   assign queue_any = queue_valid[0] || queue_valid[1];
   assign push_index = queue_head ^ queue_valid[queue_head];
 
-  // The next row's first two CTUs take their entries from the row's first two
-  // CTUs, so that the fetches at a row change need no read and the word of the
-  // third can be read ahead.
+  // The first four CTUs of a tile's row keep their bottom entries until the
+  // same columns of the next row end, so that the fetches of a row start need
+  // no read while the last words of the row above are merged, and a tile up to
+  // four CTBs wide reads no words at all.
   logic [23:0] hit_bits;
+  logic [9:0]  fetch_slot;
+  logic [9:0]  current_slot;
+
+  assign fetch_slot = fetch_column - row_column;
+  assign current_slot = current_column - row_column;
 
   always_comb begin
-    fetch_hit = 1'b0;
+    fetch_hit = fetch_slot < 10'd4 && row_valid[fetch_slot[1:0]];
     fetch_hit_index = 1'b0;
-    hit_bits = row_bits[0];
-    if (row_valid[0] && row_column == fetch_column) begin
-      fetch_hit = 1'b1;
-    end else if (row_valid[1] && row_column + 10'd1 == fetch_column) begin
-      fetch_hit = 1'b1;
-      hit_bits = row_bits[1];
-    end
+    hit_bits = row_bits[fetch_slot[1:0]];
     for (int j = 0; j < 2; j++) begin
       if (queue_valid[j] && queue_column[j] == fetch_column) begin
         fetch_hit = 1'b1;
@@ -115,6 +115,28 @@ module seq_line_store (
   logic [63:0] fetch_word;
   logic        fetch_valid;
   logic [5:0]  fetch_addr;
+  logic [63:0] ahead_data;        // a second word read ahead
+  logic        ahead_valid;
+  logic [5:0]  ahead_addr;
+  logic        fetch_free;        // the buffer may take a word read ahead
+  logic        ahead_free;
+
+  // The words from the merge buffer's up to the one read ahead are still
+  // needed by fetches or merges, and the window wraps at a row change. A
+  // prefetch buffer holding another word, or a copy of the merge buffer's, is
+  // free.
+  function automatic logic kept(input logic valid, input logic [5:0] word);
+    logic covered;
+    if (merge_addr <= ahead_word) begin
+      covered = word >= merge_addr && word <= ahead_word;
+    end else begin
+      covered = word >= merge_addr || word <= ahead_word;
+    end
+    kept = valid && covered && !(merge_valid && word == merge_addr);
+  endfunction
+
+  assign fetch_free = !kept(fetch_valid, fetch_addr);
+  assign ahead_free = !kept(ahead_valid, ahead_addr);
 
   // PORT OPERATION
   typedef enum logic [2:0] {
@@ -148,12 +170,14 @@ module seq_line_store (
   assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
   assign merge_target = merge_start[11:6] + {5'd0, merge_high};
 
-  // a word as it stands: the merge buffer, the prefetch buffer, or the memory
+  // a word as it stands: the merge buffer, the prefetch buffers, or the memory
   function automatic logic [1:0] source(input logic [5:0] word);
     if (merge_valid && merge_addr == word) begin
       source = 2'd1;
     end else if (fetch_valid && fetch_addr == word) begin
       source = 2'd2;
+    end else if (ahead_valid && ahead_addr == word) begin
+      source = 2'd3;
     end else begin
       source = 2'd0;
     end
@@ -170,11 +194,13 @@ module seq_line_store (
     case (source(fetch_target))
       2'd1:    fetch_in = merge_word;
       2'd2:    fetch_in = fetch_word;
+      2'd3:    fetch_in = ahead_data;
       default: fetch_in = ls_rdata;
     endcase
     case (source(merge_target))
       2'd1:    merge_in = merge_word;
       2'd2:    merge_in = fetch_word;
+      2'd3:    merge_in = ahead_data;
       default: merge_in = ls_rdata;
     endcase
   end
@@ -199,7 +225,11 @@ module seq_line_store (
   logic         merge_direct;
 
   function automatic logic [63:0] buffered(input logic [5:0] word);
-    buffered = (source(word) == 2'd1) ? merge_word : fetch_word;
+    case (source(word))
+      2'd1:    buffered = merge_word;
+      2'd2:    buffered = fetch_word;
+      default: buffered = ahead_data;
+    endcase
   endfunction
 
   logic [11:0] ahead_end;
@@ -248,11 +278,11 @@ module seq_line_store (
       fetch_column <= 10'd0;
       fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
-      row_valid[0] <= 1'b0;
-      row_valid[1] <= 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        row_valid[j] <= 1'b0;
+        row_bits[j] <= 24'd0;
+      end
       row_column <= 10'd0;
-      row_bits[0] <= 24'd0;
-      row_bits[1] <= 24'd0;
       ahead_word <= 6'd0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
@@ -262,6 +292,9 @@ module seq_line_store (
       fetch_word <= 64'd0;
       fetch_valid <= 1'b0;
       fetch_addr <= 6'd0;
+      ahead_data <= 64'd0;
+      ahead_valid <= 1'b0;
+      ahead_addr <= 6'd0;
       op_state <= OpIdle;
       op_word <= 1'b0;
       op_generation <= 1'b0;
@@ -287,17 +320,17 @@ module seq_line_store (
         end
         if (flush) begin
           flush_pending <= 1'b1;
-          row_valid[0] <= 1'b0;
-          row_valid[1] <= 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            row_valid[j] <= 1'b0;
+          end
         end
         if (advance && merge && current_valid && row_first) begin
           row_valid[0] <= 1'b1;
-          row_valid[1] <= 1'b0;
           row_column <= current_column;
           row_bits[0] <= bottom;
-        end else if (advance && merge && current_valid && row_valid[0] && current_column == row_column + 10'd1) begin
-          row_valid[1] <= 1'b1;
-          row_bits[1] <= bottom;
+        end else if (advance && merge && current_valid && row_valid[0] && current_slot < 10'd4) begin
+          row_valid[current_slot[1:0]] <= 1'b1;
+          row_bits[current_slot[1:0]] <= bottom;
         end
       end
       if (prefetch) begin
@@ -325,6 +358,9 @@ module seq_line_store (
         if (fetch_valid && fetch_addr == merge_target) begin
           fetch_word <= merged;
         end
+        if (ahead_valid && ahead_addr == merge_target) begin
+          ahead_data <= merged;
+        end
         queue_valid[queue_head] <= 1'b0;
         queue_head <= !queue_head;
       end
@@ -339,9 +375,10 @@ module seq_line_store (
       case (op_state)
         OpIdle: begin
           op_word <= 1'b0;
-          if (advance || flush || prefetch) begin
+          // A fetch waits out a cycle that changes it, and a merge need not.
+          if (flush) begin
             op_state <= OpIdle;
-          end else if (fetch_now) begin
+          end else if (fetch_now && !advance && !prefetch) begin
             op_generation <= fetch_generation;
             op_state <= OpFetch;
             if (source(fetch_start[11:6]) == 2'd0) begin
@@ -372,11 +409,10 @@ module seq_line_store (
             end else begin
               flush_pending <= 1'b0;
             end
-          end else if (!flush_pending && (!fetch_valid || (merge_valid && fetch_addr == merge_addr))
+          end else if (!flush_pending && !(fetch_now && (advance || prefetch)) && (fetch_free || ahead_free)
                        && source(ahead_word) == 2'd0) begin
-            // The fetch buffer's word is also in the merge buffer, so the fetch
-            // buffer takes the word that the column after next ends in before
-            // its prefetch needs it.
+            // A free prefetch buffer takes the word that the column after next
+            // ends in before its prefetch needs it.
             op_state <= OpAhead;
             request_q <= 1'b1;
             ls_write <= 1'b0;
@@ -386,9 +422,15 @@ module seq_line_store (
 
         OpAhead: begin
           if (!request_q && (!waiting || ls_rvalid)) begin
-            fetch_word <= ls_rdata;
-            fetch_valid <= 1'b1;
-            fetch_addr <= ls_addr;
+            if (fetch_free) begin
+              fetch_word <= ls_rdata;
+              fetch_valid <= 1'b1;
+              fetch_addr <= ls_addr;
+            end else begin
+              ahead_data <= ls_rdata;
+              ahead_valid <= 1'b1;
+              ahead_addr <= ls_addr;
+            end
             op_state <= OpIdle;
           end
         end
@@ -396,7 +438,8 @@ module seq_line_store (
         // the word is used once it is in a buffer or back from the memory
         OpFetch: begin
           if (!request_q && (!waiting || ls_rvalid)) begin
-            if (op_generation == fetch_generation && fetch_pending) begin
+            // an advance that did not wait for the fetch drops it
+            if (op_generation == fetch_generation && fetch_pending && !advance && !prefetch) begin
               next_above <= op_word ? (next_above | fetch_part) : fetch_part;
               if (source(fetch_target) == 2'd0) begin
                 fetch_word <= ls_rdata;
@@ -429,6 +472,9 @@ module seq_line_store (
             merge_addr <= merge_target;
             if (fetch_valid && fetch_addr == merge_target) begin
               fetch_word <= merged;
+            end
+            if (ahead_valid && ahead_addr == merge_target) begin
+              ahead_data <= merged;
             end
             if (!op_word && crosses(merge_start[5:0], entries_log2)) begin
               // the first word goes back before the second is merged

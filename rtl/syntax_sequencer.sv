@@ -2737,6 +2737,7 @@ module syntax_sequencer (
   logic        ctu_switch;        // it ends the CTU and the next CTU follows
   logic        raw_overrun;       // an engine start or raw read runs past the data
   logic        hold;
+  logic        above_wanted;      // the following CTU takes entries from the line store
   step_t       chosen;
   step_t       start_step;        // first bin of a CTU that starts a segment or tile
   logic [2:0]  bin_op;
@@ -2750,9 +2751,13 @@ module syntax_sequencer (
   end
 
   // A CTU record that the stats writer cannot take yet holds the walk, and
-  // so does a CTU switch whose above-row entries have not arrived.
+  // so does a CTU switch whose above-row entries have not arrived. A CTU with
+  // no above neighbour, or in the same column, takes none of them, so its
+  // switch waits only for room for the merge and the advance drops the fetch.
+  assign above_wanted = follow_up_ok && !follow_same_column;
   assign hold = (record_pending && !rec_ready)
-                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last && !line_ready)))
+                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last
+                                                            && (above_wanted ? !line_ready : !line_room))))
                 || (cur.elem == EEndSubset && line_late);
 
   // Bypass and terminate steps take the early bin, so the context word and the

@@ -328,16 +328,16 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2752,7 +2779,7 @@
-   // A CTU record that the stats writer cannot take yet holds the walk, and
-   // so does a CTU switch whose above-row entries have not arrived.
+@@ -2756,7 +2783,7 @@
+   // switch waits only for room for the merge and the advance drops the fetch.
+   assign above_wanted = follow_up_ok && !follow_same_column;
    assign hold = (record_pending && !rec_ready)
--                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last && !line_ready)))
-+                || (cur.elem == EEndSlice && (line_late || (!subset_last && !picture_last && !line_ready)))
+-                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last
++                || (cur.elem == EEndSlice && (line_late || (!subset_last && !picture_last
+                                                             && (above_wanted ? !line_ready : !line_room))))
                  || (cur.elem == EEndSubset && line_late);
  
-   // Bypass and terminate steps take the early bin, so the context word and the
-@@ -2761,7 +2788,7 @@
+@@ -2766,7 +2793,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -346,7 +346,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -2781,21 +2808,57 @@
+@@ -2786,21 +2813,57 @@
    // contexts depend on were already settled a cycle earlier. The next CTU's
    // first context is built live because the last CU's neighbour entries are
    // written by the bin just before end_of_slice_segment_flag.
@@ -408,7 +408,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    read_t read_ctu_tree;
    read_t read_tree_root;
    read_t read_skip_end;
-@@ -2807,23 +2870,34 @@
+@@ -2812,23 +2875,34 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -457,7 +457,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    function automatic read_t read_sao(input logic [1:0] comp);
      if ((comp == 2'd0 && sao_luma) || (comp <= 2'd1 && sao_chroma)) begin
-@@ -2858,6 +2932,9 @@
+@@ -2863,6 +2937,9 @@
    logic [7:0] body_word_first;     // 4x4 blocks and DC
    logic       body_odd_first;
    logic [7:0] body_word_greater1;  // coeff_abs_level_greater1_flag, first context set
@@ -467,7 +467,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -2866,23 +2943,58 @@
+@@ -2871,23 +2948,58 @@
        body_word_first <= 8'd0;
        body_odd_first <= 1'b0;
        body_word_greater1 <= 8'd0;
@@ -528,7 +528,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    function automatic read_t read_body(input logic [4:0] last_x, input logic [4:0] last_y);
      logic [4:0] column;
      logic [4:0] row;
-@@ -2892,6 +3004,7 @@
+@@ -2897,6 +3009,7 @@
      logic [1:0] yp;
      logic [3:0] term;
      logic [7:0] word;
@@ -536,7 +536,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      logic       odd;
      column = (cur.scan == 2'd2) ? last_y : last_x;
      row = (cur.scan == 2'd2) ? last_x : last_y;
-@@ -2902,6 +3015,7 @@
+@@ -2907,6 +3020,7 @@
      read_body.read = 1'b1;
      if ({row[1:0], column[1:0]} == 4'd0) begin
        read_body.word = body_word_greater1 + ((outer && cur.comp == 2'd0) ? 8'd4 : 8'd0);
@@ -544,7 +544,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        // sig_context() with no coded neighbour sub-block, split into a registered
        // word and a term of at most eight
-@@ -2922,10 +3036,12 @@
+@@ -2927,10 +3041,12 @@
            default: term = 4'd8;
          endcase
          word = body_word_first;
@@ -557,7 +557,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          odd = body_odd_first;
        end else begin
          case (place)
-@@ -2937,9 +3053,11 @@
+@@ -2942,9 +3058,11 @@
            term = term + 4'd3;
          end
          word = body_word_sig;
@@ -569,7 +569,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    endfunction
  
-@@ -3037,7 +3155,7 @@
+@@ -3042,7 +3160,7 @@
            end
          end
          EEndSlice: begin
@@ -578,7 +578,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3059,6 +3177,8 @@
+@@ -3064,6 +3182,8 @@
      raw_count = 6'd0;
      next_addr0 = word_of(cand_ctx[0]);
      next_addr1 = word_of(cand_ctx[1]);
@@ -587,7 +587,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      next_read0 = 1'b0;
      next_read1 = 1'b0;
      case (mode)
-@@ -3072,11 +3192,15 @@
+@@ -3077,11 +3197,15 @@
            if (cur.kind == KindRegular) begin
              next_addr0 = word_of(cand_ctx[0]);
              next_addr1 = word_of(cand_ctx[1]);
@@ -603,7 +603,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              next_read0 = fast_read[0].read;
              next_read1 = fast_read[1].read;
            end
-@@ -3089,12 +3213,14 @@
+@@ -3094,12 +3218,14 @@
          op = OpNone;
          op_enable = 1'b1;
          next_addr0 = word_of(start_step.s.ctx);
@@ -618,7 +618,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && !primed;
        end
        MPcmAlign, MEndAlign, MSubAlign: begin
-@@ -3112,6 +3238,7 @@
+@@ -3117,6 +3243,7 @@
            raw_count = ({8'd0, bits_avail} > pcm_left) ? pcm_left[5:0] : bits_avail;
          end
          next_addr0 = word_of(cur.ctx);
@@ -626,7 +626,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          next_read0 = cur.kind == KindRegular && pcm_last;
        end
        default: begin
-@@ -3165,6 +3292,8 @@
+@@ -3170,6 +3297,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -635,7 +635,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3235,6 +3364,8 @@
+@@ -3240,6 +3369,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -644,7 +644,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3309,6 +3440,11 @@
+@@ -3314,6 +3445,11 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
@@ -656,7 +656,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_take <= 1'b0;
        sub_take <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3330,6 +3466,9 @@
+@@ -3335,6 +3471,9 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -666,7 +666,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        seg_skip <= 1'b0;
        trail_check <= 1'b0;
        seg_end <= 1'b0;
-@@ -3376,6 +3515,7 @@
+@@ -3381,6 +3520,7 @@
              if (verdict == 2'd0) begin
                mode <= MSetup;
                first_engine <= 1'b1;
@@ -674,7 +674,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                count_step <= 5'd0;
                divide_rest <= 18'd0;
                divide_quotient <= 9'd0;
-@@ -3429,9 +3569,24 @@
+@@ -3434,9 +3574,24 @@
              tile_addr <= first_addr;
              setup_x <= divide_rest[8:0];
              setup_y <= divide_quotient;
@@ -700,7 +700,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                if (!dependent) begin
                  bank_base <= 8'd0;
                end
-@@ -3455,7 +3610,12 @@
+@@ -3460,7 +3615,12 @@
            cur <= start_step.s;
            primed <= next_read0;
            mode <= MEngine;
@@ -714,7 +714,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3614,23 +3774,47 @@
+@@ -3619,23 +3779,47 @@
          end
  
          MSubWait: begin
@@ -767,7 +767,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3649,6 +3833,15 @@
+@@ -3654,6 +3838,15 @@
            mode <= MStart;
          end
  
@@ -783,7 +783,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3680,6 +3873,10 @@
+@@ -3685,6 +3878,10 @@
            mode <= MIdle;
          end
        endcase
@@ -794,7 +794,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3698,7 +3895,8 @@
+@@ -3703,7 +3900,8 @@
                           || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
                           || (ctu_advance && !(last_column && last_row));
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
@@ -804,7 +804,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3735,7 +3933,9 @@
+@@ -3740,7 +3938,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -815,7 +815,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3787,6 +3987,16 @@
+@@ -3792,6 +3992,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
