@@ -11,6 +11,7 @@ module seq_line_store (
   input  logic        flush,
   input  logic        merge,            // with advance or flush: the current CTU has a bottom row
   input  logic        row_first,        // with advance: the current CTU starts its tile's row
+  input  logic        row_keep,         // with flush: the segment goes on in another substream
   input  logic [23:0] bottom,
   output logic        next_ready,
   output logic [23:0] next_above,
@@ -318,10 +319,14 @@ module seq_line_store (
           fetch_pending <= 1'b0;
           fetch_ready <= 1'b0;
         end
+        // A tile's first row takes no entries from above, so the next
+        // substream's row start may find those of the last rows.
         if (flush) begin
           flush_pending <= 1'b1;
-          for (int j = 0; j < 4; j++) begin
-            row_valid[j] <= 1'b0;
+          if (!row_keep) begin
+            for (int j = 0; j < 4; j++) begin
+              row_valid[j] <= 1'b0;
+            end
           end
         end
         if (advance && merge && current_valid && row_first) begin
@@ -500,6 +505,14 @@ module seq_line_store (
                 request_q <= 1'b1;
                 ls_write <= 1'b0;
                 ls_addr <= merge_target;
+              end
+            end else if (queue_valid[queue_head] && !fetch_now && !flush) begin
+              // the merge that needed the write-back follows at once
+              op_state <= OpRead;
+              if (source(merge_start[11:6]) == 2'd0) begin
+                request_q <= 1'b1;
+                ls_write <= 1'b0;
+                ls_addr <= merge_start[11:6];
               end
             end else begin
               op_state <= OpIdle;

@@ -3878,6 +3878,7 @@ module syntax_sequencer (
     .flush           (line_flush),
     .merge           (line_flush ? line_merge : ctu_advance),
     .row_first       (ctu_first),
+    .row_keep        (mode == MSubWait),
     .bottom          (line_flush ? line_bottom : ctu_bottom),
     .next_ready      (line_ready),
     .next_above      (line_above),
