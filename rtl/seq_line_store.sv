@@ -144,8 +144,7 @@ module seq_line_store (
     OpIdle,
     OpFetch,          // prefetch read outstanding
     OpRead,           // read for a merge outstanding
-    OpWriteBack,
-    OpAhead           // read of a word ahead of the prefetches
+    OpWriteBack
   } op_state_t;
 
   op_state_t   op_state;
@@ -153,6 +152,8 @@ module seq_line_store (
   logic        op_generation;
   logic        request_q;
   logic        waiting;           // granted read, data not yet back
+  logic        ahead_flight;      // read ahead outstanding beside the operations
+  logic [5:0]  flight_addr;
 
   logic [11:0] fetch_start;
   logic [11:0] merge_start;
@@ -245,18 +246,25 @@ module seq_line_store (
   assign direct_part = 24'({direct_high, direct_low} >> fetch_start[5:0]) & entry_mask;
   assign fetch_direct = fetch_pending && !fetch_ready && !fetch_hit && op_state != OpFetch
                         && source(direct_first) != 2'd0 && (!direct_cross || source(direct_first + 6'd1) != 2'd0);
-  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch || op_state == OpAhead)
+  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch)
                         && merge_valid && merge_addr == merge_start[11:6] && !crosses(merge_start[5:0], entries_log2);
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
   assign next_ready = fetch_ready && !queue_full;
   assign room = !queue_full;
-  assign idle = op_state == OpIdle && !queue_any && !merge_dirty && !flush_pending
+  assign idle = op_state == OpIdle && !ahead_flight && !queue_any && !merge_dirty && !flush_pending
                 && (!fetch_pending || fetch_ready);
 
   logic fetch_now;
   logic merge_now;
+  logic merge_buffered;
+  logic merge_quiet;
+
+  // A merge that reads no word can run while a read ahead is outstanding.
+  assign merge_buffered = source(merge_start[11:6]) != 2'd0
+                          && (!crosses(merge_start[5:0], entries_log2) || source(merge_start[11:6] + 6'd1) != 2'd0);
+  assign merge_quiet = (source(merge_start[11:6]) != 2'd1 && merge_dirty) || merge_buffered;
 
   assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
   assign merge_now = queue_valid[queue_head] && !merge_direct;
@@ -301,6 +309,8 @@ module seq_line_store (
       op_generation <= 1'b0;
       request_q <= 1'b0;
       waiting <= 1'b0;
+      ahead_flight <= 1'b0;
+      flight_addr <= 6'd0;
       ls_write <= 1'b0;
       ls_addr <= 6'd0;
     end else begin
@@ -372,7 +382,7 @@ module seq_line_store (
 
       if (request_q && ls_grant) begin
         request_q <= 1'b0;
-        waiting <= !ls_write;
+        waiting <= !ls_write && !ahead_flight;
       end else if (waiting && ls_rvalid) begin
         waiting <= 1'b0;
       end
@@ -383,7 +393,7 @@ module seq_line_store (
           // A fetch waits out a cycle that changes it, and a merge need not.
           if (flush) begin
             op_state <= OpIdle;
-          end else if (fetch_now && !advance && !prefetch) begin
+          end else if (fetch_now && !advance && !prefetch && !ahead_flight) begin
             op_generation <= fetch_generation;
             op_state <= OpFetch;
             if (source(fetch_start[11:6]) == 2'd0) begin
@@ -391,7 +401,7 @@ module seq_line_store (
               ls_write <= 1'b0;
               ls_addr <= fetch_start[11:6];
             end
-          end else if (merge_now) begin
+          end else if (merge_now && (!ahead_flight || merge_quiet)) begin
             if (source(merge_start[11:6]) != 2'd1 && merge_dirty) begin
               op_state <= OpWriteBack;
               request_q <= 1'b1;
@@ -414,29 +424,15 @@ module seq_line_store (
             end else begin
               flush_pending <= 1'b0;
             end
-          end else if (!flush_pending && !(fetch_now && (advance || prefetch)) && (fetch_free || ahead_free)
-                       && source(ahead_word) == 2'd0) begin
+          end else if (!flush_pending && !ahead_flight && !(fetch_now && (advance || prefetch))
+                       && (fetch_free || ahead_free) && source(ahead_word) == 2'd0) begin
             // A free prefetch buffer takes the word that the column after next
             // ends in before its prefetch needs it.
-            op_state <= OpAhead;
+            ahead_flight <= 1'b1;
+            flight_addr <= ahead_word;
             request_q <= 1'b1;
             ls_write <= 1'b0;
             ls_addr <= ahead_word;
-          end
-        end
-
-        OpAhead: begin
-          if (!request_q && (!waiting || ls_rvalid)) begin
-            if (fetch_free) begin
-              fetch_word <= ls_rdata;
-              fetch_valid <= 1'b1;
-              fetch_addr <= ls_addr;
-            end else begin
-              ahead_data <= ls_rdata;
-              ahead_valid <= 1'b1;
-              ahead_addr <= ls_addr;
-            end
-            op_state <= OpIdle;
           end
         end
 
@@ -506,7 +502,7 @@ module seq_line_store (
                 ls_write <= 1'b0;
                 ls_addr <= merge_target;
               end
-            end else if (queue_valid[queue_head] && !fetch_now && !flush) begin
+            end else if (queue_valid[queue_head] && !fetch_now && !flush && (!ahead_flight || merge_buffered)) begin
               // the merge that needed the write-back follows at once
               op_state <= OpRead;
               if (source(merge_start[11:6]) == 2'd0) begin
@@ -524,6 +520,22 @@ module seq_line_store (
           op_state <= OpIdle;
         end
       endcase
+
+      // The read ahead returns while other operations run, since none of them
+      // reads the memory meanwhile. It comes last, so that it replaces the
+      // copy that a merge updates in the same cycle.
+      if (ahead_flight && ls_rvalid) begin
+        ahead_flight <= 1'b0;
+        if (fetch_free) begin
+          fetch_word <= ls_rdata;
+          fetch_valid <= 1'b1;
+          fetch_addr <= flight_addr;
+        end else begin
+          ahead_data <= ls_rdata;
+          ahead_valid <= 1'b1;
+          ahead_addr <= flight_addr;
+        end
+      end
     end
   end
 
