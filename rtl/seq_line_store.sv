@@ -259,11 +259,20 @@ module seq_line_store (
   logic fetch_now;
   logic merge_now;
   logic merge_buffered;
+
+  // a prefetch buffer word that the waiting merge reads (a copy of the merge
+  // buffer's word is never read)
+  function automatic logic merge_word_of(input logic [5:0] word);
+    merge_word_of = queue_valid[queue_head] && (word == merge_start[11:6] || word == merge_start[11:6] + 6'd1)
+                    && !(merge_valid && word == merge_addr);
+  endfunction
   logic merge_quiet;
 
   // A merge that reads no word can run while a read ahead is outstanding.
+  // The second word of a merge that crosses words must be in a prefetch
+  // buffer, since the first takes the merge buffer.
   assign merge_buffered = source(merge_start[11:6]) != 2'd0
-                          && (!crosses(merge_start[5:0], entries_log2) || source(merge_start[11:6] + 6'd1) != 2'd0);
+                          && (!crosses(merge_start[5:0], entries_log2) || source(merge_start[11:6] + 6'd1) >= 2'd2);
   assign merge_quiet = (source(merge_start[11:6]) != 2'd1 && merge_dirty) || merge_buffered;
 
   assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
@@ -442,7 +451,9 @@ module seq_line_store (
             // an advance that did not wait for the fetch drops it
             if (op_generation == fetch_generation && fetch_pending && !advance && !prefetch) begin
               next_above <= op_word ? (next_above | fetch_part) : fetch_part;
-              if (source(fetch_target) == 2'd0) begin
+              // The first word read stays out of the fetch buffer when that
+              // holds the second.
+              if (source(fetch_target) == 2'd0 && !(fetch_valid && fetch_addr == fetch_target + 6'd1)) begin
                 fetch_word <= ls_rdata;
                 fetch_valid <= 1'b1;
                 fetch_addr <= fetch_target;
@@ -523,14 +534,16 @@ module seq_line_store (
 
       // The read ahead returns while other operations run, since none of them
       // reads the memory meanwhile. It comes last, so that it replaces the
-      // copy that a merge updates in the same cycle.
+      // copy that a merge updates in the same cycle. It never replaces a word
+      // that the waiting merge may be reading, and is dropped when both
+      // buffers hold one.
       if (ahead_flight && ls_rvalid) begin
         ahead_flight <= 1'b0;
-        if (fetch_free) begin
+        if (fetch_free && !merge_word_of(fetch_addr)) begin
           fetch_word <= ls_rdata;
           fetch_valid <= 1'b1;
           fetch_addr <= flight_addr;
-        end else begin
+        end else if (ahead_free && !merge_word_of(ahead_addr)) begin
           ahead_data <= ls_rdata;
           ahead_valid <= 1'b1;
           ahead_addr <= flight_addr;
