@@ -11,6 +11,7 @@ module seq_line_store (
   input  logic        flush,
   input  logic        merge,            // with advance or flush: the current CTU has a bottom row
   input  logic        row_first,        // with advance: the current CTU starts its tile's row
+  input  logic        row_keep,         // with flush: the segment goes on in another substream
   input  logic [23:0] bottom,
   output logic        next_ready,
   output logic [23:0] next_above,
@@ -66,9 +67,9 @@ module seq_line_store (
   logic [9:0]  fetch_column;
   logic [11:0] fetch_start_q;
   logic        flush_pending;
-  logic        row_valid [2];     // bottom entries of the first two CTUs of the last row
+  logic        row_valid [4];     // bottom entries of the first four CTUs of the rows
   logic [9:0]  row_column;
-  logic [23:0] row_bits [2];
+  logic [23:0] row_bits [4];
   logic [5:0]  ahead_word;        // word of the last entries two columns after the fetch
 
   logic        queue_full;
@@ -81,21 +82,21 @@ module seq_line_store (
   assign queue_any = queue_valid[0] || queue_valid[1];
   assign push_index = queue_head ^ queue_valid[queue_head];
 
-  // The next row's first two CTUs take their entries from the row's first two
-  // CTUs, so that the fetches at a row change need no read and the word of the
-  // third can be read ahead.
+  // The first four CTUs of a tile's row keep their bottom entries until the
+  // same columns of the next row end, so that the fetches of a row start need
+  // no read while the last words of the row above are merged, and a tile up to
+  // four CTBs wide reads no words at all.
   logic [23:0] hit_bits;
+  logic [9:0]  fetch_slot;
+  logic [9:0]  current_slot;
+
+  assign fetch_slot = fetch_column - row_column;
+  assign current_slot = current_column - row_column;
 
   always_comb begin
-    fetch_hit = 1'b0;
+    fetch_hit = fetch_slot < 10'd4 && row_valid[fetch_slot[1:0]];
     fetch_hit_index = 1'b0;
-    hit_bits = row_bits[0];
-    if (row_valid[0] && row_column == fetch_column) begin
-      fetch_hit = 1'b1;
-    end else if (row_valid[1] && row_column + 10'd1 == fetch_column) begin
-      fetch_hit = 1'b1;
-      hit_bits = row_bits[1];
-    end
+    hit_bits = row_bits[fetch_slot[1:0]];
     for (int j = 0; j < 2; j++) begin
       if (queue_valid[j] && queue_column[j] == fetch_column) begin
         fetch_hit = 1'b1;
@@ -115,14 +116,35 @@ module seq_line_store (
   logic [63:0] fetch_word;
   logic        fetch_valid;
   logic [5:0]  fetch_addr;
+  logic [63:0] ahead_data;        // a second word read ahead
+  logic        ahead_valid;
+  logic [5:0]  ahead_addr;
+  logic        fetch_free;        // the buffer may take a word read ahead
+  logic        ahead_free;
+
+  // The words from the merge buffer's up to the one read ahead are still
+  // needed by fetches or merges, and the window wraps at a row change. A
+  // prefetch buffer holding another word, or a copy of the merge buffer's, is
+  // free.
+  function automatic logic kept(input logic valid, input logic [5:0] word);
+    logic covered;
+    if (merge_addr <= ahead_word) begin
+      covered = word >= merge_addr && word <= ahead_word;
+    end else begin
+      covered = word >= merge_addr || word <= ahead_word;
+    end
+    kept = valid && covered && !(merge_valid && word == merge_addr);
+  endfunction
+
+  assign fetch_free = !kept(fetch_valid, fetch_addr);
+  assign ahead_free = !kept(ahead_valid, ahead_addr);
 
   // PORT OPERATION
   typedef enum logic [2:0] {
     OpIdle,
     OpFetch,          // prefetch read outstanding
     OpRead,           // read for a merge outstanding
-    OpWriteBack,
-    OpAhead           // read of a word ahead of the prefetches
+    OpWriteBack
   } op_state_t;
 
   op_state_t   op_state;
@@ -130,6 +152,8 @@ module seq_line_store (
   logic        op_generation;
   logic        request_q;
   logic        waiting;           // granted read, data not yet back
+  logic        ahead_flight;      // read ahead outstanding beside the operations
+  logic [5:0]  flight_addr;
 
   logic [11:0] fetch_start;
   logic [11:0] merge_start;
@@ -148,12 +172,14 @@ module seq_line_store (
   assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
   assign merge_target = merge_start[11:6] + {5'd0, merge_high};
 
-  // a word as it stands: the merge buffer, the prefetch buffer, or the memory
+  // a word as it stands: the merge buffer, the prefetch buffers, or the memory
   function automatic logic [1:0] source(input logic [5:0] word);
     if (merge_valid && merge_addr == word) begin
       source = 2'd1;
     end else if (fetch_valid && fetch_addr == word) begin
       source = 2'd2;
+    end else if (ahead_valid && ahead_addr == word) begin
+      source = 2'd3;
     end else begin
       source = 2'd0;
     end
@@ -170,11 +196,13 @@ module seq_line_store (
     case (source(fetch_target))
       2'd1:    fetch_in = merge_word;
       2'd2:    fetch_in = fetch_word;
+      2'd3:    fetch_in = ahead_data;
       default: fetch_in = ls_rdata;
     endcase
     case (source(merge_target))
       2'd1:    merge_in = merge_word;
       2'd2:    merge_in = fetch_word;
+      2'd3:    merge_in = ahead_data;
       default: merge_in = ls_rdata;
     endcase
   end
@@ -199,7 +227,11 @@ module seq_line_store (
   logic         merge_direct;
 
   function automatic logic [63:0] buffered(input logic [5:0] word);
-    buffered = (source(word) == 2'd1) ? merge_word : fetch_word;
+    case (source(word))
+      2'd1:    buffered = merge_word;
+      2'd2:    buffered = fetch_word;
+      default: buffered = ahead_data;
+    endcase
   endfunction
 
   logic [11:0] ahead_end;
@@ -214,18 +246,34 @@ module seq_line_store (
   assign direct_part = 24'({direct_high, direct_low} >> fetch_start[5:0]) & entry_mask;
   assign fetch_direct = fetch_pending && !fetch_ready && !fetch_hit && op_state != OpFetch
                         && source(direct_first) != 2'd0 && (!direct_cross || source(direct_first + 6'd1) != 2'd0);
-  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch || op_state == OpAhead)
+  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch)
                         && merge_valid && merge_addr == merge_start[11:6] && !crosses(merge_start[5:0], entries_log2);
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
   assign next_ready = fetch_ready && !queue_full;
   assign room = !queue_full;
-  assign idle = op_state == OpIdle && !queue_any && !merge_dirty && !flush_pending
+  assign idle = op_state == OpIdle && !ahead_flight && !queue_any && !merge_dirty && !flush_pending
                 && (!fetch_pending || fetch_ready);
 
   logic fetch_now;
   logic merge_now;
+  logic merge_buffered;
+
+  // a prefetch buffer word that the waiting merge reads (a copy of the merge
+  // buffer's word is never read)
+  function automatic logic merge_word_of(input logic [5:0] word);
+    merge_word_of = queue_valid[queue_head] && (word == merge_start[11:6] || word == merge_start[11:6] + 6'd1)
+                    && !(merge_valid && word == merge_addr);
+  endfunction
+  logic merge_quiet;
+
+  // A merge that reads no word can run while a read ahead is outstanding.
+  // The second word of a merge that crosses words must be in a prefetch
+  // buffer, since the first takes the merge buffer.
+  assign merge_buffered = source(merge_start[11:6]) != 2'd0
+                          && (!crosses(merge_start[5:0], entries_log2) || source(merge_start[11:6] + 6'd1) >= 2'd2);
+  assign merge_quiet = (source(merge_start[11:6]) != 2'd1 && merge_dirty) || merge_buffered;
 
   assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
   assign merge_now = queue_valid[queue_head] && !merge_direct;
@@ -248,11 +296,11 @@ module seq_line_store (
       fetch_column <= 10'd0;
       fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
-      row_valid[0] <= 1'b0;
-      row_valid[1] <= 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        row_valid[j] <= 1'b0;
+        row_bits[j] <= 24'd0;
+      end
       row_column <= 10'd0;
-      row_bits[0] <= 24'd0;
-      row_bits[1] <= 24'd0;
       ahead_word <= 6'd0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
@@ -262,11 +310,16 @@ module seq_line_store (
       fetch_word <= 64'd0;
       fetch_valid <= 1'b0;
       fetch_addr <= 6'd0;
+      ahead_data <= 64'd0;
+      ahead_valid <= 1'b0;
+      ahead_addr <= 6'd0;
       op_state <= OpIdle;
       op_word <= 1'b0;
       op_generation <= 1'b0;
       request_q <= 1'b0;
       waiting <= 1'b0;
+      ahead_flight <= 1'b0;
+      flight_addr <= 6'd0;
       ls_write <= 1'b0;
       ls_addr <= 6'd0;
     end else begin
@@ -285,19 +338,23 @@ module seq_line_store (
           fetch_pending <= 1'b0;
           fetch_ready <= 1'b0;
         end
+        // A tile's first row takes no entries from above, so the next
+        // substream's row start may find those of the last rows.
         if (flush) begin
           flush_pending <= 1'b1;
-          row_valid[0] <= 1'b0;
-          row_valid[1] <= 1'b0;
+          if (!row_keep) begin
+            for (int j = 0; j < 4; j++) begin
+              row_valid[j] <= 1'b0;
+            end
+          end
         end
         if (advance && merge && current_valid && row_first) begin
           row_valid[0] <= 1'b1;
-          row_valid[1] <= 1'b0;
           row_column <= current_column;
           row_bits[0] <= bottom;
-        end else if (advance && merge && current_valid && row_valid[0] && current_column == row_column + 10'd1) begin
-          row_valid[1] <= 1'b1;
-          row_bits[1] <= bottom;
+        end else if (advance && merge && current_valid && row_valid[0] && current_slot < 10'd4) begin
+          row_valid[current_slot[1:0]] <= 1'b1;
+          row_bits[current_slot[1:0]] <= bottom;
         end
       end
       if (prefetch) begin
@@ -325,13 +382,16 @@ module seq_line_store (
         if (fetch_valid && fetch_addr == merge_target) begin
           fetch_word <= merged;
         end
+        if (ahead_valid && ahead_addr == merge_target) begin
+          ahead_data <= merged;
+        end
         queue_valid[queue_head] <= 1'b0;
         queue_head <= !queue_head;
       end
 
       if (request_q && ls_grant) begin
         request_q <= 1'b0;
-        waiting <= !ls_write;
+        waiting <= !ls_write && !ahead_flight;
       end else if (waiting && ls_rvalid) begin
         waiting <= 1'b0;
       end
@@ -339,9 +399,10 @@ module seq_line_store (
       case (op_state)
         OpIdle: begin
           op_word <= 1'b0;
-          if (advance || flush || prefetch) begin
+          // A fetch waits out a cycle that changes it, and a merge need not.
+          if (flush) begin
             op_state <= OpIdle;
-          end else if (fetch_now) begin
+          end else if (fetch_now && !advance && !prefetch && !ahead_flight) begin
             op_generation <= fetch_generation;
             op_state <= OpFetch;
             if (source(fetch_start[11:6]) == 2'd0) begin
@@ -349,7 +410,7 @@ module seq_line_store (
               ls_write <= 1'b0;
               ls_addr <= fetch_start[11:6];
             end
-          end else if (merge_now) begin
+          end else if (merge_now && (!ahead_flight || merge_quiet)) begin
             if (source(merge_start[11:6]) != 2'd1 && merge_dirty) begin
               op_state <= OpWriteBack;
               request_q <= 1'b1;
@@ -372,33 +433,27 @@ module seq_line_store (
             end else begin
               flush_pending <= 1'b0;
             end
-          end else if (!flush_pending && (!fetch_valid || (merge_valid && fetch_addr == merge_addr))
-                       && source(ahead_word) == 2'd0) begin
-            // The fetch buffer's word is also in the merge buffer, so the fetch
-            // buffer takes the word that the column after next ends in before
-            // its prefetch needs it.
-            op_state <= OpAhead;
+          end else if (!flush_pending && !ahead_flight && !(fetch_now && (advance || prefetch))
+                       && (fetch_free || ahead_free) && source(ahead_word) == 2'd0) begin
+            // A free prefetch buffer takes the word that the column after next
+            // ends in before its prefetch needs it.
+            ahead_flight <= 1'b1;
+            flight_addr <= ahead_word;
             request_q <= 1'b1;
             ls_write <= 1'b0;
             ls_addr <= ahead_word;
           end
         end
 
-        OpAhead: begin
-          if (!request_q && (!waiting || ls_rvalid)) begin
-            fetch_word <= ls_rdata;
-            fetch_valid <= 1'b1;
-            fetch_addr <= ls_addr;
-            op_state <= OpIdle;
-          end
-        end
-
         // the word is used once it is in a buffer or back from the memory
         OpFetch: begin
           if (!request_q && (!waiting || ls_rvalid)) begin
-            if (op_generation == fetch_generation && fetch_pending) begin
+            // an advance that did not wait for the fetch drops it
+            if (op_generation == fetch_generation && fetch_pending && !advance && !prefetch) begin
               next_above <= op_word ? (next_above | fetch_part) : fetch_part;
-              if (source(fetch_target) == 2'd0) begin
+              // The first word read stays out of the fetch buffer when that
+              // holds the second.
+              if (source(fetch_target) == 2'd0 && !(fetch_valid && fetch_addr == fetch_target + 6'd1)) begin
                 fetch_word <= ls_rdata;
                 fetch_valid <= 1'b1;
                 fetch_addr <= fetch_target;
@@ -430,6 +485,9 @@ module seq_line_store (
             if (fetch_valid && fetch_addr == merge_target) begin
               fetch_word <= merged;
             end
+            if (ahead_valid && ahead_addr == merge_target) begin
+              ahead_data <= merged;
+            end
             if (!op_word && crosses(merge_start[5:0], entries_log2)) begin
               // the first word goes back before the second is merged
               op_word <= 1'b1;
@@ -455,6 +513,14 @@ module seq_line_store (
                 ls_write <= 1'b0;
                 ls_addr <= merge_target;
               end
+            end else if (queue_valid[queue_head] && !fetch_now && !flush && (!ahead_flight || merge_buffered)) begin
+              // the merge that needed the write-back follows at once
+              op_state <= OpRead;
+              if (source(merge_start[11:6]) == 2'd0) begin
+                request_q <= 1'b1;
+                ls_write <= 1'b0;
+                ls_addr <= merge_start[11:6];
+              end
             end else begin
               op_state <= OpIdle;
             end
@@ -465,6 +531,24 @@ module seq_line_store (
           op_state <= OpIdle;
         end
       endcase
+
+      // The read ahead returns while other operations run, since none of them
+      // reads the memory meanwhile. It comes last, so that it replaces the
+      // copy that a merge updates in the same cycle. It never replaces a word
+      // that the waiting merge may be reading, and is dropped when both
+      // buffers hold one.
+      if (ahead_flight && ls_rvalid) begin
+        ahead_flight <= 1'b0;
+        if (fetch_free && !merge_word_of(fetch_addr)) begin
+          fetch_word <= ls_rdata;
+          fetch_valid <= 1'b1;
+          fetch_addr <= flight_addr;
+        end else if (ahead_free && !merge_word_of(ahead_addr)) begin
+          ahead_data <= ls_rdata;
+          ahead_valid <= 1'b1;
+          ahead_addr <= flight_addr;
+        end
+      end
     end
   end
 

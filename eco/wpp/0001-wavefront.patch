@@ -191,16 +191,16 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2768,7 +2778,7 @@
-   // A CTU record that the stats writer cannot take yet holds the walk, and
-   // so does a CTU switch whose above-row entries have not arrived.
+@@ -2772,7 +2782,7 @@
+   // switch waits only for room for the merge and the advance drops the fetch.
+   assign above_wanted = follow_up_ok && !follow_same_column;
    assign hold = (record_pending && !rec_ready)
--                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last && !line_ready)))
-+                || (cur.elem == EEndSlice && (line_late || (!subset_last && !picture_last && !line_ready)))
+-                || (cur.elem == EEndSlice && (line_late || (!(tiles_enabled && tile_last) && !picture_last
++                || (cur.elem == EEndSlice && (line_late || (!subset_last && !picture_last
+                                                             && (above_wanted ? !line_ready : !line_room))))
                  || (cur.elem == EEndSubset && line_late);
  
-   // Bypass and terminate steps take the early bin, so the context word and the
-@@ -2777,7 +2787,7 @@
+@@ -2782,7 +2792,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -209,7 +209,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -3144,7 +3154,7 @@
+@@ -3149,7 +3159,7 @@
            end
          end
          EEndSlice: begin
@@ -218,7 +218,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3281,6 +3291,8 @@
+@@ -3286,6 +3296,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -227,7 +227,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3351,6 +3363,8 @@
+@@ -3356,6 +3368,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -236,7 +236,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3425,7 +3439,9 @@
+@@ -3430,7 +3444,9 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
@@ -246,7 +246,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        bank_restore <= 1'b0;
        bank_clear <= 1'b0;
        seg_take <= 1'b0;
-@@ -3449,6 +3465,7 @@
+@@ -3454,6 +3470,7 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -254,7 +254,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        bank_restore <= 1'b0;
        bank_clear <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3551,11 +3568,24 @@
+@@ -3556,11 +3573,24 @@
              tile_addr <= first_addr;
              setup_x <= divide_rest[8:0];
              setup_y <= divide_quotient;
@@ -280,7 +280,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                if (!dependent) begin
                  bank_base <= 8'd0;
                end
-@@ -3579,9 +3609,12 @@
+@@ -3584,9 +3614,12 @@
            cur <= start_step.s;
            primed <= next_read0;
            mode <= MEngine;
@@ -295,7 +295,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3740,31 +3773,47 @@
+@@ -3745,31 +3778,47 @@
          end
  
          MSubWait: begin
@@ -350,7 +350,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3783,6 +3832,15 @@
+@@ -3788,6 +3837,15 @@
            mode <= MStart;
          end
  
@@ -366,7 +366,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3814,6 +3872,10 @@
+@@ -3819,6 +3877,10 @@
            mode <= MIdle;
          end
        endcase
@@ -377,7 +377,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3832,7 +3894,8 @@
+@@ -3837,7 +3899,8 @@
                           || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
                           || (ctu_advance && !(last_column && last_row));
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
@@ -387,7 +387,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3869,7 +3932,9 @@
+@@ -3874,7 +3937,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -398,7 +398,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3921,6 +3986,16 @@
+@@ -3926,6 +3991,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
