@@ -34,7 +34,8 @@ module leveret_tb;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
-  localparam int START_ALLOWANCE = 16;
+  localparam int SEGMENT_ALLOWANCE = 2;
+  localparam int SUBSTREAM_START_ALLOWANCE = 8;
   localparam int WAIT_ALLOWANCE = 200;
   localparam int WAIT_GAP = 2000;
 
@@ -1512,15 +1513,15 @@ module leveret_tb;
           fail($sformatf("%s: %0d decoded segments on lane 0, not 2", check, regress_counts[0].size()), check);
         foreach (regress_counts[0][n]) begin
           counts = regress_counts[0][n];
-          if (counts.status != 0 || excess_cycles(counts) > START_ALLOWANCE)
+          if (counts.status != 0 || excess_cycles(counts) > SEGMENT_ALLOWANCE)
             fail({$sformatf("%s: segment %0d, status %0d, decode %0d for %0d regular, %0d bypass and %0d terminate",
                             check, n, counts.status, counts.decode, counts.regular, counts.bypass, counts.terminate),
                   $sformatf(" bins, %0d cycles over the loop's cost (allowance %0d)", excess_cycles(counts),
-                            START_ALLOWANCE)}, check);
+                            SEGMENT_ALLOWANCE)}, check);
         end
       end
       // Pairs of one picture in one substream and in several, where each substream start adds a
-      // terminate bin and may cost START_ALLOWANCE more cycles.
+      // terminate bin and may cost SUBSTREAM_START_ALLOWANCE more cycles.
       REGRESS_TILE_STARTS: begin
         if (regress_counts[0].size() != (variant == "wpp" ? 4 : 2))
           fail($sformatf("regress: tile start cost: %0d decoded segments on lane 0", regress_counts[0].size()),
@@ -1535,10 +1536,11 @@ module leveret_tb;
             fail($sformatf("%s: pair %0d not comparable, status %0d and %0d, bins %0d/%0d and %0d/%0d", check,
                            n / 2, reference.status, counts.status, reference.regular, reference.terminate,
                            counts.regular, counts.terminate), check);
-          else if (extra > START_ALLOWANCE * starts)
+          else if (extra > SUBSTREAM_START_ALLOWANCE * starts)
             fail({$sformatf("%s: %0d decode cycles in %0d substreams against %0d in one,", check, counts.decode,
                             starts + 1, reference.decode),
-                  $sformatf(" %0d cycles for %0d starts (allowance %0d)", extra, starts, START_ALLOWANCE * starts)},
+                  $sformatf(" %0d cycles for %0d starts (allowance %0d)", extra, starts,
+                            SUBSTREAM_START_ALLOWANCE * starts)},
                  check);
         end
       end
