@@ -82,7 +82,7 @@ CHECK_DB ?= $(BUILD_DIR)/5_place.odb
 CHECK_STAGE ?= place
 
 check-floorplan: $(BUILD_DIR)/5_place.odb
-	@CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(RUN) $(LOGS)/check_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
+	@CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) VARIANT=$(VARIANT) $(RUN) $(LOGS)/check_floorplan.log $(OPENROAD) scripts/check_floorplan.tcl
 	@cat $(BUILD_DIR)/reports/check_floorplan.txt
 
 # LEGALIZATION AND REPAIR

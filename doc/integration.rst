@@ -238,7 +238,7 @@ The timing views are written in mode func, one corner a session, with the same s
 Wavefront revision
 ------------------
 
-The wavefront revision has the base's ports, pins, outline and memories, and about 8% more logic, most of it at the context tables. It differs at the ports only in what it decodes and reports.
+The wavefront revision has the base's ports, pins, outline and memories, and about 3% more logic (168,199 logic cells against the base's 163,297 at synthesis). It differs at the ports only in what it decodes and reports.
 
 - Register 9 reads 1, against 0 in the base.
 - It decodes slice segments with entropy_coding_sync_enabled_flag set, which the base skips as unsupported. Every CTB row is then a substream, and the demultiplexer sends each row after the first in a substream-start packet (0x11) whose argument is the row's entry point.

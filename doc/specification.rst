@@ -213,4 +213,18 @@ Two RTL changes followed the freeze, both from the placed report of the freeze n
 
 With both, the netlist has 142,763 logic cells and 12,484 flops, and its cells place at 50.6% of the L in the same outline.
 
+The following changes mend faults that the bench's ``regress`` run shows on the RTL before them, in both revisions (its sections are given in the testbench note, Regress run). Each section fails on the RTL before its change and passes after it.
+
+- Syntax sequencer, commit 680d323 (section 0). A CU ended by pcm_flag, a one-cycle terminate bin that can follow the CU's entry directly, took its following node from a register loaded a cycle after the CU changed, so the next CU, split down to the minimum CB by the picture edge, was given a node inside the PCM CU and the segment ended with syntax code 8 or 7. The following node now comes from the step's own state.
+- Statistics writer, commit 6a17abb (section 1). The bytes field of an unchecked or unsupported segment held the data that the lane had taken plus the header bytes. It now holds 0, as the counts do.
+- Syntax sequencer, commits a2daf45 and 7b82590 (section 2). MVD, coefficient level and cu_qp_delta_abs values were assembled in 20 bits that saturated, so every detail of codes 4 to 6 from about 2^18 on read 2^20 - 1. They are assembled in 34 bits, and a value beyond the detail field reads as its nearer limit.
+- Syntax sequencer, commit 2fbbbb3 (section 3). A segment whose engine start ran past its data went to its violation with the initialization flag still set, so its cycles fell into no count. The violation state clears the flag.
+- Report packetizer, commit cc841aa (section 4). The intake raises ``reply_pending`` only when it parses the next read-back, so after an output stall lane reports left between the replies. Replies now have their own four-word queue in the packetizer, and the output stage starts a waiting reply at the next packet boundary.
+- Syntax sequencer and line store, commits dcfecb1, e4e1cbd, 0419a49, b52730f, 52b590f and 5ad6520 (section 5). The step of end_of_slice_segment_flag waited for the next CTU's above-row entries, whose prefetch was requested only after the CTU switch reached the line store. The prefetch is now requested beside the switch, buffered words are served in one cycle, and the first CTUs' entries of a row are kept for the next row's start.
+- Arithmetic decoder and syntax sequencer, commits 68c9f44 (revision) and ac434e2 (base) (section 6). A tile start waited for the next bank's initialization, which takes longer than a tile of a few cheap CTUs. The base now has the revision's bank bits, an initialization saves the bank it writes, and a tile or row start restores the initialized contexts in one cycle.
+- Syntax sequencer, commit 369ebee (section 7). The wait for a substream-start packet counted as decode cycles, since ``MSubWait`` has no bits to wait for. Its cycles without a substream-start word count as input stall while the FIFO is starved.
+- Rule checker, commit 1770491 (section 8). Initialization code 3 tested only the address and SliceAddrRs, so a dependent segment after a segment that completed its picture, or of another picture size, decoded from the wrong contexts. Both now give code 3.
+
+With these, the base netlist has 163,297 logic cells and 13,665 flops (+14.4% and +9.5%), and the revision's 168,199 and 14,166, against 157,656 logic cells before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
+
 The outline is derived in the floorplan note (Leveret-CABAC floorplan, Sizing) for the cells of the final database: the netlist's placed cells grown by the factors of the last full pass, 2,268,752 um2 at the RTL of 99d149e, at 50% of the L's core less the memories. The notch is exactly the north-east quarter of a die of 2776.32 x 2782.08 um, a bounding box of 7.724 mm2, within the die-area goal of 7,800,000 um2. The final drop keeps this outline and its pins, and is held at 54% in it.

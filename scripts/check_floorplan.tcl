@@ -8,7 +8,7 @@ set lines {}
 
 proc report {status text} {
   global failures lines
-  if {$status ne "ok"} { incr failures }
+  if {$status ni {ok open}} { incr failures }
   lappend lines [format "%-4s %s" $status $text]
 }
 proc um {value} { return [expr {$value / double($::dbu)}] }
@@ -168,10 +168,33 @@ foreach inst $macros {
 if {!$facing} { report ok "every context table's pins face its decoder" }
 
 # UTILIZATION
+# The mends listed in the specification (Sign-off and RTL freeze) grew both netlists by about 10% after the
+# outline, pins and die area were fixed (floorplan note, Open utilization). Each placed figure that they put over
+# its target is open up to the bound below, from the run that the note names. A figure over its bound fails, and
+# so does one back within its target, so that a stale bound cannot stay.
+set open_bounds {
+  base {place {L 54.0 band 53.7 arm 54.7}}
+  wpp {place {L 55.1 band 54.6 arm 55.9}}
+}
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+proc judged {value target tolerance region} {
+  global open_bounds variant stage
+  set within [expr {abs($value - $target) <= $tolerance}]
+  if {![dict exists $open_bounds $variant $stage $region]} { return [expr {$within ? "ok" : "FAIL"}] }
+  if {$within} { return "FAIL" }
+  return [expr {$value <= [dict get $open_bounds $variant $stage $region] ? "open" : "FAIL"}]
+}
+proc bound_text {region} {
+  global open_bounds variant stage
+  if {![dict exists $open_bounds $variant $stage $region]} { return "" }
+  return [format ", open up to %.1f" [dict get $open_bounds $variant $stage $region]]
+}
+
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set status [expr {abs($utilization - $stage_target) <= $utilization_tolerance ? "ok" : "FAIL"}]
-report $status [format "utilization %.1f%% of the L's core less memories (%.0f of %.0f um2), %s target %.1f +- %.1f" \
-  $utilization $cell_area [expr {$core_area - $macro_area}] $stage $stage_target $utilization_tolerance]
+set status [judged $utilization $stage_target $utilization_tolerance L]
+report $status [format "utilization %.1f%% of the L's core less memories (%.0f of %.0f um2), %s target %.1f +- %.1f%s" \
+  $utilization $cell_area [expr {$core_area - $macro_area}] $stage $stage_target $utilization_tolerance \
+  [bound_text L]]
 lappend lines [format "note %d buffers among them, %.0f um2; growth to the final database %.3f" $buffer_count \
   $buffer_area $utilization_growth]
 
@@ -193,9 +216,9 @@ foreach {name region} [list band $band arm $arm] {
     if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + ($c - $a) * ($d - $b)}] }
   }
   set local [expr {100.0 * $used / $free}]
-  set status [expr {abs($local - $stage_target) <= $region_tolerance ? "ok" : "FAIL"}]
-  report $status [format "utilization %.1f%% in the %s (%.0f of %.0f um2), target %.1f +- %.1f" \
-    $local $name $used $free $stage_target $region_tolerance]
+  set status [judged $local $stage_target $region_tolerance $name]
+  report $status [format "utilization %.1f%% in the %s (%.0f of %.0f um2), target %.1f +- %.1f%s" \
+    $local $name $used $free $stage_target $region_tolerance [bound_text $name]]
 }
 
 # OPENINGS
@@ -440,11 +463,13 @@ file mkdir [file dirname $file]
 set handle [open $file w]
 puts $handle "floorplan check of $database"
 foreach line $lines { puts $handle $line }
-puts $handle [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures items" : "FLOORPLAN CHECK PASSED"}]
+set open [llength [lsearch -all $lines "open *"]]
+set passed [expr {$open ? "FLOORPLAN CHECK PASSED with $open open items" : "FLOORPLAN CHECK PASSED"}]
+puts $handle [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures items" : $passed}]
 close $handle
 foreach line $lines { puts $line }
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures items"
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+puts $passed

@@ -1,0 +1,86 @@
+Regress faults: mends and the new layout pass
+=============================================
+
+Nine faults were found in both revisions at RTL 44dc478, and a tenth in the hand-off SDC. The bench's ``regress`` run (``+test=regress +seed=14``, testbench note, Regress run) gives each fault a section that fails on that RTL. The base runs it as its twelfth run, and the revision as its second extra bench. Each RTL change is listed with its reason in the specification (Sign-off and RTL freeze).
+
+Before and after
+----------------
+
+The first column is what the run printed on the RTL of 44dc478 (the same in both revisions unless named). The second is the RTL of 86ab569, on which both revisions' benches pass every run (base 16 of 16 items, revision 16 of 16, ``signoff run --only design,bench``).
+
+=======  =======================================================  =====================================
+Section  RTL of 44dc478                                           RTL of 86ab569
+=======  =======================================================  =====================================
+0        a syntax code 8 word where a CTU record is expected,     one CTU record, status 0
+         on every lane (24x16, 32x24 and 64x40 pictures)
+1        bytes field 15, 88, 54 and 35 in skipped segments        0
+2        detail 1048575 (or -1048575, -1048576) for 300000,       the values themselves
+         -281326, -1048576, 2^22 + 3 and -2097153; code 4
+         details of 3000000 and -2097157 read 1048575 and
+         -1048575 (RTL of 86ab569's parent without 7b82590)
+3        end - start + 1 = 180 against 178 initialization         identity holds
+         cycles for data cut to 1 and to 0 bytes
+4        lane reports from cycle 1302 ahead of a reply            replies 1 to 6 ahead of every
+         requested at cycle 601 (8 failures)                      waiting report
+5        433 decode cycles for 72 regular and 72 terminate bins   216 and 640, the loop's cost
+         (217 over the loop's cost), 16x16 CTBs 60 over
+6        four tiles 455 against 98 in one (354 cycles for three   four tiles 63 against 51 (3 cycles
+         starts); revision rows 1010 against 30 (973 for seven    a start); revision rows 59
+         row starts)                                              against 24 (4 cycles a start)
+7        decode 1855, 1780 and 1780 with no stall for first       stall about the wait in all six
+         substreams 45 40, c8 40 and fe e2 80
+8        CTU records where initialization code 3 is expected      code 3
+=======  =======================================================  =====================================
+
+The first line-store change (dcfecb1 and e4e1cbd) left 15 cycles over the cost on the 12x6 picture, three a CTB row start, and the base's tile starts unchanged. The later line-store commits and the base's bank bits (ac434e2) took both out.
+
+Cycles of directed all-skip pictures on one lane, every byte in the FIFO first (decode cycles):
+
+==================================================  =======  ====  ===========
+Picture                                             44dc478  now   loop's cost
+==================================================  =======  ====  ===========
+12x6 CTBs of 32x32, one regular and one terminate   433      216   216
+bin a CTU
+32x16 CTBs of 16x16, two regular bins a CTU         2748     2560  2560
+256x256 of 64x64, one tile                          98       51    48
+the same in four tile rows                          455      63    51
+==================================================  =======  ====  ===========
+
+The workload's figures did not move (2016 in the base, 2014 in the revision, 2048 and 2040 with PCM in full). The revision's all-skip row-start case went from 2401 to 2094. The cycle reference files were written again with each change that moved cycles.
+
+Hand-off SDC
+------------
+
+``flow/handoff_sdc.tcl`` read the stage through ``read_stage``, which sets ``::scan_free`` to 1, so ``leveret_func.sdc`` held the flow's ``set_max_delay 30.0`` from ``scan_en`` and ``scan_mode`` and no case analysis on them. It now reads the SDC with the flag clear, and ``scripts/check_handoff_sdc.tcl`` compares the written file with sign-off's reading of each mode's files from ``signoff/leveret.toml``. On a database of the base (the power-grid stage of 44dc478, copied as the final stage), the check failed on the file that the previous script wrote:
+
+::
+
+  only in sign-off's reading: set_case_analysis 0 [get_ports {scan_en}]
+  only in sign-off's reading: set_case_analysis 0 [get_ports {scan_mode}]
+  only in the hand-off file: set_max_delay\
+  Error: check_handoff_sdc.tcl, 45 hand-off SDC of mode func differs from sign-off's reading (2 lines missing, 3 extra)
+
+and passed on the new one (616 constraint lines in mode func, 612 in mode shift).
+
+Netlists
+--------
+
+==================  ===============  ===============  ======
+Revision            RTL of 44dc478   RTL of 86ab569   change
+==================  ===============  ===============  ======
+base, logic cells   142,763          163,297          +14.4%
+base, flops         12,484           13,665           +9.5%
+revision, cells     157,656          168,199          +6.7%
+revision, flops     13,340           14,166           +6.2%
+==================  ===============  ===============  ======
+
+Generic cell counts of one lane before the mapping (Yosys, hierarchy kept) put most of the growth in the sequencer (+4,231 a lane before the second line-store change), the line store (+2,084 a lane, then 128 more flops a lane) and the arithmetic decoder's bank bits (+974 a lane). The report packetizer lost 254 with its reply queue.
+
+Weaknesses left
+---------------
+
+- An Exp-Golomb prefix of 64 or more ones wraps the sequencer's 6-bit bin count in abs_mvd_minus2 and cu_qp_delta_abs, so the suffix is misread where the model reports code 5 or 4. No conforming stream comes near it. It was found while reading the code and is not mended here.
+- In the base, a tile start that takes the bank initialized in the background (a dependent segment that starts inside a tile and crosses a tile start) runs in no base test: the restore served every tile start of the workload, regress, violations and limits runs.
+- The line store's buffer rules are exercised by the benches and directed pictures alone. A variant that keeps two row entries found three hazards that the four-entry RTL passed by timing, and they were mended.
+- The guard that keeps a reply behind the reset notice cannot be reached by the bench.
+- The bench's allowances (32 cycles for a reply, 2 cycles a segment and 8 a substream start) are the bench's own choices within the specification's rules.
