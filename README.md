@@ -6,7 +6,7 @@ It comes in two revisions with the same outline, pins and memories. The base (`l
 
 ![Routed base revision](runs/release-base.png)
 
-The cells of the base's final database in the second release pass (runs/release-1.0-pass-2.rst): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey. The notch is the die's north-east quarter, and the init-value table stands under its corner. The third pass (runs/release-1.0-pass-3.rst, 2d0a707) rebuilt the same database byte for byte.
+Both pictures show the layouts of the RTL before the mends of the current RTL (below). The cells of the base's final database in the second release pass (runs/release-1.0-pass-2.rst): lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit (logic named by synthesis after flattening, repair buffers and fillers) in grey. The notch is the die's north-east quarter, and the init-value table stands under its corner. The third pass (runs/release-1.0-pass-3.rst, 2d0a707) rebuilt the same database byte for byte.
 
 ![Routed wavefront revision](runs/release-wpp.png)
 
@@ -14,9 +14,15 @@ The wavefront revision's final database in the fifth pass (runs/release-1.0-pass
 
 The specification is `doc/specification.rst`, the ports and packets are in `doc/interface.rst`, the integration notes in `doc/integration.rst`, the floorplan derivation in `doc/floorplan.rst`, the clock tree in `doc/clock_tree.rst`, and the review table in `doc/design_review.rst`. Runs and their records are in `runs/`.
 
+## Current RTL
+
+The RTL of **86ab569** mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, and the detail of syntax code 4. Each change is listed with its regress section in the specification (Sign-off and RTL freeze), and runs/regress-mends.rst has the figures before and after. The hand-off SDC is now written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of afba203, whose RTL and flow are those of 86ab569) was started and reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
+
+CURRENT_TABLE
+
 ## Release 1.0
 
-Release 1.0 is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end; it was run again alone on the same database from a clean clone of **5d3984f** (the fifth pass's build folders moved in, every stamp holding), and its sign-off figures and hand-off views come from that run (runs/release-wpp-signoff-pass-5-alone.txt), its layout and own-check figures from the fifth pass.
+Release 1.0 is of the RTL before the mends (99d149e, base and revision) and is not complete: neither revision is signed off. The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst): a clean clone of **0221132**, RTL 99d149e, both revisions' layouts made again from the ECO stage on (the stages up to the fill stage from the earlier passes, whose inputs hash the same), the base's own checks, sign-off and hand-off views, and the revision's own checks and `compare-pins`, run by hand in the order that `make signoff` now runs them (8272e0e). The revision's sign-off in that pass was stopped before its end, for the session's end; it was run again alone on the same database from a clean clone of **5d3984f** (the fifth pass's build folders moved in, every stamp holding), and its sign-off figures and hand-off views come from that run (runs/release-wpp-signoff-pass-5-alone.txt), its layout and own-check figures from the fifth pass.
 
 - **Base (`leveret-base`): not signed off, SIGNOFF OPEN.** 28 checks pass, among them lock, mutants (26 of 30, 19 of 20 in the control draw), bench, gatesim, slack (setup +0.002 ns, hold +0.068 ns), clocks, electrical, routing, DRC, LVS, antenna and IR drop. Open on the pending list: goals alone (throughput 2016). Its final database is byte for byte the one of the second, third and fourth passes (runs/release-base-signoff-pass-5.txt).
 - **Wavefront revision (`leveret-wpp`): not signed off, SIGNOFF OPEN** on the fifth pass's database (sign-off at 5d3984f): 28 checks pass, among them mutants (26 of 30, 19 of 20 in the control draw; the four survivors are the base's four proven equivalent), bench (16 of 16, with the cycle reference), gatesim (24 of 24), antenna (no net over the ratio), clocks, electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base); hold +0.0083 ns, power 122.9 mW. Open on the pending list: slack (setup -0.505 ns, 59 endpoints, TNS -6.694 ns) and goals (2014). In the fourth pass 26 checks passed, among them clocks (the two record-memory capture flops that failed before are within 150 ps), electrical, routing, DRC, LVS, IR drop and frozen (outline and pins against the base). It fails antenna on one net (`net76035`, ratio 485.32 against 200), which the ECO stage's second antenna repair left when its two rounds were used up (fixed in 1abcd11), and slack (setup -0.528 ns at the slow corner, 63 endpoints), goals (2014) and mutants (25 of 30) stay open on their pending rows. Hold +0.00023 ns, power 122.9 mW. Its ECO stage kept its first round (-0.703 ns at the flow's extraction, from -0.884 ns) and undid the second. In the fifth pass, with four antenna rounds, round 1's repairs left no net over the ratio (the fourth repair's reroute was clean), round 2 ended at -0.679 ns (TNS -33.864 ns, hold -0.015 ns) and was kept, and round 3 (-0.803 ns) was undone.
