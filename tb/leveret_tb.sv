@@ -898,11 +898,11 @@ module leveret_tb;
                      decode, stall, start_stamp, end_stamp);
   endfunction
 
-  // A throughput run compares each summary's counts and stamps with the cycle reference, so that a
+  // A referenced run compares each summary's counts and stamps with the cycle reference, so that a
   // change that only moves cycles is seen. The reference says nothing about whether the counts are
   // right; the identity and bounds of check_summary do that.
   function automatic void check_cycle_reference(int lane, string entry, string name);
-    if (!figure_run())
+    if (!referenced_run())
       return;
     if (write_cycles) begin
       $display("CYCLE REFERENCE %s", entry);
@@ -1736,6 +1736,12 @@ module leveret_tb;
     return test_name == "workload" || test_name == "skip_rows";
   endfunction
 
+  // The regress run's directed pictures take the cycle reference too, so that a change that only
+  // moves their cycles is seen. A run of one section alone has no reference.
+  function automatic bit referenced_run();
+    return (figure_run() || test_name == "regress") && only_section < 0;
+  endfunction
+
   // MAIN
   initial begin
     string case_path;
@@ -1807,7 +1813,9 @@ module leveret_tb;
     // The bench writes no file: with +write_cycles it prints the reference, and
     // tests/cycles/write_reference.sh takes the lines from the run's output.
     write_cycles = $test$plusargs("write_cycles");
-    if (figure_run()) begin
+    if (test_name == "regress" && only_section >= 0)
+      $display("cycle reference not checked: section %0d run alone", only_section);
+    if (referenced_run()) begin
       if (write_cycles)
         $display("CYCLE REFERENCE T %s %0d", test_name, seed);
       else
@@ -1919,10 +1927,10 @@ module leveret_tb;
       end
     end
 
-    if (figure_run() && write_cycles) begin
+    if (referenced_run() && write_cycles) begin
       $display("CYCLE REFERENCE E");
       $display("cycle reference printed; this run did not check it");
-    end else if (figure_run()) begin
+    end else if (referenced_run()) begin
       if (!cycle_ref_checked)
         fail("no cycle reference was read", "cycle reference");
       for (int k = 0; k < LANES; k++)

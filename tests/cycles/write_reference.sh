@@ -1,5 +1,5 @@
 #!/bin/bash
-# Writes the cycle reference of a revision's throughput runs, tests/<cases>/<case>/cycles.txt: every
+# Writes the cycle reference of a revision's throughput runs and regress run, tests/<cases>/<case>/cycles.txt: every
 # summary's counts and stamps as the revision's RTL gives them. The bench compares its throughput runs
 # with these files, so that a change that only moves cycles fails them. Run it again, and commit the
 # files with the change, only when a change to the RTL is meant to move cycles.
@@ -10,8 +10,8 @@ set -euo pipefail
 variant=${1:?usage: tests/cycles/write_reference.sh base|wpp OUT_DIR}
 out=${2:?usage: tests/cycles/write_reference.sh base|wpp OUT_DIR}
 case $variant in
-  base) design=design.json; cases=tests/cases; runs="workload:1" ;;
-  wpp) design=design_wpp.json; cases=tests/cases_wpp; runs="workload:1 skip_rows:12" ;;
+  base) design=design.json; cases=tests/cases; runs="workload:1 regress:14" ;;
+  wpp) design=design_wpp.json; cases=tests/cases_wpp; runs="workload:1 skip_rows:12 regress:14" ;;
   *) echo "unknown revision $variant" >&2; exit 1 ;;
 esac
 mkdir -p "$out"
