@@ -1250,6 +1250,19 @@ def all_skip(width, height, log2_ctb, **changes):
     return dict(params, **changes)
 
 
+# A slice segment lies inside one tile or is made of whole tiles (clause 6.3.1). The lane does not
+# check that rule, and its background initialization serves a segment that continues a tile into the
+# next, so the generator's layout check is lifted for such pictures.
+@contextlib.contextmanager
+def spanning_segments():
+    original = slicegen.check_layout
+    slicegen.check_layout = lambda geo, layout, sync=False: None
+    try:
+        yield
+    finally:
+        slicegen.check_layout = original
+
+
 def skipped_everywhere(codeds):
     skips = [value for name, value, _ in elements_of(codeds) if name == "cu_skip_flag"]
     return bool(skips) and all(skips)
@@ -1383,11 +1396,31 @@ def regress():
     streams = [packets_of(missed[1:], 0), packets_of(other[1:], 1), packets_of(whole_wide[1:], 2)]
     case.extend(interleave(streams[:lm.NUM_LANES]))
 
+    # DEPENDENT SEGMENT THAT CONTINUES A TILE INTO THE NEXT
+    # The segment starts inside the first of two tile rows, so the second tile's bank is initialized
+    # in the background while the first tile's regular bins take port B, and its writes fall at
+    # every phase of their table words.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    continued = []
+    for lane in range(lm.NUM_LANES):
+        with spanning_segments():
+            codeds = picture(dict(pic_width_in_luma_samples=128, pic_height_in_luma_samples=128, log2_ctb_size=5,
+                                  tiles_enabled_flag=1, tile_columns=1, tile_rows=2,
+                                  slice_type=(SLICE_P, SLICE_B, SLICE_I)[lane % 3],
+                                  segments=[{"ctus": 3}, {"ctus": 13, "dependent": True}]), 1700 + lane)
+        tiles = [tile for tile, _ in codeds[1].substreams]
+        expect(len(tiles) == 2 and tiles[0].row == 0 and codeds[1].descriptor.slice_segment_address == 3,
+               "regress: the dependent segment does not continue a tile into the next")
+        continued.append(packets_of(codeds, lane))
+    case.extend(interleave(continued))
+
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
 
     def outcomes(results):
-        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent = results
+        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning = results
         for lane in range(lm.NUM_LANES):
             expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
         expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED
@@ -1405,6 +1438,10 @@ def regress():
         expect(violation_codes(dependent, 0) == [(3, lm.CLASS_INIT)]
                and violation_codes(dependent, 1) == [(3, lm.CLASS_INIT)] and violation_codes(dependent, 2) == [],
                f"regress dependent: {[violation_codes(dependent, lane) for lane in range(lm.NUM_LANES)]}")
+        for lane in range(lm.NUM_LANES):
+            expect(statuses(spanning, lane) == [lm.COMPLETE] * 2
+                   and [summary.ctus for _, summary, _ in spanning.segments[lane]] == [3, 13],
+                   f"regress spanning segment lane {lane}: {statuses(spanning, lane)}")
     case.check(outcomes)
     return case
 

@@ -30,7 +30,8 @@ module leveret_tb;
   localparam int REGRESS_TILE_STARTS = 6;
   localparam int REGRESS_SUBSTREAM_WAIT = 7;
   localparam int REGRESS_DEPENDENT = 8;
-  localparam int REGRESS_SECTIONS = 9;
+  localparam int REGRESS_TILE_CONTINUED = 9;
+  localparam int REGRESS_SECTIONS = 10;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
@@ -548,7 +549,8 @@ module leveret_tb;
   string           regress_names [REGRESS_SECTIONS] = '{
     "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 4, 5 and 6",
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
-    "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture"};
+    "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture",
+    "dependent segment that continues a tile into the next"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
   longint          substream_taken [QUEUE_LANES][$];
   int              replies_in_hold = 0;
