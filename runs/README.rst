@@ -547,3 +547,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 26 of 30 caught; the check asked for the pending row to go
      - release-1.0-pass-5.rst
+   * - trial: both revisions placed, repaired and given a clock tree from the RTL of 55c1517 (mends but the base's bank bits, the later line-store changes and code 4; worktree, four threads each; the clock tree stage was stopped; not a release run)
+     - 55c1517 with eco/wpp
+     - repair
+     - base +0.038, revision +0.025
+     - 0.000 and 0.000
+     - -0.580 and -0.580 (before the tree's hold repair)
+     - -
+     - -
+     - 49.2% and 53.9% of the L after repair
+     - regress-mends.rst
+   * - mutant check on the base's RTL of 86ab569 (clean clone, signoff --only lock,design,bench,coverage,mutants, -j 3; not a release run)
+     - 86ab569
+     - signoff (lock, design, bench and coverage pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants fail: 24 of 30 caught, 14 of 20 in control; new survivors in the initialization buffer and the line store's row entries
+     - regress-mends.rst
+   * - new pass of both revisions from a clean clone of afba203 (the RTL and flow of 86ab569), base at eight threads, revision at six
+     - 86ab569 with eco/wpp
+     - base: clock tree, routing running; revision: clock tree running
+     - base: +0.013 after repair, -0.483 after the tree; revision: +0.039 after repair
+     - base: 0.000, -0.871
+     - base: +0.039 after the tree
+     - -
+     - -
+     - base: 2,435,402 placed (53.5%), 2,621,696 after the tree (57.6%); revision: 2,482,839 placed (54.6%)
+     - regress-mends.rst

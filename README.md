@@ -18,7 +18,18 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 
 The RTL of **86ab569** mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, and the detail of syntax code 4. Each change is listed with its regress section in the specification (Sign-off and RTL freeze), and runs/regress-mends.rst has the figures before and after. The hand-off SDC is now written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of afba203, whose RTL and flow are those of 86ab569) was started and reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
 
-CURRENT_TABLE
+| Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
+|---|---|---|---|
+| Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run (signoff at 86ab569) | 16 of 16 items, 12 runs and two extra benches, the regress run among them |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending) | 2014, unchanged (pending); the all-skip row-start case 2094 (2401 before) |
+| Coverage | 90% of lines and branches | passes (3 of 3 items, CI run of 86ab569) | not run on this RTL |
+| Mutants | 26 of 30, and 14 of 20 in control | MUTANTS_BASE | not run on this RTL |
+| Synthesized size | about 145,000 cells | 163,297 logic cells, 13,665 flops (+14.4%) | 168,199 logic cells, 14,166 flops (+6.7%) |
+| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 53.5% (band 53.2%, arm 54.2%), open (floorplan note, Open utilization) | 54.6% (band 54.1%, arm 55.4%), open |
+| Setup after placement's repair, slow corner (flow) | positive | +0.013 ns at 53.8% of the L | +0.039 ns at 54.9% |
+| After the clock tree (flow) | positive setup and hold | setup -0.483 ns (TNS -0.871 ns), hold +0.039 ns, 57.6% of the L | WPP_CTS |
+| `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A | not run |
+| Routing, ECO, sign-off | SIGNOFF PASS | ROUTE_BASE | ROUTE_WPP |
 
 ## Release 1.0
 
@@ -33,7 +44,7 @@ Release 1.0 is of the RTL before the mends (99d149e, base and revision) and is n
 
 ## Targets and results
 
-The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean clone of 0221132; sign-off excerpt runs/release-base-signoff-pass-5.txt), whose database is byte for byte the one of the second to fourth passes. The wavefront revision's sign-off figures come from its sign-off of the fifth pass's database, run again alone at 5d3984f (runs/release-1.0-pass-5.rst; sign-off excerpt runs/release-wpp-signoff-pass-5-alone.txt), and its layout and own-check figures from the fifth pass, unless a row names another run.
+This table is of the RTL before the mends (99d149e). The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean clone of 0221132; sign-off excerpt runs/release-base-signoff-pass-5.txt), whose database is byte for byte the one of the second to fourth passes. The wavefront revision's sign-off figures come from its sign-off of the fifth pass's database, run again alone at 5d3984f (runs/release-1.0-pass-5.rst; sign-off excerpt runs/release-wpp-signoff-pass-5-alone.txt), and its layout and own-check figures from the fifth pass, unless a row names another run.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
@@ -64,7 +75,12 @@ The base's figures come from the fifth pass (runs/release-1.0-pass-5.rst, clean 
 
 Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions; the testbench, which passes on both; the quarter-notch outline, whose check fails on any other notch; the base's layout at 51.3% of the L with setup, hold, clock slew and port skew, electrical, routing, DRC, LVS, antenna and IR drop passing at sign-off; the correlation of the flow's extraction with sign-off's parasitics; the scripted ECO stage in rounds, with a clock slew session at the typical corner, in every `make`; the final drop's layout from the base's floorplan scripts and settings, with pins equal to the base's; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off target, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the release pass as one `make signoff` of both revisions from one commit (2d0a707, the revision's sign-off run again alone after the out-of-memory stop); the revision's clock slew at sign-off (fourth pass, 849f79b, with the clock slew session's repeaters on their loads' side of a memory); the cause of the revision's worse ECO rounds (detours of the rerouted nets, runs/release-1.0-pass-3.rst); CI (`make ci`, passed on clean clones at 79154f9 in 1,525 s at four threads, at e98f4f0 in 1,148 s and at 0221132 in 1,339 s); the mutant check of both revisions (fifth pass, with the bench's cycle reference: 26 of 30 each); the cause of the difference between the flow's timing and sign-off's (the standard-cell library's revision).
 
+Closed since Release 1.0: the mends of the nine regress faults and of code 4's detail in both revisions, each with a bench section that fails before it (specification, Sign-off and RTL freeze; runs/regress-mends.rst); the regress run's cycle reference; the hand-off SDC written and checked as sign-off reads each mode (423b06d).
+
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
+
+- Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends.
+- Utilization: the mends grew the base's netlist by 14.4% and the revision's by 6.7% in the fixed outline, so both placed databases stand over their targets (53.5% and 54.6% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of this pass, and the final databases would stand at about 58% and 59% against 50% and 54% (floorplan note, Open utilization).
 
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (fifth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
