@@ -1347,15 +1347,20 @@ def regress():
     tiled = picture(all_skip(256, 256, 6, tiles_enabled_flag=1, tile_columns=1, tile_rows=4), 1670)
     expect(len(tiled[0].substreams) == 4, "regress: the tiled picture has no four substreams")
     all_skip_pictures += [whole, tiled]
-    stream = packets_of(whole + tiled, 0)
     if revision >= lm.REVISION_WAVEFRONT:
         column = picture(all_skip(64, 512, 6), 1671)
         rows = picture(all_skip(64, 512, 6, entropy_coding_sync_enabled_flag=1), 1671)
         expect(len(rows[0].substreams) == 8 and rows_synchronized(rows) == 0,
                "regress: the wavefront column does not initialize at every row start")
         all_skip_pictures += [column, rows]
-        stream += packets_of(column, 0) + wavefront_packets(rows, 0)
-    case.extend(stream)
+
+    # The other lanes take the same pictures after lane 0, so that every lane's line store meets the
+    # substream starts under the cycle reference; the cost checks read lane 0.
+    for lane in range(lm.NUM_LANES):
+        stream = packets_of(whole + tiled, lane)
+        if revision >= lm.REVISION_WAVEFRONT:
+            stream += packets_of(column, lane) + wavefront_packets(rows, lane)
+        case.extend(stream)
 
     # WAIT FOR A SUBSTREAM-START PACKET
     # The bench holds each substream-start packet of lane 0 until 2000 cycles after the packet

@@ -76,11 +76,27 @@ revision, flops     13,340           14,166           +6.2%
 
 Generic cell counts of one lane before the mapping (Yosys, hierarchy kept) put most of the growth in the sequencer (+4,231 a lane before the second line-store change), the line store (+2,084 a lane, then 128 more flops a lane) and the arithmetic decoder's bank bits (+974 a lane). The report packetizer lost 254 with its reply queue.
 
+Mutants
+-------
+
+The mutant check of the base's RTL at 86ab569 (clean clone, ``signoff run --only lock,design,bench,coverage,mutants -j 3``) passed lock, design, bench and coverage and failed mutants: 24 of 30 caught in the whole draw (at least 26 needed) and 14 of 20 in control logic. Besides the four survivors that the testbench note proves equivalent, two survived in the whole draw:
+
+::
+
+  survivor 13 (all): rtl/seq_ctx_init.sv:101: gen_lane[1].u_lane.u_sequencer.u_ctx_init.buffer_word[31] inverted (Yosys's $aldff, pin Q, bit 31 of 32)
+  survivor 24 (all): rtl/syntax_sequencer.sv:4015: gen_lane[2].u_lane.u_sequencer.mode[4] inverted in 'mode == MSubWait', in the logic of gen_lane[2].u_lane.u_sequencer.u_line_store.row_keep
+
+Survivor 13 inverts one stored bit at its output, so the bit toggles every cycle while held and the writer sees it right or wrong by the phase of the upper half's write. Every initialization in the bench ran at one phase: with the base's tile starts restoring their contexts, no initialization ran beside regular bins any more. Regress section 9 sends on every lane a dependent segment that starts inside a tile and continues into the next, so that the second tile's bank is initialized in the background while the first tile decodes (a layout that ITU-T H.265, clause 6.3.1, does not allow, and that the lane decodes as the specification describes). With the fault made by hand in a copy of the RTL, in either word of lane 1's buffer, the run fails with 10 record words that differ in section 9 (lane 1's bins 3,023 or 3,817 against the model's 4,529), and passes without it.
+
+Survivor 24 never keeps the line store's row entries across a substream start. In the base this changes only cycles, so the regress run now takes a cycle reference as the throughput runs do. Made by hand in a copy of the RTL (row entries never kept), the four-tile picture of section 6 decodes in 69 cycles against 63 and section 7's segments end two cycles later, and the run fails.
+
+MUTANT_RERUN
+
 Weaknesses left
 ---------------
 
 - An Exp-Golomb prefix of 64 or more ones wraps the sequencer's 6-bit bin count in abs_mvd_minus2 and cu_qp_delta_abs, so the suffix is misread where the model reports code 5 or 4. No conforming stream comes near it. It was found while reading the code and is not mended here.
-- In the base, a tile start that takes the bank initialized in the background (a dependent segment that starts inside a tile and crosses a tile start) runs in no base test: the restore served every tile start of the workload, regress, violations and limits runs.
+- In the base, a tile start that takes the bank initialized in the background is reached only by a dependent segment that starts inside a tile and continues into the next, which the standard does not allow. Regress section 9 sends such segments. The lane does not report the layout as a violation.
 - The line store's buffer rules are exercised by the benches and directed pictures alone. A variant that keeps two row entries found three hazards that the four-entry RTL passed by timing, and they were mended.
 - The guard that keeps a reply behind the reset notice cannot be reached by the bench.
 - The bench's allowances (32 cycles for a reply, 2 cycles a segment and 8 a substream start) are the bench's own choices within the specification's rules.

@@ -27,7 +27,7 @@ The RTL of **86ab569** mends nine faults that the bench's `regress` run finds in
 | Synthesized size | about 145,000 cells | 163,297 logic cells, 13,665 flops (+14.4%) | 168,199 logic cells, 14,166 flops (+6.7%) |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 53.5% (band 53.2%, arm 54.2%), open (floorplan note, Open utilization) | 54.6% (band 54.1%, arm 55.4%), open |
 | Setup after placement's repair, slow corner (flow) | positive | +0.013 ns at 53.8% of the L | +0.039 ns at 54.9% |
-| After the clock tree (flow) | positive setup and hold | setup -0.483 ns (TNS -0.871 ns), hold +0.039 ns, 57.6% of the L | WPP_CTS |
+| After the clock tree (flow) | positive setup and hold | setup -0.483 ns (TNS -0.871 ns), hold +0.039 ns, 57.6% of the L | setup -0.316 ns (TNS -1.915 ns), hold +0.024 ns, 58.8% of the L |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A | not run |
 | Routing, ECO, sign-off | SIGNOFF PASS | ROUTE_BASE | ROUTE_WPP |
 
