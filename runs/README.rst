@@ -577,3 +577,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - base: 2,435,402 placed (53.5%), 2,621,696 after the tree (57.6%); revision: 2,482,839 placed (54.6%)
      - regress-mends.rst
+   * - function checks of both revisions at 9f41acb (clean clone; base signoff --only lock,design,bench,coverage,mutants -j 5; revision the same at -j 2, its mutants stopped; not release runs)
+     - 86ab569, bench 9f41acb
+     - signoff: base lock, design, bench, coverage and mutants pass; revision lock, design, bench and coverage pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base mutants 26 of 30 and 16 of 20 in control; revision coverage 97.2% of lines, 94.5% of branches
+     - regress-mends.rst

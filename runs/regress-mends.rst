@@ -90,7 +90,40 @@ Survivor 13 inverts one stored bit at its output, so the bit toggles every cycle
 
 Survivor 24 never keeps the line store's row entries across a substream start. In the base this changes only cycles, so the regress run now takes a cycle reference as the throughput runs do. Made by hand in a copy of the RTL (row entries never kept), the four-tile picture of section 6 decodes in 69 cycles against 63 and section 7's segments end two cycles later, and the run fails.
 
-MUTANT_RERUN
+The check run again at 9f41acb (clean clone, ``-j 5``) passed: 26 of 30 in the whole draw and 16 of 20 in control logic. Its survivors are the four that the testbench note proves equivalent, and in control logic the sequencer's ``base`` never reset, as before, and three of the line store's timing conditions:
+
+::
+
+  survivor 96 (control): rtl/seq_line_store.sv:249: 'op_state == OpFetch' stuck at 1, in the logic of gen_lane[2].u_lane.u_sequencer.u_line_store.merge_direct
+  survivor 99 (control): rtl/seq_line_store.sv:132: 'merge_addr <= ahead_word' stuck at 1 as the condition of 'covered = word >= merge_addr && word <= ahead_word;', in the logic of gen_lane[2].u_lane.u_sequencer.u_line_store.ahead_free
+  survivor 104 (control): rtl/seq_line_store.sv:500: gen_lane[2].u_lane.u_sequencer.u_line_store.queue_head stuck at 0 in '!queue_head', in the logic of gen_lane[2].u_lane.u_sequencer.u_line_store.queue_head
+
+These three changed no summary of the regress run with its reference (run alone with the mutant bench of the earlier check). They were not analysed further. The revision's mutant check was started at 9f41acb after its bench and coverage passed, and stopped before its end.
+
+New layout pass
+---------------
+
+Both revisions of the mended RTL were built from a clean clone of afba203 (the RTL and flow of 86ab569), the base with ``make final THREADS=8`` and the revision with ``make wpp-final WPP_THREADS=6``, side by side. The flow is that of Release 1.0 but the hand-off SDC. The session ended during detailed routing, so the pass has no filled or final database, and neither revision was signed off.
+
+=====================================  ===============================  ===============================
+Stage (flow's reports, slow corner)    Base                             Revision
+=====================================  ===============================  ===============================
+synthesis                              863 s; 163,297 logic cells       813 s; 168,199 logic cells
+placement                              1,420 s; 53.5% of the L;         1,472 s; 54.6%; setup -1.913 ns
+                                       setup -1.583 ns before repair    before repair
+repair                                 630 s; setup +0.013 ns; 53.8%    613 s; setup +0.039 ns; 54.9%
+clock tree, with hold repair           809 s; setup -0.483 ns (TNS      1,123 s; setup -0.316 ns (TNS
+                                       -0.871 ns), hold +0.039 ns;      -1.915 ns), hold +0.024 ns;
+                                       57.6%                            58.8%
+global route                           no overflow (Metal2 64.2%,       no overflow (Metal2 65.6%,
+                                       Metal3 58.2% of capacity)        Metal3 59.1%)
+route stage's repair on global         setup -0.212 ns (TNS -7.9 ns)    setup -0.146 ns (TNS -2.0 ns)
+route parasitics
+=====================================  ===============================  ===============================
+
+The base's clock tree stage repaired setup to +0.092 ns and then inserted 1,662 hold buffers, after which the worst setup path read -0.483 ns. Against the fifth pass of Release 1.0 (base 50.8% after the tree with setup +0.019 ns, revision 55.1% with -0.152 ns), both databases carry about 4 points more of the L.
+
+``signoff run --early`` on the base's placed database passed lock, exceptions (3 of 3), constrained (19 of 19) and sdc (21 of 21), with placement not applicable.
 
 Weaknesses left
 ---------------

@@ -16,14 +16,14 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 
 ## Current RTL
 
-The RTL of **86ab569** mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, and the detail of syntax code 4. Each change is listed with its regress section in the specification (Sign-off and RTL freeze), and runs/regress-mends.rst has the figures before and after. The hand-off SDC is now written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of afba203, whose RTL and flow are those of 86ab569) was started and reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
+The RTL of **86ab569** (unchanged since, the bench last changed at 9f41acb) mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, and the detail of syntax code 4. Each change is listed with its regress section in the specification (Sign-off and RTL freeze), and runs/regress-mends.rst has the figures before and after. The hand-off SDC is now written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of afba203, whose RTL and flow are those of 86ab569) was started and reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run (signoff at 86ab569) | 16 of 16 items, 12 runs and two extra benches, the regress run among them |
+| Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run and its cycle reference (signoff at 9f41acb) | 16 of 16 items, 12 runs and two extra benches, the regress run among them (signoff at 9f41acb) |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending) | 2014, unchanged (pending); the all-skip row-start case 2094 (2401 before) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items, CI run of 86ab569) | not run on this RTL |
-| Mutants | 26 of 30, and 14 of 20 in control | MUTANTS_BASE | not run on this RTL |
+| Coverage | 90% of lines and branches | passes (3 of 3 items, signoff at 9f41acb) | passes (3 of 3 items; lines 97.2%, branches 94.5% by the design's own bench, at ebf2411 and again at 9f41acb) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes at 9f41acb: 26 of 30 and 16 of 20 in control; the four survivors of the whole draw are the four proven equivalent (testbench note), and 24 of 30 at 86ab569 before regress section 9 and section 6's other lanes | not run on this RTL (the run was stopped for the session's end) |
 | Synthesized size | about 145,000 cells | 163,297 logic cells, 13,665 flops (+14.4%) | 168,199 logic cells, 14,166 flops (+6.7%) |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 53.5% (band 53.2%, arm 54.2%), open (floorplan note, Open utilization) | 54.6% (band 54.1%, arm 55.4%), open |
 | Setup after placement's repair, slow corner (flow) | positive | +0.013 ns at 53.8% of the L | +0.039 ns at 54.9% |
