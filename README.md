@@ -29,7 +29,7 @@ The RTL of **86ab569** (unchanged since, the bench last changed at 9f41acb) mend
 | Setup after placement's repair, slow corner (flow) | positive | +0.013 ns at 53.8% of the L | +0.039 ns at 54.9% |
 | After the clock tree (flow) | positive setup and hold | setup -0.483 ns (TNS -0.871 ns), hold +0.039 ns, 57.6% of the L | setup -0.316 ns (TNS -1.915 ns), hold +0.024 ns, 58.8% of the L |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A | not run |
-| Routing, ECO, sign-off | SIGNOFF PASS | ROUTE_BASE | ROUTE_WPP |
+| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (setup -0.212 ns after the route stage's repair); detailed route not finished in the session, ECO and sign-off not run | global route without overflow (-0.146 ns); the same |
 
 ## Release 1.0
 
