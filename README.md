@@ -91,9 +91,9 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
-- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
+- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check, which reports the placed utilization over its target as open up to the bounds in the floorplan note (Open utilization).
 - `make signoff` builds both revisions to GDS and views, the base under `build/leveret` at `THREADS` (default 8) and the wavefront revision under `build/leveret-wpp` at `WPP_THREADS` (default 6), side by side, and runs the base's own checks (floorplan and scan chains, scan shift, four-state reset, clock report, TopMetal2, wire connectivity) once the base's layout is done. Once both layouts are done it runs `signoff` on the revision (`leveret-wpp`, at `WPP_SIGNOFF_JOBS`, default 4) with nothing beside it, then on the base (`leveret-base`, every check in both modes and at every corner, at `BASE_SIGNOFF_JOBS`, default 4) beside the revision's own checks, the comparison of the two revisions' pins and the revision's hand-off views, and last the base's hand-off views; each revision's views go under `build/handoff/base` and `build/handoff/wpp`. A sign-off run needs up to about 42 GB with its DRC jobs (the revision's at -j 4 in the fifth pass) and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was stopped by the out-of-memory killer in the fifth pass. Any failure fails it.
-- `make place`, `make repair` and the later stages build the base stage by stage; `make wpp-final` builds the wavefront revision's layout alone (its RTL is the base RTL with `eco/wpp/*.patch` applied, under `build/wpp/src`). `make handoff` collects the views of both finished builds again.
+- `make place`, `make repair` and the later stages build the base stage by stage; `make wpp-final` builds the wavefront revision's layout alone (its RTL is the base RTL with `eco/wpp/*.patch` applied, under `build/wpp/src`). `make handoff` collects the views of both finished builds again, and compares each hand-off SDC with sign-off's reading of its mode.
 - The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them. The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, repairs the antennas that each round's reroute breaks in up to four rounds (`ANTENNA_ROUNDS`), and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`); `ECO_DETOURS=1` runs a round with detours again without the repairs that caused them, and `ECO_CLOCK_FAR=1` puts the clock slew session's repeaters on their loads' side of a memory; the wavefront revision's build takes both, the base's neither, so that the base's stage runs the code paths that made its signed-off database (runs/eco-detours.rst). `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit. `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
 - Own checks, each also run alone: `make check-floorplan` (placed database by default, `CHECK_STAGE=final CHECK_DB=build/leveret/10_eco.odb` for the final one), `make scan-sim`, `make xcheck`, `make clock-report`, `make top-metal2`, `make connectivity`, and `make compare-pins BASE_DEF=... REVISION_DEF=...`. `make wpp-ci` runs the lock, design, bench and coverage checks on the wavefront revision's RTL.
