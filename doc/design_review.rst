@@ -168,3 +168,29 @@ The cases of this round were taken on the decisions that followed the first full
      - moderate
      - Its utilization is held to 54 +/- 2 by its own check. The outline is fixed with the next routed pass of the base and frozen for the drop.
      - floorplan check of the final drop
+
+Fourth round
+------------
+
+The cases of this round were taken on the changes after the freeze that reach into the architecture: bank bits in the base's context table, the line store that keeps a row's first entries and reads ahead, and the packetizer's reply queue. A reviewer who had no part in them worked cases through the RTL with the bench, on pictures made with the model: tiles one to five CTUs wide, pictures 8192 samples wide at every CTB size, segments that end inside a row followed by dependent segments, read-backs between table loads, and core resets in mid-traffic. Only the first row below failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Narrow tiles: a 256x256 all-skip picture with CTB 32 and tile columns of 1, 1, 2 and 4 CTBs in two rows decodes in 239 cycles against the loop's 199, so its seven tile starts cost 5.7 cycles each, and the lane's figure reads 3071. With CTB 64 and columns of 1, 3 and 1 in four rows the eleven starts cost 4.5 each.
+     - minor
+     - None in this RTL. The specification states the cost of a tile start, end_of_subset_one_bit's alignment, the next substream's first word and the engine start, and the workload's figure is not affected. Hiding them means starting the next tile's engine beside the previous tile's last CTU.
+     - bench ``regress`` section 6 (at most 8 cycles a start)
+   * - 27
+     - The mends after the freeze grow the base's netlist by 14.4% and the revision's by 6.7%, so in the outline that was fixed for the chip both placed databases stand over their utilization targets (53.5% and 54.6% of the L against 46.3% and 50.0%).
+     - moderate
+     - None that keeps the function. The outline, pins and die area stay as they are, and the placed items are open in the floorplan check up to the figures of the first pass of the mended RTL (floorplan note, Open utilization).
+     - floorplan check (open items)
+

@@ -133,3 +133,4 @@ Weaknesses left
 - The line store's buffer rules are exercised by the benches and directed pictures alone. A variant that keeps two row entries found three hazards that the four-entry RTL passed by timing, and they were mended.
 - The guard that keeps a reply behind the reset notice cannot be reached by the bench.
 - The bench's allowances (32 cycles for a reply, 2 cycles a segment and 8 a substream start) are the bench's own choices within the specification's rules.
+- A tile start costs 3 cycles beside the loop on section 6's four tile rows, but 4.5 to 5.7 on pictures with tiles one to four CTBs wide, where a lane's figure reads up to 3071 (design review, fourth round, row 26).

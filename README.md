@@ -80,6 +80,7 @@ Closed since Release 1.0: the mends of the nine regress faults and of code 4's d
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends.
+- Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26).
 - Utilization: the mends grew the base's netlist by 14.4% and the revision's by 6.7% in the fixed outline, so both placed databases stand over their targets (53.5% and 54.6% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of this pass, and the final databases would stand at about 58% and 59% against 50% and 54% (floorplan note, Open utilization).
 
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
