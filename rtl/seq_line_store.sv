@@ -1,5 +1,7 @@
 // Line-store access for the above-row entries: prefetch of the next CTU and merge of finished CTUs.
-module seq_line_store (
+module seq_line_store #(
+  parameter int ROW_SLOTS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -7,6 +9,7 @@ module seq_line_store (
   input  logic [1:0]  entries_log2,     // log2 of the 3-bit entries per CTU (1 to 3)
   input  logic        prefetch,
   input  logic [9:0]  prefetch_column,
+  input  logic        prefetch_above,   // else the prefetched CTU is in its tile's first row
   input  logic        advance,
   input  logic        flush,
   input  logic        merge,            // with advance or flush: the current CTU has a bottom row
@@ -56,31 +59,38 @@ module seq_line_store (
   logic        current_valid;
   logic [9:0]  current_column;
   logic [11:0] current_start;
-  logic        queue_valid [2];
-  logic [9:0]  queue_column [2];
-  logic [11:0] queue_start [2];
-  logic [23:0] queue_bits [2];
-  logic        queue_head;
+  logic        queue_valid [4];
+  logic [9:0]  queue_column [4];
+  logic [11:0] queue_start [4];
+  logic [23:0] queue_bits [4];
+  logic [1:0]  queue_head;
   logic        fetch_pending;
   logic        fetch_ready;
   logic        fetch_generation;
   logic [9:0]  fetch_column;
   logic [11:0] fetch_start_q;
   logic        flush_pending;
-  logic        row_valid [4];     // bottom entries of the first four CTUs of the rows
+  logic        row_valid [ROW_SLOTS];  // bottom entries of the first CTUs of the rows
   logic [9:0]  row_column;
-  logic [23:0] row_bits [4];
+  logic [23:0] row_bits [ROW_SLOTS];
   logic [5:0]  ahead_word;        // word of the last entries two columns after the fetch
 
   logic        queue_full;
   logic        queue_any;
   logic        fetch_hit;
-  logic        fetch_hit_index;
-  logic        push_index;
+  logic [1:0]  push_index;
 
-  assign queue_full = queue_valid[0] && queue_valid[1];
-  assign queue_any = queue_valid[0] || queue_valid[1];
-  assign push_index = queue_head ^ queue_valid[queue_head];
+  // The queue is filled in order from its head.
+  always_comb begin
+    queue_full = 1'b1;
+    queue_any = 1'b0;
+    push_index = queue_head;
+    for (int j = 0; j < 4; j++) begin
+      queue_full &= queue_valid[j];
+      queue_any |= queue_valid[j];
+      push_index += 2'(queue_valid[j]);
+    end
+  end
 
   // The first four CTUs of a tile's row keep their bottom entries until the
   // same columns of the next row end, so that the fetches of a row start need
@@ -94,14 +104,13 @@ module seq_line_store (
   assign current_slot = current_column - row_column;
 
   always_comb begin
-    fetch_hit = fetch_slot < 10'd4 && row_valid[fetch_slot[1:0]];
-    fetch_hit_index = 1'b0;
-    hit_bits = row_bits[fetch_slot[1:0]];
-    for (int j = 0; j < 2; j++) begin
-      if (queue_valid[j] && queue_column[j] == fetch_column) begin
+    fetch_hit = fetch_slot < 10'(ROW_SLOTS) && row_valid[fetch_slot[2:0]];
+    hit_bits = row_bits[fetch_slot[2:0]];
+    // the youngest entry of the column
+    for (int age = 0; age < 4; age++) begin
+      if (queue_valid[2'(queue_head + age)] && queue_column[2'(queue_head + age)] == fetch_column) begin
         fetch_hit = 1'b1;
-        fetch_hit_index = 1'(j);
-        hit_bits = queue_bits[j];
+        hit_bits = queue_bits[2'(queue_head + age)];
       end
     end
   end
@@ -283,20 +292,20 @@ module seq_line_store (
       current_valid <= 1'b0;
       current_column <= 10'd0;
       current_start <= 12'd0;
-      for (int j = 0; j < 2; j++) begin
+      for (int j = 0; j < 4; j++) begin
         queue_valid[j] <= 1'b0;
         queue_column[j] <= 10'd0;
         queue_start[j] <= 12'd0;
         queue_bits[j] <= 24'd0;
       end
-      queue_head <= 1'b0;
+      queue_head <= 2'd0;
       fetch_pending <= 1'b0;
       fetch_ready <= 1'b0;
       fetch_generation <= 1'b0;
       fetch_column <= 10'd0;
       fetch_start_q <= 12'd0;
       flush_pending <= 1'b0;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < ROW_SLOTS; j++) begin
         row_valid[j] <= 1'b0;
         row_bits[j] <= 24'd0;
       end
@@ -343,23 +352,37 @@ module seq_line_store (
         if (flush) begin
           flush_pending <= 1'b1;
           if (!row_keep) begin
-            for (int j = 0; j < 4; j++) begin
+            for (int j = 0; j < ROW_SLOTS; j++) begin
               row_valid[j] <= 1'b0;
             end
           end
         end
-        if (advance && merge && current_valid && row_first) begin
-          row_valid[0] <= 1'b1;
-          row_column <= current_column;
-          row_bits[0] <= bottom;
-        end else if (advance && merge && current_valid && row_valid[0] && current_slot < 10'd4) begin
-          row_valid[current_slot[1:0]] <= 1'b1;
-          row_bits[current_slot[1:0]] <= bottom;
+        // A row that ends with a flush keeps its last entries as one that ends with an
+        // advance. A row start in another column drops the other tile's slots.
+        if ((advance || flush && row_keep) && merge && current_valid) begin
+          if (row_first) begin
+            for (int j = 1; j < ROW_SLOTS; j++) begin
+              if (current_column != row_column) begin
+                row_valid[j] <= 1'b0;
+              end
+            end
+            row_valid[0] <= 1'b1;
+            row_column <= current_column;
+            row_bits[0] <= bottom;
+          end else if (row_valid[0] && current_slot < 10'(ROW_SLOTS)) begin
+            row_valid[current_slot[2:0]] <= 1'b1;
+            row_bits[current_slot[2:0]] <= bottom;
+          end
         end
       end
+      // A CTU in its tile's first row takes no entries, so its prefetch
+      // leaves the port to the merges.
       if (prefetch) begin
         fetch_pending <= 1'b1;
-        fetch_ready <= 1'b0;
+        fetch_ready <= !prefetch_above;
+        if (!prefetch_above) begin
+          next_above <= 24'd0;
+        end
         fetch_column <= prefetch_column;
         fetch_start_q <= start_bit(prefetch_column, entries_log2);
         fetch_generation <= !fetch_generation;
@@ -386,7 +409,7 @@ module seq_line_store (
           ahead_data <= merged;
         end
         queue_valid[queue_head] <= 1'b0;
-        queue_head <= !queue_head;
+        queue_head <= queue_head + 2'd1;
       end
 
       if (request_q && ls_grant) begin
@@ -497,7 +520,7 @@ module seq_line_store (
               ls_addr <= merge_target;
             end else begin
               queue_valid[queue_head] <= 1'b0;
-              queue_head <= !queue_head;
+              queue_head <= queue_head + 2'd1;
               op_state <= OpIdle;
             end
           end

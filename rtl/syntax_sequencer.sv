@@ -3738,6 +3738,7 @@ module syntax_sequencer (
             end else begin
               line_flush <= 1'b1;
               line_merge <= 1'b1;
+              ctu_first <= {1'b0, cur.ctb_x} == tile_x;
               mode <= MSubWait;
               sub_timer <= 7'd0;
             end
@@ -3831,12 +3832,15 @@ module syntax_sequencer (
   // beside the switch's advance comes a cycle after it and compares the position
   // itself, so that the entries are ready by the CTU's terminate bin.
   logic [9:0] following_column;
+  logic       line_column_above;      // the prefetched CTU may have a CTU above in its tile
 
   assign following_column = ((ctu_advance) ? last_column : column_last) ? tile_x : {1'b0, cur.ctb_x} + 10'd1;
   assign line_prefetch = (mode == MInit && count_step == 5'd1) || mode == MSubFetch
                          || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
                          || (ctu_advance && !(last_column && last_row));
   assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
+  assign line_column_above = mode == MInit || mode == MSubFetch || ((ctu_advance) ? last_column : column_last)
+                             || {1'b0, cur.ctb_y} != tile_y;
   assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
   assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
 
@@ -4008,6 +4012,7 @@ module syntax_sequencer (
     .entries_log2    (ctb_level),
     .prefetch        (line_prefetch),
     .prefetch_column (line_column),
+    .prefetch_above  (line_column_above),
     .advance         (line_advance),
     .flush           (line_flush),
     .merge           (line_flush ? line_merge : ctu_advance),

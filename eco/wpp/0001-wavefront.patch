@@ -295,7 +295,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3745,31 +3778,47 @@
+@@ -3746,31 +3779,47 @@
          end
  
          MSubWait: begin
@@ -350,7 +350,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3788,6 +3837,15 @@
+@@ -3789,6 +3838,15 @@
            mode <= MStart;
          end
  
@@ -366,7 +366,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3819,6 +3877,10 @@
+@@ -3820,6 +3878,10 @@
            mode <= MIdle;
          end
        endcase
@@ -377,17 +377,17 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3837,7 +3899,8 @@
-                          || ((mode == MStart && !line_late || prefetch_due) && !tile_last)
-                          || (ctu_advance && !(last_column && last_row));
+@@ -3841,7 +3903,8 @@
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
+   assign line_column_above = mode == MInit || mode == MSubFetch || ((ctu_advance) ? last_column : column_last)
+                              || {1'b0, cur.ctb_y} != tile_y;
 -  assign above_load = mode == MInit && count_step >= 5'd2 && !init_busy && line_ready;
 +  assign above_load = (mode == MInit && count_step >= 5'd2 && !init_busy && line_ready)
 +                      || (mode == MRowFetch && line_ready);
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3874,7 +3937,9 @@
+@@ -3878,7 +3941,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -398,7 +398,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3926,6 +3991,16 @@
+@@ -3930,6 +3995,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
