@@ -1334,9 +1334,15 @@ def regress():
     case.section()
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
-    ctu_starts = [picture(all_skip(384, 192, 5), 1660), picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1661)]
+    # The 64x64 picture has one regular and one terminate bin a CTU, so the loop has almost nothing
+    # to hide each CTU start behind.
+    ctu_starts = [picture(all_skip(384, 192, 5), 1660), picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1661),
+                  picture(all_skip(576, 768, 6), 1662)]
+    bins = [tuple(coded.record.totals[kind] for kind in ("regular", "bypass", "terminate"))
+            for coded in ctu_starts[2]]
+    expect(bins == [(108, 0, 108)], f"regress: the 64x64 all-skip picture has bins {bins}")
     all_skip_pictures += ctu_starts
-    case.extend(packets_of(ctu_starts[0] + ctu_starts[1], 0))
+    case.extend(packets_of([coded for codeds in ctu_starts for coded in codeds], 0))
 
     # TILE STARTS, AND ROW STARTS THAT INITIALIZE
     # Pairs on one lane: a picture in one substream, then the same picture in several.
