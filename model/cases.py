@@ -1427,11 +1427,51 @@ def regress():
         continued.append(packets_of(codeds, lane))
     case.extend(interleave(continued))
 
+    # WAVEFRONT ROWS IN TILE COLUMNS OF DIFFERENT WIDTHS
+    # In the wavefront revision every CTB row of a tile is a substream, and a row start falls in each
+    # tile column. The base revision decodes the same grids with one substream a tile.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    sync = 1 if revision >= lm.REVISION_WAVEFRONT else 0
+    grids = [(576, 192, (5, 4), (2, 1)), (576, 320, (4, 5), (2, 3))]
+    streams = []
+    for lane in range(lm.NUM_LANES):
+        stream = []
+        for number, (width, height, columns, rows) in enumerate(grids):
+            params = dict(WPP64, pic_width_in_luma_samples=width, pic_height_in_luma_samples=height,
+                          entropy_coding_sync_enabled_flag=sync, tiles_enabled_flag=1,
+                          tile_column_widths=columns, tile_row_heights=rows,
+                          slice_type=(SLICE_P, SLICE_B, SLICE_I)[(lane + number) % 3])
+            codeds = picture(params, 1710 + 10 * lane + number)
+            grid = {(tile.column, tile.width, tile.row, tile.height) for coded in codeds
+                    for tile, _ in coded.substreams}
+            intended = {(sum(columns[:x]), columns[x], sum(rows[:y]), rows[y])
+                        for x in range(len(columns)) for y in range(len(rows))}
+            substreams = sum(len(coded.substreams) for coded in codeds)
+            expect(len(codeds) == 1 and grid == intended
+                   and substreams == (sum(rows) if sync else len(rows)) * len(columns),
+                   f"regress: {width}x{height} picture in {len(codeds)} segments, tiles {sorted(grid)} and "
+                   f"{substreams} substreams")
+            expect(min(columns) << 6 >= 256 and min(rows) << 6 >= 64,
+                   f"regress: a tile of the {width}x{height} picture is below the limits of A.3.2")
+            expect(rows_synchronized(codeds) == sync * (sum(rows) - len(rows)) * len(columns),
+                   f"regress: {rows_synchronized(codeds)} rows of the {width}x{height} picture synchronized")
+            splits = {value for name, value, _ in elements_of(codeds) if name == "split_cu_flag"}
+            skips = {value for name, value, _ in elements_of(codeds) if name == "cu_skip_flag"}
+            expect(splits == {0, 1} and (skips == {0, 1} or params["slice_type"] == SLICE_I),
+                   f"regress: the {width}x{height} picture of lane {lane} codes split flags {splits} and "
+                   f"skip flags {skips}")
+            stream += wavefront_packets(codeds, lane) if sync else packets_of(codeds, lane)
+        streams.append(stream)
+    case.extend(interleave(streams))
+    grid_ctus = [(width >> 6) * (height >> 6) for width, height, _, _ in grids]
+
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
 
     def outcomes(results):
-        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning = results
+        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning, grids_decoded = results
         for lane in range(lm.NUM_LANES):
             expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
         expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED
@@ -1453,6 +1493,9 @@ def regress():
             expect(statuses(spanning, lane) == [lm.COMPLETE] * 2
                    and [summary.ctus for _, summary, _ in spanning.segments[lane]] == [3, 13],
                    f"regress spanning segment lane {lane}: {statuses(spanning, lane)}")
+            found = [summary.ctus for _, summary, _ in grids_decoded.segments[lane]]
+            expect(statuses(grids_decoded, lane) == [lm.COMPLETE] * 2 and found == grid_ctus,
+                   f"regress tile grids lane {lane}: {statuses(grids_decoded, lane)}, CTUs {found}")
     case.check(outcomes)
     return case
 

@@ -31,7 +31,8 @@ module leveret_tb;
   localparam int REGRESS_SUBSTREAM_WAIT = 7;
   localparam int REGRESS_DEPENDENT = 8;
   localparam int REGRESS_TILE_CONTINUED = 9;
-  localparam int REGRESS_SECTIONS = 10;
+  localparam int REGRESS_TILE_ROWS = 10;
+  localparam int REGRESS_SECTIONS = 11;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
@@ -550,7 +551,7 @@ module leveret_tb;
     "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 4, 5 and 6",
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
     "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture",
-    "dependent segment that continues a tile into the next"};
+    "dependent segment that continues a tile into the next", "rows in tile columns of different widths"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
   longint          substream_taken [QUEUE_LANES][$];
   int              replies_in_hold = 0;
