@@ -1334,13 +1334,13 @@ def regress():
     case.section()
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
-    # The 64x64 picture has one regular and one terminate bin a CTU, so the loop has almost nothing
-    # to hide each CTU start behind.
+    # The 64x64 pictures have one regular and one terminate bin a CTU, so the loop has almost nothing
+    # to hide each CTU start behind. The 1920x1088 one has a first row of 30 CTUs.
     ctu_starts = [picture(all_skip(384, 192, 5), 1660), picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1661),
-                  picture(all_skip(576, 768, 6), 1662)]
-    bins = [tuple(coded.record.totals[kind] for kind in ("regular", "bypass", "terminate"))
-            for coded in ctu_starts[2]]
-    expect(bins == [(108, 0, 108)], f"regress: the 64x64 all-skip picture has bins {bins}")
+                  picture(all_skip(576, 768, 6), 1662), picture(all_skip(1920, 1088, 6), 1663)]
+    for codeds, ctus in zip(ctu_starts[2:], (108, 510)):
+        bins = [tuple(coded.record.totals[kind] for kind in ("regular", "bypass", "terminate")) for coded in codeds]
+        expect(bins == [(ctus, 0, ctus)], f"regress: a 64x64 all-skip picture has bins {bins}")
     all_skip_pictures += ctu_starts
     case.extend(packets_of([coded for codeds in ctu_starts for coded in codeds], 0))
 

@@ -13,7 +13,7 @@ module seq_line_store #(
   input  logic        advance,
   input  logic        flush,
   input  logic        merge,            // with advance or flush: the current CTU has a bottom row
-  input  logic        row_first,        // with advance: the current CTU starts its tile's row
+  input  logic        row_first,        // with advance or flush: the current CTU starts its tile's row
   input  logic        row_keep,         // with flush: the segment goes on in another substream
   input  logic [23:0] bottom,
   output logic        next_ready,
@@ -56,6 +56,7 @@ module seq_line_store #(
   // COMMANDS AND QUEUE
   // A finished CTU waits in the queue for its merge. The prefetch goes first,
   // except that a column still in the queue takes its entries from there.
+  // Four entries take the merges that bunch up at a row start.
   logic        current_valid;
   logic [9:0]  current_column;
   logic [11:0] current_start;
@@ -92,10 +93,11 @@ module seq_line_store #(
     end
   end
 
-  // The first four CTUs of a tile's row keep their bottom entries until the
+  // The first six CTUs of a tile's row keep their bottom entries until the
   // same columns of the next row end, so that the fetches of a row start need
   // no read while the last words of the row above are merged, and a tile up to
-  // four CTBs wide reads no words at all.
+  // six CTBs wide reads no words at all. Six cover the words that the merges
+  // of a row start read at 64x64 CTBs.
   logic [23:0] hit_bits;
   logic [9:0]  fetch_slot;
   logic [9:0]  current_slot;
@@ -357,15 +359,10 @@ module seq_line_store #(
             end
           end
         end
-        // A row that ends with a flush keeps its last entries as one that ends with an
-        // advance. A row start in another column drops the other tile's slots.
+        // A wavefront row ends with a flush, and its last CTU keeps its slot
+        // as at an advance, so no slot outlives the tile row that wrote it.
         if ((advance || flush && row_keep) && merge && current_valid) begin
           if (row_first) begin
-            for (int j = 1; j < ROW_SLOTS; j++) begin
-              if (current_column != row_column) begin
-                row_valid[j] <= 1'b0;
-              end
-            end
             row_valid[0] <= 1'b1;
             row_column <= current_column;
             row_bits[0] <= bottom;

@@ -1512,8 +1512,8 @@ module leveret_tb;
       end
       REGRESS_CTU_STARTS: begin
         check = "regress: CTU start cost";
-        if (regress_counts[0].size() != 3)
-          fail($sformatf("%s: %0d decoded segments on lane 0, not 3", check, regress_counts[0].size()), check);
+        if (regress_counts[0].size() != 4)
+          fail($sformatf("%s: %0d decoded segments on lane 0, not 4", check, regress_counts[0].size()), check);
         foreach (regress_counts[0][n]) begin
           counts = regress_counts[0][n];
           if (counts.status != 0 || excess_cycles(counts) > SEGMENT_ALLOWANCE)
