@@ -224,6 +224,8 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Arithmetic decoder and syntax sequencer, commits 68c9f44 (revision) and ac434e2 (base) (section 6). A tile start waited for the next bank's initialization, which takes longer than a tile of a few cheap CTUs. The base now has the revision's bank bits, an initialization saves the bank it writes, and a tile or row start restores the initialized contexts in one cycle.
 - Syntax sequencer, commit 369ebee (section 7). The wait for a substream-start packet counted as decode cycles, since ``MSubWait`` has no bits to wait for. Its cycles without a substream-start word count as input stall while the FIFO is starved.
 - Rule checker, commit 1770491 (section 8). Initialization code 3 tested only the address and SliceAddrRs, so a dependent segment after a segment that completed its picture, or of another picture size, decoded from the wrong contexts. Both now give code 3.
+- Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 10, revision). The line store's row slots were written only when a CTU ended with an advance. A wavefront row ends with a flush, so in a tile column narrower than the row slots that follows a wider tile, the slot of the row's last CTU kept the wider tile's entries, and the last CTU of the next row took them as its above entries (syntax code 1 in the revision). A flush that continues the segment now writes the slot as an advance does, and the sequencer marks a row start at such a flush too.
+- Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 5). With 64x64 CTBs of one regular bin, a CTU start has three cycles of bins to hide behind. The entries of columns 4 and 5 lay beyond the four row slots, and their reads waited behind the merges that bunch up at a row start in a two-entry queue, so a 576x768 picture took 434 decode cycles for 108 CTUs. In a long first row the prefetches read entries that no CTU takes and filled the queue as well (1920x1088, 1571 for 510). The line store now has six row slots and a four-entry merge queue, and a prefetch for a CTU in its tile's first row reads nothing. Both pictures now take three cycles a CTU.
 
 With these, the base netlist has 163,297 logic cells and 13,665 flops (+14.4% and +9.5%), and the revision's 168,199 and 14,166, against 157,656 logic cells before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
 

@@ -1352,7 +1352,12 @@ def regress():
     whole = picture(all_skip(256, 256, 6), 1670)
     tiled = picture(all_skip(256, 256, 6, tiles_enabled_flag=1, tile_columns=1, tile_rows=4), 1670)
     expect(len(tiled[0].substreams) == 4, "regress: the tiled picture has no four substreams")
-    all_skip_pictures += [whole, tiled]
+    # Tile rows two CTBs high, where the row slots that the line store keeps across the tile start
+    # serve the next tile's first CTU.
+    wide = picture(all_skip(384, 256, 6), 1672)
+    stacked = picture(all_skip(384, 256, 6, tiles_enabled_flag=1, tile_columns=1, tile_row_heights=(2, 2)), 1672)
+    expect(len(stacked[0].substreams) == 2, "regress: the stacked picture has no two substreams")
+    all_skip_pictures += [whole, tiled, wide, stacked]
     if revision >= lm.REVISION_WAVEFRONT:
         column = picture(all_skip(64, 512, 6), 1671)
         rows = picture(all_skip(64, 512, 6, entropy_coding_sync_enabled_flag=1), 1671)
@@ -1363,7 +1368,7 @@ def regress():
     # The other lanes take the same pictures after lane 0, so that every lane's line store meets the
     # substream starts under the cycle reference; the cost checks read lane 0.
     for lane in range(lm.NUM_LANES):
-        stream = packets_of(whole + tiled, lane)
+        stream = packets_of(whole + tiled + wide + stacked, lane)
         if revision >= lm.REVISION_WAVEFRONT:
             stream += packets_of(column, lane) + wavefront_packets(rows, lane)
         case.extend(stream)

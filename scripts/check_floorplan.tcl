@@ -168,13 +168,13 @@ foreach inst $macros {
 if {!$facing} { report ok "every context table's pins face its decoder" }
 
 # UTILIZATION
-# The mends listed in the specification (Sign-off and RTL freeze) grew both netlists by about 10% after the
+# The mends listed in the specification (Sign-off and RTL freeze) grew both netlists by 10 to 17% after the
 # outline, pins and die area were fixed (floorplan note, Open utilization). Each placed figure that they put over
 # its target is open up to the bound below, from the run that the note names. A figure over its bound fails, and
 # so does one back within its target, so that a stale bound cannot stay.
 set open_bounds {
-  base {place {L 54.0 band 53.7 arm 54.7}}
-  wpp {place {L 55.1 band 54.6 arm 55.9}}
+  base {place {L 55.3 band 55.1 arm 55.9}}
+  wpp {place {L 56.8 band 56.5 arm 57.4}}
 }
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 proc judged {value target tolerance region} {

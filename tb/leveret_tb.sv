@@ -1526,7 +1526,7 @@ module leveret_tb;
       // Pairs of one picture in one substream and in several, where each substream start adds a
       // terminate bin and may cost SUBSTREAM_START_ALLOWANCE more cycles.
       REGRESS_TILE_STARTS: begin
-        if (regress_counts[0].size() != (variant == "wpp" ? 4 : 2))
+        if (regress_counts[0].size() != (variant == "wpp" ? 6 : 4))
           fail($sformatf("regress: tile start cost: %0d decoded segments on lane 0", regress_counts[0].size()),
                "regress: tile start cost");
         for (int n = 0; n + 1 < regress_counts[0].size(); n += 2) begin
@@ -1534,7 +1534,7 @@ module leveret_tb;
           counts = regress_counts[0][n+1];
           starts = counts.terminate - reference.terminate;
           extra = excess_cycles(counts) - excess_cycles(reference);
-          check = n == 0 ? "regress: tile start cost" : "regress: row start cost";
+          check = n < 4 ? "regress: tile start cost" : "regress: row start cost";
           if (reference.status != 0 || counts.status != 0 || starts <= 0 || counts.regular != reference.regular)
             fail($sformatf("%s: pair %0d not comparable, status %0d and %0d, bins %0d/%0d and %0d/%0d", check,
                            n / 2, reference.status, counts.status, reference.regular, reference.terminate,

@@ -1,0 +1,64 @@
+Line-store mends: tile columns of different widths and 64x64 CTU starts
+=======================================================================
+
+Two faults of the line store remained after the regress mends (runs/regress-mends.rst), both in the RTL of 5b75cb6 and in both revisions. The bench's ``regress`` run gives each a test that fails on that RTL: section 10 (new) and a third and fourth picture in section 5. Both changes are listed with their reasons in the specification (Sign-off and RTL freeze).
+
+Wavefront rows in narrow tile columns
+-------------------------------------
+
+Section 10 decodes on every lane a 576x192 picture with tile columns of 5 and 4 CTBs and tile rows of 2 and 1, and a 576x320 picture with columns of 4 and 5 and rows of 2 and 3, both with 64x64 CTBs, 8x8 minimum CBs and coded split flags. The revision sends them with entropy_coding_sync_enabled_flag set, each CTB row of a tile in its own substream. The base decodes the same grids without it.
+
+On the RTL of 5b75cb6 the revision's run printed, for the first failure on each lane:
+
+::
+
+  BENCH FAIL at 92160.2 ns: regress section 10, rows in tile columns of different widths: section 10 lane 1 word 17: got c000000000001110, expected 1000000201f901f7 under mask f0000007ffffffff
+  BENCH FAIL at 253010.1 ns: regress section 10, rows in tile columns of different widths: section 10 lane 0 word 58: got c000000000001e10, expected 10000002017b0182 under mask f0000007ffffffff
+  BENCH FAIL at 357196.9 ns: regress section 10, rows in tile columns of different widths: section 10 lane 2 word 58: got c000000000001e10, expected 1000000200950087 under mask f0000007ffffffff
+
+Lane 1 stopped its 576x192 picture after 17 CTUs with syntax code 1 at CTU 17, and lanes 0 and 2 their 576x320 pictures after 25 CTUs with code 1 at CTU 30. The base passed.
+
+The row slots hold a row's first CTUs' bottom entries for the next row. A slot was written only when its CTU ended with an advance. A wavefront row ends with a flush, so in the first row of a tile narrower than the slots the last CTU's slot kept what the wider tile before it had left there, and the next row's last CTU read it. The flush that continues the segment in another substream now writes the slot as an advance does, and the sequencer marks a row start at that flush too, so that a tile one CTB wide moves the slots' origin. With every slot of the tile written by each of its rows, and every slot cleared by a flush that ends the segment, no slot outlives the tile row that wrote it. A version that also cleared the other slots at a row start in another column passed every regress section in both revisions. By the reasoning above that clearing never changes a fetch, so it was left out.
+
+CTU starts of 64x64 CTBs
+------------------------
+
+Section 5 now has two all-skip pictures with 64x64 CTBs, one CU a CTB and MaxNumMergeCand 1, so that each CTU has one regular and one terminate bin and its start has three cycles to hide behind. Decode cycles of the same pictures on one lane, every byte in the FIFO first (a probe case with the pictures of section 5 and the widths that the fault was seen at):
+
+====================================  ========  ===========  ===========
+Picture                               5b75cb6   3818fe5      loop's cost
+====================================  ========  ===========  ===========
+576x768, 64x64 CTBs                   434       324          324
+1920x1088, 64x64 CTBs                 1571      1530         1530
+1280x704, 64x64 CTBs                  680       660          660
+384x192, 32x32 CTBs                   216       216          216
+1920x1088, 32x32 CTBs                 6120      6120         6120
+1920x1088, 16x16 CTBs, two regular    40800     40800        40800
+====================================  ========  ===========  ===========
+
+In the regress run itself the 576x768 picture read 438 decode cycles on the old RTL (114 over the loop's cost against an allowance of 2).
+
+A trace of the line store's port showed two causes. At 24 bits a CTU the entries of columns 4 and 5 lie beyond the four row slots, in words 1 and 2, and the merges of a row start (the words of the row above's last CTUs written back, then words 0 and 1 read and merged) held the port, so the reads for columns 4 and 5 came 4 and 5 cycles late. With six slots the two columns hit, but the merges still filled the two-entry queue for four cycles at column 4 (379 cycles). A four-entry queue took that out (324). The 1920x1088 picture then still read 1544: its first row of 30 CTUs prefetched entries that no CTU of a tile's first row takes, and those reads kept the merges waiting until the queue filled. The sequencer now tells the line store when the prefetched CTU lies in its tile's first row, and that prefetch reads nothing (1530). Four slots with the four-entry queue and the first-row change read 424 on the 576x768 picture, so the six slots stay.
+
+The workload's figures did not move (2016 in the base, 2014 in the revision), nor did the revision's all-skip row-start case (2094). The workload's and skip_rows' cycle references came out the same when written again, and the regress runs' references were written again with section 5's pictures and section 10.
+
+Netlists
+--------
+
+==================  ===============  ===============  ======
+Revision            RTL of 5b75cb6   RTL of 3818fe5   change
+==================  ===============  ===============  ======
+base, logic cells   163,297          167,512          +2.6%
+base, flops         13,665           14,102           +3.2%
+revision, cells     168,199          173,175          +3.0%
+revision, flops     14,166           14,601           +3.1%
+==================  ===============  ===============  ======
+
+Each lane's line store has two more row slots of 24 bits and two more queue entries of 47 bits, about 145 flops a lane.
+
+Mutants
+-------
+
+The CI run of 3818fe5 (clean clone, ``make ci``) failed the base's mutant check with 25 of 30 in the whole draw. Beside the four survivors that the testbench note proves equivalent, mutant 24 survived again: ``mode == MSubWait`` never true in the line store's ``row_keep``, so that no row slot is kept across a tile start. Before the first-row change it cost cycles in section 6, because the first row of every tile prefetched and the kept slots served those prefetches. With no read in a tile's first row, the kept slots serve only the prefetch of a tile's first CTU, which a hit answers at once and a read answers while the CTU decodes. The mutant made by hand in a copy of the RTL gave the same summaries as the design in all twelve base runs, but random tiled pictures showed it in cycles: tile rows more than one CTB high in one tile column, where the next tile's first CTU waits for its read behind the merges of the tile before. Section 6 now has a second tile pair, 384x256 with 64x64 CTBs in one substream and in two tile rows two CTBs high. The design takes 77 decode cycles against 72 in one substream, and the mutant 82, 9 cycles for one tile start against the allowance of 8, so the section's own check fails on it as well as the cycle reference.
+
+The same run's control draw passed (its survivors were 96, 99 and 105 as before, and 109, the condition of the line store's row start inverted). Mutant 109 was not run by hand. By reading the code it moves the row slots' origin one column on, which costs the row's first CTU its hit and changes no entry.
