@@ -587,3 +587,43 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - base mutants 26 of 30 and 16 of 20 in control; revision coverage 97.2% of lines, 94.5% of branches
      - regress-mends.rst
+   * - CI of 3818fe5 (clean clone, make ci; not a release run)
+     - 3818fe5
+     - flow through global placement, floorplan check, signoff (lock, design, bench, coverage, mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan check failed (placed 54.8% of the L over the bound of 54.0); mutants failed, 25 of 30 (mutant 24 survived again)
+     - line-store-mends.rst
+   * - new pass of both revisions from a clean clone of 3818fe5, base at eight threads, revision at six
+     - 3818fe5 with eco/wpp
+     - detailed route running (iteration 0)
+     - base: -0.224 after repair, -0.336 after the tree, -0.361 after the route stage's repair; revision: +0.020, -0.275, -0.354
+     - base: -0.402, -0.872, -55.149; revision: 0.000, -1.808, -17.851
+     - base: +0.045 after the tree, -0.072 after the route stage's repair; revision: +0.037, +0.033
+     - none at global route
+     - -
+     - base: 2,495,304 placed (54.8%), 2,692,325 after the tree (59.2%); revision: 2,560,577 placed (56.3%), 2,753,742 after the tree (60.5%)
+     - line-store-mends.rst
+   * - CI of 4b58b57 (clean clone, make ci, beside the layout pass; not a release run)
+     - 3818fe5, bench 4b58b57
+     - flow through global placement, floorplan check, signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,030 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan check passed with 3 open items; mutants 26 of 30 and 16 of 20 in control
+     - line-store-mends.rst
+   * - function checks of the revision at 4b58b57 (clean clone, make wpp-ci CI_JOBS=2; not a release run)
+     - 3818fe5, bench 4b58b57
+     - signoff: lock, design, bench (16 of 16) and coverage (3 of 3) pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lines 97.2%, branches 94.3% by the design's own bench
+     - line-store-mends.rst

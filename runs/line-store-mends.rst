@@ -62,3 +62,32 @@ Mutants
 The CI run of 3818fe5 (clean clone, ``make ci``) failed the base's mutant check with 25 of 30 in the whole draw. Beside the four survivors that the testbench note proves equivalent, mutant 24 survived again: ``mode == MSubWait`` never true in the line store's ``row_keep``, so that no row slot is kept across a tile start. Before the first-row change it cost cycles in section 6, because the first row of every tile prefetched and the kept slots served those prefetches. With no read in a tile's first row, the kept slots serve only the prefetch of a tile's first CTU, which a hit answers at once and a read answers while the CTU decodes. The mutant made by hand in a copy of the RTL gave the same summaries as the design in all twelve base runs, but random tiled pictures showed it in cycles: tile rows more than one CTB high in one tile column, where the next tile's first CTU waits for its read behind the merges of the tile before. Section 6 now has a second tile pair, 384x256 with 64x64 CTBs in one substream and in two tile rows two CTBs high. The design takes 77 decode cycles against 72 in one substream, and the mutant 82, 9 cycles for one tile start against the allowance of 8, so the section's own check fails on it as well as the cycle reference.
 
 The same run's control draw passed (its survivors were 96, 99 and 105 as before, and 109, the condition of the line store's row start inverted). Mutant 109 was not run by hand. By reading the code it moves the row slots' origin one column on, which costs the row's first CTU its hit and changes no entry.
+
+Layout pass
+-----------
+
+Both revisions of 3818fe5 were built from a clean clone, the base with ``make final THREADS=8`` and the revision with ``make wpp-final WPP_THREADS=6``, side by side, with the CI runs of 3818fe5 and 4b58b57 beside them during placement and routing. The flow is that of the earlier pass. Detailed routing was running when this record was written, so the pass has no routed, filled or final database yet, and neither revision was signed off.
+
+=====================================  ===============================  ===============================
+Stage (flow's reports, slow corner)    Base                             Revision
+=====================================  ===============================  ===============================
+synthesis                              844 s; 167,512 logic cells       855 s; 173,175 logic cells
+placement                              1,202 s; 54.8% of the L;         1,103 s; 56.3%; setup -2.173 ns
+                                       setup -1.563 ns before repair    before repair
+repair                                 664 s; setup -0.224 ns (TNS      538 s; setup +0.020 ns; 56.6%
+                                       -0.402 ns); 55.1%
+clock tree, with hold repair           913 s; setup -0.336 ns (TNS      1,015 s; setup -0.275 ns (TNS
+                                       -0.872 ns), hold +0.045 ns       -1.808 ns), hold +0.037 ns;
+                                       (1,951 hold buffers); 59.2%      (1,629 hold buffers); 60.5%
+global route                           no overflow (Metal2 65.3%,       no overflow (Metal2 66.3%,
+                                       Metal3 59.3% of capacity)        Metal3 60.3%)
+route stage's repair on global         setup -0.361 ns (TNS -55.1 ns),  setup -0.354 ns (TNS -17.9 ns),
+route parasitics                       hold -0.072 ns; 59.6%            hold +0.033 ns; 60.9%
+detailed route, iteration 0           19,272 violations at 40%            20,168 violations at 40%
+=====================================  ===============================  ===============================
+
+Against the pass of the RTL before these mends, the base stands 1.6 points higher after the tree (57.6%), and its route stage's repair ends 0.15 ns worse (-0.212 ns then). The pictures show the databases after the tree, in the colours of the README's pictures (``flow/picture.py``).
+
+.. image:: line-store-cts-base.png
+
+.. image:: line-store-cts-wpp.png

@@ -16,20 +16,20 @@ The specification is `doc/specification.rst`, the ports and packets are in `doc/
 
 ## Current RTL
 
-The RTL of **86ab569** (unchanged since, the bench last changed at 9f41acb) mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, and the detail of syntax code 4. Each change is listed with its regress section in the specification (Sign-off and RTL freeze), and runs/regress-mends.rst has the figures before and after. The hand-off SDC is now written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of afba203, whose RTL and flow are those of 86ab569) was started and reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
+The RTL of **3818fe5** (the bench last changed at 4b58b57) mends nine faults that the bench's `regress` run finds in both revisions of the RTL of Release 1.0, the detail of syntax code 4, and two faults of the line store: stale row slots in wavefront rows of tile columns narrower than the tile before them (regress section 10), and CTU starts of 64x64 CTBs of one regular bin that the line store did not hide (section 5). Each change is listed with its regress section in the specification (Sign-off and RTL freeze). The figures before and after are in runs/regress-mends.rst and runs/line-store-mends.rst. The hand-off SDC is written with the scan controls held as sign-off holds them, and checked against sign-off's reading of each mode (423b06d). Neither revision of this RTL is laid out to sign-off yet. Its layout pass (clean clone of 3818fe5, base with `make final THREADS=8` and revision with `make wpp-final WPP_THREADS=6` side by side) reached the stages in the table below. Every figure under Release 1.0 and in Targets and results is of the RTL before the mends.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run and its cycle reference (signoff at 9f41acb) | 16 of 16 items, 12 runs and two extra benches, the regress run among them (signoff at 9f41acb) |
-| Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending) | 2014, unchanged (pending); the all-skip row-start case 2094 (2401 before) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items, signoff at 9f41acb) | passes (3 of 3 items; lines 97.2%, branches 94.5% by the design's own bench, at ebf2411 and again at 9f41acb) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes at 9f41acb: 26 of 30 and 16 of 20 in control; the four survivors of the whole draw are the four proven equivalent (testbench note), and 24 of 30 at 86ab569 before regress section 9 and section 6's other lanes | not run on this RTL (the run was stopped for the session's end) |
-| Synthesized size | about 145,000 cells | 163,297 logic cells, 13,665 flops (+14.4%) | 168,199 logic cells, 14,166 flops (+6.7%) |
-| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 53.5% (band 53.2%, arm 54.2%), open (floorplan note, Open utilization) | 54.6% (band 54.1%, arm 55.4%), open |
-| Setup after placement's repair, slow corner (flow) | positive | +0.013 ns at 53.8% of the L | +0.039 ns at 54.9% |
-| After the clock tree (flow) | positive setup and hold | setup -0.483 ns (TNS -0.871 ns), hold +0.039 ns, 57.6% of the L | setup -0.316 ns (TNS -1.915 ns), hold +0.024 ns, 58.8% of the L |
-| `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A | not run |
-| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (setup -0.212 ns after the route stage's repair); detailed route not finished in the session, ECO and sign-off not run | global route without overflow (-0.146 ns); the same |
+| Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run and its cycle reference (CI of 4b58b57) | 16 of 16 items, 12 runs and two extra benches, the regress run among them (`make wpp-ci` at 4b58b57) |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending) | 2014, unchanged (pending); the all-skip row-start case 2094 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items, CI of 4b58b57) | passes (3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench, at 4b58b57) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes at 4b58b57: 26 of 30 and 16 of 20 in control; the four survivors of the whole draw are the four proven equivalent (testbench note). At 3818fe5 it failed with 25 of 30, until regress section 6's second tile pair (runs/line-store-mends.rst) | not run on this RTL |
+| Synthesized size | about 145,000 cells | 167,512 logic cells, 14,102 flops (+17.3%) | 173,175 logic cells, 14,601 flops (+9.8%) |
+| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.8% (band 54.6%, arm 55.4%), open (floorplan note, Open utilization) | 56.3% (band 56.0%, arm 56.9%), open |
+| Setup after placement's repair, slow corner (flow) | positive | -0.224 ns (TNS -0.402 ns) at 55.1% of the L | +0.020 ns at 56.6% |
+| After the clock tree (flow) | positive setup and hold | setup -0.336 ns (TNS -0.872 ns), hold +0.045 ns, 59.2% of the L | setup -0.275 ns (TNS -1.808 ns), hold +0.037 ns, 60.5% of the L |
+| `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of 4b58b57) | not run |
+| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route running when this was written, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; the same |
 
 ## Release 1.0
 
@@ -75,14 +75,14 @@ This table is of the RTL before the mends (99d149e). The base's figures come fro
 
 Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table (three rounds); the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions; the testbench, which passes on both; the quarter-notch outline, whose check fails on any other notch; the base's layout at 51.3% of the L with setup, hold, clock slew and port skew, electrical, routing, DRC, LVS, antenna and IR drop passing at sign-off; the correlation of the flow's extraction with sign-off's parasitics; the scripted ECO stage in rounds, with a clock slew session at the typical corner, in every `make`; the final drop's layout from the base's floorplan scripts and settings, with pins equal to the base's; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off target, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the release pass as one `make signoff` of both revisions from one commit (2d0a707, the revision's sign-off run again alone after the out-of-memory stop); the revision's clock slew at sign-off (fourth pass, 849f79b, with the clock slew session's repeaters on their loads' side of a memory); the cause of the revision's worse ECO rounds (detours of the rerouted nets, runs/release-1.0-pass-3.rst); CI (`make ci`, passed on clean clones at 79154f9 in 1,525 s at four threads, at e98f4f0 in 1,148 s and at 0221132 in 1,339 s); the mutant check of both revisions (fifth pass, with the bench's cycle reference: 26 of 30 each); the cause of the difference between the flow's timing and sign-off's (the standard-cell library's revision).
 
-Closed since Release 1.0: the mends of the nine regress faults and of code 4's detail in both revisions, each with a bench section that fails before it (specification, Sign-off and RTL freeze; runs/regress-mends.rst); the regress run's cycle reference; the hand-off SDC written and checked as sign-off reads each mode (423b06d).
+Closed since Release 1.0: the mends of the nine regress faults, of code 4's detail and of the two line-store faults in both revisions, each with a bench section that fails before it (specification, Sign-off and RTL freeze; runs/regress-mends.rst and runs/line-store-mends.rst); the regress run's cycle reference; the hand-off SDC written and checked as sign-off reads each mode (423b06d).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends.
+- The line store's control mutant 109 (the condition of its row start inverted) survives the bench, and was read but not run (runs/line-store-mends.rst).
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26).
-- Utilization: the mends grew the base's netlist by 14.4% and the revision's by 6.7% in the fixed outline, so both placed databases stand over their targets (53.5% and 54.6% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of this pass, and the final databases would stand at about 58% and 59% against 50% and 54% (floorplan note, Open utilization).
-
+- Utilization: the mends grew the base's netlist by 17.3% and the revision's by 9.8% in the fixed outline, so both placed databases stand over their targets (54.8% and 56.3% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of the pass of 3818fe5, and the final databases would stand at about 59% and 61% against 50% and 54% (floorplan note, Open utilization).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (fifth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
 - The wavefront revision's setup, -0.505 ns at sign-off in the fifth pass (pending; -0.528 ns in the fourth). An ECO stage that timed the standard cells with sign-off's Liberty files, so that its repairs aimed at sign-off's own endpoints, ended its rounds at -0.549 ns (with a 0.35 ps hold miss) and -0.563 ns from the same filled database, and the flow is unchanged (runs/eco-signoff-liberty.rst). In the release passes, its ECO stage's second pass without the repairs on detoured nets (`ECO_DETOURS=1`) lets the first round keep its gain (-0.884 to -0.703 ns at the flow's extraction); in the fifth pass the second round, from a database with more antenna repairs, gained again (-0.679 ns) and was kept, and the third came back worse and was undone. What is left is the sequencers' step logic (size-1 gates and buffers driving 57 to 109 fF on the worst path) and the clock spread inside a lane (0.34 ns between launch and capture on the worst path; runs/clock-skew-trials.rst), which the ECO stage does not change.
