@@ -29,7 +29,7 @@ The RTL of **3818fe5** (the bench last changed at 4b58b57) mends nine faults tha
 | Setup after placement's repair, slow corner (flow) | positive | -0.224 ns (TNS -0.402 ns) at 55.1% of the L | +0.020 ns at 56.6% |
 | After the clock tree (flow) | positive setup and hold | setup -0.336 ns (TNS -0.872 ns), hold +0.045 ns, 59.2% of the L | setup -0.275 ns (TNS -1.808 ns), hold +0.037 ns, 60.5% of the L |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of 4b58b57) | not run |
-| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route running when this was written, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; the same |
+| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route's first iteration left 111,250 violations, and the pass was in its second iteration when this was written; fill, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; first iteration 118,349 violations, then the same |
 
 ## Release 1.0
 
@@ -79,7 +79,7 @@ Closed since Release 1.0: the mends of the nine regress faults, of code 4's deta
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends.
+- Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends. At about 60% of the L after the tree, the detailed router's first iteration left twice the violations of the project's first full pass, so its convergence is the next thing to judge (runs/line-store-mends.rst).
 - The line store's control mutant 109 (the condition of its row start inverted) survives the bench, and was read but not run (runs/line-store-mends.rst).
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26).
 - Utilization: the mends grew the base's netlist by 17.3% and the revision's by 9.8% in the fixed outline, so both placed databases stand over their targets (54.8% and 56.3% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of the pass of 3818fe5, and the final databases would stand at about 59% and 61% against 50% and 54% (floorplan note, Open utilization).
