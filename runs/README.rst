@@ -599,12 +599,12 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - line-store-mends.rst
    * - new pass of both revisions from a clean clone of 3818fe5, base at eight threads, revision at six
      - 3818fe5 with eco/wpp
-     - detailed route, second iteration running
+     - detailed route, third iteration running (base)
      - base: -0.224 after repair, -0.336 after the tree, -0.361 after the route stage's repair; revision: +0.020, -0.275, -0.354
      - base: -0.402, -0.872, -55.149; revision: 0.000, -1.808, -17.851
      - base: +0.045 after the tree, -0.072 after the route stage's repair; revision: +0.037, +0.033
      - none at global route
-     - router: base 111,250 and revision 118,349 violations after iteration 0
+     - router: base 111,250 and revision 118,349 violations after iteration 0, base 60,561 after iteration 1
      - base: 2,495,304 placed (54.8%), 2,692,325 after the tree (59.2%); revision: 2,560,577 placed (56.3%), 2,753,742 after the tree (60.5%)
      - line-store-mends.rst
    * - CI of 4b58b57 (clean clone, make ci, beside the layout pass; not a release run)

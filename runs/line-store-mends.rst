@@ -84,9 +84,10 @@ global route                           no overflow (Metal2 65.3%,       no overf
 route stage's repair on global         setup -0.361 ns (TNS -55.1 ns),  setup -0.354 ns (TNS -17.9 ns),
 route parasitics                       hold -0.072 ns; 59.6%            hold +0.033 ns; 60.9%
 detailed route, iteration 0            111,250 violations (1 h 22 min)  118,349 violations
+detailed route, iteration 1            60,561 violations (1 h 06 min)   105,755 at 50% of the iteration
 =====================================  ===============================  ===============================
 
-Against the pass of the RTL before these mends, the base stands 1.6 points higher after the tree (57.6%), and its route stage's repair ends 0.15 ns worse (-0.212 ns then). The detailed router's first iteration left twice the violations of the first full pass of the project (55,212 at 57.8% of the L, runs/route-first.rst), with both revisions near 60% of the L after the tree. Whether the router converges at that density is not known yet, and the next pass should be judged at its third iteration. The pictures show the databases after the tree, in the colours of the README's pictures (``flow/picture.py``).
+Against the pass of the RTL before these mends, the base stands 1.6 points higher after the tree (57.6%), and its route stage's repair ends 0.15 ns worse (-0.212 ns then). The detailed router's first iteration left twice the violations of the first full pass of the project (55,212 at 57.8% of the L, runs/route-first.rst), with both revisions near 60% of the L after the tree. The base's second iteration still left 60,561, where the first full pass was at 1,979 by its fourth. Whether the router converges at that density is not known, and the next pass should be judged at its third iteration, with the placement's density and the route stage's layer adjustments as the first things to read if it does not. The pictures show the databases after the tree, in the colours of the README's pictures (``flow/picture.py``).
 
 .. image:: line-store-cts-base.png
 

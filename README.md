@@ -29,7 +29,7 @@ The RTL of **3818fe5** (the bench last changed at 4b58b57) mends nine faults tha
 | Setup after placement's repair, slow corner (flow) | positive | -0.224 ns (TNS -0.402 ns) at 55.1% of the L | +0.020 ns at 56.6% |
 | After the clock tree (flow) | positive setup and hold | setup -0.336 ns (TNS -0.872 ns), hold +0.045 ns, 59.2% of the L | setup -0.275 ns (TNS -1.808 ns), hold +0.037 ns, 60.5% of the L |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of 4b58b57) | not run |
-| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route's first iteration left 111,250 violations, and the pass was in its second iteration when this was written; fill, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; first iteration 118,349 violations, then the same |
+| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route's first iteration left 111,250 violations and its second 60,561, and the pass was in its third iteration when this was written; fill, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; first iteration 118,349 violations, then the same |
 
 ## Release 1.0
 
