@@ -627,3 +627,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - lines 97.2%, branches 94.3% by the design's own bench
      - line-store-mends.rst
+   * - mutant check of the revision at 4b58b57 (clean clone, signoff run -D variant=wpp --only mutants -j 1, beside the layout pass; not a release run)
+     - 3818fe5, bench 4b58b57
+     - signoff: mutants pass (2 of 2 items, 7,036 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30 and 17 of 20 in control; the own bench alone 80.0% and 85.0%
+     - line-store-mends.rst

@@ -63,6 +63,8 @@ The CI run of 3818fe5 (clean clone, ``make ci``) failed the base's mutant check 
 
 The same run's control draw passed (its survivors were 96, 99 and 105 as before, and 109, the condition of the line store's row start inverted). Mutant 109 was not run by hand. By reading the code it moves the row slots' origin one column on, which costs the row's first CTU its hit and changes no entry.
 
+The revision's check at 4b58b57 (clean clone, ``-j 1``) passed with 26 of 30 in the whole draw and 17 of 20 in control. Its survivors are the base's four proven equivalent and, in control, the line store's two timing conditions and ``base`` never reset, as in the base. The design's own bench alone caught 80.0% of the whole draw and 85.0% in control, and the check notes that the own bench alone binds at a release, so the revision's regress run, now an extra bench, would have to join its own bench for that.
+
 Layout pass
 -----------
 

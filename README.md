@@ -21,15 +21,19 @@ The RTL of **3818fe5** (the bench last changed at 4b58b57) mends nine faults tha
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
 | Testbench against the reference model | all pass | 16 of 16 items, 12 runs with the regress run and its cycle reference (CI of 4b58b57) | 16 of 16 items, 12 runs and two extra benches, the regress run among them (`make wpp-ci` at 4b58b57) |
-| Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending) | 2014, unchanged (pending); the all-skip row-start case 2094 |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2016, unchanged (pending; CI of 4b58b57) | 2014, unchanged (pending); the all-skip row-start case 2094 (`make wpp-ci` at 4b58b57) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items, CI of 4b58b57) | passes (3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench, at 4b58b57) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes at 4b58b57: 26 of 30 and 16 of 20 in control; the four survivors of the whole draw are the four proven equivalent (testbench note). At 3818fe5 it failed with 25 of 30, until regress section 6's second tile pair (runs/line-store-mends.rst) | not run on this RTL |
-| Synthesized size | about 145,000 cells | 167,512 logic cells, 14,102 flops (+17.3%) | 173,175 logic cells, 14,601 flops (+9.8%) |
-| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.8% (band 54.6%, arm 55.4%), open (floorplan note, Open utilization) | 56.3% (band 56.0%, arm 56.9%), open |
-| Setup after placement's repair, slow corner (flow) | positive | -0.224 ns (TNS -0.402 ns) at 55.1% of the L | +0.020 ns at 56.6% |
-| After the clock tree (flow) | positive setup and hold | setup -0.336 ns (TNS -0.872 ns), hold +0.045 ns, 59.2% of the L | setup -0.275 ns (TNS -1.808 ns), hold +0.037 ns, 60.5% of the L |
+| Mutants | 26 of 30, and 14 of 20 in control | passes at 4b58b57: 26 of 30 and 16 of 20 in control; the four survivors of the whole draw are the four proven equivalent (testbench note). At 3818fe5 it failed with 25 of 30, until regress section 6's second tile pair (runs/line-store-mends.rst) | passes at 4b58b57 (clean clone, `signoff run -D variant=wpp --only mutants -j 1`): 26 of 30 and 17 of 20 in control, the survivors of the whole draw the base's four proven equivalent; the design's own bench alone catches 80.0% of the whole draw and 85.0% in control, and the check notes that the own bench alone binds at a release |
+| Synthesized size (layout pass of 3818fe5) | about 145,000 cells | 167,512 logic cells, 14,102 flops (+17.3%) | 173,175 logic cells, 14,601 flops (+9.8%) |
+| Utilization over the L, placed (layout pass of 3818fe5) | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.8% (band 54.6%, arm 55.4%), open (floorplan note, Open utilization) | 56.3% (band 56.0%, arm 56.9%), open |
+| Setup after placement's repair, slow corner (flow, layout pass of 3818fe5) | positive | -0.224 ns (TNS -0.402 ns) at 55.1% of the L | +0.020 ns at 56.6% |
+| After the clock tree (flow, layout pass of 3818fe5) | positive setup and hold | setup -0.336 ns (TNS -0.872 ns), hold +0.045 ns, 59.2% of the L | setup -0.275 ns (TNS -1.808 ns), hold +0.037 ns, 60.5% of the L |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of 4b58b57) | not run |
-| Routing, ECO, sign-off | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route's first iteration left 111,250 violations and its second 60,561, and the pass was in its third iteration when this was written; fill, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; first iteration 118,349 violations, then the same |
+| Routing, ECO, sign-off (layout pass of 3818fe5) | SIGNOFF PASS | global route without overflow (Metal2 65.3%, Metal3 59.3% of capacity); setup -0.361 ns (TNS -55.1 ns) and hold -0.072 ns after the route stage's repair; detailed route's first iteration left 111,250 violations and its second 60,561, and the pass was in its third iteration when this was written; fill, ECO and sign-off not run | global route without overflow (Metal2 66.3%, Metal3 60.3%); setup -0.354 ns (TNS -17.9 ns), hold +0.033 ns after the route stage's repair; first iteration 118,349 violations, then the same |
+
+The pass's databases after the clock tree, base and revision, in the colours of the pictures above (runs/line-store-cts-base.png, runs/line-store-cts-wpp.png):
+
+![Base after the clock tree, 3818fe5](runs/line-store-cts-base.png) ![Revision after the clock tree, 3818fe5](runs/line-store-cts-wpp.png)
 
 ## Release 1.0
 
@@ -81,6 +85,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends. At about 60% of the L after the tree, the detailed router's first iteration left twice the violations of the project's first full pass, so its convergence is the next thing to judge (runs/line-store-mends.rst).
 - The line store's control mutant 109 (the condition of its row start inverted) survives the bench, and was read but not run (runs/line-store-mends.rst).
+- The revision's mutant check passes only with its extra benches: its own bench alone catches 80.0% of the whole draw (4b58b57), and the check notes that the own bench alone binds at a release.
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26).
 - Utilization: the mends grew the base's netlist by 17.3% and the revision's by 9.8% in the fixed outline, so both placed databases stand over their targets (54.8% and 56.3% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of the pass of 3818fe5, and the final databases would stand at about 59% and 61% against 50% and 54% (floorplan note, Open utilization).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
