@@ -91,7 +91,7 @@ A lane decodes one regular bin every two cycles and one bypass bin per cycle.
 
 The decoder keeps the last written word and uses it in place of the read data when the word read at edge *k*+2 is the one written at that edge. The address compare is made in the first cycle, so only one mux stands at the head of the loop. When a bypass run ends, the next regular read is issued in its last cycle. A terminate bin costs one cycle, and the next CTU's first read is issued speculatively beside it.
 
-Slice-start initialization writes the active bank directly, two contexts a cycle, from 39 reads of the init-value table. A tile start restores the initialized contexts (Context table) in one cycle, so no tile start waits for an initialization. It still costs three to six cycles beside the loop for end_of_subset_one_bit's alignment, the next substream's first word and the engine start's nine bits, which the workload's figure absorbs but a lane decoding narrow all-skip tiles does not (Design review, fourth round). A slice segment that continues a tile has no initialized contexts saved, so its next tile's bank is initialized in the background through port B's idle edges, and that tile start takes it and saves it.
+Slice-start initialization writes the active bank directly, two contexts a cycle, from 39 reads of the init-value table. A tile start restores the initialized contexts (Context table) in one cycle, so in the base revision no tile start waits for an initialization. In the wavefront revision a tile start after a row of the slice has saved its contexts finds the initialized contexts no longer held, so it takes the bank initialized in the background, like a row start (Wavefront revision), and waits for up to one initialization, about 130 cycles, when the tile before it took fewer cycles than that. A tile start still costs three to six cycles beside the loop for end_of_subset_one_bit's alignment, the next substream's first word and the engine start's nine bits, which the workload's figure absorbs but a lane decoding narrow all-skip tiles does not (Design review, fourth round). A slice segment that continues a tile has no initialized contexts saved, so its next tile's bank is initialized in the background through port B's idle edges, and that tile start takes it and saves it.
 
 Throughput
 ~~~~~~~~~~

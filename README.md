@@ -86,7 +86,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - Neither revision of the current RTL is laid out to sign-off. Its pass reached the stages in the table under Current RTL, and every layout and sign-off figure below is of the RTL before the mends. At about 60% of the L after the tree, the detailed router's first iteration left twice the violations of the project's first full pass, so its convergence is the next thing to judge (runs/line-store-mends.rst).
 - The line store's control mutant 109 (the condition of its row start inverted) survives the bench, and was read but not run (runs/line-store-mends.rst).
 - The revision's mutant check passes only with its extra benches: its own bench alone catches 80.0% of the whole draw (4b58b57), and the check notes that the own bench alone binds at a release.
-- Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26).
+- Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26). In the wavefront revision a tile start after a row of the slice has saved its contexts takes the bank initialized in the background, like a row start, and waits up to one initialization (about 130 cycles) when the tile before it was shorter: a 1024x512 all-skip picture (CTB 64, minimum CB 8) in 16 tiles of 4x2 CTBs with wavefront rows took 2,625 decode cycles for 256 regular and 159 terminate bins, 1,954 beside the loop, against 60 beside the loop in the same tiles without the rows (bench of 331885c, one lane).
 - Utilization: the mends grew the base's netlist by 17.3% and the revision's by 9.8% in the fixed outline, so both placed databases stand over their targets (54.8% and 56.3% of the L against 46.3% and 50.0%). The floorplan check reports these items as open up to the figures of the pass of 3818fe5, and the final databases would stand at about 59% and 61% against 50% and 54% (floorplan note, Open utilization).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps, and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (fifth pass). Where the spread comes from, and two tree-stage trials: runs/clock-skew-trials.rst.
