@@ -1335,14 +1335,32 @@ def regress():
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
     # The 64x64 pictures have one regular and one terminate bin a CTU, so the loop has almost nothing
-    # to hide each CTU start behind. The 1920x1088 one has a first row of 30 CTUs.
+    # to hide each CTU start behind. The first 1920x1088 one has a first row of 30 CTUs.
     ctu_starts = [picture(all_skip(384, 192, 5), 1660), picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1661),
                   picture(all_skip(576, 768, 6), 1662), picture(all_skip(1920, 1088, 6), 1663)]
-    for codeds, ctus in zip(ctu_starts[2:], (108, 510)):
+    claims = [(ctu_starts[2], 108, [0]), (ctu_starts[3], 510, [0])]
+
+    # Tiles whose first CTB column lies inside the picture, and in the wavefront revision a substream
+    # in every CTB row. Each substream start adds one terminate bin, its end_of_subset_one_bit.
+    for width, height, columns, seed in ((1280, 704, (6, 14), 1664), (1920, 1088, (10, 10, 10), 1665)):
+        codeds = picture(all_skip(width, height, 6, tiles_enabled_flag=1, tile_column_widths=columns,
+                                  tile_row_heights=(height >> 6,)), seed)
+        ctu_starts.append(codeds)
+        claims.append((codeds, (width >> 6) * (height >> 6), [sum(columns[:x]) for x in range(len(columns))]))
+    rows = []
+    if revision >= lm.REVISION_WAVEFRONT:
+        rows = picture(all_skip(1920, 1088, 6, entropy_coding_sync_enabled_flag=1), 1666)
+        expect(rows_synchronized(rows) == 16, f"regress: {rows_synchronized(rows)} rows of the wavefront picture "
+                                              "take synchronized contexts")
+        claims.append((rows, 510, [0] * 17))
+
+    for codeds, ctus, columns in claims:
+        found = [tile.column for coded in codeds for tile, _ in coded.substreams]
         bins = [tuple(coded.record.totals[kind] for kind in ("regular", "bypass", "terminate")) for coded in codeds]
-        expect(bins == [(ctus, 0, ctus)], f"regress: a 64x64 all-skip picture has bins {bins}")
-    all_skip_pictures += ctu_starts
-    case.extend(packets_of([coded for codeds in ctu_starts for coded in codeds], 0))
+        expect(found == columns and bins == [(ctus, 0, ctus + len(columns) - 1)],
+               f"regress: a 64x64 all-skip picture of {ctus} CTUs has substreams in columns {found} and bins {bins}")
+    all_skip_pictures += ctu_starts + ([rows] if rows else [])
+    case.extend(packets_of([coded for codeds in ctu_starts for coded in codeds], 0) + wavefront_packets(rows, 0))
 
     # TILE STARTS, AND ROW STARTS THAT INITIALIZE
     # Pairs on one lane: a picture in one substream, then the same picture in several.

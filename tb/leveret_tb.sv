@@ -38,6 +38,9 @@ module leveret_tb;
   localparam int REPLY_ALLOWANCE = 32;
   localparam int SEGMENT_ALLOWANCE = 2;
   localparam int SUBSTREAM_START_ALLOWANCE = 8;
+  // Section 5 gives each substream start the six cycles that the specification states as the most
+  // a tile start costs beside the loop. Section 6's wider margin applies to a difference of two decodes.
+  localparam int SUBSTREAM_SWITCH_ALLOWANCE = 6;
   localparam int WAIT_ALLOWANCE = 200;
   localparam int WAIT_GAP = 2000;
 
@@ -537,6 +540,7 @@ module leveret_tb;
   typedef struct packed {
     longint status;
     longint address;
+    longint ctus;
     longint regular;
     longint bypass;
     longint terminate;
@@ -972,6 +976,7 @@ module leveret_tb;
   task automatic check_summary(int lane);
     int     address;
     int     status;
+    longint ctus;
     longint regular;
     longint bypass;
     longint terminate;
@@ -988,6 +993,7 @@ module leveret_tb;
     string  name;
     address = int'(summary_word[lane][0][17:0]);
     status = int'(summary_word[lane][0][38:36]);
+    ctus = longint'(summary_word[lane][0][35:18]);
     regular = longint'(summary_word[lane][1][29:0]);
     bypass = longint'(summary_word[lane][1][59:30]);
     terminate = longint'(summary_word[lane][2][23:0]);
@@ -1055,7 +1061,7 @@ module leveret_tb;
     end
 
     if (test_name == "regress")
-      keep_regress_counts(lane, status, address, regular, bypass, terminate, initialization, decode, stall,
+      keep_regress_counts(lane, status, address, ctus, regular, bypass, terminate, initialization, decode, stall,
                           start_stamp);
 
     if (((end_stamp - start_stamp + 1) & 64'hFFFF_FFFF) != initialization + decode + stall)
@@ -1472,12 +1478,13 @@ module leveret_tb;
     endcase
   endtask
 
-  function automatic void keep_regress_counts(int lane, int status, int address, longint regular, longint bypass,
-                                              longint terminate, longint initialization, longint decode,
-                                              longint stall, longint start_stamp);
+  function automatic void keep_regress_counts(int lane, int status, int address, longint ctus, longint regular,
+                                              longint bypass, longint terminate, longint initialization,
+                                              longint decode, longint stall, longint start_stamp);
     segment_counts_t counts;
     counts.status = status;
     counts.address = address;
+    counts.ctus = ctus;
     counts.regular = regular;
     counts.bypass = bypass;
     counts.terminate = terminate;
@@ -1501,7 +1508,9 @@ module leveret_tb;
     segment_counts_t reference;
     longint          starts;
     longint          extra;
+    longint          allowance;
     longint          waited;
+    int              segments;
     string           check;
     case (section)
       REGRESS_REPLIES: begin
@@ -1510,17 +1519,24 @@ module leveret_tb;
                          replies_in_hold, reports_behind_replies, "lane reports after the replies"),
                "regress: reply placement");
       end
+      // Every CTU of these pictures ends with one terminate bin, and every substream start adds
+      // end_of_subset_one_bit, so the terminate bins beyond the CTUs count the starts.
       REGRESS_CTU_STARTS: begin
         check = "regress: CTU start cost";
-        if (regress_counts[0].size() != 4)
-          fail($sformatf("%s: %0d decoded segments on lane 0, not 4", check, regress_counts[0].size()), check);
+        segments = variant == "wpp" ? 7 : 6;
+        if (regress_counts[0].size() != segments)
+          fail($sformatf("%s: %0d decoded segments on lane 0, not %0d", check, regress_counts[0].size(), segments),
+               check);
         foreach (regress_counts[0][n]) begin
           counts = regress_counts[0][n];
-          if (counts.status != 0 || excess_cycles(counts) > SEGMENT_ALLOWANCE)
-            fail({$sformatf("%s: segment %0d, status %0d, decode %0d for %0d regular, %0d bypass and %0d terminate",
-                            check, n, counts.status, counts.decode, counts.regular, counts.bypass, counts.terminate),
-                  $sformatf(" bins, %0d cycles over the loop's cost (allowance %0d)", excess_cycles(counts),
-                            SEGMENT_ALLOWANCE)}, check);
+          starts = counts.terminate - counts.ctus;
+          allowance = SEGMENT_ALLOWANCE + SUBSTREAM_SWITCH_ALLOWANCE * starts;
+          if (counts.status != 0 || starts < 0 || excess_cycles(counts) > allowance)
+            fail({$sformatf("%s: segment %0d, status %0d, decode %0d for %0d CTUs and %0d regular, %0d bypass",
+                            check, n, counts.status, counts.decode, counts.ctus, counts.regular, counts.bypass),
+                  $sformatf(" and %0d terminate bins, %0d cycles over the loop's cost (allowance %0d for %0d",
+                            counts.terminate, excess_cycles(counts), allowance, starts),
+                  starts == 1 ? " substream start)" : " substream starts)"}, check);
         end
       end
       // Pairs of one picture in one substream and in several, where each substream start adds a
