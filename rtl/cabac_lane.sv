@@ -242,6 +242,7 @@ module cabac_lane (
   logic        ls_write;
   logic [5:0]  ls_addr;
   logic [63:0] ls_wdata;
+  logic [63:0] ls_mask;
   logic        ls_grant;
   logic [63:0] ls_rdata;
   logic        ls_rvalid;
@@ -290,6 +291,7 @@ module cabac_lane (
     .ls_write        (ls_write),
     .ls_addr         (ls_addr),
     .ls_wdata        (ls_wdata),
+    .ls_mask         (ls_mask),
     .ls_grant        (ls_grant),
     .ls_rdata        (ls_rdata),
     .ls_rvalid       (ls_rvalid),
@@ -421,6 +423,7 @@ module cabac_lane (
   logic        rec_write;
   logic [8:0]  rec_addr;
   logic [63:0] rec_wdata;
+  logic [63:0] rec_mask;
   logic [63:0] rec_rdata;
 
   clock_gate u_count_gate (
@@ -443,7 +446,7 @@ module cabac_lane (
     .write(rec_write),
     .addr (rec_addr),
     .wdata(rec_wdata),
-    .mask ({64{1'b1}}),
+    .mask (rec_mask),
     .rdata(rec_rdata)
   );
 
@@ -485,6 +488,7 @@ module cabac_lane (
     .ls_write        (ls_write),
     .ls_addr         (ls_addr),
     .ls_wdata        (ls_wdata),
+    .ls_mask         (ls_mask),
     .ls_grant        (ls_grant),
     .ls_rdata        (ls_rdata),
     .ls_rvalid       (ls_rvalid),
@@ -492,6 +496,7 @@ module cabac_lane (
     .ram_write       (rec_write),
     .ram_addr        (rec_addr),
     .ram_wdata       (rec_wdata),
+    .ram_mask        (rec_mask),
     .ram_rdata       (rec_rdata),
     .ring_count      (ring_count),
     .ring_read       (ring_read),

@@ -26,6 +26,7 @@ module seq_line_store #(
   output logic        ls_write,
   output logic [5:0]  ls_addr,
   output logic [63:0] ls_wdata,
+  output logic [63:0] ls_mask,
   input  logic        ls_grant,
   input  logic [63:0] ls_rdata,
   input  logic        ls_rvalid
@@ -118,10 +119,14 @@ module seq_line_store #(
   end
 
   // WORD BUFFERS
-  // The merge buffer is written back only when another word needs it or at a
-  // flush, so CTUs that share a word cost no memory write each.
+  // Merges never read the memory. The merge buffer gathers the entries of the
+  // finished CTUs that share a word under a bit mask, and goes back under that
+  // mask only when another word needs it or at a flush. The two prefetch
+  // buffers hold whole words for the fetches. Every merge updates them, and a
+  // word read from the memory takes the merge buffer's bits, so they always
+  // hold what the memory will hold.
   logic [63:0] merge_word;
-  logic        merge_valid;
+  logic [63:0] merge_mask;
   logic        merge_dirty;
   logic [5:0]  merge_addr;
   logic [63:0] fetch_word;
@@ -133,28 +138,36 @@ module seq_line_store #(
   logic        fetch_free;        // the buffer may take a word read ahead
   logic        ahead_free;
 
-  // The words from the merge buffer's up to the one read ahead are still
-  // needed by fetches or merges, and the window wraps at a row change. A
-  // prefetch buffer holding another word, or a copy of the merge buffer's, is
-  // free.
+  // The words from the fetch's first up to the one read ahead are still
+  // needed, and the window wraps at a row change.
   function automatic logic kept(input logic valid, input logic [5:0] word);
-    logic covered;
-    if (merge_addr <= ahead_word) begin
-      covered = word >= merge_addr && word <= ahead_word;
+    logic [5:0] low;
+    logic       covered;
+    low = fetch_start_q[11:6];
+    if (low <= ahead_word) begin
+      covered = word >= low && word <= ahead_word;
     end else begin
-      covered = word >= merge_addr || word <= ahead_word;
+      covered = word >= low || word <= ahead_word;
     end
-    kept = valid && covered && !(merge_valid && word == merge_addr);
+    kept = valid && covered;
   endfunction
 
   assign fetch_free = !kept(fetch_valid, fetch_addr);
   assign ahead_free = !kept(ahead_valid, ahead_addr);
 
+  // a word read from the memory, with the merged entries not yet written
+  function automatic logic [63:0] overlaid(input logic [63:0] data, input logic [5:0] word);
+    if (merge_dirty && merge_addr == word) begin
+      overlaid = (data & ~merge_mask) | (merge_word & merge_mask);
+    end else begin
+      overlaid = data;
+    end
+  endfunction
+
   // PORT OPERATION
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     OpIdle,
     OpFetch,          // prefetch read outstanding
-    OpRead,           // read for a merge outstanding
     OpWriteBack
   } op_state_t;
 
@@ -171,7 +184,7 @@ module seq_line_store #(
   logic [23:0] merge_entries;
   logic [5:0]  fetch_target;
   logic [5:0]  merge_target;
-  logic        merge_high;        // the second word of a merge
+  logic        merge_part;        // the second word of a merge that crosses words
 
   // The bit offsets are taken with their columns, so that the product stays
   // out of the word selects. The entry size holds while a segment runs, and the
@@ -179,15 +192,12 @@ module seq_line_store #(
   assign fetch_start = fetch_start_q;
   assign merge_start = queue_start[queue_head];
   assign merge_entries = queue_bits[queue_head] & entry_mask;
-  assign merge_high = op_word && (op_state == OpRead || op_state == OpWriteBack);
   assign fetch_target = fetch_start[11:6] + {5'd0, op_word};
-  assign merge_target = merge_start[11:6] + {5'd0, merge_high};
+  assign merge_target = merge_start[11:6] + {5'd0, merge_part};
 
-  // a word as it stands: the merge buffer, the prefetch buffers, or the memory
+  // a word held whole in a prefetch buffer
   function automatic logic [1:0] source(input logic [5:0] word);
-    if (merge_valid && merge_addr == word) begin
-      source = 2'd1;
-    end else if (fetch_valid && fetch_addr == word) begin
+    if (fetch_valid && fetch_addr == word) begin
       source = 2'd2;
     end else if (ahead_valid && ahead_addr == word) begin
       source = 2'd3;
@@ -196,54 +206,38 @@ module seq_line_store #(
     end
   endfunction
 
-  logic [63:0] fetch_in;
-  logic [63:0] merge_in;
-  logic [23:0] fetch_part;
+  function automatic logic [63:0] buffered(input logic [5:0] word);
+    buffered = (source(word) == 2'd2) ? fetch_word : ahead_data;
+  endfunction
+
+  logic [63:0]  fetch_in;
+  logic [23:0]  fetch_part;
   logic [127:0] place_mask;
   logic [127:0] place_bits;
-  logic [63:0] merged;
+  logic [63:0]  part_mask;
+  logic [63:0]  part_bits;
 
-  always_comb begin
-    case (source(fetch_target))
-      2'd1:    fetch_in = merge_word;
-      2'd2:    fetch_in = fetch_word;
-      2'd3:    fetch_in = ahead_data;
-      default: fetch_in = ls_rdata;
-    endcase
-    case (source(merge_target))
-      2'd1:    merge_in = merge_word;
-      2'd2:    merge_in = fetch_word;
-      2'd3:    merge_in = ahead_data;
-      default: merge_in = ls_rdata;
-    endcase
-  end
-
+  assign fetch_in = (source(fetch_target) != 2'd0) ? buffered(fetch_target) : overlaid(ls_rdata, fetch_target);
   assign fetch_part = 24'((op_word ? {fetch_in, 64'd0} : {64'd0, fetch_in}) >> fetch_start[5:0]) & entry_mask;
   assign place_mask = {104'd0, entry_mask} << merge_start[5:0];
   assign place_bits = {104'd0, merge_entries} << merge_start[5:0];
-  assign merged = merge_high ? ((merge_in & ~place_mask[127:64]) | place_bits[127:64])
-                          : ((merge_in & ~place_mask[63:0]) | place_bits[63:0]);
+  assign part_mask = merge_part ? place_mask[127:64] : place_mask[63:0];
+  assign part_bits = merge_part ? place_bits[127:64] : place_bits[63:0];
 
   // DIRECT OPERATIONS
-  // A fetch whose words are both in the buffers, and a merge into the merge
-  // buffer's word that stays inside it, take one cycle and no port operation.
-  // They run beside a read of the port. The fetch's entries are never the
-  // merged ones, so the fetch may read the merge buffer as the merge writes it.
+  // A fetch whose words are both in the prefetch buffers takes one cycle and
+  // no port operation. A merge into the merge buffer's word, or into an empty
+  // merge buffer, takes one cycle and runs beside the port operations, except
+  // in a write-back, whose data it would change, and in a cycle that loads a
+  // buffer from the memory.
   logic [5:0]   direct_first;
   logic         direct_cross;
-  logic [63:0]  direct_low;
-  logic [63:0]  direct_high;
   logic [23:0]  direct_part;
   logic         fetch_direct;
-  logic         merge_direct;
-
-  function automatic logic [63:0] buffered(input logic [5:0] word);
-    case (source(word))
-      2'd1:    buffered = merge_word;
-      2'd2:    buffered = fetch_word;
-      default: buffered = ahead_data;
-    endcase
-  endfunction
+  logic         merge_fits;
+  logic         merge_step;
+  logic         merge_blocked;    // the waiting merge needs the merge buffer written back
+  logic         write_hazard;     // a read of the merge buffer's word is outstanding
 
   logic [11:0] ahead_end;
   logic [5:0]  ahead_next;
@@ -252,42 +246,28 @@ module seq_line_store #(
   assign ahead_next = (ahead_end[11:6] >= 6'd48) ? 6'd47 : ahead_end[11:6];
   assign direct_first = fetch_start[11:6];
   assign direct_cross = crosses(fetch_start[5:0], entries_log2);
-  assign direct_low = buffered(direct_first);
-  assign direct_high = buffered(direct_first + 6'd1);
-  assign direct_part = 24'({direct_high, direct_low} >> fetch_start[5:0]) & entry_mask;
+  assign direct_part = 24'({buffered(direct_first + 6'd1), buffered(direct_first)} >> fetch_start[5:0]) & entry_mask;
   assign fetch_direct = fetch_pending && !fetch_ready && !fetch_hit && op_state != OpFetch
                         && source(direct_first) != 2'd0 && (!direct_cross || source(direct_first + 6'd1) != 2'd0);
-  assign merge_direct = queue_valid[queue_head] && (op_state == OpIdle || op_state == OpFetch)
-                        && merge_valid && merge_addr == merge_start[11:6] && !crosses(merge_start[5:0], entries_log2);
+  assign merge_fits = !merge_dirty || merge_addr == merge_target;
+  assign merge_step = queue_valid[queue_head] && merge_fits && op_state != OpWriteBack && !ls_rvalid;
+  assign merge_blocked = queue_valid[queue_head] && !merge_fits;
+  assign write_hazard = ahead_flight && flight_addr == merge_addr;
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
+  assign ls_mask = merge_mask;
   assign next_ready = fetch_ready && !queue_full;
   assign room = !queue_full;
   assign idle = op_state == OpIdle && !ahead_flight && !queue_any && !merge_dirty && !flush_pending
                 && (!fetch_pending || fetch_ready);
 
   logic fetch_now;
-  logic merge_now;
-  logic merge_buffered;
-
-  // a prefetch buffer word that the waiting merge reads (a copy of the merge
-  // buffer's word is never read)
-  function automatic logic merge_word_of(input logic [5:0] word);
-    merge_word_of = queue_valid[queue_head] && (word == merge_start[11:6] || word == merge_start[11:6] + 6'd1)
-                    && !(merge_valid && word == merge_addr);
-  endfunction
-  logic merge_quiet;
-
-  // A merge that reads no word can run while a read ahead is outstanding.
-  // The second word of a merge that crosses words must be in a prefetch
-  // buffer, since the first takes the merge buffer.
-  assign merge_buffered = source(merge_start[11:6]) != 2'd0
-                          && (!crosses(merge_start[5:0], entries_log2) || source(merge_start[11:6] + 6'd1) >= 2'd2);
-  assign merge_quiet = (source(merge_start[11:6]) != 2'd1 && merge_dirty) || merge_buffered;
+  logic ahead_now;
 
   assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
-  assign merge_now = queue_valid[queue_head] && !merge_direct;
+  assign ahead_now = !flush_pending && !ahead_flight && !(fetch_now && (advance || prefetch))
+                     && (fetch_free || ahead_free) && source(ahead_word) == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,9 +295,10 @@ module seq_line_store #(
       ahead_word <= 6'd0;
       next_above <= 24'd0;
       merge_word <= 64'd0;
-      merge_valid <= 1'b0;
+      merge_mask <= 64'd0;
       merge_dirty <= 1'b0;
       merge_addr <= 6'd0;
+      merge_part <= 1'b0;
       fetch_word <= 64'd0;
       fetch_valid <= 1'b0;
       fetch_addr <= 6'd0;
@@ -395,18 +376,25 @@ module seq_line_store #(
         end
       end
 
-      // a merge into the word in the merge buffer needs no port operation
-      if (merge_direct) begin
-        merge_word <= merged;
+      // merge into the merge buffer
+      if (merge_step) begin
+        merge_word <= ((merge_dirty ? merge_word : 64'd0) & ~part_mask) | part_bits;
+        merge_mask <= (merge_dirty ? merge_mask : 64'd0) | part_mask;
+        merge_addr <= merge_target;
         merge_dirty <= 1'b1;
         if (fetch_valid && fetch_addr == merge_target) begin
-          fetch_word <= merged;
+          fetch_word <= (fetch_word & ~part_mask) | part_bits;
         end
         if (ahead_valid && ahead_addr == merge_target) begin
-          ahead_data <= merged;
+          ahead_data <= (ahead_data & ~part_mask) | part_bits;
         end
-        queue_valid[queue_head] <= 1'b0;
-        queue_head <= queue_head + 2'd1;
+        if (!merge_part && crosses(merge_start[5:0], entries_log2)) begin
+          merge_part <= 1'b1;
+        end else begin
+          merge_part <= 1'b0;
+          queue_valid[queue_head] <= 1'b0;
+          queue_head <= queue_head + 2'd1;
+        end
       end
 
       if (request_q && ls_grant) begin
@@ -430,38 +418,30 @@ module seq_line_store #(
               ls_write <= 1'b0;
               ls_addr <= fetch_start[11:6];
             end
-          end else if (merge_now && (!ahead_flight || merge_quiet)) begin
-            if (source(merge_start[11:6]) != 2'd1 && merge_dirty) begin
-              op_state <= OpWriteBack;
-              request_q <= 1'b1;
-              ls_write <= 1'b1;
-              ls_addr <= merge_addr;
-            end else begin
-              op_state <= OpRead;
-              if (source(merge_start[11:6]) == 2'd0) begin
-                request_q <= 1'b1;
-                ls_write <= 1'b0;
-                ls_addr <= merge_start[11:6];
-              end
-            end
-          end else if (flush_pending && !queue_any) begin
-            if (merge_dirty) begin
-              op_state <= OpWriteBack;
-              request_q <= 1'b1;
-              ls_write <= 1'b1;
-              ls_addr <= merge_addr;
-            end else begin
-              flush_pending <= 1'b0;
-            end
-          end else if (!flush_pending && !ahead_flight && !(fetch_now && (advance || prefetch))
-                       && (fetch_free || ahead_free) && source(ahead_word) == 2'd0) begin
+          end else if (ahead_now && !(queue_full && merge_blocked)) begin
             // A free prefetch buffer takes the word that the column after next
-            // ends in before its prefetch needs it.
+            // ends in before its prefetch needs it. The read goes before a
+            // write-back unless the queue is full.
             ahead_flight <= 1'b1;
             flight_addr <= ahead_word;
             request_q <= 1'b1;
             ls_write <= 1'b0;
             ls_addr <= ahead_word;
+          end else if (merge_blocked && !write_hazard) begin
+            op_state <= OpWriteBack;
+            request_q <= 1'b1;
+            ls_write <= 1'b1;
+            ls_addr <= merge_addr;
+          end else if (flush_pending && !queue_any && !write_hazard) begin
+            // One write-back ends the flush, since the merges of the next
+            // substream may take the buffer again before it is granted.
+            flush_pending <= 1'b0;
+            if (merge_dirty) begin
+              op_state <= OpWriteBack;
+              request_q <= 1'b1;
+              ls_write <= 1'b1;
+              ls_addr <= merge_addr;
+            end
           end
         end
 
@@ -474,7 +454,7 @@ module seq_line_store #(
               // The first word read stays out of the fetch buffer when that
               // holds the second.
               if (source(fetch_target) == 2'd0 && !(fetch_valid && fetch_addr == fetch_target + 6'd1)) begin
-                fetch_word <= ls_rdata;
+                fetch_word <= fetch_in;
                 fetch_valid <= 1'b1;
                 fetch_addr <= fetch_target;
               end
@@ -496,54 +476,11 @@ module seq_line_store #(
           end
         end
 
-        OpRead: begin
-          if (!request_q && (!waiting || ls_rvalid)) begin
-            merge_word <= merged;
-            merge_valid <= 1'b1;
-            merge_dirty <= 1'b1;
-            merge_addr <= merge_target;
-            if (fetch_valid && fetch_addr == merge_target) begin
-              fetch_word <= merged;
-            end
-            if (ahead_valid && ahead_addr == merge_target) begin
-              ahead_data <= merged;
-            end
-            if (!op_word && crosses(merge_start[5:0], entries_log2)) begin
-              // the first word goes back before the second is merged
-              op_word <= 1'b1;
-              op_state <= OpWriteBack;
-              request_q <= 1'b1;
-              ls_write <= 1'b1;
-              ls_addr <= merge_target;
-            end else begin
-              queue_valid[queue_head] <= 1'b0;
-              queue_head <= queue_head + 2'd1;
-              op_state <= OpIdle;
-            end
-          end
-        end
-
         OpWriteBack: begin
           if (request_q && ls_grant) begin
             merge_dirty <= 1'b0;
-            if (op_word) begin
-              op_state <= OpRead;
-              if (source(merge_target) == 2'd0) begin
-                request_q <= 1'b1;
-                ls_write <= 1'b0;
-                ls_addr <= merge_target;
-              end
-            end else if (queue_valid[queue_head] && !fetch_now && !flush && (!ahead_flight || merge_buffered)) begin
-              // the merge that needed the write-back follows at once
-              op_state <= OpRead;
-              if (source(merge_start[11:6]) == 2'd0) begin
-                request_q <= 1'b1;
-                ls_write <= 1'b0;
-                ls_addr <= merge_start[11:6];
-              end
-            end else begin
-              op_state <= OpIdle;
-            end
+            merge_mask <= 64'd0;
+            op_state <= OpIdle;
           end
         end
 
@@ -553,18 +490,16 @@ module seq_line_store #(
       endcase
 
       // The read ahead returns while other operations run, since none of them
-      // reads the memory meanwhile. It comes last, so that it replaces the
-      // copy that a merge updates in the same cycle. It never replaces a word
-      // that the waiting merge may be reading, and is dropped when both
-      // buffers hold one.
+      // reads the memory meanwhile, and no merge runs in that cycle. It is
+      // dropped when both buffers hold words still needed.
       if (ahead_flight && ls_rvalid) begin
         ahead_flight <= 1'b0;
-        if (fetch_free && !merge_word_of(fetch_addr)) begin
-          fetch_word <= ls_rdata;
+        if (fetch_free) begin
+          fetch_word <= overlaid(ls_rdata, flight_addr);
           fetch_valid <= 1'b1;
           fetch_addr <= flight_addr;
-        end else if (ahead_free && !merge_word_of(ahead_addr)) begin
-          ahead_data <= ls_rdata;
+        end else if (ahead_free) begin
+          ahead_data <= overlaid(ls_rdata, flight_addr);
           ahead_valid <= 1'b1;
           ahead_addr <= flight_addr;
         end

@@ -47,6 +47,7 @@ module stats_writer (
   input  logic        ls_write,
   input  logic [5:0]  ls_addr,
   input  logic [63:0] ls_wdata,
+  input  logic [63:0] ls_mask,
   output logic        ls_grant,
   output logic [63:0] ls_rdata,
   output logic        ls_rvalid,
@@ -56,6 +57,7 @@ module stats_writer (
   output logic        ram_write,
   output logic [8:0]  ram_addr,
   output logic [63:0] ram_wdata,
+  output logic [63:0] ram_mask,
   input  logic [63:0] ram_rdata,
 
   // ring
@@ -237,6 +239,7 @@ module stats_writer (
   assign ram_read = ls_req ? !ls_write : read_go;
   assign ram_write = ls_req ? ls_write : write_go;
   assign ram_wdata = ls_req ? ls_wdata : write_word;
+  assign ram_mask = ls_req ? ls_mask : {64{1'b1}};
 
   always_comb begin
     if (ls_req) begin

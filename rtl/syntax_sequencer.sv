@@ -53,6 +53,7 @@ module syntax_sequencer (
   output logic         ls_write,
   output logic [5:0]   ls_addr,
   output logic [63:0]  ls_wdata,
+  output logic [63:0]  ls_mask,
   input  logic         ls_grant,
   input  logic [63:0]  ls_rdata,
   input  logic         ls_rvalid,
@@ -4027,6 +4028,7 @@ module syntax_sequencer (
     .ls_write        (ls_write),
     .ls_addr         (ls_addr),
     .ls_wdata        (ls_wdata),
+    .ls_mask         (ls_mask),
     .ls_grant        (ls_grant),
     .ls_rdata        (ls_rdata),
     .ls_rvalid       (ls_rvalid)

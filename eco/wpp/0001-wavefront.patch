@@ -61,7 +61,7 @@ diff -ru a/rtl/cabac_lane.sv b/rtl/cabac_lane.sv
      .bank_restore(bank_restore),
      .bank_clear  (bank_clear),
      .bank_current(bank_current),
-@@ -261,6 +264,7 @@
+@@ -262,6 +265,7 @@
      .sub_valid       (sub_valid),
      .sub_offset      (sub_offset),
      .sub_tile        (sub_tile),
@@ -69,7 +69,7 @@ diff -ru a/rtl/cabac_lane.sv b/rtl/cabac_lane.sv
      .sub_take        (sub_take),
      .seg_skip        (seg_skip),
      .trail_check     (trail_check),
-@@ -308,6 +312,7 @@
+@@ -310,6 +314,7 @@
      .next_read1      (next_read1),
      .next_port0      (next_port0),
      .next_port1      (next_port1),
@@ -128,7 +128,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    output logic         sub_take,
    output logic         seg_skip,
    output logic         trail_check,
-@@ -75,6 +76,7 @@
+@@ -76,6 +77,7 @@
    output logic         next_read1,
    output logic [7:0]   next_port0,
    output logic [7:0]   next_port1,
@@ -136,7 +136,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    output logic         bank_restore,
    output logic         bank_clear,
    input  logic [77:0]  bank_current,
-@@ -200,6 +202,7 @@
+@@ -201,6 +203,7 @@
    logic [6:0]  slice_qp;
    logic        mvd_l1_zero;
    logic [2:0]  merge_candidates;
@@ -144,7 +144,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic        tiles_enabled;
    logic [3:0]  ref_l0_minus1;
    logic [3:0]  ref_l1_minus1;
-@@ -239,6 +242,7 @@
+@@ -240,6 +243,7 @@
    assign slice_qp = desc[89:83];
    assign mvd_l1_zero = desc[90];
    assign merge_candidates = desc[93:91];
@@ -152,7 +152,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign tiles_enabled = desc[95];
    assign ref_l0_minus1 = desc[99:96];
    assign ref_l1_minus1 = desc[103:100];
-@@ -465,6 +469,8 @@
+@@ -466,6 +470,8 @@
    logic        tile_last;
    logic        column_last;
    logic        picture_last;
@@ -161,7 +161,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [23:0] line_above;
    logic        line_ready;
  
-@@ -2604,7 +2610,7 @@
+@@ -2605,7 +2611,7 @@
              x.special = SpecSliceEnd;
            end else if (picture_last) begin
              x = violate(x, 4'd7, 34'd0);
@@ -170,7 +170,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              x = bin_start(x, EEndSubset, KindTerminate, 8'd0);
            end else begin
              x = go(x, GoCtuNext);
-@@ -2688,7 +2694,8 @@
+@@ -2689,7 +2695,8 @@
      MSubWait,
      MSubFetch,
      MViolation,
@@ -180,7 +180,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    } mode_t;
  
    mode_t       mode;
-@@ -2709,7 +2716,10 @@
+@@ -2710,7 +2717,10 @@
    logic [6:0]  sub_timer;
    logic [3:0]  pending_code;
    logic [33:0] pending_detail;
@@ -191,7 +191,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    logic [31:0] seg_position;      // bits consumed in the segment, less the last cycle's
    logic [5:0]  consumed;          // bits consumed in the last cycle
    logic [31:0] position_now;
-@@ -2772,7 +2782,7 @@
+@@ -2773,7 +2783,7 @@
    // switch waits only for room for the merge and the advance drops the fetch.
    assign above_wanted = follow_up_ok && !follow_same_column;
    assign hold = (record_pending && !rec_ready)
@@ -200,7 +200,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                                                              && (above_wanted ? !line_ready : !line_room))))
                  || (cur.elem == EEndSubset && line_late);
  
-@@ -2782,7 +2792,7 @@
+@@ -2783,7 +2793,7 @@
  
    // A CTU switch only follows end_of_slice_segment_flag equal to 0 inside a tile,
    // so it is decoded from the current element and not from the step.
@@ -209,7 +209,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign exec = (mode == MRun) && !phase_a && fire;
    assign taken = exec && !overrun;
  
-@@ -3149,7 +3159,7 @@
+@@ -3150,7 +3160,7 @@
            end
          end
          EEndSlice: begin
@@ -218,7 +218,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              fast_read[value] = read_ctu_next;
            end
          end
-@@ -3286,6 +3296,8 @@
+@@ -3287,6 +3297,8 @@
        tile_last <= 1'b0;
        column_last <= 1'b0;
        picture_last <= 1'b0;
@@ -227,7 +227,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end else begin
        logic [8:0]  fx;
        logic [8:0]  fy;
-@@ -3356,6 +3368,8 @@
+@@ -3357,6 +3369,8 @@
        split_after[1] <= next_node(cur.node, cur.level - 2'd1, cur.cols, cur.rows);
        tile_last <= last_column && last_row;
        column_last <= last_column;
@@ -236,7 +236,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        picture_last <= {1'b0, cur.ctb_x} == width_ctbs - 10'd1 && {1'b0, cur.ctb_y} == height_ctbs - 10'd1;
      end
    end
-@@ -3430,7 +3444,9 @@
+@@ -3431,7 +3445,9 @@
        tile_h <= 10'd1;
        tile_addr <= 18'd0;
        bank_base <= 8'd0;
@@ -246,7 +246,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        bank_restore <= 1'b0;
        bank_clear <= 1'b0;
        seg_take <= 1'b0;
-@@ -3454,6 +3470,7 @@
+@@ -3455,6 +3471,7 @@
      end else begin
        seg_take <= 1'b0;
        sub_take <= 1'b0;
@@ -254,7 +254,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
        bank_restore <= 1'b0;
        bank_clear <= 1'b0;
        seg_skip <= 1'b0;
-@@ -3556,11 +3573,24 @@
+@@ -3557,11 +3574,24 @@
              tile_addr <= first_addr;
              setup_x <= divide_rest[8:0];
              setup_y <= divide_quotient;
@@ -280,7 +280,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
                if (!dependent) begin
                  bank_base <= 8'd0;
                end
-@@ -3584,9 +3614,12 @@
+@@ -3585,9 +3615,12 @@
            cur <= start_step.s;
            primed <= next_read0;
            mode <= MEngine;
@@ -295,7 +295,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
              init_start <= 1'b1;
              init_bank <= (bank_base == 8'd0) ? 8'd78 : 8'd0;
            end
-@@ -3746,31 +3779,47 @@
+@@ -3747,31 +3780,47 @@
          end
  
          MSubWait: begin
@@ -350,7 +350,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
            end else if (bits_end && !sub_valid && !fifo_starved) begin
              // the data ended with no substream to follow
              sub_timer <= sub_timer + 7'd1;
-@@ -3789,6 +3838,15 @@
+@@ -3790,6 +3839,15 @@
            mode <= MStart;
          end
  
@@ -366,7 +366,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3820,6 +3878,10 @@
+@@ -3821,6 +3879,10 @@
            mode <= MIdle;
          end
        endcase
@@ -377,7 +377,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3841,7 +3903,8 @@
+@@ -3842,7 +3904,8 @@
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
    assign line_column_above = mode == MInit || mode == MSubFetch || ((ctu_advance) ? last_column : column_last)
                               || {1'b0, cur.ctb_y} != tile_y;
@@ -387,7 +387,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3878,7 +3941,9 @@
+@@ -3879,7 +3942,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -398,7 +398,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3930,6 +3995,16 @@
+@@ -3931,6 +3996,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
