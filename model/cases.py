@@ -1457,16 +1457,40 @@ def regress():
     case.extend(lm.table_load_packets(TABLE))
     case.add(lm.lane_enable_packet(ALL_LANES))
     sync = 1 if revision >= lm.REVISION_WAVEFRONT else 0
-    grids = [(576, 192, (5, 4), (2, 1)), (576, 320, (4, 5), (2, 3))]
-    streams = []
+
+    # Every lane decodes both 64x64 grids, then a grid of 32x32 or 16x16 CTBs of its own, whose later
+    # tile columns start inside a line-store word shared with the tile column to their left. Rows of the
+    # 8-CTB tile columns at columns 18 and 13 need, within their first four CTUs, the word into which the
+    # row above was last merged.
+    large_grids = [(576, 192, 6, (5, 4), (2, 1)), (576, 320, 6, (4, 5), (2, 3))]
+    small_grids = [(808, 128, 5, (10, 8, 8), (2, 2), SLICE_P, 1750),
+                   (584, 64, 4, (21, 16), (4,), SLICE_B, 1751),
+                   (664, 128, 5, (13, 8), (2, 2), SLICE_I, 1752)]
+    schedules = []
     for lane in range(lm.NUM_LANES):
+        schedule = [(width, height, log2_ctb, columns, rows, (SLICE_P, SLICE_B, SLICE_I)[(lane + number) % 3],
+                     1710 + 10 * lane + number)
+                    for number, (width, height, log2_ctb, columns, rows) in enumerate(large_grids)]
+        schedules.append(schedule + [small_grids[lane % len(small_grids)]])
+
+    streams = []
+    grid_ctus = []
+    crossing = set()
+    wrapping = set()
+    for lane, schedule in enumerate(schedules):
         stream = []
-        for number, (width, height, columns, rows) in enumerate(grids):
+        ctus = []
+        for width, height, log2_ctb, columns, rows, slice_type, seed in schedule:
+            size = 1 << log2_ctb
             params = dict(WPP64, pic_width_in_luma_samples=width, pic_height_in_luma_samples=height,
                           entropy_coding_sync_enabled_flag=sync, tiles_enabled_flag=1,
-                          tile_column_widths=columns, tile_row_heights=rows,
-                          slice_type=(SLICE_P, SLICE_B, SLICE_I)[(lane + number) % 3])
-            codeds = picture(params, 1710 + 10 * lane + number)
+                          tile_column_widths=columns, tile_row_heights=rows, slice_type=slice_type)
+            if log2_ctb < 6:
+                params.update(log2_ctb_size=log2_ctb, log2_max_tb_size=min(log2_ctb, 5), density=0.3)
+            codeds = picture(params, seed)
+            name = f"{width}x{height} picture of lane {lane}"
+
+            # tiles and substreams
             grid = {(tile.column, tile.width, tile.row, tile.height) for coded in codeds
                     for tile, _ in coded.substreams}
             intended = {(sum(columns[:x]), columns[x], sum(rows[:y]), rows[y])
@@ -1474,21 +1498,49 @@ def regress():
             substreams = sum(len(coded.substreams) for coded in codeds)
             expect(len(codeds) == 1 and grid == intended
                    and substreams == (sum(rows) if sync else len(rows)) * len(columns),
-                   f"regress: {width}x{height} picture in {len(codeds)} segments, tiles {sorted(grid)} and "
+                   f"regress: the {name} in {len(codeds)} segments, tiles {sorted(grid)} and "
                    f"{substreams} substreams")
-            expect(min(columns) << 6 >= 256 and min(rows) << 6 >= 64,
-                   f"regress: a tile of the {width}x{height} picture is below the limits of A.3.2")
+            expect(sum(columns) == -(-width // size) and sum(rows) == -(-height // size),
+                   f"regress: the tiles of the {name} do not cover it")
+            expect(min(columns) * size >= 256 and min(rows) * size >= 64,
+                   f"regress: a tile of the {name} is below the limits of A.3.2")
             expect(rows_synchronized(codeds) == sync * (sum(rows) - len(rows)) * len(columns),
-                   f"regress: {rows_synchronized(codeds)} rows of the {width}x{height} picture synchronized")
-            splits = {value for name, value, _ in elements_of(codeds) if name == "split_cu_flag"}
-            skips = {value for name, value, _ in elements_of(codeds) if name == "cu_skip_flag"}
-            expect(splits == {0, 1} and (skips == {0, 1} or params["slice_type"] == SLICE_I),
-                   f"regress: the {width}x{height} picture of lane {lane} codes split flags {splits} and "
-                   f"skip flags {skips}")
+                   f"regress: {rows_synchronized(codeds)} rows of the {name} synchronized")
+
+            # split and skip flags
+            splits = {value for element, value, _ in elements_of(codeds) if element == "split_cu_flag"}
+            skips = {value for element, value, _ in elements_of(codeds) if element == "cu_skip_flag"}
+            expect(splits == {0, 1} and (skips == {0, 1} or slice_type == SLICE_I),
+                   f"regress: the {name} codes split flags {splits} and skip flags {skips}")
+
+            # tile columns against the line-store words
+            if log2_ctb < 6:
+                bits = 3 << (log2_ctb - 3)
+                starts = [sum(columns[:x]) for x in range(1, len(columns))]
+                expect(all(start * bits % 64 for start in starts),
+                       f"regress: a tile column of the {name} starts on a line-store word")
+                crossing |= {log2_ctb for start in starts if start * bits % 64 + bits > 64}
+                for start, tile_width in zip(starts, columns[1:]):
+                    if ((start + 4) * bits - 1) >> 6 == (start + tile_width - 1) * bits >> 6:
+                        wrapping.add(slice_type)
+
             stream += wavefront_packets(codeds, lane) if sync else packets_of(codeds, lane)
+            ctus.append(sum(columns) * sum(rows))
         streams.append(stream)
+        grid_ctus.append(ctus)
+
+    # the small grids together
+    decoded = [small_grids[lane % len(small_grids)] for lane in range(lm.NUM_LANES)]
+    kinds = {slice_type for _, _, _, _, _, slice_type, _ in decoded}
+    partial = [width for width, _, log2_ctb, _, _, _, _ in decoded if width % (1 << log2_ctb)]
+    stacked = [height for _, height, _, _, rows, _, _ in decoded if len(rows) > 1]
+    expect(kinds == {SLICE_P, SLICE_B, SLICE_I} and partial and stacked,
+           f"regress: the small grids have slice types {''.join('BPI'[kind] for kind in sorted(kinds))}, "
+           f"partial CTB columns in widths {partial} and two tile rows in heights {stacked}")
+    expect({4, 5} <= crossing and len(wrapping) >= 2,
+           f"regress: tile columns start across a word at CTBs {sorted(1 << log2 for log2 in crossing)}, and in "
+           f"the word of the row above's end in slice types {''.join('BPI'[kind] for kind in sorted(wrapping))}")
     case.extend(interleave(streams))
-    grid_ctus = [(width >> 6) * (height >> 6) for width, height, _, _ in grids]
 
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
@@ -1517,7 +1569,7 @@ def regress():
                    and [summary.ctus for _, summary, _ in spanning.segments[lane]] == [3, 13],
                    f"regress spanning segment lane {lane}: {statuses(spanning, lane)}")
             found = [summary.ctus for _, summary, _ in grids_decoded.segments[lane]]
-            expect(statuses(grids_decoded, lane) == [lm.COMPLETE] * 2 and found == grid_ctus,
+            expect(statuses(grids_decoded, lane) == [lm.COMPLETE] * len(found) and found == grid_ctus[lane],
                    f"regress tile grids lane {lane}: {statuses(grids_decoded, lane)}, CTUs {found}")
     case.check(outcomes)
     return case
