@@ -26,7 +26,7 @@ module seq_line_store #(
   output logic        ls_write,
   output logic [5:0]  ls_addr,
   output logic [63:0] ls_wdata,
-  output logic [63:0] ls_mask,
+  output logic [63:0] ls_mask,          // all ones but in a write-back
   input  logic        ls_grant,
   input  logic [63:0] ls_rdata,
   input  logic        ls_rvalid
@@ -256,7 +256,6 @@ module seq_line_store #(
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
-  assign ls_mask = merge_mask;
   assign next_ready = fetch_ready && !queue_full;
   assign room = !queue_full;
   assign idle = op_state == OpIdle && !ahead_flight && !queue_any && !merge_dirty && !flush_pending
@@ -296,6 +295,7 @@ module seq_line_store #(
       next_above <= 24'd0;
       merge_word <= 64'd0;
       merge_mask <= 64'd0;
+      ls_mask <= '1;
       merge_dirty <= 1'b0;
       merge_addr <= 6'd0;
       merge_part <= 1'b0;
@@ -432,6 +432,7 @@ module seq_line_store #(
             request_q <= 1'b1;
             ls_write <= 1'b1;
             ls_addr <= merge_addr;
+            ls_mask <= merge_mask;
           end else if (flush_pending && !queue_any && !write_hazard) begin
             // One write-back ends the flush, since the merges of the next
             // substream may take the buffer again before it is granted.
@@ -441,6 +442,7 @@ module seq_line_store #(
               request_q <= 1'b1;
               ls_write <= 1'b1;
               ls_addr <= merge_addr;
+              ls_mask <= merge_mask;
             end
           end
         end
@@ -480,6 +482,7 @@ module seq_line_store #(
           if (request_q && ls_grant) begin
             merge_dirty <= 1'b0;
             merge_mask <= 64'd0;
+            ls_mask <= '1;
             op_state <= OpIdle;
           end
         end
