@@ -27,7 +27,7 @@ The first band column keeps its memories against its west side and the other col
 
 With the quarter notch the arm is a third of the L's core, while lane 0, the intake and the init-value table hold about 36% of the cells and memories (Design review, third round, row 20). The table therefore stands in the band's FIFO row, centred under the notch corner with its pins facing south. From there its read data reach the two band lanes' decoder channels and, through the corner opening, lane 0. Earlier outlines had it in the arm, first at the east end of the context row, where it narrowed the corner opening to about 90 um and global routing overflowed there, and then in the arm's top row beside lane 0's FIFO.
 
-Every memory's read registers, and every register that alone drives a memory input, are set down in front of the memory's pins before global placement, in five staggered rows outside the pin halo. The memories' read data pins allow 64 fF, which a register 200 um away already exceeds, and in the first full pass 31 to 38 of each record memory's 64 read registers stood further than that from their pins.
+Every memory's read registers, every register that alone drives a memory input, and every gate that alone drives a bit-mask pin (the record memories' 64 mask gates) are set down in front of the memory's pins before global placement, in five staggered rows outside the pin halo. The memories' read data pins allow 64 fF, which a register 200 um away already exceeds, and in the first full pass 31 to 38 of each record memory's 64 read registers stood further than that from their pins.
 
 Every memory has a 20 um halo on all sides, and the halo on its pin edge is widened to 40 um with a hard placement blockage. Rows are cut at the side halo.
 

@@ -51,14 +51,19 @@ foreach table [$block getInsts] {
 # A flop that alone loads a memory's read data, or alone drives one of its inputs, is set down in front of that
 # pin, outside the pin halo, in five staggered rows. Left to the placer, 31 to 38 of each record memory's 64 read
 # registers stood more than 200 um from their pins, so that the read data lines broke the memories' load limit
-# of 64 fF and their inputs slewed to 0.857 ns.
+# of 64 fF and their inputs slewed to 0.857 ns. A gate that alone drives a bit-mask pin goes there too: the record
+# memory's 64 mask gates, spread by the placer, made global routing overflow 2,330 times at the band's record
+# memories (runs/line-store-masks.rst).
 proc port_register {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} { return "" }
+  set mask_pin [regexp {^[AB]_BM\[} [[$iterm getMTerm] getName]]
   foreach other [$net getITerms] {
     if {$other eq $iterm} continue
     set inst [$other getInst]
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} { return $inst }
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { return $inst }
+    if {$mask_pin && [$other isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} { return $inst }
   }
   return ""
 }

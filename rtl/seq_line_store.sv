@@ -26,7 +26,7 @@ module seq_line_store #(
   output logic        ls_write,
   output logic [5:0]  ls_addr,
   output logic [63:0] ls_wdata,
-  output logic [63:0] ls_mask,          // all ones but in a write-back
+  output logic [63:0] ls_mask,
   input  logic        ls_grant,
   input  logic [63:0] ls_rdata,
   input  logic        ls_rvalid
@@ -256,6 +256,7 @@ module seq_line_store #(
 
   assign ls_req = request_q;
   assign ls_wdata = merge_word;
+  assign ls_mask = merge_mask;
   assign next_ready = fetch_ready && !queue_full;
   assign room = !queue_full;
   assign idle = op_state == OpIdle && !ahead_flight && !queue_any && !merge_dirty && !flush_pending
@@ -267,28 +268,6 @@ module seq_line_store #(
   assign fetch_now = fetch_pending && !fetch_ready && !fetch_hit && !fetch_direct;
   assign ahead_now = !flush_pending && !ahead_flight && !(fetch_now && (advance || prefetch))
                      && (fetch_free || ahead_free) && source(ahead_word) == 2'd0;
-
-  // PORT CHOICE IN AN IDLE CYCLE
-  // A fetch goes first, then a read ahead, then the write-back that the
-  // waiting merge needs, then the one that ends a flush.
-  logic idle_fetch;
-  logic idle_ahead;
-  logic idle_back;
-  logic idle_flush;
-  logic back_start;
-
-  assign idle_fetch = fetch_now && !advance && !prefetch && !ahead_flight;
-  assign idle_ahead = !idle_fetch && ahead_now && !(queue_full && merge_blocked);
-  assign idle_back = !idle_fetch && !idle_ahead && merge_blocked && !write_hazard;
-  assign idle_flush = !idle_fetch && !idle_ahead && !idle_back && flush_pending && !queue_any && !write_hazard;
-  assign back_start = op_state == OpIdle && !flush && (idle_back || idle_flush && merge_dirty);
-
-  // The mask register drives the macro's mask pins alone, so the placement
-  // puts it at them. It is all ones but in a write-back, so record writes keep
-  // every bit, and it needs no reset because it loads in every cycle.
-  always_ff @(posedge clk) begin
-    ls_mask <= back_start ? merge_mask : '1;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -431,7 +410,7 @@ module seq_line_store #(
           // A fetch waits out a cycle that changes it, and a merge need not.
           if (flush) begin
             op_state <= OpIdle;
-          end else if (idle_fetch) begin
+          end else if (fetch_now && !advance && !prefetch && !ahead_flight) begin
             op_generation <= fetch_generation;
             op_state <= OpFetch;
             if (source(fetch_start[11:6]) == 2'd0) begin
@@ -439,7 +418,7 @@ module seq_line_store #(
               ls_write <= 1'b0;
               ls_addr <= fetch_start[11:6];
             end
-          end else if (idle_ahead) begin
+          end else if (ahead_now && !(queue_full && merge_blocked)) begin
             // A free prefetch buffer takes the word that the column after next
             // ends in before its prefetch needs it. The read goes before a
             // write-back unless the queue is full.
@@ -448,12 +427,12 @@ module seq_line_store #(
             request_q <= 1'b1;
             ls_write <= 1'b0;
             ls_addr <= ahead_word;
-          end else if (idle_back) begin
+          end else if (merge_blocked && !write_hazard) begin
             op_state <= OpWriteBack;
             request_q <= 1'b1;
             ls_write <= 1'b1;
             ls_addr <= merge_addr;
-          end else if (idle_flush) begin
+          end else if (flush_pending && !queue_any && !write_hazard) begin
             // One write-back ends the flush, since the merges of the next
             // substream may take the buffer again before it is granted.
             flush_pending <= 1'b0;

@@ -239,9 +239,7 @@ module stats_writer (
   assign ram_read = ls_req ? !ls_write : read_go;
   assign ram_write = ls_req ? ls_write : write_go;
   assign ram_wdata = ls_req ? ls_wdata : write_word;
-  // The line store holds its mask at all ones outside its write-backs, so its
-  // flops drive the macro's mask pins alone and are placed at them.
-  assign ram_mask = ls_mask;
+  assign ram_mask = ls_req ? ls_mask : {64{1'b1}};
 
   always_comb begin
     if (ls_req) begin
