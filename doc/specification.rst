@@ -165,7 +165,7 @@ Events from the sequencer (to rule_checker and stats_writer):
 
 Verdict (rule_checker to sequencer): when the sequencer takes a segment, rule_checker checks the descriptor and the initialization rules and answers ``verdict_valid`` with ``verdict`` (decode, skip unchecked, skip unsupported, skip violation) before the sequencer starts initialization.
 
-Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6 bits, word 0 to 47 of the store), ``ls_wdata`` (64) with its bit mask ``ls_mask`` (64 flops, a set bit is written, all ones outside the line store's write-backs so that they drive the macro's mask pins directly), ``ls_grant``; read data ``ls_rdata`` with ``ls_rvalid`` two cycles after the grant. The line store has priority over record writes, and record writes over packetizer reads.
+Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6 bits, word 0 to 47 of the store), ``ls_wdata`` (64) with its bit mask ``ls_mask`` (64, a set bit is written), ``ls_grant``; read data ``ls_rdata`` with ``ls_rvalid`` two cycles after the grant. The line store has priority over record writes, and record writes over packetizer reads.
 
 Init-value reads (sequencer to init_table, one request port per lane): ``init_req``, ``init_addr`` (8), ``init_grant``; ``init_rdata`` (32) with ``init_rvalid`` two cycles after the grant. The arbiter serves table loads first, then read-back, then lanes in turn.
 
@@ -226,7 +226,7 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Rule checker, commit 1770491 (section 8). Initialization code 3 tested only the address and SliceAddrRs, so a dependent segment after a segment that completed its picture, or of another picture size, decoded from the wrong contexts. Both now give code 3.
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 10, revision). The line store's row slots were written only when a CTU ended with an advance. A wavefront row ends with a flush, so in a tile column narrower than the row slots that follows a wider tile, the slot of the row's last CTU kept the wider tile's entries, and the last CTU of the next row took them as its above entries (syntax code 1 in the revision). A flush that continues the segment now writes the slot as an advance does, and the sequencer marks a row start at such a flush too.
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 5). With 64x64 CTBs of one regular bin, a CTU start has three cycles of bins to hide behind. The entries of columns 4 and 5 lay beyond the four row slots, and their reads waited behind the merges that bunch up at a row start in a two-entry queue, so a 576x768 picture took 434 decode cycles for 108 CTUs. In a long first row the prefetches read entries that no CTU takes and filled the queue as well (1920x1088, 1571 for 510). The line store now has six row slots and a four-entry merge queue, and a prefetch for a CTU in its tile's first row reads nothing. Both pictures now take three cycles a CTU.
-- Line store, statistics writer and lane, commits 7b98d41, 0c8b3ef and 632f068 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
+- Line store, statistics writer and lane, commit 7b98d41 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
 
 With these, the base netlist has 163,297 logic cells and 13,665 flops (+14.4% and +9.5%), and the revision's 168,199 and 14,166, against 157,656 logic cells before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
 
