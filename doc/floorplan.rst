@@ -31,6 +31,8 @@ Every memory's read registers, every register that alone drives a memory input, 
 
 Every memory has a 20 um halo on all sides, and the halo on its pin edge is widened to 40 um with a hard placement blockage. Rows are cut at the side halo.
 
+A memory whose back edge stands less than 100 um from the core's edge leaves a pocket behind it: a strip whose wires can leave only round the memory's ends, since no signal crosses a memory from south to north. Each pocket gets a hard placement blockage over the memory's width and its side halos. At ``NUM_LANES`` = 3 these are the strips south of the band's two record memories (67 um of rows below their halos), north of lane 2's FIFO under the notch's south edge, and north of lane 0's FIFO under the arm's top edge. Left open, the south pockets filled with line-store and statistics-writer cells whose nets crossed the record memories, and global routing overflowed there (runs/mended-rtl-pass.rst).
+
 Pins
 ----
 

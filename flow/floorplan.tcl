@@ -150,6 +150,39 @@ foreach inst $macro_list {
   create_blockage -region $region
 }
 
+# POCKETS
+# Behind a memory's back edge, a strip less than pocket_depth deep against the core's edge is a pocket: its wires
+# can leave only round the memory's ends, since no signal crosses a memory from south to north (power grid). In
+# the pass of ab4b17d the placer filled the pockets south of the band's record memories with line-store and
+# statistics-writer cells whose nets then crossed the memories: the revision's global route overflowed 3,015
+# times there, 2,518 of them on gcells without capacity, and the base's 463 at lane 1's pocket mouth. Each pocket
+# gets a hard placement blockage over the memory's width and its side halos.
+foreach inst $macro_list {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    # Pins south, back edge north: the core's edge above is the arm's top west of the notch, the band's top east
+    # of it; a memory across the notch's west edge has no single edge behind it.
+    if {$x1 <= $arm_right} {
+      set edge $arm_top
+    } elseif {$x0 >= $arm_right} {
+      set edge $band_top
+    } else {
+      continue
+    }
+    if {$edge - $y1 >= $pocket_depth} continue
+    set region [list [expr {$x0 - $halo_side}] $y1 [expr {$x1 + $halo_side}] $edge]
+  } else {
+    if {$y0 - $core_bottom >= $pocket_depth} continue
+    set region [list [expr {$x0 - $halo_side}] $core_bottom [expr {$x1 + $halo_side}] $y0]
+  }
+  puts [format "pocket behind %s: %.2f %.2f %.2f %.2f" [$inst getName] {*}$region]
+  create_blockage -region $region
+}
+
 # NOTCH
 # Every layer is obstructed over the notch, so that neither the router nor the grid draws in it.
 set tech [ord::get_db_tech]

@@ -44,6 +44,9 @@ set distribution_channel 48.0
 set arm_bottom_channel 45.0
 set arm_top_channel 25.0
 set corner_opening 500.0
+# A memory whose back edge (the edge without pins) stands closer than this to the core's edge leaves a strip that
+# only the memory's ends lead out of; the strip gets a placement blockage (floorplan note, Stacking).
+set pocket_depth 100.0
 # Placement's electrical repair adds buffers of 9.0% of the netlist's placed cell area, and the tree and the
 # repairs grow the placed cells by 8.0% more (clean-checkout pass of 2f8c3c7: 1,927,666 um2 of netlist cells,
 # 2,101,500 um2 placed, 2,268,829 um2 at sign-off).
