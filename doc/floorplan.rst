@@ -139,20 +139,20 @@ On the placed database of the clean-checkout pass of 2f8c3c7, in the outline bef
 Open utilization
 ~~~~~~~~~~~~~~~~
 
-The outline was sized for the netlist of 99d149e. The mends listed in the specification (Sign-off and RTL freeze) grew the base netlist by 17.3% in logic cells and the revision's by 9.8%, after the outline and pins had been fixed for the chip and with the die within 1% of its area limit of 7.8 mm2. Neither target can be met in this outline without cutting function, so the placed items over their targets are open. The check reports an open item as ``open`` up to its bound and fails it above the bound, or when it is back within its target. The bounds are the figures of the placed databases of 3818fe5 (clean clone, base at eight threads, revision at six) plus 0.5 points for the placer's spread between thread counts.
+The outline was sized for the netlist of 99d149e. The mends listed in the specification (Sign-off and RTL freeze) grew the base netlist by 17.6% in logic cells and the revision's by 9.3% (RTL of 7b98d41), after the outline and pins had been fixed for the chip and with the die within 1% of its area limit of 7.8 mm2. Neither target can be met in this outline without cutting function, so the placed items over their targets are open. The check reports an open item as ``open`` up to its bound and fails it above the bound, or when it is back within its target. The bounds are the figures of the placed databases of ce6e942 (the pocket blockages; clean clone, base at eight threads, revision at six, and the same figures at one and two threads) plus 0.5 points for the placer's spread between thread counts. The pockets' cells moved into the arm, whose figure rose.
 
 ========  ==========  =====================  ==============  =====
-Revision  Region      Placed, 3818fe5        Target          Bound
+Revision  Region      Placed, ce6e942        Target          Bound
 ========  ==========  =====================  ==============  =====
-base      L           54.8%                  46.3 +- 2.0     55.3
-base      band        54.6%                  46.3 +- 4.0     55.1
-base      arm         55.4%                  46.3 +- 4.0     55.9
-revision  L           56.3%                  50.0 +- 2.0     56.8
-revision  band        56.0%                  50.0 +- 4.0     56.5
-revision  arm         56.9%                  50.0 +- 4.0     57.4
+base      L           54.5%                  46.3 +- 2.0     55.0
+base      band        53.4%                  46.3 +- 4.0     53.9
+base      arm         56.6%                  46.3 +- 4.0     57.1
+revision  L           55.8%                  50.0 +- 2.0     56.3
+revision  band        54.6%                  50.0 +- 4.0     55.1
+revision  arm         58.3%                  50.0 +- 4.0     58.8
 ========  ==========  =====================  ==============  =====
 
-The final databases have no bound, so their utilization items fail until a final database of this RTL is judged. With the growth factor of 1.080 the base's final database would stand at about 59% and the revision's at about 61%.
+The final databases have no bound, so their utilization items fail until a final database of this RTL is judged. With the growth factor of 1.080 the base's final database would stand at about 59% and the revision's at about 60%; after the clock tree of ce6e942 they stand at 58.8% and 60.2%.
 
 Placement
 ---------

@@ -228,6 +228,6 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 5). With 64x64 CTBs of one regular bin, a CTU start has three cycles of bins to hide behind. The entries of columns 4 and 5 lay beyond the four row slots, and their reads waited behind the merges that bunch up at a row start in a two-entry queue, so a 576x768 picture took 434 decode cycles for 108 CTUs. In a long first row the prefetches read entries that no CTU takes and filled the queue as well (1920x1088, 1571 for 510). The line store now has six row slots and a four-entry merge queue, and a prefetch for a CTU in its tile's first row reads nothing. Both pictures now take three cycles a CTU.
 - Line store, statistics writer and lane, commit 7b98d41 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
 
-With these, the base netlist has 163,297 logic cells and 13,665 flops (+14.4% and +9.5%), and the revision's 168,199 and 14,166, against 157,656 logic cells before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
+With these (RTL of 7b98d41), the base netlist has 167,910 logic cells and 14,289 flops (+17.6% and +14.5%), and the revision's 172,288 and 14,790, against 157,656 logic cells and 13,340 flops before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
 
 The outline is derived in the floorplan note (Leveret-CABAC floorplan, Sizing) for the cells of the final database: the netlist's placed cells grown by the factors of the last full pass, 2,268,752 um2 at the RTL of 99d149e, at 50% of the L's core less the memories. The notch is exactly the north-east quarter of a die of 2776.32 x 2782.08 um, a bounding box of 7.724 mm2, within the die-area goal of 7,800,000 um2. The final drop keeps this outline and its pins, and is held at 54% in it.

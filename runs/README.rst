@@ -637,3 +637,63 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - 26 of 30 and 17 of 20 in control; the own bench alone 80.0% and 85.0%
      - line-store-mends.rst
+   * - layout pass of 7b98d41 (clean clone, base at eight threads, revision at six; stopped in the route stage's repair)
+     - 7b98d41 with eco/wpp
+     - global route
+     - base +0.032 after repair, -0.126 after the tree; revision +0.038, -0.580
+     - -
+     - base +0.040, revision +0.046 after the tree
+     - base 2,280, revision 4,064
+     - -
+     - base 54.7% placed, 59.1% after the tree; revision 56.5%, 60.9%
+     - line-store-masks.rst
+   * - layout pass of 632f068 (clean clone, eight and six threads; abandoned)
+     - 632f068 with eco/wpp
+     - global route
+     - base -0.651 after repair, -1.818 after the tree; revision +0.047, -0.198
+     - -
+     - -
+     - base 811, revision 626
+     - -
+     - base 55.9% placed (over the check's bound), 60.5% after the tree; revision 56.9%, 61.4%
+     - line-store-masks.rst
+   * - CI of ab4b17d (clean clone, make ci, THREADS=3 CI_JOBS=2; not a release run)
+     - 7b98d41, flow ab4b17d
+     - flow through global placement, floorplan check, signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 2,633 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan check passed with 3 open items (54.9%, band 54.7%, arm 55.4%); mutants 26 of 30 and 17 of 20 in control
+     - mended-rtl-pass.rst
+   * - layout pass of fa07e2e (clean clone; base from the route stage at 13 threads; the revision stopped at its detailed route)
+     - 7b98d41 with eco/wpp, flow ab4b17d
+     - base: detailed route (fill running); revision: global route
+     - base +0.010 after repair, +0.021 after the tree, -0.247 after the route stage's repair; revision -0.024, -0.085, -0.290
+     - base -15.117, revision -25.020 after the route stage's repair
+     - base +0.050 and revision +0.047 after the tree; -0.036 and -0.023 after the route stage's repair
+     - base 463, revision 2,942 (all behind the band's record memories)
+     - base: 38 router violations after 64 iterations
+     - base 54.9% placed, 59.2% after the tree; revision 56.5%, 60.9%
+     - mended-rtl-pass.rst
+   * - trial: make congestion on the repaired placement with the pocket blockages (scratch clone, one and two threads) and without them (the pass of fa07e2e's databases)
+     - 7b98d41 with eco/wpp, flow of ce6e942
+     - global route of the repaired placement
+     - with: base +0.039, revision +0.019 after repair; -1.020 and -1.039 on global-route parasitics (without: -1.487, -1.795)
+     - -
+     - -
+     - with: 0 and 0; without: 425 and 2,581
+     - -
+     - with: base 54.5% placed, revision 55.8%
+     - mended-rtl-pass.rst
+   * - layout pass of ce6e942 (clean clone, base at eight threads, revision at six)
+     - 7b98d41 with eco/wpp, flow ce6e942
+     - route stage running (both)
+     - base +0.039 after repair, +0.049 after the tree; revision +0.019, -0.186
+     - revision -0.227 after the tree
+     - base +0.043, revision +0.048 after the tree
+     - none after the tree (both)
+     - -
+     - base 54.5% placed, 58.8% after the tree; revision 55.8%, 60.2%
+     - mended-rtl-pass.rst

@@ -173,8 +173,8 @@ if {!$facing} { report ok "every context table's pins face its decoder" }
 # its target is open up to the bound below, from the run that the note names. A figure over its bound fails, and
 # so does one back within its target, so that a stale bound cannot stay.
 set open_bounds {
-  base {place {L 55.3 band 55.1 arm 55.9}}
-  wpp {place {L 56.8 band 56.5 arm 57.4}}
+  base {place {L 55.0 band 53.9 arm 57.1}}
+  wpp {place {L 56.3 band 55.1 arm 58.8}}
 }
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 proc judged {value target tolerance region} {
