@@ -24,7 +24,7 @@ detailed route (13 threads)            38 violations after 64 iterations        
 
 The guide check found no guide in the notch in either revision; the base's global route laid 26 guides on Metal1 to Metal4 inside lane 1's record memory (15 after the repairs), the revision's none.
 
-The base's detailed route left 107,288, 56,046, 53,030, 2,570 and 266 violations after its first five iterations and 38 after the last of its 64 (3 h 16 min at 13 threads, the router's own end), with 46 nets and 52 pins over the antenna ratio in its check; the fill stage, whose antenna repair follows, was running when this record was written.
+The base's detailed route left 107,288, 56,046, 53,030, 2,570 and 266 violations after its first five iterations and 38 after the last of its 64 (3 h 16 min at 13 threads, the router's own end), with 46 nets and 52 pins over the antenna ratio in its check. The fill stage skipped its antenna rounds, since the route had left violations, and read setup -1.045 ns (TNS -132.073 ns) and hold -0.011 ns on its extraction. The ECO stage was stopped at its start, to free the cores for the pass of ce6e942 and a CI run of its commit: the database comes from a flow that the head no longer runs.
 
 The pass of ce6e942
 -------------------
