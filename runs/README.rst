@@ -697,3 +697,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - base 54.5% placed, 58.8% after the tree; revision 55.8%, 60.2%
      - mended-rtl-pass.rst
+   * - CI of 223061c (clean clone, make ci, THREADS=3 CI_JOBS=2, beside the pass of ce6e942; not a release run)
+     - 7b98d41, flow ce6e942
+     - flow through global placement, floorplan check, signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,918 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - floorplan check passed with 3 open items (54.5%, band 53.4%, arm 56.6%); mutants 26 of 30 and 17 of 20 in control
+     - mended-rtl-pass.rst

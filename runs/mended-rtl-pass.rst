@@ -40,6 +40,8 @@ repair                                 +0.039 ns, 54.7%                         
 clock tree (ends 02:09 / 02:17)        setup +0.049 ns, hold +0.043 ns, 659 hold    setup -0.186 ns (TNS -0.227 ns), hold
                                        buffers, 58.8%                               +0.048 ns, 1,996 hold buffers, 60.2%
 global route after the tree            no overflow (37.24% of capacity used)        no overflow (39.25%)
+route stage's repairs                  setup -0.242 ns (TNS -29.477 ns), hold       setup -0.221 ns (TNS -18.442 ns), hold
+                                       +0.008 ns, 59.0%                             -0.089 ns (TNS -0.119 ns), 60.6%
 =====================================  ===========================================  ===========================================
 
 Both route stages were running when this record was written.
@@ -103,4 +105,4 @@ The cells that the pockets held went to the arm and to the band's open rows. The
 Checks of the RTL
 -----------------
 
-CI on a clean clone of ab4b17d (``THREADS=3 CI_JOBS=2``, 2,633 s) passed: lock, design, bench (16 of 16), coverage (3 of 3) and mutants (26 of 30 in the whole draw, the survivors 21, 26, 32 and 33 those proven equivalent in the testbench note; 17 of 20 in control, survivors 102, 104 and 108), the flow through global placement with the floorplan check (3 open items: 54.9%, band 54.7%, arm 55.4%) and ``signoff run --early``. With the bounds of ce6e942, the floorplan check of the pass of ce6e942's placed base database passes with three open items (54.5%, 53.4%, 56.6% against 55.0, 53.9 and 57.1).
+CI on a clean clone of ab4b17d (``THREADS=3 CI_JOBS=2``, 2,633 s) passed: lock, design, bench (16 of 16), coverage (3 of 3) and mutants (26 of 30 in the whole draw, the survivors 21, 26, 32 and 33 those proven equivalent in the testbench note; 17 of 20 in control, survivors 102, 104 and 108), the flow through global placement with the floorplan check (3 open items: 54.9%, band 54.7%, arm 55.4%) and ``signoff run --early``. With the bounds of ce6e942, the floorplan check of the pass of ce6e942's placed base database passes with three open items (54.5%, 53.4%, 56.6% against 55.0, 53.9 and 57.1). CI on a clean clone of 223061c (the same settings, 3,918 s beside the pass of ce6e942) passed with the same counts: bench 16 of 16, coverage 3 of 3, mutants 26 of 30 and 17 of 20 in control with the same survivors, the floorplan check with those three open items, and ``signoff run --early``.

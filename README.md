@@ -35,11 +35,11 @@ The flow at the head places the gates that alone drive a record memory's bit-mas
 | Mutants | 26 of 30, and 14 of 20 in control | passes (CI of ab4b17d): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not run on this RTL; at 4b58b57 (RTL 3818fe5) 26 of 30 and 17 of 20, the design's own bench alone 80.0% of the whole draw |
 | Synthesized size | about 145,000 cells | 167,910 logic cells, 14,289 flops | 172,288 logic cells, 14,790 flops |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.9% (band 54.7%, arm 55.4%), open; within the floorplan check's bounds (55.3, 55.1, 55.9; CI of ab4b17d) | 56.5% (band 56.2%, arm 57.1%), open |
-| Utilization over the L, placed (ce6e942) | the same | 54.5% (band 53.4%, arm 56.6%), open within the floorplan check's new bounds (floorplan note, Open utilization) | 55.8% (band 54.6%, arm 58.3%), open |
+| Utilization over the L, placed (ce6e942) | the same | 54.5% (band 53.4%, arm 56.6%), open within the floorplan check's new bounds (floorplan note, Open utilization; CI of 223061c) | 55.8% (band 54.6%, arm 58.3%), open |
 | Setup after placement's repair, slow corner (flow) | positive | fa07e2e: +0.010 ns at 55.2% of the L; ce6e942: +0.039 ns at 54.7% | fa07e2e: -0.024 ns at 56.8%; ce6e942: +0.019 ns at 56.1% |
 | After the clock tree (flow) | positive setup and hold | fa07e2e: setup +0.021 ns, hold +0.050 ns (252 hold buffers), 59.2% of the L; ce6e942: +0.049 ns, +0.043 ns (659 hold buffers), 58.8% | fa07e2e: setup -0.085 ns (TNS -0.170 ns), hold +0.047 ns (1,968 hold buffers), 60.9%; ce6e942: -0.186 ns (TNS -0.227 ns), +0.048 ns (1,996), 60.2% |
 | Global-route overflow after the tree | none | ce6e942: none. fa07e2e: 463 (Metal2 35, Metal3 209, Metal4 21, Metal5 198); of the congestion report's 495, 476 at lane 1's record memory and the pocket south of it, 19 at lane 2's | ce6e942: none. fa07e2e: 2,942 (Metal2 1,483, Metal3 479, Metal4 659, Metal5 321); of the report's 3,015, 3,000 at lane 2's record memory and its pocket (2,518 on gcells without capacity), 15 at lane 1's |
-| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | fa07e2e: -0.247 ns (TNS -15.117 ns), hold -0.036 ns, 59.5% of the L (-1.926 ns before the repair) | fa07e2e: -0.290 ns (TNS -25.020 ns), hold -0.023 ns, 61.3% (-1.350 ns before) |
+| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | ce6e942: -0.242 ns (TNS -29.477 ns), hold +0.008 ns, 59.0% of the L. fa07e2e: -0.247 ns (TNS -15.117 ns), hold -0.036 ns, 59.5% (-1.926 ns before the repair) | ce6e942: -0.221 ns (TNS -18.442 ns), hold -0.089 ns, 60.6%. fa07e2e: -0.290 ns (TNS -25.020 ns), hold -0.023 ns, 61.3% (-1.350 ns before) |
 | Detailed route | no violation, router unbounded | fa07e2e: ended at the router's bound of 64 iterations with 38 violations (107,288, 56,046, 53,030, 2,570 and 266 after its first five iterations), in 3 h 16 min at 13 threads, and 46 nets over the antenna ratio; ce6e942: running | fa07e2e: stopped at its start for the overflow; ce6e942: running |
 | Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | fa07e2e: fill without its antenna rounds (the route left violations), extracted setup -1.045 ns (TNS -132.073 ns), hold -0.011 ns; the ECO stage was stopped at its start, and views and sign-off were not reached | not reached |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of ab4b17d) | not run |
@@ -83,7 +83,7 @@ Release 1.0 is the RTL of 99d149e, before the mends of the current RTL. Its figu
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of 223061c in 3,918 s at three threads beside the layout pass: bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
