@@ -40,7 +40,7 @@ The flow at the head places the gates that alone drive a record memory's bit-mas
 | After the clock tree (flow) | positive setup and hold | fa07e2e: setup +0.021 ns, hold +0.050 ns (252 hold buffers), 59.2% of the L; ce6e942: +0.049 ns, +0.043 ns (659 hold buffers), 58.8% | fa07e2e: setup -0.085 ns (TNS -0.170 ns), hold +0.047 ns (1,968 hold buffers), 60.9%; ce6e942: -0.186 ns (TNS -0.227 ns), +0.048 ns (1,996), 60.2% |
 | Global-route overflow after the tree | none | ce6e942: none. fa07e2e: 463 (Metal2 35, Metal3 209, Metal4 21, Metal5 198); of the congestion report's 495, 476 at lane 1's record memory and the pocket south of it, 19 at lane 2's | ce6e942: none. fa07e2e: 2,942 (Metal2 1,483, Metal3 479, Metal4 659, Metal5 321); of the report's 3,015, 3,000 at lane 2's record memory and its pocket (2,518 on gcells without capacity), 15 at lane 1's |
 | Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | ce6e942: -0.242 ns (TNS -29.477 ns), hold +0.008 ns, 59.0% of the L. fa07e2e: -0.247 ns (TNS -15.117 ns), hold -0.036 ns, 59.5% (-1.926 ns before the repair) | ce6e942: -0.221 ns (TNS -18.442 ns), hold -0.089 ns, 60.6%. fa07e2e: -0.290 ns (TNS -25.020 ns), hold -0.023 ns, 61.3% (-1.350 ns before) |
-| Detailed route | no violation, router unbounded | fa07e2e: ended at the router's bound of 64 iterations with 38 violations (107,288, 56,046, 53,030, 2,570 and 266 after its first five iterations), in 3 h 16 min at 13 threads, and 46 nets over the antenna ratio; ce6e942: running | fa07e2e: stopped at its start for the overflow; ce6e942: running |
+| Detailed route | no violation, router unbounded | fa07e2e: ended at the router's bound of 64 iterations with 38 violations (107,288, 56,046, 53,030, 2,570 and 266 after its first five iterations), in 3 h 16 min at 13 threads, and 46 nets over the antenna ratio; ce6e942: 109,697 after the first iteration, then running | fa07e2e: stopped at its start for the overflow; ce6e942: first iteration running |
 | Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | fa07e2e: fill without its antenna rounds (the route left violations), extracted setup -1.045 ns (TNS -132.073 ns), hold -0.011 ns; the ECO stage was stopped at its start, and views and sign-off were not reached | not reached |
 | `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of ab4b17d) | not run |
 
