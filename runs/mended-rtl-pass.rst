@@ -44,7 +44,7 @@ route stage's repairs                  setup -0.242 ns (TNS -29.477 ns), hold   
                                        +0.008 ns, 59.0%                             -0.089 ns (TNS -0.119 ns), 60.6%
 =====================================  ===========================================  ===========================================
 
-The base's detailed route (eight threads, beside the revision's at six and, for its first hour, the CI run of 223061c) left 109,697 violations after its first iteration, against 107,288 in the pass of fa07e2e; the revision's first iteration was half done. Both were running when the session that ran them ended, so this pass gives no routed database.
+The base's detailed route (eight threads, beside the revision's at six and, for its first hour, the CI run of 223061c) left 109,697 violations after its first iteration, against 107,288 in the pass of fa07e2e; the revision's first iteration was half done. Both were running when the session that ran them ended, so this pass gives no routed database. Picture of the revision after the clock tree: pocket-cts-wpp.png (``flow/picture.py``, 560 px).
 
 
 Overflow at the band's record memories

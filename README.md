@@ -48,6 +48,10 @@ The databases of the pass of fa07e2e after the clock tree, in the colours of the
 
 ![Base after the clock tree, RTL 7b98d41](runs/mended-cts-base.png) ![Revision after the clock tree, RTL 7b98d41](runs/mended-cts-wpp.png)
 
+The revision after the clock tree in the pass of ce6e942 (runs/pocket-cts-wpp.png), with the pockets south of the record memories empty:
+
+![Revision after the clock tree, ce6e942](runs/pocket-cts-wpp.png)
+
 Before the second pass, a global route of the repaired placement (`make congestion`) judged the blockages: without them 425 overflows in the base and 2,581 in the revision, with them none in either, and the worst setup on global-route parasitics -1.020 and -1.039 ns against -1.487 and -1.795 ns (runs/mended-rtl-pass.rst, Trial at placement).
 
 ## Release 1.0
