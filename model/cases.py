@@ -1542,11 +1542,40 @@ def regress():
            f"the word of the row above's end in slice types {''.join('BPI'[kind] for kind in sorted(wrapping))}")
     case.extend(interleave(streams))
 
+    # READ-BACK REPLIES WITH LANE PACKETS BETWEEN THEM
+    # As in the section of replies after an output stall, the bench holds m_axis_tready low and sends the
+    # read-backs inside the stall, but a lane packet of 8 bytes lies between each read-back and the next.
+    # Each lane's last picture travels without its final 8 bytes until then.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    streams = []
+    tails = []
+    for lane in range(lm.NUM_LANES):
+        filler = picture(all_skip(512, 128, 4, log2_min_cb_size=3), 1770 + lane)
+        late = picture(dict(pic_width_in_luma_samples=64, pic_height_in_luma_samples=64, log2_ctb_size=5,
+                            slice_type=(SLICE_P, SLICE_I, SLICE_B)[lane % 3]), 1780 + lane)
+        size = len(late[0].data)
+        expect(len(late) == 1 and len(late[0].substreams) == 1 and size > 16,
+               f"regress: the late picture of lane {lane} has {size} bytes in {len(late)} segments")
+        packets = packets_of(late, lane, packet_bytes=size - 8)
+        expect(len(packets) == 2 and len(packets[1]) == 2,
+               f"regress: the late picture of lane {lane} does not end in one 8-byte payload packet")
+        streams.append(packets_of(filler, lane) + packets[:1])
+        tails.append(packets[1])
+    case.extend(interleave(streams))
+    between_requests = [(lm.TARGET_REGISTERS, 0, 10), (lm.TARGET_TABLE, 0, 4), (lm.TARGET_REGISTERS, 8, 2)]
+    for number, request in enumerate(between_requests):
+        case.add(lm.read_back_packet(*request))
+        if number < len(tails):
+            case.add(tails[number])
+
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
 
     def outcomes(results):
-        edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning, grids_decoded = results
+        (edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning, grids_decoded,
+         between) = results
         for lane in range(lm.NUM_LANES):
             expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
         expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED
@@ -1559,6 +1588,10 @@ def regress():
             expect(violation_codes(early, lane)[:1] == [(8, lm.CLASS_SYNTAX)]
                    and early.segments[lane][0][1].ctus == 0, f"regress early end lane {lane}")
         expect(len(replies.replies) == 21, "regress: replies")
+        expect(len(between.replies) == 16, "regress: replies with lane packets between them")
+        for lane in range(lm.NUM_LANES):
+            expect(statuses(between, lane) == [lm.COMPLETE] * 2,
+                   f"regress: lane {lane} with its last packet between read-backs: {statuses(between, lane)}")
         for result in (ctus, tiles, waiting):
             expect(set(statuses(result, 0)) == {lm.COMPLETE}, "regress: an all-skip picture does not decode")
         expect(violation_codes(dependent, 0) == [(3, lm.CLASS_INIT)]

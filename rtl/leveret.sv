@@ -89,6 +89,7 @@ module leveret #(
   logic        readback_grant;
   logic        readback_rvalid;
   logic        reply_pending;
+  logic        reply_owed;
   logic        reply_read;
   logic        reply_write;
   logic [31:0] reply_data;
@@ -125,6 +126,7 @@ module leveret #(
     .readback_rdata  (init_rdata),
     .readback_rvalid (readback_rvalid),
     .reply_pending   (reply_pending),
+    .reply_owed      (reply_owed),
     .reply_read      (reply_read),
     .reply_write     (reply_write),
     .reply_data      (reply_data),
@@ -194,6 +196,7 @@ module leveret #(
     .ring_rdata   (ring_rdata),
     .ring_rvalid  (ring_rvalid),
     .reply_pending(reply_pending),
+    .reply_owed   (reply_owed),
     .reply_read   (reply_read),
     .reply_write  (reply_write),
     .reply_data   (reply_data),

@@ -10,6 +10,7 @@ module report_packetizer #(
   input  logic [NUM_LANES*64-1:0] ring_rdata,
   input  logic [NUM_LANES-1:0]    ring_rvalid,
   input  logic                    reply_pending,
+  input  logic                    reply_owed,
   output logic                    reply_read,
   input  logic                    reply_write,
   input  logic [31:0]             reply_data,
@@ -163,6 +164,7 @@ module report_packetizer #(
   logic                  reply_active;    // header sent, last word not yet sent
   logic                  reply_taken;     // header sent, request still pending
   logic                  reply_due;
+  logic                  reply_hold;
   logic                  reply_begin;
   logic                  reply_pop;
   logic                  reply_issue;
@@ -226,9 +228,8 @@ module report_packetizer #(
         reply_active <= 1'b0;
       end
 
-      // The intake drops reply_pending with the last word and parses the next
-      // header in the same cycle, so a queued read-back is pending again by
-      // the time that word reaches the output register.
+      // The intake drops reply_pending for at least the cycle after the last
+      // word, so the next read-back's reply is never taken for this one.
       if (reply_begin) begin
         reply_taken <= 1'b1;
       end else if (!reply_pending) begin
@@ -264,7 +265,12 @@ module report_packetizer #(
   assign head_filled = (slot_filled & head) != '0;
   assign output_open = !m_axis_tvalid || m_axis_tready;
 
-  // A waiting reply starts at the next packet boundary
+  // A waiting reply starts at the next packet boundary. While a read-back
+  // that s_axis has taken is still on its way through the intake, the output
+  // holds at the boundary, so that no lane report starts ahead of its reply.
+  // The hold waits only on the intake: it is off while the reset notice is
+  // still being queued, and the intake drops reply_owed while its engine
+  // waits for a lane's FIFO room, which needs lane reports to leave.
   always_comb begin
     out_valid = head_filled;
     out_data = head_data;
@@ -284,6 +290,9 @@ module report_packetizer #(
       out_last = 1'b0;
       pop = 1'b0;
       reply_begin = output_open;
+    end else if (boundary && reply_hold) begin
+      out_valid = 1'b0;
+      pop = 1'b0;
     end
   end
 
@@ -369,6 +378,7 @@ module report_packetizer #(
 
   // Replies wait until the reset notice has started
   assign reply_due = reply_pending && !reply_taken && !notice_due && (state != Notice);
+  assign reply_hold = reply_owed && !notice_due && (state != Notice);
 
   always_comb begin
     reserve = 1'b0;

@@ -28,6 +28,7 @@ module stream_intake #(
   input  logic [31:0]             readback_rdata,
   input  logic                    readback_rvalid,
   output logic                    reply_pending,
+  output logic                    reply_owed,
   input  logic                    reply_read,
   output logic                    reply_write,
   output logic [31:0]             reply_data,
@@ -174,6 +175,30 @@ module stream_intake #(
     end
   end
 
+  // READ-BACKS TAKEN AHEAD OF THE ENGINE
+  // A reply is owed from the cycle after its read-back header is captured
+  // until the engine parses it, whatever packets lie between. A beat is a
+  // header when the beat captured before it had tlast; the first tlast after
+  // reset puts this in step with the engine, which discards up to it.
+  logic       capture_header;
+  logic [2:0] readbacks_ahead;   // headers in the capture flop, the queue and the head
+  logic       readback_captured;
+  logic       readback_parsed;
+
+  assign readback_captured = capture_valid && capture_header && (capture_data[7:0] == TypeReadback);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_header <= 1'b0;
+      readbacks_ahead <= '0;
+    end else begin
+      if (capture_valid) begin
+        capture_header <= capture_last;
+      end
+      readbacks_ahead <= readbacks_ahead + 3'(readback_captured) - 3'(readback_parsed);
+    end
+  end
+
   // HEADER FIELDS
   logic [7:0]           head_type;
   logic [LaneWidth-1:0] head_lane;
@@ -236,15 +261,20 @@ module stream_intake #(
 
   // Room to start a packet, registered. The flag of a lane is held low in the
   // cycle after its commit because it was computed from the old pointer.
+  // short_room is the same test without that cycle: it is set only while the
+  // lane's FIFO really lacks room, which only the lane's draining can end.
   logic [NUM_LANES-1:0] start_room;
+  logic [NUM_LANES-1:0] short_room;
   logic [NUM_LANES-1:0] committing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_room <= '0;
+      short_room <= '0;
     end else begin
       for (int k = 0; k < NUM_LANES; k++) begin
         start_room[k] <= (used[k] <= StartUsed) && !committing[k];
+        short_room[k] <= (used[k] > StartUsed);
       end
     end
   end
@@ -370,6 +400,16 @@ module stream_intake #(
   logic        beat_single;
 
   assign room_ok = start_room[head_lane];
+
+  // The engine waits at a lane packet that was started without room. The
+  // lane frees that room only while its reports leave, so no owed reply may
+  // hold them then: reply_owed falls while the wait lasts.
+  logic room_wait;
+
+  assign room_wait = (state == Header) && head_valid && head_taken && !head_empty && short_room[head_lane];
+  assign readback_parsed = (state == Header) && head_valid && pop && in_sync && !head_lane_packet
+                           && (head_type == TypeReadback);
+  assign reply_owed = (readbacks_ahead != 3'd0) && !room_wait;
 
   // A lane packet is taken if it is for an enabled lane and its length is in
   // range. A header with tlast is complete only for an empty payload packet.

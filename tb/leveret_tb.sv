@@ -32,7 +32,8 @@ module leveret_tb;
   localparam int REGRESS_DEPENDENT = 8;
   localparam int REGRESS_TILE_CONTINUED = 9;
   localparam int REGRESS_TILE_ROWS = 10;
-  localparam int REGRESS_SECTIONS = 11;
+  localparam int REGRESS_REPLIES_BETWEEN = 11;
+  localparam int REGRESS_SECTIONS = 12;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
@@ -555,12 +556,16 @@ module leveret_tb;
     "PCM CU before an edge-split node", "bytes of skipped segments", "detail of codes 4, 5 and 6",
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
     "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture",
-    "dependent segment that continues a tile into the next", "rows in tile columns of different widths"};
+    "dependent segment that continues a tile into the next", "rows in tile columns of different widths",
+    "read-back replies with lane packets between them"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
   longint          substream_taken [QUEUE_LANES][$];
   int              replies_in_hold = 0;
   int              reply_headers = 0;
   int              reports_behind_replies = 0;
+  bit              hold_readback_seen = 0;      // a read-back was taken in the stall
+  bit              hold_lane_after = 0;         // and a lane packet after it
+  int              readbacks_after_lane = 0;    // read-backs taken in the stall after such a lane packet
 
   // CYCLE REFERENCE
   // The counts and stamps of every summary of a throughput run, in each lane's order, as the
@@ -627,6 +632,9 @@ module leveret_tb;
     replies_in_hold = 0;
     reply_headers = 0;
     reports_behind_replies = 0;
+    hold_readback_seen = 0;
+    hold_lane_after = 0;
+    readbacks_after_lane = 0;
   endtask
 
   // PER-CYCLE BENCH
@@ -788,7 +796,7 @@ module leveret_tb;
         end
         if (full_lane >= 0 && lane != full_lane && !room_sample[full_lane])
           full_other_reports++;
-        if (test_name == "regress" && out_section == REGRESS_REPLIES)
+        if (test_name == "regress" && (out_section == REGRESS_REPLIES || out_section == REGRESS_REPLIES_BETWEEN))
           check_reply_placement(lane);
       end
       'hA2: begin
@@ -821,7 +829,7 @@ module leveret_tb;
   // A reply that has waited REPLY_ALLOWANCE cycles since its request was taken must leave ahead of
   // every lane report that starts after that, the packet then on m_axis aside.
   function automatic void check_reply_placement(int lane);
-    if (reply_headers >= 6)
+    if (reply_headers >= (out_section == REGRESS_REPLIES ? 6 : 3))
       reports_behind_replies++;
     if (readback_cycle.size() > 0 && beat_offered > readback_cycle[0] + REPLY_ALLOWANCE)
       fail($sformatf("regress: reply placement: lane report of lane %0d offered at cycle %0d, %s %0d", lane,
@@ -1254,13 +1262,24 @@ module leveret_tb;
     if (packet_kind[p] == 'h04 && packet_beats[p] == 1) begin
       readback_words.push_back(int'(header[51:48]) + 1);
       readback_cycle.push_back(sampled_cycle);
-      if (ready_hold_from >= 0 && sampled_cycle >= ready_hold_from
-          && sampled_cycle < ready_hold_from + ready_hold_cycles)
+      if (in_ready_hold()) begin
         replies_in_hold++;
+        if (hold_lane_after)
+          readbacks_after_lane++;
+        hold_readback_seen = 1;
+        hold_lane_after = 0;
+      end
     end
+    if (is_lane_packet(p) && hold_readback_seen && in_ready_hold())
+      hold_lane_after = 1;
     if (packet_kind[p] == 'h11 && is_lane_packet(p))
       substream_taken[lane].push_back(sampled_cycle);
   endtask
+
+  function automatic bit in_ready_hold();
+    return ready_hold_from >= 0 && sampled_cycle >= ready_hold_from
+           && sampled_cycle < ready_hold_from + ready_hold_cycles;
+  endfunction
 
   // The slow lane waits only before packets that continue a segment, which is where a stall shows.
   function automatic bit lane_eligible(int lane);
@@ -1464,7 +1483,7 @@ module leveret_tb;
     readback_from = 0;
     slow_lane = -1;
     case (section)
-      REGRESS_REPLIES: begin
+      REGRESS_REPLIES, REGRESS_REPLIES_BETWEEN: begin
         ready_hold_from = REPLY_HOLD_FROM;
         ready_hold_cycles = REPLY_HOLD_CYCLES;
         readback_from = REPLY_HOLD_FROM + 100;
@@ -1518,6 +1537,14 @@ module leveret_tb;
           fail($sformatf("regress: reply placement not exercised: %0d of 6 read-backs taken in the stall, %0d %s",
                          replies_in_hold, reports_behind_replies, "lane reports after the replies"),
                "regress: reply placement");
+      end
+      // Each read-back after the first follows a lane packet, and the stall must hold at least one such
+      // pair, so that the reply after that lane packet is the one whose place is checked.
+      REGRESS_REPLIES_BETWEEN: begin
+        if (replies_in_hold < 2 || readbacks_after_lane < 1 || reports_behind_replies == 0)
+          fail($sformatf("regress: reply placement not exercised: %0d read-backs taken in the stall, %0d of them %s, %0d %s",
+                         replies_in_hold, readbacks_after_lane, "after a lane packet", reports_behind_replies,
+                         "lane reports after the replies"), "regress: reply placement");
       end
       // Every CTU of these pictures ends with one terminate bin, and every substream start adds
       // end_of_subset_one_bit, so the terminate bins beyond the CTUs count the starts.

@@ -108,7 +108,7 @@ diff -ru a/rtl/rule_checker.sv b/rtl/rule_checker.sv
 diff -ru a/rtl/stream_intake.sv b/rtl/stream_intake.sv
 --- a/rtl/stream_intake.sv
 +++ b/rtl/stream_intake.sv
-@@ -55,7 +55,7 @@
+@@ -56,7 +56,7 @@
    localparam logic [9:0] StartUsed = 10'd375;  // 512 - 137 free words
    localparam logic [15:0] MaxBytes = 16'd512;
    localparam logic [7:0] TableBeats = 8'd128;
