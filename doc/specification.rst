@@ -169,7 +169,7 @@ Line store (sequencer to stats_writer): ``ls_req``, ``ls_write``, ``ls_addr`` (6
 
 Init-value reads (sequencer to init_table, one request port per lane): ``init_req``, ``init_addr`` (8), ``init_grant``; ``init_rdata`` (32) with ``init_rvalid`` two cycles after the grant. The arbiter serves table loads first, then read-back, then lanes in turn.
 
-Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles. Read-back words bypass the slots through the packetizer's own reply queue, and the output stage starts a waiting reply at the next packet boundary, so a reply passes lane reports already queued in the slots.
+Ring (stats_writer to report_packetizer): ``ring_count`` (words waiting), ``ring_read``, and ``ring_rdata`` with ``ring_rvalid`` some cycles after the read, since ring reads wait behind line-store accesses and record writes. The packetizer's eight slots keep one beat a cycle for ring latencies up to five cycles. Read-back words bypass the slots through the packetizer's own reply queue, and the output stage starts a waiting reply at the next packet boundary, so a reply passes lane reports already queued in the slots. The intake counts the read-back headers that it has captured from ``s_axis`` and its engine has not yet parsed, and raises ``reply_owed`` while one is counted; the output stage then holds at the packet boundary, so that no lane report starts ahead of a reply whose read-back is still on its way through the intake, whatever packets lie before it. The hold waits only on the intake: it is off until the reset notice is queued, and ``reply_owed`` falls while the engine waits for FIFO room for a lane packet that was started without room, since that lane frees the room only as its reports leave.
 
 Top-level connections (stream_intake, stc_timebase and report_packetizer with the lanes):
 
@@ -226,6 +226,7 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Rule checker, commit 1770491 (section 8). Initialization code 3 tested only the address and SliceAddrRs, so a dependent segment after a segment that completed its picture, or of another picture size, decoded from the wrong contexts. Both now give code 3.
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 10, revision). The line store's row slots were written only when a CTU ended with an advance. A wavefront row ends with a flush, so in a tile column narrower than the row slots that follows a wider tile, the slot of the row's last CTU kept the wider tile's entries, and the last CTU of the next row took them as its above entries (syntax code 1 in the revision). A flush that continues the segment now writes the slot as an advance does, and the sequencer marks a row start at such a flush too.
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 5). With 64x64 CTBs of one regular bin, a CTU start has three cycles of bins to hide behind. The entries of columns 4 and 5 lay beyond the four row slots, and their reads waited behind the merges that bunch up at a row start in a two-entry queue, so a 576x768 picture took 434 decode cycles for 108 CTUs. In a long first row the prefetches read entries that no CTU takes and filled the queue as well (1920x1088, 1571 for 510). The line store now has six row slots and a four-entry merge queue, and a prefetch for a CTU in its tile's first row reads nothing. Both pictures now take three cycles a CTU.
+- Stream intake and report packetizer, commit 5097dcb (section 11). The mend of cc841aa held only for read-backs that follow each other directly on ``s_axis``: the intake raised ``reply_pending`` only when its engine parsed a read-back, so when a lane packet lay between two read-backs taken during an output stall, the second was not yet pending at the boundary after the first reply, and lane reports waiting in the slots left ahead of it. The intake now counts read-back headers from their capture until the engine parses them, and the output stage holds at a packet boundary while one is counted (Ring, above). Section 12 guards the hold's exception: lane 0's last packet, started without room between two read-backs, waits for room that lane 0 frees only as its reports leave. It passes before and after the change, and the run stops at its watchdog on the RTL of 5097dcb with ``reply_owed`` kept high during that wait.
 - Line store, statistics writer and lane, commit 7b98d41 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
 
 With these (RTL of 7b98d41), the base netlist has 167,910 logic cells and 14,289 flops (+17.6% and +14.5%), and the revision's 172,288 and 14,790, against 157,656 logic cells and 13,340 flops before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).

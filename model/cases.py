@@ -1570,12 +1570,36 @@ def regress():
         if number < len(tails):
             case.add(tails[number])
 
+    # READ-BACK BEHIND A LANE PACKET STARTED WITHOUT ROOM
+    # Lane 0 decodes a long all-skip picture while 1,536 bytes of the next picture wait behind it in its FIFO,
+    # so that it has no room. The bench sends lane 0's last packet, of 16 bytes, after the first read-back
+    # without waiting for room, and the second read-back follows it. The intake then waits for lane 0's room,
+    # which comes only as lane 0's reports leave.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    long_picture = picture(all_skip(1024, 512, 4, log2_min_cb_size=3), 1790)
+    bulk = picture(dict(pic_width_in_luma_samples=192, pic_height_in_luma_samples=160, log2_ctb_size=5,
+                        slice_type=SLICE_I), 1791)
+    bulk_bytes = len(bulk[0].data)
+    expect(len(bulk) == 1 and len(bulk[0].substreams) == 1 and 3 * 512 < bulk_bytes <= 3 * 512 + 24,
+           f"regress: the picture behind the long one has {bulk_bytes} bytes in {len(bulk)} segments")
+    bulk_packets = packets_of(bulk, 0)
+    expect(len(bulk_packets) == 4 and len(bulk_packets[3]) <= 4,
+           "regress: the picture behind the long one does not end in a short packet")
+    others = [packets_of(picture(all_skip(256, 128, 4, log2_min_cb_size=3), 1792 + lane), lane)
+              for lane in range(1, lm.NUM_LANES)]
+    case.extend(interleave([packets_of(long_picture, 0) + bulk_packets[:3]] + others))
+    case.add(lm.read_back_packet(lm.TARGET_REGISTERS, 0, 4))
+    case.add(bulk_packets[3])
+    case.add(lm.read_back_packet(lm.TARGET_TABLE, 4, 4))
+
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
 
     def outcomes(results):
         (edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning, grids_decoded,
-         between) = results
+         between, roomless) = results
         for lane in range(lm.NUM_LANES):
             expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
         expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED
@@ -1589,6 +1613,10 @@ def regress():
                    and early.segments[lane][0][1].ctus == 0, f"regress early end lane {lane}")
         expect(len(replies.replies) == 21, "regress: replies")
         expect(len(between.replies) == 16, "regress: replies with lane packets between them")
+        expect(len(roomless.replies) == 8 and statuses(roomless, 0) == [lm.COMPLETE] * 2
+               and all(statuses(roomless, lane) == [lm.COMPLETE] for lane in range(1, lm.NUM_LANES)),
+               f"regress: read-back behind a packet without room: {len(roomless.replies)} reply words, "
+               f"{[statuses(roomless, lane) for lane in range(lm.NUM_LANES)]}")
         for lane in range(lm.NUM_LANES):
             expect(statuses(between, lane) == [lm.COMPLETE] * 2,
                    f"regress: lane {lane} with its last packet between read-backs: {statuses(between, lane)}")

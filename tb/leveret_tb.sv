@@ -33,10 +33,12 @@ module leveret_tb;
   localparam int REGRESS_TILE_CONTINUED = 9;
   localparam int REGRESS_TILE_ROWS = 10;
   localparam int REGRESS_REPLIES_BETWEEN = 11;
-  localparam int REGRESS_SECTIONS = 12;
+  localparam int REGRESS_ROOMLESS = 12;
+  localparam int REGRESS_SECTIONS = 13;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
+  localparam int ROOMLESS_READBACK_FROM = 1500;
   localparam int SEGMENT_ALLOWANCE = 2;
   localparam int SUBSTREAM_START_ALLOWANCE = 8;
   // Section 5 gives each substream start the six cycles that the specification states as the most
@@ -557,7 +559,7 @@ module leveret_tb;
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
     "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture",
     "dependent segment that continues a tile into the next", "rows in tile columns of different widths",
-    "read-back replies with lane packets between them"};
+    "read-back replies with lane packets between them", "read-back behind a lane packet started without room"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
   longint          substream_taken [QUEUE_LANES][$];
   int              replies_in_hold = 0;
@@ -566,6 +568,10 @@ module leveret_tb;
   bit              hold_readback_seen = 0;      // a read-back was taken in the stall
   bit              hold_lane_after = 0;         // and a lane packet after it
   int              readbacks_after_lane = 0;    // read-backs taken in the stall after such a lane packet
+  int              roomless_lane = -1;          // lane whose packets after the first read-back ignore room
+  bit              roomless_armed = 0;          // the section's first read-back has been taken
+  int              roomless_sent = 0;           // lane packets started while the lane showed no room
+  int              reports_between_replies = 0; // lane report headers between the first and second reply
 
   // CYCLE REFERENCE
   // The counts and stamps of every summary of a throughput run, in each lane's order, as the
@@ -635,6 +641,9 @@ module leveret_tb;
     hold_readback_seen = 0;
     hold_lane_after = 0;
     readbacks_after_lane = 0;
+    roomless_armed = 0;
+    roomless_sent = 0;
+    reports_between_replies = 0;
   endtask
 
   // PER-CYCLE BENCH
@@ -798,6 +807,8 @@ module leveret_tb;
           full_other_reports++;
         if (test_name == "regress" && (out_section == REGRESS_REPLIES || out_section == REGRESS_REPLIES_BETWEEN))
           check_reply_placement(lane);
+        if (test_name == "regress" && out_section == REGRESS_ROOMLESS && reply_headers == 1)
+          reports_between_replies++;
       end
       'hA2: begin
         if (beats < 1 || beats > 16 || lane != 0)
@@ -1272,6 +1283,8 @@ module leveret_tb;
     end
     if (is_lane_packet(p) && hold_readback_seen && in_ready_hold())
       hold_lane_after = 1;
+    if (packet_kind[p] == 'h04 && packet_beats[p] == 1)
+      roomless_armed = roomless_lane >= 0;
     if (packet_kind[p] == 'h11 && is_lane_packet(p))
       substream_taken[lane].push_back(sampled_cycle);
   endtask
@@ -1285,7 +1298,8 @@ module leveret_tb;
   function automatic bit lane_eligible(int lane);
     bit slow;
     slow = lane == slow_lane && slow_gaps_left > 0 && packet_kind[drive_next[lane]] != 'h10;
-    return drive_next[lane] < drive_barrier && room_sample[lane] && !sample_in_window
+    return drive_next[lane] < drive_barrier && (room_sample[lane] || (lane == roomless_lane && roomless_armed))
+           && !sample_in_window
            && sampled_cycle >= lane_ready_at[lane] && !(slow && sampled_cycle < slow_ready_at);
   endfunction
 
@@ -1327,6 +1341,8 @@ module leveret_tb;
       end
     end
     if (pick >= 0) begin
+      if (is_lane_packet(pick) && !room_sample[packet_lane[pick]])
+        roomless_sent++;
       if (packet_lane[pick] == slow_lane && is_lane_packet(pick) && packet_kind[pick] != 'h10 && slow_gaps_left > 0)
         slow_gaps_left--;
       packet_sent[pick] = 1;
@@ -1482,7 +1498,12 @@ module leveret_tb;
     ready_hold_cycles = 0;
     readback_from = 0;
     slow_lane = -1;
+    roomless_lane = -1;
     case (section)
+      REGRESS_ROOMLESS: begin
+        readback_from = ROOMLESS_READBACK_FROM;
+        roomless_lane = 0;
+      end
       REGRESS_REPLIES, REGRESS_REPLIES_BETWEEN: begin
         ready_hold_from = REPLY_HOLD_FROM;
         ready_hold_cycles = REPLY_HOLD_CYCLES;
@@ -1537,6 +1558,15 @@ module leveret_tb;
           fail($sformatf("regress: reply placement not exercised: %0d of 6 read-backs taken in the stall, %0d %s",
                          replies_in_hold, reports_behind_replies, "lane reports after the replies"),
                "regress: reply placement");
+      end
+      // The intake must have waited for the lane's room with the second read-back taken behind the packet,
+      // and lane reports must have left while it waited: an output held for that read-back never lets the
+      // lane free its room, and the run hangs.
+      REGRESS_ROOMLESS: begin
+        if (roomless_sent != 1 || reply_headers != 2 || reports_between_replies == 0)
+          fail($sformatf("regress: packet without room not exercised: %0d packets started without room, %0d %s, %0d %s",
+                         roomless_sent, reply_headers, "replies", reports_between_replies,
+                         "lane reports between the two replies"), "regress: packet without room");
       end
       // Each read-back after the first follows a lane packet, and the stall must hold at least one such
       // pair, so that the reply after that lane packet is the one whose place is checked.
