@@ -152,7 +152,7 @@ revision  band        54.6%                  50.0 +- 4.0     55.1
 revision  arm         58.3%                  50.0 +- 4.0     58.8
 ========  ==========  =====================  ==============  =====
 
-The final databases have no bound, so their utilization items fail until a final database of this RTL is judged. With the growth factor of 1.080 the base's final database would stand at about 59% and the revision's at about 60%; after the clock tree of ce6e942 they stand at 58.8% and 60.2%.
+The final databases have no bound, so their utilization items fail until a final database of this RTL is judged. With the growth factor of 1.080 the base's final database would stand at about 59% and the revision's at about 60%; the placed databases of the RTL of 5097dcb stand at 54.4% (band 53.4%, arm 56.4%) and 55.9% (band 54.8%, arm 58.0%), within the bounds, and after the clock tree at 58.7% and 60.2%.
 
 Placement
 ---------

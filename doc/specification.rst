@@ -229,6 +229,6 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Stream intake and report packetizer, commit 5097dcb (section 11). The mend of cc841aa held only for read-backs that follow each other directly on ``s_axis``: the intake raised ``reply_pending`` only when its engine parsed a read-back, so when a lane packet lay between two read-backs taken during an output stall, the second was not yet pending at the boundary after the first reply, and lane reports waiting in the slots left ahead of it. The intake now counts read-back headers from their capture until the engine parses them, and the output stage holds at a packet boundary while one is counted (Ring, above). Section 12 guards the hold's exception: lane 0's last packet, started without room between two read-backs, waits for room that lane 0 frees only as its reports leave. It passes before and after the change, and the run stops at its watchdog on the RTL of 5097dcb with ``reply_owed`` kept high during that wait.
 - Line store, statistics writer and lane, commit 7b98d41 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
 
-With these (RTL of 7b98d41), the base netlist has 167,910 logic cells and 14,289 flops (+17.6% and +14.5%), and the revision's 172,288 and 14,790, against 157,656 logic cells and 13,340 flops before. Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
+With these (RTL of 5097dcb), the base netlist has 167,362 logic cells and 14,295 flops, against 142,763 and 12,484 at 99d149e (+17.2% and +14.5%), and the revision's 173,593 and 14,798, against 157,656 and 13,340 (+10.1% and +10.9%). Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
 
 The outline is derived in the floorplan note (Leveret-CABAC floorplan, Sizing) for the cells of the final database: the netlist's placed cells grown by the factors of the last full pass, 2,268,752 um2 at the RTL of 99d149e, at 50% of the L's core less the memories. The notch is exactly the north-east quarter of a die of 2776.32 x 2782.08 um, a bounding box of 7.724 mm2, within the die-area goal of 7,800,000 um2. The final drop keeps this outline and its pins, and is held at 54% in it.

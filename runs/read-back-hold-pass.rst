@@ -1,0 +1,52 @@
+Read-back hold, and the layout pass of its RTL
+=============================================
+
+The fault
+---------
+
+The interface note (Ordering) has a read-back reply leave after the packet being sent, ahead of waiting lane reports. The mend of cc841aa gave replies their own queue in the packetizer and let the output stage start a waiting reply at the next packet boundary, but a reply was waiting only once the intake's packet engine had parsed its read-back (``reply_pending``). When a lane packet lay between two read-backs taken during an output stall, the engine parsed that packet, and only then the second read-back, after the first reply's last word; at the boundary after the first reply the second was not yet pending, and the lane reports waiting in the slots left first.
+
+Regress section 11 (testbench note, Regress run) is that input: the stall of section 4 (``m_axis_tready`` low from cycle 500 to 1299), three read-backs from cycle 600 on, an 8-byte payload packet of lane 0 between the first and the second and one of lane 1 between the second and the third. Bench and cases of 5097dcb, ``+test=regress +seed=14 +section=11``:
+
+==========================  ==========================================================================================
+RTL                         Result
+==========================  ==========================================================================================
+6e9ffde (before the mend)   BENCH FAIL, both revisions: lane reports of lanes 0 and 1 offered at cycles 1317 and 1320,
+                            ahead of the reply to the read-back taken at cycle 604
+5097dcb                     BENCH PASS, both revisions
+==========================  ==========================================================================================
+
+The mend (5097dcb)
+------------------
+
+``stream_intake`` counts read-back headers from their capture off ``s_axis`` until its engine parses them, and raises ``reply_owed`` while one is counted. A captured beat is a header when the beat captured before it had ``tlast``; the engine discards up to the first ``tlast`` after reset, so the two agree from then on. ``report_packetizer`` holds its output at a packet boundary while ``reply_owed`` is high and no reply is due.
+
+The hold waits only on the intake. It is off while the reset notice is being queued (32 beats, more than the packetizer's eight slots), and the intake drops ``reply_owed`` while its engine waits for FIFO room for a lane packet that the demultiplexer started without room: that lane frees its room only as its reports leave, so an output held for a read-back behind such a packet would never move again. The interface note states this exception.
+
+Regress section 12 is that case, without a stall: lane 0 decodes a 1024x512 all-skip picture while three 512-byte packets of its next picture wait in its FIFO, the bench sends that picture's 16-byte last packet after the first read-back without waiting for room, and a second read-back follows it. Bench and cases of bb78155, ``+test=regress +seed=14 +section=12``:
+
+=====================================================  ==============================================================
+RTL                                                    Result of ``+section=12`` (base)
+=====================================================  ==============================================================
+6e9ffde (no hold)                                      BENCH PASS
+5097dcb                                                BENCH PASS
+5097dcb with ``reply_owed`` high during the room wait  BENCH FAIL: watchdog, no transfer on s_axis or m_axis for
+                                                       100000 cycles (at 883,027 ns)
+=====================================================  ==============================================================
+
+All these runs are Verilator builds as in ``tests/cycles/write_reference.sh``. With the bench and cases of 5097dcb, the full bench (the 12 runs of each revision's design file and the revision's two extra runs) passed on the RTL of 5097dcb, 26 of 26 runs; with those of bb78155 the regress run passed whole in both revisions. The cycle references were written again after each commit's case change: sections 0 to 10 of the regress run and every throughput run kept their cycles; sections 11 and 12 add six and four summaries in each revision.
+
+Synthesis of 5097dcb
+--------------------
+
+=========  ====================================  ====================================
+Netlist    Base                                  Revision
+=========  ====================================  ====================================
+7b98d41    167,910 logic cells, 14,289 flops     172,288 logic cells, 14,790 flops
+5097dcb    167,362 logic cells, 14,295 flops     173,593 logic cells, 14,798 flops
+=========  ====================================  ====================================
+
+The pass of 5097dcb
+-------------------
+
+Both revisions of 5097dcb, with the flow of ce6e942 (the head's flow, unchanged since), were started from a clean clone of 5097dcb with ``make signoff THREADS=8 WPP_THREADS=6`` at 16:21, beside a CI run on a clean clone at ``THREADS=2 CI_JOBS=2``.

@@ -4,11 +4,11 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**No layout of the current RTL has finished, and neither revision of it is signed off.** The last finished layout is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again on that database at **5d3984f**. Neither revision of it passed sign-off, and its databases, GDS and hand-off views hold faults 1 and 3 to 11 of the list under Current RTL. The pass of the current RTL stopped in detailed routing (the pass of ce6e942, the head's flow, had both revisions through the clock tree and global routing without overflow and was in its route stage when this was written; runs/mended-rtl-pass.rst).
+**No layout of the current RTL has finished, and neither revision of it is signed off.** The last finished layout is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again on that database at **5d3984f**. Neither revision of it passed sign-off, and its databases, GDS and hand-off views hold faults 1 and 3 to 11 of the list under Current RTL. The pass of the current RTL, from a clean clone of **5097dcb**, is described under Layout of the current RTL with the stage that each revision reached.
 
 ## Current RTL
 
-The RTL at the head is that of **7b98d41**, in both revisions. It mends the faults below. Each mend has its section in the bench's `regress` run, which fails on the RTL before the mend and passes after it in both revisions (specification, Sign-off and RTL freeze; testbench note, Regress run).
+The RTL at the head is that of **5097dcb**, in both revisions. It mends the faults below. Each mend has its section in the bench's `regress` run, which fails on the RTL before the mend and passes after it in both revisions (specification, Sign-off and RTL freeze; testbench note, Regress run).
 
 | # | Fault | Rule | Mend | Regress section |
 |---|---|---|---|---|
@@ -17,42 +17,38 @@ The RTL at the head is that of **7b98d41**, in both revisions. It mends the faul
 | 3 | The bytes field of a skipped segment held the data taken so far | interface note, Record words | 6a17abb | 1 |
 | 4 | The details of syntax codes 4 to 6 saturated at 2^20 - 1 | interface note, Violation word | a2daf45, 7b82590 | 2 |
 | 5 | A segment that ends before its first bin broke end - start + 1 = initialization + decode + stall | interface note, Record words | 2fbbbb3 | 3 |
-| 6 | Read-back replies left between lane reports after an output stall | interface note, Ordering | cc841aa | 4 |
+| 6 | Read-back replies left between lane reports after an output stall: between replies that followed each other on `s_axis` (mended by cc841aa), and when a lane packet lay between two read-backs taken during the stall (mended by 5097dcb) | interface note, Ordering | cc841aa, 5097dcb | 4, 11 |
 | 7 | CTU starts were not hidden: about six cycles for an all-skip CTU where three are due | specification, The regular-bin loop and Throughput | dcfecb1 to 5ad6520, aca3486, 3818fe5, 7b98d41 | 5 |
 | 8 | A tile start after a short tile waited for a whole context initialization | specification, The regular-bin loop | ac434e2, 68c9f44 | 6 |
 | 9 | A wait for a substream-start packet counted as decode cycles, not input stall | interface note, Record words | 369ebee | 7 |
 | 10 | A dependent segment after a segment that completed its picture, or had another picture size, decoded from the wrong contexts instead of getting initialization code 3 | H.265, 9.3.1 | 1770491 | 8 |
 | 11 | The hand-off functional SDC was written from the flow's scan-free reading of the constraints, not with the scan controls held as in the sign-off mode | integration notes, Hand-off views | 423b06d | none: the hand-off target compares each mode's SDC with sign-off's reading of it |
 
-The flow at the head places the gates that alone drive a record memory's bit-mask pins in front of those pins (ab4b17d) and keeps cells out of the pockets behind the band's memories (ce6e942; floorplan note, Stacking). Two layout passes ran this RTL from clean clones, the base at eight threads and the revision at six up to the clock tree (runs/mended-rtl-pass.rst). The first, of fa07e2e, ran the flow without the pocket blockages: its global routes overflowed behind the band's record memories, so the revision was stopped at the start of its detailed route, and the base went on at 13 threads. The second, of ce6e942, is the head's flow, and its figures are those named ce6e942 below.
+The mend of 5097dcb holds the output at a packet boundary while a read-back that `s_axis` has taken is still on its way through the intake. The hold waits on nothing but the intake: while the intake waits for room for a lane packet that was started without room, lane reports leave ahead of the replies behind it (interface note, Ordering). Regress section 12 is that case; it passes before and after 5097dcb, and stops at its watchdog when the hold is kept during the wait (runs/read-back-hold-pass.rst).
+
+### Layout of the current RTL
+
+Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the head's flow (unchanged since ce6e942: the record memories' mask gates placed at their pins, and hard placement blockages over the pockets behind the band's memories; floorplan note, Stacking), by `make signoff THREADS=8 WPP_THREADS=6` (runs/read-back-hold-pass.rst). Two earlier passes of the RTL of 7b98d41 ended in detailed routing; their figures and the trial that led to the pocket blockages are in runs/mended-rtl-pass.rst.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 16 of 16 items, the regress run and the throughput runs with their cycle references (CI of ab4b17d) | 16 of 16 items (`make wpp-ci` at 55e6612, RTL of 7b98d41) |
-| CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); both revisions' figures from the bench of 7177a14 on the RTL of 7b98d41 (runs/line-store-masks.rst) |
-| Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of ab4b17d) | 2014, open; the all-skip row-start case 2094 (`make wpp-ci` at 55e6612) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items, CI of ab4b17d) | passes (3 of 3; lines 97.2%, branches 94.3% by the design's own bench; `make wpp-ci` at 55e6612) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of ab4b17d): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not run on this RTL; at 4b58b57 (RTL 3818fe5) 26 of 30 and 17 of 20, the design's own bench alone 80.0% of the whole draw |
-| Synthesized size | about 145,000 cells | 167,910 logic cells, 14,289 flops | 172,288 logic cells, 14,790 flops |
-| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.9% (band 54.7%, arm 55.4%), open; within the floorplan check's bounds (55.3, 55.1, 55.9; CI of ab4b17d) | 56.5% (band 56.2%, arm 57.1%), open |
-| Utilization over the L, placed (ce6e942) | the same | 54.5% (band 53.4%, arm 56.6%), open within the floorplan check's new bounds (floorplan note, Open utilization; CI of 223061c) | 55.8% (band 54.6%, arm 58.3%), open |
-| Setup after placement's repair, slow corner (flow) | positive | fa07e2e: +0.010 ns at 55.2% of the L; ce6e942: +0.039 ns at 54.7% | fa07e2e: -0.024 ns at 56.8%; ce6e942: +0.019 ns at 56.1% |
-| After the clock tree (flow) | positive setup and hold | fa07e2e: setup +0.021 ns, hold +0.050 ns (252 hold buffers), 59.2% of the L; ce6e942: +0.049 ns, +0.043 ns (659 hold buffers), 58.8% | fa07e2e: setup -0.085 ns (TNS -0.170 ns), hold +0.047 ns (1,968 hold buffers), 60.9%; ce6e942: -0.186 ns (TNS -0.227 ns), +0.048 ns (1,996), 60.2% |
-| Global-route overflow after the tree | none | ce6e942: none. fa07e2e: 463 (Metal2 35, Metal3 209, Metal4 21, Metal5 198); of the congestion report's 495, 476 at lane 1's record memory and the pocket south of it, 19 at lane 2's | ce6e942: none. fa07e2e: 2,942 (Metal2 1,483, Metal3 479, Metal4 659, Metal5 321); of the report's 3,015, 3,000 at lane 2's record memory and its pocket (2,518 on gcells without capacity), 15 at lane 1's |
-| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | ce6e942: -0.242 ns (TNS -29.477 ns), hold +0.008 ns, 59.0% of the L. fa07e2e: -0.247 ns (TNS -15.117 ns), hold -0.036 ns, 59.5% (-1.926 ns before the repair) | ce6e942: -0.221 ns (TNS -18.442 ns), hold -0.089 ns, 60.6%. fa07e2e: -0.290 ns (TNS -25.020 ns), hold -0.023 ns, 61.3% (-1.350 ns before) |
-| Detailed route | no violation, router unbounded | fa07e2e: ended at the router's bound of 64 iterations with 38 violations (107,288, 56,046, 53,030, 2,570 and 266 after its first five iterations), in 3 h 16 min at 13 threads, and 46 nets over the antenna ratio; ce6e942: 109,697 after the first iteration, then running | fa07e2e: stopped at its start for the overflow; ce6e942: first iteration running |
-| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | fa07e2e: fill without its antenna rounds (the route left violations), extracted setup -1.045 ns (TNS -132.073 ns), hold -0.011 ns; the ECO stage was stopped at its start, and views and sign-off were not reached | not reached |
-| `signoff run --early` on the placed database | passes | lock, exceptions, constrained and sdc pass, placement N/A (CI of ab4b17d) | not run |
+| Testbench against the reference model | all pass | 16 of 16 items, the regress run and the throughput runs with their cycle references (CI of bb78155) | not yet run on bb78155; on the RTL of 5097dcb with the bench of 5097dcb all 14 runs passed (runs/read-back-hold-pass.rst) |
+| CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the figures of runs/line-store-masks.rst, whose cycles the regress run's reference still holds at bb78155 |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of bb78155) | 2014, open; the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
+| Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of bb78155) | not yet run on this RTL |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not yet run on this RTL |
+| Synthesized size | about 145,000 cells | 167,362 logic cells, 14,295 flops | 173,593 logic cells, 14,798 flops |
+| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.4% (band 53.4%, arm 56.4%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) | 55.9% (band 54.8%, arm 58.0%), open; the same check passes with three items open (bounds 56.3, 55.1, 58.8) |
+| Setup after placement's repair, slow corner (flow) | positive | +0.025 ns at 54.6% of the L | +0.029 ns at 56.1% |
+| After the clock tree (flow) | positive setup and hold | setup +0.043 ns, hold +0.035 ns (2,018 hold buffers), 58.7% of the L | setup -0.097 ns (TNS -0.220 ns), hold +0.046 ns (1,899 hold buffers), 60.2% |
+| Global-route overflow after the tree | none | none (37.58% of the capacity used) | none (38.90%) |
+| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | running | running |
+| Detailed route | no violation, router unbounded | not reached | not reached |
+| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
 
-The databases of the pass of fa07e2e after the clock tree, in the colours of the pictures under Release 1.0 (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey). Lane 2's cells in the pocket south of its record memory, at the revision's bottom right, are the ones whose nets overflowed:
+The base after the clock tree in the pass of 5097dcb (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
 
-![Base after the clock tree, RTL 7b98d41](runs/mended-cts-base.png) ![Revision after the clock tree, RTL 7b98d41](runs/mended-cts-wpp.png)
-
-The revision after the clock tree in the pass of ce6e942 (runs/pocket-cts-wpp.png), with the pockets south of the record memories empty:
-
-![Revision after the clock tree, ce6e942](runs/pocket-cts-wpp.png)
-
-Before the second pass, a global route of the repaired placement (`make congestion`) judged the blockages: without them 425 overflows in the base and 2,581 in the revision, with them none in either, and the worst setup on global-route parasitics -1.020 and -1.039 ns against -1.487 and -1.795 ns (runs/mended-rtl-pass.rst, Trial at placement).
+![Base after the clock tree, 5097dcb](runs/hold-cts-base.png)
 
 ## Release 1.0
 
@@ -87,14 +83,14 @@ Release 1.0 is the RTL of 99d149e, before the mends of the current RTL. Its figu
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of 223061c in 3,918 s at three threads beside the layout pass: bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of bb78155 in 3,606 s at two threads and two check jobs beside the layout pass: bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is laid out to sign-off, and no database, GDS or hand-off view of it exists: the pass of the head's flow (ce6e942) reached global routing without overflow in both revisions and had not finished when this was written, and the base of the earlier pass (fa07e2e, without the pocket blockages) left 38 violations after detailed routing's 64 iterations. The faults that the last finished layout, Release 1.0, still holds are listed at the top. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst), so the next pass starts at a session's first minute.
-- The base's control draw leaves three mutants alive (CI of ab4b17d): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
+- Neither revision of the current RTL is laid out to sign-off, and no database, GDS or hand-off view of it exists. The pass of 5097dcb (Layout of the current RTL) gives each revision's last stage; the last finished layout, Release 1.0, holds the faults listed at the top. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst).
+- The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
 - The revision's mutant check has not run on the current RTL; at 4b58b57 (RTL 3818fe5) it passed with its extra benches, but its own bench alone caught 80.0% of the whole draw, and the check notes that the own bench alone binds at a release.
-- Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline, so both placed databases stand over their targets (54.9% and 56.5% of the L against 46.3% and 50.0%), and after the tree at 59.2% and 60.9% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
+- Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline (RTL of 7b98d41 against Release 1.0), so both placed databases of 5097dcb stand over their targets (54.4% and 55.9% of the L against 46.3% and 50.0%), and after the tree at 58.7% and 60.2% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26). In the wavefront revision a tile start after a row of the slice has saved its contexts waits up to one initialization (about 130 cycles) when the tile before it was shorter: a 1024x512 all-skip picture in 16 tiles of 4x2 64x64 CTBs with wavefront rows took 2,625 decode cycles, 1,954 beside the loop, against 60 beside the loop without the rows (bench of 331885c, one lane).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets, missed in Release 1.0: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (runs/clock-skew-trials.rst).
