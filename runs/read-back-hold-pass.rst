@@ -50,3 +50,21 @@ The pass of 5097dcb
 -------------------
 
 Both revisions of 5097dcb, with the flow of ce6e942 (the head's flow, unchanged since), were started from a clean clone of 5097dcb with ``make signoff THREADS=8 WPP_THREADS=6`` at 16:21, beside a CI run on a clean clone at ``THREADS=2 CI_JOBS=2``.
+
+=====================================  ===========================================  ===========================================
+Stage (pass of 5097dcb)                Base                                         Revision
+=====================================  ===========================================  ===========================================
+synthesis (783 s / -)                  167,362 logic cells, 14,295 flops            173,593 logic cells, 14,798 flops
+placement (1,411 s / 1,491 s)          54.4% of the L (band 53.4%, arm 56.4%);      55.9% (band 54.8%, arm 58.0%);
+                                       setup -2.614 ns before repair                -2.944 ns before repair
+repair (473 s / 493 s)                 +0.025 ns, 54.6%                             +0.029 ns, 56.1%
+clock tree (913 s / 946 s)             setup +0.043 ns, hold +0.035 ns, 2,018 hold  setup -0.097 ns (TNS -0.220 ns), hold
+                                       buffers, 58.7%                               +0.046 ns, 1,899 hold buffers, 60.2%
+global route after the tree            no overflow (37.58% of capacity used;        no overflow (38.90%; Metal2 64.03%,
+                                       Metal2 63.87%, Metal3 56.63%); setup         Metal3 57.26%); setup -1.427 ns
+                                       -1.022 ns                                    
+route stage's repairs                  setup -0.205 ns (TNS -3.916 ns), hold        setup -0.361 ns (TNS -24.074 ns), hold
+                                       -0.042 ns (TNS -0.046 ns), 59.1%             -0.035 ns (TNS -0.070 ns), 60.5%
+=====================================  ===========================================  ===========================================
+
+The floorplan check of both placed databases (``scripts/check_floorplan.tcl`` on ``5_place.odb``) passed with three open items each, the utilization figures above against the bounds of ce6e942. Neither global route laid a guide in the notch. Detailed routing started at about 18:05 (base, eight threads) and 18:10 (revision, six threads).
