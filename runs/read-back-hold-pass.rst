@@ -54,7 +54,7 @@ Both revisions of 5097dcb, with the flow of ce6e942 (the head's flow, unchanged 
 =====================================  ===========================================  ===========================================
 Stage (pass of 5097dcb)                Base                                         Revision
 =====================================  ===========================================  ===========================================
-synthesis (783 s / -)                  167,362 logic cells, 14,295 flops            173,593 logic cells, 14,798 flops
+synthesis (783 s / 827 s)              167,362 logic cells, 14,295 flops            173,593 logic cells, 14,798 flops
 placement (1,411 s / 1,491 s)          54.4% of the L (band 53.4%, arm 56.4%);      55.9% (band 54.8%, arm 58.0%);
                                        setup -2.614 ns before repair                -2.944 ns before repair
 repair (473 s / 493 s)                 +0.025 ns, 54.6%                             +0.029 ns, 56.1%

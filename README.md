@@ -32,11 +32,11 @@ Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the he
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 16 of 16 items, the regress run and the throughput runs with their cycle references (CI of bb78155) | not yet run on bb78155; on the RTL of 5097dcb with the bench of 5097dcb all 14 runs passed (runs/read-back-hold-pass.rst) |
+| Testbench against the reference model | all pass | 16 of 16 items, the regress run and the throughput runs with their cycle references (CI of bb78155) | 16 of 16 items (`make wpp-ci` on a clean clone of bb78155) |
 | CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the figures of runs/line-store-masks.rst, whose cycles the regress run's reference still holds at bb78155 |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of bb78155) | 2014, open; the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
-| Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of bb78155) | not yet run on this RTL |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not yet run on this RTL |
+| Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of bb78155) | passes, 3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench (`make wpp-ci` of bb78155) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | running (`signoff run -D variant=wpp --only mutants` on a clean clone of bb78155) |
 | Synthesized size | about 145,000 cells | 167,362 logic cells, 14,295 flops | 173,593 logic cells, 14,798 flops |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.4% (band 53.4%, arm 56.4%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) | 55.9% (band 54.8%, arm 58.0%), open; the same check passes with three items open (bounds 56.3, 55.1, 58.8) |
 | Setup after placement's repair, slow corner (flow) | positive | +0.025 ns at 54.6% of the L | +0.029 ns at 56.1% |
