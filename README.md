@@ -36,7 +36,7 @@ Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the he
 | CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the figures of runs/line-store-masks.rst, whose cycles the regress run's reference still holds at bb78155 |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of bb78155) | 2014, open; the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
 | Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of bb78155) | passes, 3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench (`make wpp-ci` of bb78155) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | running (`signoff run -D variant=wpp --only mutants` on a clean clone of bb78155) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | passes with its extra benches (`make wpp-ci` with the mutant check, clean clone of bb78155): 26 of 30, the same four survivors; 18 of 20 in control, survivors 103 and 105 (the base's 102 and 104 in the revision's draw). The design's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw, and the check notes that the own bench alone binds at a release |
 | Synthesized size | about 145,000 cells | 167,362 logic cells, 14,295 flops | 173,593 logic cells, 14,798 flops |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.4% (band 53.4%, arm 56.4%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) | 55.9% (band 54.8%, arm 58.0%), open; the same check passes with three items open (bounds 56.3, 55.1, 58.8) |
 | Setup after placement's repair, slow corner (flow) | positive | +0.025 ns at 54.6% of the L | +0.029 ns at 56.1% |
@@ -89,7 +89,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 - Neither revision of the current RTL is laid out to sign-off, and no database, GDS or hand-off view of it exists. The pass of 5097dcb (Layout of the current RTL) gives each revision's last stage; the last finished layout, Release 1.0, holds the faults listed at the top. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst).
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
-- The revision's mutant check has not run on the current RTL; at 4b58b57 (RTL 3818fe5) it passed with its extra benches, but its own bench alone caught 80.0% of the whole draw, and the check notes that the own bench alone binds at a release.
+- The revision's mutant check passes on the current RTL only with its extra benches (26 of 30 and 18 of 20; `make wpp-ci` of bb78155 with the mutant check); its own bench alone catches 80.0% of the whole draw (85.0% of control), below the 26 of 30 that the check notes binds at a release.
 - Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline (RTL of 7b98d41 against Release 1.0), so both placed databases of 5097dcb stand over their targets (54.4% and 55.9% of the L against 46.3% and 50.0%), and after the tree at 58.7% and 60.2% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26). In the wavefront revision a tile start after a row of the slice has saved its contexts waits up to one initialization (about 130 cycles) when the tile before it was shorter: a 1024x512 all-skip picture in 16 tiles of 4x2 64x64 CTBs with wavefront rows took 2,625 decode cycles, 1,954 beside the loop, against 60 beside the loop without the rows (bench of 331885c, one lane).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
