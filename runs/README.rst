@@ -689,7 +689,7 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - mended-rtl-pass.rst
    * - layout pass of ce6e942 (clean clone, base at eight threads, revision at six)
      - 7b98d41 with eco/wpp, flow ce6e942
-     - route stage running (both)
+     - detailed route, first iteration (base: 109,697 violations after it; revision half through it); ended with its session
      - base +0.039 after repair, +0.049 after the tree; revision +0.019, -0.186
      - revision -0.227 after the tree
      - base +0.043, revision +0.048 after the tree
@@ -707,3 +707,33 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - floorplan check passed with 3 open items (54.5%, band 53.4%, arm 56.6%); mutants 26 of 30 and 17 of 20 in control
      - mended-rtl-pass.rst
+   * - CI of bb78155 (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the pass of 5097dcb; not a release run)
+     - 5097dcb, flow ce6e942
+     - flow through global placement, floorplan check, signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,606 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32, 33; 102, 104, 108)
+     - read-back-hold-pass.rst
+   * - make wpp-ci of bb78155 with the mutant check (clean clone, CI_JOBS=1, beside the pass of 5097dcb)
+     - 5097dcb with eco/wpp
+     - signoff -D variant=wpp (lock, design, bench, coverage, mutants): all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16; mutants 26 of 30 and 18 of 20 with the extra benches, own bench alone 80.0% and 85.0%
+     - read-back-hold-pass.rst
+   * - layout pass of 5097dcb (clean clone, make signoff THREADS=8 WPP_THREADS=6)
+     - 5097dcb with eco/wpp, flow ce6e942
+     - detailed route (both), running
+     - base +0.025 after repair, +0.043 after the tree, -0.205 after the route stage's repair; revision +0.029, -0.097, -0.361
+     - base -3.916, revision -24.074 after the route stage's repair
+     - base +0.035 and revision +0.046 after the tree; -0.042 and -0.035 after the route stage's repair
+     - none after the tree (both)
+     - base: 113,176 router violations after the first iteration
+     - base 54.4% placed, 58.7% after the tree; revision 55.9%, 60.2%
+     - read-back-hold-pass.rst
