@@ -72,6 +72,6 @@ The floorplan check of both placed databases (``scripts/check_floorplan.tcl`` on
 Checks of the RTL
 -----------------
 
-CI on a clean clone of bb78155 (``THREADS=2 CI_JOBS=2``, beside the pass, 3,606 s) passed: lock, design, bench (16 of 16; the runs took 64 s in all), coverage (3 of 3) and mutants (26 of 30, survivors 21, 26, 32 and 33, those proven equivalent in the testbench note; 17 of 20 in control, survivors 102, 104 and 108), the flow through global placement with the floorplan check (three open items) and ``signoff run --early``. The survivors are those of the CI runs of ab4b17d and 223061c; whether the draw took any expression of the new intake and packetizer logic was not looked up.
+CI on a clean clone of bb78155 (``THREADS=2 CI_JOBS=2``, beside the pass, 3,606 s) passed: lock, design, bench (16 of 16; the runs took 64 s in all), coverage (3 of 3) and mutants (26 of 30, survivors 21, 26, 32 and 33, those proven equivalent in the testbench note; 17 of 20 in control, survivors 102, 104 and 108), the flow through global placement with the floorplan check (three open items) and ``signoff run --early``. The survivors are those of the CI runs of ab4b17d and 223061c; no mutant of either revision's draw lies in the logic that 5097dcb added (the draws' four intake and packetizer mutants, at lines 100 and 543 of the intake and 91 and 197 of the packetizer, are caught), so the mutant check says nothing of that logic; sections 11 and 12 and the hand-made mutant above are its tests.
 
 ``make wpp-ci WPP_CI_CHECKS=lock,design,bench,coverage,mutants CI_JOBS=1`` on the same clone passed every check: bench 16 of 16 (1,833 s), coverage 3 of 3 (lines 97.2% and branches 94.3% by the design's own bench), mutants 26 of 30 with the same four survivors and 18 of 20 in control (survivors 103 and 105, the line store's request arm and the sequencer's ``base``), in 7,522 s. The design's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw; the check notes that the own bench alone binds at a release.
