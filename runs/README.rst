@@ -729,11 +729,11 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - read-back-hold-pass.rst
    * - layout pass of 5097dcb (clean clone, make signoff THREADS=8 WPP_THREADS=6)
      - 5097dcb with eco/wpp, flow ce6e942
-     - detailed route (both), running
+     - detailed route (both): base in its fourth iteration, revision in its third at the last reading (21:47)
      - base +0.025 after repair, +0.043 after the tree, -0.205 after the route stage's repair; revision +0.029, -0.097, -0.361
      - base -3.916, revision -24.074 after the route stage's repair
      - base +0.035 and revision +0.046 after the tree; -0.042 and -0.035 after the route stage's repair
      - none after the tree (both)
-     - base: 113,176 router violations after the first iteration
+     - base: 113,176, 62,837 and 59,418 router violations after its first three iterations; revision 117,752 and 65,822 after two
      - base 54.4% placed, 58.7% after the tree; revision 55.9%, 60.2%
      - read-back-hold-pass.rst

@@ -4,7 +4,7 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**No layout of the current RTL has finished, and neither revision of it is signed off.** The last finished layout is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again on that database at **5d3984f**. Neither revision of it passed sign-off, and its databases, GDS and hand-off views hold faults 1 and 3 to 11 of the list under Current RTL. The pass of the current RTL, from a clean clone of **5097dcb**, is described under Layout of the current RTL with the stage that each revision reached.
+**No layout of the current RTL has finished, and neither revision of it is signed off.** The last finished layout is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again on that database at **5d3984f**. Neither revision of it passed sign-off, and its databases, GDS and hand-off views hold faults 1 and 3 to 11 of the list under Current RTL. The pass of the current RTL, from a clean clone of **5097dcb**, was in detailed routing in both revisions at its last reading (21:47; base after three iterations, revision after two), with no routed database, fill, ECO, GDS, views or sign-off of either; it runs only as long as the working session that started it (Layout of the current RTL).
 
 ## Current RTL
 
@@ -43,7 +43,7 @@ Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the he
 | After the clock tree (flow) | positive setup and hold | setup +0.043 ns, hold +0.035 ns (2,018 hold buffers), 58.7% of the L | setup -0.097 ns (TNS -0.220 ns), hold +0.046 ns (1,899 hold buffers), 60.2% |
 | Global-route overflow after the tree | none | none (37.58% of the capacity used) | none (38.90%) |
 | Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | -0.205 ns (TNS -3.916 ns), hold -0.042 ns (TNS -0.046 ns), 59.1% of the L (-1.022 ns before the repair) | -0.361 ns (TNS -24.074 ns), hold -0.035 ns (TNS -0.070 ns), 60.5% (-1.427 ns before) |
-| Detailed route | no violation, router unbounded | 113,176 violations after the first iteration (1 h 14 min at eight threads), 62,837 after the second (1 h 05 min); the third running at 20:38 | 117,752 after the first iteration (1 h 45 min at six threads); the second running at 20:38 |
+| Detailed route | no violation, router unbounded | 113,176 violations after the first iteration (1 h 14 min at eight threads), 62,837 after the second (1 h 05 min), 59,418 after the third (1 h 03 min); the fourth running at 21:47, the last reading of this pass | 117,752 after the first iteration (1 h 45 min at six threads), 65,822 after the second (1 h 31 min); the third running at 21:47 |
 | Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
 
 The base after the clock tree in the pass of 5097dcb (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
