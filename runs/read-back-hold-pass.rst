@@ -67,7 +67,7 @@ route stage's repairs                  setup -0.205 ns (TNS -3.916 ns), hold    
                                        -0.042 ns (TNS -0.046 ns), 59.1%             -0.035 ns (TNS -0.070 ns), 60.5%
 =====================================  ===========================================  ===========================================
 
-The floorplan check of both placed databases (``scripts/check_floorplan.tcl`` on ``5_place.odb``) passed with three open items each, the utilization figures above against the bounds of ce6e942. Neither global route laid a guide in the notch. Detailed routing started at about 18:05 (base, eight threads) and 18:10 (revision, six threads). The base's first iteration left 113,176 violations in 1 h 14 min (the pass of ce6e942: 109,697) and its second 62,837 in 1 h 05 min (the pass of fa07e2e at 13 threads: 107,288 and 56,046). The base's third iteration left 59,418 in 1 h 03 min. The revision's first iteration left 117,752 violations in 1 h 45 min and its second 65,822 in 1 h 31 min. At 21:47, the last reading recorded here, the base was in its fourth iteration and the revision in its third; the detailed route writes its database only at its end, so this pass has given no routed database, and it runs only as long as the working session that started it.
+The floorplan check of both placed databases (``scripts/check_floorplan.tcl`` on ``5_place.odb``) passed with three open items each, the utilization figures above against the bounds of ce6e942. Neither global route laid a guide in the notch. Pictures of both databases after the clock tree: hold-cts-base.png and hold-cts-wpp.png (``flow/picture.py``, 560 px). Detailed routing started at about 18:05 (base, eight threads) and 18:10 (revision, six threads). The base's first iteration left 113,176 violations in 1 h 14 min (the pass of ce6e942: 109,697) and its second 62,837 in 1 h 05 min (the pass of fa07e2e at 13 threads: 107,288 and 56,046). The base's third iteration left 59,418 in 1 h 03 min. The revision's first iteration left 117,752 violations in 1 h 45 min and its second 65,822 in 1 h 31 min. At 21:47, the last reading recorded here, the base was in its fourth iteration and the revision in its third; the detailed route writes its database only at its end, so this pass has given no routed database, and it runs only as long as the working session that started it.
 
 Checks of the RTL
 -----------------

@@ -46,9 +46,9 @@ Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the he
 | Detailed route | no violation, router unbounded | 113,176 violations after the first iteration (1 h 14 min at eight threads), 62,837 after the second (1 h 05 min), 59,418 after the third (1 h 03 min); the fourth running at 21:47, the last reading of this pass | 117,752 after the first iteration (1 h 45 min at six threads), 65,822 after the second (1 h 31 min); the third running at 21:47 |
 | Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
 
-The base after the clock tree in the pass of 5097dcb (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
+The base and the revision after the clock tree in the pass of 5097dcb (`flow/picture.py`, 560 px, from `7_cts.odb`; no routed database exists to picture) (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
 
-![Base after the clock tree, 5097dcb](runs/hold-cts-base.png)
+![Base after the clock tree, 5097dcb](runs/hold-cts-base.png) ![Revision after the clock tree, 5097dcb](runs/hold-cts-wpp.png)
 
 ## Release 1.0
 
