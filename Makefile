@@ -18,7 +18,7 @@ COMMON := flow/settings.tcl $(TOOLS)
 settings_upto = sed '/^\# $(1)$$/,$$d' flow/settings.tcl > $(BUILD_DIR)/$(2)_settings.tcl
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 connectivity synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci \
+.PHONY: congestion signoff power-sources xcheck scan-sim clock-report top-metal2 connectivity synth floorplan scan pdn place repair cts route fill eco gds views final check-floorplan paths signoff-early ci eco-driver-test \
   clean-flow FORCE
 
 # Each stage depends on a stamp that holds the hashes of its inputs and changes only with their content.
@@ -130,9 +130,12 @@ $(BUILD_DIR)/9_fill.odb: $(BUILD_DIR)/9_fill.stamp
 # ECO
 # Setup, hold and electrical repair on the filled database and its SPEF, in rounds (at most ECO_ROUNDS, default 3).
 # ECO=FILE names a Tcl change applied first; ROUTE_ITERATIONS bounds the detailed route of a trial run.
-# ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours; the final drop
-# takes it (WPP_MAKE), the base does not, since its signed-off database comes from the rounds without it.
-# ECO_CLOCK_FAR=1 puts the clock slew session's repeaters on their loads' side of a memory; the final drop takes it.
+# Closing rounds of hold and electrical repair follow the rounds where the kept database still misses either.
+# ECO_DETOURS=1 runs a round again without the repairs whose nets global routing sent on detours, and
+# ECO_CLOCK_FAR=1 puts the clock slew session's repeaters on their loads' side of a memory. Both revisions take
+# both; 0 leaves either off, as the base's Release 1.0 database was built.
+ECO_DETOURS ?= 1
+ECO_CLOCK_FAR ?= 1
 export ECO_DETOURS ECO_CLOCK_FAR
 eco: $(BUILD_DIR)/10_eco.odb
 
@@ -206,7 +209,7 @@ WPP_THREADS ?= 6
 WPP_BUILD := build/leveret-wpp
 # The final drop implements the base's floorplan (same settings and scripts) with its own netlist; its cells are
 # held at 54% in that outline.
-WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS) ECO_DETOURS=1 ECO_CLOCK_FAR=1
+WPP_MAKE := DESIGN=design_wpp.json BUILD_DIR=$(WPP_BUILD) VARIANT=wpp UTILIZATION_TARGET=54.0 THREADS=$(WPP_THREADS)
 export UTILIZATION_TARGET
 
 .PHONY: signoff-variant wpp-final
@@ -299,6 +302,7 @@ CI_JOBS ?= 4
 
 ci:
 	@mkdir -p $(BUILD_DIR)
+	@$(MAKE) --no-print-directory eco-driver-test || { echo "CI FAIL"; exit 1; }
 	@echo "signoff --only $(CI_CHECKS) in $(BUILD_DIR)/signoff-ci.log"
 	@start=$$(date +%s); \
 	signoff run signoff/leveret.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(BUILD_DIR)/signoff-ci \
@@ -309,6 +313,12 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s, flow status $$flow, signoff status $$signoff"; \
 	if [ $$flow -ne 0 ] || [ $$signoff -ne 0 ]; then echo "CI FAIL"; exit 1; fi; \
 	echo "CI PASS"
+
+# The ECO stage's driver (which rounds run, which database is kept) against stand-in rounds, in a second.
+eco-driver-test:
+	@mkdir -p $(BUILD_DIR)
+	@tclsh tests/eco/driver_test.tcl > $(BUILD_DIR)/eco_driver_test.log 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL|eco driver test)' $(BUILD_DIR)/eco_driver_test.log; exit $$status
 
 # OWN CHECKS
 SCAN_DB ?= $(BUILD_DIR)/10_eco.odb

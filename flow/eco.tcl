@@ -4,7 +4,7 @@
 # on while misses remain and the slow corner's setup improves by 5 ps or more; a round that ends worse than the
 # database it started from is undone. Each round reroutes the nets it touched, and incremental global routing can
 # send one on a long detour: on the final drop's pass of e18be4c a 30 um net came back with 144 fF and the first
-# round ended at -2.390 ns from -0.884 ns.
+# round ended at -2.390 ns from -0.884 ns. Closing rounds of hold and electrical repair follow (CLOSING ROUNDS).
 # Without ECO_ROUND or ECO_CLOCK this process only runs the clock session and the rounds.
 if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
   source flow/settings.tcl
@@ -24,19 +24,43 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
   exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
   unset ::env(ECO_CLOCK)
 
-  for {set round 1} {$round <= $rounds} {incr round} {
+  # One round in a process of its own; a first pass that sent nets on detours leaves its avoid list and no outcome,
+  # and the round's second pass follows. Returns the round's outcome.
+  proc run_round {round} {
     set ::env(ECO_ROUND) $round
-    file delete -force $reports/10_eco_round_$round.txt $reports/10_eco_avoid_$round.txt
+    file delete -force $::reports/10_eco_round_$round.txt $::reports/10_eco_avoid_$round.txt
     exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
-    # A first pass that sent nets on detours leaves its avoid list and no outcome: the round's second pass.
-    if {![file exists $reports/10_eco_round_$round.txt] && [file exists $reports/10_eco_avoid_$round.txt]} {
-      set ::env(ECO_AVOID) $reports/10_eco_avoid_$round.txt
+    if {![file exists $::reports/10_eco_round_$round.txt] && [file exists $::reports/10_eco_avoid_$round.txt]} {
+      set ::env(ECO_AVOID) $::reports/10_eco_avoid_$round.txt
       exec [info nameofexecutable] -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
       unset ::env(ECO_AVOID)
     }
-    set file [open $reports/10_eco_round_$round.txt]
+    set file [open $::reports/10_eco_round_$round.txt]
     set outcome [read $file]
     close $file
+    return $outcome
+  }
+  # The kept database back in place. A copy keeps its source's time, and a stage output older than its stamp would
+  # be made again.
+  proc restore_kept {} {
+    foreach name $::files {
+      file copy -force $::out/eco_kept/$name $::out/$name
+      file mtime $::out/$name [clock seconds]
+    }
+  }
+  proc keep_reports {round} {
+    if {[file exists $::reports/10_eco_after_$round.txt]} {
+      file copy -force $::reports/10_eco_after_$round.txt $::reports/10_eco_after.txt
+    }
+    if {[file exists $::reports/10_eco_antennas_$round.rpt]} {
+      file copy -force $::reports/10_eco_antennas_$round.rpt $::reports/10_eco_antennas.rpt
+    }
+  }
+
+  # The clock slew session's edits go in with the first round, and are lost when that round is undone.
+  set clock_kept 1
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set outcome [run_round $round]
     puts "ECO round $round: $outcome"
     if {$round == 1} {
       set file [open $reports/10_eco_start.txt]
@@ -48,23 +72,15 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
     if {[dict get $outcome setup] < [dict get $kept setup] - 1e-4 ||
         ([dict get $outcome hold] < 0 && [dict get $kept hold] >= 0)} {
       puts "ECO round $round: worse than the database before it, which is kept"
-      # A copy keeps its source's time, and a stage output older than its stamp would be made again.
-      foreach name $files {
-        file copy -force $out/eco_kept/$name $out/$name
-        file mtime $out/$name [clock seconds]
-      }
+      restore_kept
       set last [expr {$round == 1 ? "10_eco_before_1.txt" : "10_eco_after_[expr {$round - 1}].txt"}]
       file copy -force $reports/$last $reports/10_eco_after.txt
       set last [expr {$round == 1 ? "9_antennas.rpt" : "10_eco_antennas_[expr {$round - 1}].rpt"}]
       if {[file exists $reports/$last]} { file copy -force $reports/$last $reports/10_eco_antennas.rpt }
+      if {$round == 1} { set clock_kept 0 }
       break
     }
-    if {[file exists $reports/10_eco_after_$round.txt]} {
-      file copy -force $reports/10_eco_after_$round.txt $reports/10_eco_after.txt
-    }
-    if {[file exists $reports/10_eco_antennas_$round.rpt]} {
-      file copy -force $reports/10_eco_antennas_$round.rpt $reports/10_eco_antennas.rpt
-    }
+    keep_reports $round
     set kept $outcome
     if {[dict get $outcome misses] == 0 || $round == $rounds} break
     if {[dict get $outcome setup] < [dict get $previous setup] + 0.005} {
@@ -73,6 +89,52 @@ if {![info exists ::env(ECO_ROUND)] && ![info exists ::env(ECO_CLOCK)]} {
     }
     foreach name $files { file copy -force $out/$name $out/eco_kept/$name }
     set previous $outcome
+  }
+
+  # CLOSING ROUNDS
+  # The rounds weigh setup and hold WNS only and stop once setup gains under 5 ps, and a round's reroute can break a
+  # limit that its own repairs met, so the database that they keep can still miss hold or an electrical limit (a
+  # memory output's load, say, or a short scan hop's hold). Where the kept database misses
+  # hold or an electrical limit in the flow, or the clock slew session's edits went with an undone first round, a
+  # closing round follows: the same round without setup repair and without delay cells on register clocks (and
+  # with the clock slew edits where they were lost). It is kept only where it gains (a better hold WNS where hold
+  # missed, fewer pins over an electrical limit, or the clock slew edits) and loses nothing: no more electrical
+  # misses, no hold miss where there was none and none worse, a met setup still met, and at most 5 ps of setup
+  # given up; else the database before it stays. At most two closing rounds run.
+  set clock_left 0
+  if {!$clock_kept && [file exists $reports/10_eco_clock.tcl]} {
+    set file [open $reports/10_eco_clock.tcl]
+    set clock_left [expr {[llength [regexp -all -inline -line {^[a-z].*$} [read $file]]] > 0}]
+    close $file
+  }
+  for {set closing 1} {$closing <= 2} {incr closing} {
+    set hold_miss [expr {[dict get $kept hold] < 0}]
+    set electrical [dict get $kept electrical]
+    if {!$hold_miss && $electrical == 0 && !$clock_left} break
+    incr round
+    foreach name $files { file copy -force $out/$name $out/eco_kept/$name }
+    set ::env(ECO_CLOSING) 1
+    if {$clock_left} { set ::env(ECO_CLOCK_EDITS) 1 }
+    puts "ECO closing round $round: hold WNS [dict get $kept hold] ns, $electrical electrical misses,\
+      clock slew edits [expr {$clock_left ? "carried" : "none"}]"
+    set outcome [run_round $round]
+    unset ::env(ECO_CLOSING)
+    unset -nocomplain ::env(ECO_CLOCK_EDITS)
+    puts "ECO closing round $round: $outcome"
+    set gain [expr {($hold_miss && [dict get $outcome hold] > [dict get $kept hold]) ||
+      [dict get $outcome electrical] < $electrical || $clock_left}]
+    set loss [expr {[dict get $outcome electrical] > $electrical ||
+      [dict get $outcome hold] < min([dict get $kept hold], 0.0) ||
+      ([dict get $kept setup] >= 0 && [dict get $outcome setup] < 0) ||
+      [dict get $outcome setup] < [dict get $kept setup] - 0.005}]
+    if {!$gain || $loss} {
+      puts "ECO closing round $round: [expr {$gain ? "a loss" : "no gain"}], the database before it is kept"
+      restore_kept
+      break
+    }
+    keep_reports $round
+    set kept $outcome
+    set clock_left 0
   }
   exit
 }
@@ -159,8 +221,8 @@ if {[info exists ::env(ECO_CLOCK)]} {
   # repeater (x, y halfway to its loads) is looked for on the loads' side first, up to the loads' centre, and only
   # then towards the driver: in the final drop's trial rounds after the third release pass, a repeater whose halfway
   # point lay in lane 0's record memory went next to its driver, and the two capture flops left on the driver's net,
-  # about 300 um away across the memory, slewed 199.45 ps at sign-off. The base's build leaves it off, so that its
-  # signed-off database is rebuilt as it was.
+  # about 300 um away across the memory, slewed 199.45 ps at sign-off. Both revisions' builds
+  # take it (Makefile).
   set far_side [expr {[info exists ::env(ECO_CLOCK_FAR)] && $::env(ECO_CLOCK_FAR) eq "1"}]
   set macro_boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -296,8 +358,10 @@ source flow/load.tcl
 source flow/regions.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-# The first round starts from the fill stage, each later one from the round before.
+# The first round starts from the fill stage, each later one from the round before. A closing round
+# (ECO_CLOSING=1) repairs electrical limits and hold alone.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set closing [expr {[info exists ::env(ECO_CLOSING)] && $::env(ECO_CLOSING) eq "1"}]
 set input [expr {$round == 1 ? "9_fill" : "10_eco"}]
 read_stage $input
 read_outline
@@ -336,6 +400,7 @@ proc report_misses {file} {
     set $check [regexp -all {VIOLATED} [sta::redirect_string_end]]
   }
   puts $report "pins over limit, any corner: slew $slew  capacitance $capacitance  fanout $fanout"
+  set ::electrical [expr {$slew + $capacitance + $fanout}]
   close $report
   set text [open $file]
   puts [read $text]
@@ -356,20 +421,21 @@ est::set_parasitics_src placement
 set misses [report_misses $reports/10_eco_before_$round.txt]
 if {$round == 1} {
   set file [open $reports/10_eco_start.txt w]
-  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min]]
+  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min] electrical $::electrical]
   close $file
 }
 
 # The round's outcome, for the stage's driver
 proc write_outcome {misses} {
   set file [open $::reports/10_eco_round_$::round.txt w]
-  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min]]
+  puts $file [list misses $misses setup [worst_slack -max -corner slow] hold [worst_slack -min] electrical $::electrical]
   close $file
 }
 
-# The clock slew session's edits, for the first round
+# The clock slew session's edits, for the first round, or for a closing round where an undone first round took them
+# away (ECO_CLOCK_EDITS=1)
 set clock_edits {}
-if {$round == 1 && [file exists $reports/10_eco_clock.tcl]} {
+if {($round == 1 || [info exists ::env(ECO_CLOCK_EDITS)]) && [file exists $reports/10_eco_clock.tcl]} {
   set file [open $reports/10_eco_clock.tcl]
   set clock_edits [regexp -all -inline -line {^[a-z].*$} [read $file]]
   close $file
@@ -430,7 +496,9 @@ set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
 # Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
 # reach every buffer pin (GRT-0703), so setup repair keeps the buffers.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal {*}$repair_options
+if {!$closing} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal {*}$repair_options
+}
 
 # USEFUL SKEW
 # A register that still captures late after setup repair gets a delay cell on its clock pin, where the paths that
@@ -448,7 +516,7 @@ set skewed 0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 # Endpoints are listed by name first, since editing the netlist frees the timing paths. A second pass can add a
 # second cell where the first was not enough.
-foreach pass {1 2} {
+foreach pass [expr {$closing ? {} : {1 2}}] {
   set late {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
       -slack_max 0.0] {
@@ -649,9 +717,10 @@ foreach entry [lrange $detours 0 4] { puts [format "  %s: %.1f um of guides for 
 # repairs kept off what caused them: every net of the database before the repairs that a detoured net is, or that
 # a new cell on a detoured net was put on, and every cell on a detoured net that the repairs resized or moved.
 # Clock nets and the clock slew session's cells stay free. The second pass keeps its own detours. The second pass
-# runs only with ECO_DETOURS=1. On the final drop's filled database of the third release pass its rounds ended at
-# -0.801 ns (TNS -36.9 ns) and -0.801 ns (TNS -35.0 ns), hold +0.002 ns, from -0.884 ns (TNS -85.9 ns), where the
-# first pass alone ended at -1.089 ns and was undone (runs/eco-detours.rst).
+# runs only with ECO_DETOURS=1, which both revisions' builds take (Makefile). On the final drop's filled database
+# of the third release pass its rounds ended at -0.801 ns (TNS -36.9 ns) and -0.801 ns (TNS -35.0 ns), hold
+# +0.002 ns, from -0.884 ns (TNS -85.9 ns), where the first pass alone ended at -1.089 ns and was undone
+# (runs/eco-detours.rst).
 if {$count > 0 && ![info exists ::env(ECO_AVOID)] && [info exists ::env(ECO_DETOURS)] && $::env(ECO_DETOURS) eq "1"} {
   set old_nets [dict create]
   dict for {name state} $before {
