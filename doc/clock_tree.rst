@@ -52,8 +52,8 @@ Before its first round the ECO stage therefore opens a session with the typical 
 
 - a smaller clock buffer becomes sg13g2_buf_16;
 - a clock gate gets a sg13g2_buf_16 beside it that drives all its loads;
-- otherwise a sg13g2_buf_16 takes the loads furthest from the driver (the further half, or the one load), at their centre, or halfway to it where that lies over 100 um away, moved along the line to the nearest place in a row and clear of every memory's halo.
+- otherwise a sg13g2_buf_16 takes the loads furthest from the driver (the further half, or the one load; all of them where even the nearest lies over 100 um away), at their centre, or halfway to it where that lies over 100 um away, moved along the line to the nearest place in a row and clear of every memory's halo, looked for first on the loads' side of that point for a repeater, so that loads across a memory do not stay at the end of the long wire.
 
-The session times each change again with the changed nets estimated from placement and repeats up to three times. It writes its edits as commands (``reports/10_eco_clock.tcl``) with its log (``reports/10_eco_clock.txt``), and the first round makes them before its repairs, so that they are legalized, routed and extracted with the rest. On the release pass's filled database of the base it made 20 edits (8 gates, 3 sizings, 9 buffers) and estimated 123 ps for the worst pin; on the final drop's, 26 edits and 124 ps. A buffer adds its delay to the loads that it takes, which the setup and hold repairs of the same round see.
+The session times each change again with the changed nets estimated from placement and repeats up to three times. It writes its edits as commands (``reports/10_eco_clock.tcl``) with its log (``reports/10_eco_clock.txt``), and the first round makes them before its repairs, so that they are legalized, routed and extracted with the rest. Where that round ends worse than the filled database and is undone, a closing round of hold and electrical repair makes them instead. On the release pass's filled database of the base it made 20 edits (8 gates, 3 sizings, 9 buffers) and estimated 123 ps for the worst pin; on the final drop's, 26 edits and 124 ps. A buffer adds its delay to the loads that it takes, which the setup and hold repairs of the same round see.
 
 On the second release pass of the base the routed result passed sign-off's clock check, whose worst register clock pin had been at 178.51 ps. The flow's clock report still found 7 pins of the tree over 150 ps, at worst 183 ps at the input of a repeater whose new buffer went beside its driver, because the line towards its loads crosses the context table's halo. The buffers' delay also widened the lanes' spreads (Release 1.0, second pass).

@@ -737,3 +737,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - base: 113,176, 62,837 and 59,418 router violations after its first three iterations; revision 117,752 and 65,822 after two
      - base 54.4% placed, 58.7% after the tree; revision 55.9%, 60.2%
      - read-back-hold-pass.rst
+   * - sign-off of 826604f (make signoff from a clean checkout, on other machines; its files are not in this repository)
+     - 5097dcb with eco/wpp, flow ce6e942
+     - sign-off of both revisions: failures outside the pending list (setup, clock slew and record in the base; hold, electrical and record in the revision)
+     - signoff: base -0.839 (344 of 29,390 endpoints)
+     - signoff: base -66.69
+     - signoff: revision -0.034 (one endpoint)
+     - -
+     - -
+     - signoff: base 2.6895e+06 um2, revision 2.761e+06 um2
+     - eco-closing.rst

@@ -4,7 +4,7 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**No layout of the current RTL has finished, and neither revision of it is signed off.** The last finished layout is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again on that database at **5d3984f**. Neither revision of it passed sign-off, and its databases, GDS and hand-off views hold faults 1 and 3 to 11 of the list under Current RTL. The pass of the current RTL, from a clean clone of **5097dcb**, was in detailed routing in both revisions at its last reading (21:47; base after three iterations, revision after two), with no routed database, fill, ECO, GDS, views or sign-off of either; it runs only as long as the working session that started it (Layout of the current RTL).
+**Neither revision of the current RTL is signed off.** `make signoff` of 826604f (the RTL of 5097dcb) from a clean checkout, run on other machines, laid out both revisions through sign-off and ended with sign-off failures outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head changes the ECO stage for these items, and no layout has yet been made with it. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 11 of the list under Current RTL. The project's own pass of 5097dcb ended in detailed routing with its working session (Layout of the current RTL).
 
 ## Current RTL
 
@@ -28,7 +28,7 @@ The mend of 5097dcb holds the output at a packet boundary while a read-back that
 
 ### Layout of the current RTL
 
-Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the head's flow (unchanged since ce6e942: the record memories' mask gates placed at their pins, and hard placement blockages over the pockets behind the band's memories; floorplan note, Stacking), by `make signoff THREADS=8 WPP_THREADS=6` (runs/read-back-hold-pass.rst). Two earlier passes of the RTL of 7b98d41 ended in detailed routing; their figures and the trial that led to the pocket blockages are in runs/mended-rtl-pass.rst.
+Both revisions of 5097dcb were laid out from a clean clone of 5097dcb with the flow of ce6e942 (the record memories' mask gates placed at their pins, and hard placement blockages over the pockets behind the band's memories; floorplan note, Stacking), which the head keeps up to the fill stage, by `make signoff THREADS=8 WPP_THREADS=6` (runs/read-back-hold-pass.rst). Two earlier passes of the RTL of 7b98d41 ended in detailed routing; their figures and the trial that led to the pocket blockages are in runs/mended-rtl-pass.rst.
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
@@ -44,11 +44,23 @@ Both revisions of 5097dcb are laid out from a clean clone of 5097dcb with the he
 | Global-route overflow after the tree | none | none (37.58% of the capacity used) | none (38.90%) |
 | Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | -0.205 ns (TNS -3.916 ns), hold -0.042 ns (TNS -0.046 ns), 59.1% of the L (-1.022 ns before the repair) | -0.361 ns (TNS -24.074 ns), hold -0.035 ns (TNS -0.070 ns), 60.5% (-1.427 ns before) |
 | Detailed route | no violation, router unbounded | 113,176 violations after the first iteration (1 h 14 min at eight threads), 62,837 after the second (1 h 05 min), 59,418 after the third (1 h 03 min); the fourth running at 21:47, the last reading of this pass | 117,752 after the first iteration (1 h 45 min at six threads), 65,822 after the second (1 h 31 min); the third running at 21:47 |
-| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
+| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached in this pass; for the layout of 826604f see below | not reached in this pass |
 
 The base and the revision after the clock tree in the pass of 5097dcb (`flow/picture.py`, 560 px, from `7_cts.odb`; no routed database exists to picture) (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
 
 ![Base after the clock tree, 5097dcb](runs/hold-cts-base.png) ![Revision after the clock tree, 5097dcb](runs/hold-cts-wpp.png)
+
+### Sign-off of 826604f
+
+`make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and have not run on a full layout.
+
+| Item | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) | Head |
+|---|---|---|---|
+| Setup, slow corner, mode func | -0.839 ns, 344 of 29,390 endpoints, 66.69 ns in all; lane 0's sequencer `cur[326]` to its decoder's `read_addr_q[4]` | on its pending row (figure not listed) | the base's ECO stage runs the detour pass as the revision's does (`ECO_DETOURS=1`); pending row with this figure |
+| Hold, fast corner, modes func and shift | not among the failures | -0.034 ns at one of 30,369 endpoints: lane 2's sequencer `held_ctu_tree[9]` to the scan input of `cur[315]` | closing rounds of hold and electrical repair after the ECO rounds |
+| Electrical | not among the failures | lane 2's record memory output `A_DOUT[41]` at 123.1, 110.3 and 97.66 fF (slow, typical, fast) against the memory's 64 fF limit, and three more items not named | the same closing rounds |
+| Clock slew, typical corner, modes func and shift | 177.54 ps at one of 14,295 register clock pins, lane 0's record read register `rdata[32]`, against 150 ps | not among the failures | the clock slew session's repeaters on their loads' side of a memory in the base too (`ECO_CLOCK_FAR=1`), and a closing round makes its edits where an undone first round drops them |
+| Record against Release 1.0 (runs/signoff.csv) | cell area 2.6895e+06 um2, power 131.48 mW, 27,980 excepted endpoints, against 2.3328e+06, 117.99 and 24,346 | 2.761e+06 um2, 133.04 mW, 28,976, against 2.5297e+06, 122.91 and 26,072 | pending rows: the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout with `--record` |
 
 ## Release 1.0
 
@@ -87,7 +99,9 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is laid out to sign-off, and no database, GDS or hand-off view of it exists. The pass of 5097dcb (Layout of the current RTL) gives each revision's last stage; the last finished layout, Release 1.0, holds the faults listed at the top. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst).
+- Neither revision of the current RTL is signed off. The layout of 826604f reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of the current RTL is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, and the detour pass and the far-side clock repeaters in the base) has not run on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds): a full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds the faults listed at the top.
+- The base's setup, -0.839 ns at sign-off of 826604f's layout (pending): its ECO stage then ran without the detour pass, and what limits the figure is not analysed, since of its worst path only the two registers are known here.
+- The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
 - The revision's mutant check passes on the current RTL only with its extra benches (26 of 30 and 18 of 20; `make wpp-ci` of bb78155 with the mutant check); its own bench alone catches 80.0% of the whole draw (85.0% of control), below the 26 of 30 that the check notes binds at a release.
 - Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline (RTL of 7b98d41 against Release 1.0), so both placed databases of 5097dcb stand over their targets (54.4% and 55.9% of the L against 46.3% and 50.0%), and after the tree at 58.7% and 60.2% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
@@ -102,10 +116,10 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, and the machine's `signoff` command, which is the project's sign-off tool: only its `SIGNOFF PASS` counts as signed off.
 
-- `make ci` is the test command, and `.ci/run` calls it: the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check, which reports the placed utilization over its target as open up to the bounds in the floorplan note (Open utilization).
+- `make ci` is the test command, and `.ci/run` calls it: the ECO stage's driver test, then the lock, design, bench, coverage and mutant checks of `signoff` on the base revision, beside the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check, which reports the placed utilization over its target as open up to the bounds in the floorplan note (Open utilization).
 - `make signoff` builds both revisions to GDS and views, the base under `build/leveret` at `THREADS` (default 8) and the wavefront revision under `build/leveret-wpp` at `WPP_THREADS` (default 6), side by side, and runs the base's own checks (floorplan and scan chains, scan shift, four-state reset, clock report, TopMetal2, wire connectivity) once the base's layout is done. Once both layouts are done it runs `signoff` on the revision (`leveret-wpp`, at `WPP_SIGNOFF_JOBS`, default 4) with nothing beside it, then on the base (`leveret-base`, every check in both modes and at every corner, at `BASE_SIGNOFF_JOBS`, default 4) beside the revision's own checks, the comparison of the two revisions' pins and the revision's hand-off views, and last the base's hand-off views; each revision's views go under `build/handoff/base` and `build/handoff/wpp`. A sign-off run needs up to about 42 GB with its DRC jobs (the revision's at -j 4 in the fifth pass) and a layout stage up to 13 GB: the base's sign-off at -j 6 beside the revision's ECO stage was stopped by the out-of-memory killer in the fifth pass. Any failure fails it.
 - `make place`, `make repair` and the later stages build the base stage by stage; `make wpp-final` builds the wavefront revision's layout alone (its RTL is the base RTL with `eco/wpp/*.patch` applied, under `build/wpp/src`). `make handoff` collects the views of both finished builds again, and compares each hand-off SDC with sign-off's reading of its mode.
-- The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them. The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, repairs the antennas that each round's reroute breaks in up to four rounds (`ANTENNA_ROUNDS`), and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`); `ECO_DETOURS=1` runs a round with detours again without the repairs that caused them, and `ECO_CLOCK_FAR=1` puts the clock slew session's repeaters on their loads' side of a memory; the wavefront revision's build takes both, the base's neither, so that the base's stage runs the code paths that made its Release 1.0 database (runs/eco-detours.rst). `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
+- The ECO stage runs in every build. A session at the typical corner first finds clock nets that slew over 125 ps and buffers or sizes them, with repeaters looked for on their loads' side of a memory first (`ECO_CLOCK_FAR=1`). The stage then repairs setup, hold and electrical misses on the extracted routed database in rounds (`ECO_ROUNDS`, default 3), with a delay cell on the clock pin of a register that still captures late where the paths it launches have room, repairs the antennas that each round's reroute breaks in up to four rounds (`ANTENNA_ROUNDS`), and undoes a round that ends worse than its input. Each round lists its rerouted nets against their pins' half perimeter (`reports/10_eco_detours_N.txt`), and a round with detours runs again without the repairs that caused them (`ECO_DETOURS=1`). Where the kept database still misses hold or an electrical limit, or an undone first round took the clock slew edits with it, up to two closing rounds repair hold and electrical limits alone (with those edits), each kept only where it gains and loses nothing (a met setup stays met, at most 5 ps of setup given up). Both revisions' builds take `ECO_DETOURS=1` and `ECO_CLOCK_FAR=1`; 0 leaves either off, as the base's Release 1.0 database was built. `make eco-driver-test` (part of `make ci`) checks which rounds the stage runs and which database it keeps against stand-in rounds. `make signoff-tool` and `make own-checks` run one revision's sign-off or own checks alone on a finished build.
 - `make congestion` routes the repaired placement globally and prints its overflow by layer, and `make paths` lists the worst setup paths by unit. `make power-sources` writes the IR-drop feed points (`signoff/power.toml`) from the power-grid database.
 - Own checks, each also run alone: `make check-floorplan` (placed database by default, `CHECK_STAGE=final CHECK_DB=build/leveret/10_eco.odb` for the final one), `make scan-sim`, `make xcheck`, `make clock-report`, `make top-metal2`, `make connectivity`, and `make compare-pins BASE_DEF=... REVISION_DEF=...`. `make wpp-ci` runs the lock, design, bench and coverage checks on the wavefront revision's RTL.
 - `python3 -m model.selftest`, `python3 -m model.fixtures` and `python3 -m model.cases` test the models and regenerate the cases.
