@@ -747,3 +747,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - signoff: base 2.6895e+06 um2, revision 2.761e+06 um2
      - eco-closing.rst
+   * - CI of cb9341c (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the base's layout run of cb9341c; not a release run)
+     - 5097dcb, flow cb9341c
+     - ECO driver test (11 of 11), flow through global placement, floorplan check, signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,506 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32, 33; 102, 104, 108)
+     - eco-closing.rst

@@ -49,6 +49,11 @@ Test of the driver
 
 The test was seen to fail on five changed copies of the script, one case each: with the 5 ps setup bound of the closing round removed (closing_setup_loss), without ``ECO_CLOCK_EDITS`` set for the closing round (clock_edits_carried), without the copy of the kept database before a closing round (closing_after_small_gain), with the gain condition removed (closing_no_gain) and with the hold-loss condition removed (closing_hold_worse).
 
+Layout run of the base at cb9341c
+---------------------------------
+
+A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, beside the CI run of cb9341c (``THREADS=2 CI_JOBS=2``, CI PASS in 3,506 s: driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control). Its stages up to the route stage's repair read what the pass of 5097dcb read at eight threads (runs/read-back-hold-pass.rst): 54.4% of the L placed (placement 1,535 s), +0.025 ns after placement's repair at 54.6% (531 s), setup +0.043 ns and hold +0.035 ns after the tree at 58.7% (780 s), and -0.205 ns (TNS -3.916 ns), hold -0.042 ns, at 59.1% after the route stage's repair. The detailed router's first iteration left 113,176 violations, the same count, in 48 min 09 s. At 01:09, the last reading recorded here, it was in its second iteration (88,605 violations at 70% of it).
+
 Not run
 -------
 

@@ -50,6 +50,8 @@ The base and the revision after the clock tree in the pass of 5097dcb (`flow/pic
 
 ![Base after the clock tree, 5097dcb](runs/hold-cts-base.png) ![Revision after the clock tree, 5097dcb](runs/hold-cts-wpp.png)
 
+A layout run of the base at cb9341c (the head's flow; a clean clone, `make final THREADS=13`, started 21:52, beside the CI run of cb9341c) gave the figures of the table above at every stage up to the route stage's repair (54.4% placed, +0.025 ns after repair, +0.043 ns and hold +0.035 ns after the tree at 58.7%, -0.205 ns and hold -0.042 ns after the route stage's repair), and its detailed router's first iteration left the same 113,176 violations, in 48 min at 13 threads. It was in the router's second iteration at 01:09, the last reading recorded here (runs/eco-closing.rst).
+
 ### Sign-off of 826604f
 
 `make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and have not run on a full layout.
@@ -95,7 +97,7 @@ Release 1.0 is the RTL of 99d149e, before the mends of the current RTL. Its figu
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of bb78155 in 3,606 s at two threads and two check jobs beside the layout pass: bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of cb9341c in 3,506 s at two threads and two check jobs beside a layout run of the base: the ECO stage's driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
