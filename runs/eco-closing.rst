@@ -52,7 +52,11 @@ The test was seen to fail on five changed copies of the script, one case each: w
 Layout run of the base at cb9341c
 ---------------------------------
 
-A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, beside the CI run of cb9341c (``THREADS=2 CI_JOBS=2``, CI PASS in 3,506 s: driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control). Its stages up to the route stage's repair read what the pass of 5097dcb read at eight threads (runs/read-back-hold-pass.rst): 54.4% of the L placed (placement 1,535 s), +0.025 ns after placement's repair at 54.6% (531 s), setup +0.043 ns and hold +0.035 ns after the tree at 58.7% (780 s), and -0.205 ns (TNS -3.916 ns), hold -0.042 ns, at 59.1% after the route stage's repair. The detailed router's first iteration left 113,176 violations, the same count, in 48 min 09 s. At 01:09, the last reading recorded here, it was in its second iteration (88,605 violations at 70% of it).
+A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, beside the CI run of cb9341c (``THREADS=2 CI_JOBS=2``, CI PASS in 3,506 s: driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control). Its stages up to the route stage's repair read what the pass of 5097dcb read at eight threads (runs/read-back-hold-pass.rst): 54.4% of the L placed (placement 1,535 s), +0.025 ns after placement's repair at 54.6% (531 s), setup +0.043 ns and hold +0.035 ns after the tree at 58.7% (780 s), and -0.205 ns (TNS -3.916 ns), hold -0.042 ns, at 59.1% after the route stage's repair. The detailed router left the same counts as that pass after its first three iterations (113,176 in 48 min 09 s, 62,837 in 44 min 41 s, 59,418 in 39 min 53 s) and no violation after its tenth iteration, 2 h 42 min 40 s in all at 13 threads; the route stage took 12,973 s.
+
+- Fill stage (1,794 s): no net over the antenna rule after its repair; on the filled database the flow reads setup -1.069 ns (TNS -172.990 ns) at the slow corner and hold -0.058 ns (TNS -0.058 ns) at the fast corner, with the kit's standard-cell Liberty files (``reports/9_finish.txt``). In Release 1.0 the flow read the base 0.133 ns worse than sign-off (runs/correlation.rst); the -0.839 ns that sign-off of 826604f found is about what this filled database would give unrepaired, which fits a base whose ECO rounds were all undone, but that run's log is not at hand to show it.
+- ECO stage, clock slew session with ``ECO_CLOCK_FAR=1``: 19 nets of the tree over 125 ps in its first pass, 22 edits in three passes, the worst pin estimated at 125 ps at the typical corner with the changed nets estimated from placement (``reports/10_eco_clock.txt``); lane 0's leaf buffer ``clkbuf_leaf_2_clk_core_lane0_7`` (211 ps) was sized up and then split twice.
+- The first ECO round was running at 03:10, the last reading recorded here; this run gives no ECO outcome, closing round, GDS or sign-off.
 
 Not run
 -------
