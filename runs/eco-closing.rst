@@ -56,7 +56,7 @@ A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, 
 
 - Fill stage (1,794 s): no net over the antenna rule after its repair; on the filled database the flow reads setup -1.069 ns (TNS -172.990 ns) at the slow corner and hold -0.058 ns (TNS -0.058 ns) at the fast corner, with the kit's standard-cell Liberty files (``reports/9_finish.txt``). In Release 1.0 the flow read the base 0.133 ns worse than sign-off (runs/correlation.rst); the -0.839 ns that sign-off of 826604f found is about what this filled database would give unrepaired, which fits a base whose ECO rounds were all undone, but that run's log is not at hand to show it.
 - ECO stage, clock slew session with ``ECO_CLOCK_FAR=1``: 19 nets of the tree over 125 ps in its first pass, 22 edits in three passes, the worst pin estimated at 125 ps at the typical corner with the changed nets estimated from placement (``reports/10_eco_clock.txt``); lane 0's leaf buffer ``clkbuf_leaf_2_clk_core_lane0_7`` (211 ps) was sized up and then split twice.
-- The first ECO round was running at 03:10, the last reading recorded here; this run gives no ECO outcome, closing round, GDS or sign-off.
+- The first ECO round had started at 03:02, the last reading recorded here; this run gives no ECO outcome, closing round, GDS or sign-off.
 
 Not run
 -------
