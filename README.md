@@ -4,7 +4,7 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**Neither revision of the current RTL is signed off.** `make signoff` of 826604f (the RTL of 5097dcb) from a clean checkout, run on other machines, laid out both revisions through sign-off and ended with sign-off failures outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head changes the ECO stage for these items, and no layout has yet been made with it. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 11 of the list under Current RTL. The project's own pass of 5097dcb ended in detailed routing with its working session (Layout of the current RTL).
+**Neither revision of the current RTL is signed off.** `make signoff` of 826604f (the RTL of 5097dcb) from a clean checkout, run on other machines, laid out both revisions through sign-off and ended with sign-off failures outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head changes the ECO stage for these items; a layout run of the base at cb9341c routed clean and reached that stage, with no result of it yet (Layout of the current RTL), and the revision has not been laid out with it. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 11 of the list under Current RTL. The project's own pass of 5097dcb ended in detailed routing with its working session (Layout of the current RTL).
 
 ## Current RTL
 
@@ -54,7 +54,7 @@ A layout run of the base at cb9341c (the head's flow; a clean clone, `make final
 
 ### Sign-off of 826604f
 
-`make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and have not run on a full layout.
+`make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and no ECO result of them exists yet.
 
 | Item | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) | Head |
 |---|---|---|---|
@@ -101,7 +101,7 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is signed off. The layout of 826604f reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of the current RTL is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, and the detour pass and the far-side clock repeaters in the base) has not run on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds): a full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds the faults listed at the top.
+- Neither revision of the current RTL is signed off. The layout of 826604f reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of the current RTL is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, and the detour pass and the far-side clock repeaters in the base) has no result on a full layout yet (the base's run of cb9341c reached it at 03:02), and only its driver is tested (`make eco-driver-test`, against stand-in rounds): a full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds the faults listed at the top.
 - The base's setup, -0.839 ns at sign-off of 826604f's layout (pending): its ECO stage then ran without the detour pass, and what limits the figure is not analysed, since of its worst path only the two registers are known here.
 - The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
