@@ -61,5 +61,5 @@ A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, 
 Not run
 -------
 
-- The closing round's branch of a round's own session (``ECO_CLOSING=1``: no setup repair and no delay cells; ``ECO_CLOCK_EDITS=1``) has not run on a database, and the head's ECO stage has no result on a full layout of either revision (the base's run below reached it). Whether the closing rounds clear the revision's hold and capacitance items, and whether the detour pass and the far-side repeaters clear the base's setup and clock slew items, is therefore not measured.
+- The closing round's branch of a round's own session (``ECO_CLOSING=1``: no setup repair and no delay cells; ``ECO_CLOCK_EDITS=1``) has not run on a database, and the head's ECO stage has no result on a full layout of either revision (the base's run above reached it). Whether the closing rounds clear the revision's hold and capacitance items, and whether the detour pass and the far-side repeaters clear the base's setup and clock slew items, is therefore not measured.
 - A full pass of both revisions with sign-off needs more than a working session on this project's machine: the pass of 5097dcb reached detailed routing after about 1 h 45 min, and the router's first iterations took about an hour each at eight threads (runs/read-back-hold-pass.rst).
