@@ -757,3 +757,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32, 33; 102, 104, 108)
      - eco-closing.rst
+   * - layout run of the base at cb9341c (clean clone, make final THREADS=13, beside the CI of cb9341c)
+     - 5097dcb, flow cb9341c
+     - fill; ECO round 1 in its second pass's detailed route at 03:28 (no ECO result, GDS or sign-off)
+     - +0.025 after repair, +0.043 after the tree, -0.205 after the route stage's repair, -1.069 on the filled database
+     - -3.916 after the route stage's repair, -172.990 filled
+     - +0.035 after the tree, -0.042 after the route stage's repair, -0.058 filled
+     - none after the tree
+     - 113,176, 62,837, 59,418 after three iterations, 0 after ten (2 h 42 min); no antenna violation after fill
+     - 54.4% placed, 58.7% after the tree, 59.1% after the route stage's repair
+     - eco-closing.rst, eco-fill-base.png

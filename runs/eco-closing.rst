@@ -56,6 +56,7 @@ A clean clone of cb9341c ran ``make final THREADS=13`` for the base from 21:52, 
 
 - Fill stage (1,794 s): no net over the antenna rule after its repair; on the filled database the flow reads setup -1.069 ns (TNS -172.990 ns) at the slow corner and hold -0.058 ns (TNS -0.058 ns) at the fast corner, with the kit's standard-cell Liberty files (``reports/9_finish.txt``). In Release 1.0 the flow read the base 0.133 ns worse than sign-off (runs/correlation.rst); the -0.839 ns that sign-off of 826604f found is about what this filled database would give unrepaired, which fits a base whose ECO rounds were all undone, but that run's log is not at hand to show it.
 - ECO stage, clock slew session with ``ECO_CLOCK_FAR=1``: 19 nets of the tree over 125 ps in its first pass, 22 edits in three passes, the worst pin estimated at 125 ps at the typical corner with the changed nets estimated from placement (``reports/10_eco_clock.txt``); lane 0's leaf buffer ``clkbuf_leaf_2_clk_core_lane0_7`` (211 ps) was sized up and then split twice.
+- Picture of the filled database: eco-fill-base.png (``flow/picture.py``, 560 px).
 - ECO round 1 (started 03:02): the filled database's misses as the round reads them are setup -1.069 ns, hold -0.058 ns and 24 pins over an electrical limit in the flow, all fanout (``reports/10_eco_before_1.txt``), where sign-off of 826604f's base found no electrical miss; closing rounds will therefore run on the base wherever such pins remain, and are kept only where they cut the count without a loss. The first pass (154 cells added, 217 resized, 958 nets rerouted) sent 193 nets on detours, and the second pass, with 281 nets and cells kept from the repairs (111 cells set back, 19 buffers removed; 135 added, 106 resized, two delay cells on register clocks), sent 13 of 568. It was in its detailed route at 03:28, the last reading recorded here; this run gives no ECO outcome, closing round, GDS or sign-off.
 
 Not run

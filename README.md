@@ -52,6 +52,10 @@ The base and the revision after the clock tree in the pass of 5097dcb (`flow/pic
 
 A layout run of the base at cb9341c (the head's flow; a clean clone, `make final THREADS=13`, started 21:52, beside the CI run of cb9341c) gave the figures of the table above at every stage up to the route stage's repair (54.4% placed, +0.025 ns after repair, +0.043 ns and hold +0.035 ns after the tree at 58.7%, -0.205 ns and hold -0.042 ns after the route stage's repair), and its detailed router left the same 113,176, 62,837 and 59,418 violations after its first three iterations and none after ten (2 h 42 min at 13 threads; route stage 12,973 s). The fill stage (1,794 s) left no net over the antenna rule and read setup -1.069 ns (TNS -172.990 ns) and hold -0.058 ns in the flow on the filled database. The ECO stage's clock slew session, with the repeaters on their loads' side, made 22 edits and estimated 125 ps for the worst pin; its first round's first pass sent 193 of 958 rerouted nets on detours and its second pass 13 of 568, which was being routed at 03:28, the last reading recorded here, so this run has no ECO result, GDS or sign-off. The flow counts 24 pins over the fanout limit on the filled database, which sign-off of 826604f did not fail, so closing rounds will run on the base (runs/eco-closing.rst).
 
+The base's filled database of that run (cb9341c, `9_fill.odb`, routed with no violation; `flow/picture.py`, 560 px; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and fillers and other cells whose names carry no unit in grey):
+
+![Base after the fill stage, cb9341c](runs/eco-fill-base.png)
+
 ### Sign-off of 826604f
 
 `make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and no ECO result of them exists yet.
