@@ -316,7 +316,7 @@ Ordering and shared resources
 - Input packets take effect in their order on ``s_axis``. A lane enable applies to lane packets after it. A read-back reads the table and registers as all earlier packets left them.
 - A lane initializes its contexts from the table as it stands when the lane starts the segment, which can be long after the slice-start packet arrived. A table load that arrives while a lane initializes delays the lane's reads, and each word read returns either its old or its new value (the order is free). Tables must therefore be loaded while no segment is queued, or reloaded with the same values.
 - A rule mask is taken by a lane when it starts a segment. A mask that arrives while segments are queued applies to a segment either before or after it starts (free).
-- Within a lane, record words leave in the order they were written. Lanes with records are served round robin, one packet each, and a packet takes up to 16 of the records waiting when it starts. A read-back reply leaves after the packet being sent, ahead of waiting lane reports, and replies leave in request order. This holds from the cycle after ``s_axis`` takes the read-back's header, whatever packets lie between it and the read-back before it. The one exception is a lane packet that the demultiplexer started without room (Input packets): while the intake waits for that lane's FIFO room, lane reports leave ahead of the replies to read-backs behind the packet, since the lane frees the room only as its reports leave.
+- Within a lane, record words leave in the order they were written. Lanes with records are served round robin, one packet each, and a packet takes up to 16 of the records waiting when it starts. A read-back reply leaves after the packet being sent, ahead of waiting lane reports, and replies leave in request order. This holds from the second cycle after ``s_axis`` takes the read-back's header, whatever packets lie between it and the read-back before it. The one exception is a lane packet that the demultiplexer started without room (Input packets): while the intake waits for that lane's FIFO room, lane reports leave ahead of the replies to read-backs behind the packet, since the lane frees the room only as its reports leave.
 - The ring holds 464 words a lane. While it is full the lane waits. While ``m_axis_tready`` is low nothing is lost.
 - The output carries at most one beat a cycle. Four lanes decoding CTUs of one or two bins each (all-skip pictures with 16x16 CTBs) write records faster than that; the rings absorb bursts and the lanes then wait, which counts in their decode cycles.
 
