@@ -175,7 +175,7 @@ Bits     Field
 
 The bits of a CTU are the bits that the decoder read from the slice data (after emulation-prevention bytes are removed) from the end of the previous CTU to the CTU's last bin. The decoding engine's nine initialization bits count in the first CTU of a substream. The alignment bits after end_of_subset_one_bit and the trailing bits after end_of_slice_segment_flag count in the CTU that they end; PCM alignment and sample bits count in their CTU. cabac_zero_words count in no CTU.
 
-Bytes that follow the byte alignment after end_of_subset_one_bit, up to the next substream-start packet, are dropped. They count in the segment's bytes and in no CTU, and raise no violation. If the segment's data ends or a slice-start packet arrives first, the segment ends with syntax code 8.
+Bytes that follow the byte alignment after end_of_subset_one_bit, up to the next substream-start packet, are dropped. They count in the segment's bytes and in no CTU, and raise no violation. If the segment's data ends or a slice-start packet arrives first, the segment ends with syntax code 8, whether or not more packets follow for the lane. Its violation word then carries the address of the substream's last CTU, since the lane learns where the next substream starts only from its substream-start packet. The segment ends 64 cycles after the lane has finished the substream and found no data of the segment left, and none of those cycles is an input stall cycle, since none of its data is left to come.
 
 Summary words:
 

@@ -1594,12 +1594,47 @@ def regress():
     case.add(bulk_packets[3])
     case.add(lm.read_back_packet(lm.TARGET_TABLE, 4, 4))
 
+    # SEGMENT WHOSE DATA ENDS AFTER A SUBSTREAM'S ALIGNMENT
+    # Each lane's last segment is a 256x128 all-skip picture in two substreams (tile rows in the base,
+    # wavefront rows in the revision), of which only the first is sent: the NAL unit ends at the first
+    # entry point, and nothing more comes for the lane. Lane 0 gets the substream in its slice-start
+    # packet, lane 1 in packets of one byte, and lane 2 with 40 bytes after the alignment, of which
+    # the first 24 come before the data ends.
+    case.section()
+    case.extend(lm.table_load_packets(TABLE))
+    case.add(lm.lane_enable_packet(ALL_LANES))
+    if revision >= lm.REVISION_WAVEFRONT:
+        grid = dict(entropy_coding_sync_enabled_flag=1)
+    else:
+        grid = dict(tiles_enabled_flag=1, tile_columns=1, tile_rows=2)
+    streams = []
+    cut_sizes = []
+    for lane in range(lm.NUM_LANES):
+        codeds = picture(all_skip(256, 128, 6, slice_qp_y=(26, 30, 34)[lane % 3], **grid), 1800 + lane)
+        expect(len(codeds) == 1 and len(codeds[0].substreams) == 2,
+               f"regress: the picture cut at its entry point has {len(codeds)} segments")
+        all_skip_pictures.append(codeds)
+        tile, data = codeds[0].substreams[0]
+        if lane % 3 == 2:
+            data = with_substream_tails(codeds, 40)[0].substreams[0][1][:len(data) + 24]
+        cut = dataclasses.replace(codeds[0], substreams=[(tile, data)])
+        cut_sizes.append(len(data))
+        streams.append(packets_of([cut], lane, packet_bytes=1 if lane % 3 == 1 else lm.MAX_SLICE_BYTES))
+    case.extend(interleave(streams))
+
     for codeds in all_skip_pictures:
         expect(skipped_everywhere(codeds), "regress: a CU of an all-skip picture is not skipped")
 
     def outcomes(results):
         (edges, skipped, details, early, replies, ctus, tiles, waiting, dependent, spanning, grids_decoded,
-         between, roomless) = results
+         between, roomless, ended) = results
+        for lane in range(lm.NUM_LANES):
+            found = [(word >> 4 & 0xF, lm.signed(word >> 26, 34)) for word, _ in ended.records[lane]
+                     if word >> 60 == lm.TAG_VIOLATION]
+            bits = 8 * cut_sizes[lane] - (8 * 24 if lane % 3 == 2 else 0)
+            expect(statuses(ended, lane) == [lm.VIOLATION] and found == [(8, bits)],
+                   f"regress: segment cut at its entry point on lane {lane}: {statuses(ended, lane)}, "
+                   f"violations {found}, {bits} bits before the alignment")
         for lane in range(lm.NUM_LANES):
             expect(statuses(edges, lane) == [lm.COMPLETE], f"regress PCM lane {lane}: {statuses(edges, lane)}")
         expect(statuses(skipped, 0)[0] == lm.UNSUPPORTED and statuses(skipped, 1)[0] == lm.UNSUPPORTED

@@ -1021,9 +1021,9 @@ def decode(d, segment, carry, init_values):
 
     # The lane drops what follows byte alignment in a substream, where one decoder over the
     # joined data would read on. Such data is cut from the RBSP and the segment decoded again,
-    # until every substream ends where its data ends.
+    # until every substream ends where its data ends. The segment's last substream is cut too
+    # when its data goes on past its alignment: its NAL unit ended at the next entry point.
     rbsp, expected = rbsp_of_substreams(segment.substreams)
-    expected = expected[:-1]
     while True:
         ends = []
         position = 0
@@ -1043,7 +1043,11 @@ def decode(d, segment, carry, init_values):
     violation = None
     if result.violation is not None:
         violation = (result.violation.code, result.violation.address, result.violation.detail)
-    if ends != expected[:len(ends)] or (violation is None and len(ends) != len(expected)):
+        if violation[0] == 8 and len(ends) == len(expected) and result.ctus:
+            # The data ended at the end of a substream: the lane has not begun the next CTU, whose position
+            # only the next substream-start packet gives, so the violation names the substream's last CTU.
+            violation = (8, result.ctus[-1].address, violation[2])
+    if ends != expected[:len(ends)] or (violation is None and len(ends) != len(expected) - 1):
         raise ModelError("substream data does not end where its substream ends")
 
     ctus = [Ctu(address=ctu.address, bins=ctu.bins, bits=ctu.bits,

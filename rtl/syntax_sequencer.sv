@@ -3772,8 +3772,11 @@ module syntax_sequencer (
             cur <= ctu_fields(cur, nx[8:0], ny[8:0], na, (cur.count == 10'h3ff) ? cur.count : cur.count + 10'd1,
                               nx, ny, sub_tile[25:16]);
             mode <= MSubFetch;
-          end else if (bits_end && !sub_valid && !fifo_starved) begin
-            // the data ended with no substream to follow
+          end else if (bits_end && !sub_valid) begin
+            // The segment's data ended with no substream to follow. Whole packets
+            // are committed to the FIFO, so a substream-start word that has been
+            // read brings its tile words without waiting for input, and the count
+            // runs whether or not more packets come for the lane.
             sub_timer <= sub_timer + 7'd1;
             if (sub_timer == 7'd63) begin
               mode <= MViolation;
@@ -3978,9 +3981,10 @@ module syntax_sequencer (
   assign count_regular = taken && cur.kind == KindRegular;
   assign count_bypass = taken && cur.kind == KindBypass;
   assign count_terminate = taken && cur.kind == KindTerminate;
-  // The wait for a substream-start word is a wait for bits as well.
+  // The wait for a substream-start word is a wait for bits as well, until the
+  // segment's data has ended.
   assign waiting = (op != OpNone && op_enable && !fire) || (mode == MPcmData && bits_avail == 6'd0 && !bits_end)
-                   || (mode == MSubWait && !sub_valid);
+                   || (mode == MSubWait && !sub_valid && !bits_end);
   assign phase_init = mode == MVerdict || first_engine;
   assign phase_stall = decoding && !phase_init && waiting && fifo_starved;
   assign phase_decode = decoding && !phase_init && !phase_stall;

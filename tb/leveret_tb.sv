@@ -34,7 +34,8 @@ module leveret_tb;
   localparam int REGRESS_TILE_ROWS = 10;
   localparam int REGRESS_REPLIES_BETWEEN = 11;
   localparam int REGRESS_ROOMLESS = 12;
-  localparam int REGRESS_SECTIONS = 13;
+  localparam int REGRESS_DATA_END = 13;
+  localparam int REGRESS_SECTIONS = 14;
   localparam int REPLY_HOLD_FROM = 500;
   localparam int REPLY_HOLD_CYCLES = 800;
   localparam int REPLY_ALLOWANCE = 32;
@@ -46,6 +47,10 @@ module leveret_tb;
   localparam int SUBSTREAM_SWITCH_ALLOWANCE = 6;
   localparam int WAIT_ALLOWANCE = 200;
   localparam int WAIT_GAP = 2000;
+  // Section 13: cycles from the end of the initialization to the end stamp of a segment whose data ended
+  // after its first substream's alignment, for the bins of four all-skip CTUs and the 64-cycle count to
+  // syntax code 8.
+  localparam int DATA_END_ALLOWANCE = 150;
 
   // CLOCKS
   realtime core_period = 8.695;
@@ -551,6 +556,7 @@ module leveret_tb;
     longint decode;
     longint stall;
     longint start_stamp;
+    longint end_stamp;
     longint substream_cycle;
   } segment_counts_t;
 
@@ -559,7 +565,8 @@ module leveret_tb;
     "segments that end before their first bin", "read-back replies after an output stall", "CTU starts",
     "tile and row starts", "wait for a substream-start packet", "dependent segment after another picture",
     "dependent segment that continues a tile into the next", "rows in tile columns of different widths",
-    "read-back replies with lane packets between them", "read-back behind a lane packet started without room"};
+    "read-back replies with lane packets between them", "read-back behind a lane packet started without room",
+    "segment whose data ends after a substream's alignment"};
   segment_counts_t regress_counts [QUEUE_LANES][$];
   longint          substream_taken [QUEUE_LANES][$];
   int              replies_in_hold = 0;
@@ -1081,7 +1088,7 @@ module leveret_tb;
 
     if (test_name == "regress")
       keep_regress_counts(lane, status, address, ctus, regular, bypass, terminate, initialization, decode, stall,
-                          start_stamp);
+                          start_stamp, end_stamp);
 
     if (((end_stamp - start_stamp + 1) & 64'hFFFF_FFFF) != initialization + decode + stall)
       fail($sformatf("%s: end %0d - start %0d + 1 differs from init %0d + decode %0d + stall %0d", name,
@@ -1520,7 +1527,8 @@ module leveret_tb;
 
   function automatic void keep_regress_counts(int lane, int status, int address, longint ctus, longint regular,
                                               longint bypass, longint terminate, longint initialization,
-                                              longint decode, longint stall, longint start_stamp);
+                                              longint decode, longint stall, longint start_stamp,
+                                              longint end_stamp);
     segment_counts_t counts;
     counts.status = status;
     counts.address = address;
@@ -1532,6 +1540,7 @@ module leveret_tb;
     counts.decode = decode;
     counts.stall = stall;
     counts.start_stamp = start_stamp;
+    counts.end_stamp = end_stamp;
     counts.substream_cycle = -1;
     if (out_section == REGRESS_SUBSTREAM_WAIT && substream_taken[lane].size() > 0)
       counts.substream_cycle = substream_taken[lane].pop_front();
@@ -1635,6 +1644,25 @@ module leveret_tb;
             fail({$sformatf("%s: segment %0d, status %0d, decode %0d and stall %0d for %0d regular bins", check, n,
                             counts.status, counts.decode, counts.stall, counts.regular),
                   $sformatf(" and a wait of %0d cycles (allowance %0d)", waited, WAIT_ALLOWANCE)}, check);
+        end
+      end
+      // Each lane's only segment ends with syntax code 8 (checked by the record words) without further input
+      // to the lane, soon after its initialization, and none of its cycles is an input stall, since all its
+      // data had arrived. On a lane that keeps the segment open until more input comes, the run stops at its
+      // watchdog.
+      REGRESS_DATA_END: begin
+        check = "regress: end of data after a substream";
+        for (int k = 0; k < LANES; k++) begin
+          if (regress_counts[k].size() != 1) begin
+            fail($sformatf("%s: %0d decoded segments on lane %0d, not 1", check, regress_counts[k].size(), k),
+                 check);
+            continue;
+          end
+          counts = regress_counts[k][0];
+          waited = counts.end_stamp - counts.start_stamp + 1 - counts.initialization;
+          if (counts.status != 1 || counts.stall != 0 || waited > DATA_END_ALLOWANCE)
+            fail($sformatf("%s: lane %0d, status %0d, stall %0d, %0d cycles after the initialization (allowance %0d)",
+                           check, k, counts.status, counts.stall, waited, DATA_END_ALLOWANCE), check);
         end
       end
       default: ;

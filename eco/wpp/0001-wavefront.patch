@@ -347,10 +347,10 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
 +            end else begin
 +              mode <= row_next ? MRowFetch : MSubFetch;
 +            end
-           end else if (bits_end && !sub_valid && !fifo_starved) begin
-             // the data ended with no substream to follow
-             sub_timer <= sub_timer + 7'd1;
-@@ -3790,6 +3839,15 @@
+           end else if (bits_end && !sub_valid) begin
+             // The segment's data ended with no substream to follow. Whole packets
+             // are committed to the FIFO, so a substream-start word that has been
+@@ -3793,6 +3842,15 @@
            mode <= MStart;
          end
  
@@ -366,7 +366,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          MViolation: begin
            syntax_violation <= 1'b1;
            violation_code <= pending_code;
-@@ -3821,6 +3879,10 @@
+@@ -3824,6 +3882,10 @@
            mode <= MIdle;
          end
        endcase
@@ -377,7 +377,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
      end
    end
  
-@@ -3842,7 +3904,8 @@
+@@ -3845,7 +3907,8 @@
    assign line_column = (mode == MInit) ? {1'b0, setup_x} : (mode == MSubFetch) ? {1'b0, cur.ctb_x} : following_column;
    assign line_column_above = mode == MInit || mode == MSubFetch || ((ctu_advance) ? last_column : column_last)
                               || {1'b0, cur.ctb_y} != tile_y;
@@ -387,7 +387,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
    assign line_advance = ctu_advance || above_load || (line_late && line_ready && !line_prefetch);
  
    always_comb begin
-@@ -3879,7 +3942,9 @@
+@@ -3882,7 +3945,9 @@
          above_depth[j] <= above_now[j][1:0];
          above_skip[j] <= above_now[j][2];
        end
@@ -398,7 +398,7 @@ diff -ru a/rtl/syntax_sequencer.sv b/rtl/syntax_sequencer.sv
          for (int j = 0; j < 8; j++) begin
            logic [2:0] entry;
            entry = (ctu_switch) ? above_source(3'(j)) : line_above[3*j +: 3];
-@@ -3931,6 +3996,16 @@
+@@ -3934,6 +3999,16 @@
      record_flags[2] = cur.has_pcm;
    end
  
