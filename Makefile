@@ -90,7 +90,7 @@ repair: $(BUILD_DIR)/6_repair.odb
 
 $(BUILD_DIR)/6_repair.stamp: $(BUILD_DIR)/5_place.odb FORCE
 	@$(call settings_upto,FLOORPLAN CHECK,6_repair)
-	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb flow/repair.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/6_repair_settings.tcl $(TOOLS)
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb flow/repair.tcl flow/rebuffer.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/6_repair_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/6_repair.odb: $(BUILD_DIR)/6_repair.stamp
 	@$(RUN) $(LOGS)/6_repair.log $(OPENROAD) flow/repair.tcl
@@ -100,7 +100,7 @@ cts: $(BUILD_DIR)/7_cts.odb
 
 $(BUILD_DIR)/7_cts.stamp: $(BUILD_DIR)/6_repair.odb FORCE
 	@$(call settings_upto,ROUTING,7_cts)
-	@$(STAMP) $@ $(BUILD_DIR)/6_repair.odb flow/cts.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/7_cts_settings.tcl $(TOOLS)
+	@$(STAMP) $@ $(BUILD_DIR)/6_repair.odb flow/cts.tcl flow/rebuffer.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/7_cts_settings.tcl $(TOOLS)
 
 $(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.stamp
 	@$(RUN) $(LOGS)/7_cts.log $(OPENROAD) flow/cts.tcl
@@ -112,7 +112,7 @@ route: $(BUILD_DIR)/8_route.odb
 # stage's inputs, so that a change of bound routes again.
 $(BUILD_DIR)/8_route.stamp: $(BUILD_DIR)/7_cts.odb FORCE
 	@echo "OVERFLOW_ITERATIONS=$(OVERFLOW_ITERATIONS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(BUILD_DIR)/8_route_bounds.txt
-	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/8_route_bounds.txt $(COMMON)
+	@$(STAMP) $@ $(BUILD_DIR)/7_cts.odb flow/route.tcl flow/rebuffer.tcl flow/regions.tcl flow/report.tcl $(BUILD_DIR)/8_route_bounds.txt $(COMMON)
 
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.stamp
 	@$(RUN) $(LOGS)/8_route.log $(OPENROAD) flow/route.tcl
@@ -141,7 +141,7 @@ eco: $(BUILD_DIR)/10_eco.odb
 
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_fill.odb FORCE
 	@echo "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)$(if $(ECO_ROUNDS), ECO_ROUNDS=$(ECO_ROUNDS))$(if $(ECO_DETOURS), ECO_DETOURS=$(ECO_DETOURS))$(if $(ECO_CLOCK_FAR), ECO_CLOCK_FAR=$(ECO_CLOCK_FAR))" > $(BUILD_DIR)/10_eco_bounds.txt
-	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/regions.tcl flow/report.tcl \
+	@$(STAMP) $@ $(BUILD_DIR)/9_fill.odb $(BUILD_DIR)/9_fill.spef flow/eco.tcl flow/rebuffer.tcl flow/regions.tcl flow/report.tcl \
 	  $(BUILD_DIR)/10_eco_bounds.txt $(ECO) $(COMMON)
 
 $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco.stamp

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/regions.tcl
+source flow/rebuffer.tcl
 read_stage 6_repair
 read_outline
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -248,6 +249,9 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $cts_setup_margin -skip_buffering
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

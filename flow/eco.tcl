@@ -356,6 +356,7 @@ if {[info exists ::env(ECO_CLOCK)]} {
 
 source flow/load.tcl
 source flow/regions.tcl
+source flow/rebuffer.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 # The first round starts from the fill stage, each later one from the round before. A closing round
@@ -496,8 +497,14 @@ set_dont_use [get_lib_cells [concat $dont_use_cells $repair_dont_use]]
 repair_design -slew_margin $slew_margin
 # Removing a buffer joins the global routes of its two nets, and the routes loaded from this database do not
 # reach every buffer pin (GRT-0703), so setup repair keeps the buffers.
+# Chains that this round's setup repair strings are removed as after the earlier stages' repairs; buffers that the
+# database held before the round stay.
 if {!$closing} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal {*}$repair_options
+  remove_rebuffer_chains $before ""
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffer_removal -skip_buffering \
+    {*}$repair_options
+  remove_rebuffer_chains $before ""
 }
 
 # USEFUL SKEW

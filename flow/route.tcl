@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/regions.tcl
 source flow/report.tcl
+source flow/rebuffer.tcl
 set ::clock_tree_built 1
 read_stage 7_cts
 read_outline
@@ -43,6 +44,9 @@ estimate_parasitics -global_routing
 # it to -0.590 ns in about five minutes; it then spent more than ten on the total slack of 1,698 endpoints with the
 # worst unchanged, so it works only on the worst tenth of them.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 10 {*}$repair_options
+remove_rebuffer_chains {} -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -skip_buffering {*}$repair_options
+remove_rebuffer_chains {} -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental -allow_congestion
 detailed_placement
