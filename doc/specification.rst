@@ -228,8 +228,8 @@ The following changes mend faults that the bench's ``regress`` run shows on the 
 - Line store and syntax sequencer, commits aca3486 and 3818fe5 (section 5). With 64x64 CTBs of one regular bin, a CTU start has three cycles of bins to hide behind. The entries of columns 4 and 5 lay beyond the four row slots, and their reads waited behind the merges that bunch up at a row start in a two-entry queue, so a 576x768 picture took 434 decode cycles for 108 CTUs. In a long first row the prefetches read entries that no CTU takes and filled the queue as well (1920x1088, 1571 for 510). The line store now has six row slots and a four-entry merge queue, and a prefetch for a CTU in its tile's first row reads nothing. Both pictures now take three cycles a CTU.
 - Stream intake and report packetizer, commit 5097dcb (section 11). The mend of cc841aa held only for read-backs that follow each other directly on ``s_axis``: the intake raised ``reply_pending`` only when its engine parsed a read-back, so when a lane packet lay between two read-backs taken during an output stall, the second was not yet pending at the boundary after the first reply, and lane reports waiting in the slots left ahead of it. The intake now counts read-back headers from their capture until the engine parses them, and the output stage holds at a packet boundary while one is counted (Ring, above). Section 12 guards the hold's exception: lane 0's last packet, started without room between two read-backs, waits for room that lane 0 frees only as its reports leave. It passes before and after the change, and the run stops at its watchdog on the RTL of 5097dcb with ``reply_owed`` kept high during that wait.
 - Line store, statistics writer and lane, commit 7b98d41 (section 5). In a tile column that starts inside a word, the merges of a row's first CTUs read every word that the row slots had spared the fetches, at three port cycles a read, and the read ahead of the first word past the slots waited behind them. A flush also kept the read ahead off while the next substream's merges kept the merge buffer dirty, in a wavefront picture for the whole of every row. 1280x704 in tile columns of 6 and 14 64x64 CTBs took 845 decode cycles for 220 CTUs, and 1920x1088 in 17 wavefront rows 2298 for 510. Merges now write under the record memory's bit mask and read nothing, the read ahead goes before a write-back unless the merge queue is full, and a flush ends with one write-back. The two pictures now take 665 and 1610 cycles, three a CTU and at most six a substream start.
-- Syntax sequencer, in both revisions (section 13). A segment whose data ended with a substream, right after its alignment or inside the bytes dropped after it, waited for the next substream-start word, and the sequencer's count of 64 cycles to syntax code 8 ran only while the lane's FIFO held data. With the NAL unit ended, the FIFO was empty, so the segment stayed open until another packet came for the lane, and every cycle of the wait counted as input stall (Record words in the interface note). A lane whose stream stopped there never reported the violation. The count now runs once the segment's data has ended, whatever the FIFO holds: packets are committed to the FIFO whole, so a substream-start word that the lane has read brings its tile words without further input. The wait is an input stall only while data of the segment is still to come.
+- Syntax sequencer, commit 19f0879 (section 13). A segment whose data ended with a substream, right after its alignment or inside the bytes dropped after it, waited for the next substream-start word, and the sequencer's count of 64 cycles to syntax code 8 ran only while the lane's FIFO held data. With the NAL unit ended, the FIFO was empty, so the segment stayed open until another packet came for the lane, and every cycle of the wait counted as input stall (Record words in the interface note). A lane whose stream stopped there never reported the violation. The count now runs once the segment's data has ended, whatever the FIFO holds: packets are committed to the FIFO whole, so a substream-start word that the lane has read brings its tile words without further input. The wait is an input stall only while data of the segment is still to come.
 
-With these (RTL of 5097dcb), the base netlist has 167,362 logic cells and 14,295 flops, against 142,763 and 12,484 at 99d149e (+17.2% and +14.5%), and the revision's 173,593 and 14,798, against 157,656 and 13,340 (+10.1% and +10.9%). Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
+With these (RTL of 19f0879), the base netlist has 167,989 logic cells and 14,297 flops, against 142,763 and 12,484 at 99d149e (+17.7% and +14.5%), and the revision's 172,995 and 14,799, against 157,656 and 13,340 (+9.7% and +10.9%). Most of the growth is in each lane's sequencer and line store, and in the bank bits that the base now shares with the revision. Both netlists stand over their utilization targets in the fixed outline (floorplan note, Open utilization).
 
 The outline is derived in the floorplan note (Leveret-CABAC floorplan, Sizing) for the cells of the final database: the netlist's placed cells grown by the factors of the last full pass, 2,268,752 um2 at the RTL of 99d149e, at 50% of the L's core less the memories. The notch is exactly the north-east quarter of a die of 2776.32 x 2782.08 um, a bounding box of 7.724 mm2, within the die-area goal of 7,800,000 um2. The final drop keeps this outline and its pins, and is held at 54% in it.

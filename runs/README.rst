@@ -767,3 +767,43 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - 113,176, 62,837, 59,418 after three iterations, 0 after ten (2 h 42 min); no antenna violation after fill
      - 54.4% placed, 58.7% after the tree, 59.1% after the route stage's repair
      - eco-closing.rst, eco-fill-base.png
+   * - CI of 19f0879 (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the first start of the pass of 19f0879; not a release run)
+     - 19f0879, flow cb9341c
+     - ECO driver test (11 of 11), flow through global placement, floorplan check (three open items), signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,033 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54.7% placed; mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32, 33; 102, 104, 108)
+     - data-end-pass.rst
+   * - first start of the pass of 19f0879 (clean clone of e815f89 with 19f0879's RTL and patch, make signoff THREADS=7 WPP_THREADS=6; stopped)
+     - 19f0879 with eco/wpp, flow cb9341c
+     - route stage (both), stopped at 05:44 after the tree's rebuffer chains were read
+     - base +0.042 after repair, -0.357 after the tree; revision +0.004, -1.831
+     - base -1.095, revision -6.782 after the tree
+     - base +0.040, revision +0.050 after the tree
+     - -
+     - -
+     - base 54.7% placed, revision 56.0%; after the tree 60.3% (revision)
+     - data-end-pass.rst
+   * - make wpp-ci of 77e15ea (clean clone, CI_JOBS=2; not a release run)
+     - 19f0879 with eco/wpp
+     - signoff (lock, design, bench, coverage) on the revision's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16; lines 97.2%, branches 94.3% by its own bench; throughput 2014
+     - data-end-pass.rst
+   * - second start of the pass of 19f0879 (the same clone at 77e15ea, make signoff THREADS=7 WPP_THREADS=6, from 05:44)
+     - 19f0879 with eco/wpp, flow 77e15ea
+     - route stage (both) at the last reading
+     - base +0.042 after repair, -0.014 after the tree; revision +0.004, -0.029
+     - base -0.014, revision -0.029 after the tree
+     - base +0.040, revision +0.050 after the tree
+     - -
+     - -
+     - base 54.9% after repair, 58.9% after the tree; revision 56.2%, 60.2%
+     - data-end-pass.rst

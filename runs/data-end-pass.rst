@@ -1,0 +1,78 @@
+Segment data that ends with a substream, and the layout pass of its RTL
+======================================================================
+
+The fault
+---------
+
+A segment whose NAL unit ends right after a substream's alignment, or inside the bytes after it that the lane drops, has no substream to follow, and syntax code 8 is due (interface note, Rule checks and Record words). The syntax sequencer waits for the next substream-start word in ``MSubWait``, and its count of 64 cycles to code 8 there ran only while ``fifo_starved`` was low. With the NAL unit ended, the lane's FIFO is empty, so the count waited until another packet for the lane arrived: a lane whose stream stopped at an entry point never reported the violation, and every cycle of the wait counted as input stall, since ``waiting`` held in ``MSubWait`` while ``sub_valid`` was low. The condition is in the base RTL, in the wavefront patch and in Release 1.0.
+
+Regress section 13 (testbench note, Regress run) is that input. Each lane's only segment is a 256x128 all-skip picture of 64x64 CTBs in two substreams, tile rows in the base and wavefront rows in the revision, cut at its first entry point: in its slice-start packet on lane 0, in packets of one byte on lane 1, and on lane 2 with 24 of 40 bytes that follow the substream's alignment. Nothing more comes for the lanes. Bench and cases of 19f0879, ``+test=regress +seed=14 +section=13 +show_segments``, Verilator builds as in ``tests/cycles/write_reference.sh``:
+
+=================================================  ===================================================================
+RTL                                                Result
+=================================================  ===================================================================
+e815f89 (before the mend), base and revision       BENCH FAIL: watchdog, no transfer on s_axis or m_axis for 100000
+                                                   cycles (at 873,087 ns); every lane at 4 of its 11 words
+19f0879 with only the count mended, base           BENCH FAIL: ``regress: end of data after a substream``, stall 64 on
+                                                   every lane (decode 15, 15 and 20)
+19f0879, base and revision                         BENCH PASS: status 1, decode 79, 79 and 84 cycles, stall 0, end
+                                                   stamps 394, 406 and 429 (start stamps 150, 162 and 180, 166
+                                                   initialization cycles each)
+=================================================  ===================================================================
+
+The mend (19f0879)
+------------------
+
+The count to code 8 runs whenever ``bits_end`` is high in ``MSubWait``. The intake commits a packet to the lane's FIFO whole, so a substream-start word that bit fetch has read brings its tile words with it, and ``bits_end`` without ``sub_valid`` lasts only the few cycles in which those words are read, or for good once the segment's data has ended. The substream wait counts as waiting for bits only while ``bits_end`` is low, so it is an input stall only while data of the segment is still to come. The wavefront patch has the same two changes, with its context lines written again so that it applies without fuzz.
+
+The block-level model raised "substream data does not end where its substream ends" on such a segment. It now cuts the data after the last substream's alignment as after any other, and code 8 at a substream's end carries the address of the substream's last CTU, as the lane gives it, since only the next substream-start packet tells where the next substream starts (interface note, Record words). With the model changed, every case of both revisions was generated again: only ``regress`` changed (section 13 appended), and ``python3 -m model.selftest`` passed 1009 of 1009. ``tests/cycles/write_reference.sh`` wrote both revisions' references again from the RTL of 19f0879, with the regress, workload and skip_rows runs passing: sections 0 to 12 and the throughput runs kept every line, and section 13 adds three summaries in each revision.
+
+Synthesis of 19f0879
+--------------------
+
+================  ===============================  ===============================
+Netlist           Base                             Revision
+================  ===============================  ===============================
+Logic cells       167,989 (5097dcb: 167,362)       172,995 (5097dcb: 173,593)
+Flops             14,297 (14,295)                  14,799 (14,798)
+================  ===============================  ===============================
+
+The layout passes of 19f0879
+----------------------------
+
+First start
+~~~~~~~~~~~
+
+Both revisions, from a clean clone of e815f89 with the RTL and wavefront patch of 19f0879 in its work tree (its RTL, patch, flow, constraints and sign-off files then equal to those of 19f0879), by ``make signoff THREADS=7 WPP_THREADS=6``, from 04:50. The flow was that of cb9341c.
+
+==============================  ===================================  ===================================
+Stage (flow's reports)          Base                                 Revision
+==============================  ===================================  ===================================
+Place (992 s and 923 s)         setup -2.124 ns; band 53.5%,         setup -4.703 ns; band 54.9%,
+                                arm 57.0%                            arm 58.0%
+Repair (354 s and 466 s)        setup +0.042 ns; band 53.7%,         setup +0.004 ns; band 55.2%,
+                                arm 57.2%                            arm 58.3%
+Clock tree (654 s and 715 s)    setup -0.357 ns (TNS -1.095 ns),     setup -1.831 ns (TNS -6.782 ns),
+                                hold +0.040 ns; band 57.8%,          hold +0.050 ns; band 59.2%,
+                                arm 61.1%                            arm 62.2%, L 60.3%
+==============================  ===================================  ===================================
+
+``flow/paths.tcl`` on the two tree databases (functional mode, placement parasitics) read the revision's worst path at -1.675 ns: the intake's ``byte_count[1]`` to ``byte_count[7]``, 53 um apart, through 68 cells, 56 of them ``sg13g2_buf_1`` named rebuffer103107 to rebuffer103291, each driving only the next (1,543 um from cell to cell). The base's worst, -0.243 ns from lane 1's sequencer ``tile_y`` to ``follow_sao_up``, held 25 such buffers. The tree stage's setup repair had strung them; only placement's repair removed such chains. 87 buffers of the revision's tree database lay in chains of three or more. The pass was stopped at 05:44 in both route stages, and the chain removal went into the tree stage, the route stage and the ECO rounds (77e15ea).
+
+Second start
+~~~~~~~~~~~~
+
+The same clone at 77e15ea (RTL and patch of 19f0879), ``make signoff THREADS=7 WPP_THREADS=6``, from 05:44. Synthesis, floorplan and placement were kept (their inputs hash the same); the repair stage ran again, since its procedures moved to ``flow/rebuffer.tcl``.
+
+==============================  ===================================  ===================================
+Stage (flow's reports)          Base                                 Revision
+==============================  ===================================  ===================================
+Repair (342 s and 448 s)        setup +0.042 ns, as in the first     setup +0.004 ns, as in the first
+                                start; L 54.9%                       start; L 56.2%
+Clock tree (673 s and 739 s)    33 chain buffers removed, none       87 chain buffers removed, none
+                                after the second setup repair;       after the second; setup -0.029 ns
+                                setup -0.014 ns (TNS -0.014 ns),     (TNS -0.029 ns), hold +0.050 ns;
+                                hold +0.040 ns; L 58.9%              L 60.2%
+==============================  ===================================  ===================================
+
+Beside it, ``make wpp-ci`` on a clean clone of 77e15ea (``CI_JOBS=2``) passed lock, design, bench (16 of 16) and coverage (lines 97.2%, branches 94.3% by the revision's own bench) on the revision's RTL, with throughput 2014; the CI of 19f0879 (``make ci``, ``THREADS=2 CI_JOBS=2``, clean clone, beside the first start) passed in 3,033 s with bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32 and 33; 102, 104 and 108, as before) and the floorplan check with three open items (54.7% of the L placed).

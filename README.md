@@ -4,11 +4,11 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**Neither revision of the current RTL is signed off.** `make signoff` of 826604f (the RTL of 5097dcb) from a clean checkout, run on other machines, laid out both revisions through sign-off and ended with sign-off failures outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head changes the ECO stage for these items; a layout run of the base at cb9341c routed clean and reached that stage, with no result of it yet (Layout of the current RTL), and the revision has not been laid out with it. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 11 of the list under Current RTL. The project's own pass of 5097dcb ended in detailed routing with its working session (Layout of the current RTL).
+**Neither revision of the current RTL is signed off, and no layout of it has finished.** The head's RTL (19f0879) mends the twelve faults under Current RTL; the twelfth, a segment whose data ends with a substream, is mended at 19f0879 and is in every earlier layout. A layout pass of both revisions from a clean clone of 77e15ea (the head's RTL and flow) started on this machine at 05:44; where it stands is under Layout of the current RTL. `make signoff` of 826604f (the RTL of 5097dcb, without the twelfth mend), run on other machines, laid out both revisions through sign-off and failed outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head's flow changes for these items (the ECO stage's closing rounds and, in the base, its detour pass and far-side clock repeaters; rebuffer chains removed after every setup repair) have no result on a finished layout yet. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 12 of the list under Current RTL.
 
 ## Current RTL
 
-The RTL at the head is that of **5097dcb**, in both revisions. It mends the faults below. Each mend has its section in the bench's `regress` run, which fails on the RTL before the mend and passes after it in both revisions (specification, Sign-off and RTL freeze; testbench note, Regress run).
+The RTL at the head is that of **19f0879**, in both revisions. It mends the faults below. Each mend has its section in the bench's `regress` run, which fails on the RTL before the mend and passes after it in both revisions (specification, Sign-off and RTL freeze; testbench note, Regress run).
 
 | # | Fault | Rule | Mend | Regress section |
 |---|---|---|---|---|
@@ -23,36 +23,32 @@ The RTL at the head is that of **5097dcb**, in both revisions. It mends the faul
 | 9 | A wait for a substream-start packet counted as decode cycles, not input stall | interface note, Record words | 369ebee | 7 |
 | 10 | A dependent segment after a segment that completed its picture, or had another picture size, decoded from the wrong contexts instead of getting initialization code 3 | H.265, 9.3.1 | 1770491 | 8 |
 | 11 | The hand-off functional SDC was written from the flow's scan-free reading of the constraints, not with the scan controls held as in the sign-off mode | integration notes, Hand-off views | 423b06d | none: the hand-off target compares each mode's SDC with sign-off's reading of it |
+| 12 | A segment whose data ended with a substream (right after its alignment, or in the bytes dropped after it) stayed open until another packet came for its lane, so a lane whose stream stopped there never reported syntax code 8, and its wait counted as input stall (in Release 1.0 too) | interface note, Rule checks (syntax code 8) and Record words | 19f0879 | 13 |
 
 The mend of 5097dcb holds the output at a packet boundary while a read-back that `s_axis` has taken is still on its way through the intake. The hold waits on nothing but the intake: while the intake waits for room for a lane packet that was started without room, lane reports leave ahead of the replies behind it (interface note, Ordering). Regress section 12 is that case; it passes before and after 5097dcb, and stops at its watchdog when the hold is kept during the wait (runs/read-back-hold-pass.rst).
 
 ### Layout of the current RTL
 
-Both revisions of 5097dcb were laid out from a clean clone of 5097dcb with the flow of ce6e942 (the record memories' mask gates placed at their pins, and hard placement blockages over the pockets behind the band's memories; floorplan note, Stacking), which the head keeps up to the fill stage, by `make signoff THREADS=8 WPP_THREADS=6` (runs/read-back-hold-pass.rst). Two earlier passes of the RTL of 7b98d41 ended in detailed routing; their figures and the trial that led to the pocket blockages are in runs/mended-rtl-pass.rst.
+Both revisions of the head's RTL are being laid out from a clean clone of **77e15ea** (RTL and wavefront patch of 19f0879; flow of 77e15ea, which the head keeps) by `make signoff THREADS=7 WPP_THREADS=6`, started at 05:44 (runs/data-end-pass.rst). Its stages so far, from the flow's reports:
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
-| Testbench against the reference model | all pass | 16 of 16 items, the regress run and the throughput runs with their cycle references (CI of bb78155) | 16 of 16 items (`make wpp-ci` on a clean clone of bb78155) |
-| CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the figures of runs/line-store-masks.rst, whose cycles the regress run's reference still holds at bb78155 |
-| Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of bb78155) | 2014, open; the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
-| Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of bb78155) | passes, 3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench (`make wpp-ci` of bb78155) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of bb78155): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | passes with its extra benches (`make wpp-ci` with the mutant check, clean clone of bb78155): 26 of 30, the same four survivors; 18 of 20 in control, survivors 103 and 105 (the base's 102 and 104 in the revision's draw). The design's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw, and the check notes that the own bench alone binds at a release |
-| Synthesized size | about 145,000 cells | 167,362 logic cells, 14,295 flops | 173,593 logic cells, 14,798 flops |
-| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.4% (band 53.4%, arm 56.4%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) | 55.9% (band 54.8%, arm 58.0%), open; the same check passes with three items open (bounds 56.3, 55.1, 58.8) |
-| Setup after placement's repair, slow corner (flow) | positive | +0.025 ns at 54.6% of the L | +0.029 ns at 56.1% |
-| After the clock tree (flow) | positive setup and hold | setup +0.043 ns, hold +0.035 ns (2,018 hold buffers), 58.7% of the L | setup -0.097 ns (TNS -0.220 ns), hold +0.046 ns (1,899 hold buffers), 60.2% |
-| Global-route overflow after the tree | none | none (37.58% of the capacity used) | none (38.90%) |
-| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | -0.205 ns (TNS -3.916 ns), hold -0.042 ns (TNS -0.046 ns), 59.1% of the L (-1.022 ns before the repair) | -0.361 ns (TNS -24.074 ns), hold -0.035 ns (TNS -0.070 ns), 60.5% (-1.427 ns before) |
-| Detailed route | no violation, router unbounded | 113,176 violations after the first iteration (1 h 14 min at eight threads), 62,837 after the second (1 h 05 min), 59,418 after the third (1 h 03 min); the fourth running at 21:47, the last reading of this pass | 117,752 after the first iteration (1 h 45 min at six threads), 65,822 after the second (1 h 31 min); the third running at 21:47 |
-| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached in this pass; for the layout of 826604f see below | not reached in this pass |
+| Testbench against the reference model | all pass | 16 of 16 items, the regress run (14 sections) and the throughput runs with their cycle references (CI of 19f0879) | 16 of 16 items (`make wpp-ci` on a clean clone of 77e15ea) |
+| Regress section 13 alone, RTL before and after the twelfth mend | fails before, passes after | before: watchdog, no output for 100,000 cycles; after: status 1, no stall, 79 to 84 decode cycles | the same (runs/data-end-pass.rst) |
+| CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the regress run's cycle reference holds these cycles at 19f0879 (runs/line-store-masks.rst) |
+| Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of 19f0879) | 2014, open (`make wpp-ci` of 77e15ea); the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
+| Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of 19f0879) | passes, 3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench (`make wpp-ci` of 77e15ea) |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of 19f0879): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not run on 19f0879; with its extra benches at bb78155: 26 of 30, the same four survivors, and 18 of 20 in control (103 and 105, the base's 102 and 104 in the revision's draw). The design's own bench alone caught 80.0% of the whole draw and 85.0% of the control draw there, and the check notes that the own bench alone binds at a release |
+| Synthesized size | about 145,000 cells | 167,989 logic cells, 14,297 flops | 172,995 logic cells, 14,799 flops |
+| Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.7% (band 53.5%, arm 57.0%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) (CI of 19f0879) | 56.0% (band 54.9%, arm 58.0%), open |
+| Setup after placement's repair, slow corner (flow) | positive | +0.042 ns at 54.9% of the L | +0.004 ns at 56.2% |
+| After the clock tree (flow) | positive setup and hold | setup -0.014 ns (one endpoint), hold +0.040 ns; 33 buffers of chains removed; 58.9% of the L | setup -0.029 ns (one endpoint), hold +0.050 ns; 87 buffers of chains removed; 60.2% |
+| Route stage: overflow, repair, detailed route | no overflow, positive slack, no violation | running | running |
+| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
 
-The base and the revision after the clock tree in the pass of 5097dcb (`flow/picture.py`, 560 px, from `7_cts.odb`; no routed database exists to picture) (lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey), with the pockets south of the band's record memories empty:
+A first start of this pass (04:50, the flow of cb9341c) was stopped in its route stages: the clock tree stage's setup repair had strung 56 buffers in series on the revision's worst path (-1.831 ns after the tree, TNS -6.782 ns), and 25 on the base's (-0.357 ns). 77e15ea removes such chains after the tree's, the route stage's and the ECO rounds' setup repair, as placement's repair already did (runs/data-end-pass.rst).
 
-![Base after the clock tree, 5097dcb](runs/hold-cts-base.png) ![Revision after the clock tree, 5097dcb](runs/hold-cts-wpp.png)
-
-A layout run of the base at cb9341c (the head's flow; a clean clone, `make final THREADS=13`, started 21:52, beside the CI run of cb9341c) gave the figures of the table above at every stage up to the route stage's repair (54.4% placed, +0.025 ns after repair, +0.043 ns and hold +0.035 ns after the tree at 58.7%, -0.205 ns and hold -0.042 ns after the route stage's repair), and its detailed router left the same 113,176, 62,837 and 59,418 violations after its first three iterations and none after ten (2 h 42 min at 13 threads; route stage 12,973 s). The fill stage (1,794 s) left no net over the antenna rule and read setup -1.069 ns (TNS -172.990 ns) and hold -0.058 ns in the flow on the filled database. The ECO stage's clock slew session, with the repeaters on their loads' side, made 22 edits and estimated 125 ps for the worst pin; its first round's first pass sent 193 of 958 rerouted nets on detours and its second pass 13 of 568, which was being routed at 03:28, the last reading recorded here, so this run has no ECO result, GDS or sign-off. The flow counts 24 pins over the fanout limit on the filled database, which sign-off of 826604f did not fail, so closing rounds will run on the base (runs/eco-closing.rst).
-
-The base's filled database of that run (cb9341c, `9_fill.odb`, routed with no violation; `flow/picture.py`, 560 px; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and fillers and other cells whose names carry no unit in grey):
+Earlier passes of the RTL before the twelfth mend ended in detailed routing (5097dcb, runs/read-back-hold-pass.rst; 7b98d41, runs/mended-rtl-pass.rst), and a run of the base at cb9341c routed with no violation and was filled (-1.069 ns of setup in the flow on the filled database), with no ECO result (runs/eco-closing.rst). The base's filled database of that run (cb9341c, `9_fill.odb`; `flow/picture.py`, 560 px; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, fillers and cells whose names carry no unit in grey):
 
 ![Base after the fill stage, cb9341c](runs/eco-fill-base.png)
 
@@ -62,7 +58,7 @@ The base's filled database of that run (cb9341c, `9_fill.odb`, routed with no vi
 
 | Item | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) | Head |
 |---|---|---|---|
-| Setup, slow corner, mode func | -0.839 ns, 344 of 29,390 endpoints, 66.69 ns in all; lane 0's sequencer `cur[326]` to its decoder's `read_addr_q[4]` | on its pending row (figure not listed) | the base's ECO stage runs the detour pass as the revision's does (`ECO_DETOURS=1`); pending row with this figure |
+| Setup, slow corner, mode func | -0.839 ns, 344 of 29,390 endpoints, 66.69 ns in all; lane 0's sequencer `cur[326]` to its decoder's `read_addr_q[4]` | on its pending row (figure not listed) | the base's ECO stage runs the detour pass as the revision's does (`ECO_DETOURS=1`), and setup repair in the tree, route and ECO stages no longer leaves chains of buffers in series (whether that layout's worst path held one is not known here); pending row with this figure |
 | Hold, fast corner, modes func and shift | not among the failures | -0.034 ns at one of 30,369 endpoints: lane 2's sequencer `held_ctu_tree[9]` to the scan input of `cur[315]` | closing rounds of hold and electrical repair after the ECO rounds |
 | Electrical | not among the failures | lane 2's record memory output `A_DOUT[41]` at 123.1, 110.3 and 97.66 fF (slow, typical, fast) against the memory's 64 fF limit, and three more items not named | the same closing rounds |
 | Clock slew, typical corner, modes func and shift | 177.54 ps at one of 14,295 register clock pins, lane 0's record read register `rdata[32]`, against 150 ps | not among the failures | the clock slew session's repeaters on their loads' side of a memory in the base too (`ECO_CLOCK_FAR=1`), and a closing round makes its edits where an undone first round drops them |
@@ -101,11 +97,11 @@ Release 1.0 is the RTL of 99d149e, before the mends of the current RTL. Its figu
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the eleven faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of cb9341c in 3,506 s at two threads and two check jobs beside a layout run of the base: the ECO stage's driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the twelve faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of cb9341c in 3,506 s at two threads and two check jobs beside a layout run of the base: the ECO stage's driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is signed off. The layout of 826604f reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of the current RTL is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, and the detour pass and the far-side clock repeaters in the base) has no result on a full layout yet (the base's run of cb9341c reached it at 03:02), and only its driver is tested (`make eco-driver-test`, against stand-in rounds): a full pass of both revisions with sign-off takes longer than a working session on this machine (runs/mended-rtl-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds the faults listed at the top.
+- Neither revision of the current RTL is signed off, and no layout of it has finished: the pass of 77e15ea under Layout of the current RTL had not reached the fill stage when this was written. The layout of 826604f (RTL of 5097dcb, without the twelfth mend) reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of it is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, the detour pass and the far-side clock repeaters in the base, rebuffer chains removed after its setup repair) has no result on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds); its round body with these changes has not run. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/data-end-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds faults 1 and 3 to 12 of the list at the top.
 - The base's setup, -0.839 ns at sign-off of 826604f's layout (pending): its ECO stage then ran without the detour pass, and what limits the figure is not analysed, since of its worst path only the two registers are known here.
 - The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
