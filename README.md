@@ -97,7 +97,7 @@ Release 1.0 is the RTL of 99d149e, before the mends of the current RTL. Its figu
 
 ## Status
 
-Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the twelve faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of cb9341c in 3,506 s at two threads and two check jobs beside a layout run of the base: the ECO stage's driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
+Closed: the specification, interface note, floorplan note, clock tree note, integration notes and review table; the reference model and its cases for both revisions; the RTL of every unit at full size for both revisions, with the mends of the twelve faults under Current RTL, each with a regress section that fails before it; the testbench, which passes on both revisions with the regress run's and the throughput runs' cycle references; the quarter-notch outline, whose check fails on any other notch; the flow from RTL to GDS and hand-off views in every `make`, with the scripted ECO stage in rounds; the L-shaped hand-off abstract with its check (runs/handoff.rst), the hand-off SDC written with the scan controls held as sign-off holds them and compared with sign-off's reading of each mode, and the pin-set comparison; the wire-connectivity check that stands in for sign-off's shorts item where Magic merges Via1 cuts 0.22 um apart (runs/lvs-short.rst); the correlation of the flow's timing with sign-off's (the standard-cell library's revision, runs/correlation.rst); CI (`make ci`, passed on a clean clone of 19f0879 in 3,033 s at two threads and two check jobs beside a layout pass: the ECO stage's driver test 11 of 11, bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control, floorplan check with three open items, `signoff run --early`).
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
@@ -106,7 +106,7 @@ Open, each with its figure in `signoff/pending` where `signoff` judges it:
 - The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
 - The revision's mutant check passes on the current RTL only with its extra benches (26 of 30 and 18 of 20; `make wpp-ci` of bb78155 with the mutant check); its own bench alone catches 80.0% of the whole draw (85.0% of control), below the 26 of 30 that the check notes binds at a release.
-- Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline (RTL of 7b98d41 against Release 1.0), so both placed databases of 5097dcb stand over their targets (54.4% and 55.9% of the L against 46.3% and 50.0%), and after the tree at 58.7% and 60.2% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
+- Utilization: the mends grew the base's netlist by 17.6% and the revision's by 9.3% in the fixed outline (RTL of 7b98d41 against Release 1.0), so both placed databases of 19f0879 stand over their targets (54.7% and 56.0% of the L against 46.3% and 50.0%), and after the tree at 58.9% and 60.2% (floorplan note, Open utilization). The floorplan check reports these items as open up to its bounds.
 - Tile starts cost three to six cycles beside the loop. The workload's figure absorbs them, but a lane decoding narrow all-skip tiles reads up to 3071 (design review, fourth round, row 26). In the wavefront revision a tile start after a row of the slice has saved its contexts waits up to one initialization (about 130 cycles) when the tile before it was shorter: a 1024x512 all-skip picture in 16 tiles of 4x2 64x64 CTBs with wavefront rows took 2,625 decode cycles, 1,954 beside the loop, against 60 beside the loop without the rows (bench of 331885c, one lane).
 - Throughput 2016 against 2000 in the base and 2014 in the wavefront revision: lane 1 reads PCM samples of which about a third are emulation-prevention bytes, so one FIFO read port cannot give 32 sample bits a cycle (the pending rows give the attempts).
 - The clock report's targets, missed in Release 1.0: insertion 4.11 ns at slow against 3.0 ns, spreads of 786 to 1,038 ps against 300 ps and 7 tree pins over 150 ps at typical in the base; 4.08 ns, 580 to 919 ps and 4 tree pins (up to 207 ps) in the revision (runs/clock-skew-trials.rst).
