@@ -76,3 +76,22 @@ Clock tree (673 s and 739 s)    33 chain buffers removed, none       87 chain bu
 ==============================  ===================================  ===================================
 
 Beside it, ``make wpp-ci`` on a clean clone of 77e15ea (``CI_JOBS=2``) passed lock, design, bench (16 of 16) and coverage (lines 97.2%, branches 94.3% by the revision's own bench) on the revision's RTL, with throughput 2014; the CI of 19f0879 (``make ci``, ``THREADS=2 CI_JOBS=2``, clean clone, beside the first start) passed in 3,033 s with bench 16 of 16, coverage, mutants 26 of 30 and 17 of 20 in control (survivors 21, 26, 32 and 33; 102, 104 and 108, as before) and the floorplan check with three open items (54.7% of the L placed).
+
+Route stage of the second start, up to its detailed route (flow's reports, global-route parasitics):
+
+=================================  ===================================  ===================================
+Step                               Base                                 Revision
+=================================  ===================================  ===================================
+Global route, before repair        setup -0.948 ns (TNS -131.3 ns)      setup -1.028 ns (TNS -169.1 ns)
+Setup repair, first pass           -0.297 ns, 297 buffers added; no     -0.257 ns, 303 added; 6 chain
+                                   chain                                buffers removed
+Setup repair without buffering     -0.147 ns                            -0.087 ns
+After hold repair and the final    setup -0.145 ns (TNS -1.024 ns),     setup -0.132 ns (TNS -1.115 ns),
+incremental global route           hold +0.007 ns; L 59.3%              hold -0.077 ns at the intake's
+                                                                        ``copy_data[2]`` scan input; L 60.6%
+Overflow                           none, 37.74% of the capacity used    none, 39.40%
+Guides in the notch or across a    none                                 none
+memory's blocked layers
+=================================  ===================================  ===================================
+
+The pass of 5097dcb read -0.205 and -0.361 ns (TNS -3.916 and -24.074 ns) at the same point. The detailed routes started at 06:48 and 06:52.

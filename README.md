@@ -43,7 +43,9 @@ Both revisions of the head's RTL are being laid out from a clean clone of **77e1
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.7% (band 53.5%, arm 57.0%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) (CI of 19f0879) | 56.0% (band 54.9%, arm 58.0%), open |
 | Setup after placement's repair, slow corner (flow) | positive | +0.042 ns at 54.9% of the L | +0.004 ns at 56.2% |
 | After the clock tree (flow) | positive setup and hold | setup -0.014 ns (one endpoint), hold +0.040 ns; 33 buffers of chains removed; 58.9% of the L | setup -0.029 ns (one endpoint), hold +0.050 ns; 87 buffers of chains removed; 60.2% |
-| Route stage: overflow, repair, detailed route | no overflow, positive slack, no violation | running | running |
+| Global-route overflow | none | none (37.74% of the capacity used) | none (39.40%) |
+| Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | setup -0.145 ns (TNS -1.024 ns), hold +0.007 ns, 59.3% of the L (-0.948 ns before the repair; no chain left to remove) | setup -0.132 ns (TNS -1.115 ns), hold -0.077 ns at one endpoint (the intake's `copy_data[2]` scan input), 60.6% (-1.028 ns before; 6 chain buffers removed) |
+| Detailed route | no violation, router unbounded | running (started 06:48) | running (started 06:52) |
 | Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
 
 The base and the revision after the clock tree in this pass (`flow/picture.py`, 560 px, from `7_cts.odb`; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey):
