@@ -807,3 +807,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - base 54.9% after repair, 58.9% after the tree; revision 56.2%, 60.2%
      - data-end-pass.rst
+   * - CI of ac19352 (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the second start of the pass of 19f0879; not a release run)
+     - 19f0879, flow 77e15ea
+     - ECO driver test (11 of 11), flow through global placement, floorplan check (three open items), signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,071 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 26 of 30 and 17 of 20 in control (the same survivors)
+     - data-end-pass.rst
