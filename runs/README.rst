@@ -799,12 +799,12 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - data-end-pass.rst
    * - second start of the pass of 19f0879 (the same clone at 77e15ea, make signoff THREADS=7 WPP_THREADS=6, from 05:44)
      - 19f0879 with eco/wpp, flow 77e15ea
-     - route stage (both) at the last reading
-     - base +0.042 after repair, -0.014 after the tree; revision +0.004, -0.029
-     - base -0.014, revision -0.029 after the tree
-     - base +0.040, revision +0.050 after the tree
-     - -
-     - -
+     - base fill, ECO started 10:31; revision route (no violation), fill started; stopped with the session
+     - base +0.042 after repair, -0.014 after the tree, -0.145 after the route stage's repair, -0.871 filled; revision +0.004, -0.029, -0.132
+     - base -0.014, -1.024, -112.311 filled; revision -0.029, -1.115
+     - base +0.040, +0.007, -0.048 filled; revision +0.050, -0.077
+     - none (37.74% and 39.40% of the capacity)
+     - base 0 after eight iterations, no antenna violation after fill; revision 0 after ten
      - base 54.9% after repair, 58.9% after the tree; revision 56.2%, 60.2%
      - data-end-pass.rst
    * - CI of ac19352 (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the second start of the pass of 19f0879; not a release run)
@@ -816,4 +816,14 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - -
      - mutants 26 of 30 and 17 of 20 in control (the same survivors)
+     - data-end-pass.rst
+   * - make wpp-ci WPP_CI_CHECKS=mutants of 9cc0d13 (clean clone, CI_JOBS=2; not a release run)
+     - 19f0879 with eco/wpp
+     - signoff (mutants) on the revision's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 26 of 30 and 18 of 20 in control with the extra benches (survivors 21, 26, 32, 33; 103, 105); own bench alone 80.0% and 85.0%
      - data-end-pass.rst

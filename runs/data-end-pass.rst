@@ -95,3 +95,10 @@ memory's blocked layers
 =================================  ===================================  ===================================
 
 The pass of 5097dcb read -0.205 and -0.361 ns (TNS -3.916 and -24.074 ns) at the same point. The detailed routes started at 06:48 and 06:52.
+
+Detailed routes of the second start (seven threads for the base, six for the revision):
+
+- Base: 114,314 violations after the first iteration (55 min), then 61,176, 59,112, 2,377, 57, 61, 8 and 8, and none after the eighth; the route stage took 12,696 s and ended at 09:32. The fill stage then found 47 nets over the antenna rule and repaired them (one left after the first repair round, none after the second), routed again with no violation and read setup -0.871 ns (TNS -112.311 ns) and hold -0.048 ns (TNS -0.084 ns) on the filled database with extracted parasitics (the run of cb9341c read -1.069 ns and -0.058 ns there); it took 3,519 s and ended at about 10:31, when the ECO stage started. The pass ends with the working session: no ECO result, GDS, views or sign-off.
+- Revision: 119,160 violations after the first iteration, then 66,893, 64,280, 3,491, 191, 73, 2, 2 and 2, and none after the tenth; the route stage took 15,636 s and ended at about 10:31, when its fill stage started.
+
+The revision's mutant check on the RTL of 19f0879 (``make wpp-ci WPP_CI_CHECKS=mutants``, clean clone of 9cc0d13, ``CI_JOBS=2``) passed in 2,820 s with its extra benches: 26 of 30 and 18 of 20 in control, survivors 21, 26, 32 and 33, and 103 and 105; the revision's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw.

@@ -4,7 +4,7 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**Neither revision of the current RTL is signed off, and no layout of it has finished.** The head's RTL (19f0879) mends the twelve faults under Current RTL; the twelfth, a segment whose data ends with a substream, is mended at 19f0879 and is in every earlier layout. A layout pass of both revisions from a clean clone of 77e15ea (the head's RTL and flow) started on this machine at 05:44; where it stands is under Layout of the current RTL. `make signoff` of 826604f (the RTL of 5097dcb, without the twelfth mend), run on other machines, laid out both revisions through sign-off and failed outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head's flow changes for these items (the ECO stage's closing rounds and, in the base, its detour pass and far-side clock repeaters; rebuffer chains removed after every setup repair) have no result on a finished layout yet. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 12 of the list under Current RTL.
+**Neither revision of the current RTL is signed off, and no layout of it has finished.** The head's RTL (19f0879) mends the twelve faults under Current RTL; the twelfth, a segment whose data ends with a substream, is mended at 19f0879 and is in every earlier layout. A layout pass of both revisions from a clean clone of 77e15ea (the head's RTL and flow), started on this machine at 05:44, routed both with no violation and filled the base, and stopped with this working session in the base's ECO stage and the revision's fill stage, with no GDS or sign-off (Layout of the current RTL). `make signoff` of 826604f (the RTL of 5097dcb, without the twelfth mend), run on other machines, laid out both revisions through sign-off and failed outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head's flow changes for these items (the ECO stage's closing rounds and, in the base, its detour pass and far-side clock repeaters; rebuffer chains removed after every setup repair) have no result on a finished layout yet. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 12 of the list under Current RTL.
 
 ## Current RTL
 
@@ -29,7 +29,7 @@ The mend of 5097dcb holds the output at a packet boundary while a read-back that
 
 ### Layout of the current RTL
 
-Both revisions of the head's RTL are being laid out from a clean clone of **77e15ea** (RTL and wavefront patch of 19f0879; flow of 77e15ea, which the head keeps) by `make signoff THREADS=7 WPP_THREADS=6`, started at 05:44 (runs/data-end-pass.rst). Its stages so far, from the flow's reports:
+Both revisions of the head's RTL were laid out from a clean clone of **77e15ea** (RTL and wavefront patch of 19f0879; flow of 77e15ea, which the head keeps) by `make signoff THREADS=7 WPP_THREADS=6`, started at 05:44 and stopped with the working session after 10:31 (runs/data-end-pass.rst). Its stages, from the flow's reports:
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
@@ -38,15 +38,16 @@ Both revisions of the head's RTL are being laid out from a clean clone of **77e1
 | CTU start cost, regress section 5 (decode cycles) | at most 2 x regular + terminate + 2 + 6 a substream start | 1280x704 in tile columns of 6 and 14 64x64 CTBs: 665 (at most 669); 1920x1088 in three tile columns: 1540 (1546) | the same, and 1920x1088 in 17 wavefront rows: 1610 (1644); the regress run's cycle reference holds these cycles at 19f0879 (runs/line-store-masks.rst) |
 | Throughput, worst lane of the sustained workload | at most 2000 | 2016 (lane 1), open (CI of 19f0879) | 2014, open (`make wpp-ci` of 77e15ea); the all-skip row-start case 2094 (the workload and skip_rows references unchanged since 7b98d41) |
 | Coverage | 90% of lines and branches | passes, 3 of 3 items (CI of 19f0879) | passes, 3 of 3 items; lines 97.2%, branches 94.3% by the design's own bench (`make wpp-ci` of 77e15ea) |
-| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of 19f0879): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | not run on 19f0879; with its extra benches at bb78155: 26 of 30, the same four survivors, and 18 of 20 in control (103 and 105, the base's 102 and 104 in the revision's draw). The design's own bench alone caught 80.0% of the whole draw and 85.0% of the control draw there, and the check notes that the own bench alone binds at a release |
+| Mutants | 26 of 30, and 14 of 20 in control | passes (CI of 19f0879): 26 of 30, the four survivors proven equivalent (testbench note); 17 of 20 in control, survivors 102, 104 and 108 (below) | passes with its extra benches (`make wpp-ci WPP_CI_CHECKS=mutants` on a clean clone of 9cc0d13): 26 of 30, the same four survivors, and 18 of 20 in control (103 and 105, the base's 102 and 104 in the revision's draw). The design's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw, and the check notes that the own bench alone binds at a release |
 | Synthesized size | about 145,000 cells | 167,989 logic cells, 14,297 flops | 172,995 logic cells, 14,799 flops |
 | Utilization over the L, placed | 46.3 +/- 2% (base), 50.0 +/- 2% (revision) | 54.7% (band 53.5%, arm 57.0%), open; the floorplan check passes with these three items open within its bounds (55.0, 53.9, 57.1) (CI of 19f0879) | 56.0% (band 54.9%, arm 58.0%), open |
 | Setup after placement's repair, slow corner (flow) | positive | +0.042 ns at 54.9% of the L | +0.004 ns at 56.2% |
 | After the clock tree (flow) | positive setup and hold | setup -0.014 ns (one endpoint), hold +0.040 ns; 33 buffers of chains removed; 58.9% of the L | setup -0.029 ns (one endpoint), hold +0.050 ns; 87 buffers of chains removed; 60.2% |
 | Global-route overflow | none | none (37.74% of the capacity used) | none (39.40%) |
 | Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | setup -0.145 ns (TNS -1.024 ns), hold +0.007 ns, 59.3% of the L (-0.948 ns before the repair; no chain left to remove) | setup -0.132 ns (TNS -1.115 ns), hold -0.077 ns at one endpoint (the intake's `copy_data[2]` scan input), 60.6% (-1.028 ns before; 6 chain buffers removed) |
-| Detailed route | no violation, router unbounded | running (started 06:48) | running (started 06:52) |
-| Fill, ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | not reached | not reached |
+| Detailed route | no violation, router unbounded | none after eight iterations (114,314, 61,176, 59,112, 2,377, 57, 61, 8 and 8 before); route stage 12,696 s at seven threads, done 09:32 | none after ten iterations (119,160, 66,893, 64,280, 3,491, 191, 73, 2, 2 and 2 before); route stage 15,636 s at six threads, done about 10:31 |
+| Fill stage (flow, extracted parasitics) | no antenna violation, positive slack | 47 nets over the antenna rule repaired in two rounds, none left; setup -0.871 ns (TNS -112.311 ns), hold -0.048 ns (TNS -0.084 ns); 3,519 s, done 10:31 | started about 10:31 |
+| ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | the ECO stage started at 10:31 and has no result: the pass ends with this working session | not reached |
 
 The base and the revision after the clock tree in this pass (`flow/picture.py`, 560 px, from `7_cts.odb`; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey):
 
@@ -107,7 +108,7 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is signed off, and no layout of it has finished: the pass of 77e15ea under Layout of the current RTL had not reached the fill stage when this was written. The layout of 826604f (RTL of 5097dcb, without the twelfth mend) reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of it is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, the detour pass and the far-side clock repeaters in the base, rebuffer chains removed after its setup repair) has no result on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds); its round body with these changes has not run. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/data-end-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds faults 1 and 3 to 12 of the list at the top.
+- Neither revision of the current RTL is signed off, and no layout of it has finished: the pass of 77e15ea under Layout of the current RTL routed both revisions with no violation and filled the base (setup -0.871 ns and hold -0.048 ns in the flow), and ends with this working session in the base's ECO stage and the revision's fill stage. The layout of 826604f (RTL of 5097dcb, without the twelfth mend) reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of it is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, the detour pass and the far-side clock repeaters in the base, rebuffer chains removed after its setup repair) has no result on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds); its round body with these changes has not run. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/data-end-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds faults 1 and 3 to 12 of the list at the top.
 - The base's setup, -0.839 ns at sign-off of 826604f's layout (pending): its ECO stage then ran without the detour pass, and what limits the figure is not analysed, since of its worst path only the two registers are known here.
 - The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
