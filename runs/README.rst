@@ -805,8 +805,8 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - base +0.040, +0.007, -0.048 filled; revision +0.050, -0.077
      - none (37.74% and 39.40% of the capacity)
      - base 0 after eight iterations, no antenna violation after fill; revision 0 after ten
-     - base 54.9% after repair, 58.9% after the tree; revision 56.2%, 60.2%
-     - data-end-pass.rst
+     - base 54.9% after repair, 58.9% after the tree, 59.3% after the route stage's repair; revision 56.2%, 60.2%, 60.6%
+     - data-end-pass.rst, data-end-cts-base.png, data-end-cts-wpp.png, data-end-fill-base.png
    * - CI of ac19352 (clean clone, make ci, THREADS=2 CI_JOBS=2, beside the second start of the pass of 19f0879; not a release run)
      - 19f0879, flow 77e15ea
      - ECO driver test (11 of 11), flow through global placement, floorplan check (three open items), signoff --early, signoff (lock, design, bench, coverage, mutants); CI PASS in 3,071 s

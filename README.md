@@ -53,6 +53,10 @@ The base and the revision after the clock tree in this pass (`flow/picture.py`, 
 
 ![Base after the clock tree, 77e15ea](runs/data-end-cts-base.png) ![Revision after the clock tree, 77e15ea](runs/data-end-cts-wpp.png)
 
+The base's filled database of this pass (77e15ea, `9_fill.odb`, routed with no violation; `flow/picture.py`, 560 px; colours as above, fillers in grey):
+
+![Base after the fill stage, 77e15ea](runs/data-end-fill-base.png)
+
 A first start of this pass (04:50, the flow of cb9341c) was stopped in its route stages: the clock tree stage's setup repair had strung 56 buffers in series on the revision's worst path (-1.831 ns after the tree, TNS -6.782 ns), and 25 on the base's (-0.357 ns). 77e15ea removes such chains after the tree's, the route stage's and the ECO rounds' setup repair, as placement's repair already did (runs/data-end-pass.rst).
 
 Earlier passes of the RTL before the twelfth mend ended in detailed routing (5097dcb, runs/read-back-hold-pass.rst; 7b98d41, runs/mended-rtl-pass.rst), and a run of the base at cb9341c routed with no violation and was filled (-1.069 ns of setup in the flow on the filled database), with no ECO result (runs/eco-closing.rst). The base's filled database of that run (cb9341c, `9_fill.odb`; `flow/picture.py`, 560 px; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, fillers and cells whose names carry no unit in grey):
