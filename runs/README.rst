@@ -827,3 +827,13 @@ Each row is one run of the flow or of the sign-off. Figures are at the slow corn
      - -
      - mutants 26 of 30 and 18 of 20 in control with the extra benches (survivors 21, 26, 32, 33; 103, 105); own bench alone 80.0% and 85.0%
      - data-end-pass.rst
+   * - third part of the pass of 19f0879 (the same clone at 77e15ea, make final at THREADS=7 and the revision's settings at 6, from 11:07 of the next session; stopped)
+     - 19f0879 with eco/wpp, flow 77e15ea
+     - revision fill; both ECO stages through closing round 2, stopped in closing round 3 with the session
+     - revision -1.134 filled; ECO rounds 1 undone (base -0.937, revision -1.146); kept closing round 2: base -0.870, revision -1.121
+     - revision -205.359 filled; kept: base -123.743, revision -212.499
+     - revision -0.010 filled; kept: base -0.035, revision +0.006
+     - -
+     - revision 0 after fill (64 antenna nets repaired, none left); every ECO round routed with no violation
+     - pins over a limit: base 35 filled, 16 kept; revision 23 and 7 (fanout)
+     - data-end-pass.rst, data-end-fill-wpp.png

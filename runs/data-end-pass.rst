@@ -1,5 +1,5 @@
 Segment data that ends with a substream, and the layout pass of its RTL
-======================================================================
+=======================================================================
 
 The fault
 ---------
@@ -102,3 +102,50 @@ Detailed routes of the second start (seven threads for the base, six for the rev
 - Revision: 119,160 violations after the first iteration, then 66,893, 64,280, 3,491, 191, 73, 2, 2 and 2, and none after the tenth; the route stage took 15,636 s and ended at about 10:31, when its fill stage started.
 
 The revision's mutant check on the RTL of 19f0879 (``make wpp-ci WPP_CI_CHECKS=mutants``, clean clone of 9cc0d13, ``CI_JOBS=2``) passed in 2,820 s with its extra benches: 26 of 30 and 18 of 20 in control, survivors 21, 26, 32 and 33, and 103 and 105; the revision's own bench alone catches 80.0% of the whole draw and 85.0% of the control draw.
+
+Third part: the revision's fill stage and both ECO stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone and its build folders were still on the machine in the next working session (2027-01-02). At 11:07 ``make final`` ran again in the same clone (77e15ea), the base at seven threads and the revision with its settings at six, side by side, as ``make signoff`` starts them; every stage up to the base's fill and the revision's route kept its stamp. The base's ECO stage and the revision's fill stage started at once.
+
+- Revision, fill stage (2,551 s): 64 nets over the antenna rule, 102 diodes in one repair round, none left; routed again with no violation; setup -1.134 ns (TNS -205.359 ns) and hold -0.010 ns (TNS -0.010 ns) on the filled database with extracted parasitics. Its worst path is lane 1's sequencer ``cur[325]`` to ``cur[315]``, 30 cells, most of them of drive strength 1 (an ``inv_1`` and an ``a21oi_1`` drive 118 and 72 fF at 0.74 and 0.95 ns of slew), with the capture clock 0.42 ns before the launch clock (0.32 ns of it taken back as reconvergence pessimism).
+- Both ECO stages ran their first round in two passes: the first pass's global route found the rerouted nets on detours, and the second pass ran without the repairs on those nets and cells.
+
+ECO stages (flow's reports, ``reports/10_eco_*``; setup at the slow corner, hold at the fast corner, pins over a slew, capacitance or fanout limit at any corner):
+
+=========================  =========================================  =========================================
+Round                      Base                                       Revision
+=========================  =========================================  =========================================
+Filled database (round 0)  setup -0.871 ns (TNS -112.311 ns), hold    setup -1.134 ns (TNS -205.359 ns), hold
+                           -0.048 ns; 35 pins over a limit (3 slew,   -0.010 ns; 23 pins over a limit
+                           2 capacitance, 30 fanout)
+Clock slew session         28 edits                                   21 edits
+Round 1, first pass        182 cells added, 244 resized, 1,090 nets   161 added, 324 resized, 1,294 nets
+                           rerouted, 222 on detours                   rerouted, 217 on detours
+Round 1, second pass       314 nets and cells kept off; 2 delay       343 kept off; no delay cell; 145 added,
+                           cells on register clocks; 155 added, 122   176 resized, 787 nets rerouted
+                           resized, 660 nets rerouted
+Round 1, outcome           setup -0.937 ns (TNS -100.761 ns), hold    setup -1.146 ns, hold +0.006 ns, 8 pins
+                           -0.014 ns, 14 pins over a limit; worse     over a limit; worse in setup (by 12 ps),
+                           in setup, undone                           undone
+Closing round 2 (hold and  first pass 172 added, 121 resized, 693     first pass 150 added, 159 resized, 783
+electrical, with the       nets rerouted, 118 on detours; second      nets rerouted, 125 on detours; second
+clock slew edits)          pass 152 added, 60 resized, 432 nets;      pass 134 added, 85 resized, 467 nets;
+                           setup -0.870 ns (TNS -123.743 ns), hold    setup -1.121 ns (TNS -212.499 ns), hold
+                           -0.035 ns (TNS -0.169 ns), 16 pins over    +0.006 ns, 7 pins over the fanout limit;
+                           a limit (2 slew, 1 capacitance, 13         kept
+                           fanout); kept
+Closing round 3            98 detours in its first pass, 146 nets     110 detours in its first pass, 159 kept
+                           and cells kept off, 177 nets rerouted in   off, 268 nets rerouted in its second
+                           its second; in its antenna repairs (17     pass; routing at the session's end, no
+                           nets, then 2) at the session's end, no     outcome
+                           outcome
+=========================  =========================================  =========================================
+
+The base's 16 pins after its kept closing round, read in a flow session on that round's database and its slow and fast extraction (``report_check_types -violators``): 13 outputs over the fanout limit of 8 (9 to 12 loads), lane 1's record memory ``A_REN`` and lane 0's ``A_DIN[30]`` at 0.64 ns against the memory's 0.60 ns slew limit at the slow corner, and lane 0's line-store register ``merge_mask[29]`` at 0.32 pF against 0.30 pF. The revision's 7 are outputs over the fanout limit (9 to 16 loads); none of its memory pins is over a capacitance limit in the flow, where 826604f's sign-off found lane 2's ``A_DOUT[41]`` at 123.1 fF.
+
+The base's worst path after its kept round is lane 2's sequencer ``cur[323]`` to ``cur[86]``, 24 cells: a ``nor2_1`` drives 92 fF at 1.18 ns of slew (1.13 ns of delay), and the capture clock arrives 0.43 ns before the launch clock, 0.28 ns of it taken back as reconvergence pessimism. The revision's is lane 1's ``cur[325]`` to ``cur[315]``, as on its filled database.
+
+In both revisions the first round's setup repair ended worse than the filled database, so it was undone with all it gained: in the revision hold from -0.010 to +0.006 ns and 15 of 23 pins over a limit, for 12 ps of setup. The closing rounds, which repair hold and electrical limits alone, then carried the clock slew edits.
+
+The working session ended at about 17:00 with both stages in their third closing round: no ECO stage finished, so there is no ``10_eco.odb``, GDS, hand-off view, own check, pin comparison or sign-off run of this pass. The clone's filled databases stay on the machine, and ``make final`` in that clone would run the ECO stages again from them, since every earlier stamp holds.

@@ -4,7 +4,7 @@ Leveret is the HEVC CABAC conformance analyzer of a broadcast stream-monitoring 
 
 It comes in two revisions with the same outline, pins and memories. The base (`leveret-base`) is the frozen design. The wavefront revision (`leveret-wpp`) is the final RTL drop, which adds wavefront parallel processing with its substream length check (the base RTL with `eco/wpp/*.patch` applied).
 
-**Neither revision of the current RTL is signed off, and no layout of it has finished.** The head's RTL (19f0879) mends the twelve faults under Current RTL; the twelfth, a segment whose data ends with a substream, is mended at 19f0879 and is in every earlier layout. A layout pass of both revisions from a clean clone of 77e15ea (the head's RTL and flow), started on this machine at 05:44, routed both with no violation and filled the base, and stopped with this working session in the base's ECO stage and the revision's fill stage, with no GDS or sign-off (Layout of the current RTL). `make signoff` of 826604f (the RTL of 5097dcb, without the twelfth mend), run on other machines, laid out both revisions through sign-off and failed outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head's flow changes for these items (the ECO stage's closing rounds and, in the base, its detour pass and far-side clock repeaters; rebuffer chains removed after every setup repair) have no result on a finished layout yet. The last layout whose databases and reports were made for this project is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 12 of the list under Current RTL.
+**Neither revision of the current RTL is signed off, and no layout of it has finished.** The head's RTL (19f0879) mends the twelve faults under Current RTL; the twelfth, a segment whose data ends with a substream, is mended at 19f0879 and is in every earlier layout. A layout pass of both revisions from a clean clone of 77e15ea (the head's RTL and flow) routed both with no violation and filled both, and ran both ECO stages, over two working sessions on this machine; it stopped with the second session in the ECO stages' last closing rounds, with no GDS, views or sign-off (Layout of the current RTL). In the flow, the base's ECO stage kept its first closing round at setup -0.870 ns, hold -0.035 ns and 16 pins over a fanout, slew or capacitance limit; the revision's filled database reads setup -1.134 ns and hold -0.010 ns. `make signoff` of 826604f (the RTL of 5097dcb, without the twelfth mend), run on other machines, laid out both revisions through sign-off and failed outside the pending list: in the base setup (-0.839 ns), one register clock pin's slew and three record figures; in the revision one hold endpoint (-0.034 ns), a record memory output's load (123.1 fF against 64 fF) with three more electrical items, and three record figures (Sign-off of 826604f, below). Its databases, GDS, views and reports are not in this repository. The head's flow changes for these items have no sign-off result. The last layout whose databases and reports were made for this project and that reached sign-off is Release 1.0 (below): RTL 99d149e, laid out in the fifth pass from a clean clone of **0221132**, with the revision's sign-off run again at **5d3984f**; neither revision of it passed sign-off, and it holds faults 1 and 3 to 12 of the list under Current RTL.
 
 ## Current RTL
 
@@ -29,7 +29,7 @@ The mend of 5097dcb holds the output at a packet boundary while a read-back that
 
 ### Layout of the current RTL
 
-Both revisions of the head's RTL were laid out from a clean clone of **77e15ea** (RTL and wavefront patch of 19f0879; flow of 77e15ea, which the head keeps) by `make signoff THREADS=7 WPP_THREADS=6`, started at 05:44 and stopped with the working session after 10:31 (runs/data-end-pass.rst). Its stages, from the flow's reports:
+Both revisions of the head's RTL were laid out from a clean clone of **77e15ea** (RTL and wavefront patch of 19f0879; flow of 77e15ea, which the head keeps) by `make signoff THREADS=7 WPP_THREADS=6`, started at 05:44 and stopped with that working session after 10:31. In the next session `make final` ran on in the same clone from 11:07 at the same thread counts (the revision's fill stage, then both ECO stages), and stopped with that session in the ECO stages' last closing rounds (runs/data-end-pass.rst). Its stages, from the flow's reports:
 
 | Target | Goal | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) |
 |---|---|---|---|
@@ -46,16 +46,17 @@ Both revisions of the head's RTL were laid out from a clean clone of **77e15ea**
 | Global-route overflow | none | none (37.74% of the capacity used) | none (39.40%) |
 | Setup and hold after the route stage's repair (flow, global-route parasitics) | positive | setup -0.145 ns (TNS -1.024 ns), hold +0.007 ns, 59.3% of the L (-0.948 ns before the repair; no chain left to remove) | setup -0.132 ns (TNS -1.115 ns), hold -0.077 ns at one endpoint (the intake's `copy_data[2]` scan input), 60.6% (-1.028 ns before; 6 chain buffers removed) |
 | Detailed route | no violation, router unbounded | none after eight iterations (114,314, 61,176, 59,112, 2,377, 57, 61, 8 and 8 before); route stage 12,696 s at seven threads, done 09:32 | none after ten iterations (119,160, 66,893, 64,280, 3,491, 191, 73, 2, 2 and 2 before); route stage 15,636 s at six threads, done about 10:31 |
-| Fill stage (flow, extracted parasitics) | no antenna violation, positive slack | 47 nets over the antenna rule repaired in two rounds, none left; setup -0.871 ns (TNS -112.311 ns), hold -0.048 ns (TNS -0.084 ns); 3,519 s, done 10:31 | started about 10:31 |
-| ECO, GDS, views, sign-off, own checks, hand-off | SIGNOFF PASS | the ECO stage started at 10:31 and has no result: the pass ends with this working session | not reached |
+| Fill stage (flow, extracted parasitics) | no antenna violation, positive slack | 47 nets over the antenna rule repaired in two rounds, none left; setup -0.871 ns (TNS -112.311 ns), hold -0.048 ns (TNS -0.084 ns); 3,519 s | 64 nets repaired in one round, none left; setup -1.134 ns (TNS -205.359 ns), hold -0.010 ns (TNS -0.010 ns); 2,551 s |
+| ECO stage (flow, extracted parasitics) | positive setup and hold, no pin over a limit | round 1 (28 clock slew edits, 2 delay cells on register clocks, 660 nets rerouted in its second pass) ended at setup -0.937 ns and was undone; closing round 2 (hold and electrical, with the clock slew edits) kept at setup -0.870 ns (TNS -123.743 ns), hold -0.035 ns, 16 pins over a limit (13 fanout, 2 slew, 1 capacitance) against 35; closing round 3 (98 detours in its first pass, 177 nets rerouted in its second) was in its antenna repairs when the session ended, with no outcome | round 1 ended at setup -1.146 ns (12 ps worse), hold +0.006 ns and 8 pins over a limit against 23, and was undone; closing round 2 (hold and electrical, with the clock slew edits; 467 nets rerouted in its second pass) kept at setup -1.121 ns (TNS -212.499 ns), hold +0.006 ns, 7 pins over the fanout limit against 23; closing round 3 (268 nets rerouted in its second pass) was routing when the session ended, with no outcome |
+| GDS, views, sign-off, own checks, pin comparison, hand-off | SIGNOFF PASS | not reached | not reached |
 
 The base and the revision after the clock tree in this pass (`flow/picture.py`, 560 px, from `7_cts.odb`; lanes 0, 1 and 2 in blue, green and yellow, shared units in red, memories in dark grey, and cells whose names carry no unit in grey):
 
 ![Base after the clock tree, 77e15ea](runs/data-end-cts-base.png) ![Revision after the clock tree, 77e15ea](runs/data-end-cts-wpp.png)
 
-The base's filled database of this pass (77e15ea, `9_fill.odb`, routed with no violation; `flow/picture.py`, 560 px; colours as above, fillers in grey):
+The filled databases of this pass (77e15ea, `9_fill.odb`, routed with no violation; `flow/picture.py`, 560 px; colours as above, fillers in grey), base and revision:
 
-![Base after the fill stage, 77e15ea](runs/data-end-fill-base.png)
+![Base after the fill stage, 77e15ea](runs/data-end-fill-base.png) ![Revision after the fill stage, 77e15ea](runs/data-end-fill-wpp.png)
 
 A first start of this pass (04:50, the flow of cb9341c) was stopped in its route stages: the clock tree stage's setup repair had strung 56 buffers in series on the revision's worst path (-1.831 ns after the tree, TNS -6.782 ns), and 25 on the base's (-0.357 ns). 77e15ea removes such chains after the tree's, the route stage's and the ECO rounds' setup repair, as placement's repair already did (runs/data-end-pass.rst).
 
@@ -65,14 +66,14 @@ Earlier passes of the RTL before the twelfth mend ended in detailed routing (509
 
 ### Sign-off of 826604f
 
-`make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage only, and no ECO result of them exists yet.
+`make signoff` of 826604f, from a clean checkout on other machines, ran both revisions' layouts (the flow of ce6e942, the base's ECO stage without the detour pass and the far-side clock repeaters) through sign-off. The items below failed outside the pending list; the figures are those of its sign-off output, and its files are not in this repository (runs/eco-closing.rst). The head's changes for them are in the ECO stage. The pass of 77e15ea ran that stage on both revisions (Layout of the current RTL) and did not reach sign-off, so none of these items has a sign-off figure from the current RTL; the Head column gives that pass's readings in the flow, which reads the kit's standard-cell Liberty files where sign-off reads another revision (runs/correlation.rst).
 
 | Item | Base (`leveret-base`) | Wavefront revision (`leveret-wpp`) | Head |
 |---|---|---|---|
-| Setup, slow corner, mode func | -0.839 ns, 344 of 29,390 endpoints, 66.69 ns in all; lane 0's sequencer `cur[326]` to its decoder's `read_addr_q[4]` | on its pending row (figure not listed) | the base's ECO stage runs the detour pass as the revision's does (`ECO_DETOURS=1`), and setup repair in the tree, route and ECO stages no longer leaves chains of buffers in series (whether that layout's worst path held one is not known here); pending row with this figure |
-| Hold, fast corner, modes func and shift | not among the failures | -0.034 ns at one of 30,369 endpoints: lane 2's sequencer `held_ctu_tree[9]` to the scan input of `cur[315]` | closing rounds of hold and electrical repair after the ECO rounds |
-| Electrical | not among the failures | lane 2's record memory output `A_DOUT[41]` at 123.1, 110.3 and 97.66 fF (slow, typical, fast) against the memory's 64 fF limit, and three more items not named | the same closing rounds |
-| Clock slew, typical corner, modes func and shift | 177.54 ps at one of 14,295 register clock pins, lane 0's record read register `rdata[32]`, against 150 ps | not among the failures | the clock slew session's repeaters on their loads' side of a memory in the base too (`ECO_CLOCK_FAR=1`), and a closing round makes its edits where an undone first round drops them |
+| Setup, slow corner, mode func | -0.839 ns, 344 of 29,390 endpoints, 66.69 ns in all; lane 0's sequencer `cur[326]` to its decoder's `read_addr_q[4]` | on its pending row (figure not listed) | the base's ECO stage runs the detour pass as the revision's does (`ECO_DETOURS=1`), and setup repair in the tree, route and ECO stages no longer leaves chains of buffers in series (whether that layout's worst path held one is not known here); pending row with this figure. The pass of 77e15ea: -0.870 ns in the flow after the ECO stage's kept round (closing round 2); the stage's setup round ended worse (-0.937 ns) and was undone |
+| Hold, fast corner, modes func and shift | not among the failures | -0.034 ns at one of 30,369 endpoints: lane 2's sequencer `held_ctu_tree[9]` to the scan input of `cur[315]` | closing rounds of hold and electrical repair after the ECO rounds. The pass of 77e15ea, in the flow (fast corner, scan controls free): the revision +0.006 ns after its kept closing round (closing round 2); the base -0.035 ns after its kept closing round 2, where the filled database read -0.048 ns |
+| Electrical | not among the failures | lane 2's record memory output `A_DOUT[41]` at 123.1, 110.3 and 97.66 fF (slow, typical, fast) against the memory's 64 fF limit, and three more items not named | the same closing rounds. The pass of 77e15ea, in the flow at the slow and fast corners: the revision has no pin over a capacitance or slew limit on its filled database or after its ECO rounds, and 7 outputs over the fanout limit of 8 (23 on the filled database); the base 16 pins over a limit after its kept closing round 2, against 35 on the filled database: 13 outputs over the fanout limit, two memory inputs over their 0.60 ns slew limit at the slow corner (lane 1's record memory `A_REN` and lane 0's `A_DIN[30]`, 0.64 ns each) and one register output over its 0.30 pF capacitance limit (lane 0's line-store `merge_mask[29]`, 0.32 pF) |
+| Clock slew, typical corner, modes func and shift | 177.54 ps at one of 14,295 register clock pins, lane 0's record read register `rdata[32]`, against 150 ps | not among the failures | the clock slew session's repeaters on their loads' side of a memory in the base too (`ECO_CLOCK_FAR=1`), and a closing round makes its edits where an undone first round drops them. The pass of 77e15ea: 28 edits in the base, its worst tree net estimated at 125 ps at the typical corner from placement, made by the kept closing round after the first round was undone; not measured on the routed database |
 | Record against Release 1.0 (runs/signoff.csv) | cell area 2.6895e+06 um2, power 131.48 mW, 27,980 excepted endpoints, against 2.3328e+06, 117.99 and 24,346 | 2.761e+06 um2, 133.04 mW, 28,976, against 2.5297e+06, 122.91 and 26,072 | pending rows: the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout with `--record` |
 
 ## Release 1.0
@@ -112,8 +113,9 @@ Closed: the specification, interface note, floorplan note, clock tree note, inte
 
 Open, each with its figure in `signoff/pending` where `signoff` judges it:
 
-- Neither revision of the current RTL is signed off, and no layout of it has finished: the pass of 77e15ea under Layout of the current RTL routed both revisions with no violation and filled the base (setup -0.871 ns and hold -0.048 ns in the flow), and ends with this working session in the base's ECO stage and the revision's fill stage. The layout of 826604f (RTL of 5097dcb, without the twelfth mend) reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of it is in this repository. The head's ECO stage (closing rounds of hold and electrical repair, the detour pass and the far-side clock repeaters in the base, rebuffer chains removed after its setup repair) has no result on a full layout, and only its driver is tested (`make eco-driver-test`, against stand-in rounds); its round body with these changes has not run. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/data-end-pass.rst, runs/read-back-hold-pass.rst). The last layout made for this project, Release 1.0, holds faults 1 and 3 to 12 of the list at the top.
-- The base's setup, -0.839 ns at sign-off of 826604f's layout (pending): its ECO stage then ran without the detour pass, and what limits the figure is not analysed, since of its worst path only the two registers are known here.
+- Neither revision of the current RTL is signed off, and no layout of it has finished: the pass of 77e15ea under Layout of the current RTL routed and filled both revisions with no violation and ran both ECO stages over two working sessions, and stopped with the second in their last closing rounds, with no GDS, views, sign-off, own checks, pin comparison or hand-off. In the flow the base reads setup -0.870 ns and hold -0.035 ns after its kept closing round, and the revision -1.134 ns and -0.010 ns on its filled database; the ECO rounds' setup repair made setup worse in both (-0.937 and -1.146 ns) and was undone. The layout of 826604f (RTL of 5097dcb, without the twelfth mend) reached sign-off on other machines and failed on the items under Sign-off of 826604f; no database, GDS or hand-off view of it is in this repository. A full pass of both revisions with sign-off takes longer than a working session on this machine (runs/data-end-pass.rst): about 4 h 45 min and 6 h 45 min to the base's and the revision's filled databases at seven and six threads side by side, over 5 h 50 min for the ECO stages, neither of which finished, and about 2 h for each sign-off run, which cannot run beside another sign-off run or an ECO stage at more than three jobs for lack of memory. The last layout made for this project that reached sign-off, Release 1.0, holds faults 1 and 3 to 12 of the list at the top.
+- The ECO stage undoes a round whose setup ends worse than its input by more than 0.1 ps, whatever else it gained: the revision's first round gained its hold miss (-0.010 to +0.006 ns) and 15 of 23 pins over a limit and lost 12 ps of a setup already missed by 1.134 ns, and was undone; its closing rounds then repair hold and electrical limits without setup repair. In this pass setup repair on the routed database made setup worse in both revisions, with the repairs on the first pass's detoured nets taken back.
+- The base's setup, -0.839 ns at sign-off of 826604f's layout (pending), of whose worst path only the two registers are known here. The layout of 77e15ea reads -0.870 ns in the flow after its ECO stage: lane 2's sequencer `cur[323]` to `cur[86]`, where a `nor2_1` drives 92 fF at 1.18 ns of slew and the capture clock arrives 0.43 ns before the launch clock (0.28 ns of it taken back as reconvergence pessimism). Its hold (-0.035 ns) and 16 pins over a fanout, slew or capacitance limit also miss in the flow; whether sign-off, which reads another revision of the standard-cell Liberty files, finds them is not known (runs/correlation.rst).
 - The record figures in runs/signoff.csv are Release 1.0's. Cell area, power and excepted endpoints of the current RTL's layouts lie over 2% from them (pending), since the mends grew both netlists; the file is renewed by the first full sign-off of the current RTL's layout run with `--record`.
 - The base's control draw leaves three mutants alive (CI of ab4b17d, and again CI of bb78155): 102, the line store's request for the second word of a fetch that crosses a word never made, which the regress run meets three times and 96 random tile-grid pictures once, without a wrong record (36 dependent-segment probes did not kill it either); 104, the sequencer's `base` never reset, not analysed; 108, the condition of the line store's row start inverted, not analysed. The check passes at 17 of 20, but each needs a test that kills it or a proof that it is equivalent.
 - The revision's mutant check passes on the current RTL only with its extra benches (26 of 30 and 18 of 20; `make wpp-ci` of bb78155 with the mutant check); its own bench alone catches 80.0% of the whole draw (85.0% of control), below the 26 of 30 that the check notes binds at a release.
